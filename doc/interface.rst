@@ -1,0 +1,477 @@
+===================================
+Electra-WCE Interface Specification
+===================================
+
+1. Design
+=========
+
+Electra-WCE (``electra_wce``) computes 3x3 convolution layers for two output
+channels. Weights are loaded over a 64-bit stream before a layer, and the
+layer's activations arrive on a 128-bit stream. Results leave as one 64-bit
+beat per 2x2 output tile, and an AXI4-Lite slave on the control clock holds
+the configuration, the commands and the status. The arithmetic, memories and
+timing are given in the Electra-WCE Specification.
+
+This document states what is seen at the ports and registers. ``OUT_CHANNELS``
+is 2 unless stated otherwise.
+
+2. Ports
+========
+
+Every port is listed below. The delay column is the specification's external
+delay at the pin, against the mean clock arrival at the port registers.
+
+===============  =====  =====  ========  =====  ===========
+Port             Dir    Width  Clock     Edge   Delay (ps)
+===============  =====  =====  ========  =====  ===========
+``clk``          in     1                south
+``ctl_clk``      in     1                south
+``rst_n``        in     1      clk       south  500
+``ctl_rst_n``    in     1      ctl_clk   south  1,000
+``act_data``     in     128    clk       west   650
+``act_valid``    in     1      clk       west   650
+``act_ready``    out    1      clk       west   650
+``wgt_data``     in     64     clk       south  450
+``wgt_valid``    in     1      clk       south  450
+``wgt_ready``    out    1      clk       south  450
+``res_data``     out    64     clk       east   500
+``res_valid``    out    1      clk       east   500
+``res_ready``    in     1      clk       east   500
+``axi_awaddr``   in     8      ctl_clk   south  900
+``axi_awvalid``  in     1      ctl_clk   south  900
+``axi_awready``  out    1      ctl_clk   south  900
+``axi_wdata``    in     32     ctl_clk   south  900
+``axi_wstrb``    in     4      ctl_clk   south  900
+``axi_wvalid``   in     1      ctl_clk   south  900
+``axi_wready``   out    1      ctl_clk   south  900
+``axi_bresp``    out    2      ctl_clk   south  900
+``axi_bvalid``   out    1      ctl_clk   south  900
+``axi_bready``   in     1      ctl_clk   south  900
+``axi_araddr``   in     8      ctl_clk   south  900
+``axi_arvalid``  in     1      ctl_clk   south  900
+``axi_arready``  out    1      ctl_clk   south  900
+``axi_rdata``    out    32     ctl_clk   south  900
+``axi_rresp``    out    2      ctl_clk   south  900
+``axi_rvalid``   out    1      ctl_clk   south  900
+``axi_rready``   in     1      ctl_clk   south  900
+``scan_en``      in     1      both      south  half period
+``scan_in``      in     8      both      south  half period
+``scan_out``     out    8      both      south  half period
+===============  =====  =====  ========  =====  ===========
+
+Every input bit is registered close to its pin, except ``res_ready``, which
+feeds every copy of the registered result ready directly. Every output is
+driven by a register, except ``res_valid``, which is the AND of two registers.
+Inputs are timed as driven by ``BUFx4_ASAP7_75t_R``, and every output drives a
+10 fF load. Scan chain 0 (``scan_in[0]`` to ``scan_out[0]``) runs on
+``ctl_clk`` and chains 1 to 7 on ``clk``. Before scan insertion
+``scan_out`` is 0 and ``scan_in`` is unconnected.
+
+3. Clocks and modes
+===================
+
+``clk`` has a 1.0 ns period and ``ctl_clk`` a 2.0 ns period in functional mode
+(``scan_en`` = 0). Every rising edge of ``ctl_clk`` falls on a rising edge of
+``clk``. In scan shift (``scan_en`` = 1) both clocks run at 100 MHz. Both
+resets are active low and synchronous to their own clock. The registers
+below are in the ``ctl_clk`` domain and the three streams in the ``clk``
+domain.
+
+4. Register map
+===============
+
+The registers are 32 bits wide at the byte addresses below. Reset values are
+those after a control reset.
+
+=======  ==========  ==========================  ==============  ==========================
+Address  Name        Access                      Reset           Content
+=======  ==========  ==========================  ==============  ==========================
+0x00     CONTROL     write, reads 0              0               commands
+0x04     STATUS      read, W1C on bits 3 and 2   see below       state and sticky events
+0x08     LAYER       read and write              0               stride, ReLU, shift
+0x0C     SIZE        read and write              0               channels, tiles, beats
+0x10     BANDS       read and write              0               band rows
+0x14     BIAS0       read and write              0               bias of output channel 0
+0x18     BIAS1       read and write              0               bias of output channel 1
+0x1C     ID          read                        0x5743_0002     identification
+=======  ==========  ==========================  ==============  ==========================
+
+Unused bits read 0 and ignore writes. Each field is given below, with its
+access and reset value.
+
+4.1 CONTROL (0x00)
+------------------
+
+A write with ``axi_wstrb[0]`` set gives a command, with the fields below.
+Section 6 gives the outcome of every write.
+
+=====  ========  ======  =====  ================================
+Bits   Field     Access  Reset  Description
+=====  ========  ======  =====  ================================
+0      START     W       0      run a layer
+1      LOAD      W       0      load weights
+31:2   unused    W       0      ignored
+=====  ========  ======  =====  ================================
+
+4.2 STATUS (0x04)
+-----------------
+
+A bit marked W1C is cleared by writing 1 to it with ``axi_wstrb[0]`` set.
+Writing 0 has no effect, and writes to the other bits are ignored.
+
+=====  ===========  ======  =====  ====================================================
+Bits   Field        Access  Reset  Description
+=====  ===========  ======  =====  ====================================================
+0      BUSY         R       0      a layer is running
+1      LOADING      R       0      a weight load is running
+2      LAYER_DONE   R/W1C   0      sticky, set when a layer ends
+3      LOAD_DONE    R/W1C   0      sticky, set when a weight load ends
+4      CORE_RESET   R       live   the core domain is in reset
+31:5   unused       R       0
+=====  ===========  ======  =====  ====================================================
+
+BUSY and LOADING show the action running in the core, so after a control
+reset they read 1 until an action that was running before the reset has
+ended. CORE_RESET follows the registered core reset through one ``ctl_clk``
+register.
+
+4.3 LAYER (0x08)
+----------------
+
+LAYER sets the arithmetic of the next layer.
+
+=====  ========  ======  =====  ================================
+Bits   Field     Access  Reset  Description
+=====  ========  ======  =====  ================================
+0      STRIDE2   RW      0      0 for stride 1, 1 for stride 2
+1      RELU      RW      0      1 enables ReLU
+12:8   SHIFT     RW      0      right shift, 0 to 31
+=====  ========  ======  =====  ================================
+
+4.4 SIZE (0x0C)
+---------------
+
+SIZE sets the shape of the next layer, and CHANNELS_M1 also the length of the
+next weight load.
+
+=====  ============  ======  =====  ================================================
+Bits   Field         Access  Reset  Description
+=====  ============  ======  =====  ================================================
+7:0    CHANNELS_M1   RW      0      input channels minus 1
+14:8   TILES_M1      RW      0      output tiles per band row minus 1
+21:16  BEATS_M1      RW      0      16-byte beats per input row minus 1
+=====  ============  ======  =====  ================================================
+
+The output width is 2 x (TILES_M1 + 1).
+
+4.5 BANDS (0x10)
+----------------
+
+BANDS sets the number of band rows of the next layer.
+
+=====  ========  ======  =====  ================================================
+Bits   Field     Access  Reset  Description
+=====  ========  ======  =====  ================================================
+15:0   BANDS_M1  RW      0      band rows minus 1
+=====  ========  ======  =====  ================================================
+
+The output height is 2 x (BANDS_M1 + 1).
+
+4.6 BIAS0 and BIAS1 (0x14, 0x18)
+--------------------------------
+
+Each bias register holds one field.
+
+=====  ========  ======  =====  ================================================
+Bits   Field     Access  Reset  Description
+=====  ========  ======  =====  ================================================
+31:0   BIAS      RW      0      initial partial sum, two's complement
+=====  ========  ======  =====  ================================================
+
+BIAS1 is held but unused when ``OUT_CHANNELS`` is 1.
+
+4.7 ID (0x1C)
+-------------
+
+ID is a constant with the fields below.
+
+=====  =============  ======  ======  ================================
+Bits   Field          Access  Value   Description
+=====  =============  ======  ======  ================================
+31:24  LETTER_W       R       0x57    ASCII W
+23:16  LETTER_C       R       0x43    ASCII C
+15:8   unused         R       0x00
+7:0    OUT_CHANNELS   R       2       output channels per engine
+=====  =============  ======  ======  ================================
+
+5. AXI4-Lite protocol
+=====================
+
+The slave follows AXI4-Lite with 32-bit data and without the PROT signals. A
+transfer on any channel takes place at a rising edge of ``ctl_clk`` at which
+its valid and ready are both high, and the master must hold valid and the
+payload until then. The slave has one write and one read in progress at a
+time, and it may hold the ready outputs of a direction low while that
+direction's response waits.
+
+The write address and write data are accepted independently, in either
+order or in the same cycle, with the same result. The write takes effect
+once both have been accepted, and one B response follows. The read data is
+returned with one R response. ``axi_bresp`` and ``axi_rresp`` are OKAY
+(2'b00) or SLVERR (2'b10).
+
+Byte lanes are written only where their strobe is set. An address that is
+not in the register map, or whose bits 1:0 are not zero, gets SLVERR, the
+write has no effect and a read returns 0. A write to ID or to a read-only
+field has no effect and gets OKAY. A read of CONTROL returns 0 with OKAY.
+
+6. Commands
+===========
+
+A write to CONTROL gives a command when ``axi_wstrb[0]`` is set and exactly
+one of START and LOAD is set in byte 0. The outcome of every write to CONTROL
+is listed below. The first matching row applies, and every SLVERR leaves
+every action and register as it was.
+
+=============================================================  ========  ===========================================
+Condition at the write                                         Response  Effect
+=============================================================  ========  ===========================================
+``axi_wstrb[0]`` clear, or START and LOAD both 0 or both 1     SLVERR    none
+CORE_RESET is 1                                                SLVERR    none
+BUSY or LOADING is 1                                           SLVERR    none, the running action continues
+START with illegal sizes                                       SLVERR    none
+START                                                          OKAY      a layer starts and BUSY is set
+LOAD                                                           OKAY      a weight load starts and LOADING is set
+=============================================================  ========  ===========================================
+
+With tiles = TILES_M1 + 1 and beats = BEATS_M1 + 1, the sizes are legal when:
+
+- at stride 1, 16 x beats >= 2 x tiles + 2 and 2 x beats <= 128
+- at stride 2, 16 x beats >= 4 x tiles + 1 and 3 x beats <= 128
+
+START captures LAYER, SIZE, BANDS, BIAS0 and BIAS1 as they are at the write,
+and the layer runs with that copy. LOAD captures CHANNELS_M1 and loads
+CHANNELS_M1 + 1 input channels. Writes to these registers while an action runs
+get OKAY and take effect at the next command. The engine does not check that
+the weights of a layer's input channels were loaded, and it uses the weight
+words at addresses 0 to CHANNELS_M1. Weights stay in the SRAMs until they are
+overwritten, and no reset clears them.
+
+BUSY reads 1 from the accepted START until the layer's last result beat has
+left. LAYER_DONE is then set, and BUSY clears at the same ``ctl_clk`` edge.
+LOADING reads 1 from the accepted LOAD until the last weight word has been
+written. LOAD_DONE is then set, and LOADING clears at the same edge. Both
+sticky bits stay set until they are cleared by a W1C write or by a control
+reset.
+
+7. Activation stream
+====================
+
+7.1 Handshake
+-------------
+
+A beat is transferred at a rising edge of ``clk`` at which ``act_valid`` and
+``act_ready`` are both high. The source may raise and lower ``act_valid`` in
+any cycle. ``act_ready`` is registered and is high only while a layer is
+running and still expects beats, so exactly the beats of the layer are taken.
+It is low outside a layer.
+
+7.2 Beat format and order
+-------------------------
+
+A beat holds 16 INT8 pixels of one input row, pixel x of the row in beat
+x / 16 at byte x mod 16 (bits 8k+7 to 8k for byte k). Bytes past the end of
+the row are ignored. The beats of a layer are sent in the nested order below,
+outermost first:
+
+1. band row r from 0 to BANDS_M1
+2. input channel c from 0 to CHANNELS_M1
+3. the input rows of band row r, rows 2r to 2r+3 at stride 1 or rows 4r to
+   4r+4 at stride 2
+4. beat 0 to BEATS_M1 of the row
+
+Rows shared by two band rows are sent again with the second. A layer takes
+(BANDS_M1 + 1) x (CHANNELS_M1 + 1) x R x (BEATS_M1 + 1) beats, with R = 4 at
+stride 1 and 5 at stride 2.
+
+With stride s, input x_c of channel c and kernel w_oc of output channel o,
+the partial sum of output (i, j) is::
+
+    bias_o + sum over c, u < 3, v < 3 of x_c[s*i + u][s*j + v] * w_oc[u][v]
+
+modulo 2^32, and the result is the requantized sum given in the Electra-WCE
+Specification, section 3.4.
+
+8. Weight stream
+================
+
+The weight port has the same handshake as the activation port. ``wgt_ready``
+is high only while a load is running and still expects beats, and it is low
+outside a load, so no weight beat is taken during a layer.
+
+For each input channel c from 0 to CHANNELS_M1, and within it each output
+channel o from 0 to ``OUT_CHANNELS`` - 1, the kernel of (o, c) is sent as two
+beats. The beat layout is given below, with tap k = ``w[k/3][k%3]``.
+
+======  ========  ==========================================
+Beat    Bits      Content
+======  ========  ==========================================
+0       8k+7:8k   tap k, for k = 0 to 7
+1       7:0       tap 8
+1       63:8      stored but unused
+======  ========  ==========================================
+
+The two beats form the word {beat 1, beat 0} at address c of weight SRAM o.
+A load takes 2 x ``OUT_CHANNELS`` x (CHANNELS_M1 + 1) beats.
+
+9. Result stream
+================
+
+9.1 Beat format and order
+-------------------------
+
+One beat leaves for each tile of the layer, in order of band row r and then
+tile t from 0 to TILES_M1, and the beats of band row r leave during its last
+input channel. A layer gives (BANDS_M1 + 1) x (TILES_M1 + 1) beats. The byte
+layout of a beat is shown below.
+
+============  =====================================================
+Byte          Content
+============  =====================================================
+4o + 2i + j   result of output channel o, row 2r + i, column 2t + j
+============  =====================================================
+
+Byte b is in bits 8b+7 to 8b. With ``OUT_CHANNELS`` = 1, bytes 4 to 7 are 0.
+
+9.2 Ready latency
+-----------------
+
+The result port has a ready latency of one cycle. Its rules are:
+
+- ``res_valid`` can be high in cycle t+1 only if ``res_ready`` was high in
+  cycle t.
+- A beat is transferred in every cycle in which ``res_valid`` is high,
+  whatever the level of ``res_ready`` in that cycle. The consumer must take
+  every beat that it allowed.
+- The consumer must not wait for ``res_valid`` before it raises
+  ``res_ready``.
+
+Every result beat is transferred exactly once. The cycles below show which
+cycles may carry a beat for one pattern of ``res_ready``.
+
+==========================  ====  ====  ====  ====  ====  ====
+Cycle                       0     1     2     3     4     5
+==========================  ====  ====  ====  ====  ====  ====
+``res_ready``               1     1     0     0     1     1
+``res_valid`` may be high   no    yes   yes   no    no    yes
+==========================  ====  ====  ====  ====  ====  ====
+
+Cycle 0 assumes ``res_ready`` was low in the cycle before it.
+
+10. Requests that meet
+======================
+
+The cases below are those in which two requests can meet on one address or
+resource, with the outcome of each.
+
+================================================  ========================================================
+Requests                                          Outcome
+================================================  ========================================================
+AXI write and read of one register, the read      The read returns the value before the write. A read
+address accepted at the edge at which the write   accepted after the B response returns the new value.
+takes effect
+Write address before write data, after it, or     The same write and one B response.
+in the same cycle
+START or LOAD while BUSY or LOADING is 1          SLVERR, nothing starts, and the running action goes on.
+LOAD during a layer                               SLVERR. Weight beats are not taken outside a load.
+START during a weight load                        SLVERR.
+START or LOAD while CORE_RESET is 1               SLVERR, nothing starts.
+W1C of LAYER_DONE or LOAD_DONE at the edge at     The bit stays set, so no event is lost.
+which its event sets it
+Write to LAYER, SIZE, BANDS, BIAS0 or BIAS1       OKAY. The running layer keeps its captured copy.
+during a layer
+Bank read and scatter write to one phase bank     The read wins and the write waits in the bank's queue.
+in one cycle                                      Only the rate is affected.
+Accumulator read of an address written in the     The sum is forwarded and the partial sum is exact.
+same cycle or still in the write pipeline
+================================================  ========================================================
+
+11. Resets
+==========
+
+11.1 Timing
+-----------
+
+``rst_n`` is sampled on ``clk`` into the core's registered reset, and
+``ctl_rst_n`` on ``ctl_clk`` into the control domain's. A domain is in reset
+in every cycle that follows an edge of its clock at which its reset input is
+sampled low. No port accepts a transfer in a cycle in which
+the logic behind it is in reset. ``act_ready``, ``wgt_ready`` and
+``res_valid`` are low in every cycle in which the core domain is in reset, and
+``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+``axi_rvalid`` are low in every cycle in which the control domain is in
+reset.
+
+11.2 Each reset alone
+---------------------
+
+The outcome of a reset of one domain, with the other running, is listed
+below.
+
+=================================  ===================================  ===================================
+Item                               Core reset alone (``rst_n``)         Control reset alone (``ctl_rst_n``)
+=================================  ===================================  ===================================
+Running layer                      aborted, no more results             completes with its captured
+                                                                        configuration
+Running weight load                aborted, the weights must be loaded  completes
+                                   again
+``act_ready``, ``wgt_ready``       low, and after the reset low until   unaffected
+                                   a new START or LOAD
+``res_valid``                      low, and no beat of the aborted      unaffected
+                                   layer leaves after the reset
+LAYER, SIZE, BANDS, BIAS0, BIAS1   keep their values                    cleared to their reset values
+STATUS                             CORE_RESET is 1, BUSY and LOADING    sticky bits cleared, BUSY and
+                                   read 0, no sticky bit is set by the  LOADING show a running action
+                                   abort
+AXI4-Lite                          runs, commands get SLVERR            transfers in progress are dropped
+                                                                        without a response
+Commands                           the first one accepted after the     the reset itself starts no action
+                                   reset starts exactly one action
+SRAM contents                      kept                                 kept
+=================================  ===================================  ===================================
+
+CORE_RESET is set in the first ``ctl_clk`` cycle after the core's registered
+reset rises. A command accepted with OKAY before CORE_RESET reads 1 is
+aborted by the reset with the rest of the core's work. CORE_RESET clears in
+the first ``ctl_clk`` cycle after the core leaves reset, and the first START
+or LOAD accepted after that starts exactly one action.
+
+11.3 First access after a reset
+-------------------------------
+
+In the first cycle after a core reset ends, ``act_ready`` and ``wgt_ready``
+are low because no action runs, and a beat offered then is not taken.
+``res_valid`` is low. A command written in the first ``ctl_clk`` cycle after
+``rst_n`` rises gets SLVERR while CORE_RESET still reads 1. In the first cycle
+after a control reset ends, an AXI request is held by the master until the
+slave's ready rises, and it then completes normally.
+
+12. Integration rules
+=====================
+
+The integrator must keep the rules below at every engine:
+
+- ``ctl_clk`` must be ``clk`` divided by 2, with every rising edge of
+  ``ctl_clk`` on a rising edge of ``clk``.
+- The arrivals of ``clk`` and ``ctl_clk`` at the two pins must differ by at
+  most 20 ps, of either sign, at the slow and the fast corner. The macro is
+  signed off with this skew added to the uncertainty of every path between
+  the two clocks.
+- ``rst_n`` must be synchronous to ``clk`` and ``ctl_rst_n`` to ``ctl_clk``,
+  within the half-period budgets of section 2.
+- ``scan_en`` must be 0 in functional mode.
+- The result consumer must keep the rules of section 9.2.
+- Where one activation stream is broadcast to several engines, every engine
+  must take every beat exactly once, for example by raising ``act_valid`` at
+  all engines only in cycles in which all of their ``act_ready`` outputs are
+  high.

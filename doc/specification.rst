@@ -1,0 +1,705 @@
+=========================
+Electra-WCE Specification
+=========================
+
+1. Design
+=========
+
+Electra-WCE (``electra_wce``) is a convolution engine for 3x3 layers with
+symmetric INT8 activations and weights. It computes two output channels with
+the Winograd F(2x2,3x3) algorithm at stride 1 and with a four-phase
+decomposition at stride 2, and every output is bit-exact against direct
+convolution. The detection NPU carries sixteen engines, each owning one pair
+of output channels, and broadcasts one activation stream to all of them.
+
+The engine is one flat hard macro in ASAP7, designed for 1.0 GHz at the slow
+corner (SS, 0.63 V, 100 C). Ports, registers and protocols are given in the
+Electra-WCE Interface Specification.
+
+A layer is computed band row by band row. A band row is two output rows. For
+each band row the input channels are taken in turn, and for each input channel
+the engine reads that channel's row band from the phase banks and computes one
+2x2 output tile per cycle at stride 1, or per two cycles at stride 2. Each tile
+is added into a 32-bit partial sum. During the last input channel of the band
+row every finished tile is requantized and leaves on the result port as one
+64-bit beat. The source pads the input, so the engine computes valid
+convolution only.
+
+The quantization, the transform arithmetic and the reuse of buffered rows
+follow the FPGA design in Niu and Sun, "Design and implementation of a
+convolutional neural network accelerator based on the Winograd algorithm on
+FPGA" (Chinese Journal of Liquid Crystals and Displays, 2023), sections 2,
+4.1 and 4.2. Its parallelism is not used.
+
+2. Layer limits
+===============
+
+The memory sizes set the limits of one layer, which are listed below.
+
+=============================  ===========================================  ===============================
+Quantity                       Limit                                        Set by
+=============================  ===========================================  ===============================
+Output width                   256 (128 tiles)                              accumulator depth of 128 words
+Input channels                 256                                          weight SRAM depth of 256 words
+Output height                  any even number up to 131,072                BANDS register (16 bits)
+Input row length               whole 16-byte beats, at most 64 (stride 1)   half a phase bank (128 words)
+                               or 42 (stride 2), surplus bytes ignored
+Output width at full rate      about 32 at both strides (section 7)         phase-bank port traffic
+Shift                          0 to 31                                      LAYER register
+=============================  ===========================================  ===============================
+
+A row must hold the columns that the layer reads, so 16 x beats must be at
+least 2 x tiles + 2 at stride 1 and at least 4 x tiles + 1 at stride 2. The
+legality check made at START is given in the Electra-WCE Interface
+Specification, section 6.
+
+3. Arithmetic
+=============
+
+3.1 Stride 1
+------------
+
+Stride-1 layers use F(2x2,3x3) on a 4x4 input window ``d`` and a 3x3 kernel
+``g``. The kernel matrix is taken at twice its usual value, so that it is
+integer::
+
+    B^T = [[1, 0,-1, 0],      G' = 2G = [[2, 0, 0],      A^T = [[1, 1, 1, 0],
+           [0, 1, 1, 0],                 [1, 1, 1],             [0, 1,-1,-1]]
+           [0,-1, 1, 0],                 [1,-1, 1],
+           [0, 1, 0,-1]]                 [0, 0, 2]]
+
+    V = B^T d B            (4x4, 10 bits)
+    U = G' g G'^T          (4x4, 12 bits)
+    Y = A^T (U .* V) A     (2x2)
+    y = Y / 4              (exact, arithmetic shift right by 2)
+
+Because ``G'`` carries a factor of 2 on each side, ``Y`` is exactly four times
+the direct convolution of the window, and the division has no remainder.
+
+3.2 Stride 2
+------------
+
+At stride 2 the input and the kernel are split by row and column parity into
+four phases. Phase images are ``x_EE[p][q] = x[2p][2q]``,
+``x_EO[p][q] = x[2p][2q+1]``, ``x_OE[p][q] = x[2p+1][2q]`` and
+``x_OO[p][q] = x[2p+1][2q+1]``. The sub-kernels and their product counts are
+listed below.
+
+=====  =====================================  =====  ============================
+Phase  Taps                                   Shape  Non-zero products per tile
+=====  =====================================  =====  ============================
+EE     w[0][0], w[0][2], w[2][0], w[2][2]     2x2    9
+EO     w[0][1], w[2][1]                       2x1    6
+OE     w[1][0], w[1][2]                       1x2    6
+OO     w[1][1]                                1x1    4
+=====  =====================================  =====  ============================
+
+Each phase is computed with the 1-D F(2,2) transform applied in both
+directions on a 3x3 phase window::
+
+    G2 = [[1, 0],      B2^T = [[1,-1, 0],      A2^T = [[1, 1, 0],
+          [1, 1],              [0, 1, 0],              [0, 1, 1]]
+          [0, 1]]              [0,-1, 1]]
+
+    U_ph = 4 (G2 w_ph G2^T)          (3x3, 12 bits)
+    V_ph = B2^T d_ph B2              (3x3, 10 bits)
+    M    = sum over ph of U_ph .* V_ph
+    Y    = A2^T M A2,   y = Y / 4
+
+A direction with one tap is F(2,2) with a zero second tap. Its transformed
+index 2 is then zero, so only indices 0 and 1 of that direction are computed.
+The stride-2 kernels are scaled by 4 so that both strides divide by 4 at the
+same point.
+
+The 25 products of one output channel do not fit 16 multipliers, so they are
+packed into two passes. Pass A fills all 16 slots and pass B uses 9. The slot
+assignment is shown below, with stride 1 in the first row.
+
+==========  ========  =========================================  ==============
+Pass        Slots     Contents                                   Slot of [i][j]
+==========  ========  =========================================  ==============
+Stride 1    0 to 15   V[i][j] and U[i][j], i < 4, j < 4          4i + j
+A           0 to 8    EE[i][j], i < 3, j < 3                     3i + j
+A           9 to 14   EO[i][j], i < 3, j < 2                     9 + 2i + j
+A           15        OO[0][0]                                   15
+B           0 to 5    OE[i][j], i < 2, j < 3                     3i + j
+B           6 to 8    OO[0][1], OO[1][0], OO[1][1]               in that order
+B           9 to 15   unused, value 0
+==========  ========  =========================================  ==============
+
+The products of the two passes are summed position by position into the 3x3
+matrix ``M``, with every phase contributing zero where it has no product.
+One inverse transform then follows for both passes.
+
+3.3 Value ranges
+----------------
+
+The ranges below fix the datapath widths. They hold for every INT8 input and
+kernel.
+
+==================================  ====================  ==========
+Quantity                            Range                 Bits
+==================================  ====================  ==========
+Activation and weight tap           -128 to 127           8
+Transformed tile V, both strides    -512 to 510           10
+Transformed kernel U, stride 1      -1152 to 1147         12
+Transformed kernel U_ph, stride 2   -2048 to 2032         12
+Product                             22-bit signed         22
+Y before the division by 4          at most 26 bits       26
+Partial sum                         wraps modulo 2^32     32
+Result                              -128 to 127           8
+==================================  ====================  ==========
+
+The stride-1 kernel bound of 1147 is reached at ``U[2][2]`` with +127 on the
+corners and centre of the kernel and -128 on its edges.
+
+3.4 Accumulation and requantization
+-----------------------------------
+
+The partial sum of each output starts from the channel's bias at input
+channel 0 and adds ``y`` of every input channel, wrapping modulo 2^32. After
+the last input channel it is requantized as
+``relu(saturate_int8(round_half_even(sum >>> shift)))``. With ``s`` the shift,
+``q = sum >>> s`` (floor) and ``r = sum - q * 2^s``, the rounded value is
+``q + 1`` when ``s > 0`` and either ``r > 2^(s-1)`` or ``r = 2^(s-1)`` with
+``q`` odd, and ``q`` otherwise. Saturation clamps to -128 to 127, and ReLU,
+when enabled, replaces a negative result by 0. The same scheme of a
+power-of-two shift with rounding to even is described in section 4.1 of the
+Winograd accelerator paper listed in section 14.
+
+4. Units and pipeline
+=====================
+
+4.1 Units
+---------
+
+The engine contains the six units below. Each module has its own file and the
+``wce_`` prefix.
+
+=====================  ==============================================  =====================================================
+Unit                   Modules                                         Function
+=====================  ==============================================  =====================================================
+Scatter                ``wce_scatter``                                 Splits each 16-pixel beat into 8 even-column and 8
+                                                                       odd-column bytes and writes them to the two phase
+                                                                       banks of the row's parity, in the half of the band
+                                                                       being received.
+Input transform        ``wce_input_window``, ``wce_input_transform``   Keeps a sliding 4x4 (stride 1) or 5x5 (stride 2)
+                                                                       window from bank words with column reuse and forms
+                                                                       the 16 transformed values of a pass.
+Weight transform       ``wce_weight_loader``,                          Writes kernels from the weight port into the weight
+                       ``wce_weight_transform``                        SRAMs before a layer, and during a layer loads the
+                                                                       12-bit transformed weights of each input channel
+                                                                       into the slots.
+Multiplier array       ``wce_multiplier_array``, ``wce_multiplier``    16 slots per output channel, each with a 10x12 signed
+                                                                       multiplier, pass A and pass B weight registers and
+                                                                       their shadows.
+Inverse transform      ``wce_inverse_transform``                       Merges the two passes at stride 2, applies the
+                                                                       output transform and divides by 4.
+Accumulator            ``wce_accumulator``, ``wce_requantizer``        Read-modify-write of the 32-bit partial sums, then
+                                                                       bias, shift, saturation and ReLU.
+=====================  ==============================================  =====================================================
+
+``wce_sequencer`` runs the layer loops and makes the advance enable and the
+bank and SRAM addresses. ``wce_control_regs`` is the AXI4-Lite slave and holds
+the registers. One ``wce_channel_slice`` per output channel contains that
+channel's weight SRAM, weight transform, slots, inverse transform and
+accumulator SRAMs. ``wce_result_port`` holds the requantizers and the result
+output register. The memories and the clock gates sit behind the wrappers
+``wce_sram_1p_256x64``, ``wce_sram_1p_256x128``, ``wce_sram_2p_128x64`` and
+``wce_clock_gate``.
+
+4.2 Pipeline
+------------
+
+The compute pipeline has no skid stages and moves only on the advance
+enable (section 6). Its stages are, in order:
+
+1. The head, in ``wce_sequencer``. It issues a tile or a bubble, and the
+   weight request, in one cycle.
+2. The front end. Bank read, window and input transform present the tile
+   token to the back end ``FRONT_LATENCY`` = 3 advance cycles after the head
+   issued it. A stride-2 tile is two tokens, pass A then pass B.
+3. The slot registers. The transformed tile and the active weights are
+   registered at each slot.
+4. The multiplier stage. It holds the multiplier alone, which is estimated at
+   about 770 ps at SS in LVT cells.
+5. Merge and inverse transform, with the division by 4.
+6. Accumulator read-modify-write, or the bias at input channel 0.
+7. Requantization and the result output register.
+
+The number of registers in stages 5 to 7, and so the latency from the head to
+the result port, is given by the RTL.
+
+4.3 Weight request alignment
+----------------------------
+
+The weights of input channel c+1 are requested in the head cycle of the
+first tile of band (r, c), and the request wraps to channel 0 of the next band
+row. At layer start the head issues one bubble with the request for channel 0
+before the first tile. The back end delays a request so that the shadow
+registers load at the same clock edge at which the tile from the same head
+cycle is taken into the slot registers. At that edge the token of a band's
+first tile also swaps the shadows into the active weights, so the active
+registers take channel c while the shadows take channel c+1. Bands of a
+single tile therefore run without a stall.
+
+5. Memories
+===========
+
+The ten SRAMs are the abstract memories of the ASAP7 platform, listed below. Their
+Liberty views are typical-only (0.7 V, 25 C), so every timing figure that
+involves them is an estimate.
+
+=============  ==================  =====  ================================================
+Use            Macro               Count  Word and address
+=============  ==================  =====  ================================================
+Phase banks    fakeram_256x64      4      8 phase columns of one row, address {half, word}
+Weights        fakeram_256x128     2      one kernel, address = input channel
+Accumulator    fakeregfile_128x64  4      two 32-bit sums, address = tile index
+=============  ==================  =====  ================================================
+
+The phase banks are EE, EO, OE and OO. There is one weight SRAM per output
+channel and two accumulator SRAMs per output channel, one for each tile row.
+
+5.1 Phase banks
+---------------
+
+Bank EE holds even rows and even columns, EO even rows and odd columns, OE odd
+rows and even columns, and OO odd rows and odd columns. Pixel x of a row is
+phase column k = x / 2 of the bank of its column parity, and phase column k
+sits in bits 8(k mod 8)+7 to 8(k mod 8) of word k / 8 of its row. The address
+is {half, word} with word = phase_row x beats + k / 8, where phase_row is the
+row's position within the band divided by 2. At stride 1 the E banks hold band
+rows 0 and 2 and the O banks rows 1 and 3. At stride 2 the E banks hold rows
+0, 2 and 4 and the O banks rows 1 and 3.
+
+The half (128 words) alternates with every band received. A band toggle bit
+flips when a band is complete and travels with the band to the sequencer, so
+one band is read while the next is written, even with one input channel.
+
+5.2 Weight and accumulator words
+--------------------------------
+
+A weight word is the two weight beats of one kernel, {beat 1, beat 0}. Tap k
+of the kernel (``w[k/3][k%3]``) is in bits 8k+7 to 8k, so taps 0 to 8 occupy
+bits 71 to 0 and the rest of the word is stored but unused. The address is
+the input channel.
+
+An accumulator word is {right column sum, left column sum} of one tile row,
+and each output channel has one SRAM for tile row 0 and one for tile row 1.
+The address is the tile index.
+
+5.3 Access rules
+----------------
+
+A phase bank has one port for reads and writes. A read always has priority,
+and a scatter write that meets a read waits in the write queue of that bank.
+Each bank has its own queue of a few words, so the two halves of a beat drain
+separately and even-row words can be written while odd rows arrive.
+
+Every SRAM read is consumed exactly once. The scatter writes the banks during
+a stall, and a single-port write shows the written word on the read data, so
+each bank has a one-word hold register that captures a word returning while
+the pipeline is stalled. The weight and accumulator SRAMs are read only on
+advance, and their wrappers hold the read data while the port is idle.
+
+The accumulator SRAMs are two-port, and a read and a write of one address in
+the same cycle return the old word. A read of an address that is written in
+the same cycle or is still in the write pipeline is therefore served by
+forwarding, so that a band row of one tile accumulates exactly.
+
+6. Advance enable and stalls
+============================
+
+Every compute pipeline register and every compute SRAM enable (bank reads,
+weight reads, accumulator read and write) is qualified by one signal::
+
+    advance = band_valid_q & res_ready_q
+
+``band_valid_q`` is set when the head can issue in this cycle, because its
+band is complete in the banks or because it issues a bubble (idle, weight
+preload, drain). ``res_ready_q`` is the ``res_ready`` pin registered at the east
+edge. Both registers are replicated a few times, and each pair of copies
+drives its own buffer tree and the clock gates of its own register groups.
+Every copy of ``res_ready_q`` samples the pin itself at the same edge, so all
+copies agree, and each is a port register placed near the east pins.
+
+The enable reaches the clock gates of the register groups, not the data input
+of each flop. The gate enable is ``advance | core_rst_q``, so every pipeline
+gate is open while the registered core reset is asserted and the reset clears
+every valid bit even when ``advance`` is low. ``scan_en`` drives the test
+enable of every gate.
+
+The scatter, the write queues, the weight loader, the control registers and
+the clearing of the output valid bit are outside ``advance``. The scatter has a
+two-entry input buffer, so the registered ``act_ready`` loses no beat when a
+bank write is refused.
+
+The result port has a ready latency of one cycle. ``res_valid`` is
+``out_valid_q & res_ready_q``, and ``out_valid_q`` clears when a beat leaves
+without an advance. The consumer rules are given in the Electra-WCE Interface
+Specification, section 9.
+
+7. Throughput
+=============
+
+Once its band is in the banks, the engine computes one tile per input channel
+in C = T cycles at stride 1 and 2T cycles at stride 2, for T tiles per band
+row. Narrow layers run slower, because each phase bank has one port for the
+scatter's writes and the window's reads, and because the next band must
+arrive over the activation port, at one beat per cycle, while the current band
+is computed.
+
+For B beats per input row, one band needs the following:
+
+- P = R x B beats on the activation port, with R = 4 rows at stride 1 and 5
+  at stride 2
+- A_b = R_b x B writes and R_b x K_b reads at phase bank b, with R_b the rows
+  of the bank's parity (2 even and 2 odd at stride 1, 3 even and 2 odd at
+  stride 2) and K_b the words per row that the window reads
+
+At stride 1, K_b = ceil((T+1)/8) for every bank. At stride 2,
+K_b = ceil((2T+1)/8) for EE and OE and ceil(T/4) for EO and OO. The rate is
+then bounded by::
+
+    cycles per tile >= max(C, P, max over b of A_b) / T
+
+The bound leaves out the band-switch latency L, which is the time from the
+last write of a band to the issue of its first tile (ready turn-around, write
+queue, band-valid register, prefetch read and window fill) and is set by the
+RTL. With N = max(P, A_b) and S = C - N as the slack of a band, the full rate
+is reached when S is at least L. Otherwise, with two halves, the band period
+is about the largest of C, N and (N + C + L) / 2, so each cycle of L beyond
+the slack costs half a cycle per band.
+
+The tables below give the derived bound at the smallest legal beat count for
+each width. They are derived, not measured, and are to be compared with the
+table of cycles per tile against width that the testbench measures. At stride
+1 all four banks carry the same traffic.
+
+=====  =====  =====  =====  =====  =====  ===============  =====
+Width  T      B      P      A_b    C      Cycles per tile  Slack
+=====  =====  =====  =====  =====  =====  ===============  =====
+2      1      1      4      4      1      4.00             -3
+4      2      1      4      4      2      2.00             -2
+8      4      1      4      4      4      1.00             0
+16     8      2      8      8      8      1.00             0
+32     16     3      12     12     16     1.00             4
+64     32     5      20     20     32     1.00             12
+128    64     9      36     36     64     1.00             28
+256    128    17     68     68     128    1.00             60
+=====  =====  =====  =====  =====  =====  ===============  =====
+
+At stride 2 bank EE is always the busiest, and its traffic is shown.
+
+=====  =====  =====  =====  =======  =====  ===============  =====
+Width  T      B      P      A_EE     C      Cycles per tile  Slack
+=====  =====  =====  =====  =======  =====  ===============  =====
+2      1      1      5      6        2      6.00             -4
+4      2      1      5      6        4      3.00             -2
+8      4      2      10     12       8      3.00             -4
+16     8      3      15     18       16     2.25             -2
+32     16     5      25     30       32     2.00             2
+64     32     9      45     54       64     2.00             10
+128    64     17     85     102      128    2.00             26
+256    128    33     165    198      256    2.00             58
+=====  =====  =====  =====  =======  =====  ===============  =====
+
+The narrowest width with positive slack is 32 outputs at both strides, so the
+narrowest full-rate width is about 32. Its slack is only 4 cycles at stride 1
+and 2 cycles at stride 2, so the rate measured at 32 shows whether L fits. From
+64 outputs on, a slack of at least 10 cycles covers the band switch, provided
+the first window words of the next band are prefetched while the current band
+runs. Beats beyond the smallest legal count add to P and to the writes.
+
+The specification's throughput goals apply to an unstalled layer 64 outputs
+wide, measured from START to the last result beat over the whole layer (for
+example 16 input channels and 4 band rows).
+
+======  ========================================  ============================
+Stride  Goal, cycles per tile per input channel   Figure
+======  ========================================  ============================
+1       at most 1.05                              ``bench_s1_cycles_per_tile``
+2       at most 2.10                              ``bench_s2_cycles_per_tile``
+======  ========================================  ============================
+
+8. Clocks, resets and modes
+===========================
+
+The names below are fixed, because the sign-off limits use them.
+
+=============  =================  =========================================================
+Name           Kind               Definition
+=============  =================  =========================================================
+``clk``        clock              Core clock, 1.0 ns in ``func``, 10 ns in ``shift``.
+``ctl_clk``    clock              Control clock, 2.0 ns in ``func``, 10 ns in ``shift``.
+                                  It is ``clk`` divided by 2 in the NPU's clock controller,
+                                  with its rising edges on rising edges of ``clk``.
+``rst_n``      reset, active low  Core domain, synchronous to ``clk``.
+``ctl_rst_n``  reset, active low  Control domain, synchronous to ``ctl_clk``.
+``func``       mode               Functional, ``scan_en`` = 0.
+``shift``      mode               Scan shift, ``scan_en`` = 1, both clocks at 100 MHz.
+=============  =================  =========================================================
+
+Both clocks are created on their ports and timed together. Paths between them
+are synchronous and fully timed, and no synchronizer is used. Setup between
+the clocks has one core period (1.0 ns) in either direction. A command crosses
+from the control domain as a toggle that flips once per accepted command, and
+the core acts once per change it sees. A command written on ``ctl_clk`` lasts
+two core cycles, and the toggle makes it start exactly one action. Core
+events cross back as toggles that set sticky status bits.
+
+Each domain has its own reset. ``rst_n`` is registered into ``core_rst_q``,
+which every core module uses, and ``ctl_rst_n`` into ``ctl_rst_q``. A core
+reset alone aborts the layer and any weight load, holds the core ports closed
+and leaves the control registers as they are. The control domain keeps a
+registered core-in-reset flag and refuses commands while it is set. A control
+reset alone clears the registers and the AXI state, and a running layer or
+load completes with the configuration captured at its start. While the core
+is in reset its clock gates are open (section 6), and its copy of the command
+toggle tracks the control domain, so no stale command fires after the reset.
+The outcome at every port and register is specified in the Electra-WCE
+Interface Specification, section 11.
+
+9. Sizing
+=========
+
+``OUT_CHANNELS`` sets the output channels per engine. It is planned at 2, and
+1 is also accepted. The choice is made once trial synthesis gives the area.
+The multiplier array holds 16 multipliers per output channel, and the weight
+SRAMs, accumulator SRAMs and channel slices scale with the parameter.
+
+The planned size and the measured result are compared below. Cell figures are
+estimates until synthesis has run.
+
+===================================  ====================  ====================================
+Item                                 Planned (estimate)    Measured
+===================================  ====================  ====================================
+``OUT_CHANNELS``                     2                     decided by trial synthesis
+Standard cells                       about 50,000          not yet measured, filled in by the
+                                                           synthesis run
+Standard-cell area                   about 6,500 um2       not yet measured
+Macro area                           6,742 um2             from the kit's LEF (section 10)
+===================================  ====================  ====================================
+
+The specification's ceiling is 100,000 cells. SLVT cells may make up at most
+28% of the cells, and LVT cells are unrestricted.
+
+10. Physical plan
+=================
+
+10.1 Outline
+------------
+
+The macro sizes below are taken from the LEF views of the ASAP7 kit. Every
+macro has its signal pins on its west edge, on M4.
+
+=======================  ================  =====  ===============
+Macro                    Size (um)         Count  Area (um2)
+=======================  ================  =====  ===============
+fakeram_256x64           16.72 x 42.0      4      2,809
+fakeram_256x128          16.72 x 84.0      2      2,809
+fakeregfile_128x64       8.36 x 33.6       4      1,124
+Total                                      10     6,742
+=======================  ================  =====  ===============
+
+The core is sized for 53% starting utilization, counting standard cells and
+macros, as derived below. The figures are the planning estimate, and the
+outline is fixed at RTL freeze from the synthesized area.
+
+==================================  ==================================
+Step                                Value
+==================================  ==================================
+Standard cells (estimate)           6,500 um2
+Macros                              6,742 um2
+Core at 53%                         (6,500 + 6,742) / 0.53 = 24,985 um2
+Aspect ratio                        1.5 to 1, long sides west and east
+Core                                about 130 um wide by 195 um tall
+==================================  ==================================
+
+The bank column is 4 x 42.0 = 168 um tall on the 195 um west edge, each
+accumulator pair is 67.2 um tall, and each weight SRAM of 84.0 um fits in its
+97.5 um half.
+
+10.2 Floorplan
+--------------
+
+The floorplan follows the data flow from west to east, with output channel 0
+in the north half and channel 1 in the south half. The regions are listed
+below.
+
+===============  =========================================================================
+Region           Contents
+===============  =========================================================================
+West edge        The four phase banks in one column, mirrored so that their pins face
+                 east.
+West middle      Activation input registers, scatter, input window and input transform.
+North half       Channel 0 slice: weight SRAM 0 against the north edge with its pins
+                 toward the slot registers, weight transform, 16 slots and multipliers,
+                 merge and inverse transform.
+South half       Channel 1 slice, mirrored, with weight SRAM 1 against the south edge.
+East edge        Channel 0 accumulator SRAMs in the north-east and channel 1 accumulator
+                 SRAMs in the south-east, pins facing west, with the requantizers, the
+                 result output register and the result pins between the two pairs.
+South edge       Weight and AXI4-Lite port registers, control registers, and the clock,
+                 reset and scan pins.
+===============  =========================================================================
+
+Every macro has a halo and a placement blockage in the channels next to it.
+The macros are placed by script from queries, not from coordinates copied from
+a run.
+
+The pins are placed by interface on the edges below.
+
+===========  =================================  =====  ============================================
+Edge         Ports                              Pins   Layer and position
+===========  =================================  =====  ============================================
+West         ``act_*``                          130    M6, middle of the edge, about 17 um at two
+                                                       tracks per pin
+East         ``res_*``                          66     between the two accumulator pairs
+South        ``wgt_*``, ``axi_*``, clocks,      185    a vertical layer
+             resets, ``scan_*``
+===========  =================================  =====  ============================================
+
+The banks block M1 to M4 and M5 runs north-south, so the activation pins
+cross the bank column on M6, in a band of the west edge that is kept free of
+M6 straps. A gap between the second and third banks is the fallback.
+
+10.3 Power, routing, clocks and scan
+------------------------------------
+
+The power grid uses M1 and M2 rails, M5 to M7 straps and an M8 and M9 mesh,
+with the supply pins of the macro on M9. The M5 straps also connect the M4
+supply pins of the SRAMs. Signal routing uses M1 to M7 only.
+
+The static IR drop must stay within 3% of 0.63 V (18.9 mV) per rail. For the
+analysis each fakeram_256x64 is taken at 3 mW, each fakeram_256x128 at 5 mW
+and each fakeregfile_128x64 at 4 mW, which are estimates.
+
+The clock trees of ``clk`` and ``ctl_clk`` are built from the south clock
+pins and balanced to a common insertion delay. The clock at every port
+register is within 50 ps of the mean arrival of its interface.
+
+Scan replaces every flop. Chain 0 holds the control domain, and chains 1 to 7
+hold the core domain, stitched by location. No chain crosses between the two
+clocks.
+
+11. Timing budgets
+==================
+
+11.1 Margins
+------------
+
+Both clocks are timed with parasitics extracted from the routed design, at
+the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C).
+The margins are listed below.
+
+=====================================  ===============  ===============
+Margin                                 Setup            Hold
+=====================================  ===============  ===============
+Uncertainty, ``clk`` and ``ctl_clk``   30 ps            8 ps
+Uncertainty between the two clocks     50 ps            28 ps
+On-chip variation                      5%               5%
+SRAM timing arcs, added derate         10%              10%
+=====================================  ===============  ===============
+
+The SRAM derate is added because the SRAM Liberty views are typical-only.
+The uncertainty between the clocks includes the pin skew allowance of
+section 12.
+
+11.2 Ports
+----------
+
+The port budgets are the specification's, against the mean clock arrival at
+the port registers. The time left inside the macro is derived below as the
+period less the external delay, the setup uncertainty and, for inputs, about
+20 ps of register setup (SS, LVT). It is an estimate, and it is further
+reduced by the 5% derate and by the skew of the port register against the
+mean.
+
+=================  =========  ======  ============  =============  ==============
+Interface          Clock      Period  In / out      Left, input    Left, output
+=================  =========  ======  ============  =============  ==============
+Activation         clk        1000    650 / 650     about 300      320
+Weight             clk        1000    450 / 450     about 500      520
+Result             clk        1000    500 / 500     about 450      470
+AXI4-Lite          ctl_clk    2000    900 / 900     about 1,050    1,070
+``rst_n``          clk        1000    500           about 450
+``ctl_rst_n``      ctl_clk    2000    1,000         about 950
+=================  =========  ======  ============  =============  ==============
+
+All values are in ps. Scan pins and every other port get half a period of
+their clock. The activation input leaves about 300 ps for the wire and buffers
+from the west pins to the first register, so that register is placed within
+30 um of the pins. The 450 ps of ``res_ready`` must reach every copy of
+``res_ready_q``.
+
+11.3 Internal paths
+-------------------
+
+The advance enable has one cycle from its source registers through the AND,
+its buffer trees and the clock gates' enable pins, and that cycle is fixed.
+At SS this is 1000 ps less 30 ps uncertainty, about 70 ps clock-to-output of
+the source copy and about 50 ps of enable setup at the gate, which leaves
+about 850 ps. The gate is clocked ahead of its gated
+registers by the insertion delay of its own sub-tree, and that delay and the
+5% derate also come out of the 850 ps. The SRAM enables take the same path
+with 55 ps of setup (50 ps in the typical view, plus 10%).
+
+An SRAM read returns data 218 ps after the clock edge in the typical view,
+240 ps with the added derate, which leaves about 710 ps to the next register.
+The multiplier stage has about 880 ps after clock-to-output, setup and
+uncertainty for the estimated 770 ps multiplier. All figures in this section
+are estimates until the placed timing run reports them.
+
+12. Clock pin skew
+==================
+
+Paths between ``clk`` and ``ctl_clk`` are timed from the two clock pins, so
+their slack depends on how far apart the two clocks arrive at the pins. A
+``ctl_clk`` that arrives 40 ps late turns 5 ps of hold slack on a path from
+the core into the control domain into a 35 ps violation. An early
+``ctl_clk`` takes the same amount from the hold slack of the command paths into
+the core and from the setup slack of the event paths into the control domain.
+
+The macro is therefore signed off with a maximum skew of 20 ps, of either
+sign, between the arrivals of ``clk`` and ``ctl_clk`` at its pins. The 20 ps is
+added to the setup and the hold uncertainty of every path between the two
+clocks, at both corners (section 11.1). The integrator must keep the arrival
+difference within 20 ps at every engine (section 13).
+
+13. Integration
+===============
+
+The hand-off views are the GDS, the LEF, the netlist, SPEF and the Liberty
+timing models at the slow and fast corners, with the run records. Sixteen
+copies must be placeable from these views alone. The rules below apply at every engine:
+
+- ``ctl_clk`` must be ``clk`` divided by 2, with every rising edge of
+  ``ctl_clk`` on a rising edge of ``clk``.
+- The arrival of ``clk`` and ``ctl_clk`` at the two pins must differ by at
+  most 20 ps, of either sign, at the slow and the fast corner.
+- ``rst_n`` must be synchronous to ``clk`` and ``ctl_rst_n`` to ``ctl_clk``.
+- ``scan_en`` must be 0 in functional operation.
+- The result consumer must follow the one-cycle ready latency, and a
+  broadcast activation stream must reach every engine exactly once per beat.
+- The static IR drop inside the macro is budgeted at 3% per rail from its M9
+  supply pins, and the drop of the SoC grid up to those pins adds to it.
+
+The port-level form of these rules is given in the Electra-WCE Interface
+Specification, section 12.
+
+14. References
+==============
+
+The following documents were used for the arithmetic and the buffering. Both
+are written in Chinese, and the titles are given in translation.
+
+- Niu Chaoxu and Sun Haijiang, "Design and implementation of a convolutional
+  neural network accelerator based on the Winograd algorithm on FPGA",
+  Chinese Journal of Liquid Crystals and Displays, 2023, no. 11. Section 2
+  (Winograd transform), section 4.1 (8-bit symmetric quantization), section
+  4.2 (input buffer reuse).
+- Su Zipei, Yang Xin, Chen Dihu and Su Tao, "Design of a CNN accelerator
+  based on a 3D scalable PE array", Computer Engineering and Science, 2021,
+  no. 3. Section 3.2 (reuse of window data as the window slides).
