@@ -1,0 +1,26 @@
+// ============================================================================
+// wce_sram_1p_256x128.sv
+// Weight SRAM wrapper, one kernel per word
+// ============================================================================
+
+module wce_sram_1p_256x128 (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  // Read data is held by the macro while enable is low, so no capture
+  // register is needed behind it.
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
