@@ -1,0 +1,69 @@
+# ==============================================================================
+# Makefile
+# Build flow of the electra_wce macro
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+TOP      := electra_wce
+BUILD    ?= build
+KIT_DIR  ?= $(FLOW_HOME)/platforms/asap7
+
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+PNR_DIR       := $(BUILD)/pnr
+CHECK_DB      ?= $(PNR_DIR)/2_place.odb
+FLOORPLAN_DB  ?= $(PNR_DIR)/1_floorplan.odb
+STAMP_DIR     := $(BUILD)/stamps
+
+FUNC_SDC := constraints/electra_wce_func.sdc
+
+FLOORPLAN_SCRIPTS := flow/libraries.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+                     flow/pdn.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS     := flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+# The design description names the RTL. The SRAM models stand in for macros
+# that synthesis takes from their Liberty views.
+ifneq ($(wildcard design.json),)
+RTL_SOURCES  ?= $(filter-out macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+else
+RTL_SOURCES  ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+RTL_INCLUDES ?=
+endif
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# A stamp is rewritten only when its file's contents change, so a stage
+# starts again only after a real change in one of its inputs.
+stamps = $(patsubst %,$(STAMP_DIR)/%.md5,$(1))
+
+$(STAMP_DIR)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+include tools/tools.mk
+
+.PHONY: synth floorplan place ci-flow early
+
+synth: $(SYNTH_NETLIST)
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+
+place: $(PNR_DIR)/2_place.odb
+
+# Flow through placement with the checks of the placed design, as run in CI.
+ci-flow: synth floorplan place check-placed check-floorplan
+
+early: $(PNR_DIR)/2_place.odb
+	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/2_place.def

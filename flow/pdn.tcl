@@ -1,0 +1,58 @@
+# ==============================================================================
+# pdn.tcl
+# Power grid from the rails to the M9 supply pins
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Activation band
+# ------------------------------------------------------------------------------
+# The activation pins come in on M6 over the bank column. A temporary M6
+# obstruction there keeps the M6 straps out of the band, and goes once the
+# grid is built so that the signal routes can use it.
+set band_clearance 1.0
+set band_box [list 0 [expr {$activation_low - $band_clearance}] \
+                   [expr {$bank_right + $macro_halo}] [expr {$activation_high + $band_clearance}]]
+set band_obstruction [create_obstruction -region $band_box -layer M6]
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+# Rails on M1 and M2, straps on M5 to M7 and a mesh on M8 and M9, whose
+# straps are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 10.8 -offset 1.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 21.6 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 21.6 -offset 2.000
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# The default via arrays between these layers stand closer than the V6 and V8
+# spacing rules allow.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ------------------------------------------------------------------------------
+# SRAMs
+# ------------------------------------------------------------------------------
+# Their supply pins are M4 bars across the macro, which the M5 straps cross.
+define_pdn_grid -name memories -macro -default -halo [list $macro_halo $macro_halo]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+odb::dbObstruction_destroy $band_obstruction

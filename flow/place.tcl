@@ -1,0 +1,183 @@
+# ==============================================================================
+# place.tcl
+# Global placement, scan stitching, repair and legalization
+# ==============================================================================
+
+set results $::env(PNR_DIR)
+
+read_db $results/1_floorplan.odb
+source [file dirname [info script]]/libraries.tcl
+read_sdc $::env(FUNC_SDC)
+
+# Signal routes stay on M2 to M7, clocks on M4 to M7. M8 and M9 carry power.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ------------------------------------------------------------------------------
+# Activation port registers
+# ------------------------------------------------------------------------------
+# The activation registers would drift east towards the logic that they feed,
+# which leaves too little of the 350 ps between the pins and the first flops.
+# They are held in a region beside the activation pins, in the gap between the
+# middle banks and just east of the bank column.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+set port_registers {}
+set band_low  [[$block getDieArea] yMax]
+set band_high 0
+foreach term [$block getBTerms] {
+    if {![string match act_* [$term getName]]} {
+        continue
+    }
+    set band_low  [expr {min($band_low,  [[$term getBBox] yMin])}]
+    set band_high [expr {max($band_high, [[$term getBBox] yMax])}]
+    set nets [list [$term getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {[[$inst getMaster] isSequential]} {
+                if {$inst ni $port_registers} {
+                    lappend port_registers $inst
+                }
+            } elseif {[$term getIoType] eq "INPUT" && [$pin isInputSignal]} {
+                lappend nets {*}[lmap output [$inst getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                    $output getNet
+                }]
+            } elseif {[$term getIoType] eq "OUTPUT" && [$pin isOutputSignal]} {
+                lappend nets {*}[lmap input [$inst getITerms] {
+                    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                    $input getNet
+                }]
+            }
+        }
+    }
+}
+
+set bank_right 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+        set bank_right [expr {max($bank_right, [[$inst getBBox] xMax])}]
+    }
+}
+
+# The region takes the rows in the gap between the middle banks and reaches
+# east of the bank column only as far as it must to hold three times the
+# registers' area.
+set needed 0.0
+foreach inst $port_registers {
+    set needed [expr {$needed + 3.0 * [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+}
+set left   [[$block getCoreArea] xMin]
+set bottom [expr {$band_low - round(1.0 * $units)}]
+set top    [expr {$band_high + round(1.0 * $units)}]
+set step [expr {round(1.0 * $units)}]
+for {set right [expr {$bank_right + $step}]} {$right < [[$block getCoreArea] xMax]} {incr right $step} {
+    set room 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set width  [expr {min([$box xMax], $right) - max([$box xMin], $left)}]
+        set height [expr {min([$box yMax], $top) - max([$box yMin], $bottom)}]
+        if {$width > 0 && $height > 0} {
+            set room [expr {$room + double($width) * $height}]
+        }
+    }
+    if {$room >= $needed} {
+        break
+    }
+}
+
+set region [odb::dbRegion_create $block activation_ports]
+odb::dbBox_create $region $left $bottom $right $top
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region activation_ports]
+foreach inst $port_registers {
+    $group addInst $inst
+}
+puts [format "Activation port registers: %d held within %.1f um of the west edge" \
+    [llength $port_registers] [expr {double($right) / $units}]]
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+# The cells fill a little over a third of the rows around the SRAMs. A target
+# density of 0.60 keeps related logic together without crowding the routes.
+global_placement -timing_driven -routability_driven -density 0.60
+write_db  $results/2_1_global.odb
+write_def $results/2_1_global.def
+
+# ------------------------------------------------------------------------------
+# Scan chains and repair
+# ------------------------------------------------------------------------------
+source [file dirname [info script]]/scan_stitch.tcl
+
+# Every port that switches gets its own buffer. The scan enable port is held
+# by case analysis in this mode and is buffered all the same.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+estimate_parasitics -placement
+repair_design -case_ports
+
+# ------------------------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------------------------
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+# Ideal clocks at this stage. The constraints bring the derates and the
+# uncertainty, and the scan flops and clock gates are in the netlist.
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $results/2_place_paths.rpt
+report_tns -digits 1
+report_wns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Start, end, slack and depth of the ten worst setup paths.
+set ranked {}
+foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1] {
+    lappend ranked [list [get_property $path slack] $path]
+}
+set paths [lmap entry [lrange [lsort -real -index 0 $ranked] 0 9] { lindex $entry 1 }]
+
+set table [open $results/2_place_worst.rpt w]
+puts $table [format "%-72s %-72s %8s %6s" start end slack depth]
+foreach path $paths {
+    set depth 0
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+            incr depth
+        }
+    }
+    if {![get_property [get_property $path startpoint] is_port]} {
+        incr depth -1
+    }
+    puts $table [format "%-72s %-72s %8.1f %6d" \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+        [get_property $path slack] $depth]
+}
+close $table
+
+# Share of SLVT among the standard cells, whose bar is 28%.
+set counts [dict create L 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> flavour]
+        && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+        dict incr counts $flavour
+    }
+}
+puts [format "Cells: %d LVT, %d SLVT, SLVT share %.1f%%" [dict get $counts L] [dict get $counts SL] \
+    [expr {100.0 * [dict get $counts SL] / ([dict get $counts L] + [dict get $counts SL])}]]
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+write_db  $results/2_place.odb
+write_def $results/2_place.def
+write_verilog $results/2_place.v
