@@ -343,6 +343,7 @@ module electra_wce
   ) u_loader (
     .clk              (clk),
     .core_rst         (loader_rst),
+    .reset_request    (~rst_n),
     .load_start       (load_start),
     .load_channels_m1 (cfg_channels_m1),
     .wgt_data         (wgt_data),

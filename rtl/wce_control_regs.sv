@@ -127,6 +127,8 @@ module wce_control_regs
   logic       write_bands;
   logic       write_bias0;
   logic       write_bias1;
+  logic       layer_busy_shown;
+  logic       loading_shown;
 
   always_comb begin
     case (aw_addr_q)
@@ -150,7 +152,7 @@ module wce_control_regs
   assign command_ok = ((command == 2'b01) & size_ok) | (command == 2'b10);
   assign write_error = ~write_known
                      | ((aw_addr_q == ADDR_CONTROL)
-                        & (~command_ok | layer_busy | loading | core_reset_flag_q | core_in_reset));
+                        & (~command_ok | layer_busy_shown | loading_shown | core_reset_flag_q | core_in_reset));
 
   always_ff @(posedge ctl_clk) begin
     if (reset) begin
@@ -254,6 +256,12 @@ module wce_control_regs
   assign layer_done_event = (layer_done_toggle ^ layer_done_seen_q) & ~core_reset_window;
   assign load_done_event  = (load_done_toggle ^ load_done_seen_q) & ~core_reset_window;
 
+  // The core drops its busy flag when it flips the done toggle, one control
+  // cycle before the sticky bit sets. A pending event keeps the action shown
+  // as running, so BUSY clears at the edge that sets LAYER_DONE.
+  assign layer_busy_shown = layer_busy | layer_done_event;
+  assign loading_shown    = loading | load_done_event;
+
   // An event in the cycle of a clearing write wins, so no completion is lost.
   always_ff @(posedge ctl_clk) begin
     if (reset) begin
@@ -273,7 +281,7 @@ module wce_control_regs
     read_known = 1'b1;
     case (ar_addr_q)
       ADDR_CONTROL: read_value = 32'd0;
-      ADDR_STATUS:  read_value = {27'd0, core_reset_flag_q, load_done_sticky, layer_done_sticky, loading, layer_busy};
+      ADDR_STATUS:  read_value = {27'd0, core_reset_flag_q, load_done_sticky, layer_done_sticky, loading_shown, layer_busy_shown};
       ADDR_LAYER:   read_value = {19'd0, cfg_shift, 6'd0, cfg_relu, cfg_stride2};
       ADDR_SIZE:    read_value = {10'd0, cfg_beats_m1, 1'b0, cfg_tiles_m1, cfg_channels_m1};
       ADDR_BANDS:   read_value = {16'd0, cfg_bands_m1};

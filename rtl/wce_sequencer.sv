@@ -79,7 +79,9 @@ module wce_sequencer
   localparam int COPIES = COPY_SLICE + OUT_CHANNELS;
 
   // ---- Port registers ------------------------------------------------------
-  // Every copy samples its pin, so all copies of one signal agree.
+  // Every copy samples its pin, so all copies of one signal agree. Ready is
+  // masked by the reset pin so that res_valid is low from the first cycle
+  // of a core reset.
   logic [COPIES-1:0] core_rst_q;
   logic [COPIES-1:0] res_ready_q;
   logic [COPIES-1:0] band_valid_q;
@@ -92,7 +94,7 @@ module wce_sequencer
 
   always_ff @(posedge clk) begin
     core_rst_q    <= {COPIES{~rst_n}};
-    res_ready_q   <= {COPIES{res_ready}};
+    res_ready_q   <= {COPIES{res_ready & rst_n}};
     loader_rst_q  <= ~rst_n;
     status_rst_q  <= ~rst_n;
     status_hold_q <= {status_hold_q[0], status_rst_q};

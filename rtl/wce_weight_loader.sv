@@ -8,6 +8,7 @@ module wce_weight_loader #(
 ) (
   input  logic                    clk,
   input  logic                    core_rst,
+  input  logic                    reset_request,
   input  logic                    load_start,
   input  logic [7:0]              load_channels_m1,
   input  logic [63:0]             wgt_data,
@@ -43,9 +44,10 @@ module wce_weight_loader #(
   assign take_final = take_high & (take_output == LAST_OUTPUT) & (take_channel == channels_m1);
 
   // Ready drops one cycle after the last beat is taken, which is in time
-  // because at most one beat is taken per cycle.
+  // because at most one beat is taken per cycle. It also drops at the edge
+  // that samples the reset pin, so no beat is taken in the first reset cycle.
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (core_rst || reset_request) begin
       wgt_ready <= 1'b0;
     end else if (load_start) begin
       wgt_ready <= 1'b1;
