@@ -65,7 +65,8 @@
    "+test=resets",
    "+test=axi",
    "+test=toggle"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/wce_model.py",
