@@ -74,6 +74,8 @@ module wce_tb;
   logic         ctl_clk     = 1'b0;
   logic         rst_n       = 1'b0;
   logic         ctl_rst_n   = 1'b0;
+  logic         rst_n_request     = 1'b0;
+  logic         ctl_rst_n_request = 1'b0;
 
   logic [127:0] act_data    = '0;
   logic         act_valid   = 1'b0;
@@ -229,6 +231,14 @@ module wce_tb;
   bit core_low_before = 1'b1;
   bit ctl_low_before  = 1'b1;
   bit outputs_known   = 1'b0;
+
+  // Reset inputs change at falling edges of clk from this module-level block.
+  // Written from a waiting task, the simulator did not always pass the new
+  // level through the design's combinational logic before the next edge.
+  always @(negedge clk) begin
+    rst_n     = rst_n_request;
+    ctl_rst_n = ctl_rst_n_request;
+  end
 
   always @(posedge clk) begin : core_reset_checker
     if (core_low_before) begin
@@ -743,14 +753,14 @@ module wce_tb;
     static task drive_core_reset(input bit level, output int edge_number);
       @(posedge ctl_clk);
       edge_number = edge_count;
+      rst_n_request = level;
       @(negedge clk);
-      rst_n = level;
     endtask
 
     static task drive_control_reset(input bit level);
       @(posedge ctl_clk);
+      ctl_rst_n_request = level;
       @(negedge clk);
-      ctl_rst_n = level;
     endtask
 
     // =========================================================================
@@ -1687,9 +1697,9 @@ module wce_tb;
 
     static task power_up_reset();
       repeat (8) @(posedge ctl_clk);
+      rst_n_request     = 1'b1;
+      ctl_rst_n_request = 1'b1;
       @(negedge clk);
-      rst_n     = 1'b1;
-      ctl_rst_n = 1'b1;
       repeat (4) @(posedge ctl_clk);
       outputs_known = 1'b1;
     endtask
