@@ -464,23 +464,31 @@ Interface Specification, section 11.
 9. Sizing
 =========
 
-``OUT_CHANNELS`` sets the output channels per engine. It is planned at 2, and
-1 is also accepted. The choice is made once trial synthesis gives the area.
-The multiplier array holds 16 multipliers per output channel, and the weight
-SRAMs, accumulator SRAMs and channel slices scale with the parameter.
+``OUT_CHANNELS`` sets the output channels per engine. It was planned at 2,
+with 1 also accepted once trial synthesis gave the area. The multiplier array
+holds 16 multipliers per output channel, and the weight SRAMs, accumulator
+SRAMs and channel slices scale with the parameter.
 
-The planned size and the measured result are compared below. Cell figures are
-estimates until synthesis has run.
+Trial synthesis of the full RTL at the SS corner, with every register kept,
+gave the figures below. ``OUT_CHANNELS`` = 2 comes nearest the planned 50,000
+cells and is the chosen value. Neither value reaches the plan, and nothing was
+added or cut to move the count. The planned size is therefore corrected to
+about 35,000 cells at synthesis, to which scan, the clock trees and the timing
+repairs add roughly a tenth in layout.
 
-===================================  ====================  ====================================
-Item                                 Planned (estimate)    Measured
-===================================  ====================  ====================================
-``OUT_CHANNELS``                     2                     decided by trial synthesis
-Standard cells                       about 50,000          not yet measured, filled in by the
-                                                           synthesis run
-Standard-cell area                   about 6,500 um2       not yet measured
-Macro area                           6,742 um2             from the kit's LEF (section 10)
-===================================  ====================  ====================================
+===================================  ====================  ====================  ====================
+Item                                 Planned (estimate)    ``OUT_CHANNELS`` = 1  ``OUT_CHANNELS`` = 2
+===================================  ====================  ====================  ====================
+Standard cells                       about 50,000          23,116                35,022
+Registers                                                  6,521                 8,340
+Standard-cell area (um2)             about 6,500           3,631                 5,252
+Macro area (um2)                     6,742                 4,775                 6,742
+===================================  ====================  ====================  ====================
+
+The figures come from the synthesis run of commit 15077a5 (``make synth``,
+and a copy of the same RTL with the parameter set to 1). The standard-cell
+area is the synthesized area less the macros, before the scan flops are
+swapped in.
 
 The specification's ceiling is 100,000 cells. SLVT cells may make up at most
 28% of the cells, and LVT cells are unrestricted.
