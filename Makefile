@@ -67,3 +67,21 @@ ci-flow: synth floorplan place check-placed check-floorplan
 
 early: $(PNR_DIR)/2_place.odb
 	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/2_place.def
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# The function checks of the sign-off command, the flow through placement with
+# its checks, equivalence of the placed netlist and the early sign-off run on
+# the placed database.
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+.PHONY: ci model-test signoff-function
+
+model-test:
+	python3 -m unittest model.test_model
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_function
+
+ci: model-test signoff-function ci-flow equiv early
