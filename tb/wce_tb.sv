@@ -1498,6 +1498,181 @@ module wce_tb;
       $display("  register map, lanes, refused addresses and read-before-write order checked");
     endtask
 
+    // A half of a write held in the slave must not act alone or with a half
+    // of another write.
+    static task split_write_checks();
+      logic [31:0] contents [7];
+      logic [31:0] data;
+      logic [7:0]  address;
+      logic [7:0]  other;
+      int          neighbour;
+
+      for (int index = 2; index <= 6; index++) begin
+        contents[index] = 32'h0;
+      end
+
+      // W ahead of AW
+      for (int index = 2; index <= 6; index++) begin
+        address   = 8'(4 * index);
+        neighbour = index == 6 ? 2 : index + 1;
+        other     = 8'(4 * neighbour);
+        contents[index] = 32'h0101_0101 * index & regmap_mem[index];
+        write_expect(address, contents[index], OKAY, "value before a write with W first");
+        data = ~contents[index];
+        axi_write(other, data, 4'hF, 3, 0, 0);
+        check_write("write with W first", OKAY);
+        contents[neighbour] = data & regmap_mem[neighbour];
+        read_expect(address, contents[index], OKAY, "register beside a write with W first");
+        read_expect(other, contents[neighbour], OKAY, "register after a write with W first");
+      end
+
+      // AW ahead of a one-lane W
+      for (int index = 2; index <= 6; index++) begin
+        address   = 8'(4 * index);
+        neighbour = index == 6 ? 2 : index + 1;
+        other     = 8'(4 * neighbour);
+        data      = ~contents[index];
+        write_expect(other, data, OKAY, "complement before a write with AW first");
+        contents[neighbour] = data & regmap_mem[neighbour];
+        axi_write(address, 32'h0, 4'b0001, 0, 3, 0);
+        check_write("write of lane 0 with AW first", OKAY);
+        contents[index] = contents[index] & 32'hFFFF_FF00;
+        read_expect(address, contents[index], OKAY, "register after a write of lane 0 with AW first");
+      end
+
+      for (int index = 2; index <= 6; index++) begin
+        write_expect(8'(4 * index), 32'h0, OKAY, "register cleared");
+      end
+      $display("  writes with the address or the data held back checked");
+    endtask
+
+    // The agent has one access in flight, so this sequence drives the pins
+    // itself. A second read is offered while the first response is held, and
+    // a write of the second read's register follows it. The second read was
+    // accepted before the write took effect, so it returns the old value.
+    static task queued_read_checks();
+      logic [31:0] expected [2];
+      logic [31:0] new_value;
+      logic [33:0] response [2];
+      logic [1:0]  b_response;
+      int          responses;
+      int          waited;
+      bit          accepted;
+      bit          behind;
+      bit          ar_done;
+      bit          aw_done;
+      bit          w_done;
+      bit          b_done;
+
+      expected[0] = 32'h3C5A_96E1;
+      expected[1] = 32'hC3A5_691E;
+      new_value   = 32'h0F1E_2D3C;
+      write_expect(BIAS0, expected[0], OKAY, "BIAS0 before queued reads");
+      write_expect(BIAS1, expected[1], OKAY, "BIAS1 before queued reads");
+
+      // first read, its response held
+      @(negedge clk);
+      axi_araddr  = BIAS0;
+      axi_arvalid = 1'b1;
+      axi_rready  = 1'b0;
+      accepted    = 1'b0;
+      waited      = 0;
+      while (!accepted && waited < AXI_TIMEOUT) begin
+        @(posedge ctl_clk);
+        accepted = axi_arready === 1'b1;
+        waited++;
+      end
+      @(negedge clk);
+      axi_arvalid = 1'b0;
+      waited = 0;
+      while (axi_rvalid !== 1'b1 && waited < AXI_TIMEOUT) begin
+        @(posedge ctl_clk);
+        waited++;
+      end
+      if (!accepted || axi_rvalid !== 1'b1)
+        fail("queued reads: the first read got no response");
+
+      // second read while the first response waits
+      @(negedge clk);
+      axi_araddr  = BIAS1;
+      axi_arvalid = 1'b1;
+      behind      = 1'b0;
+      waited      = 0;
+      while (!behind && waited < 8) begin
+        @(posedge ctl_clk);
+        behind = axi_arready === 1'b1;
+        waited++;
+      end
+
+      // write of the queued register
+      @(negedge clk);
+      ar_done = behind;
+      aw_done = !behind;
+      w_done  = !behind;
+      b_done  = !behind;
+      axi_arvalid = !ar_done;
+      if (behind) begin
+        axi_awaddr  = BIAS1;
+        axi_wdata   = new_value;
+        axi_wstrb   = 4'hF;
+        axi_awvalid = 1'b1;
+        axi_wvalid  = 1'b1;
+        axi_bready  = 1'b1;
+      end
+
+      // responses, the first held four more cycles
+      responses = 0;
+      waited    = 0;
+      while ((responses < 2 || !b_done) && waited < AXI_TIMEOUT) begin
+        @(posedge ctl_clk);
+        waited++;
+        if (axi_rready && axi_rvalid === 1'b1) begin
+          if (responses < 2)
+            response[responses] = {axi_rresp, axi_rdata};
+          responses++;
+        end
+        if (axi_bready && axi_bvalid === 1'b1 && aw_done && w_done) begin
+          b_response = axi_bresp;
+          b_done     = 1'b1;
+        end
+        if (axi_awvalid && axi_awready === 1'b1)
+          aw_done = 1'b1;
+        if (axi_wvalid && axi_wready === 1'b1)
+          w_done = 1'b1;
+        if (axi_arvalid && axi_arready === 1'b1)
+          ar_done = 1'b1;
+        @(negedge clk);
+        axi_arvalid = !ar_done;
+        axi_awvalid = !aw_done;
+        axi_wvalid  = !w_done;
+        axi_rready  = waited >= 4;
+      end
+      @(negedge clk);
+      axi_arvalid = 1'b0;
+      axi_awvalid = 1'b0;
+      axi_wvalid  = 1'b0;
+      axi_bready  = 1'b0;
+      axi_rready  = 1'b0;
+
+      if (responses != 2)
+        fail($sformatf("queued reads: %0d read responses, expected 2", responses));
+      for (int index = 0; index < responses && index < 2; index++) begin
+        if (response[index] !== {OKAY, expected[index]})
+          fail($sformatf("queued reads: response %0d is 0x%08h with %b, expected 0x%08h with OKAY",
+                         index, response[index][31:0], response[index][33:32], expected[index]));
+      end
+      if (behind) begin
+        if (!b_done || b_response !== OKAY)
+          fail("queued reads: the write behind the second read got no OKAY response");
+        read_expect(BIAS1, new_value, OKAY, "BIAS1 after the write behind a queued read");
+        $display("  read accepted behind a held response, then a write of its register, checked");
+      end else begin
+        $display("  second read held back until the first response was taken, checked");
+      end
+      write_expect(BIAS0, 32'h0, OKAY, "BIAS0 cleared");
+      write_expect(BIAS1, 32'h0, OKAY, "BIAS1 cleared");
+    endtask
+
     static task size_checks();
       int count;
       int reset_edge;
@@ -1685,6 +1860,8 @@ module wce_tb;
     static task test_axi();
       register_checks();
       same_cycle_checks();
+      split_write_checks();
+      queued_read_checks();
       size_checks();
       command_checks();
       sticky_race(LAYER_DONE);
