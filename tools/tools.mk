@@ -3,10 +3,12 @@
 # Synthesis and layout tool commands for the Makefile
 # ==============================================================================
 
-GATESYN ?= gatesyn
-LAYPNR  ?= laypnr
-POPPY   ?= poppy
-EQCHECK ?= eqcheck
+GATESYN  ?= gatesyn
+LAYPNR   ?= laypnr
+POPPY    ?= poppy
+EQCHECK  ?= eqcheck
+KLAYOUT  ?= klayout
+OPENROAD ?= openroad
 
 SYNTH_THREADS ?= 4
 PNR_THREADS   ?= 4
@@ -35,6 +37,30 @@ $(PNR_DIR)/1_floorplan.odb: $(call stamps,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) 
 
 $(PNR_DIR)/2_place.odb: $(call stamps,$(PNR_DIR)/1_floorplan.odb $(PLACE_SCRIPTS) $(FUNC_SDC))
 	$(PNR_ENV) $(LAYPNR) -exit flow/place.tcl 2>&1 | tee $(PNR_DIR)/2_place.log
+
+# From the clock tree on, each stage times both modes at both corners.
+LAYOUT_ENV = $(PNR_ENV) SHIFT_SDC=$(SHIFT_SDC)
+
+$(PNR_DIR)/3_cts.odb: $(call stamps,$(PNR_DIR)/2_place.odb $(CTS_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+	$(LAYOUT_ENV) $(LAYPNR) -exit flow/cts.tcl 2>&1 | tee $(PNR_DIR)/3_cts.log
+
+$(PNR_DIR)/4_global.odb: $(call stamps,$(PNR_DIR)/3_cts.odb $(GLOBAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+	$(LAYOUT_ENV) $(LAYPNR) -exit flow/global_route.tcl 2>&1 | tee $(PNR_DIR)/4_global.log
+
+$(PNR_DIR)/5_route.odb: $(call stamps,$(PNR_DIR)/4_global.odb $(ROUTE_SCRIPTS))
+	$(LAYOUT_ENV) $(LAYPNR) -exit flow/route.tcl 2>&1 | tee $(PNR_DIR)/5_route.log
+
+$(PNR_DIR)/6_final.odb: $(call stamps,$(PNR_DIR)/5_route.odb $(FINAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+	$(LAYOUT_ENV) $(LAYPNR) -exit flow/finish.tcl 2>&1 | tee $(PNR_DIR)/6_final.log
+
+# The cells' layouts are merged in from the kit. The picture is drawn from the
+# DEF, since the layout tool writes no picture of its own.
+$(PNR_DIR)/6_final.gds: $(call stamps,$(PNR_DIR)/6_final.odb flow/stream.py)
+	KIT_DIR=$(KIT_DIR) PNR_DIR=$(PNR_DIR) $(KLAYOUT) -zz -r flow/stream.py 2>&1 | tee $(PNR_DIR)/6_stream.log
+
+$(PNR_DIR)/electra_wce.png: $(call stamps,$(PNR_DIR)/6_final.odb flow/picture.tcl)
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PNR_DIR=$(PNR_DIR) \
+	$(OPENROAD) -exit flow/picture.tcl 2>&1 | tee $(PNR_DIR)/picture.log
 
 # ------------------------------------------------------------------------------
 # Checks of the placed design
@@ -114,3 +140,117 @@ $(EQUIV_DIR)/$(TOP).yaml: tools/equiv.yaml FORCE
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL)|' \
 	    -e "s|@LIBERTY@|$(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),$(patsubst %,'%',$(strip $(EQUIV_LIBERTY))))|" \
 	    $< > $@
+
+# ==============================================================================
+# Own checks and hand-off views
+# ==============================================================================
+# The scan, SLVT and skew checks read the newest netlist or database that
+# exists. Every check fails when an input is missing, and own-checks runs
+# them all and fails if any failed.
+CHECKS_DIR    ?= $(BUILD)/checks
+HANDOFF_DIR   ?= $(BUILD)/handoff
+FINAL_DB      ?= $(PNR_DIR)/6_final.odb
+FINAL_GDS     ?= $(PNR_DIR)/6_final.gds
+FINAL_NETLIST ?= $(PNR_DIR)/6_final.v
+
+CHECK_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(PNR_DIR)/2_place.v)
+SCAN_REPORT   ?= $(PNR_DIR)/scan_chains.txt
+SKEW_DB       ?= $(firstword $(wildcard $(FINAL_DB) $(PNR_DIR)/5_route.odb $(PNR_DIR)/3_cts.odb) $(PNR_DIR)/2_place.odb)
+UTIL_DB       ?= $(PNR_DIR)/2_place.odb
+COPIES_LEF    ?= $(HANDOFF_DIR)/$(TOP).lef
+COPIES_LIBS   ?= $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
+RESET_SOURCES ?= $(RTL_SOURCES)
+SLVT_SHARE    ?= 28
+CELL_MODELS   ?= $(KIT_DIR)/verilog/stdcell
+CHECK_TIMEOUT ?= 1800
+
+MACRO_MODELS  := $(wildcard macros/*.v)
+HANDOFF_SDC   := $(CHECKS_DIR)/handoff/$(TOP)_func_without_drivers.sdc
+CHECK_ENV      = $(PNR_ENV) FLOW_DIR=flow CHECK_DIR=$(CHECKS_DIR)
+CHECK_RUN      = timeout $(CHECK_TIMEOUT)
+OWN_CHECKS    := check-scan check-reset check-vt check-util check-port-skew check-copies
+
+.PHONY: own-checks handoff $(OWN_CHECKS)
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASSED: $(OWN_CHECKS)"
+
+# Scan shift through every chain, on the netlist with the kit's cell models
+check-scan:
+	@mkdir -p $(CHECKS_DIR)/scan
+	python3 checks/scan_prepare.py --kit $(CELL_MODELS) --report $(SCAN_REPORT) \
+	    --skip $(basename $(notdir $(MACRO_MODELS))) --out $(CHECKS_DIR)/scan
+	$(CHECK_RUN) $(POPPY) sim --threads 4 -nospecify --top scan_check_tb -f $(CHECKS_DIR)/scan/lengths.f \
+	    $(CHECKS_DIR)/scan/cells.v $(MACRO_MODELS) $(CHECK_NETLIST) checks/scan_check_tb.sv \
+	    2>&1 | tee $(CHECKS_DIR)/scan/run.log
+	grep -q '^CHECK PASSED' $(CHECKS_DIR)/scan/run.log
+
+# Four-state reset check of the RTL, one run for each order of release
+check-reset:
+	@mkdir -p $(CHECKS_DIR)/reset
+	@status=0; \
+	for order in both core control; do \
+	    log=$(CHECKS_DIR)/reset/$$order.log; \
+	    echo "$(POPPY) sim reset_check_tb +order=$$order > $$log"; \
+	    $(CHECK_RUN) $(POPPY) sim --threads 4 --top reset_check_tb +order=$$order \
+	        $(RESET_SOURCES) $(MACRO_MODELS) checks/reset_check_tb.sv > $$log 2>&1 || status=1; \
+	    grep -v 'while waiting' $$log | tail -n 12 || true; \
+	    grep -q '^CHECK PASSED' $$log || status=1; \
+	done; \
+	exit $$status
+
+# SLVT share of the standard cells
+check-vt:
+	@mkdir -p $(CHECKS_DIR)
+	python3 checks/check_vt.py $(CHECK_NETLIST) --max-share $(SLVT_SHARE) 2>&1 | tee $(CHECKS_DIR)/vt.log
+
+# Utilization, outline and aspect ratio at the floorplan and after placement
+check-util:
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_ENV) CHECK_DB=$(FLOORPLAN_DB) CHECK_STAGE=floorplan $(CHECK_RUN) $(LAYPNR) -exit checks/check_util.tcl \
+	    2>&1 | tee $(CHECKS_DIR)/util.log
+	$(CHECK_ENV) CHECK_DB=$(UTIL_DB) CHECK_STAGE=placed $(CHECK_RUN) $(LAYPNR) -exit checks/check_util.tcl \
+	    2>&1 | tee -a $(CHECKS_DIR)/util.log
+	test "$$(grep -c '^CHECK PASSED' $(CHECKS_DIR)/util.log)" -eq 2
+
+# Clock arrival at the port registers, one session for each corner
+check-port-skew:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	    log=$(CHECKS_DIR)/port_skew_$$corner.log; \
+	    $(CHECK_ENV) CHECK_DB=$(SKEW_DB) CHECK_CORNER=$$corner $(CHECK_RUN) $(LAYPNR) -exit \
+	        checks/check_port_skew.tcl > $$log 2>&1 || status=1; \
+	    grep -v '^read \|^\[INFO' $$log || true; \
+	    grep -q '^CHECK PASSED' $$log || status=1; \
+	done; \
+	exit $$status
+
+# Sixteen copies of the hand-off abstract, with its timing views
+check-copies:
+	@mkdir -p $(CHECKS_DIR)/copies
+	@test -f $(COPIES_LEF) || { echo "CHECK FAILED: no $(COPIES_LEF), make handoff first"; exit 1; }
+	$(PNR_ENV) CHECK_DIR=$(CHECKS_DIR)/copies COPIES_LEF=$(COPIES_LEF) COPIES_LIBS="$(COPIES_LIBS)" \
+	    $(CHECK_RUN) $(LAYPNR) -exit checks/check_copies.tcl 2>&1 | tee $(CHECKS_DIR)/copies/run.log
+	grep -q '^CHECK PASSED' $(CHECKS_DIR)/copies/run.log
+
+# Hand-off views from the final database, one session for each corner. The
+# final netlist is written in the same session as that database.
+$(FINAL_NETLIST): $(FINAL_DB) ;
+
+handoff: $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST)
+	@mkdir -p $(HANDOFF_DIR) $(dir $(HANDOFF_SDC))
+	grep -v '^[[:space:]]*set_driving_cell' $(FUNC_SDC) > $(HANDOFF_SDC)
+	for corner in slow fast; do \
+	    $(PNR_ENV) HANDOFF_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) \
+	        HANDOFF_CORNER=$$corner $(LAYPNR) -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/$$corner.log; \
+	done
+	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(HANDOFF_DIR)/
+	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).v
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	ls -l $(HANDOFF_DIR)
