@@ -17,11 +17,16 @@ CHECK_DB      ?= $(PNR_DIR)/2_place.odb
 FLOORPLAN_DB  ?= $(PNR_DIR)/1_floorplan.odb
 STAMP_DIR     := $(BUILD)/stamps
 
-FUNC_SDC := constraints/electra_wce_func.sdc
+FUNC_SDC  := constraints/electra_wce_func.sdc
+SHIFT_SDC := constraints/electra_wce_shift.sdc
 
 FLOORPLAN_SCRIPTS := flow/libraries.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                      flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS     := flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS       := flow/scenes.tcl flow/cts.tcl
+GLOBAL_SCRIPTS    := flow/scenes.tcl flow/global_route.tcl
+ROUTE_SCRIPTS     := flow/scenes.tcl flow/route.tcl
+FINAL_SCRIPTS     := flow/scenes.tcl flow/finish.tcl
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -54,7 +59,7 @@ FORCE:
 # ------------------------------------------------------------------------------
 include tools/tools.mk
 
-.PHONY: synth floorplan place ci-flow early
+.PHONY: synth floorplan place cts global route final gds picture ci-flow early
 
 synth: $(SYNTH_NETLIST)
 
@@ -62,11 +67,23 @@ floorplan: $(PNR_DIR)/1_floorplan.odb
 
 place: $(PNR_DIR)/2_place.odb
 
+cts: $(PNR_DIR)/3_cts.odb
+
+global: $(PNR_DIR)/4_global.odb
+
+route: $(PNR_DIR)/5_route.odb
+
+final: $(PNR_DIR)/6_final.odb
+
+gds: $(PNR_DIR)/6_final.gds
+
+picture: $(PNR_DIR)/electra_wce.png
+
 # Flow through placement with the checks of the placed design, as run in CI.
 ci-flow: synth floorplan place check-placed check-floorplan
 
 early: $(PNR_DIR)/2_place.odb
-	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/2_place.def
+	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/2_place.def -j 4 --out $(BUILD)/signoff_early
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -82,6 +99,20 @@ model-test:
 	python3 -m unittest model.test_model
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff_function
 
-ci: model-test signoff-function ci-flow equiv early
+CI_STEPS := model-test signoff-function ci-flow equiv early
+
+# Each step runs in turn, and the last line counts the steps that passed and
+# failed. A failed step stops the rest, because they build on one another.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: step $$step failed"; break; \
+	    fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -79,8 +79,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/electra_wce_func.sdc",
-   "constraints/electra_wce_shift.sdc"
+   "constraints/electra_wce_func.sdc"
   ]
  },
  "goal": null,

@@ -1,0 +1,100 @@
+# ==============================================================================
+# cts.tcl
+# Clock trees, SRAM clocks and timing repair
+# ==============================================================================
+
+set results $::env(PNR_DIR)
+
+read_db $results/2_place.odb
+source [file dirname [info script]]/scenes.tcl
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+# The skew bound keeps every port register within the 30 ps of the mean
+# arrival that the port budgets count on. The sink slew limit is taken at the
+# slow corner, so that the typical corner stays well under 60 ps.
+#
+# The SRAM clock pins stay on their nets. The tree builder hangs each of them
+# on a leaf buffer of its own at the register level, within about 15 ps of
+# the registers around it. Taken off before the tree and joined to the
+# nearest register leaf after it, they lay 50 to 100 um from that leaf, and
+# hold into the SRAMs missed by up to 117 ps.
+clock_tree_synthesis \
+    -root_buf      BUFx12_ASAP7_75t_L \
+    -tree_buf      BUFx12_ASAP7_75t_L \
+    -buf_list      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -max_skew      20 \
+    -max_sink_slew 60 \
+    -no_inverters
+
+report_cts -out_file $results/3_cts_tree.rpt
+
+# ------------------------------------------------------------------------------
+# Control clock delay
+# ------------------------------------------------------------------------------
+# The control tree has a few hundred sinks and comes out far shorter than the
+# core tree. Buffers at its root bring it to the core tree's mean arrival at
+# the slow corner, so that paths between the two clocks see the same
+# insertion delay at both ends.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set core_arrival [mean_clock_arrival clk func_slow]
+
+set block  [ord::get_db_block]
+set units  [$block getDbUnitsPerMicron]
+set port   [$block findBTerm ctl_clk]
+set root   [$port getNet]
+set root_x [expr {double([[$port getBBox] xMin]) / $units}]
+set root_y [expr {double([[$port getBBox] yMax]) / $units + 2.0}]
+set control_arrival [mean_clock_arrival ctl_clk func_slow]
+while {$core_arrival - $control_arrival > 10.0} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$root getName]] \
+        -location [list $root_x $root_y] -buffer_name ctl_clk_delay -net_name ctl_clk_delay
+    estimate_parasitics -placement
+    set control_arrival [mean_clock_arrival ctl_clk func_slow]
+}
+puts [format "Clock arrival at the slow corner: clk %.1f ps, ctl_clk %.1f ps" $core_arrival $control_arrival]
+
+write_db  $results/3_1_tree.odb
+write_def $results/3_1_tree.def
+
+# ------------------------------------------------------------------------------
+# Port budgets on the built tree
+# ------------------------------------------------------------------------------
+read_modes
+estimate_parasitics -placement
+report_clock_skew
+report_scenes
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Setup first and hold after, at both corners and in both modes, with a
+# little slack kept for the routes to come.
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold  -hold_margin 10
+
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+report_design_area
+report_scenes
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $results/3_cts_paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $results/3_cts_hold.rpt
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+write_db  $results/3_cts.odb
+write_def $results/3_cts.def

@@ -1,0 +1,53 @@
+# ==============================================================================
+# finish.tcl
+# Fill, final database, netlist, parasitics and reports
+# ==============================================================================
+
+set kit     $::env(KIT_DIR)
+set results $::env(PNR_DIR)
+
+read_db $results/5_route.odb
+set ::clock_tree_built 1
+source [file dirname [info script]]/scenes.tcl
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+# Plain fillers only, of both flavours, so that each gap takes the implant of
+# its neighbours. The decap cells carry M1 shapes that could come too close
+# to the routed wires.
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Final database and netlist
+# ------------------------------------------------------------------------------
+# Both are written before extraction, which drops the router's patches.
+write_db      $results/6_final.odb
+write_def     $results/6_final.def
+write_verilog -remove_cells $fillers $results/6_final.v
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+# The kit has one set of extraction rules, which serves both corners.
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $results/6_final.spef
+read_spef  $results/6_final.spef
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+report_design_area
+report_scenes
+
+foreach scene $scenes {
+    report_clock_skew -scenes $scene
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $results/6_final_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $results/6_final_hold.rpt
