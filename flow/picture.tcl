@@ -18,10 +18,14 @@ read_def $results/6_final.def
 # ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
-# The supply mesh on M8 and M9 would hide the macros and the signal routes.
-save_image -width 600 \
-    -display_option {Layers/M8 false} \
-    -display_option {Layers/V8 false} \
-    -display_option {Layers/M9 false} \
+# Only M1 to M3 are drawn, so that the macros and the cell rows show through
+# the signal routes and the supply mesh above them.
+set hidden {M4 M5 M6 M7 M8 M9 V3 V4 V5 V6 V7 V8}
+set options {}
+foreach layer $hidden {
+    lappend options -display_option [list Layers/$layer false]
+}
+
+save_image -width 400 {*}$options \
     -display_option {Misc/Instances/Names false} \
     [file normalize $results/electra_wce.png]

@@ -227,9 +227,12 @@ module wce_tb;
 
   // A domain is in reset in every cycle after an edge at which its reset
   // input is sampled low. At an edge the checker sees the cycle just ended,
-  // so it looks at the reset input as it was one cycle before that.
-  bit core_low_before = 1'b1;
-  bit ctl_low_before  = 1'b1;
+  // so it looks at the reset input as it was one cycle before that. Nothing
+  // is judged before the first such edge, because the registers power up
+  // in any state.
+  bit core_low_before = 1'b0;
+  bit ctl_low_before  = 1'b0;
+  bit core_reset_seen = 1'b0;
   bit outputs_known   = 1'b0;
 
   // Reset inputs change at falling edges of clk from this module-level block.
@@ -249,6 +252,8 @@ module wce_tb;
       if (res_valid === 1'b1)
         fail("res_valid high while the core is in reset");
     end
+    if (core_low_before)
+      core_reset_seen = 1'b1;
     core_low_before = !rst_n;
     if (outputs_known && $isunknown({act_ready, wgt_ready, res_valid}))
       fail("core stream control output unknown");
@@ -317,9 +322,9 @@ module wce_tb;
     if (axi_arvalid && axi_arready === 1'b1)
       ar_taken++;
 
-    b_pending = axi_bvalid === 1'b1 && !axi_bready;
+    b_pending = ctl_rst_n && axi_bvalid === 1'b1 && !axi_bready;
     b_held    = axi_bresp;
-    r_pending = axi_rvalid === 1'b1 && !axi_rready;
+    r_pending = ctl_rst_n && axi_rvalid === 1'b1 && !axi_rready;
     r_held    = {axi_rresp, axi_rdata};
   end
 
@@ -563,7 +568,7 @@ module wce_tb;
       exp_index = 0;
     end
 
-    if (res_valid === 1'b1) begin
+    if (res_valid === 1'b1 && core_reset_seen) begin
       if (!ready_before)
         fail("res_valid high in a cycle after res_ready was low");
       if (exp_index >= exp_count)
@@ -1677,6 +1682,8 @@ module wce_tb;
       int count;
       int reset_edge;
 
+      for (int index = 0; index < 4 * SIZE_DEPTH; index++)
+        size_mem[index] = '0;
       $readmemh("tests/cases/sizes.hex", size_mem);
       count = 0;
       while (count < SIZE_DEPTH && size_mem[4 * count + 1] !== 32'h0
