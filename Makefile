@@ -17,6 +17,8 @@ CHECK_DB      ?= $(PNR_DIR)/2_place.odb
 FLOORPLAN_DB  ?= $(PNR_DIR)/1_floorplan.odb
 STAMP_DIR     := $(BUILD)/stamps
 
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
 FUNC_SDC  := constraints/electra_wce_func.sdc
 SHIFT_SDC := constraints/electra_wce_shift.sdc
 
@@ -86,13 +88,28 @@ early: $(PNR_DIR)/2_place.odb
 	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/2_place.def -j 4 --out $(BUILD)/signoff_early
 
 # ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# Every stage to the GDS and the hand-off views, then the whole sign-off run
+# and the project's own checks. The sign-off verdict is judged first, and the
+# own checks run even when it fails, so that both results are reported.
+.PHONY: signoff signoff-run
+
+signoff-run: gds picture handoff
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(TOP)
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 # The function checks of the sign-off command, the flow through placement with
 # its checks, equivalence of the placed netlist and the early sign-off run on
 # the placed database.
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-
 .PHONY: ci model-test signoff-function
 
 model-test:

@@ -512,22 +512,31 @@ Total                                      10     6,742
 =======================  ================  =====  ===============
 
 The core is sized for 53% starting utilization, counting standard cells and
-macros, as derived below. The figures are the planning estimate, and the
-outline is fixed at RTL freeze from the synthesized area.
+macros. The RTL is frozen at its last change, commit 6dc8a53, because the
+whole sign-off runs on it called for no further RTL change. The outline below
+is derived from the synthesis of that RTL, in which each flop is counted at
+the area of its scan twin (run 3 of the run table). The planning estimate of 6,500 um2 of
+standard cells gave a core of about 130 by 195 um.
 
-==================================  ==================================
+==================================  ==========================================
 Step                                Value
-==================================  ==================================
-Standard cells (estimate)           6,500 um2
-Macros                              6,742 um2
-Core at 53%                         (6,500 + 6,742) / 0.53 = 24,985 um2
+==================================  ==========================================
+Standard cells, scan flops          5,994.1 um2
+Macros                              6,741.5 um2
+Core at 53%                         (5,994.1 + 6,741.5) / 0.53 = 24,030 um2
 Aspect ratio                        1.5 to 1, long sides west and east
-Core                                about 130 um wide by 195 um tall
-==================================  ==================================
+Core, on the site and row grid      126.576 x 190.080 um (24,060 um2)
+Die, with the pin margin            128.736 x 192.240 um (24,748 um2)
+==================================  ==========================================
 
-The bank column is 4 x 42.0 = 168 um tall on the 195 um west edge, each
+The die margin is 20 sites (1.08 um) on the west and east and four rows
+(1.08 um) on the north and south, for the pins outside the rows. After the
+freeze an RTL change needs a reason from a report, a review finding or a
+failing test, written in its commit.
+
+The bank column is 4 x 42.0 = 168 um tall on the 190 um west edge, each
 accumulator pair is 67.2 um tall, and each weight SRAM of 84.0 um fits in its
-97.5 um half.
+95.0 um half.
 
 10.2 Floorplan
 --------------
@@ -542,9 +551,10 @@ Region           Contents
 West edge        The four phase banks in one column, mirrored so that their pins face
                  east.
 West middle      Activation input registers, scatter, input window and input transform.
-North half       Channel 0 slice: weight SRAM 0 against the north edge with its pins
-                 toward the slot registers, weight transform, 16 slots and multipliers,
-                 merge and inverse transform.
+North half       Channel 0 slice: weight SRAM 0 against the north edge, upright in a
+                 middle column with its pins facing west toward the slot registers,
+                 weight transform, 16 slots and multipliers, merge and inverse
+                 transform.
 South half       Channel 1 slice, mirrored, with weight SRAM 1 against the south edge.
 East edge        Channel 0 accumulator SRAMs in the north-east and channel 1 accumulator
                  SRAMs in the south-east, pins facing west, with the requantizers, the
@@ -555,7 +565,11 @@ South edge       Weight and AXI4-Lite port registers, control registers, and the
 
 Every macro has a halo and a placement blockage in the channels next to it.
 The macros are placed by script from queries, not from coordinates copied from
-a run.
+a run, and are snapped to the M4 tracks so that the router reaches every pin.
+The weight SRAMs stand upright, because a quarter-turned fakeram had no pin
+access in a trial route. The activation input registers are held in a
+placement region between the middle banks, next to their pins, which keeps
+the farthest within 30 um of its pin.
 
 The pins are placed by interface on the edges below.
 
@@ -576,9 +590,10 @@ M6 straps. A gap between the second and third banks is the fallback.
 10.3 Power, routing, clocks and scan
 ------------------------------------
 
-The power grid uses M1 and M2 rails, M5 to M7 straps and an M8 and M9 mesh,
-with the supply pins of the macro on M9. The M5 straps also connect the M4
-supply pins of the SRAMs. Signal routing uses M1 to M7 only.
+The power grid uses M1 and M2 rails, M5 to M7 straps and an M8 and M9 mesh
+at a pitch of 10.8 um, with the supply pins of the macro on M9. The M5 straps
+also connect the M4 supply pins of the SRAMs. Signal routing uses M1 to M7
+only.
 
 The static IR drop must stay within 3% of 0.63 V (18.9 mV) per rail. For the
 analysis each fakeram_256x64 is taken at 3 mW, each fakeram_256x128 at 5 mW
