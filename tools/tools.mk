@@ -11,7 +11,7 @@ KLAYOUT  ?= klayout
 OPENROAD ?= openroad
 
 SYNTH_THREADS ?= 4
-PNR_THREADS   ?= 4
+PNR_THREADS   ?= 8
 
 # ------------------------------------------------------------------------------
 # Synthesis
