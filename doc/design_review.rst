@@ -122,7 +122,8 @@ and the test or run that covers it. Testbench runs are named by their
      - medium
      - The multiplier has a stage of its own, with the transformed tile and
        the weights registered at the slots (Specification, section 4.2).
-     - The placed timing run at SS, with scan and clock gates inserted.
+     - The placed timing run at SS, with scan and clock gates inserted
+       (run 2, +38.5 ps), and the sign-off slack check (run 5, +71.5 ps).
    * - R10
      - Paths between ``clk`` and ``ctl_clk`` were signed off with no
        allowance for skew between the two clock pins. A ``ctl_clk`` arriving
@@ -134,4 +135,6 @@ and the test or run that covers it. Testbench runs are named by their
        setup and hold uncertainty between the two clocks at both corners in
        the constraints, and the integrator must keep the skew within it
        (Specification, sections 12 and 13).
-     - The timing runs of the ``func`` mode at the slow and the fast corner.
+     - The timing runs of the ``func`` mode at the slow and the fast corner
+       (run 5: setup +71.5 ps at SS and hold +3.0 ps at FF with the
+       allowance in).
