@@ -473,8 +473,9 @@ Trial synthesis of the full RTL at the SS corner, with every register kept,
 gave the figures below. ``OUT_CHANNELS`` = 2 comes nearest the planned 50,000
 cells and is the chosen value. Neither value reaches the plan, and nothing was
 added or cut to move the count. The planned size is therefore corrected to
-about 35,000 cells at synthesis, to which scan, the clock trees and the timing
-repairs add roughly a tenth in layout.
+about 35,000 cells at synthesis. The clock trees and the timing repairs add
+about 30% in layout: the routed design of run 5 holds 45,176 cells, of which
+7,187 are hold buffers and 811 clock buffers.
 
 ===================================  ====================  ====================  ====================
 Item                                 Planned (estimate)    ``OUT_CHANNELS`` = 1  ``OUT_CHANNELS`` = 2

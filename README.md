@@ -75,6 +75,11 @@ bench, mutant and coverage checks, the flow through placement with its
 checks, equivalence checking of the placed netlist against the RTL, and the
 early sign-off run on the placed database. `make signoff` rebuilds every
 stage to GDS and runs the whole sign-off and the project's own checks.
+`make handoff` writes the views for the integrator into `build/handoff`: GDS,
+LEF abstract, Liberty at the slow and fast corners (each written in a session
+of its own), the netlist, SPEF and the SDC of both modes. Integration rules,
+among them the 20 ps limit on the skew between the `clk` and `ctl_clk` pins,
+are in section 13 of the specification and in the interface specification.
 
 The project needs the installed `signoff` command, whose verdict alone is the
 sign-off, and the synthesis, layout, simulation and equivalence tools listed
@@ -90,7 +95,7 @@ with their versions in `tools/README.rst`, with the ASAP7 platform under
 | `model/` | Bit-exact Python reference model and its tests |
 | `tb/`, `tests/` | Self-checking testbench, vector generator and vectors |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | Floorplan, power grid, placement, scan, clock tree, routing and ECO scripts |
+| `flow/` | Floorplan, power grid, placement, scan, clock tree, routing, GDS and hand-off scripts |
 | `checks/` | The project's own checks of targets the sign-off command does not measure |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `tools/` | Tool commands, synthesis script and versions |
