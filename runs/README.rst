@@ -17,6 +17,7 @@ Run  Stage reached                Commit    Setup      TNS     Hold       Overfl
 3    routed, GDS                  1eb777e   +25.4 ps   0       +7.9 ps    0         0      6,908 um2   ``03_first_route.rst``
 4    whole sign-off               1eb777e   +25.4 ps   0       +7.9 ps    0         0      6,908 um2   ``04_first_signoff.rst``
 5    whole sign-off, PASS         59aabca   +71.5 ps   0       +3.0 ps    0         0      6,913 um2   ``05_signoff_pass.rst``
+6    clean checkout, PASS         2f183dd   +71.5 ps   0       +3.0 ps    0         0      6,913 um2   ``06_clean_checkout.rst``
 ===  ===========================  ========  =========  ======  =========  ========  =====  ==========  =================================
 
 (1) The synthesis tool's own layout estimate.
