@@ -22,7 +22,8 @@ last lines were::
     SIGNOFF PASS electra_wce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     OWN CHECKS PASSED: check-scan check-reset check-vt check-util check-port-skew check-copies
 
-The synthesized netlist and every layout database from the floorplan to the
-final DEF were byte for byte those of run 5, which a separate clean rebuild
-at the pinned eight threads had shown before. The whole command took about
+The synthesized netlist and the final DEF were byte for byte those of run 5,
+and a separate clean rebuild at the pinned eight threads had shown the same
+for the DEF of every stage. The GDS files were not compared byte for byte.
+The whole command took about
 35 minutes on a machine that was running other jobs.

@@ -45,7 +45,7 @@ and are estimates.
 ## Status
 
 The design is signed off. `make signoff` from a clean checkout of commit
-`2f183dd` (run 6) rebuilt the same layout byte for byte and gave SIGNOFF PASS
+`2f183dd` (run 6) rebuilt the same final DEF byte for byte and gave SIGNOFF PASS
 with 29 checks passed, record included. Run 5 gave SIGNOFF PASS, with 28 checks passed
 and frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults
 and record not applicable, and every one of the project's own checks
