@@ -58,6 +58,11 @@ while {$core_arrival - $control_arrival > 10.0} {
 }
 puts [format "Clock arrival at the slow corner: clk %.1f ps, ctl_clk %.1f ps" $core_arrival $control_arrival]
 
+# ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+source [file dirname [info script]]/scan_reorder.tcl
+
 write_db  $results/3_1_tree.odb
 write_def $results/3_1_tree.def
 
