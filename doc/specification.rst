@@ -474,8 +474,8 @@ gave the figures below. ``OUT_CHANNELS`` = 2 comes nearest the planned 50,000
 cells and is the chosen value. Neither value reaches the plan, and nothing was
 added or cut to move the count. The planned size is therefore corrected to
 about 35,000 cells at synthesis. The clock trees and the timing repairs add
-about 30% in layout: the routed design of run 5 holds 45,176 cells, of which
-7,187 are hold buffers and 811 clock buffers.
+about 20% in layout: the routed design of run 7 holds 41,983 cells, of which
+3,791 are hold buffers.
 
 ===================================  ====================  ====================  ====================
 Item                                 Planned (estimate)    ``OUT_CHANNELS`` = 1  ``OUT_CHANNELS`` = 2

@@ -18,6 +18,7 @@ Run  Stage reached                Commit    Setup      TNS     Hold       Overfl
 4    whole sign-off               1eb777e   +25.4 ps   0       +7.9 ps    0         0      6,908 um2   ``04_first_signoff.rst``
 5    whole sign-off, PASS         59aabca   +71.5 ps   0       +3.0 ps    0         0      6,913 um2   ``05_signoff_pass.rst``
 6    clean checkout, PASS         2f183dd   +71.5 ps   0       +3.0 ps    0         0      6,913 um2   ``06_clean_checkout.rst``
+7    whole sign-off, PASS         414b085   +22.2 ps   0       +7.1 ps    0         0      6,647 um2   ``07_scan_by_clock_leaf.rst``
 ===  ===========================  ========  =========  ======  =========  ========  =====  ==========  =================================
 
 (1) The synthesis tool's own layout estimate.

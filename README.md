@@ -15,42 +15,43 @@ and every port, register and protocol is given in `doc/interface.rst`.
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure. Every figure comes from run 5 of `runs/README.rst`, the whole sign-off
-run and the project's own checks on the layout built from commit `59aabca`.
+figure. Every figure comes from run 7 of `runs/README.rst`, the whole sign-off
+run and the project's own checks on the layout built from commit `414b085`.
 Slack, power and drop that involve the SRAMs rest on their typical-only views
 and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, SS 0.63 V 100 C | 1.0 GHz, uncertainty 30 ps setup, 8 ps hold, 5% OCV | setup +71.5 ps (func, SS), hold +3.0 ps (func, FF) | 5 |
-| Control clock `ctl_clk` | 500 MHz, synchronous, timed with `clk` | met in the same run, with 20 ps of allowed pin skew between the clocks | 5 |
-| Scan shift mode | 100 MHz | setup +4.6 ns, hold +3.0 ps | 5 |
-| Port budgets | act 650, wgt 450, res 500, AXI 900 ps in and out | constrained as specified, all met (sdc, constrained, slack pass) | 5 |
-| Port-register clock skew | within 30 ps (sign-off), 50 ps of the interface mean (plan) | 15.3 ps; largest offset 8.9 ps | 5 |
-| Clock slew at registers, TT | at most 60 ps | 23.7 ps | 5 |
-| Stride-1 throughput, unstalled, 64 wide | at most 1.05 cycles per tile | 1.020 | 5 |
-| Stride-2 throughput, unstalled, 64 wide | at most 2.10 cycles per tile | 2.032 | 5 |
-| Bit-exact results, random starvation and backpressure | no beat lost, repeated or wrong | 7 of 7 runs on RTL, 14 of 14 on the netlists | 5 |
-| Static IR drop | at most 3% per rail | 1.80% on the worst rail (estimate) | 5 |
-| SLVT share | at most 28% of cells | 4.5% | 5 |
-| Starting utilization | 53% | 53.4% at the floorplan | 5 |
-| Outline | about 1.5 to 1, long sides west and east | die 128.736 x 192.240 um, core aspect 1.502 | 5 |
-| Routing layers | signals M1 to M7, M8 and M9 power | as specified, 0 router violations, 0 overflow | 5 |
-| DRC and LVS | no class of error beyond a stock block's | 0 judged markers, LVS clean | 5 |
-| Size | about 50,000 cells (corrected to about 35,000 at synthesis) | 34,936 at synthesis, 45,176 placed | 5 |
-| Coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 93% and 85% | 5 |
-| Sixteen copies from the hand-off views | placeable | 16 copies legal, every pin reachable | 5 |
-| Power on the workload | | 98.6 mW (estimate, SRAMs from typical-only views) | 5 |
+| Core clock `clk`, SS 0.63 V 100 C | 1.0 GHz, uncertainty 30 ps setup, 8 ps hold, 5% OCV | setup +22.2 ps (func, SS), hold +7.1 ps (func, FF) | 7 |
+| Control clock `ctl_clk` | 500 MHz, synchronous, timed with `clk` | met in the same run, with 20 ps of allowed pin skew between the clocks | 7 |
+| Scan shift mode | 100 MHz | setup +4.6 ns, hold +7.1 ps | 7 |
+| Port budgets | act 650, wgt 450, res 500, AXI 900 ps in and out | constrained as specified, all met (sdc, constrained, slack pass) | 7 |
+| Port-register clock skew | within 30 ps (sign-off), 50 ps of the interface mean (plan) | 15.0 ps; largest offset 7.3 ps | 7 |
+| Clock slew at registers, TT | at most 60 ps | 23.9 ps | 7 |
+| Stride-1 throughput, unstalled, 64 wide | at most 1.05 cycles per tile | 1.020 | 7 |
+| Stride-2 throughput, unstalled, 64 wide | at most 2.10 cycles per tile | 2.032 | 7 |
+| Bit-exact results, random starvation and backpressure | no beat lost, repeated or wrong | 7 of 7 runs on RTL, 14 of 14 on the netlists | 7 |
+| Static IR drop | at most 3% per rail | 1.80% on the worst rail (estimate) | 7 |
+| SLVT share | at most 28% of cells | 6.1% | 7 |
+| Starting utilization | 53% | 53.4% at the floorplan | 7 |
+| Outline | about 1.5 to 1, long sides west and east | die 128.736 x 192.240 um, core aspect 1.502 | 7 |
+| Routing layers | signals M1 to M7, M8 and M9 power | as specified, 0 router violations, 0 overflow | 7 |
+| DRC and LVS | no class of error beyond a stock block's | 0 judged markers, LVS clean | 7 |
+| Size | about 50,000 cells (corrected to about 35,000 at synthesis) | 34,936 at synthesis, 41,983 placed | 7 |
+| Coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 93% and 85% | 7 |
+| Sixteen copies from the hand-off views | placeable | 16 copies legal, every pin reachable | 7 |
+| Power on the workload | | 98.4 mW (estimate, SRAMs from typical-only views) | 7 |
 
 ## Status
 
-The design is signed off. `make signoff` from a clean checkout of commit
-`2f183dd` (run 6) rebuilt the same final DEF byte for byte and gave SIGNOFF PASS
-with 29 checks passed, record included. Run 5 gave SIGNOFF PASS, with 28 checks passed
-and frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults
-and record not applicable, and every one of the project's own checks
-(`make own-checks`: scan shift through all eight chains, four-state reset,
-SLVT share, utilization and outline, port skew, sixteen copies) passed. The
+The design is signed off. Run 7 gave SIGNOFF PASS with 28 checks passed, and
+frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults and
+record (written by that run) not applicable. Every one of the project's own
+checks (`make own-checks`: scan shift through all eight chains, four-state
+reset, SLVT share, utilization and outline, port skew, sixteen copies) passed
+on the same layout. Before the scan chains were ordered by clock leaf, `make
+signoff` from a clean checkout of commit `2f183dd` (run 6) rebuilt the final
+DEF byte for byte and gave SIGNOFF PASS with 29 checks, record included. The
 RTL is frozen at commit `6dc8a53`, and the outline is derived from it in
 section 10.1 of the specification. The macro has one level, so flat timing
 across a hierarchy does not apply. No item is pending, so there is no
@@ -58,13 +59,17 @@ across a hierarchy does not apply. No item is pending, so there is no
 
 Open points, none of which fails a check:
 
-- Hold into the weight SRAM's write data has 3.0 ps at FF, against the
-  macro's typical-only hold time.
-- 3,756 hold buffers sit on scan links whose flops hang on different clock
-  leaves. Ordering the chains by clock leaf after the tree would remove most
-  of them.
+- The worst setup path, accumulator read data through the adder into the
+  same register file's write data, has 22.2 ps at SS, and the worst hold
+  path, into the weight SRAM's write data, 7.1 ps at FF. Both rest on the
+  macros' typical-only views.
+- `make signoff` from a clean checkout has not been repeated since the scan
+  order changed. The layout of run 7 was built twice, in two build folders,
+  with the same final DEF.
 - Power and drop rest on estimated SRAM figures, and the activity leaves out
   glitches.
+- No ECO stage exists, because the routed layout passed every check and
+  left nothing to mend on the routed database.
 
 ## Building and testing
 
