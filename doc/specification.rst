@@ -605,7 +605,10 @@ pins and balanced to a common insertion delay. The clock at every port
 register is within 50 ps of the mean arrival of its interface.
 
 Scan replaces every flop. Chain 0 holds the control domain, and chains 1 to 7
-hold the core domain, stitched by location. No chain crosses between the two
+hold the core domain in lengths of 1,161 or 1,162 flops. The chains are
+stitched by location after placement and restitched after the clock tree, with
+the flops of one clock leaf kept together, so that few scan links cross
+between leaves and need hold buffers. No chain crosses between the two
 clocks.
 
 11. Timing budgets
