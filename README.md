@@ -7,8 +7,9 @@ convolution layer on symmetric INT8 data with 32-bit accumulation: F(2x2,3x3)
 tiles at stride 1, and a four-phase split into two multiplier passes at
 stride 2, bit-exact against direct convolution. Ten SRAMs hold the phase
 banks, the kernels and the partial sums, and 32 signed 10x12 multipliers do
-the transform-domain products. The specification is `doc/specification.rst`,
-and every port, register and protocol is given in `doc/interface.rst`.
+the transform-domain products. The Electra-WCE Specification and the
+Electra-WCE Interface Specification, both in `doc/`, give the function and
+every port, register and protocol.
 
 ![Placed layout](runs/electra_wce.png)
 
@@ -53,7 +54,7 @@ on the same layout. Before the scan chains were ordered by clock leaf, `make
 signoff` from a clean checkout of commit `2f183dd` (run 6) rebuilt the final
 DEF byte for byte and gave SIGNOFF PASS with 29 checks, record included. The
 RTL is frozen at commit `6dc8a53`, and the outline is derived from it in
-section 10.1 of the specification. The macro has one level, so flat timing
+section 10.1 of the Electra-WCE Specification. The macro has one level, so flat timing
 across a hierarchy does not apply. No item is pending, so there is no
 `signoff/pending` file.
 
@@ -86,7 +87,8 @@ stage to GDS and runs the whole sign-off and the project's own checks.
 LEF abstract, Liberty at the slow and fast corners (each written in a session
 of its own), the netlist, SPEF and the SDC of both modes. Integration rules,
 among them the 20 ps limit on the skew between the `clk` and `ctl_clk` pins,
-are in section 13 of the specification and in the interface specification.
+are in section 13 of the Electra-WCE Specification and in the Electra-WCE
+Interface Specification.
 
 The project needs the installed `signoff` command, whose verdict alone is the
 sign-off, and the synthesis, layout, simulation and equivalence tools listed
