@@ -27,3 +27,12 @@ and a separate clean rebuild at the pinned eight threads had shown the same
 for the DEF of every stage. The GDS files were not compared byte for byte.
 The whole command took about
 35 minutes on a machine that was running other jobs.
+
+3. Repeat after run 7
+=====================
+
+The same command ran again in a fresh clone of commit d9c58b4, which holds the
+scan order by clock leaf of run 7, after ``make ci`` had passed there (five
+steps passed, none failed). It gave SIGNOFF PASS with 29 checks passed,
+record included against the figures of run 7, and every own check passed. The
+final DEF was byte for byte that of run 7. The command took about 40 minutes.

@@ -19,6 +19,7 @@ Run  Stage reached                Commit    Setup      TNS     Hold       Overfl
 5    whole sign-off, PASS         59aabca   +71.5 ps   0       +3.0 ps    0         0      6,913 um2   ``05_signoff_pass.rst``
 6    clean checkout, PASS         2f183dd   +71.5 ps   0       +3.0 ps    0         0      6,913 um2   ``06_clean_checkout.rst``
 7    whole sign-off, PASS         414b085   +22.2 ps   0       +7.1 ps    0         0      6,647 um2   ``07_scan_by_clock_leaf.rst``
+6b   clean checkout, PASS         d9c58b4   +22.2 ps   0       +7.1 ps    0         0      6,647 um2   ``06_clean_checkout.rst``
 ===  ===========================  ========  =========  ======  =========  ========  =====  ==========  =================================
 
 (1) The synthesis tool's own layout estimate.

@@ -50,13 +50,13 @@ frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults and
 record (written by that run) not applicable. Every one of the project's own
 checks (`make own-checks`: scan shift through all eight chains, four-state
 reset, SLVT share, utilization and outline, port skew, sixteen copies) passed
-on the same layout. Before the scan chains were ordered by clock leaf, `make
-signoff` from a clean checkout of commit `2f183dd` (run 6) rebuilt the final
-DEF byte for byte and gave SIGNOFF PASS with 29 checks, record included. The
+on the same layout. `make signoff` from a clean checkout of commit `d9c58b4`
+(run 6, repeated after run 7) rebuilt the final DEF of run 7 byte for byte and
+gave SIGNOFF PASS with 29 checks, record included, and all own checks. The
 RTL is frozen at commit `6dc8a53`, and the outline is derived from it in
-section 10.1 of the Electra-WCE Specification. The macro has one level, so flat timing
-across a hierarchy does not apply. No item is pending, so there is no
-`signoff/pending` file.
+section 10.1 of the Electra-WCE Specification. The macro has one level, so
+flat timing across a hierarchy does not apply. No item is pending, so there
+is no `signoff/pending` file.
 
 Open points, none of which fails a check:
 
@@ -64,9 +64,6 @@ Open points, none of which fails a check:
   same register file's write data, has 22.2 ps at SS, and the worst hold
   path, into the weight SRAM's write data, 7.1 ps at FF. Both rest on the
   macros' typical-only views.
-- `make signoff` from a clean checkout has not been repeated since the scan
-  order changed. The layout of run 7 was built twice, in two build folders,
-  with the same final DEF.
 - Power and drop rest on estimated SRAM figures, and the activity leaves out
   glitches.
 - No ECO stage exists, because the routed layout passed every check and
