@@ -224,7 +224,8 @@ enable (section 6). Its stages are, in order:
 4. The multiplier stage. It holds the multiplier alone, which is estimated at
    about 770 ps at SS in LVT cells.
 5. Merge and inverse transform, with the division by 4.
-6. Accumulator read-modify-write, or the bias at input channel 0.
+6. Accumulator read, with its data registered, and the add and write of the
+   partial sum, or the bias at input channel 0.
 7. Requantization and the result output register.
 
 The number of registers in stages 5 to 7, and so the latency from the head to
@@ -304,9 +305,14 @@ the pipeline is stalled. The weight and accumulator SRAMs are read only on
 advance, and their wrappers hold the read data while the port is idle.
 
 The accumulator SRAMs are two-port, and a read and a write of one address in
-the same cycle return the old word. A read of an address that is written in
-the same cycle or is still in the write pipeline is therefore served by
-forwarding, so that a band row of one tile accumulates exactly.
+the same cycle return the old word. The read is made two advance cycles ahead
+of the add and its data is registered, so the adder starts from a register
+and not from the SRAM's clock-to-output. A read of an address that is written
+in the same cycle takes the sum register's word into the read register
+instead, and a read of an address that the next tile still has to write takes
+the sum register's word at the adder. The nearer tile wins. A band row of one
+tile therefore accumulates exactly, although each of its tiles reads the
+address that the tile two slots ahead writes in the cycle of the read.
 
 6. Advance enable and stalls
 ============================

@@ -24,13 +24,20 @@ module wce_accumulator (
   logic         pipe_clk;
   logic         sum_clk;
   logic         read_enable;
+  logic         fetch_valid;
+  logic [6:0]   fetch_index;
+  logic         fetch_first;
+  logic         fetch_last;
+  logic         fetch_layer_last;
+  logic         fetch_forward;
+  logic [127:0] read_data;
+  logic [127:0] read_word;
   logic         add_valid;
   logic [6:0]   add_index;
   logic         add_first;
   logic         add_last;
   logic         add_layer_last;
   logic         add_forward;
-  logic [127:0] read_data;
   logic [31:0]  base      [4];
   logic [127:0] total;
   logic         write_enable;
@@ -55,9 +62,10 @@ module wce_accumulator (
   );
 
   // ---- Partial-sum SRAMs ---------------------------------------------------
-  // The read is made one cycle ahead of the add, while the tile is still in
-  // the inverse transform. The first input channel starts from the bias and
-  // reads nothing, and the last one writes nothing.
+  // The read is made two cycles ahead of the add and its data is registered,
+  // so the adder starts from a flop and not from the SRAM's clock-to-output.
+  // The first input channel starts from the bias and reads nothing, and the
+  // last one writes nothing.
   assign read_enable  = advance & token_valid & ~token_first;
   assign write_enable = advance & add_valid & ~add_last;
 
@@ -81,22 +89,37 @@ module wce_accumulator (
     .write_data    (total[127:64])
   );
 
-  // ---- Tile at the adder ---------------------------------------------------
-  // The tile ahead writes at the edge that makes this tile's read, and the
-  // SRAM then returns the old word. The match is found here, a cycle early,
-  // and the sum is then taken from the sum register instead.
+  // ---- Forwarding ----------------------------------------------------------
+  // Two older tiles can still hold the address being read. The tile at the
+  // adder writes at the edge of this read, and the SRAM then returns the old
+  // word, so the fetch stage takes that tile's sum from the sum register.
+  // The tile in the fetch stage writes after this read has been made, so the
+  // adder takes its sum from the sum register in the cycle after. The nearer
+  // tile wins.
   always_ff @(posedge pipe_clk) begin
     if (core_rst) begin
-      add_valid   <= 1'b0;
-      add_forward <= 1'b0;
+      fetch_valid   <= 1'b0;
+      fetch_forward <= 1'b0;
+      add_valid     <= 1'b0;
+      add_forward   <= 1'b0;
     end else begin
-      add_valid   <= token_valid;
-      add_forward <= add_valid & (add_index == token_index);
+      fetch_valid   <= token_valid;
+      fetch_forward <= add_valid & (add_index == token_index);
+      add_valid     <= fetch_valid;
+      add_forward   <= add_valid & (add_index == fetch_index);
     end
-    add_index      <= token_index;
-    add_first      <= token_first;
-    add_last       <= token_last;
-    add_layer_last <= token_layer_last;
+    fetch_index      <= token_index;
+    fetch_first      <= token_first;
+    fetch_last       <= token_last;
+    fetch_layer_last <= token_layer_last;
+    add_index        <= fetch_index;
+    add_first        <= fetch_first;
+    add_last         <= fetch_last;
+    add_layer_last   <= fetch_layer_last;
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    read_word <= fetch_forward ? sum_data : read_data;
   end
 
   // ---- Add -----------------------------------------------------------------
@@ -107,7 +130,7 @@ module wce_accumulator (
       end else if (add_forward) begin
         base[k] = sum_data[32*k +: 32];
       end else begin
-        base[k] = read_data[32*k +: 32];
+        base[k] = read_word[32*k +: 32];
       end
       total[32*k +: 32] = base[k] + 32'(signed'(result[24*k +: 24]));
     end

@@ -61,11 +61,6 @@ module wce_channel_slice #(
   logic         product_first;
   logic         product_last;
   logic         product_layer_last;
-  logic         merge_accumulate;
-  logic [6:0]   merge_index;
-  logic         merge_first;
-  logic         merge_last;
-  logic         merge_layer_last;
   logic [351:0] products;
   logic [95:0]  result;
 
@@ -126,13 +121,11 @@ module wce_channel_slice #(
       operand_accumulate <= 1'b0;
       product_valid      <= 1'b0;
       product_accumulate <= 1'b0;
-      merge_accumulate   <= 1'b0;
     end else begin
       operand_valid      <= tile_valid;
       operand_accumulate <= tile_accumulate;
       product_valid      <= operand_valid;
       product_accumulate <= operand_accumulate;
-      merge_accumulate   <= product_accumulate;
     end
     operand_pass       <= tile_pass;
     operand_index      <= tile_index;
@@ -144,10 +137,6 @@ module wce_channel_slice #(
     product_first      <= operand_first;
     product_last       <= operand_last;
     product_layer_last <= operand_layer_last;
-    merge_index        <= product_index;
-    merge_first        <= product_first;
-    merge_last         <= product_last;
-    merge_layer_last   <= product_layer_last;
   end
 
   wce_multiplier_array u_multiplier_array (
@@ -182,11 +171,11 @@ module wce_channel_slice #(
     .core_rst         (core_rst),
     .advance          (advance),
     .bias             (cfg_bias),
-    .token_valid      (merge_accumulate),
-    .token_index      (merge_index),
-    .token_first      (merge_first),
-    .token_last       (merge_last),
-    .token_layer_last (merge_layer_last),
+    .token_valid      (product_accumulate),
+    .token_index      (product_index),
+    .token_first      (product_first),
+    .token_last       (product_last),
+    .token_layer_last (product_layer_last),
     .result           (result),
     .sum_valid        (sum_valid),
     .sum_index        (sum_index),
