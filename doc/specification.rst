@@ -309,10 +309,11 @@ the same cycle return the old word. The read is made two advance cycles ahead
 of the add and its data is registered, so the adder starts from a register
 and not from the SRAM's clock-to-output. A read of an address that is written
 in the same cycle takes the sum register's word into the read register
-instead, and a read of an address that the next tile still has to write takes
-the sum register's word at the adder. The nearer tile wins. A band row of one
-tile therefore accumulates exactly, although each of its tiles reads the
-address that the tile two slots ahead writes in the cycle of the read.
+instead. The head never issues two accumulating tiles of one address in
+adjacent slots: a one-tile band has a leading bubble at stride 1, and at
+stride 2 only pass B accumulates. A band row of one tile therefore
+accumulates exactly, although each of its tiles at stride 1 reads the address
+that the tile two slots ahead writes in the cycle of the read.
 
 6. Advance enable and stalls
 ============================

@@ -37,7 +37,6 @@ module wce_accumulator (
   logic         add_first;
   logic         add_last;
   logic         add_layer_last;
-  logic         add_forward;
   logic [31:0]  base      [4];
   logic [127:0] total;
   logic         write_enable;
@@ -89,24 +88,21 @@ module wce_accumulator (
     .write_data    (total[127:64])
   );
 
-  // ---- Forwarding ----------------------------------------------------------
-  // Two older tiles can still hold the address being read. The tile at the
-  // adder writes at the edge of this read, and the SRAM then returns the old
-  // word, so the fetch stage takes that tile's sum from the sum register.
-  // The tile in the fetch stage writes after this read has been made, so the
-  // adder takes its sum from the sum register in the cycle after. The nearer
-  // tile wins.
+  // ---- Fetch and forwarding ------------------------------------------------
+  // The tile at the adder writes at the edge of this read, and the SRAM then
+  // returns the old word, so the fetch stage takes that tile's sum from the
+  // sum register instead. The head never issues two accumulating tiles of one
+  // address in adjacent slots, so the tile in the fetch stage needs no
+  // forwarding.
   always_ff @(posedge pipe_clk) begin
     if (core_rst) begin
       fetch_valid   <= 1'b0;
       fetch_forward <= 1'b0;
       add_valid     <= 1'b0;
-      add_forward   <= 1'b0;
     end else begin
       fetch_valid   <= token_valid;
       fetch_forward <= add_valid & (add_index == token_index);
       add_valid     <= fetch_valid;
-      add_forward   <= add_valid & (add_index == fetch_index);
     end
     fetch_index      <= token_index;
     fetch_first      <= token_first;
@@ -127,8 +123,6 @@ module wce_accumulator (
     for (int k = 0; k < 4; k++) begin
       if (add_first) begin
         base[k] = bias;
-      end else if (add_forward) begin
-        base[k] = sum_data[32*k +: 32];
       end else begin
         base[k] = read_word[32*k +: 32];
       end
