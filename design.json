@@ -64,7 +64,8 @@
    "+test=shapes",
    "+test=resets",
    "+test=axi",
-   "+test=toggle"
+   "+test=toggle",
+   "+test=forward"
   ],
   "timescale": "1ns/1ps"
  },

@@ -172,10 +172,20 @@ module wce_tb;
   int    errors = 0;
   string test_name = "workload";
 
+  // beats taken by the design and result beats compared, over the whole run
+  int act_taken   = 0;
+  int wgt_taken   = 0;
+  int res_checked = 0;
+
+  function automatic void report_beats();
+    $display("BEATS act=%0d wgt=%0d res=%0d", act_taken, wgt_taken, res_checked);
+  endfunction
+
   function automatic void fail(input string message);
     errors++;
     $display("[cycle %0d] ERROR %s", edge_count, message);
     if (errors >= ERROR_LIMIT) begin
+      report_beats();
       $display("BENCH FAIL: test=%s stopped after %0d errors", test_name, errors);
       $fatal(1, "BENCH FAIL");
     end
@@ -185,6 +195,7 @@ module wce_tb;
     #1;
     #(WATCHDOG_CYCLES * period_ns);
     fail($sformatf("watchdog: test=%s still running after %0d cycles", test_name, WATCHDOG_CYCLES));
+    report_beats();
     $display("BENCH FAIL: watchdog");
     $fatal(1, "BENCH FAIL");
   end
@@ -455,7 +466,9 @@ module wce_tb;
   int act_seen       = 0;
   int act_index      = 0;
   int act_first_edge = NO_EDGE;
+  int act_last_edge  = NO_EDGE;
   int act_gap        = 0;
+  int act_hole       = 0;
 
   always @(posedge clk) begin : activation_driver
     if (act_valid && act_ready === 1'b1) begin
@@ -464,13 +477,16 @@ module wce_tb;
                        act_index, act_count));
       if (act_index == 0)
         act_first_edge = edge_count;
+      act_last_edge = edge_count;
       act_index++;
+      act_taken++;
     end
 
     if (act_generation != act_seen) begin
       act_seen = act_generation;
       act_index = 0;
       act_first_edge = NO_EDGE;
+      act_last_edge = NO_EDGE;
       act_gap = 0;
     end
 
@@ -479,6 +495,8 @@ module wce_tb;
         act_gap = 1 + next_random(act_random) % 8;
       if (act_gap > 0) begin
         act_gap--;
+        act_valid <= 1'b0;
+      end else if (act_hole > 0 && start_edge != NO_EDGE && edge_count == start_edge + act_hole) begin
         act_valid <= 1'b0;
       end else begin
         act_valid <= 1'b1;
@@ -515,6 +533,7 @@ module wce_tb;
       if (wgt_index == 0)
         wgt_first_edge = edge_count;
       wgt_index++;
+      wgt_taken++;
     end
 
     if (wgt_generation != wgt_seen) begin
@@ -553,6 +572,7 @@ module wce_tb;
   int          beat_edge [RES_DEPTH];
   ready_mode_t ready_mode     = READY_HIGH;
   int          ready_offset   = 0;
+  int          ready_length   = 1;
   int          ready_period   = 1;
   bit          ready_before   = 1'b0;
   bit          burst_high     = 1'b1;
@@ -574,10 +594,13 @@ module wce_tb;
       if (exp_index >= exp_count)
         fail($sformatf("%s: extra result beat 0x%016h after %0d expected", case_name,
                        res_data, exp_count));
-      else if (res_data !== res_mem[exp_index])
-        fail($sformatf("%s: result beat %0d (band row %0d, tile %0d) is 0x%016h, expected 0x%016h",
-                       case_name, exp_index, exp_index / case_words[TILES],
-                       exp_index % case_words[TILES], res_data, res_mem[exp_index]));
+      else begin
+        res_checked++;
+        if (res_data !== res_mem[exp_index])
+          fail($sformatf("%s: result beat %0d (band row %0d, tile %0d) is 0x%016h, expected 0x%016h",
+                         case_name, exp_index, exp_index / case_words[TILES],
+                         exp_index % case_words[TILES], res_data, res_mem[exp_index]));
+      end
       if (exp_index < RES_DEPTH)
         beat_edge[exp_index] = edge_count;
       exp_index++;
@@ -592,7 +615,8 @@ module wce_tb;
       READY_TOGGLE:
         ready_next = !res_ready;
       READY_DROP:
-        ready_next = edge_count != start_edge + ready_offset;
+        ready_next = start_edge == NO_EDGE || edge_count < start_edge + ready_offset
+                     || edge_count >= start_edge + ready_offset + ready_length;
       READY_PERIODIC:
         ready_next = start_edge == NO_EDGE || edge_count <= start_edge
                      || (edge_count - start_edge) % ready_period != ready_period - 1;
@@ -1068,6 +1092,74 @@ module wce_tb;
       note($sformatf("%4d beats bit-exact with res_ready toggling every cycle", exp_count));
       run_case("work_s2", READY_TOGGLE, 1'b0, cycles);
       note($sformatf("%4d beats bit-exact with res_ready toggling every cycle", exp_count));
+    endtask
+
+    // =========================================================================
+    // Test forward
+    // =========================================================================
+
+    // One layer with res_ready low for drop_cycles cycles from offset, or with
+    // act_valid low for one cycle at offset when drop_cycles is 0
+    static task stalled_layer(input string name, input int offset, input int drop_cycles,
+                              output int cycles);
+      arm_layer(drop_cycles > 0 ? READY_DROP : READY_HIGH, 1'b0);
+      ready_offset = offset;
+      ready_length = drop_cycles;
+      act_hole     = drop_cycles > 0 ? 0 : offset;
+      command(START, OKAY, {name, " START"});
+      finish_layer(cycles, 2);
+      act_hole     = 0;
+      ready_length = 1;
+    endtask
+
+    // The specification sets no length for a stalled layer, and a stall in
+    // the preamble was seen to end this one up to two cycles sooner, so the
+    // lengths are only counted.
+    static task stall_sweep(input string name, input int drop_cycles, input int last_offset,
+                            input int length, input string what);
+      int cycles;
+      int later;
+      int sooner;
+      int errors_before;
+      int errors_offset;
+      later  = 0;
+      sooner = 0;
+      errors_before = errors;
+      for (int offset = 1; offset <= last_offset; offset++) begin
+        errors_offset = errors;
+        stalled_layer(name, offset, drop_cycles, cycles);
+        later  += cycles > length;
+        sooner += cycles < length;
+        if (errors != errors_offset)
+          note($sformatf("%s at offset %0d failed", what, offset));
+      end
+      note($sformatf("%s at offsets 1 to %0d: %0d later, %0d sooner, %0d errors", what,
+                     last_offset, later, sooner, errors - errors_before));
+    endtask
+
+    // The offsets run to one past the length of the unstalled layer, which is
+    // measured first, and to its last activation beat for the holes.
+    static task forward_sweeps(input string name);
+      int length;
+      int stream;
+
+      load_case(name);
+      configure();
+      load_weights(1'b0);
+      arm_layer(READY_HIGH, 1'b0);
+      command(START, OKAY, {name, " START"});
+      finish_layer(length, 2);
+      stream = act_last_edge - start_edge;
+      note($sformatf("unstalled: %0d cycles, last activation beat at offset %0d", length, stream));
+
+      stall_sweep(name, 1, length + 1, length, "res_ready low 1 cycle");
+      stall_sweep(name, 2, length + 1, length, "res_ready low 2 cycles");
+      stall_sweep(name, 0, stream, length, "act_valid low 1 cycle");
+    endtask
+
+    static task test_forward();
+      forward_sweeps("forward_s1");
+      forward_sweeps("forward_s2");
     endtask
 
     // =========================================================================
@@ -1913,11 +2005,13 @@ module wce_tb;
       "resets":   bench::test_resets();
       "axi":      bench::test_axi();
       "toggle":   bench::test_toggle();
+      "forward":  bench::test_forward();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (16) @(posedge clk);
 
     $display("test=%s finished after %0d cycles", test_name, edge_count);
+    report_beats();
     if (errors != 0) begin
       $display("BENCH FAIL: test=%s, %0d errors", test_name, errors);
       $fatal(1, "BENCH FAIL");

@@ -101,6 +101,10 @@ def case_list():
             cases.append(Case(f"width_s{stride}_t{tiles}", stride, tiles, 8, 3,
                               relu=(tiles % 4 == 0)))
 
+    # one-tile band rows, each tile reading the sum that the tile before it wrote
+    cases.append(Case("forward_s1", 1, 1, 4, 2))
+    cases.append(Case("forward_s2", 2, 1, 4, 2, relu=True))
+
     for number, case in enumerate(cases):
         case.seed = 1000 + number
     return cases
