@@ -79,3 +79,9 @@ max = 1.05
 [[goal]]
 figure = "bench_s2_cycles_per_tile"
 max = 2.10
+
+# Outline at RTL freeze: 53% starting utilization of the frozen RTL's cells
+# (scan flops counted) and the ten SRAMs, at 1.5 to 1, with the pin margin
+[[goal]]
+figure = "die_area_um2"
+max = 24750
