@@ -45,6 +45,8 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$c
 # Abstract
 # ------------------------------------------------------------------------------
 # It does not depend on the corner and is written once, with the slow view.
+# Every layer that the macro uses is blocked over the whole outline, so that
+# the parent's router cannot pass through gaps between the macro's shapes.
 if {$corner eq "slow"} {
-    write_abstract_lef $views/$top.lef
+    write_abstract_lef -bloat_occupied_layers $views/$top.lef
 }
