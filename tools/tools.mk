@@ -168,7 +168,7 @@ MACRO_MODELS  := $(wildcard macros/*.v)
 HANDOFF_SDC   := $(CHECKS_DIR)/handoff/$(TOP)_func_without_drivers.sdc
 CHECK_ENV      = $(PNR_ENV) FLOW_DIR=flow CHECK_DIR=$(CHECKS_DIR)
 CHECK_RUN      = timeout $(CHECK_TIMEOUT)
-OWN_CHECKS    := check-scan check-reset check-vt check-util check-port-skew check-copies
+OWN_CHECKS    := check-scan check-reset check-vt check-util check-port-skew check-copies check-handoff-sdc
 
 .PHONY: own-checks handoff $(OWN_CHECKS)
 
@@ -239,8 +239,55 @@ check-copies:
 	    $(CHECK_RUN) $(LAYPNR) -exit checks/check_copies.tcl 2>&1 | tee $(CHECKS_DIR)/copies/run.log
 	grep -q '^CHECK PASSED' $(CHECKS_DIR)/copies/run.log
 
+# Hand-off constraints read back on the netlist and SPEF of each corner. Two
+# broken copies of one file must then fail for their own fault: one names a
+# port that does not exist, the other lacks the input delays of a port.
+SDC_CHECK_DIR  := $(CHECKS_DIR)/handoff_sdc
+SDC_CHECK_RUN   = $(CHECK_ENV) CHECK_DIR=$(SDC_CHECK_DIR) CHECK_VIEWS=$(HANDOFF_DIR) \
+                  $(CHECK_RUN) $(LAYPNR) -exit checks/check_handoff_sdc.tcl
+SDC_CHECK_LINES = grep -E '^(Constraints|Views|Clock|Objects|Ports|Worst|CHECK|Error|\[ERROR|  )' $$log || tail -n 5 $$log
+BROKEN_SDC     := $(HANDOFF_DIR)/$(TOP)_func_slow.sdc
+
+check-handoff-sdc:
+	@mkdir -p $(SDC_CHECK_DIR)
+	@status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        sdc=$(HANDOFF_DIR)/$(TOP)_$${mode}_$$corner.sdc; \
+	        log=$(SDC_CHECK_DIR)/$${mode}_$$corner.log; \
+	        echo "$(LAYPNR) checks/check_handoff_sdc.tcl $$sdc > $$log"; \
+	        CHECK_CORNER=$$corner CHECK_SDC=$$sdc $(SDC_CHECK_RUN) > $$log 2>&1 || status=1; \
+	        $(SDC_CHECK_LINES); \
+	        grep -q '^CHECK PASSED' $$log || status=1; \
+	    done; \
+	done; \
+	for fault in port delay; do \
+	    sdc=$(SDC_CHECK_DIR)/broken_$$fault.sdc; \
+	    log=$(SDC_CHECK_DIR)/broken_$$fault.log; \
+	    case $$fault in \
+	        port)  sed '/^set_case_analysis/s/{scan_en}/{scan_enable}/' $(BROKEN_SDC) > $$sdc; \
+	               expected="get_ports scan_enable matches nothing" ;; \
+	        delay) grep -v '^set_input_delay .*{wgt_valid}\]$$' $(BROKEN_SDC) > $$sdc; \
+	               expected="wgt_valid has no set_input_delay" ;; \
+	    esac; \
+	    echo "$(LAYPNR) checks/check_handoff_sdc.tcl $$sdc > $$log, must fail"; \
+	    if cmp -s $(BROKEN_SDC) $$sdc; then \
+	        echo "CHECK FAILED: $$sdc is no broken copy of $(BROKEN_SDC)"; status=1; continue; \
+	    fi; \
+	    CHECK_CORNER=slow CHECK_SDC=$$sdc $(SDC_CHECK_RUN) > $$log 2>&1 || true; \
+	    $(SDC_CHECK_LINES); \
+	    if grep -q '^CHECK PASSED' $$log || ! grep -q '^CHECK FAILED' $$log || ! grep -qF "$$expected" $$log; then \
+	        echo "CHECK FAILED: the broken copy $$sdc was not refused for its fault ($$expected)"; status=1; \
+	    else \
+	        echo "Broken copy refused as it must be: $$expected"; \
+	    fi; \
+	done; \
+	exit $$status
+
 # Hand-off views from the final database, one session for each corner. The
-# final netlist is written in the same session as that database.
+# final netlist is written in the same session as that database. The
+# stand-alone constraints take one session for each mode and corner, because
+# their port delays hold the clock latency of that corner.
 $(FINAL_NETLIST): $(FINAL_DB) ;
 
 handoff: $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST)
@@ -250,7 +297,59 @@ handoff: $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST)
 	    $(PNR_ENV) HANDOFF_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) \
 	        HANDOFF_CORNER=$$corner $(LAYPNR) -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/$$corner.log; \
 	done
-	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(HANDOFF_DIR)/
+	rm -f $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+	for corner in slow fast; do \
+	    for mode in func shift; do \
+	        $(PNR_ENV) HANDOFF_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(dir $(HANDOFF_SDC)) \
+	            HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_MODE_SDC=constraints/$(TOP)_$$mode.sdc \
+	            $(LAYPNR) -exit flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/sdc_$${mode}_$$corner.log; \
+	    done; \
+	done
 	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).v
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
 	ls -l $(HANDOFF_DIR)
+
+# ==============================================================================
+# SRAM derate study
+# ==============================================================================
+# A study, not part of the sign-off. The SRAMs' typical view is timed with
+# corner ratios of the kit's cells in place of its extra derate, one session
+# for each mode and corner. The database is only read, never rebuilt here.
+STUDY_DIR      ?= $(BUILD)/study
+STUDY_DB       ?= $(PNR_DIR)/6_final.odb
+STUDY_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
+STUDY_THREADS  ?= 4
+STUDY_ENV       = $(PNR_ENV) PNR_THREADS=$(STUDY_THREADS) STUDY_THREADS=$(STUDY_THREADS) SHIFT_SDC=$(SHIFT_SDC) \
+                  STUDY_DIR=$(STUDY_DIR) STUDY_DB=$(STUDY_DB) STUDY_SPEF_DIR=$(STUDY_SPEF_DIR)
+
+.PHONY: sram-study
+
+sram-study:
+	@mkdir -p $(STUDY_DIR)
+	rm -f $(STUDY_DIR)/sram_derates.tcl $(STUDY_DIR)/sram_derate.txt
+	python3 study/liberty_ratios.py --kit $(KIT_DIR) --out $(STUDY_DIR)/sram_derates.tcl \
+	    2>&1 | tee $(STUDY_DIR)/liberty_ratios.txt
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        $(STUDY_ENV) STUDY_MODE=$$mode STUDY_CORNER=$$corner $(LAYPNR) -exit study/sram_derate.tcl \
+	            2>&1 | tee $(STUDY_DIR)/sram_derate_$${mode}_$$corner.log; \
+	    done; \
+	done
+	cat $(foreach run,func_slow func_fast shift_slow shift_fast,$(STUDY_DIR)/sram_derate_$(run).txt) \
+	    > $(STUDY_DIR)/sram_derate.txt
+
+# ==============================================================================
+# Hold buffers by endpoint class
+# ==============================================================================
+# A record of the layout, not a check. The database is only read, so a stale
+# one is reported as it stands and never rebuilt from here.
+HOLD_DIR ?= $(BUILD)/hold
+HOLD_DB  ?= $(FINAL_DB)
+
+.PHONY: hold-buffers
+
+hold-buffers:
+	@mkdir -p $(HOLD_DIR)
+	@test -f $(HOLD_DB) || { echo "no $(HOLD_DB) to report"; exit 1; }
+	HOLD_DB=$(HOLD_DB) HOLD_REPORT=$(HOLD_DIR)/hold_buffers.rpt HOLD_CHAINS=$(HOLD_DIR)/hold_chains.txt \
+	    $(LAYPNR) -exit flow/report_hold_buffers.tcl 2>&1 | tee $(HOLD_DIR)/hold_buffers.log
