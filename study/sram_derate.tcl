@@ -124,6 +124,8 @@ set window_registers     [registers {u_window.*}]
 set transform_registers  [registers {*.u_weight_transform.*}]
 set multiplier_registers [registers {*.u_multiplier_array.*}]
 set advance_registers    [concat [registers {u_sequencer.band_valid_q*}] [registers {u_sequencer.res_ready_q*}]]
+set read_registers       [registers {*.u_accumulator.read_word*}]
+set adder_registers      [concat $read_registers [registers {*.u_accumulator.sum_data*}]]
 set input_ports          [required "input ports" [all_inputs -no_clocks]]
 set output_ports         [required "output ports" [all_outputs]]
 
@@ -141,7 +143,8 @@ proc class {name from_kind from_objects to_kind to_objects} {
     lappend ::classes $name
 }
 
-class "accumulator read-modify-write"   cell  $macros(fakeregfile_128x64) pin   $write_data
+class "accumulator read"                cell  $macros(fakeregfile_128x64) cell  $read_registers
+class "accumulator add to write data"   cell  $adder_registers            pin   $write_data
 class "bank read to input window"       cell  $macros(fakeram_256x64)     cell  $window_registers
 class "weight read to weight transform" cell  $macros(fakeram_256x128)    cell  $transform_registers
 class "into fakeram_256x64"             any   {}                          pin   $inputs(fakeram_256x64)
@@ -337,7 +340,7 @@ proc start_arguments {name record} {
 
 set checks {max setup min hold}
 close [open $paths_file w]
-set sample(max) [lindex [class_paths "accumulator read-modify-write" max] 0 2]
+set sample(max) [lindex [class_paths "accumulator add to write data" max] 0 2]
 set sample(min) [lindex [class_paths "into fakeregfile_128x64" min] 0 2]
 
 foreach {run description} {
