@@ -26,10 +26,11 @@ read_sdc $::env(FUNC_SDC)
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# The core holds the cells and the ten SRAMs at 53% utilization. Flops count
-# at the area of their scan twins, which replace them below.
-set utilization 0.53
-set aspect      1.5
+# The core was sized when the RTL was frozen, at 53% utilization of its cells
+# and the ten SRAMs with the flops counted as scan twins, at 1.5 to 1. It stays
+# fixed through later RTL changes, so the utilization here is only reported.
+set core_width  126.576
+set core_height 190.080
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -58,10 +59,6 @@ foreach library [$db getLibs] {
 set site_width  [expr {double([$site getWidth]) / $units}]
 set row_height  [expr {double([$site getHeight]) / $units}]
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
-
 # The margin leaves room for the pins outside the rows.
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {4 * $row_height}]
@@ -72,8 +69,9 @@ initialize_floorplan -site asap7sc7p5t \
 
 source $kit/openRoad/make_tracks.tcl
 
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # ------------------------------------------------------------------------------
 # Macros, pins, rows and power
