@@ -10,7 +10,8 @@ working concrete cases through it step by step. The stride-2 split was checked
 by random simulation of 2,000 windows against direct convolution, and the
 area, the macro fit, the SRAM read timing and the advance-enable budgets were
 recomputed and found to hold. Finding R10 came from a second review of the
-plan. The table in section 2 keeps the results, and the fixes are part of the
+plan. Finding R11 came from a reading of the timing of run 7, after the RTL
+freeze, and the SRAM derate study that followed it (run 8 record). The table in section 2 keeps the results, and the fixes are part of the
 Electra-WCE Specification.
 
 2. Findings
@@ -138,3 +139,19 @@ and the test or run that covers it. Testbench runs are named by their
      - The timing runs of the ``func`` mode at the slow and the fast corner
        (run 5: setup +71.5 ps at SS and hold +3.0 ps at FF with the
        allowance in).
+   * - R11
+     - The accumulator read-modify-write was one cycle: register-file read
+       data through the 32-bit adder into the write data of the same register
+       file. Both ends are arcs of a typical-only view (0.7 V, 25 C), carried
+       at SS with 10% added, and run 7 met it by +20.9 ps. With the SRAM arcs
+       scaled by the kit's own SS-to-TT ratios (clock-to-output 1.43, setup
+       1.71) the path misses by 86.6 ps.
+     - high
+     - The read is issued one advance cycle earlier and its data is
+       registered, so the adder starts from a flop. A read of the address
+       written at the same edge takes the sum register into the read
+       register (Specification, section 5.3). The result latency is
+       unchanged.
+     - ``test=forward``, layers of one tile per band row at both strides with
+       a stall swept over every cycle, and the SRAM derate study of run 8
+       (+67.6 ps on the add into the write data at SS).

@@ -430,6 +430,36 @@ Stride  Goal, cycles per tile per input channel   Figure
 2       at most 2.10                              ``bench_s2_cycles_per_tile``
 ======  ========================================  ============================
 
+Stalls change only the timing of the results. The testbench runs below
+stall the engine from both sides. ``test=stalls`` starves the activation and
+weight streams, where every cycle outside a gap starts a gap of 1 to 8 cycles
+with a probability of 10% (about 30% of the cycles without a beat), and holds
+``res_ready`` low in bursts of 1 to 7 cycles between high bursts of 1 to 17
+cycles (about 30% low). It also drops ``res_ready`` for one cycle in every
+band window and sweeps a one-cycle drop over every cycle of two small layers.
+``test=toggle`` toggles ``res_ready`` every cycle, and ``test=forward`` sweeps
+one- and two-cycle ``res_ready`` drops and one-cycle ``act_valid`` holes over
+every cycle of layers of one tile per band row.
+
+In run 9 (commit b6dac07, run record "Runs 8 and 9: registered accumulator
+read") every result beat of these runs equalled the model's, with no beat
+lost, repeated or extra, on the RTL and on the synthesized and the routed
+netlists, each netlist from four start states. The beats checked on each
+port in each run are listed below.
+
+=======================  ==========  ======  ======
+Run                      Activation  Weight  Result
+=======================  ==========  ======  ======
+``test=stalls +seed=1``  15,748      280     1,776
+``test=stalls +seed=2``  15,748      280     1,776
+``test=toggle``          4,160       128     256
+``test=forward``         17,296      32      954
+=======================  ==========  ======  ======
+
+In the same run the unstalled stride-2 workload layer took 2.032 cycles per
+tile per input channel, 1.6% above two cycles per tile, and the stride-1
+layer 1.020.
+
 8. Clocks, resets and modes
 ===========================
 
@@ -540,7 +570,12 @@ Die, with the pin margin            128.736 x 192.240 um (24,748 um2)
 The die margin is 20 sites (1.08 um) on the west and east and four rows
 (1.08 um) on the north and south, for the pins outside the rows. After the
 freeze an RTL change needs a reason from a report, a review finding or a
-failing test, written in its commit.
+failing test, written in its commit, and the outline stays as derived.
+
+The registered accumulator read of design review finding R11 changed the RTL
+after the freeze. Its synthesis (run 8) gives 6,082.2 um2 of standard cells
+with scan flops, so the fixed core starts at (6,082.2 + 6,741.5) / 24,060 =
+53.3% utilization.
 
 The bank column is 4 x 42.0 = 168 um tall on the 190 um west edge, each
 accumulator pair is 67.2 um tall, and each weight SRAM of 84.0 um fits in its
