@@ -16,56 +16,64 @@ every port, register and protocol.
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure. Every figure comes from run 7 of `runs/README.rst`, the whole sign-off
-run and the project's own checks on the layout built from commit `414b085`.
+figure. Every figure comes from run 9 of `runs/README.rst`, the whole sign-off
+run and the project's own checks on the layout built from commit `b6dac07`.
 Slack, power and drop that involve the SRAMs rest on their typical-only views
 and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, SS 0.63 V 100 C | 1.0 GHz, uncertainty 30 ps setup, 8 ps hold, 5% OCV | setup +22.2 ps (func, SS), hold +7.1 ps (func, FF) | 7 |
-| Control clock `ctl_clk` | 500 MHz, synchronous, timed with `clk` | met in the same run, with 20 ps of allowed pin skew between the clocks | 7 |
-| Scan shift mode | 100 MHz | setup +4.6 ns, hold +7.1 ps | 7 |
-| Port budgets | act 650, wgt 450, res 500, AXI 900 ps in and out | constrained as specified, all met (sdc, constrained, slack pass) | 7 |
-| Port-register clock skew | within 30 ps (sign-off), 50 ps of the interface mean (plan) | 15.0 ps; largest offset 7.3 ps | 7 |
-| Clock slew at registers, TT | at most 60 ps | 23.9 ps | 7 |
-| Stride-1 throughput, unstalled, 64 wide | at most 1.05 cycles per tile | 1.020 | 7 |
-| Stride-2 throughput, unstalled, 64 wide | at most 2.10 cycles per tile | 2.032 | 7 |
-| Bit-exact results, random starvation and backpressure | no beat lost, repeated or wrong | 7 of 7 runs on RTL, 14 of 14 on the netlists | 7 |
-| Static IR drop | at most 3% per rail | 1.80% on the worst rail (estimate) | 7 |
-| SLVT share | at most 28% of cells | 6.1% | 7 |
-| Starting utilization | 53% | 53.4% at the floorplan | 7 |
-| Outline | about 1.5 to 1, long sides west and east | die 128.736 x 192.240 um, core aspect 1.502 | 7 |
-| Routing layers | signals M1 to M7, M8 and M9 power | as specified, 0 router violations, 0 overflow | 7 |
-| DRC and LVS | no class of error beyond a stock block's | 0 judged markers, LVS clean | 7 |
-| Size | about 50,000 cells (corrected to about 35,000 at synthesis) | 34,936 at synthesis, 41,983 placed | 7 |
-| Coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 93% and 85% | 7 |
-| Sixteen copies from the hand-off views | placeable | 16 copies legal, every pin reachable | 7 |
-| Power on the workload | | 98.4 mW (estimate, SRAMs from typical-only views) | 7 |
+| Core clock `clk`, SS 0.63 V 100 C | 1.0 GHz, uncertainty 30 ps setup, 8 ps hold, 5% OCV | setup +86.0 ps (func, SS), hold +7.4 ps (func, FF) | 9 |
+| Control clock `ctl_clk` | 500 MHz, synchronous, timed with `clk` | met in the same run, with 20 ps of allowed pin skew between the clocks | 9 |
+| Scan shift mode | 100 MHz | setup +4.6 ns, hold +7.4 ps | 9 |
+| Port budgets | act 650, wgt 450, res 500, AXI 900 ps in and out | constrained as specified, all met (sdc, constrained, slack pass) | 9 |
+| Port-register clock skew | within 30 ps (sign-off), 50 ps of the interface mean (plan) | 9.6 ps; largest offset from the interface mean 7.3 ps | 9 |
+| Clock slew at registers, TT | at most 60 ps | 28.0 ps | 9 |
+| Stride-1 throughput, unstalled, 64 wide | at most 1.05 cycles per tile | 1.020 | 9 |
+| Stride-2 throughput, unstalled, 64 wide | at most 2.10 cycles per tile | 2.032 | 9 |
+| Bit-exact results, random starvation and backpressure | no beat lost, repeated or wrong | 8 of 8 runs on RTL, 16 of 16 on the two netlists (each from four start states) | 9 |
+| Static IR drop | at most 3% per rail | 1.80% on the worst rail (estimate) | 9 |
+| SLVT share | at most 28% of cells | 5.5% | 9 |
+| Starting utilization | 53% | 53.3% at the floorplan (53.7% with tap cells) | 9 |
+| Outline | die at most 24,750 um2, about 1.5 to 1, long sides west and east | die 128.736 x 192.240 um (24,748 um2), core aspect 1.502 | 9 |
+| Routing layers | signals M1 to M7, M8 and M9 power | as specified, 0 router violations, 0 overflow | 9 |
+| DRC and LVS | no class of error beyond a stock block's | 0 judged markers, LVS clean | 9 |
+| Size | about 50,000 cells (corrected to about 35,000 at synthesis) | 35,199 at synthesis, 42,742 placed | 9 |
+| Coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 93% and 85% | 9 |
+| Sixteen copies from the hand-off views | placeable | 16 copies legal, every pin reachable | 9 |
+| Stand-alone hand-off constraints | read back without the sign-off helper | 4 of 4 read clean, broken copies refused | 9 |
+| Power on the workload | | 99.1 mW (estimate, SRAMs from typical-only views) | 9 |
 
 ## Status
 
-The design is signed off. Run 7 gave SIGNOFF PASS with 28 checks passed, and
+The design is signed off. Run 9 gave SIGNOFF PASS with 28 checks passed, and
 frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults and
 record (written by that run) not applicable. Every one of the project's own
 checks (`make own-checks`: scan shift through all eight chains, four-state
-reset, SLVT share, utilization and outline, port skew, sixteen copies) passed
-on the same layout. `make signoff` from a clean checkout of commit `d9c58b4`
-(run 6, repeated after run 7) rebuilt the final DEF of run 7 byte for byte and
-gave SIGNOFF PASS with 29 checks, record included, and all own checks. The
-RTL is frozen at commit `6dc8a53`, and the outline is derived from it in
-section 10.1 of the Electra-WCE Specification. The macro has one level, so
-flat timing across a hierarchy does not apply. No item is pending, so there
-is no `signoff/pending` file.
+reset, SLVT share, utilization and outline, port skew, sixteen copies,
+read-back of the hand-off constraints) passed on the same layout. The RTL was
+frozen at commit `6dc8a53` and changed once after the freeze, for design
+review finding R11: the accumulator's partial-sum read is registered
+(`runs/08_accumulator_read_register.rst`). The outline is derived in section
+10.1 of the Electra-WCE Specification and stays fixed. The macro has one
+level, so flat timing across a hierarchy does not apply. No item is pending,
+so there is no `signoff/pending` file.
 
 Open points, none of which fails a check:
 
-- The worst setup path, accumulator read data through the adder into the
-  same register file's write data, has 22.2 ps at SS, and the worst hold
-  path, into the weight SRAM's write data, 7.1 ps at FF. Both rest on the
-  macros' typical-only views.
+- All SRAM timing rests on typical-only views carried with 10% added. The
+  SRAM derate study (`make sram-study`), which scales the SRAM arcs by the
+  kit's own corner ratios instead, leaves the weight SRAM read into the weight
+  transform as the tightest SRAM path at SS, +43.9 ps with OCV kept on the
+  SRAMs, and every class met (run 9). These are estimates.
+- The worst hold path, `axi_wstrb[3]` into the control registers, has 7.4 ps
+  at FF.
+- Run 9 holds 4,115 hold buffers (9.6% of its cells), about half of them on
+  SRAM inputs, which need 50 ps of hold in their view. The record lists the
+  classes and the changes that might remove some, none of which was made.
 - Power and drop rest on estimated SRAM figures, and the activity leaves out
-  glitches.
+  glitches. The drop was judged against 0.7 V, the sign-off's analysis
+  supply.
 - No ECO stage exists, because the routed layout passed every check and
   left nothing to mend on the routed database.
 
@@ -82,7 +90,8 @@ early sign-off run on the placed database. `make signoff` rebuilds every
 stage to GDS and runs the whole sign-off and the project's own checks.
 `make handoff` writes the views for the integrator into `build/handoff`: GDS,
 LEF abstract, Liberty at the slow and fast corners (each written in a session
-of its own), the netlist, SPEF and the SDC of both modes. Integration rules,
+of its own), the netlist, SPEF, and stand-alone constraints of both modes at
+both corners, with every value resolved. Integration rules,
 among them the 20 ps limit on the skew between the `clk` and `ctl_clk` pins,
 are in section 13 of the Electra-WCE Specification and in the Electra-WCE
 Interface Specification.
