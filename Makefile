@@ -104,6 +104,15 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# Manifest of the hand-off views, for a release record
+MANIFEST_RUN ?= the last run
+MANIFEST_OUT ?= $(BUILD)/handoff_manifest.rst
+
+.PHONY: handoff-manifest
+
+handoff-manifest:
+	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --run "$(MANIFEST_RUN)" --out $(MANIFEST_OUT)
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
