@@ -1,0 +1,647 @@
+=============================
+Electra-WCE Integration Notes
+=============================
+
+1. Design
+=========
+
+Electra-WCE (``electra_wce``) is a flat ASAP7 hard macro that computes two
+output channels of a 3x3 convolution layer at 1.0 GHz (SS, 0.63 V, 100 C).
+The detection NPU places sixteen copies, each owning one pair of output
+channels, and broadcasts one activation stream to all of them. The function,
+ports and registers are given in the Electra-WCE Specification and the
+Electra-WCE Interface Specification. The integration rules of the
+Specification, section 13, and of the Interface Specification, section 12,
+apply to each copy.
+
+These notes give the physical and timing data that placing and connecting the
+copies needs, taken from the hand-off views. Every figure comes from run 9,
+the layout of commit b6dac07 that passed the whole sign-off (SIGNOFF PASS,
+28 checks), from the project's own checks of that layout and from the views
+written from it. Figures that rest on the typical-only SRAM views are marked
+as estimates.
+
+The tables of sections 2.2, 2.3, 3.1 and 3.2 were printed by
+``doc/abstract_tables.py`` from the abstract of run 9, with the track script
+of the ASAP7 platform::
+
+    python3 doc/abstract_tables.py build/handoff/electra_wce.lef \
+        --tracks $FLOW_HOME/platforms/asap7/openRoad/make_tracks.tcl
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The abstract of run 9 describes the outline below, with the core rows of
+the Specification, section 10.1, where the outline is derived.
+
+==========================  ================================================
+Item                        Value
+==========================  ================================================
+Macro and class             ``electra_wce``, BLOCK
+Size                        128.736 x 192.240 um (24,748 um2)
+Origin                      lower-left corner (FOREIGN at 0 0, no ORIGIN)
+Core rows                   126.576 x 190.080 um, 1.080 um inside each edge
+Signal pins                 381, on the west, south and east edges
+Pin depth                   0.070 um on M6, 0.084 um on M4 and M5
+Supply pins                 ``VDD`` and ``VSS``, M9
+Obstructions                M1 to M7, LVTN, LVTP, SLVTN and SLVTP, each one
+                            rectangle over the whole outline, and the supply
+                            mesh on M8 and M9
+Symmetry                    none stated
+==========================  ================================================
+
+The north edge carries no pins.
+
+2.2 Signal pins
+---------------
+
+The signal pins of run 9 are grouped by interface below. Coordinates run
+along the edge from the south-west corner, x on the south edge and y on the
+west and east edges. The pitch is the distance between neighbouring pin
+centres.
+
+==========  ====  =====  =====  =========  =======  ============
+Group       Pins  Edge   Layer  From (um)  To (um)  Pitch (um)
+==========  ====  =====  =====  =========  =======  ============
+``act_*``   130   west   M6     87.872     104.416  0.128
+``wgt_*``   66    south  M5     42.768     57.672   0.192, 0.240
+``res_*``   66    east   M4     89.904     102.408  0.192
+``axi_*``   98    south  M5     19.920     42.120   0.192, 0.240
+``clocks``  2     south  M5     42.288     57.864   15.552
+``resets``  2     south  M5     42.528     58.104   15.552
+``scan_*``  17    south  M5     80.064     116.184  2.256
+==========  ====  =====  =====  =========  =======  ============
+
+The AXI4-Lite and weight pins stand four or five M5 tracks apart. The clock
+and reset pins of the control domain sit at the west end of the weight pins
+and those of the core domain at the east end, as the centres below show
+(run 9).
+
+=============  =====  =====  ===========
+Pin            Edge   Layer  Centre (um)
+=============  =====  =====  ===========
+``clk``        south  M5     57.852
+``ctl_clk``    south  M5     42.300
+``rst_n``      south  M5     58.092
+``ctl_rst_n``  south  M5     42.540
+``scan_en``    south  M5     80.076
+=============  =====  =====  ===========
+
+2.3 Supply pins
+---------------
+
+The supply pins of run 9 are M9 stripes over the height of the macro, as
+listed below.
+
+===  ======  =====  =======  ==========  =================  ==========  ====================
+Net  Use     Layer  Stripes  Width (um)  First stripe (um)  Pitch (um)  Span (um)
+===  ======  =====  =======  ==========  =================  ==========  ====================
+VDD  power   M9     12       1.600       4.880 (x)          10.800      1.071 to 191.169 (y)
+VSS  ground  M9     12       1.600       2.280 (x)          10.800      1.071 to 191.169 (y)
+===  ======  =====  =======  ==========  =================  ==========  ====================
+
+Each VSS stripe lies 1.0 um west of a VDD stripe, and the pairs repeat every
+10.8 um. The stripes are the top straps of the macro's own M8 and M9 mesh
+(Specification, section 10.3).
+
+3. Placement
+============
+
+3.1 Orientation and origin
+--------------------------
+
+The kit lays its routing tracks from the die origin with the offsets and
+pitches of its track script. A pin is on track when a track of its layer runs
+along the centre line of the pin, as the pin placer put it in the macro. The
+table below gives, for each pin layer of run 9, the origin steps of a copy
+that keep its pins on track upright and mirrored across that axis.
+
+=====  ====  ====  =========================  ====================  =====================
+Layer  Axis  Pins  Track offset / pitch (um)  Origin, upright (um)  Origin, mirrored (um)
+=====  ====  ====  =========================  ====================  =====================
+M5     x     185   0.012 / 0.048              0.000 + k x 0.048     0.024 + k x 0.048
+M4     y     66    0.012 / 0.048              0.000 + k x 0.048     0.024 + k x 0.048
+M6     y     130   0.016 / 0.064              0.000 + k x 0.064     0.048 + k x 0.064
+=====  ====  ====  =========================  ====================  =====================
+
+The four orientations follow from the two axes, as listed below.
+
+===========  ==========================================  =================  =================  =========
+Orientation  Pin edges moved                             Origin x (um)      Origin y (um)      Pins
+===========  ==========================================  =================  =================  =========
+N            none                                        0.000 + k x 0.048  0.000 + k x 0.192  on track
+FS           south to north                              0.000 + k x 0.048  none               off track
+FN           west to east, east to west                  0.024 + k x 0.048  0.000 + k x 0.192  on track
+S            west to east, east to west, south to north  0.024 + k x 0.048  none               off track
+===========  ==========================================  =================  =================  =========
+
+Because the kit's track offsets are not half a pitch, a mirror shifts each
+layer's tracks by an amount that depends on the layer and on the size of the
+macro. Across x only M5 carries pins, and a copy mirrored in x (FN) is on
+track with its origin 0.024 um off the 0.048 um steps. Across y the M4 pins
+of the result port need an origin of 0.024 um plus a multiple of 0.048 um
+when mirrored, and the M6 pins of the activation port 0.048 um plus a
+multiple of 0.064 um. These differ by 0.008 um modulo 0.016 um. No origin
+puts both on track, and FS and S leave one of the two ports off track.
+
+A copy is therefore placed N, or FN where the floorplan of the NPU wants the
+activation port on the east. Its origin lies on a multiple of 0.048 um in x
+(0.024 um plus a multiple in FN) and of 0.192 um in y from the die origin of
+the parent. The sixteen-copy check of section 3.3 placed N only, on the
+coarser steps of 1.728 um in x and 8.640 um in y, which also line up the
+tracks of the other layers up to M7 and the 0.054 x 0.270 um site and row.
+
+3.2 Layers over and around a copy
+---------------------------------
+
+The abstract blocks M1 to M7 and the Vt layers with one rectangle over the
+whole outline, and lists on M8 and M9 only the macro's own supply mesh, as
+given below for run 9. Every signal pin lies inside the obstruction of its
+own layer.
+
+=====  ======  ===================  ==================
+Layer  Shapes  Outline covered (%)  Pin shapes covered
+=====  ======  ===================  ==================
+M1     1       100.0                no pins
+M2     1       100.0                no pins
+M3     1       100.0                no pins
+M4     1       100.0                66 of 66
+M5     1       100.0                185 of 185
+M6     1       100.0                130 of 130
+M7     1       100.0                no pins
+M8     54      37.1                 no pins
+M9     12      38.7                 24 of 24
+LVTN   1       100.0                no pins
+LVTP   1       100.0                no pins
+SLVTN  1       100.0                no pins
+SLVTP  1       100.0                no pins
+=====  ======  ===================  ==================
+
+The parent must not route over a copy on M1 to M7. Its wires there would
+couple to the macro's nets, which neither its parasitics nor its timing
+models account for, and the abstract leaves no free area over the outline on
+these layers. The signal pins reach the outline with a depth of 0.070 to
+0.084 um (section 2.1) and are entered from the channels on their own layers.
+
+On M8 the macro's straps run east to west in pairs, one VSS and one VDD strap
+of 1.6 um every 10.8 um from y = 2.28 um, each pair blocked as a band of
+4.2 um. On M9 the 24 supply pins are blocked as twelve bands of 4.2 um, one
+for each VSS and VDD pair, every 10.8 um from x = 2.28 um. The 6.6 um between
+the bands is free on both layers. The parent can cross a copy there with its
+own M8 and M9 wires, which couple only to the macro's supply mesh, and can
+reach the supply pins from it (section 4.1).
+
+3.3 Sixteen copies
+------------------
+
+The project's check of sixteen copies (``check-copies``) placed the hand-off
+abstract of run 9 in a scratch design, as listed below.
+
+==============================  ===========================================
+Item                            Value
+==============================  ===========================================
+Arrangement                     4 columns of 4 copies, all N
+Pitch                           139.968 um in x, 207.360 um in y
+Channel between columns         11.232 um, about 234 M5 and 175 M7 tracks
+Channel between rows            15.120 um, about 315 M4 and 236 M6 tracks
+Origin of the first copy        (10.368, 17.280) um
+Die                             570.240 x 855.360 um
+Verdict                         pass
+==============================  ===========================================
+
+The pitch is the outline plus a channel of at least 10 um, rounded up to the
+track steps of section 3.1. Between columns the result pins of one copy face
+the activation pins of the next across the channel. Between rows the south
+pins face the north edge of the copy below, which carries no pins.
+
+The check judged that each timing view has exactly the pins of the abstract,
+that the copies lie inside the die, on the manufacturing grid and on the
+track steps without overlap, and that every signal pin reaches the outline on
+a layer from M1 to M7 that crosses its edge, with a track of its layer
+through it and free area one track pitch outside. It also judged that the
+supply pins are ``VDD`` and ``VSS`` on M9 alone. The copies were left
+unconnected. The check did not read the obstructions of the abstract, so it
+judged neither the cover of section 3.2 nor how a pin is entered through it.
+It routed no net, timed no path, built no supply grid, placed no mirrored
+copy and ran no DRC on the array.
+
+4. Power
+========
+
+4.1 Connection
+--------------
+
+The parent's grid must reach the 24 M9 stripes of every copy. It can lay M9
+straps of the same net over the stripes, or cross the copy with M8 straps in
+the free bands of section 3.2 and drop V8 vias onto the stripes from below.
+Neither was tried, because the sixteen-copy check left the supplies
+unconnected.
+
+Because the stripes repeat every 10.8 um, one parent mesh of M9 straps at
+that pitch lands on all copies only when the copy pitch in x is a multiple of
+10.8 um, which is also a multiple of the 0.048 um origin step. The pitch of
+the sixteen-copy check (139.968 um) is not. A pitch of 140.4 um
+(13 x 10.8 um) would give a channel of 11.664 um, which was computed and not
+placed. M8 straps of the parent in the free bands need the same in y, where
+a multiple of 43.2 um also keeps the 0.192 um origin step.
+
+Sixteen copies draw about 1.59 W on the workload of run 9 (16 x 99.10 mW at
+TT, an estimate).
+
+4.2 Static drop
+---------------
+
+The specification limits the static drop to 3% of 0.63 V (18.9 mV) per rail,
+and the drops of the parent's grid up to the M9 pins and of the macro add.
+The sign-off's static analysis of run 9 gave the drops inside the macro
+below.
+
+====  ==========  ==============  ===============  ===============================================
+Rail  Worst (mV)  Of 0.7 V (%)    Of 0.63 V (%)    Location (um)
+====  ==========  ==============  ===============  ===============================================
+VDD   12.6        1.80            2.00             (123.476, 17.736), accumulator SRAM of
+                                                   channel 1, tile row 0
+VSS   11.3        1.61            1.79             (123.476, 174.096), accumulator SRAM of
+                                                   channel 0, tile row 0
+====  ==========  ==============  ===============  ===============================================
+
+The sign-off judged the drop as a share of 0.7 V, the supply of its
+analysis. Against the specification's 18.9 mV the share left to the parent's
+grid up to the pins of each copy is the following (run 9).
+
+====  ===========  ===========  =======================
+Rail  Limit (mV)   Macro (mV)   Left to the parent (mV)
+====  ===========  ===========  =======================
+VDD   18.9         12.6         6.3 (1.0% of 0.63 V)
+VSS   18.9         11.3         7.6 (1.2% of 0.63 V)
+====  ===========  ===========  =======================
+
+The analysis made the assumptions below. All of its power figures rest on
+the typical-only SRAM views and on the specification's per-macro figures, so
+the drops are estimates.
+
+===================  ===================================================================
+Item                 Assumption
+===================  ===================================================================
+Supply               0.7 V
+Sources              ideal voltage along the whole length of the 12 M9 stripes of each
+                     net
+Power                99.10 mW on the workload test (``test=workload``), functional
+                     mode, TT corner
+Activity             from a simulation without cell delays, which leaves out glitches
+SRAMs                the power of the typical view on the workload plus the
+                     specification's figure (3, 5 and 4 mW), giving 5.8 mW per phase
+                     bank, 7.8 mW per weight SRAM and 9.5 mW per accumulator SRAM
+===================  ===================================================================
+
+Because the sources were ideal along every stripe, the parent's grid must
+hold each stripe within its share over the whole of its length, not only
+where the parent feeds it. The worst points lie at the east edge, next to the
+accumulator SRAMs.
+
+5. Clocks, resets and scan
+==========================
+
+5.1 Clocks
+----------
+
+``ctl_clk`` must be ``clk`` divided by 2 in the clock controller of the NPU,
+with every rising edge of ``ctl_clk`` on a rising edge of ``clk``. Paths
+between the two clocks inside the macro are synchronous and fully timed,
+without synchronizers. They were signed off with 20 ps of skew between the
+two clock pins, of either sign, added to their setup and hold uncertainty
+(50 ps and 28 ps in all). The parent must therefore balance the tree of
+``ctl_clk``, divider included, against that of ``clk`` so that the two
+arrive at the pins of every copy within 20 ps of each other at SS and at FF.
+The parent's timing of the views cannot check this rule, because the views
+hold no path between the two clocks (section 6.2). The stand-alone
+constraints of section 7 cannot check it either, because they define both
+clocks at the macro's own pins and carry the 20 ps in their uncertainty.
+
+The timing views give the insertion delay of each clock, from its pin to the
+registers, as its earliest and latest clock tree path
+(``min_clock_tree_path`` and ``max_clock_tree_path``) against the transition
+at the pin. The values at a rising transition of 20 ps are listed below with
+the other clock-pin data of the views of run 9. The last row is the mean
+arrival at the registers in the sign-off of run 9, which also counts the
+``BUFx4_ASAP7_75t_R`` driver that the constraints put on the clock ports.
+
+=======================================  ========  ============  ========  ============
+Figure                                   ``clk``   ``ctl_clk``   ``clk``   ``ctl_clk``
+                                         SS        SS            FF        FF
+=======================================  ========  ============  ========  ============
+Pin capacitance (fF)                     11.16     0.81          11.39     0.89
+Insertion delay, earliest (ps)           210.6     245.9         126.5     144.9
+Insertion delay, latest (ps)             239.6     253.5         145.5     150.1
+Minimum period (ps)                      919.9     632.8         604.4     360.7
+Mean arrival at the registers (ps)       279.9     278.8         156.0     157.2
+=======================================  ========  ============  ========  ============
+
+The parent balances its own registers of each interface against these
+delays, because the port budgets of section 6.1 are taken against the mean
+arrival at the macro's port registers. In the sign-off of run 9 those
+registers lay within 9.6 ps of the mean of all registers of ``clk`` at SS,
+and within 0.9 ps of that of ``ctl_clk``.
+
+5.2 Resets
+----------
+
+Both resets are active low and synchronous to their own clock, with the
+budgets of section 6.1. A domain is in reset in every cycle after an edge of
+its clock at which its reset is sampled low, and no port accepts a transfer
+while the logic behind it is in reset. Each reset may be asserted alone, with
+the outcome below. The Interface Specification, section 11, gives it for
+every port and register.
+
+============================  ====================================  ====================================
+Item                          ``rst_n`` alone                       ``ctl_rst_n`` alone
+============================  ====================================  ====================================
+Running layer or weight load  aborted, and an aborted load must be  completes with the configuration
+                              repeated                              captured at its start
+``act_ready``, ``wgt_ready``  low                                   unaffected
+and ``res_valid``
+AXI4-Lite                     runs, commands get SLVERR while       transfers in progress are dropped
+                              CORE_RESET reads 1                    without a response
+Registers                     kept                                  cleared
+SRAM contents                 kept                                  kept
+============================  ====================================  ====================================
+
+The AXI4-Lite fabric of the NPU must not wait for the response to a transfer
+to a copy whose control reset is asserted, because that response never comes.
+
+At power-up both resets must be asserted, with both clocks running, before
+either is released, because the outputs of a domain released before the
+other has been reset depend on unknown state. The project's four-state reset
+check held both resets for four ``ctl_clk`` cycles and released them in
+three runs, together, ``rst_n`` four ``ctl_clk`` cycles first and
+``ctl_rst_n`` four cycles first. No control output was unknown in any of the
+three runs (own checks of run 9).
+
+5.3 Scan
+--------
+
+Scan replaces every flop of the macro, and no chain crosses between the two
+clocks. The chains of run 9 are listed below from its stitching report.
+
+=================  ======================================  ===========  ==========  ==================
+Chain              Ports                                   Clock        Flops       Leaves inverted
+=================  ======================================  ===========  ==========  ==================
+0                  ``scan_in[0]`` to ``scan_out[0]``       ``ctl_clk``  212         no
+1 and 4            ``scan_in[n]`` to ``scan_out[n]``       ``clk``      1,197 each  yes
+2, 3 and 5 to 7    ``scan_in[n]`` to ``scan_out[n]``       ``clk``      1,198 each  no
+=================  ======================================  ===========  ==========  ==================
+
+Every scan flop feeds the next from its inverted output, so a chain of odd
+length returns its pattern inverted. The order of the flops in each chain is
+that of the hand-off netlist, in which the chains were restitched by clock
+leaf after the clock tree was built.
+
+``scan_en`` must be held at 0 in functional mode. It selects the scan input
+of every flop and drives the test enable of every clock gate, and a 1 opens
+all of them. In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz
+with their rising edges aligned. Only the functional and shift modes are
+constrained (Specification, section 8).
+
+6. Timing
+=========
+
+6.1 Port budgets
+----------------
+
+The specification gives every port an external delay against the mean clock
+arrival at the macro's port registers of its clock. A parent register clocked
+at that arrival has the maximum input delay from its clock edge to an input
+pin, and the maximum output delay from an output pin to its own capture,
+setup included. The budgets are listed below in ps.
+
+==================================================  ===========  ===========  ============
+Ports                                               Clock        Input, max   Output, max
+==================================================  ===========  ===========  ============
+``act_data``, ``act_valid``, ``act_ready``          ``clk``      650          650
+``wgt_data``, ``wgt_valid``, ``wgt_ready``          ``clk``      450          450
+``res_ready``, ``res_data``, ``res_valid``          ``clk``      500          500
+``axi_*``                                           ``ctl_clk``  900          900
+``rst_n``, ``scan_en``, chains 1 to 7               ``clk``      500          500
+``ctl_rst_n``, chain 0                              ``ctl_clk``  1,000        1,000
+Every port, shift mode                              both         5,000        5,000
+==================================================  ===========  ===========  ============
+
+With every minimum delay at 0 ps, the macro was signed off for hold against
+an input that changes at the mean arrival and an output path of no external
+delay. The sign-off timed every input as driven by ``BUFx4_ASAP7_75t_R`` and
+every output into 10 fF. The timing views were written without the input
+drivers, and the parent's own drivers and loads apply to them. The
+stand-alone constraints of section 7 keep the drivers and loads of the
+sign-off.
+
+Every input is registered next to its pin except ``res_ready``, which feeds
+every copy of the registered result ready. Every output comes from a register
+except ``res_valid``, which is the AND of two registers. Because the
+activation stream reaches all sixteen copies, the broadcast tree of the NPU,
+from its launching register to the farthest ``act_data`` pin, must fit in
+the 650 ps.
+Where the parent forms ``act_valid`` from the ``act_ready`` outputs of the
+copies in the same cycle (Interface Specification, section 12), that path
+holds the output and the input budget of the macro in one cycle. By the
+specification's budgets it leaves the parent 300 ps (1,000 - 350 - 350 ps),
+before uncertainty, for the AND of the sixteen outputs and the broadcast of
+``act_valid``, and it is the parent's to time with the views.
+
+6.2 Timing models
+-----------------
+
+The Liberty views model the macro as one cell at SS (0.63 V, 100 C) and at
+FF (0.77 V, 0 C). Their content in run 9 is listed below.
+
+=============  ===================================================================
+Pins           Content
+=============  ===================================================================
+Inputs         setup and hold against the clock pin of their domain, on 262 of
+               the 263 inputs
+Outputs        clock to output against the clock pin of their domain, on all 116
+Clock pins     insertion delay (earliest and latest), minimum period, minimum
+               pulse width
+Every pin      capacitance and maximum transition
+=============  ===================================================================
+
+The views cannot show the following:
+
+- Paths between ``clk`` and ``ctl_clk`` inside the macro. No arc relates the
+  two clock pins, so the parent's timing does not see what skew between them
+  does, and the 20 ps rule of section 5.1 stands in for it.
+- The shift mode. The views were written from the functional constraints
+  only, in which ``scan_en`` is held at 0 and has no arc. The shift mode can
+  be timed on the hand-off netlist and SPEF with its stand-alone constraints
+  (section 7).
+- Internal paths of either clock one by one. The views give only a minimum
+  period for each clock.
+- Power. The views carry no power data.
+
+6.3 Estimates
+-------------
+
+The SRAM views of the kit are typical-only (0.7 V, 25 C), and the sign-off
+timed their arcs at SS and FF with a derate of 10% added. Every slack of a
+path that starts or ends at an SRAM is therefore an estimate, as is any
+minimum period of the views that such a path sets. The power and the drops
+of section 4 are estimates as well. Every port arc starts or ends at a flop
+next to its pin, so the port timing of the views does not rest on an SRAM
+view.
+
+In run 9 the worst setup path (+86.0 ps, functional mode, SS) runs from a
+slot register of the transformed tile through a multiplier into its product
+register, and the worst hold path (+7.4 ps, functional mode, FF) runs from
+the ``axi_wstrb[3]`` input to its register. Neither passes through an SRAM.
+Since run 7 the RTL registers the accumulator read data (Electra-WCE Design
+Review, finding R11), so the read of an accumulator register file no longer
+reaches its write data through the adder in the same cycle. The change left
+every port as it was.
+
+The SRAM derate study (``make sram-study``, ``study/sram_derate.tcl``) timed
+the routed database of run 9 with the SRAM arcs scaled by the ratios of the
+kit's own flop and buffer tables between SS or FF and TT, in place of the
+added 10%. The ratios are 1.431 (late delay), 1.345 (early delay), 1.708
+(setup) and 1.457 (hold) at SS, and 0.780, 0.738, 0.667 and 0.936 at FF. A
+second pass also kept the cells' 5% OCV on the SRAMs. The worst slack of the
+classes that decide the result is listed below in ps, for the functional
+mode. The first column is the study's own timing of the constraints as
+written, which gives the sign-off's worst slacks to within 0.1 ps.
+
+======================================  ======  =====  =========  ==========  ===============
+Path class                              Corner  Check  10% added  Kit ratios  Kit ratios, OCV
+======================================  ======  =====  =========  ==========  ===============
+Weight SRAM read into weight transform  SS      setup  131.6      59.4        43.9
+Accumulator sum into its write data     SS      setup  126.0      90.6        90.6
+Every endpoint                          SS      setup  86.0       59.4        43.9
+Into a weight SRAM                      FF      hold   12.0       15.2        15.2
+Every endpoint                          FF      hold   7.3        7.3         7.3
+======================================  ======  =====  =========  ==========  ===============
+
+With the kit's ratios the worst setup path at SS becomes the weight SRAM read
+into the weight transform (+43.9 ps with the OCV kept, +59.4 ps without it).
+The worst hold path at FF stays at the input port (+7.3 ps), and every class
+of paths into or out of an SRAM keeps at least +15.2 ps. The study is not the
+sign-off, and its figures are estimates too, because the ratios of the kit's
+cells stand in for SRAM views at SS and FF that the kit does not have.
+
+7. Hand-off views
+=================
+
+``make handoff`` writes the views below into ``build/handoff`` from the
+final database of run 9, which is the routed database of the finishing
+stage. Each corner is written in a session of its own, and each stand-alone
+constraint file in another.
+
+==============================  ==================================  ======  ========================================
+File                            Made from                           Corner  Leaves out
+==============================  ==================================  ======  ========================================
+``electra_wce.gds``             final DEF merged with the kit's     none    the layouts of the ten SRAMs, which stay
+                                cell layouts                                empty cells because the kit has
+                                                                            abstract views only
+``electra_wce.lef``             abstract of the final database,     none    the drawn shapes under the obstructions,
+                                every layer it uses blocked over            a symmetry statement, antenna data
+                                the outline (section 3.2)
+``electra_wce_slow.lib``        final database, own extraction and  SS      paths between the clocks, the shift
+                                functional constraints without              mode, power
+                                ``set_driving_cell``
+``electra_wce_fast.lib``        the same                            FF      the same
+``electra_wce.v``               final netlist of the finishing      none    supply connections, fillers, SRAM
+                                stage                                       models
+``electra_wce_slow.spef``       extraction in the slow session      SS      corner-specific resistance and
+                                                                            capacitance
+``electra_wce_fast.spef``       extraction in the fast session      FF      the same
+``electra_wce_func_slow.sdc``   final database with the slow SPEF   SS      the reconvergence credit of output
+                                and the functional constraints,             paths against the reference register,
+                                every value resolved                        the parent's clocks and paths
+``electra_wce_func_fast.sdc``   the same with the fast SPEF         FF      the same
+``electra_wce_shift_slow.sdc``  final database with the slow SPEF   SS      the same
+                                and the shift constraints, every
+                                value resolved
+``electra_wce_shift_fast.sdc``  the same with the fast SPEF         FF      the same
+==============================  ==================================  ======  ========================================
+
+Both SPEF files carry the same resistance and capacitance, because the kit
+has one set of extraction rules. The extraction guessed the resistance of
+M8, M9, Pad and V9 from their sizes. The netlist holds the 3,484 tap cells of
+run 9. The stitching report of the scan chains is not among the views, and
+the chain order must be traced in the netlist.
+
+The project's constraints give every port delay against a reference
+register, the one nearest the mean clock arrival of its clock. In the
+stand-alone files each delay is a plain number in ps from the clock edge at
+the clock port, with the clock arrival of that register at the file's corner
+added. A file is therefore valid at its own corner only. The reference
+registers of run 9 arrive at the times below, and both modes use the same
+registers.
+
+===========  ======  =============  ============
+Clock        Corner  Early (ps)     Late (ps)
+===========  ======  =============  ============
+``clk``      SS      256.3          295.2
+``ctl_clk``  SS      261.6          295.9
+``clk``      FF      142.0          164.8
+``ctl_clk``  FF      147.8          166.5
+===========  ======  =============  ============
+
+In ``electra_wce_func_slow.sdc``, for example, ``act_valid`` has a max input
+delay of 945.226 ps (650 ps plus 295.226 ps) and a min input delay of
+256.348 ps. The files keep the clocks, the uncertainties (those between the
+two clocks included), the case analysis of ``scan_en``, the 5% derate, the
+10% SRAM derate, and the drivers and loads of the project's constraints.
+
+Plain numbers carry no reconvergence credit between the register that
+launches an output and the reference register, so output paths read tighter
+than in the flow. The worst output paths of the functional mode in run 9
+are compared below. Paths from inputs and internal paths kept their slack to
+within 0.001 ps.
+
+======  =====  =====================  ===========  ==========
+Corner  Check  With reference (ps)    Plain (ps)   Lost (ps)
+======  =====  =====================  ===========  ==========
+SS      setup  129.7                  118.7        11.0
+SS      hold   92.4                   67.4         25.0
+FF      setup  223.5                  214.0        9.5
+FF      hold   43.5                   31.5         12.0
+======  =====  =====================  ===========  ==========
+
+The project's check of the hand-off constraints (``check-handoff-sdc``) read
+each of the four files of run 9 back on the hand-off netlist, the SPEF of its
+corner and the cell and SRAM Liberty of that corner, without the database or
+any LEF. Every file was read without a warning or an unmatched object, all
+379 ports other than the clocks had a min and a max delay, and
+``check_setup`` reported nothing. The worst slack of all paths was +80.1 ps
+for setup (functional mode, SS) and +7.2 ps for hold (FF, both modes). These
+differ from the sign-off figures of section 6.3, because the hand-off SPEF
+comes from the router's own extraction and the sign-off extracts its own.
+
+8. Not checked at this level
+============================
+
+The items below were not checked on the macro or its views, and fall to the
+NPU:
+
+- Flat timing of the NPU with sixteen copies, the 20 ps skew between the
+  clock pins of every copy, the activation broadcast and the ``act_valid``
+  path of section 6.1. Flat timing across a hierarchy did not apply to the
+  sign-off of the macro, which has one level.
+- The parent's supply grid, its connection to the M9 stripes and its drop up
+  to them. Only the static drop inside the macro was analysed, with ideal
+  sources, and the currents that the analysis reported were not judged
+  against a limit. Neither way of reaching the supply pins in section 4.1
+  was tried.
+- Routing of the channels and of the buses between the copies, and DRC of
+  the array. The sixteen-copy check judged only placement and pin access,
+  and it did not read the obstructions of the abstract.
+- The FN orientation, which was computed in section 3.1 and never placed.
+- A comparison of the timing views with timing of the netlist and SPEF in a
+  parent.
+- Noise and crosstalk. The sign-off of run 9 ran no such analysis.
+- Antennas, because the kit has no antenna rules. DRC of the macro in run 9
+  ran on 52 of the 260 windows of the die, and 38,155 markers in 14 rules
+  that stock blocks also break were not judged. LVS traced the metal to the cells' pins
+  without device extraction, with the SRAMs as black boxes.
+- Test modes other than shift, such as a capture at other than functional
+  clock rates.
