@@ -647,7 +647,7 @@ pins and balanced to a common insertion delay. The clock at every port
 register is within 50 ps of the mean arrival of its interface.
 
 Scan replaces every flop. Chain 0 holds the control domain, and chains 1 to 7
-hold the core domain in lengths of 1,161 or 1,162 flops. The chains are
+split the core domain's flops evenly (1,197 or 1,198 flops each in run 9). The chains are
 stitched by location after placement and restitched after the clock tree, with
 the flops of one clock leaf kept together, so that few scan links cross
 between leaves and need hold buffers. No chain crosses between the two
