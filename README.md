@@ -91,10 +91,12 @@ stage to GDS and runs the whole sign-off and the project's own checks.
 `make handoff` writes the views for the integrator into `build/handoff`: GDS,
 LEF abstract, Liberty at the slow and fast corners (each written in a session
 of its own), the netlist, SPEF, and stand-alone constraints of both modes at
-both corners, with every value resolved. Integration rules,
-among them the 20 ps limit on the skew between the `clk` and `ctl_clk` pins,
-are in section 13 of the Electra-WCE Specification and in the Electra-WCE
-Interface Specification.
+both corners, with every value resolved. The Electra-WCE
+Integration Notes (`doc/integration.rst`) describe the views, the pin map,
+the placement of copies, the supply connection, clocks, timing and what was
+not checked at this level. Integration rules, among them the 20 ps limit on
+the skew between the `clk` and `ctl_clk` pins, are in section 13 of the
+Electra-WCE Specification and in the Electra-WCE Interface Specification.
 
 The project needs the installed `signoff` command, whose verdict alone is the
 sign-off, and the synthesis, layout, simulation and equivalence tools listed
@@ -114,5 +116,6 @@ with their versions in `tools/README.rst`, with the ASAP7 platform under
 | `checks/` | The project's own checks of targets the sign-off command does not measure |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `tools/` | Tool commands, synthesis script and versions |
-| `doc/` | Specification, interface, plan review |
+| `doc/` | Specification, interface, design review, integration notes |
+| `study/` | SRAM derate study of the routed database |
 | `runs/` | Table of runs and the records of runs that decided something |
