@@ -353,3 +353,52 @@ hold-buffers:
 	@test -f $(HOLD_DB) || { echo "no $(HOLD_DB) to report"; exit 1; }
 	HOLD_DB=$(HOLD_DB) HOLD_REPORT=$(HOLD_DIR)/hold_buffers.rpt HOLD_CHAINS=$(HOLD_DIR)/hold_chains.txt \
 	    $(LAYPNR) -exit flow/report_hold_buffers.tcl 2>&1 | tee $(HOLD_DIR)/hold_buffers.log
+
+# ==============================================================================
+# Clamp ECO
+# ==============================================================================
+# The patched RTL is synthesized as the frozen RTL was, for the sign-off's
+# reference netlist. The netlist change is synthesized from the change's own
+# module, which uses the patched RTL's clamp modules.
+ECO_RTL_LIST = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                   $(ECO_SRC)/design.json
+
+$(ECO_SYNTH_NETLIST): $(ECO_SRC)/.patched $(call stamps,tools/synth.tcl $(FUNC_SDC))
+	@mkdir -p $(ECO_SYNTH_DIR)
+	KIT_DIR=$(KIT_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_TOP=$(TOP) \
+	SYNTH_SOURCES="$$($(ECO_RTL_LIST))" SYNTH_INCLUDE_DIRS="" \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(GATESYN) --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+
+$(ECO_DELTA_NETLIST): $(ECO_SRC)/.patched $(call stamps,tools/synth.tcl $(ECO_DELTA_SOURCES) eco/clamp_delta.sdc)
+	@mkdir -p $(ECO_DELTA_DIR)
+	KIT_DIR=$(KIT_DIR) SYNTH_DIR=$(ECO_DELTA_DIR) SYNTH_TOP=wce_clamp_delta \
+	SYNTH_SOURCES="$(ECO_MODULES) $(ECO_DELTA_SOURCES)" SYNTH_INCLUDE_DIRS="" \
+	SYNTH_SDC=eco/clamp_delta.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(GATESYN) --run-record $(ECO_DELTA_DIR)/run.json tools/synth.tcl 2>&1 | tee $(ECO_DELTA_DIR)/synth.log
+
+# Netlist of a database after the change, for equivalence with the patched RTL
+$(ECO_EQUIV_DIR)/$(TOP)_eco.v: $(ECO_NETLIST_DB) $(call stamps,$(ECO_CHANGE) flow/eco_netlist.tcl flow/eco_write_netlist.tcl)
+	@mkdir -p $(@D)
+	NETLIST_DB=$(ECO_NETLIST_DB) NETLIST_FILE=$@ ECO_CHANGE=$(ECO_CHANGE) \
+	    $(LAYPNR) -exit flow/eco_write_netlist.tcl 2>&1 | tee $(ECO_EQUIV_DIR)/netlist.log
+
+# Equivalence of the changed netlist with the patched RTL, by the same job
+# as the frozen design's, with the stages of the frozen synthesis as hints.
+# The search took about 150 s on 4 threads, so it gets twice the budget.
+ECO_EQUIV_WALL ?= 600
+
+.PHONY: eco-equiv
+
+eco-equiv: $(ECO_SRC)/.patched $(ECO_EQUIV_DIR)/$(TOP)_eco.v $(SYNTH_NETLIST)
+	@mkdir -p $(ECO_EQUIV_DIR)/inputs
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
+	    --remove-port scan_out --findings $(ECO_EQUIV_DIR)/inputs/$(TOP)_ref.v.findings \
+	    -o $(ECO_EQUIV_DIR)/inputs/$(TOP)_ref.v $$($(ECO_RTL_LIST)) 2>&1 | tee $(ECO_EQUIV_DIR)/ref.log
+	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;/ wire \1 scan_out;/' \
+	    $(ECO_EQUIV_DIR)/$(TOP)_eco.v > $(ECO_EQUIV_DIR)/inputs/$(TOP)_place.v
+	grep -q '^ wire \[[0-9]*:0\] scan_out;' $(ECO_EQUIV_DIR)/inputs/$(TOP)_place.v
+	rm -rf $(ECO_EQUIV_DIR)/inputs/stages
+	cp -r $(SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/inputs/stages
+	$(MAKE) --no-print-directory EQUIV_DIR=$(ECO_EQUIV_DIR) EQUIV_WALL=$(ECO_EQUIV_WALL) $(ECO_EQUIV_DIR)/$(TOP).yaml
+	cd "$$(realpath $(ECO_EQUIV_DIR))" && $(EQCHECK) --config $(TOP).yaml 2>&1 | tee run.log
