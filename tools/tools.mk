@@ -377,6 +377,25 @@ $(ECO_DELTA_NETLIST): $(ECO_SRC)/.patched $(call stamps,tools/synth.tcl $(ECO_DE
 	SYNTH_SDC=eco/clamp_delta.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
 	$(GATESYN) --run-record $(ECO_DELTA_DIR)/run.json tools/synth.tcl 2>&1 | tee $(ECO_DELTA_DIR)/synth.log
 
+# Layout stages of the ECO on the frozen design's final database. They are
+# left out of a call that takes the ECO's folder for the frozen one.
+ECO_ENV = $(LAYOUT_ENV) FROZEN_DIR=$(PNR_DIR) ECO_PNR_DIR=$(ECO_PNR_DIR) ECO_CHANGE=$(ECO_CHANGE)
+
+ifneq ($(PNR_DIR),$(ECO_PNR_DIR))
+$(ECO_PNR_DIR)/7_1_place.odb: $(call stamps,$(PNR_DIR)/6_final.odb $(ECO_CHANGE) flow/eco_place.tcl \
+                                flow/eco_netlist.tcl flow/eco_scan.tcl)
+	@mkdir -p $(ECO_PNR_DIR)
+	$(ECO_ENV) $(LAYPNR) -exit flow/eco_place.tcl 2>&1 | tee $(ECO_PNR_DIR)/7_1_place.log
+
+$(ECO_PNR_DIR)/7_2_repair.odb: $(call stamps,$(ECO_PNR_DIR)/7_1_place.odb flow/eco_repair.tcl \
+                                 $(GLOBAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+	$(ECO_ENV) $(LAYPNR) -exit flow/eco_repair.tcl 2>&1 | tee $(ECO_PNR_DIR)/7_2_repair.log
+
+$(ECO_PNR_DIR)/6_final.odb: $(call stamps,$(ECO_PNR_DIR)/7_2_repair.odb flow/eco_route.tcl \
+                              $(FINAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+	$(ECO_ENV) $(LAYPNR) -exit flow/eco_route.tcl 2>&1 | tee $(ECO_PNR_DIR)/7_3_route.log
+endif
+
 # Netlist of a database after the change, for equivalence with the patched RTL
 $(ECO_EQUIV_DIR)/$(TOP)_eco.v: $(ECO_NETLIST_DB) $(call stamps,$(ECO_CHANGE) flow/eco_netlist.tcl flow/eco_write_netlist.tcl)
 	@mkdir -p $(@D)
