@@ -167,31 +167,15 @@ eco-change-check: $(ECO_DELTA_NETLIST) $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST)
 	    --frozen $(SYNTH_NETLIST) --out $(ECO_DIR)/clamp_change.tcl
 	diff -u $(ECO_CHANGE) $(ECO_DIR)/clamp_change.tcl
 
-# Layout stages on the frozen design's final database. The ECO's final
-# database takes the frozen file names in its own folder, so the GDS,
-# picture, hand-off and check rules serve it unchanged.
-ECO_ENV = $(LAYOUT_ENV) FROZEN_DIR=$(PNR_DIR) ECO_PNR_DIR=$(ECO_PNR_DIR) ECO_CHANGE=$(ECO_CHANGE)
-
-ifneq ($(PNR_DIR),$(ECO_PNR_DIR))
+# Layout stages on the frozen design's final database, whose rules stand in
+# the tool include. The ECO's final database takes the frozen file names in
+# its own folder, so the GDS, picture, hand-off and check rules serve it
+# unchanged.
 eco-place: $(ECO_PNR_DIR)/7_1_place.odb
 
 eco-repair: $(ECO_PNR_DIR)/7_2_repair.odb
 
 eco-route: $(ECO_PNR_DIR)/6_final.odb
-
-$(ECO_PNR_DIR)/7_1_place.odb: $(call stamps,$(PNR_DIR)/6_final.odb $(ECO_CHANGE) flow/eco_place.tcl \
-                                flow/eco_netlist.tcl flow/eco_scan.tcl)
-	@mkdir -p $(ECO_PNR_DIR)
-	$(ECO_ENV) $(LAYPNR) -exit flow/eco_place.tcl 2>&1 | tee $(ECO_PNR_DIR)/7_1_place.log
-
-$(ECO_PNR_DIR)/7_2_repair.odb: $(call stamps,$(ECO_PNR_DIR)/7_1_place.odb flow/eco_repair.tcl \
-                                 $(GLOBAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
-	$(ECO_ENV) $(LAYPNR) -exit flow/eco_repair.tcl 2>&1 | tee $(ECO_PNR_DIR)/7_2_repair.log
-
-$(ECO_PNR_DIR)/6_final.odb: $(call stamps,$(ECO_PNR_DIR)/7_2_repair.odb flow/eco_route.tcl \
-                              $(FINAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
-	$(ECO_ENV) $(LAYPNR) -exit flow/eco_route.tcl 2>&1 | tee $(ECO_PNR_DIR)/7_3_route.log
-endif
 
 # GDS, picture and hand-off views of the ECO, by the frozen design's rules
 ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
