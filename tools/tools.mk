@@ -396,6 +396,13 @@ $(ECO_PNR_DIR)/6_final.odb: $(call stamps,$(ECO_PNR_DIR)/7_2_repair.odb flow/eco
 	$(ECO_ENV) $(LAYPNR) -exit flow/eco_route.tcl 2>&1 | tee $(ECO_PNR_DIR)/7_3_route.log
 endif
 
+# The frozen synthesis netlist with the change applied, the sign-off's
+# synthesis netlist of the ECO
+$(ECO_NETLIST): $(SYNTH_NETLIST) $(call stamps,$(ECO_CHANGE) flow/eco_netlist.tcl flow/eco_synth_netlist.tcl)
+	@mkdir -p $(@D)
+	KIT_DIR=$(KIT_DIR) PNR_THREADS=$(PNR_THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) DESIGN_TOP=$(TOP) \
+	    ECO_CHANGE=$(ECO_CHANGE) NETLIST_FILE=$@ $(LAYPNR) -exit flow/eco_synth_netlist.tcl 2>&1 | tee $(@D)/netlist.log
+
 # Netlist of a database after the change, for equivalence with the patched RTL
 $(ECO_EQUIV_DIR)/$(TOP)_eco.v: $(ECO_NETLIST_DB) $(call stamps,$(ECO_CHANGE) flow/eco_netlist.tcl flow/eco_write_netlist.tcl)
 	@mkdir -p $(@D)
@@ -404,18 +411,21 @@ $(ECO_EQUIV_DIR)/$(TOP)_eco.v: $(ECO_NETLIST_DB) $(call stamps,$(ECO_CHANGE) flo
 
 # Equivalence of the changed netlist with the patched RTL, by the same job
 # as the frozen design's, with the stages of the frozen synthesis as hints.
+# The netlist is that of a database after the change (the placed database
+# in CI), or any netlist named by ECO_EQUIV_NETLIST, such as the ECO's final
+# netlist.
 # The search took about 150 s on 4 threads, so it gets twice the budget.
 ECO_EQUIV_WALL ?= 600
 
 .PHONY: eco-equiv
 
-eco-equiv: $(ECO_SRC)/.patched $(ECO_EQUIV_DIR)/$(TOP)_eco.v $(SYNTH_NETLIST)
+eco-equiv: $(ECO_SRC)/.patched $(ECO_EQUIV_NETLIST) $(SYNTH_NETLIST)
 	@mkdir -p $(ECO_EQUIV_DIR)/inputs
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
 	    --remove-port scan_out --findings $(ECO_EQUIV_DIR)/inputs/$(TOP)_ref.v.findings \
 	    -o $(ECO_EQUIV_DIR)/inputs/$(TOP)_ref.v $$($(ECO_RTL_LIST)) 2>&1 | tee $(ECO_EQUIV_DIR)/ref.log
 	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;/ wire \1 scan_out;/' \
-	    $(ECO_EQUIV_DIR)/$(TOP)_eco.v > $(ECO_EQUIV_DIR)/inputs/$(TOP)_place.v
+	    $(ECO_EQUIV_NETLIST) > $(ECO_EQUIV_DIR)/inputs/$(TOP)_place.v
 	grep -q '^ wire \[[0-9]*:0\] scan_out;' $(ECO_EQUIV_DIR)/inputs/$(TOP)_place.v
 	rm -rf $(ECO_EQUIV_DIR)/inputs/stages
 	cp -r $(SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/inputs/stages
