@@ -74,6 +74,8 @@ ECO_CHANGE        := eco/clamp_change.tcl
 ECO_PNR_DIR       := $(ECO_DIR)/pnr
 ECO_EQUIV_DIR     ?= $(ECO_DIR)/equiv
 ECO_NETLIST_DB    ?= $(PNR_DIR)/2_place.odb
+ECO_EQUIV_NETLIST ?= $(ECO_EQUIV_DIR)/$(TOP)_eco.v
+ECO_NETLIST       := $(ECO_DIR)/netlist/$(TOP).v
 ECO_CONFIG        := signoff/$(TOP)_clamp.toml
 ECO_SOURCE_FILES  := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 
@@ -184,6 +186,8 @@ ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR_DIR) HANDOFF_DIR=$(ECO
 eco: $(ECO_PNR_DIR)/6_final.odb
 	$(ECO_MAKE) gds picture handoff
 	$(MAKE) --no-print-directory $(ECO_PNR_DIR)/electra_wce_eco.png
+	python3 flow/eco_rerouted.py $(PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.def \
+	    $(ECO_PNR_DIR)/eco_nets.txt --out $(ECO_PNR_DIR)/eco_rerouted.txt
 
 # The ECO's cells marked on the layout, drawn from its GDS
 $(ECO_PNR_DIR)/electra_wce_eco.png: $(call stamps,$(ECO_PNR_DIR)/6_final.gds flow/eco_picture.py)
@@ -191,10 +195,12 @@ $(ECO_PNR_DIR)/electra_wce_eco.png: $(call stamps,$(ECO_PNR_DIR)/6_final.gds flo
 
 # Sign-off of the ECO, and the project's own checks on its layout. The
 # floorplan check reads the frozen floorplan, which the ECO keeps, and the
-# four-state reset check reads the patched RTL.
+# four-state reset check reads the patched RTL. The final netlist of the ECO
+# is also proved equal to the patched RTL in full, where the sign-off's rtl
+# check rests part of its points on random cycles.
 .PHONY: eco-signoff-run eco-own-checks check-lef-unchanged
 
-eco-signoff-run: eco eco-change-check
+eco-signoff-run: eco eco-change-check $(ECO_NETLIST)
 	signoff run $(ECO_CONFIG) -j 8 --out $(BUILD)/signoff/$(TOP)-clamp
 
 eco-own-checks: $(ECO_SRC)/.patched
@@ -202,6 +208,8 @@ eco-own-checks: $(ECO_SRC)/.patched
 	$(ECO_MAKE) FLOORPLAN_DB=$(PNR_DIR)/1_floorplan.odb UTIL_DB=$(ECO_PNR_DIR)/6_final.odb \
 	    RESET_SOURCES="$$($(ECO_RTL_LIST))" own-checks || status=1; \
 	$(MAKE) --no-print-directory check-lef-unchanged || status=1; \
+	$(MAKE) --no-print-directory eco-equiv ECO_EQUIV_DIR=$(ECO_DIR)/equiv_final \
+	    ECO_EQUIV_NETLIST=$(ECO_PNR_DIR)/6_final.v || status=1; \
 	exit $$status
 
 # The ECO's abstract must equal the frozen design's, byte for byte. A copy

@@ -58,6 +58,56 @@ foreach flop $eco_flops {
 }
 
 # ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+# A register whose output reaches an output port through at most two buffers
+# or inverters times a port budget. Where the change taps such a register,
+# its new loads are taken behind a buffer beside the register, so that the
+# port's clock-to-output moves as little as possible.
+proc drives_port {net {depth 2}} {
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    if {$depth == 0} {
+        return 0
+    }
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            continue
+        }
+        set inst [$term getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [drives_port [[$inst findITerm Y] getNet] [expr {$depth - 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set cell_set [dict create]
+foreach inst $eco_cells {
+    dict set cell_set $inst 1
+}
+set isolated 0
+foreach net $eco_taps {
+    if {[lsearch -exact $eco_old_nets $net] >= 0 || [$net getSigType] ne "SIGNAL" || ![drives_port $net]} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "eco_clamp_tap_$isolated"]
+    set output [odb::dbNet_create $block "eco_clamp_tap_n$isolated"]
+    foreach term [$net getITerms] {
+        if {[dict exists $cell_set [$term getInst]]} {
+            $term disconnect
+            $term connect $output
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lappend eco_cells $buffer
+    incr isolated
+}
+puts "Tapped port registers isolated by a buffer: $isolated"
+
+# ------------------------------------------------------------------------------
 # Clock leaves
 # ------------------------------------------------------------------------------
 # A new flop joins a leaf net of its own clock: the control clock's leaves

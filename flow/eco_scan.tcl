@@ -145,8 +145,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
         continue
     }
     set members [chain_members $chain]
-    # The last member drives scan_out and keeps that place.
-    set index [nearest_flop [lindex $group 0] [lrange $members 0 end-1]]
+    # The last member drives scan_out and keeps that place, and a port
+    # register is passed over, so that its output carries no new scan link.
+    set candidates {}
+    foreach member [lrange $members 0 end-1] {
+        if {![drives_port [[$member findITerm QN] getNet]]} {
+            lappend candidates $member
+        }
+    }
+    set index [lsearch -exact $members [lindex $candidates [nearest_flop [lindex $group 0] $candidates]]]
     set after [lindex $members [expr {$index + 1}]]
     set feed  [[$after findITerm SI] getNet]
     [$after findITerm SI] disconnect

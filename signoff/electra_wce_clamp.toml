@@ -11,8 +11,12 @@ design  = "build/eco/src/design.json"
 # rising edges, and are timed together.
 related_clocks = [["clk", "ctl_clk"]]
 
+# The synthesis netlist is the frozen synthesis with the ECO's change list
+# applied, the netlist that the layout was changed by. A synthesis of the
+# whole patched RTL differs from it in the multiplier arrays, and equivalence
+# with that netlist left multiplier registers undecided.
 [files]
-synth = "build/eco/synth/electra_wce.v"
+synth = "build/eco/netlist/electra_wce.v"
 def   = "build/eco/pnr/6_final.def"
 gds   = "build/eco/pnr/6_final.gds"
 
