@@ -12,8 +12,9 @@ beat per 2x2 output tile, and an AXI4-Lite slave on the control clock holds
 the configuration, the commands and the status. The arithmetic, memories and
 timing are given in the Electra-WCE Specification.
 
-This document states what is seen at the ports and registers. ``OUT_CHANNELS``
-is 2 unless stated otherwise.
+This document states what is seen at the ports and registers of release 1.1.
+``OUT_CHANNELS`` is 2 unless stated otherwise. The differences from release
+1.0 are listed in section 13.
 
 2. Ports
 ========
@@ -88,12 +89,12 @@ Address  Name        Access                      Reset           Content
 =======  ==========  ==========================  ==============  ==========================
 0x00     CONTROL     write, reads 0              0               commands
 0x04     STATUS      read, W1C on bits 3 and 2   see below       state and sticky events
-0x08     LAYER       read and write              0               stride, ReLU, shift
+0x08     LAYER       read and write              0               stride, ReLU, clamp, shift
 0x0C     SIZE        read and write              0               channels, tiles, beats
 0x10     BANDS       read and write              0               band rows
 0x14     BIAS0       read and write              0               bias of output channel 0
 0x18     BIAS1       read and write              0               bias of output channel 1
-0x1C     ID          read                        0x5743_0002     identification
+0x1C     ID          read                        0x5743_0102     identification
 =======  ==========  ==========================  ==============  ==========================
 
 Unused bits read 0 and ignore writes. Each field is given below, with its
@@ -140,13 +141,21 @@ register.
 
 LAYER sets the arithmetic of the next layer.
 
-=====  ========  ======  =====  ================================
-Bits   Field     Access  Reset  Description
-=====  ========  ======  =====  ================================
-0      STRIDE2   RW      0      0 for stride 1, 1 for stride 2
-1      RELU      RW      0      1 enables ReLU
-12:8   SHIFT     RW      0      right shift, 0 to 31
-=====  ========  ======  =====  ================================
+=====  =========  ======  =====  ==========================================
+Bits   Field      Access  Reset  Description
+=====  =========  ======  =====  ==========================================
+0      STRIDE2    RW      0      0 for stride 1, 1 for stride 2
+1      RELU       RW      0      1 enables ReLU
+2      CLAMP      RW      0      1 enables the upper clamp
+12:8   SHIFT      RW      0      right shift, 0 to 31
+23:16  CLAMP_MAX  RW      0      upper bound, two's complement, -128 to 127
+=====  =========  ======  =====  ==========================================
+
+STRIDE2, RELU and CLAMP are written with ``axi_wstrb[0]``, SHIFT with
+``axi_wstrb[1]`` and CLAMP_MAX with ``axi_wstrb[2]``. Where CLAMP is 1, a
+result greater than CLAMP_MAX after saturation and ReLU is replaced by
+CLAMP_MAX (Electra-WCE Specification, section 3.4). With CLAMP at 0,
+CLAMP_MAX has no effect.
 
 4.4 SIZE (0x0C)
 ---------------
@@ -200,7 +209,7 @@ Bits   Field          Access  Value   Description
 =====  =============  ======  ======  ================================
 31:24  LETTER_W       R       0x57    ASCII W
 23:16  LETTER_C       R       0x43    ASCII C
-15:8   unused         R       0x00
+15:8   REVISION       R       0x01    release 1.1
 7:0    OUT_CHANNELS   R       2       output channels per engine
 =====  =============  ======  ======  ================================
 
@@ -440,6 +449,9 @@ Commands                           the first one accepted after the     the rese
 SRAM contents                      kept                                 kept
 =================================  ===================================  ===================================
 
+A core reset loads 0 into ``res_data`` whatever the captured CLAMP and
+CLAMP_MAX hold, and the port shows 0 until the pipeline next advances.
+
 CORE_RESET is set in the first ``ctl_clk`` cycle after the core's registered
 reset rises. A command accepted with OKAY before CORE_RESET reads 1 is
 aborted by the reset with the rest of the core's work. CORE_RESET clears in
@@ -475,3 +487,19 @@ The integrator must keep the rules below at every engine:
   must take every beat exactly once, for example by raising ``act_valid`` at
   all engines only in cycles in which all of their ``act_ready`` outputs are
   high.
+
+13. Revision history
+====================
+
+The register-level differences between the releases are listed below.
+
+=======  ===========================================================================
+Release  Changes
+=======  ===========================================================================
+1.0      First release. ID reads 0x5743_0002.
+1.1      LAYER gains CLAMP (bit 2) and CLAMP_MAX (bits 23:16), both read and
+         write with reset 0 and captured at START with the other LAYER fields.
+         ID gains the REVISION field (bits 15:8, 0x01) and reads 0x5743_0102.
+         Ports, protocols, cycle timing and every other register are as in
+         1.0, and with CLAMP at 0 the result stream equals that of 1.0.
+=======  ===========================================================================

@@ -14,7 +14,9 @@ of output channels, and broadcasts one activation stream to all of them.
 
 The engine is one flat hard macro in ASAP7, designed for 1.0 GHz at the slow
 corner (SS, 0.63 V, 100 C). Ports, registers and protocols are given in the
-Electra-WCE Interface Specification.
+Electra-WCE Interface Specification. This specification describes release
+1.1, which adds a programmable upper clamp on the results to release 1.0.
+The changes are listed in section 15.
 
 A layer is computed band row by band row. A band row is two output rows. For
 each band row the input channels are taken in turn, and for each input channel
@@ -46,6 +48,7 @@ Input row length               whole 16-byte beats, at most 64 (stride 1)   half
                                or 42 (stride 2), surplus bytes ignored
 Output width at full rate      about 32 at both strides (section 7)         phase-bank port traffic
 Shift                          0 to 31                                      LAYER register
+Clamp bound                    -128 to 127                                  LAYER register
 =============================  ===========================================  ===============================
 
 A row must hold the columns that the layer reads, so 16 x beats must be at
@@ -167,6 +170,43 @@ when enabled, replaces a negative result by 0. The same scheme of a
 power-of-two shift with rounding to even is described in section 4.1 of the
 Winograd accelerator paper listed in section 14.
 
+The upper clamp is applied last. With ``v`` the value after saturation and
+ReLU, and ``c`` the CLAMP_MAX field of LAYER read as a signed byte (-128 to
+127), the result is::
+
+    result = (CLAMP == 1 && v > c) ? c : v
+
+With CLAMP at 0 every result equals that of release 1.0. A negative ``c``
+with ReLU enabled gives ``c`` for every output, because ``v`` is then never
+below 0.
+
+The engine takes the clamp decision from the 32-bit sum and not from ``v``.
+The requantized value never falls as the sum rises, so the clamped outputs
+are exactly those whose sum is at least a threshold ``T``, a signed 33-bit
+value from -2^31 to 2^31. With ``m = c + 1`` and ``s`` the shift, the
+smallest sum that rounds to ``m`` or more is ``L = m`` for ``s = 0`` and
+otherwise::
+
+    L = m * 2^s - 2^(s-1) + (1 if m is odd, else 0)
+
+The added 1 appears because a tie rounds to the even neighbour, and a sum
+half-way between an even ``m - 1`` and an odd ``m`` rounds down to
+``m - 1``. The threshold is chosen by the first matching row of the table
+below.
+
+================================  ==========================================
+Condition                         ``T``
+================================  ==========================================
+CLAMP = 0, or ``c`` = 127         2^31, which no sum reaches
+RELU = 1 and ``c`` < 0            -2^31, which every sum reaches
+any other case                    ``L``, limited to the range -2^31 to 2^31
+================================  ==========================================
+
+Saturation does not change the decision while ``c`` is below 127, and ReLU
+does not change it while ``c`` is 0 or more. For example, with ``s`` = 4 and
+``c`` = 6, ``T`` is 105. A sum of 104 is a tie that rounds to 6 and is left
+alone, and a sum of 105 rounds to 7 and gives 6.
+
 4. Units and pipeline
 =====================
 
@@ -195,18 +235,19 @@ Multiplier array       ``wce_multiplier_array``, ``wce_multiplier``    16 slots 
                                                                        their shadows.
 Inverse transform      ``wce_inverse_transform``                       Merges the two passes at stride 2, applies the
                                                                        output transform and divides by 4.
-Accumulator            ``wce_accumulator``, ``wce_requantizer``        Read-modify-write of the 32-bit partial sums, then
-                                                                       bias, shift, saturation and ReLU.
+Accumulator            ``wce_accumulator``, ``wce_requantizer``,       Read-modify-write of the 32-bit partial sums, then
+                       ``wce_output_clamp``                            bias, shift, saturation, ReLU and the upper clamp.
 =====================  ==============================================  =====================================================
 
 ``wce_sequencer`` runs the layer loops and makes the advance enable and the
 bank and SRAM addresses. ``wce_control_regs`` is the AXI4-Lite slave and holds
 the registers. One ``wce_channel_slice`` per output channel contains that
 channel's weight SRAM, weight transform, slots, inverse transform and
-accumulator SRAMs. ``wce_result_port`` holds the requantizers and the result
-output register. The memories and the clock gates sit behind the wrappers
-``wce_sram_1p_256x64``, ``wce_sram_1p_256x128``, ``wce_sram_2p_128x64`` and
-``wce_clock_gate``.
+accumulator SRAMs. ``wce_result_port`` holds the requantizers, the output
+clamp and the result output register. ``wce_clamp_threshold`` in the
+sequencer computes the clamp threshold of the next layer. The memories and
+the clock gates sit behind the wrappers ``wce_sram_1p_256x64``,
+``wce_sram_1p_256x128``, ``wce_sram_2p_128x64`` and ``wce_clock_gate``.
 
 4.2 Pipeline
 ------------
@@ -230,6 +271,15 @@ enable (section 6). Its stages are, in order:
 
 The number of registers in stages 5 to 7, and so the latency from the head to
 the result port, is given by the RTL.
+
+The upper clamp adds no stage. Its threshold ``T`` (section 3.4) is computed
+by ``wce_clamp_threshold`` from the control registers and is taken into the
+layer capture register ``layer_clamp_threshold`` at START, together with
+``layer_clamp_max``. In stage 7 the sum of each result byte, extended to 33
+bits, is compared with ``T`` in parallel with the requantizer. Only a select
+between CLAMP_MAX and the requantized byte follows the saturation, before the
+result output register. The threshold logic lies on a path from the control
+clock into the core, which has one core period (section 8).
 
 4.3 Weight request alignment
 ----------------------------
@@ -486,6 +536,14 @@ the core acts once per change it sees. A command written on ``ctl_clk`` lasts
 two core cycles, and the toggle makes it start exactly one action. Core
 events cross back as toggles that set sticky status bits.
 
+The layer configuration crosses with START. The core copies LAYER, SIZE,
+BANDS and the biases into its layer capture register at the edge at which it
+acts on the START toggle, through a clock gate enabled by that event, and the
+layer runs from the copy. CLAMP and CLAMP_MAX are captured there with RELU,
+as ``layer_clamp_max`` and the threshold ``layer_clamp_threshold``, by the
+same register and crossing. A write to LAYER during a layer therefore changes
+only the next layer.
+
 Each domain has its own reset. ``rst_n`` is registered into ``core_rst_q``,
 which every core module uses, and ``ctl_rst_n`` into ``ctl_rst_q``. A core
 reset alone aborts the layer and any weight load, holds the core ports closed
@@ -647,11 +705,16 @@ pins and balanced to a common insertion delay. The clock at every port
 register is within 50 ps of the mean arrival of its interface.
 
 Scan replaces every flop. Chain 0 holds the control domain, and chains 1 to 7
-split the core domain's flops evenly (1,197 or 1,198 flops each in run 9). The chains are
-stitched by location after placement and restitched after the clock tree, with
-the flops of one clock leaf kept together, so that few scan links cross
-between leaves and need hold buffers. No chain crosses between the two
-clocks.
+split the core domain's flops evenly, within one flop of each other. The
+chains are stitched by location after placement and restitched after the
+clock tree, with the flops of one clock leaf kept together, so that few scan
+links cross between leaves and need hold buffers. No chain crosses between
+the two clocks.
+
+In release 1.0 (run 9) chain 0 held 212 flops and chains 1 to 7 held 1,197
+or 1,198. The release 1.1 ECO adds its 9 control flops to chain 0 (221 flops)
+and spreads its 41 core flops over chains 1 to 7, which then hold 1,203 or
+1,204 flops, from the chain report of the ECO database.
 
 11. Timing budgets
 ==================
@@ -772,3 +835,20 @@ are written in Chinese, and the titles are given in translation.
 - Su Zipei, Yang Xin, Chen Dihu and Su Tao, "Design of a CNN accelerator
   based on a 3D scalable PE array", Computer Engineering and Science, 2021,
   no. 3. Section 3.2 (reuse of window data as the window slides).
+
+15. Revision history
+====================
+
+The releases of the engine are listed below.
+
+=======  ===========================================================================
+Release  Changes
+=======  ===========================================================================
+1.0      First release.
+1.1      Programmable upper clamp on the results, set by the LAYER fields CLAMP and
+         CLAMP_MAX (section 3.4). The clamp threshold is computed at layer start
+         and captured with the layer configuration (sections 4.2 and 8), and the
+         result port selects CLAMP_MAX by comparing the sum with it. ID reads the
+         revision 0x01 in bits 15:8. With CLAMP at 0 the results are those of 1.0.
+         The change is made as an ECO on the 1.0 layout.
+=======  ===========================================================================
