@@ -21,6 +21,11 @@ the layout of commit b6dac07 that passed the whole sign-off (SIGNOFF PASS,
 written from it. Figures that rest on the typical-only SRAM views are marked
 as estimates.
 
+Sections 1 to 8 describe release 1.0. Release 1.1 adds a programmable clamp
+on the results as an ECO on that layout, and section 9 gives what it changes.
+The abstract, the pin tables and the orientation rules hold for release 1.1
+unchanged.
+
 The tables of sections 2.2, 2.3, 3.1 and 3.2 were printed by
 ``doc/abstract_tables.py`` from the abstract of run 9, with the track script
 of the ASAP7 platform::
@@ -645,3 +650,374 @@ NPU:
   without device extraction, with the SRAMs as black boxes.
 - Test modes other than shift, such as a capture at other than functional
   clock rates.
+
+9. Revision history
+===================
+
+9.1 Releases
+------------
+
+The releases of the macro are listed below. Release 1.1 was made as an ECO
+on the routed database of release 1.0, which ``make`` rebuilds from commit
+077350a. Sections 1 to 8 describe release 1.0, and where a figure of release
+1.1 differs from them this section gives it or says that it is not given.
+
+=======  ===========================================  ========  =============
+Release  Layout                                       Sign-off  ID register
+=======  ===========================================  ========  =============
+1.0      commit 077350a (views equal to run 9's)      run 10    0x5743_0002
+1.1      ECO on release 1.0, commit fef82cc           run 12    0x5743_0102
+=======  ===========================================  ========  =============
+
+Run 12 passed the whole sign-off of the ECO on the layout of commit fef82cc
+(SIGNOFF PASS, 29 checks, with the antenna, rebuilt, levels, faults and
+record checks not applicable). The worst setup slack is +85.6 ps
+(functional mode, SS), in the multiplier array as in release 1.0, and the
+worst hold slack +7.5 ps (functional mode, FF). Run 11, the first sign-off
+of the ECO on the layout of commit 8134ba3, failed (section 9.3).
+
+9.2 Registers and function
+--------------------------
+
+Release 1.1 adds an upper clamp after saturation and ReLU, set per layer in
+LAYER and captured at START with the other layer fields (Interface
+Specification, sections 4.3 and 4.7). The register changes are listed below.
+
+========  ===========  =====  ==========================================================
+Register  Field        Bits   Release 1.1
+========  ===========  =====  ==========================================================
+LAYER     CLAMP        2      read and write, reset 0, 1 enables the clamp
+LAYER     CLAMP_MAX    23:16  read and write, reset 0, bound in two's complement
+ID        REVISION     15:8   reads 0x01, so ID reads 0x5743_0102
+========  ===========  =====  ==========================================================
+
+With CLAMP at 0 every result equals that of release 1.0. Bit 2 of LAYER was
+unused in release 1.0 and ignored writes, so software written for 1.0 must
+write 0 there, and LAYER now reads back bits 2 and 23:16 as written.
+Software that identifies the engine by the whole ID word must accept the new
+value. A core reset still loads 0 into ``res_data``, whatever the captured
+clamp holds.
+
+9.3 Layout, netlist and scan
+----------------------------
+
+The abstract of release 1.1 equals that of release 1.0 byte for byte.
+``make check-lef-unchanged`` compared the two files (``Abstract unchanged ...
+(3192 lines)``) and refused a copy with one pin shape moved. The outline, the
+signal and supply pins, the obstructions and the orientation rules of
+sections 2 and 3 therefore hold for release 1.1, and the sixteen-copy check
+of section 3.3 read the same abstract.
+
+The ECO adds cells to the netlist of release 1.0 and removes, moves or
+resizes none of its cells. The cells added are listed below, with the total
+that the frozen check of run 12 counted.
+
+=================================================  =====
+Cells added                                        Count
+=================================================  =====
+Cells of the change list, 50 of them registers     715
+Buffers on the taps of port registers              3
+Slew buffers added by repair at global route       42
+Hold buffers added by repair at global route       31
+In all                                             791
+=================================================  =====
+
+Repair also resized 59 of the new cells. The new cells took the place of
+3,662 fillers of release 1.0. The ECO stage routed again the 1,184 nets that
+join a new cell, and the router moved 267 more nets of release 1.0 beside
+them, 4 of them clock leaves of other gated trees (``flow/eco_rerouted.py``).
+The sign-off counted 1,449 nets routed again, the 791 new nets included,
+against the ECO's goal of at most 4,000, and the 791 cells against a goal of
+at most 2,000. The placed design holds 43,533 cells.
+
+A tap on a register that drives an output port goes through a buffer beside
+that register, and no scan splice follows a port register. In run 11, before
+this rule, ``axi_rvalid`` came out up to 23 ps later at SS, because the new
+loads hung on the net of its output register.
+
+The synthesis netlist that the sign-off compares with the final netlist is
+that of release 1.0 with the change list applied
+(``build/eco/netlist/electra_wce.v``, 35,914 cells). In run 11 a full
+synthesis of the patched RTL stood in its place. That synthesis builds the
+multiplier arrays otherwise than the frozen netlist that the ECO keeps, and
+the equivalence check left 51 multiplier registers undecided. The final
+netlist of release 1.1 is also proved equal to the patched RTL in full by
+the equivalence checker.
+
+The new registers are CLAMP and CLAMP_MAX in the control registers on
+``ctl_clk`` (9 flops) and the captured bound and threshold in the layer
+capture register of the core (41 flops). The 9 control flops joined 3 leaves
+of ``ctl_clk``, and the 41 capture flops 11 of the 12 leaves of the layer
+capture gate, with no leaf taking more than half its own sink count. At SS
+the latest clock arrival of every new flop is within 2 ps of the other sinks
+of its leaf, and at most 1.4 ps later than the latest of them (leaf
+``clknet_leaf_0`` of the capture tree). The new flops also joined the scan
+chains, which now have the lengths below.
+
+==========  ===========  ===================  ===================  ===============
+Chain       Clock        Flops, release 1.0   Flops, release 1.1   Leaves inverted
+==========  ===========  ===================  ===================  ===============
+0           ``ctl_clk``  212                  221                  yes (was no)
+1 and 4     ``clk``      1,197 each           1,203 each           yes
+7           ``clk``      1,198                1,203                yes (was no)
+2, 3, 5, 6  ``clk``      1,198 each           1,204 each           no
+==========  ===========  ===================  ===================  ===============
+
+A chain of odd length returns its pattern inverted (section 5.3), so chains 0
+and 7 now invert. Test patterns written for release 1.0 must be generated
+again. The scan shift check on the ECO netlist shifted a pattern through all
+eight chains.
+
+9.4 Timing views
+----------------
+
+The Liberty views of release 1.1 have the same cell, pins and arcs as those
+of release 1.0, and their values moved as listed below. The tables compare
+the views of release 1.0 (``build/handoff``) with those that ``make eco``
+wrote from the ECO database (``build/eco/handoff``), and were printed by
+``doc/liberty_changes.py``::
+
+    python3 doc/liberty_changes.py build/handoff/electra_wce_slow.lib \
+        build/eco/handoff/electra_wce_slow.lib
+    python3 doc/liberty_changes.py build/handoff/electra_wce_fast.lib \
+        build/eco/handoff/electra_wce_fast.lib
+
+A row covers one kind of arc of one group of pins. Arcs counts the timing
+groups compared (the pins, for capacitance and maximum transition), and each
+output has two, the early one marked with ``sdf_cond`` and the late one.
+Moved counts those that changed by 0.01 ps or 0.01 fF or more. The largest
+change is the value of release 1.1 less that of release 1.0, taken at the
+table points that both views hold, and Where gives its arc, table and point
+(input, clock and data transition, output load). The script lists any arc
+found in one view only, and found none. The views at SS are compared below.
+
+==========  =========================  ====  =====  ==============  ====================================================================================
+Group       Arc                        Arcs  Moved  Largest change  Where
+==========  =========================  ====  =====  ==============  ====================================================================================
+``act_*``   setup                      129   129    -0.11 ps        ``act_data[0]`` from ``clk``, rise_constraint, clock 305.959 ps, data 40 ps
+``act_*``   hold                       129   129    +0.13 ps        ``act_valid`` from ``clk``, fall_constraint, clock 5 ps, data 160 ps
+``act_*``   clock to output, rise      2     2      +0.12 ps        ``act_ready`` from ``clk``, cell_rise, input 0 ps, load 5.76 fF
+``act_*``   clock to output, fall      2     2      +0.12 ps        ``act_ready`` from ``clk``, cell_fall, input 0 ps, load 2.3657 fF
+``act_*``   output transition, rise    2     0      +0.00 ps
+``act_*``   output transition, fall    2     0      +0.00 ps
+``act_*``   pin capacitance            130   0      +0.00 fF
+``act_*``   maximum transition         130   0      +0.00 ps
+``wgt_*``   setup                      65    65     -0.41 ps        ``wgt_data[39]`` from ``clk``, fall_constraint, clock 5 ps, data 40 ps
+``wgt_*``   hold                       65    65     +0.44 ps        ``wgt_data[62]`` from ``clk``, fall_constraint, clock 10 ps, data 10 ps
+``wgt_*``   clock to output, rise      2     2      +0.44 ps        ``wgt_ready`` from ``clk`` (sdf_cond 1'b1), cell_rise, input 40 ps, load 92.16 fF
+``wgt_*``   clock to output, fall      2     2      +0.44 ps        ``wgt_ready`` from ``clk`` (sdf_cond 1'b1), cell_fall, input 0 ps, load 0.4765 fF
+``wgt_*``   output transition, rise    2     0      +0.00 ps
+``wgt_*``   output transition, fall    2     0      +0.00 ps
+``wgt_*``   pin capacitance            66    0      +0.00 fF
+``wgt_*``   maximum transition         66    0      +0.00 ps
+``res_*``   setup                      1     1      +3.56 ps        ``res_ready`` from ``clk``, rise_constraint, clock 5 ps, data 10 ps
+``res_*``   hold                       1     1      -3.16 ps        ``res_ready`` from ``clk``, rise_constraint, clock 10 ps, data 10 ps
+``res_*``   clock to output, rise      130   130    +20.74 ps       ``res_data[13]`` from ``clk`` (sdf_cond 1'b1), cell_rise, input 20 ps, load 46.08 fF
+``res_*``   clock to output, fall      130   130    +22.23 ps       ``res_data[13]`` from ``clk`` (sdf_cond 1'b1), cell_fall, input 20 ps, load 46.08 fF
+``res_*``   output transition, rise    130   106    +0.71 ps        ``res_data[13]`` from ``clk`` (sdf_cond 1'b1), rise_transition, load 0.9438 fF
+``res_*``   output transition, fall    130   113    +0.68 ps        ``res_data[13]`` from ``clk`` (sdf_cond 1'b1), fall_transition, load 0.9438 fF
+``res_*``   pin capacitance            66    1      +0.03 fF        ``res_ready``, fall_capacitance
+``res_*``   maximum transition         66    1      -0.03 ps        ``res_ready``, max_transition
+``axi_*``   setup                      57    57     -0.71 ps        ``axi_wstrb[0]`` from ``ctl_clk``, fall_constraint, clock 0 ps, data 0 ps
+``axi_*``   hold                       57    57     +0.96 ps        ``axi_wstrb[0]`` from ``ctl_clk``, fall_constraint, clock 160 ps, data 80 ps
+``axi_*``   clock to output, rise      82    82     +7.85 ps        ``axi_rvalid`` from ``ctl_clk``, cell_rise, input 80 ps, load 2.88 fF
+``axi_*``   clock to output, fall      82    82     +8.19 ps        ``axi_rvalid`` from ``ctl_clk``, cell_fall, input 0 ps, load 2.88 fF
+``axi_*``   output transition, rise    82    57     +0.29 ps        ``axi_rdata[1]`` from ``ctl_clk``, rise_transition, load 1.2437 fF
+``axi_*``   output transition, fall    82    57     +0.21 ps        ``axi_rdata[13]`` from ``ctl_clk`` (sdf_cond 1'b1), fall_transition, load 0.8636 fF
+``axi_*``   pin capacitance            98    11     +0.05 fF        ``axi_rdata[19]``, capacitance
+``axi_*``   maximum transition         98    1      -0.01 ps        ``axi_wstrb[1]``, max_transition
+``scan_*``  setup                      8     8      +2.34 ps        ``scan_in[3]`` from ``clk``, rise_constraint, clock 5 ps, data 10 ps
+``scan_*``  hold                       8     8      -2.01 ps        ``scan_in[3]`` from ``clk``, rise_constraint, clock 160 ps, data 20 ps
+``scan_*``  clock to output, rise      16    16     +21.85 ps       ``scan_out[7]`` from ``clk`` (sdf_cond 1'b1), cell_rise, input 0 ps, load 11.52 fF
+``scan_*``  clock to output, fall      16    16     +21.89 ps       ``scan_out[7]`` from ``clk``, cell_fall, input 305.959 ps, load 92.16 fF
+``scan_*``  output transition, rise    16    16     +1.29 ps        ``scan_out[7]`` from ``clk`` (sdf_cond 1'b1), rise_transition, load 1.1964 fF
+``scan_*``  output transition, fall    16    15     +1.34 ps        ``scan_out[7]`` from ``clk`` (sdf_cond 1'b1), fall_transition, load 1.1964 fF
+``scan_*``  pin capacitance            17    1      +3.25 fF        ``scan_en``, fall_capacitance
+``scan_*``  maximum transition         17    1      -10.17 ps       ``scan_en``, max_transition
+resets      setup                      2     2      +0.58 ps        ``ctl_rst_n`` from ``ctl_clk``, rise_constraint, clock 0 ps, data 80 ps
+resets      hold                       2     2      +0.38 ps        ``rst_n`` from ``clk``, rise_constraint, clock 0 ps, data 0 ps
+resets      pin capacitance            2     0      +0.00 fF
+resets      maximum transition         2     0      +0.00 ps
+others      pin capacitance            2     0      +0.00 fF
+others      maximum transition         2     1      -0.02 ps        ``clk``, max_transition
+others      insertion delay, earliest  2     2      +0.42 ps        ``clk``, cell_rise, input 5 ps
+others      insertion delay, latest    2     2      +2.25 ps        ``clk``, cell_fall, input 5 ps
+others      minimum period             2     2      +29.65 ps       ``ctl_clk``, fall_constraint
+others      minimum pulse width        2     2      +0.37 ps        ``ctl_clk``, rise_constraint, clock 160 ps
+==========  =========================  ====  =====  ==============  ====================================================================================
+
+The views at FF are compared below.
+
+==========  =========================  ====  =====  ==============  ====================================================================================
+Group       Arc                        Arcs  Moved  Largest change  Where
+==========  =========================  ====  =====  ==============  ====================================================================================
+``act_*``   setup                      129   129    -0.07 ps        ``act_valid`` from ``clk``, fall_constraint, clock 5 ps, data 0 ps
+``act_*``   hold                       129   129    +0.07 ps        ``act_data[0]`` from ``clk``, fall_constraint, clock 0 ps, data 0 ps
+``act_*``   clock to output, rise      2     2      +0.07 ps        ``act_ready`` from ``clk``, cell_rise, input 0 ps, load 46.08 fF
+``act_*``   clock to output, fall      2     2      +0.07 ps        ``act_ready`` from ``clk`` (sdf_cond 1'b1), cell_fall, input 20 ps, load 92.16 fF
+``act_*``   output transition, rise    2     0      +0.00 ps
+``act_*``   output transition, fall    2     0      +0.00 ps
+``act_*``   pin capacitance            130   0      +0.00 fF
+``act_*``   maximum transition         130   0      +0.00 ps
+``wgt_*``   setup                      65    65     -0.23 ps        ``wgt_data[62]`` from ``clk``, fall_constraint, clock 0 ps, data 40 ps
+``wgt_*``   hold                       65    65     +0.26 ps        ``wgt_valid`` from ``clk``, fall_constraint, clock 0 ps, data 5 ps
+``wgt_*``   clock to output, rise      2     2      +0.25 ps        ``wgt_ready`` from ``clk``, cell_rise, input 0 ps, load 23.04 fF
+``wgt_*``   clock to output, fall      2     2      +0.25 ps        ``wgt_ready`` from ``clk``, cell_fall, input 0 ps, load 46.08 fF
+``wgt_*``   output transition, rise    2     0      +0.00 ps
+``wgt_*``   output transition, fall    2     0      +0.00 ps
+``wgt_*``   pin capacitance            66    0      +0.00 fF
+``wgt_*``   maximum transition         66    0      +0.00 ps
+``res_*``   setup                      1     1      +1.73 ps        ``res_ready`` from ``clk``, fall_constraint, clock 305.422 ps, data 317.754 ps
+``res_*``   hold                       1     1      -1.54 ps        ``res_ready`` from ``clk``, rise_constraint, clock 0 ps, data 0 ps
+``res_*``   clock to output, rise      130   130    +10.50 ps       ``res_data[13]`` from ``clk`` (sdf_cond 1'b1), cell_rise, input 0 ps, load 2.88 fF
+``res_*``   clock to output, fall      130   130    +10.86 ps       ``res_data[13]`` from ``clk`` (sdf_cond 1'b1), cell_fall, input 0 ps, load 23.04 fF
+``res_*``   output transition, rise    130   85     +0.23 ps        ``res_data[13]`` from ``clk``, rise_transition, load 0.9438 fF
+``res_*``   output transition, fall    130   89     +0.26 ps        ``res_data[13]`` from ``clk``, fall_transition, load 0.9438 fF
+``res_*``   pin capacitance            66    1      +0.03 fF        ``res_ready``, fall_capacitance
+``res_*``   maximum transition         66    1      -0.03 ps        ``res_ready``, max_transition
+``axi_*``   setup                      57    57     -0.40 ps        ``axi_wstrb[0]`` from ``ctl_clk``, fall_constraint, clock 80 ps, data 20 ps
+``axi_*``   hold                       57    57     +0.52 ps        ``axi_wstrb[0]`` from ``ctl_clk``, fall_constraint, clock 10 ps, data 40 ps
+``axi_*``   clock to output, rise      82    81     +3.91 ps        ``axi_rvalid`` from ``ctl_clk``, cell_rise, input 20 ps, load 23.04 fF
+``axi_*``   clock to output, fall      82    82     +3.74 ps        ``axi_rvalid`` from ``ctl_clk``, cell_fall, input 20 ps, load 46.08 fF
+``axi_*``   output transition, rise    82    53     +0.14 ps        ``axi_rdata[1]`` from ``ctl_clk`` (sdf_cond 1'b1), rise_transition, load 1.2437 fF
+``axi_*``   output transition, fall    82    55     +0.12 ps        ``axi_rdata[1]`` from ``ctl_clk``, fall_transition, load 1.2437 fF
+``axi_*``   pin capacitance            98    11     +0.05 fF        ``axi_rdata[19]``, capacitance
+``axi_*``   maximum transition         98    1      -0.01 ps        ``axi_wstrb[1]``, max_transition
+``scan_*``  setup                      8     8      +1.50 ps        ``scan_in[3]`` from ``clk``, fall_constraint, clock 5 ps, data 319.198 ps
+``scan_*``  hold                       8     8      -1.20 ps        ``scan_in[3]`` from ``clk``, fall_constraint, clock 0 ps, data 319.198 ps
+``scan_*``  clock to output, rise      16    16     +12.36 ps       ``scan_out[7]`` from ``clk`` (sdf_cond 1'b1), cell_rise, input 0 ps, load 184.32 fF
+``scan_*``  clock to output, fall      16    16     +13.73 ps       ``scan_out[7]`` from ``clk`` (sdf_cond 1'b1), cell_fall, input 20 ps, load 184.32 fF
+``scan_*``  output transition, rise    16    14     +0.97 ps        ``scan_out[7]`` from ``clk`` (sdf_cond 1'b1), rise_transition, load 1.1964 fF
+``scan_*``  output transition, fall    16    15     +0.96 ps        ``scan_out[7]`` from ``clk`` (sdf_cond 1'b1), fall_transition, load 1.1964 fF
+``scan_*``  pin capacitance            17    1      +3.84 fF        ``scan_en``, capacitance
+``scan_*``  maximum transition         17    1      -11.49 ps       ``scan_en``, max_transition
+resets      setup                      2     2      +0.25 ps        ``ctl_rst_n`` from ``ctl_clk``, rise_constraint, clock 0 ps, data 0 ps
+resets      hold                       2     2      +0.23 ps        ``rst_n`` from ``clk``, rise_constraint, clock 10 ps, data 10 ps
+resets      pin capacitance            2     0      +0.00 fF
+resets      maximum transition         2     0      +0.00 ps
+others      pin capacitance            2     0      +0.00 fF
+others      maximum transition         2     1      -0.02 ps        ``clk``, max_transition
+others      insertion delay, earliest  2     2      +0.11 ps        ``ctl_clk``, cell_rise, input 5 ps
+others      insertion delay, latest    2     2      +0.22 ps        ``ctl_clk``, cell_fall, input 80 ps
+others      minimum period             2     2      +14.01 ps       ``ctl_clk``, fall_constraint
+others      minimum pulse width        2     2      +0.49 ps        ``clk``, fall_constraint, clock 160 ps
+==========  =========================  ====  =====  ==============  ====================================================================================
+
+At SS the setup and hold of the inputs moved by at most 3.6 ps
+(``res_ready``), and every arc of the activation and weight ports and of the
+resets by less than 0.6 ps. The clock to output of every result output rose.
+``res_data`` rose by 2.5 to 22.2 ps at SS, by less than 10 ps on 54 of its
+64 bits, and by 1.4 to 10.9 ps at FF. The rise comes from a clock a few ps
+later at the result registers and from the coupling of the new wires beside
+each result register onto its output net. The clock to output of the
+AXI4-Lite outputs rose by up to about 8 ps at SS and 4 ps at FF
+(``axi_rvalid``), and that of ``scan_out`` by up to 21.9 ps at SS
+(``scan_out[7]``). ``scan_en``, which also reaches the new scan flops, has
+3.3 fF more capacitance at SS. The minimum period of ``ctl_clk`` rose by
+29.7 ps at SS, to 662.4 ps against its period of 2,000 ps. The clock-pin
+data of section 5.1 become the following in release 1.1.
+
+=======================================  ========  ============  ========  ============
+Figure                                   ``clk``   ``ctl_clk``   ``clk``   ``ctl_clk``
+                                         SS        SS            FF        FF
+=======================================  ========  ============  ========  ============
+Pin capacitance (fF)                     11.16     0.81          11.39     0.89
+Insertion delay, earliest (ps)           211.0     246.1         126.6     145.0
+Insertion delay, latest (ps)             241.6     254.6         145.6     150.3
+Minimum period (ps)                      920.4     662.4         604.4     374.7
+=======================================  ========  ============  ========  ============
+
+The ECO drives anew the D pins of the result register (``res_data``) and of
+ten bits of the AXI4-Lite read data (``axi_rdata[2]``, ``[8]`` and
+``[23:16]``). The worst slack of each class of endpoint that the change
+touches is listed below in ps, from the sign-off timing of run 10
+(release 1.0) and run 12 (release 1.1), functional mode, setup at SS and
+hold at FF.
+
+=======================================  =========  ========  =========  ========
+Endpoints                                1.0 setup  1.0 hold  1.1 setup  1.1 hold
+=======================================  =========  ========  =========  ========
+Result register, D (``res_data``)        +142.2     +34.9     +86.7      +51.9
+Read data register, D, bits 2, 8, 23:16  +1416.6    +33.9     +1362.1    +48.5
+New control registers, D                 n/a        n/a       +1553.6    +43.1
+New capture registers, D                 n/a        n/a       +109.9     +36.1
+New registers, scan input                n/a        n/a       +763.0     +13.5
+Result outputs (``res_data``)            +239.9     +58.5     +219.9     +60.7
+AXI4-Lite outputs                        +888.5     +49.9     +887.5     +49.7
+=======================================  =========  ========  =========  ========
+
+The select of the clamp adds one AO22 gate after the requantizer, about
+31 ps at SS. The coupling of the new select wires beside each result
+register and a clock a few ps later take the rest of the 55.5 ps that the
+result register lost. In the flow's own extraction its setup slack at SS
+went from +136.1 ps in release 1.0 to +80.2 ps in release 1.1.
+
+9.5 Stand-alone constraints
+---------------------------
+
+The port budgets of section 6.1 are unchanged. The stand-alone constraint
+files of release 1.1 differ from those of release 1.0 only in their plain
+port delays, each of which moved by exactly the change of the clock arrival
+at its reference register (section 7), and in the comment that names the
+database they were written from. The arrivals of release 1.1 are listed
+below. The clocks, uncertainties, case analysis, derates, drivers and loads
+of the files are those of release 1.0.
+
+===========  ======  ===========  ==========  ======================
+Clock        Corner  Early (ps)   Late (ps)   Change, early / late
+===========  ======  ===========  ==========  ======================
+``clk``      SS      256.7        295.6       +0.4 / +0.4
+``ctl_clk``  SS      262.1        296.3       +0.5 / +0.5
+``clk``      FF      143.9        163.4       +1.9 / -1.5
+``ctl_clk``  FF      148.0        166.7       +0.2 / +0.3
+===========  ======  ===========  ==========  ======================
+
+In ``electra_wce_func_slow.sdc`` of release 1.1, for example, ``act_valid``
+has a max input delay of 945.586 ps (650 ps plus 295.586 ps) and a min input
+delay of 256.744 ps.
+
+The project's check of the hand-off constraints read the four files of
+release 1.1 back on the views of release 1.1, as in section 7. Every file
+gave a min and a max delay to all 379 ports other than the clocks, and the
+check refused a copy without the delays of ``wgt_valid`` and a copy that
+names a port that does not exist. The worst slack of all paths was +79.6 ps
+for setup (functional mode, SS) and +7.5 ps for hold (FF, both modes).
+
+9.6 Other figures
+-----------------
+
+The items below are the same in release 1.1 as in release 1.0:
+
+- the abstract, byte for byte, and with it the outline, the pins, the supply
+  pins, the obstructions and the orientation and origin rules
+- the port budgets, the clock rules of section 5.1 and the reset rules of
+  section 5.2
+- the ports and their protocols, and every register other than LAYER and ID
+
+Run 12 gave the power and the static drop of release 1.1 again, and the SRAM
+derate study of section 6.3 (``make sram-study``) was run on the ECO
+database. Their figures are listed below against those of release 1.0. All
+of them rest on the typical-only SRAM views and are estimates. The study
+figures are those with the kit's ratios and the cells' OCV kept on the
+SRAMs.
+
+=========================================================  ===========  ===========
+Figure                                                     Release 1.0  Release 1.1
+=========================================================  ===========  ===========
+Power on the workload, TT (mW)                             99.10        99.35
+Static drop, ``VDD`` (% of 0.7 V)                          1.80         1.80
+Static drop, ``VSS`` (% of 0.7 V)                          1.61         1.62
+Study, weight SRAM read into weight transform, SS (ps)     +43.9        +43.6
+Study, accumulator sum into its write data, SS (ps)        +90.6        +88.3
+Study, every endpoint, hold at FF (ps)                     +7.3         +7.5
+=========================================================  ===========  ===========
+
+Sixteen copies draw about 1.59 W on the workload (16 x 99.35 mW). The drops
+inside the macro are 12.6 mV on ``VDD`` and 11.3 mV on ``VSS``, so the
+shares left to the parent's grid in section 4.2 are unchanged. In the study
+every class of paths was met. The writes into the accumulator register files
+keep +69.6 ps at SS, and the worst hold path at FF still runs from an
+``axi_wstrb`` input to its register (``u_control.w_strb_q[0]``).
+
+The comparison of output paths with and without the reference register in
+section 7 was not redone for release 1.1.
