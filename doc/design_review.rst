@@ -14,6 +14,12 @@ plan. Finding R11 came from a reading of the timing of run 7, after the RTL
 freeze, and the SRAM derate study that followed it (run 8 record). The table in section 2 keeps the results, and the fixes are part of the
 Electra-WCE Specification.
 
+Findings E1 to E6 came from a review of the plan of release 1.1, the output
+clamp made as an ECO on the routed database of release 1.0. The plan was
+read against the requirements, the released specification, the RTL, the
+flow and the run records, and the slack of the paths that the clamp
+lengthens was read from the sign-off timing of release 1.0.
+
 2. Findings
 ===========
 
@@ -155,3 +161,78 @@ and the test or run that covers it. Testbench runs are named by their
      - ``test=forward``, layers of one tile per band row at both strides with
        a stall swept over every cycle, and the SRAM derate study of run 8
        (+67.6 ps on the add into the write data at SS).
+   * - E1
+     - Copying the fan-in cones of the changed registers from the new
+       netlist would remove and add again all eight requantizers, because
+       they feed the result register whose D pins change. The frozen logic
+       would then be placed and routed anew.
+     - high
+     - The change only adds logic on the D nets of the result register
+       (``res_data``) and of the read data (``axi_rdata``) and removes no
+       frozen cell. Its 715 cells make 370 taps on the outputs of frozen
+       registers and drive 74 frozen D pins anew.
+     - The frozen check of the sign-off of run 12 (791 cells added, 0
+       removed, 0 moved), and the equivalence of the ECO netlist with the
+       patched RTL.
+   * - E2
+     - A clamp placed after the reset that synthesis folds into the D input
+       of the result register also acts in reset. With CLAMP = 1 and
+       CLAMP_MAX = -1 captured, a core reset would load 0xFF into every byte
+       of ``res_data`` in place of 0.
+     - high
+     - The select of each result register bit is held off while the core
+       reset is asserted, so a core reset still loads 0.
+     - Equivalence with the patched RTL, and ``test=clamp``, whose core reset
+       after a clamped layer reads 0 at all 10 edges from the reset edge to
+       the first cycle after it. The fault probe that passes the reset value
+       through the select fails it.
+   * - E3
+     - The 41 new core flops sit on the clock leaves of the layer capture
+       register. Stitched into one chain with their leaves, they would make
+       that chain about 41 flops longer than the other core chains, where
+       the specification splits the core flops evenly over chains 1 to 7.
+     - medium
+     - The new core flops are spread over chains 1 to 7, and the 9 new
+       control flops join chain 0.
+     - The ECO stage, which refuses chain lengths that differ by more than
+       one, and the scan shift check on the ECO netlist (chains 1, 4 and 7 of
+       1,203 flops, 2, 3, 5 and 6 of 1,204, chain 0 of 221).
+   * - E4
+     - CI cannot reach the routed ECO. It builds the flow only through
+       global placement, and the ECO starts from the routed database of
+       release 1.0, so a wrong change list would land unseen.
+     - medium
+     - CI applies the committed change list to the placed database that it
+       builds and proves that netlist equal to the patched RTL. The routed
+       ECO is proved in ``make signoff``.
+     - The CI equivalence step (proved equal in about 150 s on 4 threads),
+       which refused a copy of the change list with the taps of
+       ``w_data_q[16]`` and ``w_data_q[17]`` swapped, and the equivalence and
+       RTL checks of the sign-off. ``make signoff`` also proves the final
+       netlist of the ECO equal to the patched RTL in full with the
+       equivalence checker.
+   * - E5
+     - Some clamp cases cannot occur, so a test that asks for a result above,
+       on and below the bound in every setting cannot be written. Nothing
+       lies above a bound of 127 or below -128, and nothing below 0 with ReLU
+       on.
+     - medium
+     - Where a case cannot occur, the test checks the definite outcome of the
+       setting instead (no result clamped at 127, every result equal to a
+       negative bound with ReLU on).
+     - ``test=clamp``, with CLAMP_MAX of -128, -1, 0, 1, 6, 126 and 127,
+       ReLU on and off and both strides.
+   * - E6
+     - The clamp in series after saturation may not fit the cycle. The D pins
+       of the result register had +142.2 ps at SS in the sign-off of release
+       1.0, and a compare of the saturated byte with its fan-out and a mux add
+       5 to 7 cells to that path.
+     - medium
+     - The decision is taken from the 32-bit sum against a threshold prepared
+       at the start of the layer, in parallel with the requantizer, so only a
+       select is in series after saturation (Specification, section 3.4).
+     - The sign-off timing at SS, in which the slack at these D pins went
+       from +142.2 ps in run 10 to +86.7 ps in run 12, and the model's test
+       of the threshold rule against the direct definition over every shift
+       and bound. In the flow's own extraction the slack went from +136.1 ps
+       to +80.2 ps, of which one AO22 gate of the select takes about 31 ps.
