@@ -11,86 +11,103 @@ the transform-domain products. The Electra-WCE Specification and the
 Electra-WCE Interface Specification, both in `doc/`, give the function and
 every port, register and protocol.
 
-![Placed layout](runs/electra_wce.png)
+Release 1.1 adds a programmable upper clamp on the results (ReLU6 and
+similar bounds, LAYER fields CLAMP and CLAMP_MAX, Specification section 3.4),
+taken in as an ECO on the routed database of release 1.0 so that the
+integrator's floorplan, pin map and closed timing stay valid.
 
-## Release 1.0
+![Layout of release 1.1](runs/electra_wce.png)
 
-Release 1.0 is commit `077350a`, tagged `v1.0` (run 10,
-`runs/10_release_1_0.rst`). From a clean checkout of that commit,
-`make signoff` rebuilt every stage and gave SIGNOFF PASS with 29 checks,
-`signoff run signoff/electra_wce.toml --release` gave SIGNOFF PASS with
-nothing open, and `make handoff` with the sixteen-copy check and the read-back
-of the stand-alone constraints passed on the views it wrote. The views and
-their SHA-256 are listed in `runs/release_1.0_manifest.rst`, and the
-Electra-WCE Integration Notes (`doc/integration.rst`) describe them for the
-integrator.
+## Releases
+
+Each release is named by its commit and by the run that signed it off. A
+clean clone holds no tags, so the commits are given here.
+
+| Release | Commit | Run | Content |
+|---|---|---|---|
+| 1.0 | `077350a` | 10 (`runs/10_release_1_0.rst`) | First release. Views listed in `runs/release_1.0_manifest.rst`. |
+| 1.1 | `fef82cc` (layout), sign-off run 12 | 12 (`runs/11_clamp_eco.rst`) | Output clamp as an ECO on release 1.0's routed database. The release run from a clean checkout is listed in `runs/README.rst`. |
+
+Release 1.0 stays buildable from this checkout: its RTL, testbench, vectors
+and scripts are the frozen sources in `rtl/`, `tb/`, `tests/`, `model/`,
+`design.json` and `flow/`, and `make final handoff` rebuilds its database in
+`build/pnr` and its views in `build/handoff`, equal to those of the release
+1.0 manifest (abstract, netlist and Liberty compared by SHA-256). Release
+1.1 is the patch in `eco/` applied to a copy of those sources
+(`make eco-source`, into `build/eco/src`) and the ECO stages on release
+1.0's final database; `make eco` writes its database to `build/eco/pnr` and
+its views to `build/eco/handoff`. `eco/README.rst` describes the ECO flow.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure, from release run 10 on commit `077350a`. Its layout equals that of
-run 9 (commit `b6dac07`) byte for byte, and the figures of both runs are the
-same. Slack, power and drop that involve the SRAMs rest on their typical-only
-views and are estimates.
+figure of release 1.1, from sign-off run 12 of the ECO on the layout of
+commit `fef82cc`, with release 1.0's figure where it differs. Slack, power
+and drop that involve the SRAMs rest on their typical-only views and are
+estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.1 (run 12) | Release 1.0 (run 10) |
 |---|---|---|---|
-| Core clock `clk`, SS 0.63 V 100 C | 1.0 GHz, uncertainty 30 ps setup, 8 ps hold, 5% OCV | setup +86.0 ps (func, SS), hold +7.4 ps (func, FF) | 10 |
-| Control clock `ctl_clk` | 500 MHz, synchronous, timed with `clk` | met in the same run, with 20 ps of allowed pin skew between the clocks | 10 |
-| Scan shift mode | 100 MHz | setup +4.6 ns, hold +7.4 ps | 10 |
-| Port budgets | act 650, wgt 450, res 500, AXI 900 ps in and out | constrained as specified, all met (sdc, constrained, slack pass) | 10 |
-| Port-register clock skew | within 30 ps (sign-off), 50 ps of the interface mean (plan) | 9.6 ps; largest offset from the interface mean 7.3 ps | 10 |
-| Clock slew at registers, TT | at most 60 ps | 28.0 ps | 10 |
-| Stride-1 throughput, unstalled, 64 wide | at most 1.05 cycles per tile | 1.020 | 10 |
-| Stride-2 throughput, unstalled, 64 wide | at most 2.10 cycles per tile | 2.032 | 10 |
-| Bit-exact results, random starvation and backpressure | no beat lost, repeated or wrong | 8 of 8 runs on RTL, 16 of 16 on the two netlists (each from four start states) | 10 |
-| Static IR drop | at most 3% per rail | 1.80% on the worst rail (estimate) | 10 |
-| SLVT share | at most 28% of cells | 5.5% | 10 |
-| Starting utilization | 53% | 53.3% at the floorplan (53.7% with tap cells) | 10 |
-| Outline | die at most 24,750 um2, about 1.5 to 1, long sides west and east | die 128.736 x 192.240 um (24,748 um2), core aspect 1.502 | 10 |
-| Routing layers | signals M1 to M7, M8 and M9 power | as specified, 0 router violations, 0 overflow | 10 |
-| DRC and LVS | no class of error beyond a stock block's | 0 judged markers, LVS clean | 10 |
-| Size | about 50,000 cells (corrected to about 35,000 at synthesis) | 35,199 at synthesis, 42,742 placed | 10 |
-| Coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 93% and 85% | 10 |
-| Sixteen copies from the hand-off views | placeable | 16 copies legal, every pin reachable | 10 |
-| Stand-alone hand-off constraints | read back without the sign-off helper | 4 of 4 read clean, broken copies refused | 10 |
-| Power on the workload | | 99.1 mW (estimate, SRAMs from typical-only views) | 10 |
+| Core clock `clk`, SS 0.63 V 100 C | 1.0 GHz, uncertainty 30 ps setup, 8 ps hold, 5% OCV | setup +85.6 ps (func, SS), hold +7.5 ps (func, FF) | +86.0 ps, +7.4 ps |
+| Control clock `ctl_clk` | 500 MHz, synchronous, timed with `clk` | met, with 20 ps of allowed pin skew between the clocks | met |
+| Scan shift mode | 100 MHz | setup +4.6 ns, hold +7.5 ps | +4.6 ns, +7.4 ps |
+| Port budgets | act 650, wgt 450, res 500, AXI 900 ps in and out | all met (sdc, constrained, slack pass) | all met |
+| Port-register clock skew | within 30 ps (sign-off), 50 ps of the interface mean (plan) | 12.1 ps | 9.6 ps |
+| Clock slew at registers, TT | at most 60 ps | 28.3 ps | 28.0 ps |
+| Stride-1 throughput, unstalled, 64 wide | at most 1.05 cycles per tile | 1.020 | 1.020 |
+| Stride-2 throughput, unstalled, 64 wide | at most 2.10 cycles per tile | 2.032 | 2.032 |
+| Bit-exact results, random starvation and backpressure | no beat lost, repeated or wrong | 9 of 9 runs on RTL, 18 of 18 on the two netlists | 8 of 8, 16 of 16 |
+| Output clamp | bit-exact, every bound and ReLU setting | `test=clamp` passes on RTL and both netlists; threshold rule tested in the model over every shift and bound | n/a |
+| Static IR drop | at most 3% per rail | 1.80% on the worst rail (estimate) | 1.80% |
+| SLVT share | at most 28% of cells | 5.8% | 5.5% |
+| Starting utilization | 53% | 53.3% at the floorplan (kept from release 1.0) | 53.3% |
+| Outline | die at most 24,750 um2, about 1.5 to 1, long sides west and east | die 128.736 x 192.240 um (24,748 um2), unchanged | same |
+| Routing layers | signals M1 to M7, M8 and M9 power | as specified, 0 router violations | same |
+| DRC and LVS | no class of error beyond a stock block's | 0 judged markers, LVS clean | same |
+| Size | about 50,000 cells (corrected to about 35,000 at synthesis) | 35,914 in the synthesis netlist, 43,533 placed | 35,199, 42,742 |
+| ECO cells added | at most 2,000 | 791 (none removed, moved or resized) | n/a |
+| ECO nets routed again | at most 4,000 | 1,449 | n/a |
+| Coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 93% and 85% | same |
+| Sixteen copies from the hand-off views | placeable | 16 copies legal, every pin reachable; abstract byte-equal to release 1.0's | same |
+| Stand-alone hand-off constraints | read back without the sign-off helper | 4 of 4 read clean, broken copies refused | same |
+| Power on the workload | | 99.3 mW (estimate, SRAMs from typical-only views) | 99.1 mW |
 
 ## Status
 
-The design is signed off and released. Release run 10 gave SIGNOFF PASS with
-29 checks passed, record included, and frozen, antenna (the kit has no
-antenna rules), rebuilt, levels and faults not applicable, both in
-`make signoff` and with `--release`. Every one of the project's own checks
-(`make own-checks`: scan shift through all eight chains, four-state reset,
-SLVT share, utilization and outline, port skew, sixteen copies, read-back of
-the hand-off constraints) passed on the same layout. Run 9, on the same
-layout, wrote the figures of `runs/signoff.csv`. The RTL was
-frozen at commit `6dc8a53` and changed once after the freeze, for design
-review finding R11: the accumulator's partial-sum read is registered
-(`runs/08_accumulator_read_register.rst`). The outline is derived in section
-10.1 of the Electra-WCE Specification and stays fixed. The macro has one
-level, so flat timing across a hierarchy does not apply. No item is pending,
-so there is no `signoff/pending` file.
+Release 1.1 is signed off. Sign-off run 12 of `signoff/electra_wce_clamp.toml`
+gave SIGNOFF PASS with 29 checks passed, frozen and the ECO's goals
+included, and the frozen design's own sign-off (`signoff/electra_wce.toml`)
+still passes on the database that make rebuilds (SIGNOFF PASS, 29 checks,
+record included). Every one of the project's own checks passed on both
+layouts, and on the ECO layout the abstract equals release 1.0's byte for
+byte and the final netlist was proved equal to the patched RTL in full.
+Run 11, the first sign-off of the ECO, failed equivalence against a full
+resynthesis of the patched RTL; the record (`runs/11_clamp_eco.rst`) gives
+the cause and the fix. No item is pending, so there is no `signoff/pending`
+file.
 
 Open points, none of which fails a check:
 
 - All SRAM timing rests on typical-only views carried with 10% added. The
-  SRAM derate study (`make sram-study`), which scales the SRAM arcs by the
-  kit's own corner ratios instead, leaves the weight SRAM read into the weight
-  transform as the tightest SRAM path at SS, +43.9 ps with OCV kept on the
-  SRAMs, and every class met (run 9, same layout as release 1.0). These are
-  estimates.
-- The worst hold path, `axi_wstrb[3]` into the control registers, has 7.4 ps
-  at FF.
-- The layout holds 4,115 hold buffers (9.6% of its cells, run 9), about half of them on
-  SRAM inputs, which need 50 ps of hold in their view. The record lists the
-  classes and the changes that might remove some, none of which was made.
+  SRAM derate study on the ECO layout leaves the weight SRAM read into the
+  weight transform as the tightest SRAM path at SS, +43.6 ps with OCV kept
+  on the SRAMs, and every class met (estimates).
+- The worst hold path, `axi_wstrb` into the control registers, has 7.5 ps at
+  FF, and 9.6% of release 1.0's cells are hold buffers.
+- The clamp costs the result register 55.5 ps at SS (+142.2 to +86.7 ps in
+  sign-off), which now sits within 1.1 ps of the design's worst path.
+- In the hand-off views of release 1.1 the clock to output of the result
+  outputs is up to about 22 ps later at SS than in release 1.0, from the
+  new wires beside the result registers, and chains 0 and 7 now have odd
+  lengths and return their pattern inverted (Integration Notes, section 9).
+- The routers moved 267 frozen nets beyond the 1,184 that the ECO touched.
+  They were not held, and every check passed with them moved.
+- The sign-off's synthesis netlist of the ECO is the frozen synthesis with
+  the change applied. A full resynthesis of the patched RTL differs in its
+  multiplier arrays and was not proved equal to the final netlist.
 - Power and drop rest on estimated SRAM figures, and the activity leaves out
   glitches. The drop was judged against 0.7 V, the sign-off's analysis
   supply.
-- No ECO stage exists, because the routed layout passed every check and
-  left nothing to mend on the routed database.
 - At the integrator's side, the connection of the parent's grid to the M9
   supply pins, flat timing of sixteen copies and the FN orientation were not
   tried (Integration Notes, section 8).
@@ -104,13 +121,18 @@ The test command, which CI runs from a clean checkout, is
 It runs the reference model's tests, the sign-off command's lock, design,
 bench, mutant and coverage checks, the flow through placement with its
 checks, equivalence checking of the placed netlist against the RTL, and the
-early sign-off run on the placed database. `make signoff` rebuilds every
-stage to GDS and runs the whole sign-off and the project's own checks.
+early sign-off run on the placed database. For release 1.1 it then runs the
+patched model's tests and the same function checks on the patched sources,
+and proves the placed database with the committed ECO change list applied
+equal to the patched RTL. `make signoff` rebuilds every stage to GDS, runs
+the whole sign-off and the project's own checks of release 1.0's design,
+then builds the ECO on its final database and runs the ECO's whole sign-off
+and own checks.
 `make handoff` writes the views for the integrator into `build/handoff`: GDS,
 LEF abstract, Liberty at the slow and fast corners (each written in a session
 of its own), the netlist, SPEF, and stand-alone constraints of both modes at
 both corners, with every value resolved. The Electra-WCE
-Integration Notes (`doc/integration.rst`) describe the views, the pin map,
+Integration Notes, in `doc/`, describe the views, the pin map,
 the placement of copies, the supply connection, clocks, timing and what was
 not checked at this level. Integration rules, among them the 20 ps limit on
 the skew between the `clk` and `ctl_clk` pins, are in section 13 of the
@@ -125,14 +147,15 @@ with their versions in `tools/README.rst`, with the ASAP7 platform under
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
+| `eco/` | Release 1.1: patch to the frozen sources, netlist change and its generator |
 | `macros/` | Behavioural models of the SRAM macros and the clock-gate cell |
 | `model/` | Bit-exact Python reference model and its tests |
 | `tb/`, `tests/` | Self-checking testbench, vector generator and vectors |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Floorplan, power grid, placement, scan, clock tree, routing, GDS and hand-off scripts |
 | `checks/` | The project's own checks of targets the sign-off command does not measure |
-| `signoff/` | Sign-off configuration and the locked limits |
+| `signoff/` | Sign-off configurations of release 1.0 and of the ECO, and the locked limits |
 | `tools/` | Tool commands, synthesis script and versions |
 | `doc/` | Specification, interface, design review, integration notes |
 | `study/` | SRAM derate study of the routed database |
