@@ -431,3 +431,16 @@ eco-equiv: $(ECO_SRC)/.patched $(ECO_EQUIV_NETLIST) $(SYNTH_NETLIST)
 	cp -r $(SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/inputs/stages
 	$(MAKE) --no-print-directory EQUIV_DIR=$(ECO_EQUIV_DIR) EQUIV_WALL=$(ECO_EQUIV_WALL) $(ECO_EQUIV_DIR)/$(TOP).yaml
 	cd "$$(realpath $(ECO_EQUIV_DIR))" && $(EQCHECK) --config $(TOP).yaml 2>&1 | tee run.log
+
+# Slack of the paths that the ECO touches, on release 1.0's final database
+# and on the ECO's, each extracted, with the new clock sinks against their
+# leaves. A record, not a check.
+.PHONY: eco-timing
+
+eco-timing:
+	@mkdir -p $(ECO_DIR)
+	for run in frozen:$(PNR_DIR) eco:$(ECO_PNR_DIR); do \
+	    $(LAYOUT_ENV) PNR_THREADS=4 TIMING_DB=$${run#*:}/6_final.odb TIMING_OUT=$(ECO_DIR)/timing_$${run%%:*}.txt \
+	        $(LAYPNR) -exit flow/eco_timing.tcl > $(ECO_DIR)/timing_$${run%%:*}.log 2>&1 || exit 1; \
+	    cat $(ECO_DIR)/timing_$${run%%:*}.txt; \
+	done
