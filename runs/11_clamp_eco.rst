@@ -44,11 +44,21 @@ half its own sink count. An earlier try that took the nearest leaf alone put
 all 41 on one leaf of 7 sinks, the leaf of ``layer_shift``, and cost the
 result register 25 ps through that leaf's slew (58 ps). The latest clock
 arrival of each new flop at SS, against the other sinks of its leaf
-(``flow/eco_timing.tcl``), is within 2 ps::
+(``make eco-timing``, times in ps), is within 2 ps::
 
     leaf                         sinks   new others min others max    new min    new max
+    clknet_leaf_6_ctl_clk           31     2      296.5      297.1      297.1      297.1
+    clknet_leaf_4_ctl_clk           27     2      295.7      297.4      296.2      296.2
     clknet_leaf_5_ctl_clk           31     5      297.0      297.8      297.1      297.8
+    clknet_leaf_3__09367_           17     2      299.8      300.6      300.7      300.8
     clknet_leaf_6__09367_           11     4      300.6      302.3      300.8      301.4
+    clknet_leaf_1__09367_           17     4      296.2      297.1      297.7      297.9
+    clknet_leaf_2__09367_           15     5      295.2      296.1      295.7      295.8
+    clknet_leaf_9__09367_            9     3      291.9      293.0      292.4      292.5
+    clknet_leaf_8__09367_           15     5      295.2      295.5      295.5      295.8
+    clknet_leaf_5__09367_           17     3      298.7      299.7      300.3      300.4
+    clknet_leaf_7__09367_           17     3      299.5      300.5      300.8      301.1
+    clknet_leaf_11__09367_          15     5      298.4      299.0      299.9      300.1
     clknet_leaf_0__09367_           16     3      298.8      299.8      301.1      301.2
     clknet_leaf_10__09367_          11     4      295.1      296.7      295.4      295.5
 

@@ -26,7 +26,7 @@ clean clone holds no tags, so the commits are given here.
 | Release | Commit | Run | Content |
 |---|---|---|---|
 | 1.0 | `077350a` | 10 (`runs/10_release_1_0.rst`) | First release. Views listed in `runs/release_1.0_manifest.rst`. |
-| 1.1 | `fef82cc` (layout), sign-off run 12 | 12 (`runs/11_clamp_eco.rst`) | Output clamp as an ECO on release 1.0's routed database. The release run from a clean checkout is listed in `runs/README.rst`. |
+| 1.1 | `4b52caa` | 13 (`runs/13_release_1_1.rst`) | Output clamp as an ECO on release 1.0's routed database, signed off first in run 12 (`runs/11_clamp_eco.rst`) on the same layout. Views listed in `runs/release_1.1_manifest.rst`. |
 
 Release 1.0 stays buildable from this checkout: its RTL, testbench, vectors
 and scripts are the frozen sources in `rtl/`, `tb/`, `tests/`, `model/`,
@@ -42,7 +42,8 @@ its views to `build/eco/handoff`. `eco/README.rst` describes the ECO flow.
 
 The table gives each target of the specification against the measured
 figure of release 1.1, from sign-off run 12 of the ECO on the layout of
-commit `fef82cc`, with release 1.0's figure where it differs. Slack, power
+commit `fef82cc`, which release run 13 on commit `4b52caa` rebuilt byte for
+byte with the same figures, and release 1.0's figure where it differs. Slack, power
 and drop that involve the SRAMs rest on their typical-only views and are
 estimates.
 
@@ -74,11 +75,13 @@ estimates.
 
 ## Status
 
-Release 1.1 is signed off. Sign-off run 12 of `signoff/electra_wce_clamp.toml`
-gave SIGNOFF PASS with 29 checks passed, frozen and the ECO's goals
-included, and the frozen design's own sign-off (`signoff/electra_wce.toml`)
-still passes on the database that make rebuilds (SIGNOFF PASS, 29 checks,
-record included). Every one of the project's own checks passed on both
+Release 1.1 is signed off and released as commit `4b52caa`. From a clean
+checkout of it (run 13), `make signoff` gave SIGNOFF PASS for the frozen
+design (`signoff/electra_wce.toml`, 29 checks) and for the ECO
+(`signoff/electra_wce_clamp.toml`, 30 checks, frozen, the ECO's goals and
+record included), `signoff run signoff/electra_wce_clamp.toml --release`
+gave SIGNOFF PASS with nothing open, and the layouts equal those of sign-off
+run 12, whose figures `runs/signoff.csv` holds. Every one of the project's own checks passed on both
 layouts, and on the ECO layout the abstract equals release 1.0's byte for
 byte and the final netlist was proved equal to the patched RTL in full.
 Run 11, the first sign-off of the ECO, failed equivalence against a full
