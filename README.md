@@ -12,9 +12,10 @@ Electra-WCE Interface Specification, both in `doc/`, give the function and
 every port, register and protocol.
 
 Release 1.1 adds a programmable upper clamp on the results (ReLU6 and
-similar bounds, LAYER fields CLAMP and CLAMP_MAX, Specification section 3.4),
-taken in as an ECO on the routed database of release 1.0 so that the
-integrator's floorplan, pin map and closed timing stay valid.
+similar bounds, set by the LAYER fields CLAMP and CLAMP_MAX, see Electra-WCE
+Specification, section 3.4). It was taken in as an ECO on the routed
+database of release 1.0, so that the integrator's floorplan, pin map and
+closed timing stay valid.
 
 ![Layout of release 1.1](runs/electra_wce.png)
 
