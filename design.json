@@ -5,6 +5,7 @@
   "rtl/electra_wce.sv",
   "rtl/wce_accumulator.sv",
   "rtl/wce_channel_slice.sv",
+  "rtl/wce_clamp_threshold.sv",
   "rtl/wce_clock_gate.sv",
   "rtl/wce_control_regs.sv",
   "rtl/wce_input_transform.sv",
@@ -12,6 +13,7 @@
   "rtl/wce_inverse_transform.sv",
   "rtl/wce_multiplier.sv",
   "rtl/wce_multiplier_array.sv",
+  "rtl/wce_output_clamp.sv",
   "rtl/wce_requantizer.sv",
   "rtl/wce_result_port.sv",
   "rtl/wce_scatter.sv",
@@ -65,7 +67,8 @@
    "+test=resets",
    "+test=axi",
    "+test=toggle",
-   "+test=forward"
+   "+test=forward",
+   "+test=clamp"
   ],
   "timescale": "1ns/1ps"
  },

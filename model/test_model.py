@@ -28,6 +28,34 @@ def scalar_requantize(total, shift, relu):
     return max(0, value) if relu else value
 
 
+def scalar_clamp(total, shift, relu, clamp, clamp_max):
+    value = scalar_requantize(total, shift, relu)
+    return clamp_max if clamp and value > clamp_max else value
+
+
+def threshold_misses(threshold_rule, shifts=range(32), bounds=range(-128, 128)):
+    lowest = -(1 << 31)
+    highest = (1 << 31) - 1
+    misses = []
+    for shift in shifts:
+        for clamp_max in bounds:
+            for clamp in (False, True):
+                for relu in (False, True):
+                    threshold = threshold_rule(clamp, relu, shift, clamp_max)
+                    if not lowest <= threshold <= highest + 1:
+                        misses.append((clamp, relu, shift, clamp_max, threshold))
+                        continue
+                    probes = {lowest, highest}
+                    probes.update(total for total in (threshold - 1, threshold, threshold + 1)
+                                  if lowest <= total <= highest)
+                    for total in sorted(probes):
+                        value = scalar_requantize(total, shift, relu)
+                        hit = clamp and value > clamp_max
+                        if hit != (total >= threshold):
+                            misses.append((clamp, relu, shift, clamp_max, total))
+    return misses
+
+
 def scalar_sums(x, w, bias, stride, out_height, out_width, wrap=True):
     sums = np.zeros((len(w), out_height, out_width), dtype=object)
     for o in range(len(w)):
@@ -139,6 +167,134 @@ class RequantizeTest(unittest.TestCase):
     def test_shift_limit(self):
         with self.assertRaises(ValueError):
             wce.requantize(0, 32, False)
+
+# =============================================================================
+# Output clamp
+# =============================================================================
+
+class ClampTest(unittest.TestCase):
+
+    def test_clamped_examples(self):
+        cases = ((100,      4, False, 6,    6),
+                 (104,      4, False, 6,    6),
+                 (105,      4, False, 6,    6),
+                 (88,       4, False, 6,    6),
+                 (87,       4, False, 6,    5),
+                 (120,      4, False, 6,    6),
+                 (-100,     0, False, -5,   -100),
+                 (0,        0, False, -5,   -5),
+                 (-100,     0, True,  -1,   -1),
+                 (-100,     0, True,  0,    0),
+                 (5000,     0, False, 127,  127),
+                 (-5000,    0, False, -128, -128),
+                 (1 << 30,  31, False, 0,   0),
+                 ((1 << 30) + 1, 31, False, 0, 0),
+                 ((1 << 31) - 1, 31, False, 0, 0),
+                 (3 << 29,  31, False, -1,  -1),
+                 (1 << 29,  31, False, -1,  -1),
+                 (-(1 << 31), 31, False, -1, -1),
+                 (-(1 << 30), 31, False, -1, -1),
+                 (-(1 << 30) - 1, 31, False, -1, -1))
+        for total, shift, relu, clamp_max, expected in cases:
+            with self.subTest(total=total, shift=shift, relu=relu, clamp_max=clamp_max):
+                result = int(wce.requantize(total, shift, relu, True, clamp_max))
+                self.assertEqual(result, expected)
+                self.assertEqual(result, scalar_clamp(total, shift, relu, True, clamp_max))
+
+    def test_clamp_off_keeps_results(self):
+        totals = [-(1 << 31), -1000, -129, -1, 0, 6, 7, 127, 128, 1000, (1 << 31) - 1]
+        for shift in (0, 1, 3, 31):
+            for relu in (False, True):
+                for clamp_max in (-128, -1, 0, 6, 127):
+                    with self.subTest(shift=shift, relu=relu, clamp_max=clamp_max):
+                        self.assertEqual(list(wce.requantize(totals, shift, relu, False, clamp_max)),
+                                         list(wce.requantize(totals, shift, relu)))
+
+    def test_clamped_random_sums(self):
+        rng = np.random.default_rng(21)
+        totals = rng.integers(-(1 << 31), 1 << 31, size=400)
+        for shift in (0, 2, 7, 20, 31):
+            for relu in (False, True):
+                for clamp_max in (-128, -3, 0, 6, 100, 127):
+                    expected = [scalar_clamp(int(total), shift, relu, True, clamp_max)
+                                for total in totals]
+                    with self.subTest(shift=shift, relu=relu, clamp_max=clamp_max):
+                        self.assertEqual(list(wce.requantize(totals, shift, relu, True, clamp_max)),
+                                         expected)
+
+    def test_bound_limit(self):
+        for clamp_max in (-129, 128):
+            with self.assertRaises(ValueError):
+                wce.requantize(0, 0, False, True, clamp_max)
+            with self.assertRaises(ValueError):
+                wce.clamp_threshold(True, False, 0, clamp_max)
+        with self.assertRaises(ValueError):
+            wce.clamp_threshold(True, False, 32, 0)
+
+    def test_threshold_rule_exhaustive(self):
+        self.assertEqual(threshold_misses(wce.clamp_threshold), [])
+
+    def test_threshold_check_fails_on_wrong_rules(self):
+        def no_tie_correction(clamp, relu, shift, clamp_max):
+            threshold = wce.clamp_threshold(clamp, relu, shift, clamp_max)
+            if -(1 << 31) < threshold < (1 << 31) and shift > 0 and (clamp_max + 1) & 1:
+                threshold -= 1
+            return threshold
+
+        def one_late(clamp, relu, shift, clamp_max):
+            threshold = wce.clamp_threshold(clamp, relu, shift, clamp_max)
+            return threshold + 1 if -(1 << 31) < threshold < (1 << 31) else threshold
+
+        def relu_ignored(clamp, relu, shift, clamp_max):
+            return wce.clamp_threshold(clamp, False, shift, clamp_max)
+
+        def saturated_bound(clamp, relu, shift, clamp_max):
+            threshold = wce.clamp_threshold(clamp, relu, shift, clamp_max)
+            return threshold if clamp_max < 126 else 1 << 31
+
+        for rule in (no_tie_correction, one_late, relu_ignored, saturated_bound):
+            with self.subTest(rule=rule.__name__):
+                self.assertNotEqual(threshold_misses(rule, shifts=(0, 1, 2, 5)), [])
+
+    def test_threshold_limits(self):
+        never = 1 << 31
+        always = -(1 << 31)
+        self.assertEqual(wce.clamp_threshold(False, False, 0, 0), never)
+        self.assertEqual(wce.clamp_threshold(True, True, 31, 127), never)
+        self.assertEqual(wce.clamp_threshold(True, True, 0, -1), always)
+        self.assertEqual(wce.clamp_threshold(True, False, 0, -128), -127)
+        self.assertEqual(wce.clamp_threshold(True, False, 4, 6), 105)
+        self.assertEqual(wce.clamp_threshold(True, False, 4, 5), 88)
+        self.assertEqual(wce.clamp_threshold(True, False, 31, 0), (1 << 30) + 1)
+        self.assertEqual(wce.clamp_threshold(True, False, 31, -1), -(1 << 30))
+        self.assertEqual(wce.clamp_threshold(True, False, 31, -2), always)
+        self.assertEqual(wce.clamp_threshold(True, False, 31, -128), always)
+        for shift in range(32):
+            for clamp_max in range(-128, 128):
+                for relu in (False, True):
+                    threshold = wce.clamp_threshold(True, relu, shift, clamp_max)
+                    self.assertTrue(always <= threshold <= never)
+
+    def test_threshold_monotonic(self):
+        for shift in range(32):
+            for relu in (False, True):
+                thresholds = [wce.clamp_threshold(True, relu, shift, clamp_max)
+                              for clamp_max in range(-128, 128)]
+                with self.subTest(shift=shift, relu=relu):
+                    self.assertEqual(thresholds, sorted(thresholds))
+
+        # The rule rests on the requantized value rising with the sum, shown
+        # here across the sums about every rounding step of each shift.
+        for shift in range(32):
+            for relu in (False, True):
+                totals = set()
+                for quotient in range(-130, 130):
+                    middle = (2 * quotient + 1) << shift >> 1
+                    totals.update((middle - 1, middle, middle + 1))
+                totals = sorted(total for total in totals if -(1 << 31) <= total < (1 << 31))
+                values = [scalar_requantize(total, shift, relu) for total in totals]
+                with self.subTest(shift=shift, relu=relu):
+                    self.assertEqual(values, sorted(values))
 
 # =============================================================================
 # Direct convolution
@@ -261,6 +417,22 @@ class WinogradTest(LayerCase):
                     expected = np.vectorize(lambda total: scalar_requantize(total, shift, False),
                                             otypes=[np.int64])(sums)
                     self.assertTrue(np.array_equal(y, expected))
+
+    def test_clamped_layers(self):
+        for stride in (1, 2):
+            x, w = self.random_layer(stride, 6, 4, 2)
+            bias = [40, -40]
+            for shift, relu, clamp_max in ((6, True, 6), (7, False, -3), (0, False, 0),
+                                           (9, True, -1), (5, False, 127), (31, False, -1)):
+                with self.subTest(stride=stride, shift=shift, relu=relu, clamp_max=clamp_max):
+                    y = wce.direct_conv(x, w, bias, stride, shift, relu, clamp=True, clamp_max=clamp_max)
+                    winograd = wce.winograd_conv(x, w, bias, stride, shift, relu,
+                                                 clamp=True, clamp_max=clamp_max)
+                    self.assertTrue(np.array_equal(y, winograd))
+                    plain = wce.direct_conv(x, w, bias, stride, shift, relu)
+                    self.assertTrue(np.array_equal(y, np.minimum(plain, clamp_max)))
+                    if shift == 6:
+                        self.assertTrue(np.any(plain > clamp_max) and np.any(plain < clamp_max))
 
     def test_tie_in_layer(self):
         for stride in (1, 2):
@@ -420,6 +592,15 @@ class StreamTest(LayerCase):
                                  0x18: 0x0000_0005})
         words = wce.config_words(1, False, 0, 1, 1, 1, 1, [7])
         self.assertEqual(words, {0x08: 0, 0x0C: 0, 0x10: 0, 0x14: 7, 0x18: 0})
+        words = wce.config_words(1, True, 4, 1, 1, 1, 1, [0], clamp=True, clamp_max=6)
+        self.assertEqual(words[0x08], 0x0006_0406)
+        words = wce.config_words(2, False, 31, 1, 1, 1, 1, [0], clamp=True, clamp_max=-128)
+        self.assertEqual(words[0x08], 0x0080_1F05)
+        words = wce.config_words(1, False, 0, 1, 1, 1, 1, [0], clamp=False, clamp_max=-1)
+        self.assertEqual(words[0x08], 0x00FF_0000)
+        with self.assertRaises(ValueError):
+            wce.config_words(1, False, 0, 1, 1, 1, 1, [0], clamp=True, clamp_max=128)
+        self.assertEqual(wce.ID_VALUE, 0x5743_0102)
         with self.assertRaises(ValueError):
             wce.config_words(1, False, 0, 257, 1, 1, 1, [0])
 

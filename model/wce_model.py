@@ -34,7 +34,8 @@ ADDR_BANDS     = 0x10
 ADDR_BIAS0     = 0x14
 ADDR_BIAS1     = 0x18
 ADDR_ID        = 0x1C
-ID_VALUE       = 0x5743_0000 | OUT_CHANNELS
+REVISION       = 0x01
+ID_VALUE       = 0x5743_0000 | (REVISION << 8) | OUT_CHANNELS
 
 PHASES         = ("EE", "EO", "OE", "OO")
 
@@ -110,14 +111,43 @@ def round_half_even_shift(total, shift):
     return quotient + round_up
 
 
-def requantize(total, shift, relu):
+def check_clamp_max(clamp_max):
+    if not -128 <= clamp_max <= 127:
+        raise ValueError("clamp_max must be -128 to 127")
+
+
+def requantize(total, shift, relu, clamp=False, clamp_max=127):
     if not 0 <= shift <= 31:
         raise ValueError("shift must be 0 to 31")
+    check_clamp_max(clamp_max)
     value = round_half_even_shift(wrap32(total), shift)
     value = np.clip(value, -128, 127)
     if relu:
         value = np.maximum(value, 0)
+    if clamp:
+        value = np.minimum(value, clamp_max)
     return value
+
+
+def clamp_threshold(clamp, relu, shift, clamp_max):
+    if not 0 <= shift <= 31:
+        raise ValueError("shift must be 0 to 31")
+    check_clamp_max(clamp_max)
+    never = 1 << 31
+    always = -(1 << 31)
+    if not clamp or clamp_max == 127:
+        return never
+    if relu and clamp_max < 0:
+        return always
+
+    # smallest sum that rounds to clamp_max + 1 or more, where a tie goes to
+    # the even neighbour
+    bound = clamp_max + 1
+    if shift == 0:
+        lowest = bound
+    else:
+        lowest = bound * (1 << shift) - (1 << (shift - 1)) + (bound & 1)
+    return min(max(lowest, always), never)
 
 # =============================================================================
 # Layer geometry and register values
@@ -151,8 +181,10 @@ def legal_sizes(stride, tiles, beats):
     return 16 * beats >= width and phase_rows * beats <= BANK_WORDS
 
 
-def config_words(stride, relu, shift, channels, tiles, beats, bands, bias):
+def config_words(stride, relu, shift, channels, tiles, beats, bands, bias,
+                 clamp=False, clamp_max=0):
     check_stride(stride)
+    check_clamp_max(clamp_max)
     fields = ((shift,    0, 31,            "shift"),
               (channels, 1, MAX_CHANNELS,  "channels"),
               (tiles,    1, MAX_TILES,     "tiles"),
@@ -166,7 +198,11 @@ def config_words(stride, relu, shift, channels, tiles, beats, bands, bias):
         raise ValueError(f"at most {OUT_CHANNELS} biases")
     bias += [0] * (OUT_CHANNELS - len(bias))
 
-    layer = (stride == 2) | (int(bool(relu)) << 1) | (shift << 8)
+    layer = ((stride == 2)
+             | (int(bool(relu)) << 1)
+             | (int(bool(clamp)) << 2)
+             | (shift << 8)
+             | ((clamp_max & 0xFF) << 16))
     size = (channels - 1) | ((tiles - 1) << 8) | ((beats - 1) << 16)
     return {ADDR_LAYER: layer,
             ADDR_SIZE:  size,
@@ -202,7 +238,8 @@ def layer_operands(x, w, bias):
     return x, w, bias
 
 
-def direct_conv(x, w, bias, stride, shift, relu, out_height=None, out_width=None):
+def direct_conv(x, w, bias, stride, shift, relu, out_height=None, out_width=None,
+                clamp=False, clamp_max=127):
     x, w, bias = layer_operands(x, w, bias)
     out_height, out_width = output_size(x.shape, stride, out_height, out_width)
     row_end = stride * (out_height - 1) + 1
@@ -215,7 +252,7 @@ def direct_conv(x, w, bias, stride, shift, relu, out_height=None, out_width=None
             window = x[:, u:u + row_end:stride, v:v + col_end:stride]
             total = wrap32(total + np.einsum("oc,chw->ohw", w[:, :, u, v], window))
 
-    return requantize(total, shift, relu)
+    return requantize(total, shift, relu, clamp, clamp_max)
 
 # =============================================================================
 # Stride-1 transforms
@@ -382,7 +419,8 @@ def tile_slots(x, stride, channel, band, tile):
     return input_slots(x[channel, row:row + size, col:col + size], stride)
 
 
-def winograd_conv(x, w, bias, stride, shift, relu, out_height=None, out_width=None):
+def winograd_conv(x, w, bias, stride, shift, relu, out_height=None, out_width=None,
+                  clamp=False, clamp_max=127):
     x, w, bias = layer_operands(x, w, bias)
     out_height, out_width = output_size(x.shape, stride, out_height, out_width)
     channels = x.shape[0]
@@ -414,8 +452,12 @@ def winograd_conv(x, w, bias, stride, shift, relu, out_height=None, out_width=No
             outputs = inverse_transform_s2(merge_s2(products[0], products[1]))
         total = wrap32(total + outputs)
 
-    # requantize and lay tiles out as rows and columns
+    # requantize, and clamp where the sum reaches the layer's threshold
     result = requantize(total, shift, relu)
+    threshold = clamp_threshold(clamp, relu, shift, clamp_max)
+    result = np.where(wrap32(total) >= threshold, clamp_max, result)
+
+    # lay tiles out as rows and columns
     result = result.transpose(0, 1, 3, 2, 4).reshape(out_channels, 2 * bands, 2 * tiles)
     return result[:, :out_height, :out_width]
 

@@ -59,6 +59,8 @@ module electra_wce
   logic                       cmd_load;
   logic                       cfg_stride2;
   logic                       cfg_relu;
+  logic                       cfg_clamp;
+  logic [7:0]                 cfg_clamp_max;
   logic [4:0]                 cfg_shift;
   logic [7:0]                 cfg_channels_m1;
   logic [6:0]                 cfg_tiles_m1;
@@ -107,6 +109,8 @@ module electra_wce
     .cmd_load          (cmd_load),
     .cfg_stride2       (cfg_stride2),
     .cfg_relu          (cfg_relu),
+    .cfg_clamp         (cfg_clamp),
+    .cfg_clamp_max     (cfg_clamp_max),
     .cfg_shift         (cfg_shift),
     .cfg_channels_m1   (cfg_channels_m1),
     .cfg_tiles_m1      (cfg_tiles_m1),
@@ -127,6 +131,8 @@ module electra_wce
   logic                            layer_stride2;
   logic                            layer_relu;
   logic [4:0]                      layer_shift;
+  logic [7:0]                      layer_clamp_max;
+  logic [32:0]                     layer_clamp_threshold;
   logic [7:0]                      layer_channels_m1;
   logic [5:0]                      layer_beats_m1;
   logic [15:0]                     layer_bands_m1;
@@ -156,64 +162,68 @@ module electra_wce
   wce_sequencer #(
     .OUT_CHANNELS (OUT_CHANNELS)
   ) u_sequencer (
-    .clk               (clk),
-    .scan_en           (scan_en),
-    .rst_n             (rst_n),
-    .res_ready         (res_ready),
-    .cmd_toggle        (cmd_toggle),
-    .cmd_load          (cmd_load),
-    .ctl_reset         (ctl_reset),
-    .cfg_stride2       (cfg_stride2),
-    .cfg_relu          (cfg_relu),
-    .cfg_shift         (cfg_shift),
-    .cfg_channels_m1   (cfg_channels_m1),
-    .cfg_tiles_m1      (cfg_tiles_m1),
-    .cfg_beats_m1      (cfg_beats_m1),
-    .cfg_bands_m1      (cfg_bands_m1),
-    .cfg_bias          (cfg_bias),
-    .size_ok           (size_ok),
-    .layer_busy        (layer_busy),
-    .loading           (loading),
-    .layer_done_toggle (layer_done_toggle),
-    .load_done_toggle  (load_done_toggle),
-    .core_in_reset     (core_in_reset),
-    .core_reset_window (core_reset_window),
-    .load_busy         (load_busy),
-    .load_done         (load_done),
-    .layer_last_out    (layer_last_out),
-    .load_start        (load_start),
-    .loader_rst        (loader_rst),
-    .advance           (advance),
-    .core_rst          (core_rst),
-    .result_ready      (result_ready),
-    .layer_stride2     (layer_stride2),
-    .layer_relu        (layer_relu),
-    .layer_shift       (layer_shift),
-    .layer_channels_m1 (layer_channels_m1),
-    .layer_beats_m1    (layer_beats_m1),
-    .layer_bands_m1    (layer_bands_m1),
-    .layer_bias        (layer_bias),
-    .layer_start       (layer_start),
-    .band_release      (band_release),
-    .band_release_half (band_release_half),
-    .band_full         (band_full),
-    .bank_read         (bank_read),
-    .bank_read_address (bank_read_address),
-    .head_read_kind    (head_read_kind),
-    .head_read_stream  (head_read_stream),
-    .head_switch       (head_switch),
-    .head_shift        (head_shift),
-    .head_pointer      (head_pointer),
-    .head_window_load  (head_window_load),
-    .head_tile_valid   (head_tile_valid),
-    .head_tile_pass    (head_tile_pass),
-    .head_band_first   (head_band_first),
-    .head_tile_index   (head_tile_index),
-    .head_ch_first     (head_ch_first),
-    .head_ch_last      (head_ch_last),
-    .head_layer_last   (head_layer_last),
-    .wreq_valid        (wreq_valid),
-    .wreq_channel      (wreq_channel)
+    .clk                   (clk),
+    .scan_en               (scan_en),
+    .rst_n                 (rst_n),
+    .res_ready             (res_ready),
+    .cmd_toggle            (cmd_toggle),
+    .cmd_load              (cmd_load),
+    .ctl_reset             (ctl_reset),
+    .cfg_stride2           (cfg_stride2),
+    .cfg_relu              (cfg_relu),
+    .cfg_clamp             (cfg_clamp),
+    .cfg_clamp_max         (cfg_clamp_max),
+    .cfg_shift             (cfg_shift),
+    .cfg_channels_m1       (cfg_channels_m1),
+    .cfg_tiles_m1          (cfg_tiles_m1),
+    .cfg_beats_m1          (cfg_beats_m1),
+    .cfg_bands_m1          (cfg_bands_m1),
+    .cfg_bias              (cfg_bias),
+    .size_ok               (size_ok),
+    .layer_busy            (layer_busy),
+    .loading               (loading),
+    .layer_done_toggle     (layer_done_toggle),
+    .load_done_toggle      (load_done_toggle),
+    .core_in_reset         (core_in_reset),
+    .core_reset_window     (core_reset_window),
+    .load_busy             (load_busy),
+    .load_done             (load_done),
+    .layer_last_out        (layer_last_out),
+    .load_start            (load_start),
+    .loader_rst            (loader_rst),
+    .advance               (advance),
+    .core_rst              (core_rst),
+    .result_ready          (result_ready),
+    .layer_stride2         (layer_stride2),
+    .layer_relu            (layer_relu),
+    .layer_shift           (layer_shift),
+    .layer_clamp_max       (layer_clamp_max),
+    .layer_clamp_threshold (layer_clamp_threshold),
+    .layer_channels_m1     (layer_channels_m1),
+    .layer_beats_m1        (layer_beats_m1),
+    .layer_bands_m1        (layer_bands_m1),
+    .layer_bias            (layer_bias),
+    .layer_start           (layer_start),
+    .band_release          (band_release),
+    .band_release_half     (band_release_half),
+    .band_full             (band_full),
+    .bank_read             (bank_read),
+    .bank_read_address     (bank_read_address),
+    .head_read_kind        (head_read_kind),
+    .head_read_stream      (head_read_stream),
+    .head_switch           (head_switch),
+    .head_shift            (head_shift),
+    .head_pointer          (head_pointer),
+    .head_window_load      (head_window_load),
+    .head_tile_valid       (head_tile_valid),
+    .head_tile_pass        (head_tile_pass),
+    .head_band_first       (head_band_first),
+    .head_tile_index       (head_tile_index),
+    .head_ch_first         (head_ch_first),
+    .head_ch_last          (head_ch_last),
+    .head_layer_last       (head_layer_last),
+    .wreq_valid            (wreq_valid),
+    .wreq_channel          (wreq_channel)
   );
 
   // ---- Scatter and phase banks ---------------------------------------------
@@ -402,19 +412,21 @@ module electra_wce
   wce_result_port #(
     .OUT_CHANNELS (OUT_CHANNELS)
   ) u_result (
-    .clk            (clk),
-    .scan_en        (scan_en),
-    .core_rst       (core_rst[COPY_RESULT]),
-    .advance        (advance[COPY_RESULT]),
-    .res_ready_q    (result_ready),
-    .cfg_relu       (layer_relu),
-    .cfg_shift      (layer_shift),
-    .sum_valid      (sum_valid[0]),
-    .sum_layer_last (sum_layer_last[0]),
-    .sum_data       (sum_data),
-    .res_data       (res_data),
-    .res_valid      (res_valid),
-    .layer_last_out (layer_last_out)
+    .clk                 (clk),
+    .scan_en             (scan_en),
+    .core_rst            (core_rst[COPY_RESULT]),
+    .advance             (advance[COPY_RESULT]),
+    .res_ready_q         (result_ready),
+    .cfg_relu            (layer_relu),
+    .cfg_shift           (layer_shift),
+    .cfg_clamp_max       (layer_clamp_max),
+    .cfg_clamp_threshold (layer_clamp_threshold),
+    .sum_valid           (sum_valid[0]),
+    .sum_layer_last      (sum_layer_last[0]),
+    .sum_data            (sum_data),
+    .res_data            (res_data),
+    .res_valid           (res_valid),
+    .layer_last_out      (layer_last_out)
   );
 
   assign scan_out = 8'd0;

@@ -41,6 +41,8 @@ module wce_control_regs
   output logic                       cmd_load,
   output logic                       cfg_stride2,
   output logic                       cfg_relu,
+  output logic                       cfg_clamp,
+  output logic [7:0]                 cfg_clamp_max,
   output logic [4:0]                 cfg_shift,
   output logic [7:0]                 cfg_channels_m1,
   output logic [6:0]                 cfg_tiles_m1,
@@ -179,6 +181,8 @@ module wce_control_regs
     if (reset) begin
       cfg_stride2     <= 1'b0;
       cfg_relu        <= 1'b0;
+      cfg_clamp       <= 1'b0;
+      cfg_clamp_max   <= 8'd0;
       cfg_shift       <= 5'd0;
       cfg_channels_m1 <= 8'd0;
       cfg_tiles_m1    <= 7'd0;
@@ -188,9 +192,13 @@ module wce_control_regs
       if (write_layer & w_strb_q[0]) begin
         cfg_stride2 <= w_data_q[0];
         cfg_relu    <= w_data_q[1];
+        cfg_clamp   <= w_data_q[2];
       end
       if (write_layer & w_strb_q[1]) begin
         cfg_shift <= w_data_q[12:8];
+      end
+      if (write_layer & w_strb_q[2]) begin
+        cfg_clamp_max <= w_data_q[23:16];
       end
       if (write_size & w_strb_q[0]) begin
         cfg_channels_m1 <= w_data_q[7:0];
@@ -282,12 +290,12 @@ module wce_control_regs
     case (ar_addr_q)
       ADDR_CONTROL: read_value = 32'd0;
       ADDR_STATUS:  read_value = {27'd0, core_reset_flag_q, load_done_sticky, layer_done_sticky, loading_shown, layer_busy_shown};
-      ADDR_LAYER:   read_value = {19'd0, cfg_shift, 6'd0, cfg_relu, cfg_stride2};
+      ADDR_LAYER:   read_value = {8'd0, cfg_clamp_max, 3'd0, cfg_shift, 5'd0, cfg_clamp, cfg_relu, cfg_stride2};
       ADDR_SIZE:    read_value = {10'd0, cfg_beats_m1, 1'b0, cfg_tiles_m1, cfg_channels_m1};
       ADDR_BANDS:   read_value = {16'd0, cfg_bands_m1};
       ADDR_BIAS0:   read_value = bias0_q;
       ADDR_BIAS1:   read_value = bias1_q;
-      ADDR_ID:      read_value = {ID_UPPER, 8'd0, 8'(OUT_CHANNELS)};
+      ADDR_ID:      read_value = {ID_UPPER, REVISION, 8'(OUT_CHANNELS)};
       default: begin
         read_value = 32'd0;
         read_known = 1'b0;

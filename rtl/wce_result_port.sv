@@ -1,6 +1,6 @@
 // ============================================================================
 // wce_result_port.sv
-// Requantizers and the result output register
+// Requantizers, output clamp and result register
 // ============================================================================
 
 module wce_result_port #(
@@ -13,6 +13,8 @@ module wce_result_port #(
   input  logic                        res_ready_q,
   input  logic                        cfg_relu,
   input  logic [4:0]                  cfg_shift,
+  input  logic [7:0]                  cfg_clamp_max,
+  input  logic [32:0]                 cfg_clamp_threshold,
   input  logic                        sum_valid,
   input  logic                        sum_layer_last,
   input  logic [OUT_CHANNELS*128-1:0] sum_data,
@@ -21,8 +23,11 @@ module wce_result_port #(
   output logic                        layer_last_out
 );
 
+  localparam int LANES = 4 * OUT_CHANNELS;
+
   logic        output_clk;
   logic [63:0] beat;
+  logic [63:0] clamped;
   logic        out_valid_q;
   logic        out_last_q;
 
@@ -49,13 +54,28 @@ module wce_result_port #(
     end
   end
 
+  // ---- Output clamp --------------------------------------------------------
+  wce_output_clamp #(
+    .LANES (LANES)
+  ) u_output_clamp (
+    .sum       (sum_data),
+    .threshold (cfg_clamp_threshold),
+    .bound     (cfg_clamp_max),
+    .value     (beat[8*LANES-1:0]),
+    .result    (clamped[8*LANES-1:0])
+  );
+
+  if (LANES < 8) begin : g_clamp_unused
+    assign clamped[63:8*LANES] = beat[63:8*LANES];
+  end
+
   // ---- Output register -----------------------------------------------------
   always_ff @(posedge output_clk) begin
     if (core_rst) begin
       res_data   <= '0;
       out_last_q <= 1'b0;
     end else begin
-      res_data   <= beat;
+      res_data   <= clamped;
       out_last_q <= sum_layer_last;
     end
   end

@@ -18,6 +18,8 @@ module wce_sequencer
   input  logic                            ctl_reset,
   input  logic                            cfg_stride2,
   input  logic                            cfg_relu,
+  input  logic                            cfg_clamp,
+  input  logic [7:0]                      cfg_clamp_max,
   input  logic [4:0]                      cfg_shift,
   input  logic [7:0]                      cfg_channels_m1,
   input  logic [6:0]                      cfg_tiles_m1,
@@ -45,6 +47,8 @@ module wce_sequencer
   output logic                            layer_stride2,
   output logic                            layer_relu,
   output logic [4:0]                      layer_shift,
+  output logic [7:0]                      layer_clamp_max,
+  output logic [32:0]                     layer_clamp_threshold,
   output logic [7:0]                      layer_channels_m1,
   output logic [5:0]                      layer_beats_m1,
   output logic [15:0]                     layer_bands_m1,
@@ -186,19 +190,34 @@ module wce_sequencer
 
   assign beats = {1'b0, cfg_beats_m1} + 7'd1;
 
+  // The clamp threshold is worked out from the control registers in the
+  // cycle of START, which leaves only a compare and a select in the result
+  // port.
+  logic [32:0] clamp_threshold;
+
+  wce_clamp_threshold u_clamp_threshold (
+    .clamp     (cfg_clamp),
+    .relu      (cfg_relu),
+    .shift     (cfg_shift),
+    .bound     (cfg_clamp_max),
+    .threshold (clamp_threshold)
+  );
+
   always_ff @(posedge capture_clk) begin
-    layer_stride2     <= cfg_stride2;
-    layer_relu        <= cfg_relu;
-    layer_shift       <= cfg_shift;
-    layer_channels_m1 <= cfg_channels_m1;
-    layer_tiles_m1    <= cfg_tiles_m1;
-    layer_beats_m1    <= cfg_beats_m1;
-    layer_bands_m1    <= cfg_bands_m1;
-    layer_bias        <= cfg_bias;
-    base_1_q          <= beats;
-    base_2_q          <= {beats[5:0], 1'b0};
-    base_plus_1_q     <= beats + 7'd1;
-    base_plus_2_q     <= {beats[5:0], 1'b1};
+    layer_stride2         <= cfg_stride2;
+    layer_relu            <= cfg_relu;
+    layer_shift           <= cfg_shift;
+    layer_clamp_max       <= cfg_clamp_max;
+    layer_clamp_threshold <= clamp_threshold;
+    layer_channels_m1     <= cfg_channels_m1;
+    layer_tiles_m1        <= cfg_tiles_m1;
+    layer_beats_m1        <= cfg_beats_m1;
+    layer_bands_m1        <= cfg_bands_m1;
+    layer_bias            <= cfg_bias;
+    base_1_q              <= beats;
+    base_2_q              <= {beats[5:0], 1'b0};
+    base_plus_1_q         <= beats + 7'd1;
+    base_plus_2_q         <= {beats[5:0], 1'b1};
   end
 
   // ---- Band geometry -------------------------------------------------------

@@ -20,6 +20,10 @@ module wce_tb;
   localparam int AXI_TIMEOUT     = 64;
   localparam int ERROR_LIMIT     = 20;
   localparam int NO_EDGE         = -1000000;
+  localparam int FIELD_DEPTH     = 16;
+
+  // vectors, as seen from the repository root
+  localparam string CASES_DIR = "tests/cases/";
 
   // register map
   localparam logic [7:0] CONTROL = 8'h00;
@@ -36,6 +40,11 @@ module wce_tb;
   localparam int LAYER_DONE = 2;
   localparam int LOAD_DONE  = 3;
   localparam int CORE_RESET = 4;
+
+  // LAYER fields
+  localparam int RELU_BIT      = 1;
+  localparam int CLAMP_BIT     = 2;
+  localparam int CLAMP_MAX_LOW = 16;
 
   localparam logic [31:0] START = 32'h1;
   localparam logic [31:0] LOAD  = 32'h2;
@@ -222,6 +231,11 @@ module wce_tb;
   logic [63:0]  res_mem    [RES_DEPTH];
   logic [31:0]  size_mem   [4 * SIZE_DEPTH];
   logic [31:0]  regmap_mem [8];
+  logic [31:0]  field_mem  [FIELD_DEPTH];
+  logic [63:0]  loaded_wgt [WGT_DEPTH];
+  int           loaded_count = 0;
+  logic [31:0]  first_words [16];
+  logic [31:0]  next_layer [3];
   string        case_name = "";
 
   function automatic int word(input logic [7:0] address);
@@ -577,6 +591,8 @@ module wce_tb;
   bit          ready_before   = 1'b0;
   bit          burst_high     = 1'b1;
   int          burst_left     = 0;
+  bit          bound_only     = 1'b0;
+  logic [7:0]  bound_byte     = '0;
 
   // The consumer must take every beat it allowed, so a beat is taken whenever
   // res_valid is high, whatever res_ready does in that cycle.
@@ -601,6 +617,9 @@ module wce_tb;
                          case_name, exp_index, exp_index / case_words[TILES],
                          exp_index % case_words[TILES], res_data, res_mem[exp_index]));
       end
+      if (bound_only && res_data !== {8{bound_byte}})
+        fail($sformatf("%s: result beat %0d is 0x%016h, but every byte must be the bound 0x%02h",
+                       case_name, exp_index, res_data, bound_byte));
       if (exp_index < RES_DEPTH)
         beat_edge[exp_index] = edge_count;
       exp_index++;
@@ -635,6 +654,28 @@ module wce_tb;
   end
 
   // ===========================================================================
+  // Result register after a core reset
+  // ===========================================================================
+
+  // res_data must read 0 at every edge from zero_from to zero_until.
+  int zero_from    = NO_EDGE;
+  int zero_until   = NO_EDGE;
+  int zero_checked = 0;
+  int zero_wrong   = 0;
+  int zero_edge    = NO_EDGE;
+
+  always @(posedge clk) begin : result_zero_monitor
+    if (edge_count >= zero_from && edge_count <= zero_until) begin
+      zero_checked++;
+      if (res_data !== 64'h0) begin
+        zero_wrong++;
+        if (zero_edge == NO_EDGE)
+          zero_edge = edge_count;
+      end
+    end
+  end
+
+  // ===========================================================================
   // Case lists
   // ===========================================================================
 
@@ -650,6 +691,10 @@ module wce_tb;
   };
 
   int width_tiles [WIDTHS] = '{1, 2, 4, 8, 16, 32, 64};
+
+  localparam int CLAMP_BOUNDS = 7;
+
+  int clamp_bounds [CLAMP_BOUNDS] = '{-128, -1, 0, 1, 6, 126, 127};
 
   // ===========================================================================
   // Sequences
@@ -798,7 +843,7 @@ module wce_tb;
 
     static task load_case(input string name);
       string base;
-      base = {"tests/cases/", name};
+      base = {CASES_DIR, name};
       for (int index = 0; index < 16; index++)
         case_words[index] = '0;
       $readmemh({base, "_cfg.hex"}, case_words);
@@ -1776,7 +1821,7 @@ module wce_tb;
 
       for (int index = 0; index < 4 * SIZE_DEPTH; index++)
         size_mem[index] = '0;
-      $readmemh("tests/cases/sizes.hex", size_mem);
+      $readmemh({CASES_DIR, "sizes.hex"}, size_mem);
       count = 0;
       while (count < SIZE_DEPTH && size_mem[4 * count + 1] !== 32'h0
              && !$isunknown(size_mem[4 * count + 1])) begin
@@ -1968,6 +2013,222 @@ module wce_tb;
     endtask
 
     // =========================================================================
+    // Test clamp
+    // =========================================================================
+
+    static task layer_field_checks();
+      logic [31:0] mask;
+      logic [31:0] fields;
+      logic [31:0] lane_bits;
+      int          count;
+
+      for (int index = 0; index < FIELD_DEPTH; index++)
+        field_mem[index] = '0;
+      $readmemh({CASES_DIR, "layer_fields.hex"}, field_mem);
+      mask = regmap_mem[word(LAYER)];
+      read_expect(LAYER, 32'h0, OKAY, "LAYER after reset");
+
+      // each field alone
+      fields = 32'h0;
+      count  = 0;
+      while (count < FIELD_DEPTH && field_mem[count] !== 32'h0
+             && !$isunknown(field_mem[count])) begin
+        write_expect(LAYER, field_mem[count], OKAY, "LAYER field");
+        read_expect(LAYER, field_mem[count], OKAY, "LAYER field read back");
+        fields |= field_mem[count];
+        count++;
+      end
+      if (count == 0 || fields !== mask)
+        fail($sformatf("%0d LAYER field words cover 0x%08h, the writable bits are 0x%08h", count,
+                       fields, mask));
+
+      // byte lanes, each written alone from 0 and from all ones
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_bits = 32'hFF << (8 * lane);
+        write_expect(LAYER, 32'h0, OKAY, "LAYER cleared");
+        write_expect(LAYER, 32'hFFFF_FFFF, OKAY, "LAYER ones in one lane", 4'(1 << lane));
+        read_expect(LAYER, mask & lane_bits, OKAY, "LAYER after ones in one lane");
+        write_expect(LAYER, 32'hFFFF_FFFF, OKAY, "LAYER all ones");
+        write_expect(LAYER, 32'h0, OKAY, "LAYER zeros in one lane", 4'(1 << lane));
+        read_expect(LAYER, mask & ~lane_bits, OKAY, "LAYER after zeros in one lane");
+      end
+
+      // unused bits
+      write_expect(LAYER, ~mask, OKAY, "LAYER unused bits");
+      read_expect(LAYER, 32'h0, OKAY, "LAYER after a write of its unused bits");
+      write_expect(LAYER, 32'hFFFF_FFFF, OKAY, "LAYER all ones");
+      read_expect(LAYER, mask, OKAY, "LAYER after a write of all ones");
+      write_expect(LAYER, 32'h0, OKAY, "LAYER cleared");
+
+      read_expect(ID, regmap_mem[word(ID)], OKAY, "ID");
+      write_expect(ID, 32'h0, OKAY, "ID write");
+      read_expect(ID, regmap_mem[word(ID)], OKAY, "ID after a write");
+      $display("  LAYER: %0d field values, lanes and unused bits checked, writable bits 0x%08h",
+               count, mask);
+    endtask
+
+    // Clamp cases of one stride share their weights, which are loaded again
+    // only when a case's weight beats differ from the last ones loaded.
+    static task load_new_weights();
+      bit same;
+      same = loaded_count == case_words[WGT_BEATS];
+      for (int index = 0; same && index < loaded_count; index++)
+        same = loaded_wgt[index] === wgt_mem[index];
+      if (!same) begin
+        load_weights(1'b0);
+        loaded_count = case_words[WGT_BEATS];
+        for (int index = 0; index < loaded_count; index++)
+          loaded_wgt[index] = wgt_mem[index];
+      end
+    endtask
+
+    static task clamp_start(input string what);
+      int cycles;
+      arm_layer(READY_HIGH, 1'b0);
+      command(START, OKAY, what);
+      finish_layer(cycles, 4);
+    endtask
+
+    // Where the LAYER word alone fixes the outcome, the results are also held
+    // to it: every byte is the bound for a negative bound with ReLU or for
+    // -128 without, and a bound of 127 changes nothing, so the layer is run
+    // again with CLAMP cleared against the same vectors.
+    static task clamp_layer(input string name);
+      logic [31:0] layer;
+      logic [7:0]  bound;
+
+      load_case(name);
+      configure();
+      layer = case_words[word(LAYER)];
+      bound = layer[CLAMP_MAX_LOW +: 8];
+      read_expect(LAYER, layer, OKAY, {name, " LAYER"});
+      load_new_weights();
+
+      @(negedge clk);
+      bound_only = layer[CLAMP_BIT] && (layer[RELU_BIT] ? bound[7] : bound == 8'h80);
+      bound_byte = bound;
+      clamp_start({name, " START"});
+      bound_only = 1'b0;
+
+      if (layer[CLAMP_BIT] && bound == 8'h7F) begin
+        write_expect(LAYER, layer & ~(32'h1 << CLAMP_BIT), OKAY, {name, " LAYER without CLAMP"});
+        clamp_start({name, " START without CLAMP"});
+      end
+    endtask
+
+    static task clamp_sweep();
+      int    layers;
+      string name;
+
+      layers = 0;
+      for (int stride = 1; stride <= 2; stride++) begin
+        for (int index = 0; index < CLAMP_BOUNDS; index++) begin
+          for (int relu = 0; relu <= 1; relu++) begin
+            name = $sformatf("clamp_s%0d_%s%0d_r%0d", stride, clamp_bounds[index] < 0 ? "n" : "p",
+                             clamp_bounds[index] < 0 ? -clamp_bounds[index] : clamp_bounds[index],
+                             relu);
+            clamp_layer(name);
+            layers++;
+          end
+        end
+        clamp_layer($sformatf("clamp_s%0d_far", stride));
+        layers++;
+      end
+      $display("  %0d clamped layers bit-exact, %0d result beats so far", layers, res_checked);
+    endtask
+
+    static function string next_name(input int index);
+      return $sformatf("clamp_next_%s", index == 0 ? "a" : index == 1 ? "b" : "c");
+    endfunction
+
+    // Each layer waits for its first activation beat while LAYER is written
+    // with the next case's word. The layer must keep the clamp captured by its
+    // START, and the next START, with no other write, must take the new one.
+    static task layer_write_checks();
+      int cycles;
+
+      for (int index = 0; index < 3; index++) begin
+        load_case(next_name(index));
+        if (index == 0)
+          first_words = case_words;
+        next_layer[index] = case_words[word(LAYER)];
+        for (int position = 0; position < 16; position++) begin
+          if (position != word(LAYER) && case_words[position] !== first_words[position])
+            fail($sformatf("%s differs from %s outside LAYER", case_name, next_name(0)));
+        end
+      end
+
+      load_case(next_name(0));
+      configure();
+      load_new_weights();
+      for (int index = 0; index < 3; index++) begin
+        load_case(next_name(index));
+        @(negedge clk);
+        act_junk = 1'b0;
+        arm_results(READY_HIGH);
+        command(START, OKAY, {case_name, " START"});
+        if (index < 2) begin
+          write_expect(LAYER, next_layer[index + 1], OKAY, "LAYER during the layer");
+          read_expect(LAYER, next_layer[index + 1], OKAY, "LAYER written during the layer");
+        end
+        read_expect(STATUS, 32'h1 << BUSY, OKAY, "STATUS with the layer waiting for activations");
+        arm_activations(1'b0);
+        act_junk = 1'b1;
+        finish_layer(cycles, 4);
+        if (index < 2)
+          note($sformatf("%4d beats bit-exact with LAYER set to 0x%08h during the layer",
+                         exp_count, next_layer[index + 1]));
+        else
+          note($sformatf("%4d beats bit-exact", exp_count));
+      end
+    endtask
+
+    // The captured clamp of this case selects the bound in every lane,
+    // whatever the sum, and the captured fields have no reset. rst_n is
+    // sampled low at reset_edge + 1, and the result register loads 0 at the
+    // next edge, so res_data must read 0 from there until the first cycle
+    // after the reset ends. The idle pipeline may load it after that.
+    static task clamp_reset_checks();
+      int reset_edge;
+      int release_edge;
+
+      clamp_layer("clamp_s2_n1_r1");
+      @(negedge clk);
+      zero_checked = 0;
+      zero_wrong   = 0;
+      zero_edge    = NO_EDGE;
+      drive_core_reset(1'b0, reset_edge);
+      zero_from  = reset_edge + 3;
+      zero_until = WATCHDOG_CYCLES;
+      repeat (4) @(posedge ctl_clk);
+      drive_core_reset(1'b1, release_edge);
+      zero_until = release_edge + 2;
+      repeat (4) @(posedge clk);
+      if (zero_checked == 0 || zero_wrong != 0)
+        fail($sformatf("res_data not 0 at %0d of %0d edges from %0d to %0d, first at %0d",
+                       zero_wrong, zero_checked, zero_from, zero_until, zero_edge));
+      else
+        $display("  res_data 0 at all %0d edges of the core reset and the first after it",
+                 zero_checked);
+      zero_from  = NO_EDGE;
+      zero_until = NO_EDGE;
+
+      wait_status(CORE_RESET, 1'b0, 8, "CORE_RESET after the reset");
+      @(negedge clk);
+      bound_only = 1'b1;
+      clamp_start("clamp_s2_n1_r1 START after the core reset");
+      bound_only = 1'b0;
+      note($sformatf("%4d beats bit-exact after the core reset", exp_count));
+    endtask
+
+    static task test_clamp();
+      layer_field_checks();
+      clamp_sweep();
+      layer_write_checks();
+      clamp_reset_checks();
+    endtask
+
+    // =========================================================================
     // Power-up
     // =========================================================================
 
@@ -1992,7 +2253,7 @@ module wce_tb;
     act_random  = 32'h85EB_CA6B ^ (seed * 3);
     wgt_random  = 32'hC2B2_AE35 ^ (seed * 5);
     res_random  = 32'h27D4_EB2F ^ (seed * 7);
-    $readmemh("tests/cases/regmap.hex", regmap_mem);
+    $readmemh({CASES_DIR, "regmap.hex"}, regmap_mem);
     if (regmap_mem[word(ID)] === 32'h0 || $isunknown(regmap_mem[word(ID)]))
       fail("register map vectors missing");
     $display("test=%s seed=%0d period %.3f ns", test_name, seed, period_ns);
@@ -2006,6 +2267,7 @@ module wce_tb;
       "axi":      bench::test_axi();
       "toggle":   bench::test_toggle();
       "forward":  bench::test_forward();
+      "clamp":    bench::test_clamp();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (16) @(posedge clk);

@@ -355,32 +355,13 @@ hold-buffers:
 	    $(LAYPNR) -exit flow/report_hold_buffers.tcl 2>&1 | tee $(HOLD_DIR)/hold_buffers.log
 
 # ==============================================================================
-# Clamp ECO
+# ECO on the final database
 # ==============================================================================
-# The patched RTL is synthesized as the frozen RTL was, for the sign-off's
-# reference netlist. The netlist change is synthesized from the change's own
-# module, which uses the patched RTL's clamp modules.
-ECO_RTL_LIST = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-                   $(ECO_SRC)/design.json
-
-$(ECO_SYNTH_NETLIST): $(ECO_SRC)/.patched $(call stamps,tools/synth.tcl $(FUNC_SDC))
-	@mkdir -p $(ECO_SYNTH_DIR)
-	KIT_DIR=$(KIT_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_TOP=$(TOP) \
-	SYNTH_SOURCES="$$($(ECO_RTL_LIST))" SYNTH_INCLUDE_DIRS="" \
-	SYNTH_SDC=$(FUNC_SDC) SYNTH_THREADS=$(SYNTH_THREADS) \
-	$(GATESYN) --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
-
-$(ECO_DELTA_NETLIST): $(ECO_SRC)/.patched $(call stamps,tools/synth.tcl $(ECO_DELTA_SOURCES) eco/clamp_delta.sdc)
-	@mkdir -p $(ECO_DELTA_DIR)
-	KIT_DIR=$(KIT_DIR) SYNTH_DIR=$(ECO_DELTA_DIR) SYNTH_TOP=wce_clamp_delta \
-	SYNTH_SOURCES="$(ECO_MODULES) $(ECO_DELTA_SOURCES)" SYNTH_INCLUDE_DIRS="" \
-	SYNTH_SDC=eco/clamp_delta.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
-	$(GATESYN) --run-record $(ECO_DELTA_DIR)/run.json tools/synth.tcl 2>&1 | tee $(ECO_DELTA_DIR)/synth.log
-
-# Layout stages of the ECO on the frozen design's final database. They are
-# left out of a call that takes the ECO's folder for the frozen one.
+# The stages of a later ECO, run only with ECO_CHANGE naming its change list.
+# They are left out of a call that takes the ECO's folder for the final one.
 ECO_ENV = $(LAYOUT_ENV) FROZEN_DIR=$(PNR_DIR) ECO_PNR_DIR=$(ECO_PNR_DIR) ECO_CHANGE=$(ECO_CHANGE)
 
+ifdef ECO_CHANGE
 ifneq ($(PNR_DIR),$(ECO_PNR_DIR))
 $(ECO_PNR_DIR)/7_1_place.odb: $(call stamps,$(PNR_DIR)/6_final.odb $(ECO_CHANGE) flow/eco_place.tcl \
                                 flow/eco_netlist.tcl flow/eco_scan.tcl)
@@ -395,52 +376,7 @@ $(ECO_PNR_DIR)/6_final.odb: $(call stamps,$(ECO_PNR_DIR)/7_2_repair.odb flow/eco
                               $(FINAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
 	$(ECO_ENV) $(LAYPNR) -exit flow/eco_route.tcl 2>&1 | tee $(ECO_PNR_DIR)/7_3_route.log
 endif
-
-# The frozen synthesis netlist with the change applied, the sign-off's
-# synthesis netlist of the ECO
-$(ECO_NETLIST): $(SYNTH_NETLIST) $(call stamps,$(ECO_CHANGE) flow/eco_netlist.tcl flow/eco_synth_netlist.tcl)
-	@mkdir -p $(@D)
-	KIT_DIR=$(KIT_DIR) PNR_THREADS=$(PNR_THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) DESIGN_TOP=$(TOP) \
-	    ECO_CHANGE=$(ECO_CHANGE) NETLIST_FILE=$@ $(LAYPNR) -exit flow/eco_synth_netlist.tcl 2>&1 | tee $(@D)/netlist.log
-
-# Netlist of a database after the change, for equivalence with the patched RTL
-$(ECO_EQUIV_DIR)/$(TOP)_eco.v: $(ECO_NETLIST_DB) $(call stamps,$(ECO_CHANGE) flow/eco_netlist.tcl flow/eco_write_netlist.tcl)
-	@mkdir -p $(@D)
-	NETLIST_DB=$(ECO_NETLIST_DB) NETLIST_FILE=$@ ECO_CHANGE=$(ECO_CHANGE) \
-	    $(LAYPNR) -exit flow/eco_write_netlist.tcl 2>&1 | tee $(ECO_EQUIV_DIR)/netlist.log
-
-# Equivalence of the changed netlist with the patched RTL, by the same job
-# as the frozen design's, with the stages of the frozen synthesis as hints.
-# The netlist is that of a database after the change (the placed database
-# in CI), or any netlist named by ECO_EQUIV_NETLIST, such as the ECO's final
-# netlist.
-# The search took about 150 s on 4 threads, so it gets twice the budget.
-ECO_EQUIV_WALL ?= 600
-
-.PHONY: eco-equiv
-
-eco-equiv: $(ECO_SRC)/.patched $(ECO_EQUIV_NETLIST) $(SYNTH_NETLIST)
-	@mkdir -p $(ECO_EQUIV_DIR)/inputs
-	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
-	    --remove-port scan_out --findings $(ECO_EQUIV_DIR)/inputs/$(TOP)_ref.v.findings \
-	    -o $(ECO_EQUIV_DIR)/inputs/$(TOP)_ref.v $$($(ECO_RTL_LIST)) 2>&1 | tee $(ECO_EQUIV_DIR)/ref.log
-	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;/ wire \1 scan_out;/' \
-	    $(ECO_EQUIV_NETLIST) > $(ECO_EQUIV_DIR)/inputs/$(TOP)_place.v
-	grep -q '^ wire \[[0-9]*:0\] scan_out;' $(ECO_EQUIV_DIR)/inputs/$(TOP)_place.v
-	rm -rf $(ECO_EQUIV_DIR)/inputs/stages
-	cp -r $(SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/inputs/stages
-	$(MAKE) --no-print-directory EQUIV_DIR=$(ECO_EQUIV_DIR) EQUIV_WALL=$(ECO_EQUIV_WALL) $(ECO_EQUIV_DIR)/$(TOP).yaml
-	cd "$$(realpath $(ECO_EQUIV_DIR))" && $(EQCHECK) --config $(TOP).yaml 2>&1 | tee run.log
-
-# Slack of the paths that the ECO touches, on release 1.0's final database
-# and on the ECO's, each extracted, with the new clock sinks against their
-# leaves. A record, not a check.
-.PHONY: eco-timing
-
-eco-timing:
-	@mkdir -p $(ECO_DIR)
-	for run in frozen:$(PNR_DIR) eco:$(ECO_PNR_DIR); do \
-	    $(LAYOUT_ENV) PNR_THREADS=4 TIMING_DB=$${run#*:}/6_final.odb TIMING_OUT=$(ECO_DIR)/timing_$${run%%:*}.txt \
-	        $(LAYPNR) -exit flow/eco_timing.tcl > $(ECO_DIR)/timing_$${run%%:*}.log 2>&1 || exit 1; \
-	    cat $(ECO_DIR)/timing_$${run%%:*}.txt; \
-	done
+else
+$(ECO_PNR_DIR)/7_1_place.odb $(ECO_PNR_DIR)/7_2_repair.odb $(ECO_PNR_DIR)/6_final.odb:
+	@echo "an ECO needs ECO_CHANGE, the file of its change list"; exit 1
+endif
