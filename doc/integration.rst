@@ -736,8 +736,7 @@ this rule, ``axi_rvalid`` came out up to 23 ps later at SS, because the new
 loads hung on the net of its output register.
 
 The synthesis netlist that the sign-off compares with the final netlist is
-that of release 1.0 with the change list applied
-(``build/eco/netlist/electra_wce.v``, 35,914 cells). In run 11 a full
+that of release 1.0 with the change list applied (35,914 cells). In run 11 a full
 synthesis of the patched RTL stood in its place. That synthesis builds the
 multiplier arrays otherwise than the frozen netlist that the ECO keeps, and
 the equivalence check left 51 multiplier registers undecided. The final
@@ -773,14 +772,14 @@ eight chains.
 
 The Liberty views of release 1.1 have the same cell, pins and arcs as those
 of release 1.0, and their values moved as listed below. The tables compare
-the views of release 1.0 (``build/handoff``) with those that ``make eco``
-wrote from the ECO database (``build/eco/handoff``), and were printed by
-``doc/liberty_changes.py``::
+the views of release 1.0 with those that ``make eco`` wrote from the ECO
+database at commit 4b52caa (its hand-off folder is written ``ECO`` here),
+and were printed by ``doc/liberty_changes.py``::
 
     python3 doc/liberty_changes.py build/handoff/electra_wce_slow.lib \
-        build/eco/handoff/electra_wce_slow.lib
+        ECO/electra_wce_slow.lib
     python3 doc/liberty_changes.py build/handoff/electra_wce_fast.lib \
-        build/eco/handoff/electra_wce_fast.lib
+        ECO/electra_wce_fast.lib
 
 A row covers one kind of arc of one group of pins. Arcs counts the timing
 groups compared (the pins, for capacitance and maximum transition), and each

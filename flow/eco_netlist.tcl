@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco_netlist.tcl
-# Netlist change of the clamp ECO on a database
+# Netlist change of an ECO on a database
 # ==============================================================================
 
 # The change list names frozen registers and pins, never frozen nets, so it

@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco_picture.py
-# Layout picture with the clamp ECO's cells marked
+# Layout picture with the ECO's cells marked
 # ==============================================================================
 
 import os

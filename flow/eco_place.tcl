@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco_place.tcl
-# Clamp ECO: netlist change, scan, clocks and placement
+# ECO: netlist change, scan, clocks and placement
 # ==============================================================================
 
 set frozen  $::env(FROZEN_DIR)
@@ -92,8 +92,8 @@ foreach net $eco_taps {
     if {[lsearch -exact $eco_old_nets $net] >= 0 || [$net getSigType] ne "SIGNAL" || ![drives_port $net]} {
         continue
     }
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "eco_clamp_tap_$isolated"]
-    set output [odb::dbNet_create $block "eco_clamp_tap_n$isolated"]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "eco_tap_$isolated"]
+    set output [odb::dbNet_create $block "eco_tap_n$isolated"]
     foreach term [$net getITerms] {
         if {[dict exists $cell_set [$term getInst]]} {
             $term disconnect

@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco_repair.tcl
-# Clamp ECO: global routes and repair of the touched paths
+# ECO: global routes and repair of the touched paths
 # ==============================================================================
 
 set results $::env(ECO_PNR_DIR)

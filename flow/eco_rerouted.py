@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # eco_rerouted.py
-# Nets whose routes the clamp ECO changed
+# Nets whose routes an ECO changed
 # ==============================================================================
 
 import argparse

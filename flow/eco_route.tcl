@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco_route.tcl
-# Clamp ECO: fill, incremental routes and final database
+# ECO: fill, incremental routes and final database
 # ==============================================================================
 
 set kit     $::env(KIT_DIR)

@@ -2,6 +2,11 @@
 Runs 11 and 12: the clamp ECO
 ==================================
 
+Paths: the ECO's build folder of commit 4b52caa is written ``$ECO`` below,
+in the text and in the excerpts alike. The files named in ``eco/`` are those
+of that commit; release 1.2 merged the clamp into the sources and removed
+them.
+
 1. Change
 =========
 
@@ -189,13 +194,13 @@ write data (+88.3 ps). The worst hold at FF is +7.5 ps, an input port
     CHECK PASSED: utilization and outline (placed)
     CHECK PASSED: port registers within 50.0 ps of the mean of their interface (slow)
     CHECK PASSED: sixteen copies placed legally with every pin reachable
-    CHECK PASSED: build/eco/handoff/electra_wce_func_slow.sdc stands alone on the hand-off views at the slow corner
+    CHECK PASSED: $ECO/handoff/electra_wce_func_slow.sdc stands alone on the hand-off views at the slow corner
     OWN CHECKS PASSED: check-scan check-reset check-vt check-util check-port-skew check-copies check-handoff-sdc
-    Abstract unchanged: build/eco/handoff/electra_wce.lef equals build/handoff/electra_wce.lef (3192 lines)
+    Abstract unchanged: $ECO/handoff/electra_wce.lef equals build/handoff/electra_wce.lef (3192 lines)
     CHECK PASSED: abstract unchanged
 
 The equivalence checker then proved the final netlist equal to the patched
-RTL in full (``make eco-equiv`` on ``build/eco/pnr/6_final.v``). The reset
+RTL in full (``make eco-equiv`` on ``$ECO/pnr/6_final.v``). The reset
 check ran on the patched RTL, and the copies and constraint checks on the
 ECO's own views.
 

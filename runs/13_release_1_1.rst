@@ -2,6 +2,11 @@
 Run 13: release 1.1
 ======================
 
+Paths: the ECO's build folder of commit 4b52caa is written ``$ECO`` below,
+in the text and in the excerpts alike. The files named in ``eco/`` are those
+of that commit; release 1.2 merged the clamp into the sources and removed
+them.
+
 1. Build
 ========
 
@@ -20,7 +25,7 @@ build folder, and the steps below ran there in turn.
 2. ``signoff run signoff/electra_wce_clamp.toml --release`` (13 min 54 s) applied the
    release bars to the same build. Nothing is pending, so nothing was open.
 3. ``make handoff-manifest`` wrote ``runs/release_1.1_manifest.rst`` from the
-   ECO's hand-off folder, ``build/eco/handoff``, which step 1 wrote with
+   ECO's hand-off folder, ``$ECO/handoff``, which step 1 wrote with
    ``make eco`` and judged with the sixteen-copy check and the read-back of
    the stand-alone constraints.
 
@@ -47,14 +52,14 @@ The ECO's sign-off and own checks in step 1 ended::
       power_mw=99.349 period_ns=1 setup_slack_ns=0.085634 hold_slack_ns=0.007534 ...
     SIGNOFF PASS electra_wce-clamp: 30 passed; not applicable: antenna, rebuilt, levels, faults
     CHECK PASSED: sixteen copies placed legally with every pin reachable
-    CHECK PASSED: build/eco/handoff/electra_wce_func_slow.sdc stands alone on the hand-off views at the slow corner
-    CHECK PASSED: build/eco/handoff/electra_wce_func_fast.sdc stands alone on the hand-off views at the fast corner
-    CHECK PASSED: build/eco/handoff/electra_wce_shift_slow.sdc stands alone on the hand-off views at the slow corner
-    CHECK PASSED: build/eco/handoff/electra_wce_shift_fast.sdc stands alone on the hand-off views at the fast corner
+    CHECK PASSED: $ECO/handoff/electra_wce_func_slow.sdc stands alone on the hand-off views at the slow corner
+    CHECK PASSED: $ECO/handoff/electra_wce_func_fast.sdc stands alone on the hand-off views at the fast corner
+    CHECK PASSED: $ECO/handoff/electra_wce_shift_slow.sdc stands alone on the hand-off views at the slow corner
+    CHECK PASSED: $ECO/handoff/electra_wce_shift_fast.sdc stands alone on the hand-off views at the fast corner
     Broken copy refused as it must be: get_ports scan_enable matches nothing
     Broken copy refused as it must be: wgt_valid has no set_input_delay
     OWN CHECKS PASSED: check-scan check-reset check-vt check-util check-port-skew check-copies check-handoff-sdc
-    Abstract unchanged: build/eco/handoff/electra_wce.lef equals build/handoff/electra_wce.lef (3192 lines)
+    Abstract unchanged: $ECO/handoff/electra_wce.lef equals build/handoff/electra_wce.lef (3192 lines)
     Copy with a moved pin shape refused as it must be
     CHECK PASSED: abstract unchanged
 

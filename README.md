@@ -29,15 +29,16 @@ clean clone holds no tags, so the commits are given here.
 | 1.0 | `077350a` | 10 (`runs/10_release_1_0.rst`) | First release. Views listed in `runs/release_1.0_manifest.rst`. |
 | 1.1 | `4b52caa` | 13 (`runs/13_release_1_1.rst`) | Output clamp as an ECO on release 1.0's routed database, signed off first in run 12 (`runs/11_clamp_eco.rst`) on the same layout. Views listed in `runs/release_1.1_manifest.rst`. |
 
-Release 1.0 stays buildable from this checkout: its RTL, testbench, vectors
-and scripts are the frozen sources in `rtl/`, `tb/`, `tests/`, `model/`,
-`design.json` and `flow/`, and `make final handoff` rebuilds its database in
-`build/pnr` and its views in `build/handoff`, equal to those of the release
-1.0 manifest (abstract, netlist and Liberty compared by SHA-256). Release
-1.1 is the patch in `eco/` applied to a copy of those sources
-(`make eco-source`, into `build/eco/src`) and the ECO stages on release
-1.0's final database; `make eco` writes its database to `build/eco/pnr` and
-its views to `build/eco/handoff`. `eco/README.rst` describes the ECO flow.
+Since release 1.1 the clamp is merged into the sources (`rtl/`, `tb/`,
+`tests/`, `model/`, `design.json`), and `make` builds release 1.2 from them;
+the figures below stay those of release 1.1 until release 1.2 is signed off.
+An older release is rebuilt from its own commit for its views: `make final
+handoff` for 1.0, and `make final handoff` then `make eco` for 1.1, whose
+views land in the ECO's folder under `build`; the views are compared with
+the release's manifest. Their sign-off verdicts are those recorded in runs
+10 and 13. A sign-off of an older commit today fails at the lock, because
+the locked testbench and vectors are those of release 1.1's function and
+the locked files differ from the ones that commit holds.
 
 ## Targets and results
 
@@ -76,7 +77,9 @@ estimates.
 
 ## Status
 
-Release 1.1 is signed off and released as commit `4b52caa`. From a clean
+Release 1.1 is signed off and released as commit `4b52caa`; release 1.2 is
+in progress on main, and the figures and points in this section are
+release 1.1's. From a clean
 checkout of it (run 13), `make signoff` gave SIGNOFF PASS for the frozen
 design (`signoff/electra_wce.toml`, 29 checks) and for the ECO
 (`signoff/electra_wce_clamp.toml`, 30 checks, frozen, the ECO's goals and
@@ -125,13 +128,10 @@ The test command, which CI runs from a clean checkout, is
 It runs the reference model's tests, the sign-off command's lock, design,
 bench, mutant and coverage checks, the flow through placement with its
 checks, equivalence checking of the placed netlist against the RTL, and the
-early sign-off run on the placed database. For release 1.1 it then runs the
-patched model's tests and the same function checks on the patched sources,
-and proves the placed database with the committed ECO change list applied
-equal to the patched RTL. `make signoff` rebuilds every stage to GDS, runs
-the whole sign-off and the project's own checks of release 1.0's design,
-then builds the ECO on its final database and runs the ECO's whole sign-off
-and own checks.
+early sign-off run on the placed database. It first checks that no tracked
+file points into an ECO's build folder (`checks/check_sources.py`), where a
+stale copy of the sources would otherwise be built. `make signoff` rebuilds
+every stage to GDS and runs the whole sign-off and the project's own checks.
 `make handoff` writes the views for the integrator into `build/handoff`: GDS,
 LEF abstract, Liberty at the slow and fast corners (each written in a session
 of its own), the netlist, SPEF, and stand-alone constraints of both modes at
@@ -151,15 +151,14 @@ with their versions in `tools/README.rst`, with the ASAP7 platform under
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
-| `eco/` | Release 1.1: patch to the frozen sources, netlist change and its generator |
+| `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | Behavioural models of the SRAM macros and the clock-gate cell |
 | `model/` | Bit-exact Python reference model and its tests |
 | `tb/`, `tests/` | Self-checking testbench, vector generator and vectors |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Floorplan, power grid, placement, scan, clock tree, routing, GDS and hand-off scripts |
 | `checks/` | The project's own checks of targets the sign-off command does not measure |
-| `signoff/` | Sign-off configurations of release 1.0 and of the ECO, and the locked limits |
+| `signoff/` | Sign-off configuration and the locked limits |
 | `tools/` | Tool commands, synthesis script and versions |
 | `doc/` | Specification, interface, design review, integration notes |
 | `study/` | SRAM derate study of the routed database |
