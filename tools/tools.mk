@@ -50,7 +50,10 @@ $(PNR_DIR)/4_global.odb: $(call stamps,$(PNR_DIR)/3_cts.odb $(GLOBAL_SCRIPTS) $(
 $(PNR_DIR)/5_route.odb: $(call stamps,$(PNR_DIR)/4_global.odb $(ROUTE_SCRIPTS))
 	$(LAYOUT_ENV) $(LAYPNR) -exit flow/route.tcl 2>&1 | tee $(PNR_DIR)/5_route.log
 
-$(PNR_DIR)/6_final.odb: $(call stamps,$(PNR_DIR)/5_route.odb $(FINAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+$(PNR_DIR)/5_1_hold.odb: $(call stamps,$(PNR_DIR)/5_route.odb $(HOLD_SCRIPTS) tools/hold_repair.tcl $(FUNC_SDC) $(SHIFT_SDC))
+	$(LAYOUT_ENV) HOLD_REPAIR_HOOK=tools/hold_repair.tcl $(LAYPNR) -exit flow/hold_repair.tcl 2>&1 | tee $(PNR_DIR)/5_1_hold.log
+
+$(PNR_DIR)/6_final.odb: $(call stamps,$(PNR_DIR)/5_1_hold.odb $(FINAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
 	$(LAYOUT_ENV) $(LAYPNR) -exit flow/finish.tcl 2>&1 | tee $(PNR_DIR)/6_final.log
 
 # The cells' layouts are merged in from the kit. The picture is drawn from the
@@ -168,7 +171,8 @@ MACRO_MODELS  := $(wildcard macros/*.v)
 HANDOFF_SDC   := $(CHECKS_DIR)/handoff/$(TOP)_func_without_drivers.sdc
 CHECK_ENV      = $(PNR_ENV) FLOW_DIR=flow CHECK_DIR=$(CHECKS_DIR)
 CHECK_RUN      = timeout $(CHECK_TIMEOUT)
-OWN_CHECKS    := check-scan check-reset check-vt check-util check-port-skew check-copies check-handoff-sdc
+OWN_CHECKS    := check-scan check-reset check-vt check-util check-port-skew check-copies check-handoff-sdc \
+                 hold-buffers
 
 .PHONY: own-checks handoff $(OWN_CHECKS)
 
@@ -341,18 +345,23 @@ sram-study:
 # ==============================================================================
 # Hold buffers by endpoint class
 # ==============================================================================
-# A record of the layout, not a check. The database is only read, so a stale
-# one is reported as it stands and never rebuilt from here.
-HOLD_DIR ?= $(BUILD)/hold
-HOLD_DB  ?= $(FINAL_DB)
+# The report fails when the layout holds more than HOLD_LIMIT hold buffers.
+# The database is only read, so a stale one is judged as it stands and never
+# rebuilt from here.
+HOLD_DIR   ?= $(BUILD)/hold
+HOLD_DB    ?= $(FINAL_DB)
+HOLD_LIMIT ?= 2000
 
 .PHONY: hold-buffers
 
 hold-buffers:
 	@mkdir -p $(HOLD_DIR)
-	@test -f $(HOLD_DB) || { echo "no $(HOLD_DB) to report"; exit 1; }
-	HOLD_DB=$(HOLD_DB) HOLD_REPORT=$(HOLD_DIR)/hold_buffers.rpt HOLD_CHAINS=$(HOLD_DIR)/hold_chains.txt \
+	@test -f $(HOLD_DB) || { echo "CHECK FAILED: no $(HOLD_DB) to report"; exit 1; }
+	rm -f $(HOLD_DIR)/hold_buffers.rpt
+	HOLD_DB=$(HOLD_DB) HOLD_LIMIT=$(HOLD_LIMIT) HOLD_REPORT=$(HOLD_DIR)/hold_buffers.rpt \
+	HOLD_CHAINS=$(HOLD_DIR)/hold_chains.txt \
 	    $(LAYPNR) -exit flow/report_hold_buffers.tcl 2>&1 | tee $(HOLD_DIR)/hold_buffers.log
+	grep -q '^CHECK PASSED' $(HOLD_DIR)/hold_buffers.log
 
 # ==============================================================================
 # ECO on the final database
@@ -380,3 +389,23 @@ else
 $(ECO_PNR_DIR)/7_1_place.odb $(ECO_PNR_DIR)/7_2_repair.odb $(ECO_PNR_DIR)/6_final.odb:
 	@echo "an ECO needs ECO_CHANGE, the file of its change list"; exit 1
 endif
+
+# ==============================================================================
+# SRAM clock arrivals
+# ==============================================================================
+# Clock arrival at every SRAM clock pin against the mean of the clk flops,
+# one session for each corner. The database is only read, never rebuilt.
+CLOCKS_DIR ?= $(BUILD)/clocks
+CLOCKS_DB  ?= $(PNR_DIR)/6_final.odb
+
+.PHONY: sram-clocks
+
+sram-clocks:
+	@mkdir -p $(CLOCKS_DIR)
+	@test -f $(CLOCKS_DB) || { echo "no $(CLOCKS_DB) to report"; exit 1; }
+	rm -f $(CLOCKS_DIR)/sram_clocks.txt $(CLOCKS_DIR)/sram_clocks_{slow,typical,fast}.txt
+	for corner in slow typical fast; do \
+	    $(PNR_ENV) CLOCKS_DB=$(CLOCKS_DB) CLOCKS_DIR=$(CLOCKS_DIR) CLOCKS_CORNER=$$corner \
+	        $(LAYPNR) -exit flow/report_sram_clocks.tcl 2>&1 | tee $(CLOCKS_DIR)/sram_clocks_$$corner.log; \
+	done
+	cat $(foreach corner,slow typical fast,$(CLOCKS_DIR)/sram_clocks_$(corner).txt) > $(CLOCKS_DIR)/sram_clocks.txt
