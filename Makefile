@@ -25,9 +25,10 @@ SHIFT_SDC := constraints/electra_wce_shift.sdc
 FLOORPLAN_SCRIPTS := flow/libraries.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                      flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS     := flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS       := flow/scenes.tcl flow/cts.tcl flow/scan_reorder.tcl
+CTS_SCRIPTS       := flow/scenes.tcl flow/cts.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl
 GLOBAL_SCRIPTS    := flow/scenes.tcl flow/global_route.tcl
 ROUTE_SCRIPTS     := flow/scenes.tcl flow/route.tcl
+HOLD_SCRIPTS      := flow/scenes.tcl flow/hold_repair.tcl
 FINAL_SCRIPTS     := flow/scenes.tcl flow/finish.tcl
 
 # ------------------------------------------------------------------------------

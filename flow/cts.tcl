@@ -33,14 +33,20 @@ clock_tree_synthesis \
 report_cts -out_file $results/3_cts_tree.rpt
 
 # ------------------------------------------------------------------------------
+# SRAM clock taps
+# ------------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+source [file dirname [info script]]/sram_clocks.tcl
+
+# ------------------------------------------------------------------------------
 # Control clock delay
 # ------------------------------------------------------------------------------
 # The control tree has a few hundred sinks and comes out far shorter than the
 # core tree. Buffers at its root bring it to the core tree's mean arrival at
 # the slow corner, so that paths between the two clocks see the same
 # insertion delay at both ends.
-set ::clock_tree_built 1
-estimate_parasitics -placement
 set core_arrival [mean_clock_arrival clk func_slow]
 
 set block  [ord::get_db_block]
@@ -77,11 +83,10 @@ report_scenes
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# Setup first and hold after, at both corners and in both modes, with a
-# little slack kept for the routes to come.
+# Setup only, at both corners and in both modes, with a little slack kept
+# for the routes to come. Hold is repaired once the routes are extracted.
 repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold  -hold_margin 10
+repair_timing -setup -setup_margin 60
 
 detailed_placement
 check_placement -verbose

@@ -6,7 +6,7 @@
 set kit     $::env(KIT_DIR)
 set results $::env(PNR_DIR)
 
-read_db $results/5_route.odb
+read_db $results/5_1_hold.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/scenes.tcl
 

@@ -26,8 +26,7 @@ report_scenes
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold  -hold_margin 5
+repair_timing -setup -setup_margin 60
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $results/4_congestion_repaired.rpt

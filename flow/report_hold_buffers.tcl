@@ -35,6 +35,18 @@ proc kind {inst} {
     return logic
 }
 
+# Phase-bank macros and their read hold registers, from the wrapper's names
+proc role {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] getName] eq "fakeram_256x64" && [regexp {(^|\.)u_bank\.u_macro$} $name]} {
+        return "phase bank"
+    }
+    if {[regexp {(^|\.)u_bank\.hold_q\[[0-9]+\]} $name]} {
+        return "hold register"
+    }
+    return ""
+}
+
 proc input_net {inst} {
     foreach term [$inst getITerms] {
         if {[$term isInputSignal]} {
@@ -129,9 +141,10 @@ proc clock_of {inst} {
 # ------------------------------------------------------------------------------
 # Sources and endpoints
 # ------------------------------------------------------------------------------
-# A source is a register clock or an input port behind a net, and an
-# endpoint is a register, gate or macro input or an output port after it.
-# Both walks pass through logic only and keep their results by net.
+# A source is a register, gate or macro behind a net, kept as its clock and
+# role, or an input port. An endpoint is a register, gate or macro input or
+# an output port after the net. Both walks pass through logic only and keep
+# their results by net.
 set sources_of [dict create]
 set endpoints_of [dict create]
 
@@ -145,14 +158,14 @@ proc sources {net} {
     if {$driver eq "NULL"} {
         foreach term [$net getBTerms] {
             if {[$term getIoType] eq "INPUT"} {
-                lappend found port
+                lappend found [list port {}]
             }
         }
     } else {
         set inst [$driver getInst]
         switch [kind $inst] {
             flop - macro - gate {
-                lappend found [clock_of $inst]
+                lappend found [list [clock_of $inst] [role $inst]]
             }
             logic {
                 foreach term [$inst getITerms] {
@@ -182,16 +195,16 @@ proc unit_of {inst} {
     join $unit .
 }
 
-# Endpoints as {kind pin clock unit}
+# Endpoints as {kind pin clock unit role}
 proc endpoints_of_pin {term} {
     set inst [$term getInst]
     set pin [regsub {\[[0-9]+\]$} [[$term getMTerm] getName] {}]
     switch [kind $inst] {
         flop - gate {
-            return [list [list register $pin [clock_of $inst] [unit_of $inst]]]
+            return [list [list register $pin [clock_of $inst] [unit_of $inst] [role $inst]]]
         }
         macro {
-            return [list [list [[$inst getMaster] getName] $pin [clock_of $inst] [unit_of $inst]]]
+            return [list [list [[$inst getMaster] getName] $pin [clock_of $inst] [unit_of $inst] [role $inst]]]
         }
         logic {
             set found {}
@@ -217,7 +230,7 @@ proc endpoints {net} {
     }
     foreach term [$net getBTerms] {
         if {[$term getIoType] eq "OUTPUT"} {
-            lappend found [list port [$term getName] {} top]
+            lappend found [list port [$term getName] {} top {}]
         }
     }
     set found [lsort -unique $found]
@@ -230,7 +243,8 @@ proc endpoints {net} {
 # ------------------------------------------------------------------------------
 # A chain that reaches endpoints of several classes is counted once, under
 # the first of them in this list. The order follows the hold that each class
-# asks for, from the SRAM pins' 50 ps down to a register of the same clock.
+# asks for, from the SRAM pins' 50 ps down to a register of the same clock,
+# and the read path of the phase banks comes before the scan links.
 set memory_pins {
     fakeram_256x64     {addr_in address wd_in "write data" ce_in enables we_in enables}
     fakeram_256x128    {addr_in address wd_in "write data" ce_in enables we_in enables}
@@ -243,10 +257,11 @@ dict for {memory pins} $memory_pins {
         lappend classes "$memory $kind"
     }
 }
-lappend classes "clk to ctl_clk" "ctl_clk to clk" "input ports" "output ports" "scan links" "scan enable"
+lappend classes "clk to ctl_clk" "ctl_clk to clk" "input ports" "output ports" \
+    "macro read data into the hold register" "hold register into the input window" "scan links" "scan enable"
 
 proc class_of {endpoint sources} {
-    lassign $endpoint kind pin clock unit
+    lassign $endpoint kind pin clock unit role
     if {[dict exists $::memory_pins $kind]} {
         if {![dict exists $::memory_pins $kind $pin]} {
             error "no class for pin $pin of $kind"
@@ -263,13 +278,21 @@ proc class_of {endpoint sources} {
     if {$kind ne "register" || $pin ni {D ENA}} {
         error "no class for endpoint $endpoint"
     }
-    foreach source $sources {
+    set source_clocks [lsort -unique [lmap source $sources {lindex $source 0}]]
+    set source_roles [lsort -unique [lmap source $sources {lindex $source 1}]]
+    foreach source $source_clocks {
         if {$source ne "port" && $source ne $clock} {
             return "$source to $clock"
         }
     }
-    if {"port" in $sources} {
+    if {"port" in $source_clocks} {
         return "input ports"
+    }
+    if {$role eq "hold register" && $pin eq "D" && "phase bank" in $source_roles} {
+        return "macro read data into the hold register"
+    }
+    if {$unit eq "u_window" && "hold register" in $source_roles} {
+        return "hold register into the input window"
     }
     return "other $unit"
 }
@@ -321,7 +344,7 @@ foreach head $buffers {
             }
             foreach term [$out getBTerms] {
                 incr sinks
-                lappend reached [list port [$term getName] {} top]
+                lappend reached [list port [$term getName] {} top {}]
             }
         }
     }
@@ -378,9 +401,29 @@ foreach class [concat $classes $others] {
 }
 lappend lines $rule [format "%-44s %8d %6.1f%% %7d" total $total 100.0 $chains]
 
+# ------------------------------------------------------------------------------
+# Limit
+# ------------------------------------------------------------------------------
+set limit 2000
+if {[info exists ::env(HOLD_LIMIT)] && $::env(HOLD_LIMIT) ne ""} {
+    set limit $::env(HOLD_LIMIT)
+}
+if {![string is integer -strict $limit] || $limit < 0} {
+    error "HOLD_LIMIT is $limit, not a count of buffers"
+}
+lappend lines ""
+if {$total > $limit} {
+    lappend lines "CHECK FAILED: $total hold buffers, more than $limit"
+} else {
+    lappend lines "CHECK PASSED: $total hold buffers, at most $limit"
+}
+
 puts [join $lines \n]
 if {[info exists ::env(HOLD_REPORT)]} {
     set file [open $::env(HOLD_REPORT) w]
     puts $file [join $lines \n]
     close $file
+}
+if {$total > $limit} {
+    exit 1
 }

@@ -66,5 +66,10 @@ for cell in list(layout.each_cell()):
     if cell.cell_index() not in used and cell.parent_cells() == 0:
         layout.delete_cell(cell.cell_index())
 
-layout.write(target)
+# Dates are left out of the library and structure headers, so that a GDS
+# written again from the same database is equal byte for byte.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(target, save_options)
 print(f"Streamed {target}: {len(used) - 1} cells below {top.name}")

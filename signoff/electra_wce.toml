@@ -10,10 +10,14 @@ design  = "design.json"
 # rising edges, and are timed together.
 related_clocks = [["clk", "ctl_clk"]]
 
+# A trial layout in another folder is judged with -D layout=FOLDER.
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/electra_wce.v"
-def   = "build/pnr/6_final.def"
-gds   = "build/pnr/6_final.gds"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -55,3 +59,20 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # ------------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Goals of release 1.2
+# ------------------------------------------------------------------------------
+# Release 1.1 had 6,894.97 um2 of cells, 99.35 mW on the workload and
+# +85.6 ps of setup at SS.
+[[goal]]
+figure = "cell_area_um2"
+max = 6894.9
+
+[[goal]]
+figure = "power_mw"
+max = 99.3
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.060

@@ -107,6 +107,26 @@ foreach memory $memories {
     required "$memory inputs" $inputs($memory)
 }
 required "SRAM enables" $sram_enables
+
+# The register file's write pins are checked against wclk and its read
+# pins against rclk. The two clock pins can be placed on separate clock
+# taps, so the pins are kept apart. The timer does not count wclk as a
+# register clock, since nothing is launched from it, so wclk is among the
+# inputs above and is skipped here.
+set regfile_pins {
+    wdata_in write waddr_in write wen_in write wmask_in write
+    raddr_in read  ren_in   read
+}
+set regfile_inputs(write) {}
+set regfile_inputs(read) {}
+foreach pin $inputs(fakeregfile_128x64) {
+    if {[get_property $pin is_clock]} continue
+    set port [regsub {\[[0-9]+\]$} [get_property $pin lib_pin_name] {}]
+    if {![dict exists $regfile_pins $port]} { error "no class for register file pin [get_full_name $pin]" }
+    lappend regfile_inputs([dict get $regfile_pins $port]) $pin
+}
+required "register file write pins" $regfile_inputs(write)
+required "register file read pins" $regfile_inputs(read)
 set write_data [required "register file write data" \
                     [get_pins -of_objects $macros(fakeregfile_128x64) -filter "name =~ wdata_in*"]]
 set gate_enables [required "clock-gate enables" \
@@ -121,6 +141,11 @@ proc registers {pattern} {
     return [required "registers $pattern" $found]
 }
 set window_registers     [registers {u_window.*}]
+set hold_registers       [registers {*.u_bank.hold_q*}]
+set hold_data_pins       [required "hold register data pins" [get_pins -of_objects $hold_registers -filter "name == D"]]
+# The hold register's scan output also feeds window registers, and those
+# links end at SI, so the class from it ends at the data pins alone.
+set window_data_pins     [required "input window data pins" [get_pins -of_objects $window_registers -filter "name == D"]]
 set transform_registers  [registers {*.u_weight_transform.*}]
 set multiplier_registers [registers {*.u_multiplier_array.*}]
 set advance_registers    [concat [registers {u_sequencer.band_valid_q*}] [registers {u_sequencer.res_ready_q*}]]
@@ -143,20 +168,23 @@ proc class {name from_kind from_objects to_kind to_objects} {
     lappend ::classes $name
 }
 
-class "accumulator read"                cell  $macros(fakeregfile_128x64) cell  $read_registers
-class "accumulator add to write data"   cell  $adder_registers            pin   $write_data
-class "bank read to input window"       cell  $macros(fakeram_256x64)     cell  $window_registers
-class "weight read to weight transform" cell  $macros(fakeram_256x128)    cell  $transform_registers
-class "into fakeram_256x64"             any   {}                          pin   $inputs(fakeram_256x64)
-class "into fakeram_256x128"            any   {}                          pin   $inputs(fakeram_256x128)
-class "into fakeregfile_128x64"         any   {}                          pin   $inputs(fakeregfile_128x64)
-class "advance to SRAM enables"         cell  $advance_registers          pin   $sram_enables
-class "advance to clock-gate enables"   cell  $advance_registers          pin   $gate_enables
-class "input port to register"          port  $input_ports                any   {}
-class "register to output port"         any   {}                          port  $output_ports
-class "multiplier array"                any   {}                          cell  $multiplier_registers
-class "clk to ctl_clk"                  clock [get_clocks clk]            clock [get_clocks ctl_clk]
-class "ctl_clk to clk"                  clock [get_clocks ctl_clk]        clock [get_clocks clk]
+class "accumulator read"                        cell  $macros(fakeregfile_128x64) cell  $read_registers
+class "accumulator add to write data"           cell  $adder_registers            pin   $write_data
+class "bank read to input window"               cell  $macros(fakeram_256x64)     cell  $window_registers
+class "macro read data into the hold register"  cell  $macros(fakeram_256x64)     pin   $hold_data_pins
+class "hold register into the input window"     cell  $hold_registers             pin   $window_data_pins
+class "weight read to weight transform"         cell  $macros(fakeram_256x128)    cell  $transform_registers
+class "into fakeram_256x64"                     any   {}                          pin   $inputs(fakeram_256x64)
+class "into fakeram_256x128"                    any   {}                          pin   $inputs(fakeram_256x128)
+class "into fakeregfile_128x64 write pins"      any   {}                          pin   $regfile_inputs(write)
+class "into fakeregfile_128x64 read pins"       any   {}                          pin   $regfile_inputs(read)
+class "advance to SRAM enables"                 cell  $advance_registers          pin   $sram_enables
+class "advance to clock-gate enables"           cell  $advance_registers          pin   $gate_enables
+class "input port to register"                  port  $input_ports                any   {}
+class "register to output port"                 any   {}                          port  $output_ports
+class "multiplier array"                        any   {}                          cell  $multiplier_registers
+class "clk to ctl_clk"                          clock [get_clocks clk]            clock [get_clocks ctl_clk]
+class "ctl_clk to clk"                          clock [get_clocks ctl_clk]        clock [get_clocks clk]
 
 # Path objects do not outlive the next search, so each is kept as
 # {slack start end start_clock end_clock}.
@@ -341,7 +369,9 @@ proc start_arguments {name record} {
 set checks {max setup min hold}
 close [open $paths_file w]
 set sample(max) [lindex [class_paths "accumulator add to write data" max] 0 2]
-set sample(min) [lindex [class_paths "into fakeregfile_128x64" min] 0 2]
+set regfile_holds [lsort -real -index 0 [concat [class_paths "into fakeregfile_128x64 write pins" min] \
+                                                [class_paths "into fakeregfile_128x64 read pins" min]]]
+set sample(min) [lindex $regfile_holds 0 2]
 
 foreach {run description} {
     signoff "constraints as written"
@@ -400,7 +430,7 @@ foreach {run description} {
 # Table
 # ------------------------------------------------------------------------------
 set rule [string repeat - 160]
-set row_format "%-32s %-6s %-5s %10s %10s %10s  %s"
+set row_format "%-40s %-6s %-5s %10s %10s %10s  %s"
 set lines [list \
     "Worst slack in ps by path class, mode $mode, corner $corner ($tag)" \
     "sign-off:  constraints as written" \
