@@ -172,7 +172,7 @@ HANDOFF_SDC   := $(CHECKS_DIR)/handoff/$(TOP)_func_without_drivers.sdc
 CHECK_ENV      = $(PNR_ENV) FLOW_DIR=flow CHECK_DIR=$(CHECKS_DIR)
 CHECK_RUN      = timeout $(CHECK_TIMEOUT)
 OWN_CHECKS    := check-scan check-reset check-vt check-util check-port-skew check-copies check-handoff-sdc \
-                 hold-buffers
+                 check-abstract hold-buffers
 
 .PHONY: own-checks handoff $(OWN_CHECKS)
 
