@@ -118,6 +118,13 @@ MANIFEST_OUT ?= $(BUILD)/handoff_manifest.rst
 handoff-manifest:
 	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --run "$(MANIFEST_RUN)" --out $(MANIFEST_OUT)
 
+# The abstract must equal release 1.1's byte for byte, so that the integrator
+# takes the release as a drop-in.
+.PHONY: check-abstract
+
+check-abstract:
+	python3 checks/check_abstract.py $(HANDOFF_DIR)/$(TOP).lef runs/release_1.1_manifest.rst
+
 # ------------------------------------------------------------------------------
 # ECO on the final database
 # ------------------------------------------------------------------------------

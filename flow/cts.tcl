@@ -44,10 +44,13 @@ source [file dirname [info script]]/sram_clocks.tcl
 # Control clock delay
 # ------------------------------------------------------------------------------
 # The control tree has a few hundred sinks and comes out far shorter than the
-# core tree. Buffers at its root bring it to the core tree's mean arrival at
-# the slow corner, so that paths between the two clocks see the same
-# insertion delay at both ends.
+# core tree. Buffers at its root bring it to just after the core tree's mean
+# arrival at the slow corner. Hold from ctl_clk to clk has no common clock
+# path and carries the 28 ps of the pin-skew rule, while hold from clk to
+# ctl_clk had over 40 ps to spare at SS, so the control clock is set late
+# rather than early. One buffer step is about 25 ps at SS.
 set core_arrival [mean_clock_arrival clk func_slow]
+set control_lag  8.0
 
 set block  [ord::get_db_block]
 set units  [$block getDbUnitsPerMicron]
@@ -56,7 +59,7 @@ set root   [$port getNet]
 set root_x [expr {double([[$port getBBox] xMin]) / $units}]
 set root_y [expr {double([[$port getBBox] yMax]) / $units + 2.0}]
 set control_arrival [mean_clock_arrival ctl_clk func_slow]
-while {$core_arrival - $control_arrival > 10.0} {
+while {$control_arrival < $core_arrival + $control_lag} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$root getName]] \
         -location [list $root_x $root_y] -buffer_name ctl_clk_delay -net_name ctl_clk_delay
     estimate_parasitics -placement

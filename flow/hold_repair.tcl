@@ -15,7 +15,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # ------------------------------------------------------------------------------
 # Routes as they stand
 # ------------------------------------------------------------------------------
+# The timer reads the extraction back from a SPEF, as the final stage does.
+# Straight after extract_parasitics it reported hold tens of picoseconds off.
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $results/5_1_hold_before.spef
+read_spef  $results/5_1_hold_before.spef
 puts "Before hold repair:"
 report_scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -26,11 +30,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Hold is repaired here only, where the parasitics are those of the routes,
 # in both modes at both corners, and only at the ends that miss the margin,
 # which are brought to it and no further. The sign-off reads hold about 3 ps
-# tighter than this extraction, so the margin keeps that much in hand. Setup
+# tighter than this extraction, and flat timing of the parent about 5 ps
+# tighter again, so the margin keeps both in hand. Setup
 # is held at the margin that the earlier stages aimed at. Each round routes
 # the changed nets, extracts and times again, and is taken back if it broke
 # timing or a limit.
-set hold_margin  6
+set hold_margin  10
 set setup_margin 65
 source $::env(HOLD_REPAIR_HOOK)
 
@@ -38,6 +43,8 @@ source $::env(HOLD_REPAIR_HOOK)
 # Reports
 # ------------------------------------------------------------------------------
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $results/5_1_hold_after.spef
+read_spef  $results/5_1_hold_after.spef
 puts "After hold repair:"
 report_design_area
 report_scenes

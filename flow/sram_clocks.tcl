@@ -97,7 +97,7 @@ proc tap_feed {leaf branch level delayed} {
     }
     set name [$leaf getName]
     set delay [odb::dbInst_create $tap_block [[ord::get_db] findMaster $tap_delay_cell] ${name}_tap]
-    set delay_net [odb::dbNet_create $tap_block ${name}_tap]
+    set delay_net [odb::dbNet_create $tap_block ${name}_tap_net]
     $delay_net setSigType CLOCK
     [$delay findITerm A] connect $net
     [$delay findITerm Y] connect $delay_net
