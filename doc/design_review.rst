@@ -20,6 +20,14 @@ read against the requirements, the released specification, the RTL, the
 flow and the run records, and the slack of the paths that the clamp
 lengthens was read from the sign-off timing of release 1.0.
 
+Findings H1 to H5 came from a review of the plan of release 1.2: the clamp
+of release 1.1 merged into the sources, its testbench locked, and a new
+layout at the same pins, outline and abstract that removes the hold-buffer
+overhead at its causes. The plan was read against the requirements, the
+released RTL, flow, constraints and run records. Its corner ratios and the
+loss of common clock path are estimates from the kit's buffer delays and the
+5% derate on about 300 ps of insertion delay.
+
 2. Findings
 ===========
 
@@ -236,3 +244,69 @@ and the test or run that covers it. Testbench runs are named by their
        of the threshold rule against the direct definition over every shift
        and bound. In the flow's own extraction the slack went from +136.1 ps
        to +80.2 ps, of which one AO22 gate of the select takes about 31 ps.
+   * - H1
+     - The clamp patch names the ECO's copy of the sources in the build
+       folder, in design.json (the 22 RTL files, the bench and its data
+       folder) and in tb/README.rst. Merged as it stands, synthesis and the
+       bench fail in a clean clone once the ECO targets are gone, and a
+       working tree that still holds an old copy builds and simulates it.
+     - high
+     - Every such path prefix is taken out in the merge. Against release
+       1.1's patched copy the merged sources differ only in those paths.
+     - ``check-sources``, the first step of CI, which fails when any tracked
+       file names that folder (it failed on the merge tree until the records
+       were mended), then synthesis and the lock, design and bench checks
+       from a clean clone (``signoff lock``: 306 locked files equal).
+   * - H2
+     - The register files have little room for an earlier clock. Their
+       writes had +69.6 ps in the SRAM derate study of release 1.1, which
+       leaves about 26 ps at SS above the +43.6 ps floor and roughly 14 ps
+       at FF, and a tap at the tree's root would give up about 25 ps of
+       common path, as much as the hold gained.
+     - high
+     - Each clock pin is advanced on its own, in half-level steps up its own
+       branch, low in the branch, while its inputs' setup at SS stays at or
+       above 95 ps, and ``rclk`` is tapped apart from ``wclk``
+       (Specification, section 11.4).
+     - The clock-tree stage of run 15, which records each pin's steps, hold
+       and setup, ``make sram-clocks`` on the final database (arrivals by
+       kind at SS, TT and FF), and the SRAM derate study before and after
+       (run 15 record).
+   * - H3
+     - A stage that takes out hold buffers judged only on hold at FF and
+       setup at SS misses sign-off's other checks. Hold from ``clk`` to
+       ``ctl_clk`` binds at SS, slew, capacitance and fanout change when
+       buffers go, and a change judged before its nets are routed again is
+       never timed on its routes.
+     - medium
+     - Hold is repaired only on the extracted routes, in both modes at both
+       corners with the electrical limits, in rounds that route the changed
+       nets, extract, time again and are taken back if anything got worse.
+       The sign-off's timing of that stage's output decides.
+     - The slack and electrical checks of the sign-off on the final
+       database (run 15), and the worst slack of each scene before and after
+       the hold stage in its log.
+   * - H4
+     - A clock branch taken at the phase-bank wrapper's clock input would
+       move its read hold register too. The wrapper clocks ``returned_q``,
+       ``holding_q``, ``hold_q`` and the gate ``u_hold_gate`` from the same
+       clock as the macro. Taken early with the macro, ``hold_q`` into the
+       input window would lose hold at FF and the gate's enable setup at SS.
+     - medium
+     - Only the macro clock pins move. The tap feeds the leaf buffer that
+       drives the macro pin alone, and the wrappers' flops and gate stay on
+       the register tree.
+     - The classes "macro read data into the hold register" and "hold
+       register into the input window" of the SRAM derate study and of the
+       hold-buffer report, at SS and FF (run 15 record).
+   * - H5
+     - An older release cannot pass the sign-off against today's lock.
+       Commit 4b52caa holds release 1.0's bench and only part of the locked
+       vector files, so ``make signoff`` there fails at the lock.
+     - low
+     - The README says that an older release is rebuilt from its commit for
+       its views and compared with its manifest, and that its verdicts are
+       those of runs 10 and 13.
+     - Run 14, a rebuild of commit 4b52caa from a clean clone, whose views
+       equal the release 1.1 manifest but for the GDS, which differs only in
+       the date stamps of its library and structure headers.

@@ -658,15 +658,18 @@ NPU:
 ------------
 
 The releases of the macro are listed below. Release 1.1 was made as an ECO
-on the routed database of release 1.0, which ``make`` rebuilds from commit
-077350a. Sections 1 to 8 describe release 1.0, and where a figure of release
-1.1 differs from them this section gives it or says that it is not given.
+on the routed database of release 1.0, which ``make`` at commit 4b52caa
+rebuilds from the sources of release 1.0. Sections 1 to 8 describe release
+1.0, and where a figure of release 1.1 differs from them this section gives
+it or says that it is not given. Release 1.2 is a new layout of release
+1.1's function, and section 10 gives what changed in it.
 
 =======  ===========================================  ========  =============
 Release  Layout                                       Sign-off  ID register
 =======  ===========================================  ========  =============
 1.0      commit 077350a (views equal to run 9's)      run 10    0x5743_0002
 1.1      ECO on release 1.0, commit fef82cc           run 12    0x5743_0102
+1.2      new layout, commit 7bc8569                   run 15    0x5743_0102
 =======  ===========================================  ========  =============
 
 Run 12 passed the whole sign-off of the ECO on the layout of commit fef82cc
@@ -1020,3 +1023,436 @@ keep +69.6 ps at SS, and the worst hold path at FF still runs from an
 
 The comparison of output paths with and without the reference register in
 section 7 was not redone for release 1.1.
+
+10. Release 1.2
+===============
+
+10.1 Release
+------------
+
+Release 1.2 has exactly the function of release 1.1. Its RTL is release
+1.1's patched sources merged into the repository, and it passes the same
+locked testbench and vectors. The ID register still reads 0x5743_0102,
+because no register, field or result changed. The layout is new: the
+netlist was synthesized, placed, clocked and routed again from those
+sources, so that the hold buffers of release 1.0 could be removed at their
+causes rather than padded around (Specification, section 11.4). Run 15
+signed it off on the layout of commit 7bc8569 with SIGNOFF PASS, +82.1 ps of
+setup at SS and +7.7 ps of hold at FF.
+
+10.2 Abstract, pins and cells
+-----------------------------
+
+The abstract of release 1.2 equals release 1.1's byte for byte (SHA-256
+67b082bf...1663 in both manifests). ``make check-abstract`` compares the
+hand-off LEF with the release 1.1 manifest and refused a copy with one pin
+shape moved by 48 nm. The outline, the signal and supply pins, the pin
+order, the obstructions and the orientation and origin rules of sections 2
+and 3 therefore hold unchanged, and the sixteen-copy check of section 3.3
+passed on the views of release 1.2.
+
+The netlist is a new synthesis of the merged RTL (36,465 cells) and holds
+40,869 placed cells, against 43,533 in release 1.1. Of these, 1,121 are
+hold buffers (2.7%), against 4,146 (9.5%). The cell area is 6,663 um2
+against 6,895 um2.
+
+10.3 Clocks and scan
+--------------------
+
+The SRAM clock pins are clocked ahead of the registers around them by an
+amount set for each instance (Specification, section 11.4). The mean
+advance of each kind against the mean arrival of the ``clk`` flops is listed
+below, read from the extracted final database with ``make sram-clocks``
+(mid arrival, the mean of the late and the early arrival). The SRAMs lie
+inside the macro, so the advance changes no port budget. It shows in the earliest insertion delay of ``clk`` in the timing
+views (section 10.4).
+
+===================  ========  ========  ========  ===================
+Kind                 SS (ps)   TT (ps)   FF (ps)   Release 1.1, SS, FF
+===================  ========  ========  ========  ===================
+Register mean        305.4     222.0     174.9     276.2, 153.6
+Phase bank clk       +49.7     +35.7     +27.9     -0.9, -2.1
+Weight SRAM clk      +24.1     +15.8     +11.2     -2.8, -4.9
+Register file wclk   +31.3     +21.6     +16.2     +3.2, -0.9
+Register file rclk   +24.0     +15.8     +11.2     +6.0, +1.2
+===================  ========  ========  ========  ===================
+
+The tree of ``ctl_clk`` now ends about 26 ps after the mean arrival of
+``clk`` at SS (341.4 against 315.4 ps in the clock-tree stage), where the
+flow of release 1.1 ended it about 2 ps after it on the same placement
+(trial T5 of run 15). Hold from ``ctl_clk`` to ``clk``
+carries the 28 ps of the pin-skew rule with no common clock path, and the
+later control clock gives it that much more room. The rule of section 5.1
+is unchanged: the parent keeps the two clock pins within 20 ps of each
+other. The port registers of ``clk`` lie within 16.9 ps of their mean at SS
+and those of ``ctl_clk`` within 1.5 ps.
+
+The scan chains were stitched anew from the new placement and restitched
+by clock leaf after the tree, as in release 1.0. Their lengths are listed
+below from the stitching report of the final database.
+
+==========  ===========  ===================  ===================  ===============
+Chain       Clock        Flops, release 1.1   Flops, release 1.2   Leaves inverted
+==========  ===========  ===================  ===================  ===============
+0           ``ctl_clk``  221                  221                  yes
+1           ``clk``      1,203                1,203                yes
+3, 5        ``clk``      1,204 each           1,203 each           yes (was no)
+4, 7        ``clk``      1,203 each           1,204 each           no (was yes)
+2, 6        ``clk``      1,204 each           1,204 each           no
+==========  ===========  ===================  ===================  ===============
+
+Test patterns of release 1.1 do not apply to release 1.2. The order of the
+flops in every chain follows the new placement, and four chains changed
+polarity. Patterns must be generated again from the hand-off netlist of
+release 1.2. The scan shift check shifted a pattern through all eight
+chains of that netlist.
+
+10.4 Timing views
+-----------------
+
+The Liberty views of release 1.2 have the same cell, pins and arcs as those
+of release 1.1, and their values come from the layout of release 1.2. The
+tables below compare the views of release 1.1, rebuilt from commit 4b52caa
+in run 14 with the SHA-256 of its manifest (that hand-off folder is written
+``release_1.1`` here), with those that ``make handoff`` wrote from the final
+database of release 1.2. They were printed by ``doc/liberty_changes.py``::
+
+    python3 doc/liberty_changes.py release_1.1/electra_wce_slow.lib \
+        build/handoff/electra_wce_slow.lib
+    python3 doc/liberty_changes.py release_1.1/electra_wce_fast.lib \
+        build/handoff/electra_wce_fast.lib
+
+The columns are those of section 9.4, and the largest change is the value of
+release 1.2 less that of release 1.1. At neither corner did the script find
+an arc or attribute in one view only. The views at SS are compared below.
+
+==========  =========================  ====  =====  ==============  =========================================================================================
+Group       Arc                        Arcs  Moved  Largest change  Where
+==========  =========================  ====  =====  ==============  =========================================================================================
+``act_*``   setup                      129   129    -87.30 ps       ``act_data[13]`` from ``clk``, rise_constraint, clock 160 ps, data 318.777 ps
+``act_*``   hold                       129   129    +90.35 ps       ``act_data[13]`` from ``clk``, fall_constraint, clock 160 ps, data 318.777 ps
+``act_*``   clock to output, rise      2     2      +55.71 ps       ``act_ready`` from ``clk``, cell_rise, input 160 ps, load 2.3657 fF
+``act_*``   clock to output, fall      2     2      +54.32 ps       ``act_ready`` from ``clk``, cell_fall, input 160 ps, load 2.3657 fF
+``act_*``   output transition, rise    2     2      -78.57 ps       ``act_ready`` from ``clk``, rise_transition, load 92.16 fF
+``act_*``   output transition, fall    2     2      -49.48 ps       ``act_ready`` from ``clk`` (sdf_cond 1'b1), fall_transition, load 92.16 fF
+``act_*``   pin capacitance            130   127    +1.72 fF        ``act_data[11]``, capacitance
+``act_*``   maximum transition         130   127    +2.97 ps        ``act_data[38]``, max_transition
+``wgt_*``   setup                      65    65     -103.57 ps      ``wgt_data[50]`` from ``clk``, fall_constraint, clock 160 ps, data 319.798 ps
+``wgt_*``   hold                       65    65     +101.47 ps      ``wgt_data[50]`` from ``clk``, fall_constraint, clock 160 ps, data 319.798 ps
+``wgt_*``   clock to output, rise      2     2      +35.26 ps       ``wgt_ready`` from ``clk``, cell_rise, input 160 ps, load 92.16 fF
+``wgt_*``   clock to output, fall      2     2      +36.20 ps       ``wgt_ready`` from ``clk``, cell_fall, input 160 ps, load 92.16 fF
+``wgt_*``   output transition, rise    2     2      +3.73 ps        ``wgt_ready`` from ``clk``, rise_transition, load 92.16 fF
+``wgt_*``   output transition, fall    2     2      +4.23 ps        ``wgt_ready`` from ``clk``, fall_transition, load 92.16 fF
+``wgt_*``   pin capacitance            66    65     +0.56 fF        ``wgt_data[33]``, capacitance
+``wgt_*``   maximum transition         66    56     -0.25 ps        ``wgt_data[33]``, max_transition
+``res_*``   setup                      1     1      -56.11 ps       ``res_ready`` from ``clk``, rise_constraint, clock 160 ps, data 160 ps
+``res_*``   hold                       1     1      +62.42 ps       ``res_ready`` from ``clk``, rise_constraint, clock 160 ps, data 160 ps
+``res_*``   clock to output, rise      130   130    +105.83 ps      ``res_data[15]`` from ``clk``, cell_rise, input 160 ps, load 2.88 fF
+``res_*``   clock to output, fall      130   130    +110.87 ps      ``res_data[15]`` from ``clk``, cell_fall, input 160 ps, load 2.88 fF
+``res_*``   output transition, rise    130   130    +28.81 ps       ``res_data[59]`` from ``clk``, rise_transition, load 92.16 fF
+``res_*``   output transition, fall    130   130    +32.93 ps       ``res_data[59]`` from ``clk``, fall_transition, load 92.16 fF
+``res_*``   pin capacitance            66    63     +1.88 fF        ``res_data[59]``, fall_capacitance
+``res_*``   maximum transition         66    1      +0.46 ps        ``res_ready``, max_transition
+``axi_*``   setup                      57    57     -71.00 ps       ``axi_wdata[17]`` from ``ctl_clk``, rise_constraint, clock 80 ps, data 319.729 ps
+``axi_*``   hold                       57    57     +75.37 ps       ``axi_wdata[17]`` from ``ctl_clk``, rise_constraint, clock 40 ps, data 319.729 ps
+``axi_*``   clock to output, rise      82    82     +106.28 ps      ``axi_rdata[29]`` from ``ctl_clk`` (sdf_cond 1'b1), cell_rise, input 40 ps, load 92.16 fF
+``axi_*``   clock to output, fall      82    82     +104.42 ps      ``axi_rdata[29]`` from ``ctl_clk``, cell_fall, input 80 ps, load 92.16 fF
+``axi_*``   output transition, rise    82    82     -77.73 ps       ``axi_rdata[22]`` from ``ctl_clk``, rise_transition, load 92.16 fF
+``axi_*``   output transition, fall    82    82     -48.37 ps       ``axi_rdata[22]`` from ``ctl_clk``, fall_transition, load 92.16 fF
+``axi_*``   pin capacitance            98    89     +1.58 fF        ``axi_rdata[17]``, fall_capacitance
+``axi_*``   maximum transition         98    47     -0.39 ps        ``axi_wstrb[1]``, max_transition
+``scan_*``  setup                      8     8      -82.76 ps       ``scan_in[1]`` from ``clk``, rise_constraint, clock 160 ps, data 10 ps
+``scan_*``  hold                       8     8      +83.48 ps       ``scan_in[1]`` from ``clk``, rise_constraint, clock 160 ps, data 10 ps
+``scan_*``  clock to output, rise      16    16     +180.62 ps      ``scan_out[7]`` from ``clk`` (sdf_cond 1'b1), cell_rise, input 160 ps, load 92.16 fF
+``scan_*``  clock to output, fall      16    16     +130.91 ps      ``scan_out[7]`` from ``clk`` (sdf_cond 1'b1), cell_fall, input 160 ps, load 92.16 fF
+``scan_*``  output transition, rise    16    16     +373.98 ps      ``scan_out[7]`` from ``clk`` (sdf_cond 1'b1), rise_transition, load 92.16 fF
+``scan_*``  output transition, fall    16    16     +256.67 ps      ``scan_out[7]`` from ``clk``, fall_transition, load 92.16 fF
+``scan_*``  pin capacitance            17    17     -16.36 fF       ``scan_en``, fall_capacitance
+``scan_*``  maximum transition         17    9      +33.89 ps       ``scan_en``, max_transition
+resets      setup                      2     2      -79.14 ps       ``rst_n`` from ``clk``, fall_constraint, clock 160 ps, data 160 ps
+resets      hold                       2     2      +98.67 ps       ``rst_n`` from ``clk``, fall_constraint, clock 160 ps, data 160 ps
+resets      pin capacitance            2     2      +1.41 fF        ``rst_n``, fall_capacitance
+resets      maximum transition         2     2      -1.02 ps        ``rst_n``, max_transition
+others      pin capacitance            2     2      -9.78 fF        ``clk``, fall_capacitance
+others      maximum transition         2     2      +13.73 ps       ``clk``, max_transition
+others      insertion delay, earliest  2     2      +64.67 ps       ``ctl_clk``, cell_fall, input 0 ps
+others      insertion delay, latest    2     2      +65.88 ps       ``ctl_clk``, cell_fall, input 20 ps
+others      minimum period             2     2      +41.53 ps       ``ctl_clk``, fall_constraint
+others      minimum pulse width        2     2      +14.30 ps       ``ctl_clk``, fall_constraint, clock 5 ps
+==========  =========================  ====  =====  ==============  =========================================================================================
+
+The views at FF are compared below.
+
+==========  =========================  ====  =====  ==============  ====================================================================================
+Group       Arc                        Arcs  Moved  Largest change  Where
+==========  =========================  ====  =====  ==============  ====================================================================================
+``act_*``   setup                      129   129    -51.99 ps       ``act_data[13]`` from ``clk``, rise_constraint, clock 160 ps, data 318.72 ps
+``act_*``   hold                       129   129    +54.42 ps       ``act_data[13]`` from ``clk``, rise_constraint, clock 160 ps, data 318.72 ps
+``act_*``   clock to output, rise      2     2      +31.95 ps       ``act_ready`` from ``clk`` (sdf_cond 1'b1), cell_rise, input 160 ps, load 2.3657 fF
+``act_*``   clock to output, fall      2     2      +31.64 ps       ``act_ready`` from ``clk`` (sdf_cond 1'b1), cell_fall, input 160 ps, load 2.3657 fF
+``act_*``   output transition, rise    2     2      -20.34 ps       ``act_ready`` from ``clk`` (sdf_cond 1'b1), rise_transition, load 92.16 fF
+``act_*``   output transition, fall    2     2      -14.31 ps       ``act_ready`` from ``clk``, fall_transition, load 92.16 fF
+``act_*``   pin capacitance            130   127    +1.72 fF        ``act_data[11]``, fall_capacitance
+``act_*``   maximum transition         130   127    +3.04 ps        ``act_data[38]``, max_transition
+``wgt_*``   setup                      65    65     -57.69 ps       ``wgt_data[50]`` from ``clk``, fall_constraint, clock 160 ps, data 319.774 ps
+``wgt_*``   hold                       65    65     +58.63 ps       ``wgt_data[43]`` from ``clk``, fall_constraint, clock 160 ps, data 319.772 ps
+``wgt_*``   clock to output, rise      2     2      +24.21 ps       ``wgt_ready`` from ``clk``, cell_rise, input 160 ps, load 92.16 fF
+``wgt_*``   clock to output, fall      2     2      +24.04 ps       ``wgt_ready`` from ``clk``, cell_fall, input 160 ps, load 92.16 fF
+``wgt_*``   output transition, rise    2     2      +4.19 ps        ``wgt_ready`` from ``clk``, rise_transition, load 92.16 fF
+``wgt_*``   output transition, fall    2     2      +4.49 ps        ``wgt_ready`` from ``clk``, fall_transition, load 92.16 fF
+``wgt_*``   pin capacitance            66    65     +0.56 fF        ``wgt_data[33]``, capacitance
+``wgt_*``   maximum transition         66    56     -0.27 ps        ``wgt_data[33]``, max_transition
+``res_*``   setup                      1     1      -30.17 ps       ``res_ready`` from ``clk``, rise_constraint, clock 160 ps, data 0 ps
+``res_*``   hold                       1     1      +33.60 ps       ``res_ready`` from ``clk``, fall_constraint, clock 160 ps, data 10 ps
+``res_*``   clock to output, rise      130   130    +55.75 ps       ``res_data[15]`` from ``clk`` (sdf_cond 1'b1), cell_rise, input 160 ps, load 2.88 fF
+``res_*``   clock to output, fall      130   130    +55.38 ps       ``res_data[15]`` from ``clk``, cell_fall, input 160 ps, load 2.88 fF
+``res_*``   output transition, rise    130   130    +33.50 ps       ``res_data[59]`` from ``clk``, rise_transition, load 92.16 fF
+``res_*``   output transition, fall    130   130    +36.66 ps       ``res_data[59]`` from ``clk`` (sdf_cond 1'b1), fall_transition, load 92.16 fF
+``res_*``   pin capacitance            66    63     +1.88 fF        ``res_data[59]``, fall_capacitance
+``res_*``   maximum transition         66    1      +0.47 ps        ``res_ready``, max_transition
+``axi_*``   setup                      57    57     -43.39 ps       ``axi_wdata[17]`` from ``ctl_clk``, rise_constraint, clock 40 ps, data 319.701 ps
+``axi_*``   hold                       57    57     +45.61 ps       ``axi_wdata[17]`` from ``ctl_clk``, rise_constraint, clock 160 ps, data 319.701 ps
+``axi_*``   clock to output, rise      82    82     +61.76 ps       ``axi_rdata[29]`` from ``ctl_clk``, cell_rise, input 319.763 ps, load 92.16 fF
+``axi_*``   clock to output, fall      82    82     +60.64 ps       ``axi_rdata[29]`` from ``ctl_clk``, cell_fall, input 40 ps, load 92.16 fF
+``axi_*``   output transition, rise    82    82     +21.50 ps       ``axi_rdata[17]`` from ``ctl_clk``, rise_transition, load 92.16 fF
+``axi_*``   output transition, fall    82    82     +23.53 ps       ``axi_rdata[17]`` from ``ctl_clk`` (sdf_cond 1'b1), fall_transition, load 92.16 fF
+``axi_*``   pin capacitance            98    89     +1.58 fF        ``axi_rdata[17]``, fall_capacitance
+``axi_*``   maximum transition         98    47     -0.42 ps        ``axi_wstrb[1]``, max_transition
+``scan_*``  setup                      8     8      -46.46 ps       ``scan_in[1]`` from ``clk``, rise_constraint, clock 160 ps, data 0 ps
+``scan_*``  hold                       8     8      +49.13 ps       ``scan_in[1]`` from ``clk``, fall_constraint, clock 160 ps, data 5 ps
+``scan_*``  clock to output, rise      16    16     +65.25 ps       ``scan_out[7]`` from ``clk`` (sdf_cond 1'b1), cell_rise, input 160 ps, load 92.16 fF
+``scan_*``  clock to output, fall      16    16     +48.86 ps       ``scan_out[7]`` from ``clk`` (sdf_cond 1'b1), cell_fall, input 160 ps, load 92.16 fF
+``scan_*``  output transition, rise    16    16     +141.52 ps      ``scan_out[7]`` from ``clk``, rise_transition, load 92.16 fF
+``scan_*``  output transition, fall    16    16     +114.83 ps      ``scan_out[0]`` from ``ctl_clk``, fall_transition, load 184.32 fF
+``scan_*``  pin capacitance            17    17     -17.26 fF       ``scan_en``, capacitance
+``scan_*``  maximum transition         17    9      +36.12 ps       ``scan_en``, max_transition
+resets      setup                      2     2      -47.49 ps       ``rst_n`` from ``clk``, rise_constraint, clock 160 ps, data 160 ps
+resets      hold                       2     2      +54.44 ps       ``rst_n`` from ``clk``, fall_constraint, clock 160 ps, data 160 ps
+resets      pin capacitance            2     2      +1.46 fF        ``rst_n``, rise_capacitance_range 0
+resets      maximum transition         2     2      -1.10 ps        ``rst_n``, max_transition
+others      pin capacitance            2     2      -9.78 fF        ``clk``, fall_capacitance
+others      maximum transition         2     2      +14.20 ps       ``clk``, max_transition
+others      insertion delay, earliest  2     2      +34.20 ps       ``ctl_clk``, cell_fall, input 40 ps
+others      insertion delay, latest    2     2      +35.45 ps       ``ctl_clk``, cell_fall, input 40 ps
+others      minimum period             2     2      -19.41 ps       ``clk``, fall_constraint
+others      minimum pulse width        2     2      +9.08 ps        ``clk``, fall_constraint, clock 0 ps
+==========  =========================  ====  =====  ==============  ====================================================================================
+
+Every setup, hold, clock to output and output transition arc of every port
+moved at both corners. The setup of every input fell and its hold rose, at
+every table point that both views hold. The ranges below run over the pins
+of each group, each pin taken at its own largest change, and the last column
+gives the median change of the hold at a clock and data transition of 40 ps.
+They were computed from the same views and points as the tables above.
+
+=========  ======  ===============  ===============  =====================
+Inputs     Corner  Setup (ps)       Hold (ps)        Hold, median at 40 ps
+=========  ======  ===============  ===============  =====================
+``act_*``  SS      -48.9 to -87.3   +55.9 to +90.4   +60.9
+``wgt_*``  SS      -54.1 to -103.6  +61.8 to +101.5  +76.7
+``axi_*``  SS      -17.3 to -71.0   +47.5 to +75.4   +56.1
+``act_*``  FF      -28.6 to -52.0   +33.3 to +54.4   +36.6
+``wgt_*``  FF      -34.6 to -57.7   +39.4 to +58.6   +47.0
+``axi_*``  FF      -11.0 to -43.4   +28.3 to +45.6   +32.1
+=========  ======  ===============  ===============  =====================
+
+At 40 ps transitions the median rise of the hold is 60.9 ps on the
+activation inputs and 76.7 ps on the weight inputs at SS, and 36.6 ps and
+47.0 ps at FF. The largest rise is 101.5 ps (``wgt_data[50]``, SS). Over the
+same views the early arrival of the reference register of ``clk``, which
+sets the min input delay of the stand-alone constraints, rose by 27.7 ps at
+SS and 19.0 ps at FF (section 10.5). Section 6.1 allows an input to change
+at the mean clock arrival at the port registers (min input delay 0 ps), and
+the stand-alone files place that arrival at the early arrival of the
+reference register. The hold of one activation and one weight input at a
+clock and data transition of 40 ps, the larger of its rise and fall
+constraints, is compared below with that min input delay. The difference is
+the time left between the hold at the pin and the earliest change that the
+budget allows, before the parent's driver, wire and uncertainty are counted.
+
+=============  ======  =========  ==============  =========  ==============  ===============
+Input          Corner  Hold, 1.1  Min input, 1.1  Hold, 1.2  Min input, 1.2  Difference (ps)
+                       (ps)       (ps)            (ps)       (ps)            1.1 / 1.2
+=============  ======  =========  ==============  =========  ==============  ===============
+``act_valid``  SS      174.3      256.7           228.2      284.5           82.5 / 56.3
+``wgt_valid``  SS      154.2      256.7           229.4      284.5           102.5 / 55.1
+``act_valid``  FF      108.3      143.9           141.3      162.9           35.6 / 21.6
+``wgt_valid``  FF      97.7       143.9           141.1      162.9           46.2 / 21.8
+=============  ======  =========  ==============  =========  ==============  ===============
+
+Over all activation and weight inputs at the same transitions, the smallest
+difference fell from 82.5 ps (``act_valid``) to 54.4 ps (``act_data[12]``)
+at SS, and from 35.3 ps (``act_data[117]``) to 19.5 ps (``act_data[99]``) at
+FF. Over every input, each against the min input delay of its own clock, it
+went from 45.7 ps (``axi_wstrb[0]``) to 46.9 ps (``scan_in[0]``) at SS and
+from 18.2 ps (``axi_wstrb[0]``) to 19.5 ps at FF. The setup and hold of
+``res_ready``, the resets, ``scan_in`` and ``scan_en`` moved in the same
+way, by up to 56.1 and 62.4 ps, 79.1 and 98.7 ps, and 82.8 and 83.5 ps at
+SS.
+
+At SS the clock to output of every output rose at every table point except
+on ``scan_out[1]``, which fell by 25 to 30 ps, and on ``res_data[13]``,
+which moved by -5.8 to +4.3 ps. It rose by up to 110.9 ps on ``res_data``,
+106.3 ps on ``axi_rdata`` and 180.6 ps on ``scan_out[7]``. At FF it rose
+everywhere except on ``scan_out[1]`` (-5.3 to -9.6 ps) and at a few points
+of ``scan_out[7]``, by up to 55.4 ps on ``res_data`` and 61.8 ps on
+``axi_rdata``. The output transitions of ``act_ready`` fell at every point,
+by up to 78.6 ps at SS at 92.16 fF, and those of ``axi_rdata[12]`` and
+``axi_rdata[23:18]`` by up to 77.7 ps. At SS the output transitions of
+``scan_out[7]`` rose by up to 374.0 ps and those of ``scan_out[0]`` by up to
+93.8 ps.
+
+The output buffer changed on the nine outputs below, as read from the
+hand-off netlists. The Liberty ``max_capacitance`` of all 116 outputs was
+compared between the two views at SS and at FF, and changed on
+``scan_out[7]`` only. Every other output keeps 92.16 fF, except
+``scan_out[0]``, which keeps 184.32 fF.
+
+=======================================  =======================  ======================  ====================
+Outputs                                  Buffer, release 1.1      Buffer, release 1.2     max_capacitance (fF)
+                                                                                          1.1 / 1.2
+=======================================  =======================  ======================  ====================
+``act_ready``                            ``BUFx2_ASAP7_75t_L``    ``BUFx2_ASAP7_75t_SL``  92.16 / 92.16
+``axi_rdata[12]``, ``axi_rdata[23:18]``  ``BUFx2_ASAP7_75t_L``    ``BUFx2_ASAP7_75t_SL``  92.16 / 92.16
+``scan_out[7]``                          ``BUFx6f_ASAP7_75t_SL``  ``BUFx2_ASAP7_75t_L``   184.32 / 92.16
+=======================================  =======================  ======================  ====================
+
+The rising transition of ``scan_out[7]`` at 92.16 fF went from 214.9 ps to
+588.9 ps at SS. By linear interpolation in its table it reaches the pin's
+``max_transition`` of 320 ps at about 50 fF, against 138 fF in release 1.1.
+Note that ``max_capacitance`` and ``max_transition`` disagree on every
+output at SS in both releases. At its own ``max_capacitance`` the output
+transition of each of the 116 outputs exceeds 320 ps (``act_ready`` rises in
+516.3 ps at 92.16 fF), so at SS the transition limit is the one that bounds
+the load. At FF this holds for four outputs in release 1.2 (``scan_out[0]``,
+``[1]``, ``[3]`` and ``[6]``) and three in release 1.1.
+
+``clk`` and ``scan_en`` present far less capacitance than in release 1.1.
+``clk`` drives one ``BUFx12_ASAP7_75t_L`` in both netlists, and its
+capacitance fell from 11.16 fF to 1.38 fF at SS. ``scan_en`` drove nine
+cells in release 1.1 (five buffers and four scan flops) and drives two
+``BUFx2_ASAP7_75t_L`` in release 1.2, and its capacitance fell from 17.55 fF
+to 1.20 fF at SS. The capacitance of every other pin moved by at most 2.0
+fF. The insertion delays of both clocks rose. At a rising transition of 20
+ps the latest insertion delay of ``clk`` rose by 53.9 ps at SS and 31.7 ps
+at FF and the earliest by 1.6 ps and 2.8 ps, so the two are now 82.8 ps
+apart at SS against 30.5 ps in release 1.1. Both insertion delays of
+``ctl_clk`` rose by 56 to 57 ps at SS and 33 to 34 ps at FF. The minimum
+period of ``ctl_clk`` rose by 41.5 ps at SS, to 704.0 ps against its period
+of 2,000 ps, and that of ``clk`` rose by 4.0 ps at SS and fell by 19.4 ps at
+FF. The clock-pin data of section 5.1 become the following in release 1.2.
+The last row is the mean arrival at the registers read by
+``make check-port-skew`` on the extracted final database, with the drivers
+of the constraints.
+
+=======================================  ========  ============  ========  ============
+Figure                                   ``clk``   ``ctl_clk``   ``clk``   ``ctl_clk``
+                                         SS        SS            FF        FF
+=======================================  ========  ============  ========  ============
+Pin capacitance (fF)                     1.38      0.68          1.61      0.75
+Insertion delay, earliest (ps)           212.7     302.2         129.4     177.9
+Insertion delay, latest (ps)             295.5     311.8         177.3     184.3
+Minimum period (ps)                      924.5     704.0         585.0     384.4
+Mean arrival at the registers (ps)       305.4     335.9         174.9     190.7
+=======================================  ========  ============  ========  ============
+
+10.5 Stand-alone constraints
+----------------------------
+
+The port budgets of section 6.1 are unchanged. The four stand-alone
+constraint files of release 1.2 hold the lines of release 1.1 in the same
+order, 1,455 lines each. They differ only in the comment that names the
+database they were written from (the final database of release 1.2 in
+place of the ECO's) and in the plain port delays, of which all
+758 in each file (a min and a max for each of the 379 ports other than the
+clocks) moved. The clocks, uncertainties, case analysis, derates, drivers
+and loads are those of release 1.1.
+
+Each plain delay is the budget of section 6.1 with the clock arrival of the
+reference register at the file's corner applied (section 7). The late
+arrival is therefore a max input delay less its budget, or a min output
+delay negated. The early arrival is a min input delay, whose budget is 0 ps,
+or the budget less a max output delay. In each file every port of one clock
+gives the same two arrivals, and the files of both modes give the same
+arrivals at one corner. Every max input delay and min output delay moved by
+the change of the late arrival, and every min input delay and max output
+delay by that of the early arrival. Input delays rose and output delays
+fell. The arrivals are listed below.
+
+===========  ======  ===========  ==========  ======================
+Clock        Corner  Early (ps)   Late (ps)   Change, early / late
+===========  ======  ===========  ==========  ======================
+``clk``      SS      284.489      326.240     +27.745 / +30.654
+``ctl_clk``  SS      315.642      356.150     +53.539 / +59.816
+``clk``      FF      162.909      186.834     +19.020 / +23.462
+``ctl_clk``  FF      179.440      201.972     +31.449 / +35.228
+===========  ======  ===========  ==========  ======================
+
+The reference register of ``ctl_clk`` now arrives 31.2 ps (early) and 29.9
+ps (late) after that of ``clk`` at SS, against 5.4 ps and 0.7 ps in release
+1.1, and 16.5 ps and 15.1 ps after it at FF, against 4.1 ps and 3.4 ps. Both
+modes use the same reference registers, which differ from those of release
+1.1 at both clocks and both corners. They are listed below.
+
+===========  ======  =======================================================  ======================================================
+Clock        Corner  Release 1.1                                              Release 1.2
+===========  ======  =======================================================  ======================================================
+``clk``      SS      ``g_slice[1].u_slice.u_inverse_transform.merge[7][11]``  ``g_slice[0].u_slice.operand_index[5]``
+``clk``      FF      ``g_slice[0].u_slice.product_layer_last``                ``g_slice[1].u_slice.u_inverse_transform.merge[1][0]``
+``ctl_clk``  SS      ``u_control.ar_addr_q[0]``                               ``u_control.w_data_q[24]``
+``ctl_clk``  FF      ``u_control.cfg_bands_m1[0]``                            ``u_control.axi_rdata[25]``
+===========  ======  =======================================================  ======================================================
+
+In ``electra_wce_func_slow.sdc`` of release 1.2, for example, ``act_valid``
+has a max input delay of 976.240 ps (650 ps plus 326.240 ps) and a min input
+delay of 284.489 ps, against 945.586 ps and 256.744 ps in release 1.1. On
+the output side, ``res_valid`` has a max output delay of 215.511 ps (500 ps
+less 284.489 ps) and a min output delay of -326.240 ps, against 243.256 ps
+and -295.586 ps. The constraint files of one release are valid with the
+views of that release only, because their arrivals differ by up to 59.8 ps.
+
+The sessions that wrote the files of release 1.2 report a worst slack
+against the reference registers of +75.5 ps for setup (functional mode, SS)
+and +10.1 ps for hold (FF, both modes), where those of release 1.1 report
++79.6 ps and +7.5 ps. The check of the hand-off constraints of section 7 was
+not run on the files of release 1.2.
+
+10.6 Other figures
+------------------
+
+The items below are the same in release 1.2 as in release 1.1:
+
+- the function, every port and protocol, and every register, ID included
+- the abstract, byte for byte, and with it the outline, the pins, the supply
+  pins, the obstructions and the orientation and origin rules
+- the port budgets, the clock rules of section 5.1 and the reset rules of
+  section 5.2
+- the chain count, the chain ports and the chain lengths as a set
+
+Run 15 gave the power and the static drop of release 1.2, and the SRAM
+derate study was run on its final database. Their figures are listed below
+against those of release 1.1. All of them rest on the typical-only SRAM
+views and are estimates. The study figures are those with the kit's ratios
+and the cells' OCV kept on the SRAMs.
+
+===========================================================  ===========  ===========
+Figure                                                       Release 1.1  Release 1.2
+===========================================================  ===========  ===========
+Power on the workload, TT (mW)                               99.35        98.91
+Static drop, ``VDD`` (% of 0.7 V)                            1.80         1.80
+Static drop, ``VSS`` (% of 0.7 V)                            1.62         1.61
+Study, weight SRAM read into weight transform, SS (ps)       +43.6        +82.0
+Study, register-file writes, SS (ps)                         +69.6        +52.5
+Study, accumulator sum into its write data, SS (ps)          +88.3        +59.2
+Study, every endpoint, hold at FF (ps)                       +7.5         +7.7
+===========================================================  ===========  ===========
+
+Sixteen copies draw about 1.58 W on the workload (16 x 98.91 mW). The drops
+inside the macro are 12.6 mV on ``VDD`` and 11.3 mV on ``VSS``, so the
+shares left to the parent's grid in section 4.2 are unchanged. In the study
+every class of paths was met. The worst hold path at FF in the sign-off runs
+from ``u_control.bias0_q[24]`` on ``ctl_clk`` into the sequencer's layer
+capture on ``clk``, +7.7 ps.
+
+The comparison of output paths with and without the reference register in
+section 7 was not redone for release 1.2.

@@ -701,8 +701,14 @@ analysis each fakeram_256x64 is taken at 3 mW, each fakeram_256x128 at 5 mW
 and each fakeregfile_128x64 at 4 mW, which are estimates.
 
 The clock trees of ``clk`` and ``ctl_clk`` are built from the south clock
-pins and balanced to a common insertion delay. The clock at every port
-register is within 50 ps of the mean arrival of its interface.
+pins. The ``ctl_clk`` tree ends one delay step, about 25 ps at SS, after
+the mean arrival of the ``clk`` tree, because hold into the core from the
+control domain has no common clock path and carries the 20 ps of the
+pin-skew rule (section 12), while hold from the core into the control
+domain has the room to give. The clock at every port
+register is within 50 ps of the mean arrival of its interface. The SRAM
+clock pins are clocked ahead of the registers around them, by an amount set
+for each instance (section 11.4).
 
 Scan replaces every flop. Chain 0 holds the control domain, and chains 1 to 7
 split the core domain's flops evenly, within one flop of each other. The
@@ -714,7 +720,11 @@ the two clocks.
 In release 1.0 (run 9) chain 0 held 212 flops and chains 1 to 7 held 1,197
 or 1,198. The release 1.1 ECO adds its 9 control flops to chain 0 (221 flops)
 and spreads its 41 core flops over chains 1 to 7, which then hold 1,203 or
-1,204 flops, from the chain report of the ECO database.
+1,204 flops, from the chain report of the ECO database. Release 1.2 is
+stitched anew from its own placement. Chain 0 holds 221 flops, chains 1, 3
+and 5 hold 1,203 and chains 2, 4, 6 and 7 hold 1,204, from the chain report
+of the final database. A chain of odd length returns its pattern inverted,
+because each scan flop passes on its inverted output.
 
 11. Timing budgets
 ==================
@@ -784,6 +794,67 @@ The multiplier stage has about 880 ps after clock-to-output, setup and
 uncertainty for the estimated 770 ps multiplier. All figures in this section
 are estimates until the placed timing run reports them.
 
+11.4 SRAM clock schedule
+------------------------
+
+Every SRAM input must meet the view's 50 ps of hold plus the 8 ps hold
+uncertainty, while its data comes from a register one short hop away with
+about 30 ps of clock-to-output at FF. Clocked with the registers around
+them, these inputs missed hold at FF by up to 26 ps without buffers. Each
+SRAM clock pin is therefore clocked earlier than the registers that launch
+into it and capture from it. An earlier clock costs the macro's input setup
+and gains its input hold and its output setup.
+
+The advance is set for each instance once the tree is built. The tree
+builder gives each SRAM clock pin a leaf buffer of its own, and that leaf is
+fed from higher up its own branch, half a level at a time (first through a
+delay buffer beside the leaf, then directly). A step is kept while the
+setup of the macro's inputs at SS stays at or above 95 ps, and the steps end
+once their hold at FF without buffers reaches 8 ps. Both figures are read on
+the placement estimate before any repair. The 95 ps floor keeps the SRAM
+derate study, which reads the macros' setup about 35 ps tighter than the
+constraints, above release 1.1's tightest SRAM class (+43.6 ps). Because the
+tap is taken as low in the branch as the hold allows, the common clock path
+that a separate branch loses under the 5% derate stays small, and the hold
+that decides each step is read with that loss included. The register
+files' ``wclk`` and ``rclk`` are set apart. Writes are bounded by the setup
+floor, and reads, whose setup exceeds 500 ps, only by the hold target. Only
+the macro clock pins move. The flops and the clock gate of each phase-bank
+wrapper's read hold register (``hold_q``, ``holding_q``, ``returned_q``,
+``u_hold_gate``) stay on the register tree, because taken early with the
+macro they would lose hold into the input window and setup at the gate's
+enable.
+
+The steps taken in release 1.2 are listed below, from the clock-tree stage of
+run 15. A step of n+d feeds the leaf from n levels higher through a delay
+buffer.
+
+================================================  ======  ========  ========  ===========  ===========
+Clock pin                                         Step    Advance   Advance   Input hold   Input setup
+\                                                         FF (ps)   SS (ps)   FF (ps)      SS (ps)
+================================================  ======  ========  ========  ===========  ===========
+``g_bank[0]`` phase bank ``clk``                  2+d     23.9      42.4      -13.7, 10.2  279.5, 246.9
+``g_bank[1]`` phase bank ``clk``                  2+d     29.0      49.0      -18.4, 10.7  319.0, 280.1
+``g_bank[2]`` phase bank ``clk``                  2+d     36.8      68.1      -18.7, 18.1  349.3, 277.3
+``g_bank[3]`` phase bank ``clk``                  1       30.6      50.6      -17.4, 14.0  393.6, 350.6
+Slice 0 weight SRAM ``clk``                       none    0         0         11.3         437.9
+Slice 1 weight SRAM ``clk``                       2       30.1      51.1      -22.8, 8.1   561.2, 515.9
+Slice 0 row 0 register file ``wclk``              1       14.7      27.2      -6.6, 8.1    127.3, 103.4
+Slice 0 row 0 register file ``rclk``              1       16.5      29.3      6.7, 23.1    526.4, 500.3
+Slice 0 row 1 register file ``wclk``              2+d     38.9      58.9      -18.1, 22.5  148.4, 95.5
+Slice 0 row 1 register file ``rclk``              1       17.8      28.3      -2.1, 15.7   537.2, 512.0
+Slice 1 row 0 register file ``wclk``              none    0         0         -5.3         83.3
+Slice 1 row 0 register file ``rclk``              none    0         0         8.1          554.7
+Slice 1 row 1 register file ``wclk``              1+d     12.5      20.5      -15.8, -2.7  116.1, 96.7
+Slice 1 row 1 register file ``rclk``              1+d     10.8      18.6      -1.5, 9.5    565.8, 548.6
+================================================  ======  ========  ========  ===========  ===========
+
+The hold and setup columns give the worst input of each clock pin before
+and after its steps. Two register-file write ports stay short of the hold
+target, one because its setup was already under the floor. Their remaining
+misses are met by hold buffers after routing. The arrivals by kind on the
+final database are given in the Electra-WCE Integration Notes, section 10.
+
 12. Clock pin skew
 ==================
 
@@ -851,4 +922,8 @@ Release  Changes
          result port selects CLAMP_MAX by comparing the sum with it. ID reads the
          revision 0x01 in bits 15:8. With CLAMP at 0 the results are those of 1.0.
          The change is made as an ECO on the 1.0 layout.
+1.2      The function of 1.1, merged into the RTL, in a new layout at the same
+         pins, outline and abstract. The SRAM clock pins are clocked early
+         (section 11.4), hold is repaired on the extracted routes only, and the
+         scan chains are stitched anew (section 10.3).
 =======  ===========================================================================

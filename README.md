@@ -11,13 +11,17 @@ the transform-domain products. The Electra-WCE Specification and the
 Electra-WCE Interface Specification, both in `doc/`, give the function and
 every port, register and protocol.
 
-Release 1.1 adds a programmable upper clamp on the results (ReLU6 and
+Release 1.1 added a programmable upper clamp on the results (ReLU6 and
 similar bounds, set by the LAYER fields CLAMP and CLAMP_MAX, see Electra-WCE
-Specification, section 3.4). It was taken in as an ECO on the routed
-database of release 1.0, so that the integrator's floorplan, pin map and
-closed timing stay valid.
+Specification, section 3.4), taken in as an ECO on the routed database of
+release 1.0. Release 1.2 has exactly the function of release 1.1, merged into
+the RTL, in a new layout at the same pins, outline and abstract, so that it
+replaces release 1.1 as a drop-in. It removes most of the hold buffers at
+their causes: the SRAM clock pins are clocked ahead of the registers around
+them (Electra-WCE Specification, section 11.4), hold is repaired only on the
+extracted routes, and the control clock is set just after the core clock.
 
-![Layout of release 1.1](runs/electra_wce.png)
+![Layout of release 1.2](runs/electra_wce.png)
 
 ## Releases
 
@@ -28,90 +32,90 @@ clean clone holds no tags, so the commits are given here.
 |---|---|---|---|
 | 1.0 | `077350a` | 10 (`runs/10_release_1_0.rst`) | First release. Views listed in `runs/release_1.0_manifest.rst`. |
 | 1.1 | `4b52caa` | 13 (`runs/13_release_1_1.rst`) | Output clamp as an ECO on release 1.0's routed database, signed off first in run 12 (`runs/11_clamp_eco.rst`) on the same layout. Views listed in `runs/release_1.1_manifest.rst`. |
+| 1.2 | the commit that adds this row | 15 (`runs/15_hold_at_causes.rst`) | Function of 1.1 merged into the RTL, new layout with 1,121 hold buffers in place of 4,146, abstract byte-equal to 1.1's. |
 
-Since release 1.1 the clamp is merged into the sources (`rtl/`, `tb/`,
-`tests/`, `model/`, `design.json`), and `make` builds release 1.2 from them;
-the figures below stay those of release 1.1 until release 1.2 is signed off.
-An older release is rebuilt from its own commit for its views: `make final
-handoff` for 1.0, and `make final handoff` then `make eco` for 1.1, whose
-views land in the ECO's folder under `build`; the views are compared with
-the release's manifest. Their sign-off verdicts are those recorded in runs
-10 and 13. A sign-off of an older commit today fails at the lock, because
-the locked testbench and vectors are those of release 1.1's function and
-the locked files differ from the ones that commit holds.
+`make` builds release 1.2 from the sources in `rtl/`, `tb/`, `tests/`,
+`model/` and `design.json`. An older release is rebuilt from its own commit
+for its views: `make final handoff` for 1.0, and `make final handoff` then
+`make eco` for 1.1, whose views land in the ECO's folder under `build`; the
+views are compared with the release's manifest (run 14 did so for 1.1: all
+equal but the GDS, whose headers carry the date it was written). Their
+sign-off verdicts are those recorded in runs 10 and 13. A sign-off of an
+older commit today fails at the lock, because the locked testbench and
+vectors are those of release 1.1's function and differ from the files that
+commit holds.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of release 1.1, from sign-off run 12 of the ECO on the layout of
-commit `fef82cc`, which release run 13 on commit `4b52caa` rebuilt byte for
-byte with the same figures, and release 1.0's figure where it differs. Slack, power
-and drop that involve the SRAMs rest on their typical-only views and are
-estimates.
+figure of release 1.2, from sign-off run 15 on the layout of commit
+`7bc8569`, and release 1.1's figure from run 13. Slack, power and drop that
+involve the SRAMs rest on their typical-only views and are estimates.
 
-| Target | Specification | Release 1.1 (run 12) | Release 1.0 (run 10) |
+| Target | Specification | Release 1.2 (run 15) | Release 1.1 (run 13) |
 |---|---|---|---|
-| Core clock `clk`, SS 0.63 V 100 C | 1.0 GHz, uncertainty 30 ps setup, 8 ps hold, 5% OCV | setup +85.6 ps (func, SS), hold +7.5 ps (func, FF) | +86.0 ps, +7.4 ps |
+| Core clock `clk`, SS 0.63 V 100 C | 1.0 GHz, uncertainty 30 ps setup, 8 ps hold, 5% OCV | setup +82.1 ps (func, SS, goal at least +60), hold +7.7 ps (func, FF) | +85.6 ps, +7.5 ps |
 | Control clock `ctl_clk` | 500 MHz, synchronous, timed with `clk` | met, with 20 ps of allowed pin skew between the clocks | met |
-| Scan shift mode | 100 MHz | setup +4.6 ns, hold +7.5 ps | +4.6 ns, +7.4 ps |
+| Scan shift mode | 100 MHz | setup +4.6 ns, hold +7.7 ps | +4.6 ns, +7.5 ps |
 | Port budgets | act 650, wgt 450, res 500, AXI 900 ps in and out | all met (sdc, constrained, slack pass) | all met |
-| Port-register clock skew | within 30 ps (sign-off), 50 ps of the interface mean (plan) | 12.1 ps | 9.6 ps |
-| Clock slew at registers, TT | at most 60 ps | 28.3 ps | 28.0 ps |
+| Port-register clock skew | within 30 ps (sign-off), 50 ps of the interface mean (plan) | 16.9 ps | 12.1 ps |
+| Clock slew at registers, TT | at most 60 ps | 23.1 ps | 28.3 ps |
+| Hold buffers | at most 2,000, under 5% of the placed cells | 1,121 (2.7% of 40,869) | 4,146 (9.5% of 43,533) |
+| Tightest SRAM class of the derate study, with OCV | at least +43.6 ps | +52.5 ps (register-file writes) | +43.6 ps (weight read) |
+| Cell area | below 6,895 um2 | 6,663 um2 | 6,895 um2 |
+| Power on the workload | at most 99.3 mW | 98.9 mW (estimate, SRAMs from typical-only views) | 99.3 mW |
 | Stride-1 throughput, unstalled, 64 wide | at most 1.05 cycles per tile | 1.020 | 1.020 |
 | Stride-2 throughput, unstalled, 64 wide | at most 2.10 cycles per tile | 2.032 | 2.032 |
-| Bit-exact results, random starvation and backpressure | no beat lost, repeated or wrong | 9 of 9 runs on RTL, 18 of 18 on the two netlists | 8 of 8, 16 of 16 |
-| Output clamp | bit-exact, every bound and ReLU setting | `test=clamp` passes on RTL and both netlists; threshold rule tested in the model over every shift and bound | n/a |
+| Bit-exact results, random starvation and backpressure | no beat lost, repeated or wrong | 9 of 9 runs on RTL, 18 of 18 on the two netlists (locked testbench) | same |
+| Output clamp | bit-exact, every bound and ReLU setting | `test=clamp` passes on RTL and both netlists | same |
 | Static IR drop | at most 3% per rail | 1.80% on the worst rail (estimate) | 1.80% |
-| SLVT share | at most 28% of cells | 5.8% | 5.5% |
-| Starting utilization | 53% | 53.3% at the floorplan (kept from release 1.0) | 53.3% |
-| Outline | die at most 24,750 um2, about 1.5 to 1, long sides west and east | die 128.736 x 192.240 um (24,748 um2), unchanged | same |
+| SLVT share | at most 28% of cells | 8.8% | 5.8% |
+| Starting utilization | 53% | 53.3% at the floorplan | 53.3% |
+| Outline and pins | die at most 24,750 um2, pins, supply pins and abstract of release 1.0 | die 128.736 x 192.240 um (24,748 um2), abstract byte-equal to release 1.1's | same |
 | Routing layers | signals M1 to M7, M8 and M9 power | as specified, 0 router violations | same |
 | DRC and LVS | no class of error beyond a stock block's | 0 judged markers, LVS clean | same |
-| Size | about 50,000 cells (corrected to about 35,000 at synthesis) | 35,914 in the synthesis netlist, 43,533 placed | 35,199, 42,742 |
-| ECO cells added | at most 2,000 | 791 (none removed, moved or resized) | n/a |
-| ECO nets routed again | at most 4,000 | 1,449 | n/a |
+| Size | about 50,000 cells (corrected to about 35,000 at synthesis) | 36,465 in the synthesis netlist, 40,869 placed | 35,914, 43,533 |
+| Scan | eight chains, chains 1 to 7 within one flop | 221, 3 x 1,203 and 4 x 1,204 flops | 221, 3 x 1,203 and 4 x 1,204 |
 | Coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 93% and 85% | same |
-| Sixteen copies from the hand-off views | placeable | 16 copies legal, every pin reachable; abstract byte-equal to release 1.0's | same |
+| Sixteen copies from the hand-off views | placeable | 16 copies legal, every pin reachable | same |
 | Stand-alone hand-off constraints | read back without the sign-off helper | 4 of 4 read clean, broken copies refused | same |
-| Power on the workload | | 99.3 mW (estimate, SRAMs from typical-only views) | 99.1 mW |
 
 ## Status
 
-Release 1.1 is signed off and released as commit `4b52caa`; release 1.2 is
-in progress on main, and the figures and points in this section are
-release 1.1's. From a clean
-checkout of it (run 13), `make signoff` gave SIGNOFF PASS for the frozen
-design (`signoff/electra_wce.toml`, 29 checks) and for the ECO
-(`signoff/electra_wce_clamp.toml`, 30 checks, frozen, the ECO's goals and
-record included), `signoff run signoff/electra_wce_clamp.toml --release`
-gave SIGNOFF PASS with nothing open, and the layouts equal those of sign-off
-run 12, whose figures `runs/signoff.csv` holds. Every one of the project's own checks passed on both
-layouts, and on the ECO layout the abstract equals release 1.0's byte for
-byte and the final netlist was proved equal to the patched RTL in full.
-Run 11, the first sign-off of the ECO, failed equivalence against a full
-resynthesis of the patched RTL; the record (`runs/11_clamp_eco.rst`) gives
-the cause and the fix. No item is pending, so there is no `signoff/pending`
-file.
+Release 1.2 is signed off on the layout of commit `7bc8569` (run 15):
+`signoff run signoff/electra_wce.toml --record` gave SIGNOFF PASS in both
+modes with the outline goal and the project's goals (cell area, power and
+setup), and every one of the project's own checks passed, the abstract
+comparison with release 1.1's manifest and the hold-buffer count among them.
+`runs/signoff.csv` holds that run's figures. The sources are release 1.1's
+function merged (`signoff lock` passes on the locked testbench and vectors),
+and no item is pending, so `tb/pending` and `signoff/pending` do not exist.
 
 Open points, none of which fails a check:
 
 - All SRAM timing rests on typical-only views carried with 10% added. The
-  SRAM derate study on the ECO layout leaves the weight SRAM read into the
-  weight transform as the tightest SRAM path at SS, +43.6 ps with OCV kept
-  on the SRAMs, and every class met (estimates).
-- The worst hold path, `axi_wstrb` into the control registers, has 7.5 ps at
-  FF, and 9.6% of release 1.0's cells are hold buffers.
-- The clamp costs the result register 55.5 ps at SS (+142.2 to +86.7 ps in
-  sign-off), which now sits within 1.1 ps of the design's worst path.
-- In the hand-off views of release 1.1 the clock to output of the result
-  outputs is up to about 22 ps later at SS than in release 1.0, from the
-  new wires beside the result registers, and chains 0 and 7 now have odd
-  lengths and return their pattern inverted (Integration Notes, section 9).
-- The routers moved 267 frozen nets beyond the 1,184 that the ECO touched.
-  They were not held, and every check passed with them moved.
-- The sign-off's synthesis netlist of the ECO is the frozen synthesis with
-  the change applied. A full resynthesis of the patched RTL differs in its
-  multiplier arrays and was not proved equal to the final netlist.
+  SRAM derate study leaves the register-file writes as the tightest SRAM
+  class at SS, +52.5 ps with OCV kept on the SRAMs (estimates). Two
+  register-file write ports stay short of their hold target because their
+  setup is at the floor of the clock schedule, and keep 43 buffers.
+- 1,121 hold buffers remain, 511 of them on input ports, whose budget takes
+  the min input delay of 0 at the mean clock arrival, and 430 on scan links
+  between clock leaves (`runs/15_hold_at_causes.rst`, section 4). Hold is
+  +7.7 ps at FF; the margin that a parent's flat timing needs was not
+  measured.
+- The timing views of release 1.2 differ from release 1.1's, as those of
+  any new layout do. The `clk` tree of the new placement is about 30 ps
+  longer (mean register arrival at SS 305.4 ps, against 283.5 ps on release
+  1.0's placement), and `ctl_clk` now ends about 26 ps after it. The latest
+  insertion delay of `clk` rose by 53.9 ps at SS and that of `ctl_clk` by
+  about 65 ps, the input hold arcs rose by up to
+  101 ps and the clock to output of `res_data` and `axi_rdata` by up to
+  about 110 ps at SS (Integration Notes, section 10.4). The port budgets
+  are met against the mean clock arrival, but a parent balanced to release
+  1.1's insertion delays must balance again.
+- The new placement restitched the scan chains. Their lengths equal
+  release 1.1's, but their order and polarity differ, so test patterns of
+  release 1.1 must be generated again (Integration Notes, section 10).
 - Power and drop rest on estimated SRAM figures, and the activity leaves out
   glitches. The drop was judged against 0.7 V, the sign-off's analysis
   supply.
