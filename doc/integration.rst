@@ -669,7 +669,7 @@ Release  Layout                                       Sign-off  ID register
 =======  ===========================================  ========  =============
 1.0      commit 077350a (views equal to run 9's)      run 10    0x5743_0002
 1.1      ECO on release 1.0, commit fef82cc           run 12    0x5743_0102
-1.2      new layout, commit 7bc8569                   run 15    0x5743_0102
+1.2      new layout, commit 09ef579                   run 16    0x5743_0102
 =======  ===========================================  ========  =============
 
 Run 12 passed the whole sign-off of the ECO on the layout of commit fef82cc
@@ -1038,7 +1038,8 @@ netlist was synthesized, placed, clocked and routed again from those
 sources, so that the hold buffers of release 1.0 could be removed at their
 causes rather than padded around (Specification, section 11.4). Run 15
 signed it off on the layout of commit 7bc8569 with SIGNOFF PASS, +82.1 ps of
-setup at SS and +7.7 ps of hold at FF.
+setup at SS and +7.7 ps of hold at FF, and run 16 released it as commit
+09ef579, rebuilding every view of run 15 byte for byte.
 
 10.2 Abstract, pins and cells
 -----------------------------

@@ -32,7 +32,7 @@ clean clone holds no tags, so the commits are given here.
 |---|---|---|---|
 | 1.0 | `077350a` | 10 (`runs/10_release_1_0.rst`) | First release. Views listed in `runs/release_1.0_manifest.rst`. |
 | 1.1 | `4b52caa` | 13 (`runs/13_release_1_1.rst`) | Output clamp as an ECO on release 1.0's routed database, signed off first in run 12 (`runs/11_clamp_eco.rst`) on the same layout. Views listed in `runs/release_1.1_manifest.rst`. |
-| 1.2 | the commit that adds this row | 15 (`runs/15_hold_at_causes.rst`) | Function of 1.1 merged into the RTL, new layout with 1,121 hold buffers in place of 4,146, abstract byte-equal to 1.1's. |
+| 1.2 | `09ef579` | 16 (`runs/16_release_1_2.rst`) | Function of 1.1 merged into the RTL, new layout with 1,121 hold buffers in place of 4,146, abstract byte-equal to 1.1's, signed off first in run 15 (`runs/15_hold_at_causes.rst`) on the same layout. Views listed in `runs/release_1.2_manifest.rst`. |
 
 `make` builds release 1.2 from the sources in `rtl/`, `tb/`, `tests/`,
 `model/` and `design.json`. An older release is rebuilt from its own commit
@@ -49,7 +49,8 @@ commit holds.
 
 The table gives each target of the specification against the measured
 figure of release 1.2, from sign-off run 15 on the layout of commit
-`7bc8569`, and release 1.1's figure from run 13. Slack, power and drop that
+`7bc8569`, which release run 16 on commit `09ef579` rebuilt byte for byte
+with the same figures, and release 1.1's figure from run 13. Slack, power and drop that
 involve the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Specification | Release 1.2 (run 15) | Release 1.1 (run 13) |
@@ -82,7 +83,12 @@ involve the SRAMs rest on their typical-only views and are estimates.
 
 ## Status
 
-Release 1.2 is signed off on the layout of commit `7bc8569` (run 15):
+Release 1.2 is released as commit `09ef579`. From a clean checkout of it
+(run 16), `make signoff` gave SIGNOFF PASS (29 checks, record included) and
+every own check passed, `signoff run signoff/electra_wce.toml --release`
+gave SIGNOFF PASS with nothing open, and every view, the GDS included,
+equals that of run 15 byte for byte (`runs/release_1.2_manifest.rst`). The
+layout was signed off first on commit `7bc8569` (run 15):
 `signoff run signoff/electra_wce.toml --record` gave SIGNOFF PASS in both
 modes with the outline goal and the project's goals (cell area, power and
 setup), and every one of the project's own checks passed, the abstract
