@@ -16,7 +16,7 @@ PNR_THREADS   ?= 8
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-$(SYNTH_NETLIST): $(call stamps,$(RTL_SOURCES) tools/synth.tcl $(FUNC_SDC))
+$(SYNTH_NETLIST): $(call stamps,$(RTL_SOURCES) tools/synth.tcl $(FUNC_INPUTS))
 	@mkdir -p $(SYNTH_DIR)
 	KIT_DIR=$(KIT_DIR) SYNTH_DIR=$(SYNTH_DIR) SYNTH_TOP=$(TOP) \
 	SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_INCLUDE_DIRS="$(RTL_INCLUDES)" \
@@ -31,29 +31,29 @@ $(SYNTH_NETLIST): $(call stamps,$(RTL_SOURCES) tools/synth.tcl $(FUNC_SDC))
 PNR_ENV = KIT_DIR=$(KIT_DIR) DESIGN_TOP=$(TOP) PNR_DIR=$(PNR_DIR) \
           SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) PNR_THREADS=$(PNR_THREADS)
 
-$(PNR_DIR)/1_floorplan.odb: $(call stamps,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(FUNC_SDC))
+$(PNR_DIR)/1_floorplan.odb: $(call stamps,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(FUNC_INPUTS))
 	@mkdir -p $(PNR_DIR)
 	$(PNR_ENV) $(LAYPNR) -exit flow/floorplan.tcl 2>&1 | tee $(PNR_DIR)/1_floorplan.log
 
-$(PNR_DIR)/2_place.odb: $(call stamps,$(PNR_DIR)/1_floorplan.odb $(PLACE_SCRIPTS) $(FUNC_SDC))
+$(PNR_DIR)/2_place.odb: $(call stamps,$(PNR_DIR)/1_floorplan.odb $(PLACE_SCRIPTS) $(FUNC_INPUTS))
 	$(PNR_ENV) $(LAYPNR) -exit flow/place.tcl 2>&1 | tee $(PNR_DIR)/2_place.log
 
 # From the clock tree on, each stage times both modes at both corners.
 LAYOUT_ENV = $(PNR_ENV) SHIFT_SDC=$(SHIFT_SDC)
 
-$(PNR_DIR)/3_cts.odb: $(call stamps,$(PNR_DIR)/2_place.odb $(CTS_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+$(PNR_DIR)/3_cts.odb: $(call stamps,$(PNR_DIR)/2_place.odb $(CTS_SCRIPTS) $(FUNC_INPUTS) $(SHIFT_SDC))
 	$(LAYOUT_ENV) $(LAYPNR) -exit flow/cts.tcl 2>&1 | tee $(PNR_DIR)/3_cts.log
 
-$(PNR_DIR)/4_global.odb: $(call stamps,$(PNR_DIR)/3_cts.odb $(GLOBAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+$(PNR_DIR)/4_global.odb: $(call stamps,$(PNR_DIR)/3_cts.odb $(GLOBAL_SCRIPTS) $(FUNC_INPUTS) $(SHIFT_SDC))
 	$(LAYOUT_ENV) $(LAYPNR) -exit flow/global_route.tcl 2>&1 | tee $(PNR_DIR)/4_global.log
 
 $(PNR_DIR)/5_route.odb: $(call stamps,$(PNR_DIR)/4_global.odb $(ROUTE_SCRIPTS))
 	$(LAYOUT_ENV) $(LAYPNR) -exit flow/route.tcl 2>&1 | tee $(PNR_DIR)/5_route.log
 
-$(PNR_DIR)/5_1_hold.odb: $(call stamps,$(PNR_DIR)/5_route.odb $(HOLD_SCRIPTS) tools/hold_repair.tcl $(FUNC_SDC) $(SHIFT_SDC))
+$(PNR_DIR)/5_1_hold.odb: $(call stamps,$(PNR_DIR)/5_route.odb $(HOLD_SCRIPTS) tools/hold_repair.tcl $(FUNC_INPUTS) $(SHIFT_SDC))
 	$(LAYOUT_ENV) HOLD_REPAIR_HOOK=tools/hold_repair.tcl $(LAYPNR) -exit flow/hold_repair.tcl 2>&1 | tee $(PNR_DIR)/5_1_hold.log
 
-$(PNR_DIR)/6_final.odb: $(call stamps,$(PNR_DIR)/5_1_hold.odb $(FINAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+$(PNR_DIR)/6_final.odb: $(call stamps,$(PNR_DIR)/5_1_hold.odb $(FINAL_SCRIPTS) $(FUNC_INPUTS) $(SHIFT_SDC))
 	$(LAYOUT_ENV) $(LAYPNR) -exit flow/finish.tcl 2>&1 | tee $(PNR_DIR)/6_final.log
 
 # The cells' layouts are merged in from the kit. The picture is drawn from the
@@ -172,7 +172,7 @@ HANDOFF_SDC   := $(CHECKS_DIR)/handoff/$(TOP)_func_without_drivers.sdc
 CHECK_ENV      = $(PNR_ENV) FLOW_DIR=flow CHECK_DIR=$(CHECKS_DIR)
 CHECK_RUN      = timeout $(CHECK_TIMEOUT)
 OWN_CHECKS    := check-scan check-reset check-vt check-util check-port-skew check-copies check-handoff-sdc \
-                 check-abstract hold-buffers
+                 check-abstract check-min-period hold-buffers
 
 .PHONY: own-checks handoff $(OWN_CHECKS)
 
@@ -255,14 +255,17 @@ BROKEN_SDC     := $(HANDOFF_DIR)/$(TOP)_func_slow.sdc
 check-handoff-sdc:
 	@mkdir -p $(SDC_CHECK_DIR)
 	@status=0; \
-	for mode in func shift; do \
-	    for corner in slow fast; do \
-	        sdc=$(HANDOFF_DIR)/$(TOP)_$${mode}_$$corner.sdc; \
-	        log=$(SDC_CHECK_DIR)/$${mode}_$$corner.log; \
-	        echo "$(LAYPNR) checks/check_handoff_sdc.tcl $$sdc > $$log"; \
-	        CHECK_CORNER=$$corner CHECK_SDC=$$sdc $(SDC_CHECK_RUN) > $$log 2>&1 || status=1; \
-	        $(SDC_CHECK_LINES); \
-	        grep -q '^CHECK PASSED' $$log || status=1; \
+	for grade in $(GRADES); do \
+	    name=$${grade%%:*}; \
+	    for mode in func shift; do \
+	        for corner in slow fast; do \
+	            sdc=$(HANDOFF_DIR)/$${name}_$${mode}_$$corner.sdc; \
+	            log=$(SDC_CHECK_DIR)/$${name}_$${mode}_$$corner.log; \
+	            echo "$(LAYPNR) checks/check_handoff_sdc.tcl $$sdc > $$log"; \
+	            CHECK_CORNER=$$corner CHECK_SDC=$$sdc $(SDC_CHECK_RUN) > $$log 2>&1 || status=1; \
+	            $(SDC_CHECK_LINES); \
+	            grep -q '^CHECK PASSED' $$log || status=1; \
+	        done; \
 	    done; \
 	done; \
 	for fault in port delay; do \
@@ -302,11 +305,15 @@ handoff: $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST)
 	        HANDOFF_CORNER=$$corner $(LAYPNR) -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/$$corner.log; \
 	done
 	rm -f $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
-	for corner in slow fast; do \
-	    for mode in func shift; do \
-	        $(PNR_ENV) HANDOFF_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(dir $(HANDOFF_SDC)) \
-	            HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_MODE_SDC=constraints/$(TOP)_$$mode.sdc \
-	            $(LAYPNR) -exit flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/sdc_$${mode}_$$corner.log; \
+	for grade in $(GRADES); do \
+	    name=$${grade%%:*}; period=$${grade##*:}; \
+	    for corner in slow fast; do \
+	        for mode in func shift; do \
+	            $(PNR_ENV) CLK_PERIOD_PS=$$period HANDOFF_NAME=$$name \
+	                HANDOFF_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(dir $(HANDOFF_SDC))$$name \
+	                HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_MODE_SDC=constraints/$(TOP)_$$mode.sdc \
+	                $(LAYPNR) -exit flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/sdc_$${name}_$${mode}_$$corner.log; \
+	        done; \
 	    done; \
 	done
 	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).v
@@ -378,11 +385,11 @@ $(ECO_PNR_DIR)/7_1_place.odb: $(call stamps,$(PNR_DIR)/6_final.odb $(ECO_CHANGE)
 	$(ECO_ENV) $(LAYPNR) -exit flow/eco_place.tcl 2>&1 | tee $(ECO_PNR_DIR)/7_1_place.log
 
 $(ECO_PNR_DIR)/7_2_repair.odb: $(call stamps,$(ECO_PNR_DIR)/7_1_place.odb flow/eco_repair.tcl \
-                                 $(GLOBAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+                                 $(GLOBAL_SCRIPTS) $(FUNC_INPUTS) $(SHIFT_SDC))
 	$(ECO_ENV) $(LAYPNR) -exit flow/eco_repair.tcl 2>&1 | tee $(ECO_PNR_DIR)/7_2_repair.log
 
 $(ECO_PNR_DIR)/6_final.odb: $(call stamps,$(ECO_PNR_DIR)/7_2_repair.odb flow/eco_route.tcl \
-                              $(FINAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+                              $(FINAL_SCRIPTS) $(FUNC_INPUTS) $(SHIFT_SDC))
 	$(ECO_ENV) $(LAYPNR) -exit flow/eco_route.tcl 2>&1 | tee $(ECO_PNR_DIR)/7_3_route.log
 endif
 else
