@@ -17,19 +17,27 @@ CHECK_DB      ?= $(PNR_DIR)/2_place.odb
 FLOORPLAN_DB  ?= $(PNR_DIR)/1_floorplan.odb
 STAMP_DIR     := $(BUILD)/stamps
 
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG  := signoff/$(TOP).toml
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) signoff/$(TOP)_1g1.toml
 
 FUNC_SDC  := constraints/electra_wce_func.sdc
 SHIFT_SDC := constraints/electra_wce_shift.sdc
 
+# The functional constraints take the clk period of a speed grade from
+# CLK_PERIOD_PS. Synthesis, the layout and the checks of this Makefile use
+# the 1.1 GHz grade's 909 ps, so that one layout serves both grades; each
+# sign-off configuration sets its own grade's period.
+LAYOUT_CLK_PERIOD_PS ?= 909
+export CLK_PERIOD_PS := $(LAYOUT_CLK_PERIOD_PS)
+
 FLOORPLAN_SCRIPTS := flow/libraries.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                      flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS     := flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS       := flow/scenes.tcl flow/cts.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl
-GLOBAL_SCRIPTS    := flow/scenes.tcl flow/global_route.tcl
-ROUTE_SCRIPTS     := flow/scenes.tcl flow/route.tcl
-HOLD_SCRIPTS      := flow/scenes.tcl flow/hold_repair.tcl
-FINAL_SCRIPTS     := flow/scenes.tcl flow/finish.tcl
+CTS_SCRIPTS       := flow/scenes.tcl flow/targets.tcl flow/cts.tcl flow/sram_clocks.tcl flow/gate_taps.tcl flow/hold_branches.tcl flow/scan_reorder.tcl
+GLOBAL_SCRIPTS    := flow/scenes.tcl flow/targets.tcl flow/global_route.tcl
+ROUTE_SCRIPTS     := flow/scenes.tcl flow/targets.tcl flow/route.tcl
+HOLD_SCRIPTS      := flow/scenes.tcl flow/targets.tcl flow/hold_repair.tcl
+FINAL_SCRIPTS     := flow/scenes.tcl flow/targets.tcl flow/finish.tcl
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -56,6 +64,27 @@ $(STAMP_DIR)/%.md5: % FORCE
 	@md5sum $< | cmp -s - $@ || md5sum $< > $@
 
 FORCE:
+
+# The layout's clk period as a file, rewritten only when it changes, so that
+# a new period starts synthesis and layout again as a changed file would.
+PERIOD_FILE := $(BUILD)/layout_clk_period_ps.txt
+
+# The layout stages time the SRAMs' setup side as the SRAM derate study does,
+# with the kit's corner ratios in place of the constraints' added derate.
+export SRAM_DERATES := $(BUILD)/sram_derates.tcl
+
+# Stand-alone constraints of each speed grade, as name:period. The 1.0 GHz
+# grade keeps the names of earlier releases.
+GRADES := $(TOP):1000 $(TOP)_1g1:909
+FUNC_INPUTS := $(FUNC_SDC) $(PERIOD_FILE) $(SRAM_DERATES)
+
+$(PERIOD_FILE): FORCE
+	@mkdir -p $(@D)
+	@echo "$(CLK_PERIOD_PS)" | cmp -s - $@ || echo "$(CLK_PERIOD_PS)" > $@
+
+$(SRAM_DERATES): $(call stamps,study/liberty_ratios.py)
+	@mkdir -p $(@D)
+	python3 study/liberty_ratios.py --kit $(KIT_DIR) --out $@
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -95,13 +124,18 @@ early: $(PNR_DIR)/2_place.odb
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Every stage to the GDS and the hand-off views, then the whole sign-off run
-# and the project's own checks. Both parts run even when the first fails, so
-# that every result is reported.
+# Every stage to the GDS and the hand-off views, then a whole sign-off run of
+# each speed grade and the project's own checks. Every part runs even when an
+# earlier one fails, so that every result is reported.
 .PHONY: signoff signoff-run
 
 signoff-run: gds picture handoff
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(TOP)
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    echo "signoff run $$config -j 8 --out $(BUILD)/signoff/$$(basename $$config .toml)"; \
+	    signoff run $$config -j 8 --out $(BUILD)/signoff/$$(basename $$config .toml) || status=1; \
+	done; \
+	exit $$status
 
 signoff:
 	@status=0; \
@@ -118,12 +152,17 @@ MANIFEST_OUT ?= $(BUILD)/handoff_manifest.rst
 handoff-manifest:
 	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --run "$(MANIFEST_RUN)" --out $(MANIFEST_OUT)
 
-# The abstract must equal release 1.1's byte for byte, so that the integrator
+# The abstract must equal release 1.2's byte for byte, so that the integrator
 # takes the release as a drop-in.
-.PHONY: check-abstract
+.PHONY: check-abstract check-min-period
 
 check-abstract:
-	python3 checks/check_abstract.py $(HANDOFF_DIR)/$(TOP).lef runs/release_1.1_manifest.rst
+	python3 checks/check_abstract.py $(HANDOFF_DIR)/$(TOP).lef runs/release_1.2_manifest.rst
+
+# A parent at 1.1 GHz checks each copy against the slow view's minimum period,
+# which must leave 9 ps of the grade's 909 ps.
+check-min-period:
+	python3 checks/check_min_period.py $(HANDOFF_DIR)/$(TOP)_slow.lib --limit clk=900 --limit ctl_clk=1800
 
 # ------------------------------------------------------------------------------
 # ECO on the final database

@@ -7,8 +7,17 @@
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
-create_clock -name clk     -period 1000 [get_ports clk]
-create_clock -name ctl_clk -period 2000 [get_ports ctl_clk]
+# The clk period of the speed grade in ps, from the variable CLK_PERIOD_PS:
+# 1000 for the 1.0 GHz grade, 909 for the 1.1 GHz grade. The layout is built
+# at 909. ctl_clk is clk divided by two. Every other figure in this file is
+# the same in both grades.
+if {![info exists ::env(CLK_PERIOD_PS)] || ![string is double -strict $::env(CLK_PERIOD_PS)]} {
+    error "CLK_PERIOD_PS gives no clk period for the functional constraints"
+}
+set clk_period $::env(CLK_PERIOD_PS)
+
+create_clock -name clk     -period $clk_period                 [get_ports clk]
+create_clock -name ctl_clk -period [expr {2.0 * $clk_period}] [get_ports ctl_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]

@@ -39,6 +39,7 @@ set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 source [file dirname [info script]]/sram_clocks.tcl
+source [file dirname [info script]]/gate_taps.tcl
 
 # ------------------------------------------------------------------------------
 # Control clock delay
@@ -89,7 +90,8 @@ report_scenes
 # Setup only, at both corners and in both modes, with a little slack kept
 # for the routes to come. Hold is repaired once the routes are extracted.
 repair_design
-repair_timing -setup -setup_margin 60
+repair_timing -setup -setup_margin $setup_target
+source [file dirname [info script]]/hold_branches.tcl
 
 detailed_placement
 check_placement -verbose

@@ -26,7 +26,7 @@ report_scenes
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 60
+repair_timing -setup -setup_margin $setup_target
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $results/4_congestion_repaired.rpt

@@ -35,8 +35,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # is held at the margin that the earlier stages aimed at. Each round routes
 # the changed nets, extracts and times again, and is taken back if it broke
 # timing or a limit.
-set hold_margin  10
-set setup_margin 65
+set hold_margin  $hold_target
+set setup_margin $setup_target
 source $::env(HOLD_REPAIR_HOOK)
 
 # ------------------------------------------------------------------------------

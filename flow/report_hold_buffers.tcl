@@ -13,8 +13,9 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Cells
 # ------------------------------------------------------------------------------
+# Buffers of the routed hold stage and the tree stage's short-branch padding
 proc is_hold_buffer {inst} {
-    regexp {^hold[0-9]+$} [$inst getName]
+    regexp {^hold([0-9]+|_branch_[0-9]+)$} [$inst getName]
 }
 
 proc kind {inst} {

@@ -8,6 +8,9 @@ set nldm $kit/lib/NLDM
 
 set_thread_count $::env(PNR_THREADS)
 
+# Setup and hold targets of the stages
+source [file dirname [info script]]/targets.tcl
+
 # ------------------------------------------------------------------------------
 # Liberty by corner
 # ------------------------------------------------------------------------------
@@ -58,7 +61,28 @@ set_dont_use {
 proc read_modes {} {
     read_sdc -mode func  $::env(FUNC_SDC)
     read_sdc -mode shift $::env(SHIFT_SDC)
+    read_sdc -mode func  $::sram_setup_sdc
 }
+
+# ------------------------------------------------------------------------------
+# SRAM setup as in the derate study
+# ------------------------------------------------------------------------------
+# The SRAMs' typical view with the constraints' 10% reads their setup side
+# about 35 ps looser at SS than the derate study, which scales the view by
+# the kit's own corner ratios. The layout stages therefore take the study's
+# late delay (with the design's 5% OCV) and setup ratios on the SRAMs, so
+# that repair, the SRAM clock taps and the hold stage's setup guard work
+# toward the study. The early side, which decides hold, stays as written.
+source $::env(SRAM_DERATES)
+set sram_setup_sdc [file join $::env(PNR_DIR) sram_setup_derates.sdc]
+set sram_setup_file [open $sram_setup_sdc w]
+foreach memory {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
+    puts $sram_setup_file [format "set_timing_derate -cell_delay -late %.4f \[get_lib_cells */$memory\]" \
+        [expr {$sram_ratio(slow,delay_late) * 1.05}]]
+    puts $sram_setup_file [format "set_timing_derate -cell_check -late %.4f \[get_lib_cells */$memory\]" \
+        $sram_ratio(slow,setup)]
+}
+close $sram_setup_file
 
 read_modes
 foreach mode {func shift} {

@@ -14,16 +14,24 @@
 
 set tap_block [ord::get_db_block]
 
-# Hold to reach at FF, and the setup kept at SS, on the placement estimate.
-# The reserve keeps the SRAM derate study, which reads the macros' setup
-# about 35 ps tighter than these constraints, above its floor after routing.
+# Hold to reach at FF, and the setup kept at SS, on the placement estimate
 set tap_hold_target   8.0
-set tap_setup_reserve 95.0
+set tap_setup_reserve $sram_setup_reserve
 
 set tap_inputs {
     fakeram_256x64     {clk  {addr_in wd_in ce_in we_in}}
     fakeram_256x128    {clk  {addr_in wd_in ce_in we_in}}
     fakeregfile_128x64 {wclk {waddr_in wdata_in wmask_in wen_in} rclk {raddr_in ren_in}}
+}
+
+# An earlier clock also gives the read data more time, which the weight
+# SRAM's read into the weight transform needs at 909 ps. The taps therefore
+# also step while the setup of the paths from the read data is under the
+# reserve.
+set tap_outputs {
+    fakeram_256x64     {clk  {rd_out}}
+    fakeram_256x128    {clk  {rd_out}}
+    fakeregfile_128x64 {wclk {} rclk {rdata_out}}
 }
 
 # ------------------------------------------------------------------------------
@@ -119,6 +127,7 @@ foreach inst [$tap_block getInsts] {
         set term   [$inst findITerm $clock_pin]
         set name   "[$inst getName]/$clock_pin"
         set inputs [tap_inputs_of $inst $input_pins]
+        set outputs [tap_inputs_of $inst [dict get $tap_outputs $master $clock_pin]]
         set branch [tap_branch $term]
         set leaf   [lindex $branch 0]
         if {[llength [[$term getNet] getITerms]] != 2} {
@@ -129,6 +138,7 @@ foreach inst [$tap_block getInsts] {
         set start_slow [tap_arrival $name func_slow]
         set start_hold [tap_worst $inputs slack_min]
         set start_setup [tap_worst $inputs slack_max]
+        set start_read [tap_worst $outputs slack_max]
 
         # Each step moves the feed up by half a level, first through a delay
         # buffer and then without it, and is kept only while the setup
@@ -140,12 +150,14 @@ foreach inst [$tap_block getInsts] {
         set kept  {0 0}
         set hold  $start_hold
         set setup $start_setup
+        set read  $start_read
         foreach step $steps {
-            if {$hold >= $tap_hold_target} break
+            if {$hold >= $tap_hold_target && $read >= $tap_setup_reserve} break
             tap_feed $leaf $branch {*}$step
             estimate_parasitics -placement
             set next_hold  [tap_worst $inputs slack_min]
             set next_setup [tap_worst $inputs slack_max]
+            set next_read  [tap_worst $outputs slack_max]
             if {$next_setup < $tap_setup_reserve} {
                 tap_feed $leaf $branch {*}$kept
                 estimate_parasitics -placement
@@ -154,26 +166,30 @@ foreach inst [$tap_block getInsts] {
             set kept  $step
             set hold  $next_hold
             set setup $next_setup
+            set read  $next_read
         }
 
         set end_fast [tap_arrival $name func_fast]
         set end_slow [tap_arrival $name func_slow]
         # A step that gained nothing is taken back, delay buffer and all.
-        if {$kept ne {0 0} && $hold < $start_hold + 1.0} {
+        set gained [expr {$hold >= $start_hold + 1.0 || ($start_read < inf && $read >= $start_read + 1.0)}]
+        if {$kept ne {0 0} && !$gained} {
             tap_feed $leaf $branch 0 0
             estimate_parasitics -placement
             set kept  {0 0}
             set hold  $start_hold
             set setup $start_setup
+            set read  $start_read
         }
         lassign $kept level delayed
-        lappend tap_rows [format "%-62s %3d%s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $name $level [expr {$delayed ? "+d" : "  "}] \
-            [expr {$start_fast - $end_fast}] [expr {$start_slow - $end_slow}] \
-            $start_hold $hold $start_setup $setup]
+        lappend tap_rows [format "%-62s %3d%s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $name $level \
+            [expr {$delayed ? "+d" : "  "}] [expr {$start_fast - $end_fast}] [expr {$start_slow - $end_slow}] \
+            $start_hold $hold $start_setup $setup $start_read $read]
     }
 }
 
-puts [format "%-62s %5s %8s %8s %8s %8s %8s %8s" "SRAM clock pin" level "adv FF" "adv SS" \
-          "hold" "hold" "setup" "setup"]
-puts [format "%-62s %5s %8s %8s %8s %8s %8s %8s" "" "" "" "" "before" "after" "before" "after"]
+puts [format "%-62s %5s %8s %8s %8s %8s %8s %8s %8s %8s" "SRAM clock pin" level "adv FF" "adv SS" \
+          "hold" "hold" "setup" "setup" "read" "read"]
+puts [format "%-62s %5s %8s %8s %8s %8s %8s %8s %8s %8s" "" "" "" "" "before" "after" "before" "after" \
+          "before" "after"]
 puts [join $tap_rows \n]

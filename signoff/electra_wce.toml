@@ -25,6 +25,7 @@ gds   = "$layout/6_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/electra_wce_func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
@@ -61,18 +62,16 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 workload = "test=workload"
 
 # ------------------------------------------------------------------------------
-# Goals of release 1.2
+# Goals of the 1.0 GHz grade, from release 1.3 on
 # ------------------------------------------------------------------------------
-# Release 1.1 had 6,894.97 um2 of cells, 99.35 mW on the workload and
-# +85.6 ps of setup at SS.
+# The layout is built for the 1.1 GHz grade, whose own configuration holds
+# setup at SS to +10 ps at 909 ps, so this grade's setup is reported and has
+# no goal. Release 1.2 had 6,662.6 um2 of cells and 98.9 mW on the workload;
+# the goals allow 10% more area and 5% more power.
 [[goal]]
 figure = "cell_area_um2"
-max = 6894.9
+max = 7330
 
 [[goal]]
 figure = "power_mw"
-max = 99.3
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.060
+max = 104

@@ -14,6 +14,7 @@ set corner   [setting STUDY_CORNER ""]
 set mode     [setting STUDY_MODE func]
 set database [setting STUDY_DB $root/build/pnr/6_final.odb]
 set spef_dir [setting STUDY_SPEF_DIR $root/build/signoff/electra_wce/parasitics]
+set wires    [setting STUDY_WIRES spef]
 set out_dir  [setting STUDY_DIR $root/build/study]
 set threads  [setting STUDY_THREADS 4]
 
@@ -31,7 +32,13 @@ set spef       $spef_dir/$tag.spef
 set ratios     $out_dir/sram_derates.tcl
 set prefix     $out_dir/sram_derate_${mode}_$corner
 set paths_file ${prefix}_paths.rpt
-foreach file [list $database $spef $sdc $ratios] {
+# A database before routing is timed on the placement estimate of its wires.
+switch $wires {
+    spef      { set needed [list $database $spef $sdc $ratios] }
+    placement { set needed [list $database $sdc $ratios] }
+    default   { error "STUDY_WIRES is $wires, not spef or placement" }
+}
+foreach file $needed {
     if {![file readable $file]} { error "missing input $file" }
 }
 
@@ -67,10 +74,18 @@ source $root/flow/corner.tcl
 set_thread_count $threads
 
 read_db $database
-read_spef $spef
+if {$wires eq "spef"} {
+    read_spef $spef
+} else {
+    source $::env(KIT_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+}
 
 set ::clock_tree_built 1
 read_sdc $sdc
+if {$wires eq "placement"} {
+    estimate_parasitics -placement
+}
 
 # Analysis as at sign-off
 set_operating_conditions -analysis_type on_chip_variation

@@ -1,0 +1,396 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# parent_netlist.py
+# Writes the generated parent netlist for flat hold timing
+# ==============================================================================
+
+import argparse
+import bisect
+import csv
+import gzip
+import itertools
+import math
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+# ------------------------------------------------------------------------------
+# Cells of the parent
+# ------------------------------------------------------------------------------
+FLOP = "DFFHQNx1_ASAP7_75t_L"
+ROOT = "BUFx16f_ASAP7_75t_L"
+FANOUT = "BUFx12f_ASAP7_75t_L"
+LEAF = "BUFx4_ASAP7_75t_L"
+DELAY = "BUFx2_ASAP7_75t_L"
+TRIM = [f"BUFx{size}_ASAP7_75t_{flavour}" for size in (2, 3, 4) for flavour in ("R", "L", "SL")]
+FLOPS_PER_LEAF = 16
+MOST_TRIM_STAGES = 3
+
+LIBRARY_FILES = {
+    "INVBUF": "asap7sc7p5t_INVBUF_{flavour}_FF_nldm_220122.lib.gz",
+    "SEQ": "asap7sc7p5t_SEQ_{flavour}_FF_nldm_220123.lib",
+}
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+
+
+def fail(message):
+    print(f"parent_netlist.py: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# ------------------------------------------------------------------------------
+# Liberty tables
+# ------------------------------------------------------------------------------
+def block_end(text, start):
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index
+    fail("unbalanced braces in a Liberty file")
+
+
+def numbers(text):
+    return [float(value) for value in re.findall(r"-?[0-9.]+(?:e-?[0-9]+)?", text)]
+
+
+class Table:
+    def __init__(self, group):
+        slews = re.search(r'index_1\s*\("([^"]*)"\)', group)
+        loads = re.search(r'index_2\s*\("([^"]*)"\)', group)
+        values = re.search(r"values\s*\((.*?)\);", group, re.S)
+        if not (slews and loads and values):
+            fail("a delay table lacks its indices or values")
+        self.slews = numbers(slews.group(1))
+        self.loads = numbers(loads.group(1))
+        flat = numbers(values.group(1).replace("\\", " "))
+        width = len(self.loads)
+        if len(flat) != len(self.slews) * width:
+            fail("a delay table has the wrong number of values")
+        self.rows = [flat[row * width:(row + 1) * width] for row in range(len(self.slews))]
+
+    # Bilinear, and linear beyond the last points on either axis, as the
+    # timer reads a table.
+    @staticmethod
+    def cell(axis, value):
+        return min(max(bisect.bisect_right(axis, value) - 1, 0), len(axis) - 2)
+
+    def __call__(self, slew, load):
+        row = self.cell(self.slews, slew)
+        column = self.cell(self.loads, load)
+        x = (slew - self.slews[row]) / (self.slews[row + 1] - self.slews[row])
+        y = (load - self.loads[column]) / (self.loads[column + 1] - self.loads[column])
+        corners = [self.rows[row + i][column + j] for i in (0, 1) for j in (0, 1)]
+        return ((1 - x) * (1 - y) * corners[0] + (1 - x) * y * corners[1]
+                + x * (1 - y) * corners[2] + x * y * corners[3])
+
+
+class Cell:
+    def __init__(self, name, text):
+        self.name = name
+        self.capacitance = {}
+        self.delay = self.transition = None
+        for match in re.finditer(r"\bpin\s*\((\w+)\)\s*\{", text):
+            pin = text[match.start():block_end(text, match.start()) + 1]
+            span = re.search(r"rise_capacitance_range\s*\(([^)]*)\)", pin)
+            if span:
+                self.capacitance[match.group(1)] = tuple(numbers(span.group(1)))
+            for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", pin):
+                group = pin[timing.start():block_end(pin, timing.start()) + 1]
+                if re.search(r"timing_type\s*:\s*combinational\s*;", group) and "cell_rise" in group:
+                    self.delay = Table(group[group.index("cell_rise"):])
+                    self.transition = Table(group[group.index("rise_transition"):])
+
+    def input_capacitance(self, pin, side):
+        if pin not in self.capacitance:
+            fail(f"{self.name} has no capacitance range on pin {pin}")
+        return self.capacitance[pin][0 if side == "early" else 1]
+
+
+def read_cells(nldm, names):
+    wanted = {}
+    for name in names:
+        flavour = name.rsplit("_", 1)[1]
+        group = "SEQ" if name.startswith("DFF") else "INVBUF"
+        path = nldm / LIBRARY_FILES[group].format(flavour=FLAVOURS[flavour])
+        wanted.setdefault(path, []).append(name)
+    cells = {}
+    for path, group in wanted.items():
+        if not path.is_file():
+            fail(f"no Liberty file {path}")
+        opener = gzip.open if path.suffix == ".gz" else open
+        with opener(path, "rt") as stream:
+            text = stream.read()
+        if not re.search(r'time_unit\s*:\s*"1ps"', text) or not re.search(r"capacitive_load_unit\s*\(1,\s*ff\)", text):
+            fail(f"{path} is not in ps and fF")
+        for name in group:
+            match = re.search(r"\bcell\s*\(\s*" + re.escape(name) + r"\s*\)\s*\{", text)
+            if not match:
+                fail(f"{path} has no cell {name}")
+            cells[name] = Cell(name, text[match.start():block_end(text, match.start()) + 1])
+    return cells
+
+
+# ------------------------------------------------------------------------------
+# Arrival along a tree
+# ------------------------------------------------------------------------------
+# A stage is a buffer and the pin loads of its output net, since the parent's
+# wires are zero. Early times take the low capacitance of each pin and the
+# early derate, late times the high one and the late derate, and the mid
+# arrival is their mean, as the macro's mean register arrival is.
+class Tree:
+    def __init__(self, cells, derates):
+        self.cells = cells
+        self.derates = derates
+
+    def load(self, loads, side):
+        return sum(count * self.cells[name].input_capacitance(pin, side) for name, pin, count in loads)
+
+    def stage(self, name, slew, loads, side):
+        cell = self.cells[name]
+        if cell.delay is None:
+            fail(f"{name} has no rising delay table")
+        capacitance = loads if isinstance(loads, float) else self.load(loads, side)
+        return self.derates[side] * cell.delay(slew, capacitance), cell.transition(slew, capacitance)
+
+    def chain(self, names, slew, last_loads, side):
+        time = 0.0
+        for index, name in enumerate(names):
+            loads = [(names[index + 1], "A", 1)] if index + 1 < len(names) else last_loads
+            delay, slew = self.stage(name, slew, loads, side)
+            time += delay
+        return time, slew
+
+
+def split(count, parts):
+    return [count // parts + (1 if index < count % parts else 0) for index in range(parts)]
+
+
+def branch_arrival(tree, chain, trunk_slew, flops):
+    leaves = split(flops, math.ceil(flops / FLOPS_PER_LEAF))
+    arrival = {}
+    for side in ("early", "late"):
+        time, slew = tree.chain(chain + [FANOUT], trunk_slew[side], [(LEAF, "A", len(leaves))], side)
+        total = 0.0
+        for size in leaves:
+            delay, _ = tree.stage(LEAF, slew, [(FLOP, "CLK", size)], side)
+            total += size * (time + delay)
+        arrival[side] = total / flops
+    return (arrival["early"] + arrival["late"]) / 2, leaves
+
+
+def insertion_at(points, slew):
+    slews = [point[0] for point in points]
+    index = min(max(bisect.bisect_right(slews, slew) - 1, 0), len(points) - 2)
+    (low, low_value), (high, high_value) = points[index], points[index + 1]
+    return low_value + (slew - low) * (high_value - low_value) / (high - low)
+
+
+# The delay chain is DELAY buffers and up to MOST_TRIM_STAGES trim buffers of
+# other sizes and flavours at its end, the count that comes nearest the
+# target. The trim stages come last, so that the load on the trunk does not
+# depend on them.
+def design_branch(tree, target, trunk_slew, flops):
+    best = None
+    for length in range(1, 100):
+        if length > 1 and branch_arrival(tree, [DELAY] * length, trunk_slew, flops)[0] > target:
+            break
+        for trims in range(MOST_TRIM_STAGES + 1):
+            for trim in itertools.combinations_with_replacement(TRIM, trims):
+                chain = [DELAY] * length + list(trim)
+                arrival, leaves = branch_arrival(tree, chain, trunk_slew, flops)
+                key = (round(abs(arrival - target), 3), len(chain))
+                if best is None or key < best[0]:
+                    best = (key, chain, arrival, leaves)
+    return best[1], best[2], best[3]
+
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+def macro_ports(netlist, top):
+    text = netlist.read_text()
+    module = re.search(r"\bmodule\s+" + re.escape(top) + r"\s*\((.*?)\);(.*?)\bendmodule", text, re.S)
+    if not module:
+        fail(f"{netlist} has no module {top}")
+    order = [name.strip() for name in module.group(1).split(",")]
+    ports = {}
+    for direction, high, low, name in re.findall(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;",
+                                                 module.group(2), re.M):
+        if direction == "inout":
+            fail(f"port {name} of {top} is an inout")
+        bits = [f"{name}[{bit}]" for bit in range(int(low), int(high) + 1)] if high else [name]
+        ports[name] = (direction, int(high) if high else None, int(low) if low else None, bits)
+    if sorted(order) != sorted(ports):
+        fail(f"the port list of {top} and its declarations differ")
+    return [(name, *ports[name]) for name in order]
+
+
+def read_rows(path, columns):
+    if not path.is_file():
+        fail(f"no file {path}")
+    with open(path, newline="") as stream:
+        rows = list(csv.DictReader(stream, delimiter="\t"))
+    if not rows or any(column not in rows[0] for column in columns):
+        fail(f"{path} lacks the columns {', '.join(columns)}")
+    return rows
+
+
+def read_insertion(path):
+    clocks = {}
+    for row in read_rows(path, ["clock", "driver", "early", "late", "transition",
+                                "load_min", "load_max", "pin_mid", "mean_mid"]):
+        entry = clocks.setdefault(row["clock"], {"driver": row["driver"], "points": [],
+                                                 "load": {"early": float(row["load_min"]),
+                                                          "late": float(row["load_max"])},
+                                                 "derates": {"early": float(row["early"]),
+                                                             "late": float(row["late"])}})
+        entry["points"].append((float(row["transition"]), float(row["mean_mid"]) - float(row["pin_mid"])))
+    for name, entry in clocks.items():
+        entry["points"].sort()
+        if len(entry["points"]) < 2:
+            fail(f"{path} gives fewer than two transitions for {name}")
+    return clocks
+
+
+# ------------------------------------------------------------------------------
+# Verilog
+# ------------------------------------------------------------------------------
+def flop_name(copy, bit, role):
+    return f"copy{copy}_" + re.sub(r"\[(\d+)\]$", r"_\1", bit) + f"_{role}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Parent netlist of macro copies for flat hold timing")
+    parser.add_argument("--netlist", type=Path, required=True, help="macro netlist")
+    parser.add_argument("--top", default="electra_wce", help="macro module")
+    parser.add_argument("--ports", type=Path, required=True, help="clock of every port bit, from the macro's timing")
+    parser.add_argument("--insertion", type=Path, required=True, help="insertion delay, from the macro's timing")
+    parser.add_argument("--kit", type=Path, required=True, help="ASAP7 platform folder")
+    parser.add_argument("--copies", type=int, required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--balance", type=Path, help="table of the designed branches")
+    options = parser.parse_args()
+    if options.copies < 1:
+        fail("at least one copy is needed")
+
+    # Ports and their clocks
+    ports = macro_ports(options.netlist, options.top)
+    clocks = read_insertion(options.insertion)
+    clock_of = {row["port"]: row["clock"] for row in read_rows(options.ports, ["port", "direction", "clock"])}
+    for name, direction, high, low, bits in ports:
+        if name in clocks:
+            continue
+        for bit in bits:
+            if clock_of.get(bit) not in clocks:
+                fail(f"port {bit} of {options.top} has no clock in {options.ports}")
+    missing = [name for name in clocks if name not in [port[0] for port in ports]]
+    if missing:
+        fail(f"{options.top} has no clock port {', '.join(missing)}")
+
+    # Library
+    names = {FLOP, ROOT, FANOUT, LEAF, DELAY, *TRIM, *(entry["driver"] for entry in clocks.values())}
+    cells = read_cells(options.kit / "lib" / "NLDM", sorted(names))
+    derates = next(iter(clocks.values()))["derates"]
+    tree = Tree(cells, derates)
+
+    # Branches
+    # Each clock enters through its root buffer onto a trunk, which drives
+    # the constraints' driver on the macro's clock pin and the delay chain
+    # of the parent flops of every copy. The branch to the flops is balanced
+    # to the driver's delay plus the macro's mean register arrival from the
+    # pin, at the trunk's transition.
+    branches = {}
+    for clock, entry in clocks.items():
+        flops = sum(1 for _, _, _, _, bits in ports for bit in bits if clock_of.get(bit) == clock)
+        if flops == 0:
+            fail(f"no port of {options.top} is on {clock}")
+        trunk_loads = [(entry["driver"], "A", options.copies), (DELAY, "A", options.copies)]
+        trunk_slew = {side: tree.stage(ROOT, 0.0, trunk_loads, side)[1] for side in ("early", "late")}
+        driver = [tree.stage(entry["driver"], trunk_slew[side], entry["load"][side], side)[0]
+                  for side in ("early", "late")]
+        mid_slew = (trunk_slew["early"] + trunk_slew["late"]) / 2
+        target = sum(driver) / 2 + insertion_at(entry["points"], mid_slew)
+        chain, arrival, leaves = design_branch(tree, target, trunk_slew, flops)
+        branches[clock] = {"chain": chain, "leaves": leaves, "target": target, "arrival": arrival,
+                           "trunk_slew": mid_slew, "flops": flops}
+
+    # Netlist
+    lines = [
+        "// " + "=" * 78,
+        f"// {options.out.name}",
+        f"// Generated by flow/parent_netlist.py: {options.top} parent, copies {options.copies}",
+        "// " + "=" * 78,
+        "",
+        f"module {options.top}_parent ({', '.join(clocks)});",
+    ]
+    lines += [f"  input {clock};" for clock in clocks]
+    for clock in clocks:
+        lines += ["", f"  wire {clock}_trunk;", f"  {ROOT} {clock}_root (.A({clock}), .Y({clock}_trunk));"]
+
+    for copy in range(options.copies):
+        lines += ["", f"  // copy {copy}"]
+        connections = []
+        for name, direction, high, low, bits in ports:
+            if name in clocks:
+                continue
+            width = f"[{high}:{low}] " if high is not None else ""
+            lines.append(f"  wire {width}copy{copy}_{name};")
+            connections.append(f".{name}(copy{copy}_{name})")
+        for clock, branch in branches.items():
+            driver = clocks[clock]["driver"]
+            lines.append(f"  wire copy{copy}_{clock}_pin;")
+            lines.append(f"  {driver} copy{copy}_{clock}_driver (.A({clock}_trunk), .Y(copy{copy}_{clock}_pin));")
+            previous = f"{clock}_trunk"
+            for index, name in enumerate(branch["chain"] + [FANOUT]):
+                net = f"copy{copy}_{clock}_delay{index}"
+                lines.append(f"  wire {net};")
+                lines.append(f"  {name} {net}_buffer (.A({previous}), .Y({net}));")
+                previous = net
+            for index in range(len(branch["leaves"])):
+                net = f"copy{copy}_{clock}_leaf{index}"
+                lines.append(f"  wire {net};")
+                lines.append(f"  {LEAF} {net}_buffer (.A({previous}), .Y({net}));")
+            connections.append(f".{clock}(copy{copy}_{clock}_pin)")
+
+        # Parent flops, dealt out to the leaves of their clock in port order
+        dealt = {clock: [index for index, size in enumerate(branch["leaves"]) for _ in range(size)]
+                 for clock, branch in branches.items()}
+        for name, direction, high, low, bits in ports:
+            if name in clocks:
+                continue
+            for bit in bits:
+                clock = clock_of[bit]
+                leaf = f"copy{copy}_{clock}_leaf{dealt[clock].pop(0)}"
+                net = f"copy{copy}_{bit}"
+                if direction == "input":
+                    lines.append(f"  {FLOP} {flop_name(copy, bit, 'launch')} (.CLK({leaf}), .D(), .QN({net}));")
+                else:
+                    lines.append(f"  {FLOP} {flop_name(copy, bit, 'capture')} (.CLK({leaf}), .D({net}), .QN());")
+        lines.append(f"  {options.top} u_copy{copy} (")
+        lines.append("    " + ",\n    ".join(connections))
+        lines.append("  );")
+    lines += ["", "endmodule", ""]
+
+    options.out.parent.mkdir(parents=True, exist_ok=True)
+    options.out.write_text("\n".join(lines))
+
+    # Designed balance
+    report = ["clock\tflops\tleaves\ttrunk_slew\ttarget\tbranch\terror\tchain"]
+    for clock, branch in branches.items():
+        report.append("\t".join([clock, str(branch["flops"]), str(len(branch["leaves"])),
+                                 f"{branch['trunk_slew']:.3f}", f"{branch['target']:.3f}",
+                                 f"{branch['arrival']:.3f}", f"{branch['arrival'] - branch['target']:+.3f}",
+                                 " ".join(f"{count}x{name}" for name, count in
+                                          Counter(branch["chain"]).items())]))
+    print("\n".join(report))
+    if options.balance:
+        options.balance.write_text("\n".join(report) + "\n")
+
+
+if __name__ == "__main__":
+    main()

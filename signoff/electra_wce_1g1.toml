@@ -1,0 +1,81 @@
+# ==============================================================================
+# electra_wce_1g1.toml
+# Sign-off configuration of the electra_wce macro, 1.1 GHz speed grade
+# ==============================================================================
+
+include = "signoff/electra_wce.limits.toml"
+name    = "electra_wce-1g1"
+design  = "design.json"
+
+# clk and ctl_clk come from one source, ctl_clk divided by two with coincident
+# rising edges, and are timed together.
+related_clocks = [["clk", "ctl_clk"]]
+
+# A trial layout in another folder is judged with -D layout=FOLDER.
+[vars]
+layout = "build/pnr"
+
+[files]
+synth = "build/synth/electra_wce.v"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/electra_wce_func.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/electra_wce_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+[power]
+workload = "test=workload +period_ns=0.909"
+
+# ------------------------------------------------------------------------------
+# Goals of the 1.1 GHz grade
+# ------------------------------------------------------------------------------
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+# Static drop at most release 1.2's 1.80% of 0.7 V, so that the parent's
+# share of the rail budget (Integration Notes, section 4.2) is the same for
+# both grades.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.80
