@@ -172,7 +172,7 @@ HANDOFF_SDC   := $(CHECKS_DIR)/handoff/$(TOP)_func_without_drivers.sdc
 CHECK_ENV      = $(PNR_ENV) FLOW_DIR=flow CHECK_DIR=$(CHECKS_DIR)
 CHECK_RUN      = timeout $(CHECK_TIMEOUT)
 OWN_CHECKS    := check-scan check-reset check-vt check-util check-port-skew check-copies check-handoff-sdc \
-                 check-abstract check-min-period hold-buffers
+                 check-abstract check-min-period hold-buffers parent-hold
 
 .PHONY: own-checks handoff $(OWN_CHECKS)
 
@@ -396,6 +396,72 @@ else
 $(ECO_PNR_DIR)/7_1_place.odb $(ECO_PNR_DIR)/7_2_repair.odb $(ECO_PNR_DIR)/6_final.odb:
 	@echo "an ECO needs ECO_CHANGE, the file of its change list"; exit 1
 endif
+
+# ==============================================================================
+# Hold at FF, macro alone and in a parent
+# ==============================================================================
+# The macro is timed alone on its netlist and sign-off FF parasitics, with its
+# functional constraints at 1.0 GHz, and then as each count of copies in
+# PARENT_COPIES inside a generated parent. The netlist and parasitics default
+# to the views of the current build. Last, a parent with one capture flop
+# taken out must be refused for it.
+PARENT_DIR           ?= $(BUILD)/parent
+PARENT_MACRO_NETLIST ?= $(HANDOFF_DIR)/$(TOP).v
+PARENT_SPEF          ?= $(BUILD)/signoff/$(TOP)/parasitics/FF.spef
+PARENT_COPIES        ?= 1 2 16
+PARENT_THREADS       ?= 4
+PARENT_CLK_PERIOD_PS ?= 1000
+
+PARENT_ENV   = KIT_DIR=$(KIT_DIR) MACRO_TOP=$(TOP) MACRO_NETLIST=$(PARENT_MACRO_NETLIST) \
+               MACRO_SPEF=$(PARENT_SPEF) FUNC_SDC=$(FUNC_SDC) CLK_PERIOD_PS=$(PARENT_CLK_PERIOD_PS) \
+               PARENT_THREADS=$(PARENT_THREADS) PARENT_ALONE=$(PARENT_DIR)/alone
+PARENT_TIMER = $(CHECK_RUN) $(LAYPNR) -exit flow/parent_hold.tcl
+PARENT_LINES = grep -E '^(CHECK|Error|\[ERROR|Parasitics( of|:)|Parent registers|time after)' $$log || tail -n 5 $$log
+
+.PHONY: parent-hold
+
+parent-hold:
+	@mkdir -p $(PARENT_DIR)/alone
+	@log=$(PARENT_DIR)/alone/run.log; \
+	echo "$(LAYPNR) flow/parent_hold.tcl, macro alone > $$log"; \
+	$(PARENT_ENV) PARENT_RUN=alone PARENT_OUT=$(PARENT_DIR)/alone $(PARENT_TIMER) > $$log 2>&1; \
+	$(PARENT_LINES); \
+	grep -q '^CHECK PASSED' $$log || { echo "CHECK FAILED: the macro alone gave no verdict, see $$log"; exit 1; }
+	@status=0; \
+	for copies in $(PARENT_COPIES); do \
+	    dir=$(PARENT_DIR)/copies$$copies; \
+	    log=$$dir/run.log; \
+	    mkdir -p $$dir; \
+	    python3 flow/parent_netlist.py --netlist $(PARENT_MACRO_NETLIST) --top $(TOP) \
+	        --ports $(PARENT_DIR)/alone/ports.tsv --insertion $(PARENT_DIR)/alone/insertion.tsv \
+	        --kit $(KIT_DIR) --copies $$copies --out $$dir/$(TOP)_parent.v --balance $$dir/balance.tsv \
+	        || { echo "CHECK FAILED: no parent netlist, copies $$copies"; status=1; continue; }; \
+	    echo "$(LAYPNR) flow/parent_hold.tcl, copies $$copies > $$log"; \
+	    $(PARENT_ENV) PARENT_RUN=parent PARENT_NETLIST=$$dir/$(TOP)_parent.v PARENT_OUT=$$dir \
+	        $(PARENT_TIMER) > $$log 2>&1 || status=1; \
+	    $(PARENT_LINES); \
+	    test -f $$dir/hold_table.txt && cat $$dir/hold_table.txt; \
+	    grep -q '^CHECK PASSED' $$log || { echo "CHECK FAILED: copies $$copies, see $$log"; status=1; }; \
+	done; \
+	dir=$(PARENT_DIR)/broken; \
+	log=$$dir/run.log; \
+	good=$(PARENT_DIR)/copies$(firstword $(PARENT_COPIES))/$(TOP)_parent.v; \
+	expected="parent registers, not one"; \
+	mkdir -p $$dir; \
+	sed '0,/_capture (/{/_capture (/d}' $$good > $$dir/$(TOP)_parent.v; \
+	if cmp -s $$good $$dir/$(TOP)_parent.v; then \
+	    echo "CHECK FAILED: $$dir/$(TOP)_parent.v is no broken copy of $$good"; exit 1; \
+	fi; \
+	echo "$(LAYPNR) flow/parent_hold.tcl, one capture flop taken out > $$log, must fail"; \
+	$(PARENT_ENV) PARENT_RUN=parent PARENT_NETLIST=$$dir/$(TOP)_parent.v PARENT_OUT=$$dir \
+	    $(PARENT_TIMER) > $$log 2>&1 || true; \
+	$(PARENT_LINES); \
+	if grep -q '^CHECK PASSED' $$log || ! grep -q "^CHECK FAILED: .*$$expected" $$log; then \
+	    echo "CHECK FAILED: the broken parent was not refused for its missing flop"; status=1; \
+	else \
+	    echo "Broken parent refused as it must be: $$expected"; \
+	fi; \
+	exit $$status
 
 # ==============================================================================
 # SRAM clock arrivals
