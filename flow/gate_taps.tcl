@@ -93,8 +93,11 @@ proc gate_feed {gate term branch original step} {
 
 set gate_reference [mean_clock_arrival clk func_slow]
 set gate_rows {}
+# The phase banks' read hold gates stay where they are: taken earlier they
+# would lose hold from the hold register into the input window.
 foreach gate [$gate_block getInsts] {
     if {![regexp {^ICG} [[$gate getMaster] getName]]} continue
+    if {[string match {*.u_hold_gate.u_icg} [string map {\\ {}} [$gate getName]]]} continue
     set pins [gate_sinks [[$gate findITerm GCLK] getNet]]
     if {![llength $pins]} continue
     with_output_to_variable text { report_arrival -scene func_slow [get_pins [lindex $pins 0]] }

@@ -22,6 +22,7 @@ global_route -congestion_report_file $results/4_congestion.rpt -verbose
 # The repairs edit the routed design, and the routes of the nets that they
 # touch are made again at the end.
 estimate_parasitics -global_routing
+read_modes
 report_scenes
 
 global_route -start_incremental

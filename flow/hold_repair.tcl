@@ -20,6 +20,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $results/5_1_hold_before.spef
 read_spef  $results/5_1_hold_before.spef
+
+# The port budgets refer to the register nearest the mean clock arrival,
+# and the choice read without parasitics gave input hold 12 ps looser than
+# the sign-off on one trial. The constraints are read again on the routes.
+read_modes
 puts "Before hold repair:"
 report_scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -30,11 +35,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Hold is repaired here only, where the parasitics are those of the routes,
 # in both modes at both corners, and only at the ends that miss the margin,
 # which are brought to it and no further. The sign-off reads hold about 3 ps
-# tighter than this extraction, and flat timing of the parent about 5 ps
-# tighter again, so the margin keeps both in hand. Setup
-# is held at the margin that the earlier stages aimed at. Each round routes
-# the changed nets, extracts and times again, and is taken back if it broke
-# timing or a limit.
+# tighter than this extraction. In a parent's flat timing (make parent-hold)
+# the paths inside the macro read as they do alone, and the paths between
+# clk and ctl_clk up to 3.5 ps tighter with sixteen copies, so the margin
+# keeps both in hand. Setup is held at the target of the earlier stages.
+# Each round routes the changed nets, extracts and times again, and is taken
+# back if it broke timing or a limit.
 set hold_margin  $hold_target
 set setup_margin $setup_target
 source $::env(HOLD_REPAIR_HOOK)

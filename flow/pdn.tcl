@@ -57,5 +57,22 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name memories -macro -default -halo [list $macro_halo $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
 
+# ------------------------------------------------------------------------------
+# Accumulator SRAMs
+# ------------------------------------------------------------------------------
+# The accumulator SRAMs draw the most current per area, and the two M5 straps
+# of each net that the core pitch lays across their M4 bars left them with the
+# worst drop. Their own grid takes the place of the core M5 and M6 straps over
+# the macro and its halo.
+# It ends at M6 and joins the core M7 straps, because M7 straps of its own
+# east of those would lengthen the M8 straps, which the abstract holds.
+define_pdn_grid -name accumulators -macro -cells fakeregfile_128x64 -halo [list $macro_halo $macro_halo]
+add_pdn_stripe -grid accumulators -layer M5 -width 0.120 -spacing 0.072 -pitch 1.080 -offset 0.450
+add_pdn_stripe -grid accumulators -layer M6 -width 0.576 -spacing 0.096 -pitch 2.160 -offset 0.600
+
+add_pdn_connect -grid accumulators -layers {M4 M5}
+add_pdn_connect -grid accumulators -layers {M5 M6}
+add_pdn_connect -grid accumulators -layers {M6 M7} -cut_pitch {0.078 0.078}
+
 pdngen
 odb::dbObstruction_destroy $band_obstruction
