@@ -402,7 +402,8 @@ endif
 # ==============================================================================
 # The macro is timed alone on its netlist and sign-off FF parasitics, with its
 # functional constraints at 1.0 GHz, and then as each count of copies in
-# PARENT_COPIES inside a generated parent. The netlist and parasitics default
+# PARENT_COPIES inside a generated parent, whose tree takes the offset that a
+# first parent of one copy measured. The netlist and parasitics default
 # to the views of the current build. Last, a parent with one capture flop
 # taken out must be refused for it.
 PARENT_DIR           ?= $(BUILD)/parent
@@ -427,6 +428,19 @@ parent-hold:
 	$(PARENT_ENV) PARENT_RUN=alone PARENT_OUT=$(PARENT_DIR)/alone $(PARENT_TIMER) > $$log 2>&1; \
 	$(PARENT_LINES); \
 	grep -q '^CHECK PASSED' $$log || { echo "CHECK FAILED: the macro alone gave no verdict, see $$log"; exit 1; }
+	@dir=$(PARENT_DIR)/calibration; \
+	log=$$dir/run.log; \
+	mkdir -p $$dir; \
+	rm -f $$dir/offsets.tsv; \
+	python3 flow/parent_netlist.py --netlist $(PARENT_MACRO_NETLIST) --top $(TOP) \
+	    --ports $(PARENT_DIR)/alone/ports.tsv --insertion $(PARENT_DIR)/alone/insertion.tsv \
+	    --kit $(KIT_DIR) --copies 1 --out $$dir/$(TOP)_parent.v --balance $$dir/balance.tsv \
+	    || { echo "CHECK FAILED: no parent netlist for the calibration"; exit 1; }; \
+	echo "$(LAYPNR) flow/parent_hold.tcl, calibration of the parent tree > $$log"; \
+	$(PARENT_ENV) PARENT_RUN=parent PARENT_NETLIST=$$dir/$(TOP)_parent.v PARENT_OUT=$$dir \
+	    $(PARENT_TIMER) > $$log 2>&1 || true; \
+	test -s $$dir/offsets.tsv || { echo "CHECK FAILED: the calibration measured no offsets, see $$log"; exit 1; }; \
+	cat $$dir/offsets.tsv
 	@status=0; \
 	for copies in $(PARENT_COPIES); do \
 	    dir=$(PARENT_DIR)/copies$$copies; \
@@ -435,6 +449,7 @@ parent-hold:
 	    python3 flow/parent_netlist.py --netlist $(PARENT_MACRO_NETLIST) --top $(TOP) \
 	        --ports $(PARENT_DIR)/alone/ports.tsv --insertion $(PARENT_DIR)/alone/insertion.tsv \
 	        --kit $(KIT_DIR) --copies $$copies --out $$dir/$(TOP)_parent.v --balance $$dir/balance.tsv \
+	        --correction $(PARENT_DIR)/calibration/offsets.tsv \
 	        || { echo "CHECK FAILED: no parent netlist, copies $$copies"; status=1; continue; }; \
 	    echo "$(LAYPNR) flow/parent_hold.tcl, copies $$copies > $$log"; \
 	    $(PARENT_ENV) PARENT_RUN=parent PARENT_NETLIST=$$dir/$(TOP)_parent.v PARENT_OUT=$$dir \
