@@ -28,6 +28,15 @@ released RTL, flow, constraints and run records. Its corner ratios and the
 loss of common clock path are estimates from the kit's buffer delays and the
 5% derate on about 300 ps of insertion delay.
 
+Findings S1 to S4 came from a review of the plan of release 1.3: one
+layout and one set of views that close at 1.1 GHz (a ``clk`` period of
+909 ps) and so also at 1.0 GHz, at the pins, outline and abstract of release
+1.2. The plan was read against the requirements, the released RTL,
+constraints, flow, derate study, Integration Notes and run records of
+release 1.2. Its slack arithmetic, the clock-tree growth, the area and power
+ceilings and the fit of 909 and 1,818 ps in the locked limits were
+recomputed.
+
 2. Findings
 ===========
 
@@ -310,3 +319,58 @@ and the test or run that covers it. Testbench runs are named by their
      - Run 14, a rebuild of commit 4b52caa from a clean clone, whose views
        equal the release 1.1 manifest but for the GDS, which differs only in
        the date stamps of its library and structure headers.
+   * - S1
+     - The grade's power and drop are judged at the wrong clock, and the
+       parent's share of the drop shrinks. The bench's workload runs at the
+       design's first clock of 1.0 ns, so a grade configuration on it judges
+       power and drop at 1.0 GHz. At 909 ps the logic power rises about 10%
+       and the drop with it, which leaves the parent less of the 18.9 mV
+       rail budget than release 1.2 did.
+     - medium
+     - The grade's workload runs at 909 ps (``+period_ns=0.909``), and a
+       goal of its configuration holds the drop at release 1.2's 1.80% of
+       0.7 V. The register files, whose M4 supply bars met only two M5
+       straps of each net, get a grid of their own with dense M5 and wide
+       M6 straps below the abstract's M8 and M9 mesh.
+     - The power and ir items of the grade's sign-off (run 18), and the
+       drop table of both grades in the Integration Notes, section 11.
+   * - S2
+     - The trial repairs toward the 1.0 GHz setup targets. The tree and
+       global-route stages repair setup toward 60 ps and the hold stage keeps
+       65 ps, so at 909 ps repair chases paths that close and hold padding
+       is refused wherever setup falls under 65 ps. The trial's SLVT, area
+       and hold figures would then come from the targets, not the causes.
+     - medium
+     - The targets are derived for 909 ps before the trial and stated in
+       ``flow/targets.tcl``: 25 ps of setup at the tree and global-route
+       stages and in the hold stage, and 10 ps of hold. The trial reports
+       the classes before any setup repair as well as after.
+     - The trial's record (run 17): targets, classes before and after
+       repair, SLVT share and hold buffers by class.
+   * - S3
+     - The slow Liberty view's minimum period may exceed 909 ps while the
+       sign-off passes. The view's ``clk`` minimum period is the period less
+       the worst setup of the session that writes it, which read about 6 ps
+       worse than the sign-off (924.5 ps in release 1.2), so a thin sign-off
+       margin hands a 1.1 GHz parent a view that fails its period check on
+       every copy.
+     - medium
+     - The layout keeps setup margin at 909 ps (finding S2), and the
+       Integration Notes list the view's minimum period among what moved.
+     - ``make check-min-period``, an own check that reads the minimum
+       period from the slow view and fails above 900 ps (it refused
+       release 1.2's view at 924.5 ps).
+   * - S4
+     - A parent-margin measurement with ideal clocks at the pins and no
+       parent flops cannot show the margin. The hand-off parasitics read
+       hold about 3 ps looser than the sign-off's extraction, and with no
+       parent registers the input-port paths, which have no common clock
+       path to a parent, are never timed.
+     - low
+     - ``make parent-hold`` reads each copy with the sign-off's FF
+       parasitics, drives the clock pins through a parent tree balanced to
+       the macro's mean register arrival with the constraints' driver, and
+       puts a parent flop on every signal pin at its budget.
+     - The table by class of hold at FF for the macro alone and for one,
+       two and sixteen copies (run 18 record), and a parent with a capture
+       flop taken out, which the measurement refuses.

@@ -1415,8 +1415,22 @@ views of that release only, because their arrivals differ by up to 59.8 ps.
 The sessions that wrote the files of release 1.2 report a worst slack
 against the reference registers of +75.5 ps for setup (functional mode, SS)
 and +10.1 ps for hold (FF, both modes), where those of release 1.1 report
-+79.6 ps and +7.5 ps. The check of the hand-off constraints of section 7 was
-not run on the files of release 1.2.
++79.6 ps and +7.5 ps. The hand-off constraint check of section 7 read the
+four files of release 1.2 back in run 16, on the views of the release clone,
+which equal the manifest. Each file named 2,205 objects, gave all 379 ports
+other than the clocks a min and a max delay and passed. The check read the
+worst slack below, and it refused both broken copies (a port that does not
+exist, and ``wgt_valid`` without input delays).
+
+======================  ==============  ==============
+File                    Setup (ps)      Hold (ps)
+======================  ==============  ==============
+``func``, SS            +75.539         +25.076
+``func``, FF            +213.147        +10.079
+``shift``, SS           +4,621.953      +25.076
+``shift``, FF           +4,778.062      +10.079
+======================  ==============  ==============
+
 
 10.6 Other figures
 ------------------

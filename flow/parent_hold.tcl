@@ -669,6 +669,8 @@ if {$run eq "parent"} {
     puts "Clock arrival of the parent flops against the mean of the flops inside the copy"
     puts [format "%-10s %-8s %7s %9s %7s %9s %9s %9s" Copy Clock Flops "Mean ps" Parent "Mean ps" "Offset ps" "Spread ps"]
     set missed {}
+    set offsets [open $out_dir/offsets.tsv w]
+    puts $offsets "copy\tclock\toffset"
     foreach copy $copies {
         foreach clock {clk ctl_clk} {
             set inner_pins [register_clock_pins $clock $copy/]
@@ -682,9 +684,11 @@ if {$run eq "parent"} {
             puts [format "%-10s %-8s %7d %9.2f %7d %9.2f %+9.2f %9.2f" $copy $clock [llength $inner_pins] $inner \
                       [llength $pins] [mean $times] \
                       $offset [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+            puts $offsets [format "%s\t%s\t%.4f" $copy $clock $offset]
             if {abs($offset) > $balance_limit} { lappend missed "$copy $clock [format %+.2f $offset] ps" }
         }
     }
+    close $offsets
     if {[llength $missed]} {
         fail "parent flops more than $balance_limit ps from the mean register arrival: [join $missed {, }]"
     }

@@ -12,7 +12,7 @@ import itertools
 import math
 import re
 import sys
-from collections import Counter
+from collections import Counter, defaultdict
 from pathlib import Path
 
 # ------------------------------------------------------------------------------
@@ -274,6 +274,8 @@ def main():
     parser.add_argument("--copies", type=int, required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--balance", type=Path, help="table of the designed branches")
+    parser.add_argument("--correction", type=Path,
+                        help="offsets measured on a first parent, taken off each clock's target")
     options = parser.parse_args()
     if options.copies < 1:
         fail("at least one copy is needed")
@@ -304,6 +306,19 @@ def main():
     # of the parent flops of every copy. The branch to the flops is balanced
     # to the driver's delay plus the macro's mean register arrival from the
     # pin, at the trunk's transition.
+    # The pin driver's delay into the macro's clock net is an estimate from the
+    # tables, and one layout's copies came 3.6 ps late against it. A first
+    # parent measures that offset, and the branches of the next are moved by
+    # its mean for each clock.
+    corrections = {}
+    if options.correction:
+        measured = defaultdict(list)
+        for row in read_rows(options.correction, ["copy", "clock", "offset"]):
+            measured[row["clock"]].append(float(row["offset"]))
+        corrections = {clock: sum(values) / len(values) for clock, values in measured.items()}
+        for clock in clocks:
+            if clock not in corrections:
+                fail(f"{options.correction} gives no offset for {clock}")
     branches = {}
     for clock, entry in clocks.items():
         flops = sum(1 for _, _, _, _, bits in ports for bit in bits if clock_of.get(bit) == clock)
@@ -314,7 +329,7 @@ def main():
         driver = [tree.stage(entry["driver"], trunk_slew[side], entry["load"][side], side)[0]
                   for side in ("early", "late")]
         mid_slew = (trunk_slew["early"] + trunk_slew["late"]) / 2
-        target = sum(driver) / 2 + insertion_at(entry["points"], mid_slew)
+        target = sum(driver) / 2 + insertion_at(entry["points"], mid_slew) - corrections.get(clock, 0.0)
         chain, arrival, leaves = design_branch(tree, target, trunk_slew, flops)
         branches[clock] = {"chain": chain, "leaves": leaves, "target": target, "arrival": arrival,
                            "trunk_slew": mid_slew, "flops": flops}

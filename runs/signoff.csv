@@ -13,17 +13,3 @@ electra_wce,setup_slack_ns,0.082141
 electra_wce,synth_cells,36465
 electra_wce,timed_endpoints,36710
 electra_wce,wire_length_um,324156
-electra_wce-clamp,bench_s1_cycles_per_tile,1.02
-electra_wce-clamp,bench_s2_cycles_per_tile,2.032
-electra_wce-clamp,cell_area_um2,6894.97
-electra_wce-clamp,core_area_um2,24059.6
-electra_wce-clamp,die_area_um2,24748.2
-electra_wce-clamp,excepted_endpoints,0
-electra_wce-clamp,exceptions,2
-electra_wce-clamp,hold_slack_ns,0.007534
-electra_wce-clamp,period_ns,1
-electra_wce-clamp,power_mw,99.3491
-electra_wce-clamp,setup_slack_ns,0.085634
-electra_wce-clamp,synth_cells,35914
-electra_wce-clamp,timed_endpoints,36710
-electra_wce-clamp,wire_length_um,329323
