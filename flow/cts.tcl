@@ -33,6 +33,23 @@ clock_tree_synthesis \
 report_cts -out_file $results/3_cts_tree.rpt
 
 # ------------------------------------------------------------------------------
+# Clock input buffer
+# ------------------------------------------------------------------------------
+# The tree builder may put the root buffer of clk at the centre of its sinks.
+# On one placement it stood 82 um from the pin, and the wire made the pin's
+# capacitance 12.8 fF instead of 1.4 fF, which a parent's clock driver sees
+# on every copy. Moving the root to the pin unbalanced the tree below it and
+# took 400 more hold buffers, so a buffer at the pin drives that wire
+# instead. It lies on the path common to every clk register.
+set block  [ord::get_db_block]
+set units  [$block getDbUnitsPerMicron]
+set clock_port [$block findBTerm clk]
+set pin_x [expr {double([[$clock_port getBBox] xMin] + [[$clock_port getBBox] xMax]) / 2 / $units}]
+set row_y [expr {double([tcl::mathfunc::min {*}[lmap row [$block getRows] { lindex [$row getOrigin] 1 }]]) / $units}]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [[$clock_port getNet] getName]] \
+    -location [list $pin_x $row_y] -buffer_name clk_input -net_name clk_input
+
+# ------------------------------------------------------------------------------
 # SRAM clock taps
 # ------------------------------------------------------------------------------
 set ::clock_tree_built 1
@@ -53,8 +70,6 @@ source [file dirname [info script]]/gate_taps.tcl
 set core_arrival [mean_clock_arrival clk func_slow]
 set control_lag  8.0
 
-set block  [ord::get_db_block]
-set units  [$block getDbUnitsPerMicron]
 set port   [$block findBTerm ctl_clk]
 set root   [$port getNet]
 set root_x [expr {double([[$port getBBox] xMin]) / $units}]
