@@ -403,21 +403,24 @@ endif
 # The macro is timed alone on its netlist and sign-off FF parasitics, with its
 # functional constraints at 1.0 GHz, and then as each count of copies in
 # PARENT_COPIES inside a generated parent, whose tree takes the offset that a
-# first parent of one copy measured. The netlist and parasitics default
-# to the views of the current build. Last, a parent with one capture flop
-# taken out must be refused for it.
+# first parent of one copy measured. Each parent comes with the port nets of
+# its copies as parent nets, and PARENT_HOOK holds the timer settings that
+# make every copy time alike. The netlist and parasitics default to the views
+# of the current build. Last, a parent with one capture flop taken out must be
+# refused for it.
 PARENT_DIR           ?= $(BUILD)/parent
 PARENT_MACRO_NETLIST ?= $(HANDOFF_DIR)/$(TOP).v
 PARENT_SPEF          ?= $(BUILD)/signoff/$(TOP)/parasitics/FF.spef
 PARENT_COPIES        ?= 1 2 16
 PARENT_THREADS       ?= 4
 PARENT_CLK_PERIOD_PS ?= 1000
+PARENT_HOOK          ?= tools/parent_timer.tcl
 
 PARENT_ENV   = KIT_DIR=$(KIT_DIR) MACRO_TOP=$(TOP) MACRO_NETLIST=$(PARENT_MACRO_NETLIST) \
                MACRO_SPEF=$(PARENT_SPEF) FUNC_SDC=$(FUNC_SDC) CLK_PERIOD_PS=$(PARENT_CLK_PERIOD_PS) \
-               PARENT_THREADS=$(PARENT_THREADS) PARENT_ALONE=$(PARENT_DIR)/alone
+               PARENT_THREADS=$(PARENT_THREADS) PARENT_ALONE=$(PARENT_DIR)/alone PARENT_HOOK=$(PARENT_HOOK)
 PARENT_TIMER = $(CHECK_RUN) $(LAYPNR) -exit flow/parent_hold.tcl
-PARENT_LINES = grep -E '^(CHECK|Error|\[ERROR|Parasitics( of|:)|Parent registers|time after)' $$log || tail -n 5 $$log
+PARENT_LINES = grep -E '^(CHECK|Error|\[ERROR|Parasitics( of|:)|Parent registers|Clock pins|time after)' $$log || tail -n 5 $$log
 
 .PHONY: parent-hold
 
@@ -435,10 +438,11 @@ parent-hold:
 	python3 flow/parent_netlist.py --netlist $(PARENT_MACRO_NETLIST) --top $(TOP) \
 	    --ports $(PARENT_DIR)/alone/ports.tsv --insertion $(PARENT_DIR)/alone/insertion.tsv \
 	    --kit $(KIT_DIR) --copies 1 --out $$dir/$(TOP)_parent.v --balance $$dir/balance.tsv \
+	    --spef $(PARENT_SPEF) --parasitics $$dir/$(TOP)_parent.spef \
 	    || { echo "CHECK FAILED: no parent netlist for the calibration"; exit 1; }; \
 	echo "$(LAYPNR) flow/parent_hold.tcl, calibration of the parent tree > $$log"; \
 	$(PARENT_ENV) PARENT_RUN=parent PARENT_NETLIST=$$dir/$(TOP)_parent.v PARENT_OUT=$$dir \
-	    $(PARENT_TIMER) > $$log 2>&1 || true; \
+	    PARENT_PARASITICS=$$dir/$(TOP)_parent.spef $(PARENT_TIMER) > $$log 2>&1 || true; \
 	test -s $$dir/offsets.tsv || { echo "CHECK FAILED: the calibration measured no offsets, see $$log"; exit 1; }; \
 	cat $$dir/offsets.tsv
 	@status=0; \
@@ -450,10 +454,11 @@ parent-hold:
 	        --ports $(PARENT_DIR)/alone/ports.tsv --insertion $(PARENT_DIR)/alone/insertion.tsv \
 	        --kit $(KIT_DIR) --copies $$copies --out $$dir/$(TOP)_parent.v --balance $$dir/balance.tsv \
 	        --correction $(PARENT_DIR)/calibration/offsets.tsv \
+	        --spef $(PARENT_SPEF) --parasitics $$dir/$(TOP)_parent.spef \
 	        || { echo "CHECK FAILED: no parent netlist, copies $$copies"; status=1; continue; }; \
 	    echo "$(LAYPNR) flow/parent_hold.tcl, copies $$copies > $$log"; \
 	    $(PARENT_ENV) PARENT_RUN=parent PARENT_NETLIST=$$dir/$(TOP)_parent.v PARENT_OUT=$$dir \
-	        $(PARENT_TIMER) > $$log 2>&1 || status=1; \
+	        PARENT_PARASITICS=$$dir/$(TOP)_parent.spef $(PARENT_TIMER) > $$log 2>&1 || status=1; \
 	    $(PARENT_LINES); \
 	    test -f $$dir/hold_table.txt && cat $$dir/hold_table.txt; \
 	    grep -q '^CHECK PASSED' $$log || { echo "CHECK FAILED: copies $$copies, see $$log"; status=1; }; \
@@ -469,7 +474,7 @@ parent-hold:
 	fi; \
 	echo "$(LAYPNR) flow/parent_hold.tcl, one capture flop taken out > $$log, must fail"; \
 	$(PARENT_ENV) PARENT_RUN=parent PARENT_NETLIST=$$dir/$(TOP)_parent.v PARENT_OUT=$$dir \
-	    $(PARENT_TIMER) > $$log 2>&1 || true; \
+	    PARENT_PARASITICS=$$(dirname $$good)/$(TOP)_parent.spef $(PARENT_TIMER) > $$log 2>&1 || true; \
 	$(PARENT_LINES); \
 	if grep -q '^CHECK PASSED' $$log || ! grep -q "^CHECK FAILED: .*$$expected" $$log; then \
 	    echo "CHECK FAILED: the broken parent was not refused for its missing flop"; status=1; \
