@@ -23,7 +23,9 @@ proc elapsed {step} {
 # Settings and inputs
 # ------------------------------------------------------------------------------
 # PARENT_RUN is alone for the macro on its own and parent for the copies in a
-# generated parent, which needs the results of the run alone.
+# generated parent, which needs the results of the run alone. PARENT_HOOK
+# holds the timer's settings beyond OpenROAD's, and PARENT_PARASITICS the port
+# nets of the copies as nets of the parent.
 set run     [setting PARENT_RUN]
 set top     [setting MACRO_TOP electra_wce]
 set netlist [setting MACRO_NETLIST]
@@ -31,15 +33,17 @@ set spef    [setting MACRO_SPEF]
 set sdc     [setting FUNC_SDC]
 set out_dir [setting PARENT_OUT]
 set threads [setting PARENT_THREADS 4]
+set hook    [setting PARENT_HOOK]
 if {$run ni {alone parent}} {
     fail "PARENT_RUN is $run, not alone or parent"
 }
 
-set inputs [list $netlist {*}$spef $sdc]
+set inputs [list $netlist {*}$spef $sdc $hook]
 if {$run eq "parent"} {
     set parent_netlist [setting PARENT_NETLIST]
+    set parent_parasitics [setting PARENT_PARASITICS]
     set alone_dir [setting PARENT_ALONE]
-    lappend inputs $parent_netlist $alone_dir/hold_alone.tsv $alone_dir/annotation.tsv
+    lappend inputs $parent_netlist $parent_parasitics $alone_dir/hold_alone.tsv $alone_dir/annotation.tsv
 }
 foreach file $inputs {
     if {![file readable $file] || [file size $file] == 0} {
@@ -58,6 +62,16 @@ set corner fast
 set ::env(PNR_THREADS) $threads
 if {[catch {source [file dirname [info script]]/corner.tcl} message]} {
     fail $message
+}
+
+# ------------------------------------------------------------------------------
+# Timer settings
+# ------------------------------------------------------------------------------
+# The hook must leave every copy timed alike. The timer's model of gate
+# inputs that switch together picks its gates by the copy's instance name,
+# so it is switched off there, for the macro alone and the parent alike.
+if {[catch {source $hook} message]} {
+    fail "$hook: $message"
 }
 
 # ------------------------------------------------------------------------------
@@ -187,6 +201,9 @@ proc owner {name} {
 }
 
 set scopes {}
+set port_drivers {}
+set port_nets {}
+set clock_pins {}
 foreach copy $copies {
     set launch {}
     set capture {}
@@ -194,11 +211,16 @@ foreach copy $copies {
     foreach pin [get_pins $copy/*] {
         set port [string range [get_full_name $pin] [string length $copy/] end]
         set direction [get_property $pin direction]
+        foreach net [get_nets -of_objects $pin] { dict set port_nets [string map {\\ {}} [get_full_name $net]] $copy }
         set drivers {}
         set flops {}
         foreach leaf [leaf_pins $pin] {
             set cell [get_cells -of_objects $leaf]
-            if {[get_property $leaf direction] eq "output"} { lappend drivers $cell }
+            if {[get_property $leaf direction] eq "output"} {
+                lappend drivers $cell
+                dict set port_drivers [get_full_name $leaf] $copy
+                if {$port in $clock_ports} { dict set clock_pins $copy $port $leaf }
+            }
             if {![dict exists $register_cells [get_full_name $cell]]} continue
             if {$direction eq "input" && [get_property $leaf direction] eq "output"} { lappend flops $cell }
             if {$direction eq "output" && [get_property $leaf direction] eq "input"} { lappend flops $leaf }
@@ -313,14 +335,37 @@ elapsed "constraints"
 # Parasitics
 # ------------------------------------------------------------------------------
 # Each copy must carry exactly the unannotated drivers of the macro alone,
-# counted inside the copy. The nets of a copy's signal pins run on into the
-# parent, and the timer reads each of them as one lumped capacitance and
-# lists them as partly annotated or not at all, so they are left out.
+# counted inside the copy. The nets of a copy's pins run on into the parent.
+# Read for the copy alone, such a net has no resistor to its driver in the
+# parent and is lumped, so the parent's file gives it again whole. No driver
+# may then be partly annotated, and no parent driver of a port net be listed.
+if {$run eq "parent"} {
+    read_or_fail read_spef $parent_parasitics
+    set channel [open $parent_parasitics]
+    set given {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\*D_NET\s+(\S+)} $line -> name]} { dict set given [string map {\\ {}} $name] 1 }
+    }
+    close $channel
+    set absent [lmap net [dict keys $port_nets] {
+        if {[dict exists $given $net]} continue
+        set net
+    }]
+    if {[llength $absent]} {
+        fail "$parent_parasitics misses [llength $absent] of the port nets, first [lrange $absent 0 4]"
+    }
+}
+
 set annotation $out_dir/annotation.rpt
 report_parasitic_annotation -report_unannotated > $annotation
 set channel [open $annotation]
 set section ""
 set counts {}
+set port_nets_open {}
+set bare_drivers {}
+dict for {name copy} $port_drivers {
+    dict set bare_drivers [string map {\\ {}} $name] $copy
+}
 foreach line [split [read $channel] \n] {
     if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
         set section [expr {$partial eq "" ? "unannotated" : "partial"}]
@@ -333,6 +378,9 @@ foreach line [split [read $channel] \n] {
         if {[string match $copy/* $name]} { set where $copy }
     }
     dict incr counts "$where $section"
+    if {[dict exists $bare_drivers [string map {\\ {}} $name]]} {
+        lappend port_nets_open "$name ($section)"
+    }
 }
 close $channel
 if {$section eq ""} {
@@ -355,6 +403,76 @@ if {$run eq "alone"} {
         if {$found != [dict get $expected unannotated]} {
             fail "$copy has $found unannotated drivers, where the macro alone has [dict get $expected unannotated]"
         }
+    }
+    set partial [tcl::mathop::+ 0 {*}[lmap {key value} $counts {
+        if {[lindex $key end] ne "partial"} continue
+        set value
+    }]]
+    puts "Parasitics of the port nets: [llength $port_nets_open] of [dict size $port_drivers] parent drivers\
+          not whole, $partial partly annotated drivers in all"
+    if {[llength $port_nets_open] || $partial} {
+        fail "port nets without their whole parasitics: $partial partly annotated,\
+              [join [lrange $port_nets_open 0 4] {, }]"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Clock pins
+# ------------------------------------------------------------------------------
+# The integrator brings clk and ctl_clk to the pins of every copy within
+# 20 ps of each other, and the constraints carry those 20 ps in the
+# uncertainty between the clocks. The parent therefore aligns the two pins,
+# by the mean of the early and late arrival. The earlier clock gets the
+# measured skew as source latency, early and late by the cell derates, as a
+# buffer in its tree would. Alone, the pins stay where the constraints'
+# drivers put them.
+set pin_limit 0.5
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+proc pin_skews {} {
+    set skews {}
+    dict for {copy pins} $::clock_pins {
+        set mid {}
+        foreach clock {clk ctl_clk} {
+            set pin [dict get $pins $clock]
+            set early [get_property $pin arrival_min_rise]
+            set late [get_property $pin arrival_max_rise]
+            dict set mid $clock [expr {($early + $late) / 2.0}]
+            dict set skews $copy $clock [list $early $late [expr {($early + $late) / 2.0}]]
+        }
+        dict set skews $copy skew [expr {[dict get $mid clk] - [dict get $mid ctl_clk]}]
+    }
+    return $skews
+}
+
+if {$run eq "parent"} {
+    set skews [pin_skews]
+    set measured [mean [lmap copy $copies { dict get $skews $copy skew }]]
+    set delayed_clock [expr {$measured < 0 ? "clk" : "ctl_clk"}]
+    set latency [expr {abs($measured)}]
+    set scale [expr {([dict get $cell_derate early] + [dict get $cell_derate late]) / 2.0}]
+    set_clock_latency -source -early [expr {$latency * [dict get $cell_derate early] / $scale}] [get_clocks $delayed_clock]
+    set_clock_latency -source -late [expr {$latency * [dict get $cell_derate late] / $scale}] [get_clocks $delayed_clock]
+
+    set skews [pin_skews]
+    puts ""
+    puts [format "Clock pins: %.2f ps between the pins before, %.2f ps of source latency on %s" \
+              $measured $latency $delayed_clock]
+    puts [format "%-10s %9s %9s %9s %9s %9s %9s %9s" Copy "clk min" "clk max" "clk mid" \
+              "ctl min" "ctl max" "ctl mid" "Skew ps"]
+    set missed {}
+    foreach copy $copies {
+        set line [format %-10s $copy]
+        foreach clock {clk ctl_clk} {
+            append line [format " %9.2f %9.2f %9.2f" {*}[dict get $skews $copy $clock]]
+        }
+        set skew [dict get $skews $copy skew]
+        puts "$line [format %+9.2f $skew]"
+        if {abs($skew) > $pin_limit} { lappend missed "$copy [format %+.2f $skew] ps" }
+    }
+    set pin_skew [expr {round(100 * [mean [lmap copy $copies { dict get $skews $copy skew }]]) / 100.0 + 0.0}]
+    if {[llength $missed]} {
+        fail "clock pins more than $pin_limit ps apart after the alignment: [join $missed {, }]"
     }
 }
 
@@ -647,8 +765,6 @@ proc mid_arrival {pins} {
     return $times
 }
 
-proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
-
 proc register_clock_pins {clock prefix} {
     set found {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -723,6 +839,9 @@ if {$run eq "alone"} {
     }
     close $channel
 } else {
+    # Every copy has the netlist, parasitics and clock pins of every other, so
+    # each class must read the same in all of them.
+    set copy_limit 0.01
     set alone {}
     set channel [open $alone_dir/hold_alone.tsv]
     foreach line [lrange [split [string trim [read $channel]] \n] 1 end] {
@@ -738,20 +857,26 @@ if {$run eq "alone"} {
     append header [format " %9s %11s" Parent Difference]
     set lines [list $header [string repeat - [string length $header]]]
     set tightest {}
+    set uneven {}
     foreach class $class_names {
         if {![dict exists $alone $class]} { fail "the macro alone has no figure for class $class" }
         set line [format "%-40s %9.2f" $class [dict get $alone $class]]
         set least inf
+        set most -inf
         foreach copy $copies {
             set record [lindex [dict get $worst $copy $class] 0]
             lassign $record slack start end
             puts $channel [join [list $class $copy [format %.4f $slack] [bare $start] [bare $end]] \t]
             append line [format " %9.2f" $slack]
+            set most [expr {max($most, $slack)}]
             if {$slack < $least} {
                 set least $slack
                 set least_record $record
                 set least_copy $copy
             }
+        }
+        if {$most - $least > $copy_limit} {
+            lappend uneven [format "%s (%.2f to %.2f ps)" $class $least $most]
         }
         set difference [expr {round(100 * ($least - [dict get $alone $class])) / 100.0 + 0.0}]
         append line [format " %9.2f %+11.2f" $least $difference]
@@ -769,13 +894,19 @@ if {$run eq "alone"} {
 
     set channel [open $out_dir/hold_table.txt w]
     set lines [linsert $lines 0 "Hold at FF in ps, worst path of each class" "Macro netlist  $netlist" \
-                   "Parasitics     [join [lsort -unique $spef] {, }]" "Parent         $parent_netlist" ""]
+                   "Parasitics     [join [lsort -unique $spef] {, }], $parent_parasitics" \
+                   "Parent         $parent_netlist" \
+                   [format "Clock pins     clk %+.2f ps from ctl_clk, after %.2f ps of source latency on %s" \
+                        $pin_skew $latency $delayed_clock] ""]
     puts ""
     foreach line $lines {
         puts $line
         puts $channel $line
     }
     close $channel
+    if {[llength $uneven]} {
+        fail "copies differ by more than $copy_limit ps in [join $uneven {, }]"
+    }
 }
 elapsed "reports"
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # parent_netlist.py
-# Writes the generated parent netlist for flat hold timing
+# Parent netlist and its port-net SPEF for flat hold timing
 # ==============================================================================
 
 import argparse
@@ -258,6 +258,165 @@ def read_insertion(path):
 
 
 # ------------------------------------------------------------------------------
+# Port nets of the macro's SPEF
+# ------------------------------------------------------------------------------
+# Only the nets that hold a port are kept. A node is the port, a pin on the
+# net or an inner node of the net. A coupling capacitance goes to ground at
+# the node of its own net, as the timer takes it.
+SCALES = {"PF": 1.0, "FF": 1e-3, "OHM": 1.0, "KOHM": 1e3}
+
+
+class PortNet:
+    def __init__(self, token):
+        self.token = token
+        self.port = None
+        self.pins = {}
+        self.ground = defaultdict(float)
+        self.resistors = []
+
+
+def read_port_nets(path):
+    if not path.is_file():
+        fail(f"no SPEF file {path}")
+    names = {}
+    header = {}
+    nets = {}
+    section = part = ""
+    current = None
+
+    def scale(key):
+        value = header.get(key, [])
+        if len(value) != 2 or value[1].upper() not in SCALES:
+            fail(f"{path} gives no usable {key}")
+        return float(value[0]) * SCALES[value[1].upper()]
+
+    def pin_name(token):
+        head, _, tail = token.rpartition(":")
+        return f"{names.get(head, head)}:{tail}"
+
+    def node(net, token, own_only):
+        head, colon, tail = token.rpartition(":")
+        if not colon:
+            found = ("port", names.get(token, token))
+        elif head == net.token:
+            found = ("node", tail)
+        else:
+            found = ("pin", pin_name(token))
+        own = found[0] == "node" or found == ("port", net.port) or (found[0] == "pin" and found[1] in net.pins)
+        if own_only and not own:
+            fail(f"{path}: net {names.get(net.token, net.token)} names {token}, which is not on it")
+        return found if own else None
+
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words or words[0].startswith("//"):
+                continue
+            key = words[0]
+            if current is not None:
+                if key == "*END":
+                    if current.port is not None:
+                        nets[current.port] = current
+                    current = None
+                elif key in ("*CONN", "*CAP", "*RES"):
+                    part = key
+                elif key == "*P":
+                    if current.port is not None:
+                        fail(f"{path}: net {names.get(current.token, current.token)} holds two ports")
+                    current.port = names.get(words[1], words[1])
+                elif key == "*I":
+                    cell = words[words.index("*D") + 1] if "*D" in words else ""
+                    current.pins[pin_name(words[1])] = (words[2], cell)
+                elif current.port is None:
+                    continue
+                elif part == "*CAP" and len(words) == 3:
+                    current.ground[node(current, words[1], True)] += float(words[2]) * capacitance
+                elif part == "*CAP" and len(words) == 4:
+                    ends = [end for end in (node(current, word, False) for word in words[1:3]) if end]
+                    if not ends:
+                        fail(f"{path}: a coupling of net {names.get(current.token, current.token)} misses it")
+                    current.ground[ends[0]] += float(words[3]) * capacitance
+                elif part == "*RES" and len(words) == 4:
+                    current.resistors.append((node(current, words[1], True), node(current, words[2], True),
+                                              float(words[3]) * resistance))
+                continue
+            if key == "*D_NET":
+                capacitance = scale("*C_UNIT")
+                resistance = scale("*R_UNIT")
+                current = PortNet(words[1])
+                part = ""
+            elif key in ("*DIVIDER", "*DELIMITER", "*BUS_DELIMITER", "*C_UNIT", "*R_UNIT"):
+                header[key] = words[1:]
+            elif key in ("*NAME_MAP", "*PORTS"):
+                section = key
+            elif section == "*NAME_MAP" and len(words) == 2:
+                names[key] = words[1]
+
+    if header.get("*DIVIDER") != ["/"] or header.get("*DELIMITER") != [":"]:
+        fail(f"{path} does not divide names by / and pins by :")
+    if not nets:
+        fail(f"{path} holds no port net")
+    return nets
+
+
+# Each port net is written again for every copy as a net of the parent. The
+# port node becomes the parent's pin on the net (the launch flop's QN, the
+# capture flop's D or the clock pin's driver), and the pins inside take the
+# copy's path. Without this the timer lumps the net, and the wire from the pin
+# to the first cell inside goes untimed.
+def write_parasitics(path, top, sources, copies, parent_pins):
+    lines = [
+        '*SPEF "ieee 1481-1999"',
+        f'*DESIGN "{top}_parent"',
+        '*DATE ""',
+        '*VENDOR ""',
+        '*PROGRAM "flow/parent_netlist.py"',
+        '*VERSION ""',
+        '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"',
+        "*DIVIDER /",
+        "*DELIMITER :",
+        "*BUS_DELIMITER []",
+        "*T_UNIT 1 NS",
+        "*C_UNIT 1 PF",
+        "*R_UNIT 1 OHM",
+        "*L_UNIT 1 HENRY",
+        "",
+        f"// Generated by flow/parent_netlist.py from {', '.join(sorted(set(map(str, sources))))}",
+        f"// Port nets of {top} in {copies} {'copy' if copies == 1 else 'copies'}, joined to the parent's pins",
+        "",
+    ]
+    read = {}
+    for copy in range(copies):
+        source = sources[copy if len(sources) > 1 else 0]
+        if source not in read:
+            read[source] = read_port_nets(source)
+        nets = read[source]
+        pins = parent_pins(copy)
+        missing = sorted(set(pins) - set(nets))
+        if missing:
+            fail(f"{source} has no net for the ports {', '.join(missing[:5])}")
+        for port, (net_name, pin, direction, cell) in sorted(pins.items()):
+            net = nets[port]
+            places = {"port": lambda name: pin,
+                      "node": lambda name: f"{net_name}:{name}",
+                      "pin": lambda name: f"u_copy{copy}/{name}"}
+            lines.append(f"*D_NET {net_name} {sum(net.ground.values()):.9g}")
+            lines.append("*CONN")
+            lines.append(f"*I {pin} {direction} *D {cell}")
+            for inner, (inner_direction, inner_cell) in net.pins.items():
+                lines.append(f"*I u_copy{copy}/{inner} {inner_direction} *D {inner_cell}")
+            lines.append("*CAP")
+            for index, ((kind, name), value) in enumerate(net.ground.items(), 1):
+                lines.append(f"{index} {places[kind](name)} {value:.9g}")
+            lines.append("*RES")
+            for index, ((first_kind, first), (second_kind, second), value) in enumerate(net.resistors, 1):
+                lines.append(f"{index} {places[first_kind](first)} {places[second_kind](second)} {value:.9g}")
+            lines += ["*END", ""]
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines))
+
+
+# ------------------------------------------------------------------------------
 # Verilog
 # ------------------------------------------------------------------------------
 def flop_name(copy, bit, role):
@@ -265,7 +424,8 @@ def flop_name(copy, bit, role):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Parent netlist of macro copies for flat hold timing")
+    parser = argparse.ArgumentParser(
+        description="Parent netlist and port-net SPEF of macro copies for flat hold timing")
     parser.add_argument("--netlist", type=Path, required=True, help="macro netlist")
     parser.add_argument("--top", default="electra_wce", help="macro module")
     parser.add_argument("--ports", type=Path, required=True, help="clock of every port bit, from the macro's timing")
@@ -276,9 +436,14 @@ def main():
     parser.add_argument("--balance", type=Path, help="table of the designed branches")
     parser.add_argument("--correction", type=Path,
                         help="offsets measured on a first parent, taken off each clock's target")
+    parser.add_argument("--spef", type=Path, nargs="+", required=True,
+                        help="macro SPEF, one file for all copies or one for each copy")
+    parser.add_argument("--parasitics", type=Path, required=True, help="SPEF of the port nets in the parent")
     options = parser.parse_args()
     if options.copies < 1:
         fail("at least one copy is needed")
+    if len(options.spef) not in (1, options.copies):
+        fail(f"{len(options.spef)} SPEF files for {options.copies} copies")
 
     # Ports and their clocks
     ports = macro_ports(options.netlist, options.top)
@@ -307,9 +472,10 @@ def main():
     # to the driver's delay plus the macro's mean register arrival from the
     # pin, at the trunk's transition.
     # The pin driver's delay into the macro's clock net is an estimate from the
-    # tables, and one layout's copies came 3.6 ps late against it. A first
-    # parent measures that offset, and the branches of the next are moved by
-    # its mean for each clock.
+    # tables, on the net's whole capacitance and without the wire from the pin
+    # to the first buffer inside, so it can miss by several ps. A first parent
+    # measures that offset, and the branches of the next are moved by its mean
+    # for each clock.
     corrections = {}
     if options.correction:
         measured = defaultdict(list)
@@ -393,6 +559,22 @@ def main():
 
     options.out.parent.mkdir(parents=True, exist_ok=True)
     options.out.write_text("\n".join(lines))
+
+    # Port nets
+    def parent_pins(copy):
+        pins = {}
+        for name, direction, high, low, bits in ports:
+            if name in clocks:
+                pins[name] = (f"copy{copy}_{name}_pin", f"copy{copy}_{name}_driver:Y", "O", clocks[name]["driver"])
+                continue
+            for bit in bits:
+                if direction == "input":
+                    pins[bit] = (f"copy{copy}_{bit}", f"{flop_name(copy, bit, 'launch')}:QN", "O", FLOP)
+                else:
+                    pins[bit] = (f"copy{copy}_{bit}", f"{flop_name(copy, bit, 'capture')}:D", "I", FLOP)
+        return pins
+
+    write_parasitics(options.parasitics, options.top, options.spef, options.copies, parent_pins)
 
     # Designed balance
     report = ["clock\tflops\tleaves\ttrunk_slew\ttarget\tbranch\terror\tchain"]
