@@ -662,7 +662,10 @@ on the routed database of release 1.0, which ``make`` at commit 4b52caa
 rebuilds from the sources of release 1.0. Sections 1 to 8 describe release
 1.0, and where a figure of release 1.1 differs from them this section gives
 it or says that it is not given. Release 1.2 is a new layout of release
-1.1's function, and section 10 gives what changed in it.
+1.1's function, and section 10 gives what changed in it. Release 1.3 is a
+new layout of the same function at two speed grades, and section 11 gives
+what changed in it. The release run of 1.3 from a clean checkout and its
+commit are given in the README.
 
 =======  ===========================================  ========  =============
 Release  Layout                                       Sign-off  ID register
@@ -670,6 +673,7 @@ Release  Layout                                       Sign-off  ID register
 1.0      commit 077350a (views equal to run 9's)      run 10    0x5743_0002
 1.1      ECO on release 1.0, commit fef82cc           run 12    0x5743_0102
 1.2      new layout, commit 09ef579                   run 16    0x5743_0102
+1.3      new layout at 909 ps, commit 1dae255         run 18    0x5743_0102
 =======  ===========================================  ========  =============
 
 Run 12 passed the whole sign-off of the ECO on the layout of commit fef82cc
@@ -1471,3 +1475,297 @@ capture on ``clk``, +7.7 ps.
 
 The comparison of output paths with and without the reference register in
 section 7 was not redone for release 1.2.
+
+
+11. Release 1.3
+===============
+
+11.1 Release and speed grades
+-----------------------------
+
+Release 1.3 has exactly the function of release 1.2 in a new layout, laid
+out for a ``clk`` period of 909 ps and signed off in two speed grades on one
+set of views. The integrator picks the grade by the constraints. The ID
+register still reads 0x5743_0102. Run 18 signed off the layout of commit
+1dae255 with SIGNOFF PASS in both grades, and the release run from a clean
+checkout is recorded in the README.
+
+=============  ===========  ============  ====================================  ================================
+Grade          ``clk``      ``ctl_clk``   Sign-off configuration                Stand-alone constraints
+=============  ===========  ============  ====================================  ================================
+1.1 GHz        909 ps       1,818 ps      ``signoff/electra_wce_1g1.toml``      ``electra_wce_1g1_MODE_CORNER.sdc``
+1.0 GHz        1,000 ps     2,000 ps      ``signoff/electra_wce.toml``          ``electra_wce_MODE_CORNER.sdc``
+=============  ===========  ============  ====================================  ================================
+
+MODE is ``func`` or ``shift`` and CORNER ``slow`` or ``fast``, eight files in
+all. The 1.0 GHz files keep the names of release 1.2. The port budgets are
+the same absolute delays in both grades (section 6.1), and the shift mode
+runs both clocks at 10 ns in both. The functional constraints of the
+repository take the period from ``CLK_PERIOD_PS``. The Liberty views, LEF,
+GDS, netlist and SPEF serve both grades.
+
+11.2 Abstract, pins and cells
+-----------------------------
+
+The abstract of release 1.3 equals release 1.2's byte for byte (SHA-256
+67b082bf...1663, ``make check-abstract`` against the release 1.2 manifest),
+so the outline, the signal and supply pins, the obstructions and the
+orientation and origin rules of sections 2 and 3 hold unchanged, and the
+sixteen-copy check passed on the views of release 1.3. Below M8 the grid
+changed: the four register-file SRAMs have dense M5 and wide M6 straps of
+their own (Specification, section 10.3), which the abstract hides.
+
+The netlist is a new synthesis at 909 ps (37,156 cells, against 36,465).
+The cell area is 6,784 um2 (6,663 um2), of which 1,831 cells are hold
+buffers (1,121), and SLVT is 6.0% of the cells (8.8%).
+
+11.3 Clocks and scan
+--------------------
+
+The ``clk`` pin now drives a buffer placed at the pin, which drives the
+tree's root, so the pin's capacitance is 1.34 fF in the slow view. The mean
+arrival of the ``clk`` registers at SS is 307.4 ps (305.4 ps in release
+1.2), at TT 222.8 ps and at FF 175.4 ps, read with ``make sram-clocks`` on
+the extracted final database. The SRAM clock pins are clocked ahead of the
+registers by an amount set for each instance (Specification, section 11.4),
+and ten clock gates whose branches arrived late were moved up their branch
+(Specification, section 11.5). The mean advance of each kind of SRAM clock
+pin against the register mean is listed below (mid arrival).
+
+===================  ========  ========  ========  ===================
+Kind                 SS (ps)   TT (ps)   FF (ps)   Release 1.2, SS, FF
+===================  ========  ========  ========  ===================
+Register mean        307.4     222.8     175.4     305.4, 174.9
+Phase bank clk       +39.0     +28.2     +22.2     +49.7, +27.9
+Weight SRAM clk      +23.6     +17.0     +13.5     +24.1, +11.2
+Register file wclk   -6.2      -5.9      -5.4      +31.3, +16.2
+Register file rclk   +25.1     +16.0     +10.8     +24.0, +11.2
+===================  ========  ========  ========  ===================
+
+The register files' ``wclk`` is no longer early, because their write setup
+at 909 ps has no room for it, and their write data take hold padding on
+their short branches instead (Specification, section 11.6). The tree of
+``ctl_clk`` ends after that of ``clk`` as in release 1.2 (338.6 against
+315.9 ps at SS in the clock-tree stage). The rule of section 5.1 is
+unchanged.
+
+The scan chains were stitched anew from the new placement. Their lengths
+and polarities equal release 1.2's (chain 0 221 flops, chains 1, 3 and 5
+1,203, chains 2, 4, 6 and 7 1,204, and the odd chains return their pattern
+inverted), but the order of the flops in every chain follows the new
+placement: of each core chain's flops, 1,068 to 1,159 are the same as in
+release 1.2 and at most 35 stand at the same position. Test patterns of
+release 1.2 do not apply and must be generated again from the hand-off
+netlist of release 1.3. The scan shift check shifted a pattern through all
+eight chains of that netlist.
+
+11.4 Timing views
+-----------------
+
+The Liberty views of release 1.3 have the same cell, pins and arcs as those
+of release 1.2. Both were written from the constraints at 909 ps, but their
+arcs do not depend on the period, with the exception of the minimum period,
+which is the period less the worst setup of the session that wrote the
+view. The ``clk`` minimum period of the slow view is 857.2 ps (924.5 ps in
+release 1.2), which ``make check-min-period`` holds to at most 900 ps, and
+that of ``ctl_clk`` 608.6 ps. In the fast view they are 549.5 and 343.0 ps.
+The insertion delay of ``clk`` rose by about 13 ps at SS (earliest 220.2 to
+266.8 ps, latest 301.7 to 348.3 ps over the table's input transitions) and
+by 6 to 11 ps at FF, because of the pin's own buffer. That of ``ctl_clk``
+moved by less than 3 ps. A parent balanced to release 1.2 must balance
+again.
+
+The tables below compare the views of release 1.2 (written
+``release_1.2`` here, the hand-off folder of run 15, whose views equal the
+release 1.2 manifest) with those of release 1.3. They were printed by
+``doc/liberty_changes.py``::
+
+    python3 doc/liberty_changes.py release_1.2/electra_wce_slow.lib \
+        build/handoff/electra_wce_slow.lib
+    python3 doc/liberty_changes.py release_1.2/electra_wce_fast.lib \
+        build/handoff/electra_wce_fast.lib
+
+The slow view changed as follows.
+
+==========  =========================  ====  =====  ==============  =====================================================================================
+Group       Arc                        Arcs  Moved  Largest change  Where
+==========  =========================  ====  =====  ==============  =====================================================================================
+``act_*``   setup                      129   129    -29.26 ps       ``act_data[65]`` from ``clk``, fall_constraint, clock 10 ps, data 318.895 ps
+``act_*``   hold                       129   129    +23.42 ps       ``act_data[65]`` from ``clk``, fall_constraint, clock 0 ps, data 318.895 ps
+``act_*``   clock to output, rise      2     2      -79.19 ps       ``act_ready`` from ``clk`` (sdf_cond 1'b1), cell_rise, input 160 ps, load 92.16 fF
+``act_*``   clock to output, fall      2     2      -63.60 ps       ``act_ready`` from ``clk``, cell_fall, input 160 ps, load 92.16 fF
+``act_*``   output transition, rise    2     2      -167.53 ps      ``act_ready`` from ``clk`` (sdf_cond 1'b1), rise_transition, load 92.16 fF
+``act_*``   output transition, fall    2     2      -128.38 ps      ``act_ready`` from ``clk``, fall_transition, load 92.16 fF
+``act_*``   pin capacitance            130   128    +1.83 fF        ``act_data[25]``, capacitance
+``act_*``   maximum transition         130   128    +3.54 ps        ``act_data[26]``, max_transition
+``wgt_*``   setup                      65    65     -42.51 ps       ``wgt_valid`` from ``clk``, fall_constraint, clock 5 ps, data 0 ps
+``wgt_*``   hold                       65    65     +20.72 ps       ``wgt_valid`` from ``clk``, rise_constraint, clock 0 ps, data 0 ps
+``wgt_*``   clock to output, rise      2     2      +34.02 ps       ``wgt_ready`` from ``clk`` (sdf_cond 1'b1), cell_rise, input 0 ps, load 2.88 fF
+``wgt_*``   clock to output, fall      2     2      +32.28 ps       ``wgt_ready`` from ``clk`` (sdf_cond 1'b1), cell_fall, input 0 ps, load 2.88 fF
+``wgt_*``   output transition, rise    2     2      -9.93 ps        ``wgt_ready`` from ``clk``, rise_transition, load 92.16 fF
+``wgt_*``   output transition, fall    2     2      -11.33 ps       ``wgt_ready`` from ``clk``, fall_transition, load 92.16 fF
+``wgt_*``   pin capacitance            66    60     +0.58 fF        ``wgt_data[50]``, fall_capacitance_range 0
+``wgt_*``   maximum transition         66    48     -0.45 ps        ``wgt_data[50]``, max_transition
+``res_*``   setup                      1     1      -5.16 ps        ``res_ready`` from ``clk``, fall_constraint, clock 10 ps, data 318.279 ps
+``res_*``   hold                       1     1      -1.95 ps        ``res_ready`` from ``clk``, rise_constraint, clock 160 ps, data 0 ps
+``res_*``   clock to output, rise      130   130    -71.87 ps       ``res_data[41]`` from ``clk`` (sdf_cond 1'b1), cell_rise, input 160 ps, load 46.08 fF
+``res_*``   clock to output, fall      130   130    -77.45 ps       ``res_data[41]`` from ``clk`` (sdf_cond 1'b1), cell_fall, input 160 ps, load 5.76 fF
+``res_*``   output transition, rise    130   130    -77.93 ps       ``res_data[9]`` from ``clk``, rise_transition, load 92.16 fF
+``res_*``   output transition, fall    130   130    -48.87 ps       ``res_data[9]`` from ``clk``, fall_transition, load 92.16 fF
+``res_*``   pin capacitance            66    63     +1.43 fF        ``res_data[12]``, capacitance
+``res_*``   maximum transition         66    1      -0.02 ps        ``res_ready``, max_transition
+``axi_*``   setup                      57    57     +21.52 ps       ``axi_wdata[24]`` from ``ctl_clk``, fall_constraint, clock 0 ps, data 0 ps
+``axi_*``   hold                       57    57     -25.67 ps       ``axi_awvalid`` from ``ctl_clk``, fall_constraint, clock 40 ps, data 10 ps
+``axi_*``   clock to output, rise      82    82     +65.79 ps       ``axi_rdata[20]`` from ``ctl_clk``, cell_rise, input 0 ps, load 92.16 fF
+``axi_*``   clock to output, fall      82    82     +67.32 ps       ``axi_rdata[9]`` from ``ctl_clk``, cell_fall, input 319.847 ps, load 2.88 fF
+``axi_*``   output transition, rise    82    82     +83.00 ps       ``axi_rdata[19]`` from ``ctl_clk``, rise_transition, load 92.16 fF
+``axi_*``   output transition, fall    82    82     +54.41 ps       ``axi_rdata[19]`` from ``ctl_clk``, fall_transition, load 92.16 fF
+``axi_*``   pin capacitance            98    94     -1.49 fF        ``axi_rdata[17]``, fall_capacitance
+``axi_*``   maximum transition         98    45     -0.48 ps        ``axi_wstrb[3]``, max_transition
+``scan_*``  setup                      8     8      +33.39 ps       ``scan_in[0]`` from ``ctl_clk``, rise_constraint, clock 80 ps, data 319.686 ps
+``scan_*``  hold                       8     8      -32.07 ps       ``scan_in[0]`` from ``ctl_clk``, rise_constraint, clock 5 ps, data 319.686 ps
+``scan_*``  clock to output, rise      16    16     -57.69 ps       ``scan_out[3]`` from ``clk``, cell_rise, input 160 ps, load 92.16 fF
+``scan_*``  clock to output, fall      16    16     +49.61 ps       ``scan_out[7]`` from ``clk`` (sdf_cond 1'b1), cell_fall, input 0 ps, load 5.76 fF
+``scan_*``  output transition, rise    16    16     -230.40 ps      ``scan_out[7]`` from ``clk``, rise_transition, load 92.16 fF
+``scan_*``  output transition, fall    16    16     -160.52 ps      ``scan_out[7]`` from ``clk``, fall_transition, load 92.16 fF
+``scan_*``  pin capacitance            17    17     +3.44 fF        ``scan_en``, fall_capacitance
+``scan_*``  maximum transition         17    9      -2.71 ps        ``scan_en``, max_transition
+resets      setup                      2     2      +21.13 ps       ``ctl_rst_n`` from ``ctl_clk``, fall_constraint, clock 40 ps, data 319.399 ps
+resets      hold                       2     2      -4.18 ps        ``rst_n`` from ``clk``, fall_constraint, clock 160 ps, data 0 ps
+resets      pin capacitance            2     2      -0.21 fF        ``rst_n``, fall_capacitance
+resets      maximum transition         2     2      +0.32 ps        ``rst_n``, max_transition
+others      pin capacitance            2     2      +0.07 fF        ``ctl_clk``, rise_capacitance
+others      maximum transition         2     2      -0.03 ps        ``ctl_clk``, max_transition
+others      insertion delay, earliest  2     2      +13.32 ps       ``clk``, cell_rise, input 10 ps
+others      insertion delay, latest    2     2      +13.04 ps       ``clk``, cell_fall, input 319.672 ps
+others      minimum period             2     2      -95.34 ps       ``ctl_clk``, fall_constraint
+others      minimum pulse width        2     2      +3.76 ps        ``clk``, fall_constraint, clock 319.672 ps
+==========  =========================  ====  =====  ==============  =====================================================================================
+
+The fast view changed as follows.
+
+==========  =========================  ====  =====  ==============  ===================================================================================
+Group       Arc                        Arcs  Moved  Largest change  Where
+==========  =========================  ====  =====  ==============  ===================================================================================
+``act_*``   setup                      129   129    -15.54 ps       ``act_data[65]`` from ``clk``, rise_constraint, clock 160 ps, data 318.842 ps
+``act_*``   hold                       129   129    +10.75 ps       ``act_data[65]`` from ``clk``, rise_constraint, clock 160 ps, data 318.842 ps
+``act_*``   clock to output, rise      2     2      -38.23 ps       ``act_ready`` from ``clk`` (sdf_cond 1'b1), cell_rise, input 0 ps, load 92.16 fF
+``act_*``   clock to output, fall      2     2      -34.98 ps       ``act_ready`` from ``clk`` (sdf_cond 1'b1), cell_fall, input 0 ps, load 92.16 fF
+``act_*``   output transition, rise    2     2      -87.11 ps       ``act_ready`` from ``clk``, rise_transition, load 92.16 fF
+``act_*``   output transition, fall    2     2      -79.06 ps       ``act_ready`` from ``clk`` (sdf_cond 1'b1), fall_transition, load 92.16 fF
+``act_*``   pin capacitance            130   128    +1.83 fF        ``act_data[25]``, fall_capacitance_range 0
+``act_*``   maximum transition         130   128    +3.62 ps        ``act_data[26]``, max_transition
+``wgt_*``   setup                      65    65     -22.65 ps       ``wgt_valid`` from ``clk``, fall_constraint, clock 160 ps, data 0 ps
+``wgt_*``   hold                       65    65     +14.82 ps       ``wgt_valid`` from ``clk``, rise_constraint, clock 160 ps, data 0 ps
+``wgt_*``   clock to output, rise      2     2      +16.37 ps       ``wgt_ready`` from ``clk`` (sdf_cond 1'b1), cell_rise, input 160 ps, load 2.88 fF
+``wgt_*``   clock to output, fall      2     2      +16.55 ps       ``wgt_ready`` from ``clk`` (sdf_cond 1'b1), cell_fall, input 160 ps, load 2.88 fF
+``wgt_*``   output transition, rise    2     2      -10.97 ps       ``wgt_ready`` from ``clk``, rise_transition, load 92.16 fF
+``wgt_*``   output transition, fall    2     2      -11.93 ps       ``wgt_ready`` from ``clk``, fall_transition, load 92.16 fF
+``wgt_*``   pin capacitance            66    61     +0.58 fF        ``wgt_data[50]``, rise_capacitance
+``wgt_*``   maximum transition         66    48     -0.47 ps        ``wgt_data[50]``, max_transition
+``res_*``   setup                      1     1      -4.43 ps        ``res_ready`` from ``clk``, fall_constraint, clock 160 ps, data 40 ps
+``res_*``   hold                       1     1      +2.72 ps        ``res_ready`` from ``clk``, fall_constraint, clock 160 ps, data 20 ps
+``res_*``   clock to output, rise      130   130    -34.75 ps       ``res_data[41]`` from ``clk`` (sdf_cond 1'b1), cell_rise, input 0 ps, load 5.76 fF
+``res_*``   clock to output, fall      130   130    -33.42 ps       ``res_data[41]`` from ``clk`` (sdf_cond 1'b1), cell_fall, input 0 ps, load 46.08 fF
+``res_*``   output transition, rise    130   130    -27.75 ps       ``res_data[56]`` from ``clk``, rise_transition, load 92.16 fF
+``res_*``   output transition, fall    130   130    -30.32 ps       ``res_data[56]`` from ``clk``, fall_transition, load 92.16 fF
+``res_*``   pin capacitance            66    63     +1.43 fF        ``res_data[12]``, capacitance
+``res_*``   maximum transition         66    1      -0.02 ps        ``res_ready``, max_transition
+``axi_*``   setup                      57    57     +11.00 ps       ``axi_wdata[24]`` from ``ctl_clk``, fall_constraint, clock 160 ps, data 0 ps
+``axi_*``   hold                       57    57     -12.84 ps       ``axi_awvalid`` from ``ctl_clk``, fall_constraint, clock 10 ps, data 0 ps
+``axi_*``   clock to output, rise      82    82     +34.26 ps       ``axi_rdata[9]`` from ``ctl_clk``, cell_rise, input 20 ps, load 5.76 fF
+``axi_*``   clock to output, fall      82    82     +33.18 ps       ``axi_rdata[9]`` from ``ctl_clk``, cell_fall, input 0 ps, load 46.08 fF
+``axi_*``   output transition, rise    82    82     +25.35 ps       ``axi_rdata[19]`` from ``ctl_clk``, rise_transition, load 92.16 fF
+``axi_*``   output transition, fall    82    82     -22.94 ps       ``axi_rdata[17]`` from ``ctl_clk`` (sdf_cond 1'b1), fall_transition, load 92.16 fF
+``axi_*``   pin capacitance            98    94     -1.49 fF        ``axi_rdata[17]``, fall_capacitance
+``axi_*``   maximum transition         98    46     -0.51 ps        ``axi_wstrb[3]``, max_transition
+``scan_*``  setup                      8     8      +13.94 ps       ``scan_in[0]`` from ``ctl_clk``, rise_constraint, clock 319.828 ps, data 319.638 ps
+``scan_*``  hold                       8     8      -12.88 ps       ``scan_in[0]`` from ``ctl_clk``, rise_constraint, clock 40 ps, data 319.638 ps
+``scan_*``  clock to output, rise      16    16     -19.40 ps       ``scan_out[5]`` from ``clk``, cell_rise, input 20 ps, load 92.16 fF
+``scan_*``  clock to output, fall      16    16     +26.90 ps       ``scan_out[7]`` from ``clk`` (sdf_cond 1'b1), cell_fall, input 160 ps, load 5.76 fF
+``scan_*``  output transition, rise    16    16     -88.41 ps       ``scan_out[7]`` from ``clk``, rise_transition, load 92.16 fF
+``scan_*``  output transition, fall    16    16     -72.86 ps       ``scan_out[7]`` from ``clk``, fall_transition, load 92.16 fF
+``scan_*``  pin capacitance            17    17     +3.51 fF        ``scan_en``, fall_capacitance
+``scan_*``  maximum transition         17    8      -2.85 ps        ``scan_en``, max_transition
+resets      setup                      2     2      -13.93 ps       ``rst_n`` from ``clk``, rise_constraint, clock 160 ps, data 160 ps
+resets      hold                       2     2      -2.71 ps        ``rst_n`` from ``clk``, fall_constraint, clock 5 ps, data 0 ps
+resets      pin capacitance            2     2      -0.25 fF        ``rst_n``, fall_capacitance
+resets      maximum transition         2     2      +0.37 ps        ``rst_n``, max_transition
+others      pin capacitance            2     2      +0.07 fF        ``ctl_clk``, fall_capacitance_range 0
+others      maximum transition         2     2      -0.03 ps        ``ctl_clk``, max_transition
+others      insertion delay, earliest  2     2      +10.51 ps       ``clk``, cell_fall, input 160 ps
+others      insertion delay, latest    2     2      +5.80 ps        ``clk``, cell_fall, input 160 ps
+others      minimum period             2     2      -41.44 ps       ``ctl_clk``, fall_constraint
+others      minimum pulse width        2     2      +14.96 ps       ``clk``, fall_constraint, clock 160 ps
+==========  =========================  ====  =====  ==============  ===================================================================================
+
+The input hold arcs rose by up to 23.4 ps on ``act_*`` and 20.7 ps on
+``wgt_*`` at SS, so a parent holds its inputs longer than for release 1.2,
+and the clock to output of ``res_data`` and ``act_ready`` fell by up to
+79 ps at SS while that of ``axi_rdata`` rose by up to 67 ps.
+
+11.5 Power and static drop
+--------------------------
+
+Each grade's workload runs at its own clock. The power and the static drop
+of run 18 are listed below, with the SRAMs from their typical-only views and
+the specification's per-macro figures (3, 5 and 4 mW), so all are
+estimates.
+
+============================  ==============  ==============  ==============
+Figure                        1.0 GHz         1.1 GHz         Release 1.2
+============================  ==============  ==============  ==============
+Power on the workload, TT     99.34 mW        105.27 mW       98.91 mW
+Static drop, ``VDD``          5.90 mV         6.28 mV         12.6 mV
+Static drop, ``VSS``          4.98 mV         5.32 mV         11.3 mV
+Left to the parent, ``VDD``   13.0 mV         12.6 mV         6.3 mV
+Left to the parent, ``VSS``   13.9 mV         13.6 mV         7.6 mV
+============================  ==============  ==============  ==============
+
+The share left to the parent is what remains of the specification's 18.9 mV
+(3% of 0.63 V) per rail, and section 4.2's table holds for release 1.3 with
+these figures. The worst drop no longer lies at the register-file SRAMs but
+at standard cells near the west edge. With the per-SRAM figures scaled by
+1.1 for the faster clock, the 1.1 GHz grade would draw about 109.1 mW, and
+its drop would rise by at most 3.6%, to about 6.5 mV on ``VDD``. That
+estimate was not run. Sixteen copies draw about 1.68 W at 1.1 GHz.
+
+11.6 Stand-alone constraints
+----------------------------
+
+``make handoff`` writes the eight files of section 11.1, each with the port
+delays resolved at its corner (section 7). The hand-off constraint check
+read every file back on the netlist, SPEF and Liberty of its corner in run
+18, found no warning, unmatched object or unconstrained port (379 ports with
+a min and a max delay in each file), and refused both broken copies. The
+files of the two grades differ only in the periods of ``clk`` and
+``ctl_clk`` and in the comment that names the period, because the budgets
+are absolute and the arrivals are those of the same layout.
+
+11.7 Hold of copies in a parent
+-------------------------------
+
+``make parent-hold`` times the macro alone and as one, two and sixteen
+copies in a generated parent at FF in the functional mode, each copy with
+the sign-off's FF parasitics, its clock pins driven through a parent tree
+balanced to the mean register arrival with the constraints' driver, the two
+clock pins aligned, and a parent flop on every signal pin at its 0 ps
+minimum budget. In run 18 every path inside a copy read as alone. The
+crossings between ``clk`` and ``ctl_clk`` read up to 3.8 ps tighter with
+sixteen copies, the input ports 16.4 ps looser and the output ports 37.5 ps
+tighter, at +3.87 ps (run 18 record, section 4). The output ports lose the
+reconvergence credit of the reference register and pay the parent flop's
+own hold time, which the 0 ps minimum output delay does not cover, so a
+parent must allow for its capture flops' hold time on the macro's outputs.
+
+11.8 What did not change
+------------------------
+
+The items below are the same in release 1.3 as in release 1.2:
+
+- the function, every port and protocol, and every register, ID included
+- the abstract, byte for byte, and with it the outline, the pins, the supply
+  pins, the obstructions and the orientation and origin rules
+- the port budgets, the uncertainties, the 20 ps pin-skew rule of section
+  5.1 and the reset rules of section 5.2
+- the chain count, the chain ports, the chain lengths and their polarities

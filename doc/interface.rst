@@ -71,8 +71,10 @@ Inputs are timed as driven by ``BUFx4_ASAP7_75t_R``, and every output drives a
 3. Clocks and modes
 ===================
 
-``clk`` has a 1.0 ns period and ``ctl_clk`` a 2.0 ns period in functional mode
-(``scan_en`` = 0). Every rising edge of ``ctl_clk`` falls on a rising edge of
+``clk`` has a 909 ps period in the 1.1 GHz speed grade and a 1.0 ns period
+in the 1.0 GHz grade, and ``ctl_clk`` twice that, in functional mode
+(``scan_en`` = 0). Every figure of this specification counted in cycles is
+the same in both grades. Every rising edge of ``ctl_clk`` falls on a rising edge of
 ``clk``. In scan shift (``scan_en`` = 1) both clocks run at 100 MHz. Both
 resets are active low and synchronous to their own clock. The registers
 below are in the ``ctl_clk`` domain and the three streams in the ``clk``

@@ -12,11 +12,13 @@ decomposition at stride 2, and every output is bit-exact against direct
 convolution. The detection NPU carries sixteen engines, each owning one pair
 of output channels, and broadcasts one activation stream to all of them.
 
-The engine is one flat hard macro in ASAP7, designed for 1.0 GHz at the slow
-corner (SS, 0.63 V, 100 C). Ports, registers and protocols are given in the
-Electra-WCE Interface Specification. This specification describes release
-1.1, which adds a programmable upper clamp on the results to release 1.0.
-The changes are listed in section 15.
+The engine is one flat hard macro in ASAP7, laid out for 1.1 GHz at the slow
+corner (SS, 0.63 V, 100 C) and signed off in two speed grades, 1.1 GHz and
+1.0 GHz, on the same layout and views. Ports, registers and protocols are
+given in the Electra-WCE Interface Specification. This specification
+describes release 1.3. The function is that of release 1.1, which added a
+programmable upper clamp on the results to release 1.0. The changes are
+listed in section 15.
 
 A layer is computed band row by band row. A band row is two output rows. For
 each band row the input channels are taken in turn, and for each input channel
@@ -518,8 +520,10 @@ The names below are fixed, because the sign-off limits use them.
 =============  =================  =========================================================
 Name           Kind               Definition
 =============  =================  =========================================================
-``clk``        clock              Core clock, 1.0 ns in ``func``, 10 ns in ``shift``.
-``ctl_clk``    clock              Control clock, 2.0 ns in ``func``, 10 ns in ``shift``.
+``clk``        clock              Core clock, 909 ps (1.1 GHz grade) or 1.0 ns (1.0 GHz
+                                  grade) in ``func``, 10 ns in ``shift``.
+``ctl_clk``    clock              Control clock, twice the ``clk`` period in ``func``, 10 ns
+                                  in ``shift``.
                                   It is ``clk`` divided by 2 in the NPU's clock controller,
                                   with its rising edges on rising edges of ``clk``.
 ``rst_n``      reset, active low  Core domain, synchronous to ``clk``.
@@ -530,7 +534,7 @@ Name           Kind               Definition
 
 Both clocks are created on their ports and timed together. Paths between them
 are synchronous and fully timed, and no synchronizer is used. Setup between
-the clocks has one core period (1.0 ns) in either direction. A command crosses
+the clocks has one core period in either direction. A command crosses
 from the control domain as a toggle that flips once per accepted command, and
 the core acts once per change it sees. A command written on ``ctl_clk`` lasts
 two core cycles, and the toggle makes it start exactly one action. Core
@@ -693,8 +697,11 @@ M6 straps. A gap between the second and third banks is the fallback.
 
 The power grid uses M1 and M2 rails, M5 to M7 straps and an M8 and M9 mesh
 at a pitch of 10.8 um, with the supply pins of the macro on M9. The M5 straps
-also connect the M4 supply pins of the SRAMs. Signal routing uses M1 to M7
-only.
+also connect the M4 supply pins of the SRAMs. The four register-file SRAMs,
+which draw the most current per area, have a grid of their own over the
+macro and its halo, with M5 straps every 1.08 um and 0.576 um M6 straps
+every 2.16 um joined to the core M7 straps, in place of the core M5 and M6
+straps there. Signal routing uses M1 to M7 only.
 
 The static IR drop must stay within 3% of 0.63 V (18.9 mV) per rail. For the
 analysis each fakeram_256x64 is taken at 3 mW, each fakeram_256x128 at 5 mW
@@ -753,25 +760,27 @@ section 12.
 ----------
 
 The port budgets are the specification's, against the mean clock arrival at
-the port registers. The time left inside the macro is derived below as the
-period less the external delay, the setup uncertainty and, for inputs, about
-20 ps of register setup (SS, LVT). It is an estimate, and it is further
-reduced by the 5% derate and by the skew of the port register against the
-mean.
+the port registers, and they are the same absolute delays in both speed
+grades. The time left inside the macro is derived below as the period less
+the external delay, the setup uncertainty and, for inputs, about 20 ps of
+register setup (SS, LVT), at 1.0 GHz and at 1.1 GHz. It is an estimate, and
+it is further reduced by the 5% derate and by the skew of the port register
+against the mean.
 
-=================  =========  ======  ============  =============  ==============
-Interface          Clock      Period  In / out      Left, input    Left, output
-=================  =========  ======  ============  =============  ==============
-Activation         clk        1000    650 / 650     about 300      320
-Weight             clk        1000    450 / 450     about 500      520
-Result             clk        1000    500 / 500     about 450      470
-AXI4-Lite          ctl_clk    2000    900 / 900     about 1,050    1,070
-``rst_n``          clk        1000    500           about 450
-``ctl_rst_n``      ctl_clk    2000    1,000         about 950
-=================  =========  ======  ============  =============  ==============
+=================  =========  ============  ===============  ===============  ===============  ===============
+Interface          Clock      In / out      Input, 1.0 GHz   Output, 1.0 GHz  Input, 1.1 GHz   Output, 1.1 GHz
+=================  =========  ============  ===============  ===============  ===============  ===============
+Activation         clk        650 / 650     about 300        320              about 209        229
+Weight             clk        450 / 450     about 500        520              about 409        429
+Result             clk        500 / 500     about 450        470              about 359        379
+AXI4-Lite          ctl_clk    900 / 900     about 1,050      1,070            about 868        888
+``rst_n``          clk        500           about 450                         about 359
+``ctl_rst_n``      ctl_clk    1,000         about 950                         about 768
+=================  =========  ============  ===============  ===============  ===============  ===============
 
 All values are in ps. Scan pins and every other port get half a period of
-their clock. The activation input leaves about 300 ps for the wire and buffers
+their clock at 1.0 GHz, which is more than half of the 1.1 GHz period. The
+activation input leaves about 209 ps at 1.1 GHz for the wire and buffers
 from the west pins to the first register, so that register is placed within
 30 um of the pins. The 450 ps of ``res_ready`` must reach every copy of
 ``res_ready_q``.
@@ -781,9 +790,9 @@ from the west pins to the first register, so that register is placed within
 
 The advance enable has one cycle from its source registers through the AND,
 its buffer trees and the clock gates' enable pins, and that cycle is fixed.
-At SS this is 1000 ps less 30 ps uncertainty, about 70 ps clock-to-output of
-the source copy and about 50 ps of enable setup at the gate, which leaves
-about 850 ps. The gate is clocked ahead of its gated
+At SS and 1.0 GHz this is 1000 ps less 30 ps uncertainty, about 70 ps
+clock-to-output of the source copy and about 50 ps of enable setup at the
+gate, which leaves about 850 ps, and 91 ps less at 1.1 GHz. The gate is clocked ahead of its gated
 registers by the insertion delay of its own sub-tree, and that delay and the
 5% derate also come out of the 850 ps. The SRAM enables take the same path
 with 55 ps of setup (50 ps in the typical view, plus 10%).
@@ -791,8 +800,11 @@ with 55 ps of setup (50 ps in the typical view, plus 10%).
 An SRAM read returns data 218 ps after the clock edge in the typical view,
 240 ps with the added derate, which leaves about 710 ps to the next register.
 The multiplier stage has about 880 ps after clock-to-output, setup and
-uncertainty for the estimated 770 ps multiplier. All figures in this section
-are estimates until the placed timing run reports them.
+uncertainty for the estimated 770 ps multiplier at 1.0 GHz. All figures in
+this paragraph are estimates. On the layout of release 1.3 (run 18) the
+advance enable into the SRAM enables has +340.7 ps of setup at SS at 909 ps
+in the sign-off constraints and into the clock-gate enables +271.9 ps, and
++431.7 and +362.9 ps at 1.0 GHz. The run 18 record lists every class.
 
 11.4 SRAM clock schedule
 ------------------------
@@ -809,51 +821,82 @@ The advance is set for each instance once the tree is built. The tree
 builder gives each SRAM clock pin a leaf buffer of its own, and that leaf is
 fed from higher up its own branch, half a level at a time (first through a
 delay buffer beside the leaf, then directly). A step is kept while the
-setup of the macro's inputs at SS stays at or above 95 ps, and the steps end
-once their hold at FF without buffers reaches 8 ps. Both figures are read on
-the placement estimate before any repair. The 95 ps floor keeps the SRAM
-derate study, which reads the macros' setup about 35 ps tighter than the
-constraints, above release 1.1's tightest SRAM class (+43.6 ps). Because the
-tap is taken as low in the branch as the hold allows, the common clock path
-that a separate branch loses under the 5% derate stays small, and the hold
-that decides each step is read with that loss included. The register
-files' ``wclk`` and ``rclk`` are set apart. Writes are bounded by the setup
-floor, and reads, whose setup exceeds 500 ps, only by the hold target. Only
-the macro clock pins move. The flops and the clock gate of each phase-bank
-wrapper's read hold register (``hold_q``, ``holding_q``, ``returned_q``,
-``u_hold_gate``) stay on the register tree, because taken early with the
-macro they would lose hold into the input window and setup at the gate's
-enable.
+setup of the macro's inputs at SS stays at or above the reserve, and the
+steps end once their hold at FF without buffers reaches 8 ps and the setup
+of the paths from the read data is at or above the reserve. Both are read
+on the placement estimate before any repair, with the SRAMs' setup side
+timed as the SRAM derate study times it (late delay 1.5026 and setup check
+1.7076 times the typical view). The reserve is the layout's setup target of
+25 ps at 909 ps. Because the tap is taken as low in the branch as the hold
+and the read allow, the common clock path that a separate branch loses
+under the 5% derate stays small. The register files' ``wclk`` and ``rclk``
+are set apart. Writes are bounded by the reserve, and reads, whose setup
+exceeds 400 ps, only by the hold target. Only the macro clock pins move. The
+flops and the clock gate of each phase-bank wrapper's read hold register
+(``hold_q``, ``holding_q``, ``returned_q``, ``u_hold_gate``) stay on the
+register tree, because taken early with the macro they would lose hold into
+the input window and setup at the gate's enable.
 
-The steps taken in release 1.2 are listed below, from the clock-tree stage of
-run 15. A step of n+d feeds the leaf from n levels higher through a delay
-buffer.
+The steps taken in release 1.3 are listed below, from the clock-tree stage of
+run 18. A step of n+d feeds the leaf from n levels higher through a delay
+buffer. Read setup is that of the paths from the macro's read data.
 
-================================================  ======  ========  ========  ===========  ===========
-Clock pin                                         Step    Advance   Advance   Input hold   Input setup
-\                                                         FF (ps)   SS (ps)   FF (ps)      SS (ps)
-================================================  ======  ========  ========  ===========  ===========
-``g_bank[0]`` phase bank ``clk``                  2+d     23.9      42.4      -13.7, 10.2  279.5, 246.9
-``g_bank[1]`` phase bank ``clk``                  2+d     29.0      49.0      -18.4, 10.7  319.0, 280.1
-``g_bank[2]`` phase bank ``clk``                  2+d     36.8      68.1      -18.7, 18.1  349.3, 277.3
-``g_bank[3]`` phase bank ``clk``                  1       30.6      50.6      -17.4, 14.0  393.6, 350.6
-Slice 0 weight SRAM ``clk``                       none    0         0         11.3         437.9
-Slice 1 weight SRAM ``clk``                       2       30.1      51.1      -22.8, 8.1   561.2, 515.9
-Slice 0 row 0 register file ``wclk``              1       14.7      27.2      -6.6, 8.1    127.3, 103.4
-Slice 0 row 0 register file ``rclk``              1       16.5      29.3      6.7, 23.1    526.4, 500.3
-Slice 0 row 1 register file ``wclk``              2+d     38.9      58.9      -18.1, 22.5  148.4, 95.5
-Slice 0 row 1 register file ``rclk``              1       17.8      28.3      -2.1, 15.7   537.2, 512.0
-Slice 1 row 0 register file ``wclk``              none    0         0         -5.3         83.3
-Slice 1 row 0 register file ``rclk``              none    0         0         8.1          554.7
-Slice 1 row 1 register file ``wclk``              1+d     12.5      20.5      -15.8, -2.7  116.1, 96.7
-Slice 1 row 1 register file ``rclk``              1+d     10.8      18.6      -1.5, 9.5    565.8, 548.6
-================================================  ======  ========  ========  ===========  ===========
+================================================  ======  ========  ========  =============  =============  =============
+Clock pin                                         Step    Advance   Advance   Input hold     Input setup    Read setup
+\                                                         FF (ps)   SS (ps)   FF (ps)        SS (ps)        SS (ps)
+================================================  ======  ========  ========  =============  =============  =============
+``g_bank[0]`` phase bank ``clk``                  1       13.8      22.9      -5.0, 8.9      194.8, 174.3   328.3, 351.2
+``g_bank[1]`` phase bank ``clk``                  1       25.9      47.6      -7.8, 18.0     220.5, 178.2   334.8, 382.4
+``g_bank[2]`` phase bank ``clk``                  2+d     30.0      51.4      -16.5, 13.6    256.5, 195.7   388.6, 439.9
+``g_bank[3]`` phase bank ``clk``                  2+d     34.5      62.4      -15.0, 19.5    240.3, 187.7   366.1, 428.5
+Slice 0 weight SRAM ``clk``                       1+d     14.1      19.8      11.6, 25.7     316.2, 299.1   13.6, 33.4
+Slice 1 weight SRAM ``clk``                       2+d     33.1      57.0      -23.4, 9.7     426.8, 365.3   -1.3, 55.7
+Slice 0 row 0 register file ``wclk``              1+d     1.5       1.9       -10.8, -9.3    29.3, 27.7
+Slice 0 row 0 register file ``rclk``              none    0         0         14.2           412.4          459.2
+Slice 0 row 1 register file ``wclk``              none    0         0         -25.7          34.1
+Slice 0 row 1 register file ``rclk``              1       15.0      25.2      5.4, 20.4      422.7, 400.2   455.4, 480.6
+Slice 1 row 0 register file ``wclk``              none    0         0         -23.6          43.2
+Slice 1 row 0 register file ``rclk``              2+d     25.4      45.1      -11.0, 14.4    426.5, 389.0   436.3, 481.3
+Slice 1 row 1 register file ``wclk``              1+d     3.2       4.2       -35.7, -32.6   31.0, 27.3
+Slice 1 row 1 register file ``rclk``              2       45.7      82.1      -23.9, 21.8    444.9, 373.8   427.0, 509.1
+================================================  ======  ========  ========  =============  =============  =============
 
 The hold and setup columns give the worst input of each clock pin before
-and after its steps. Two register-file write ports stay short of the hold
-target, one because its setup was already under the floor. Their remaining
-misses are met by hold buffers after routing. The arrivals by kind on the
-final database are given in the Electra-WCE Integration Notes, section 10.
+and after its steps. The register files' write ports stay short of the hold
+target, because their setup is at the reserve, and their write data take
+the hold padding of section 11.6.
+
+11.5 Clock-gate branches
+------------------------
+
+The tree builder balances a clock gate's branch against the free branches
+only coarsely. A gate whose registers arrive more than 25 ps after the mean
+of the ``clk`` registers at SS is moved up its own branch once the tree is
+built, half a level at a time, until its branch is within the 25 ps. Only
+the gate's clock pin moves, and the phase banks' read hold gates stay in
+place (section 11.4). On a layout of run 17 the active weight registers of
+slice 1's multiplier array arrived 29 ps after the shadow registers that
+load them, and their hold took 336 buffers. In run 18 ten gates moved, by
+one or two half-levels, the multiplier arrays' active and shadow gates and
+those of the inverse transform, the scatter's first queue and two
+input-window rows among them.
+
+The root buffer of ``clk`` is driven from the pin by a buffer placed at the
+pin, so that the pin's capacitance is that of one buffer input (1.34 fF in
+the slow view) wherever the tree builder puts the root.
+
+11.6 Hold padding on short branches
+-----------------------------------
+
+Most SRAM data inputs need delay on their shortest path for the view's
+50 ps of hold. Padding the net at the pin also delays the longest path into
+it, and on the register-file write data that put two buffers (about 52 ps at
+SS) behind the accumulator's adder. Before routing, each SRAM input that
+misses hold at FF on the placement estimate therefore gets its delay at the
+last pin of its shortest path whose setup slack pays for it (the reserve
+plus 2.2 times the padding at FF), such as an adder's operand input, which
+the carry path does not pass. In run 18 this placed 477 buffers at 263 pins.
+The hold stage after routing pads what remains at the pins.
 
 12. Clock pin skew
 ==================
@@ -926,4 +969,11 @@ Release  Changes
          pins, outline and abstract. The SRAM clock pins are clocked early
          (section 11.4), hold is repaired on the extracted routes only, and the
          scan chains are stitched anew (section 10.3).
+1.3      The function of 1.1 in a new layout at the same pins, outline and
+         abstract, signed off at 1.1 GHz and 1.0 GHz (sections 8 and 11.2). The
+         layout stages time the SRAMs' setup as the derate study does, the SRAM
+         taps also serve the read data, late clock-gate branches are moved up
+         (section 11.5), SRAM inputs get hold padding on their short branches
+         (section 11.6), the ``clk`` pin has a buffer of its own, and the
+         register files have a denser grid (section 10.3).
 =======  ===========================================================================

@@ -80,8 +80,8 @@ register-file addresses 65, multiplier arrays 54, and 102 others. SLVT was
 ========
 
 Each fix below was judged on a full layout by the grade's slack check and
-the SRAM derate study, in steps T1 to T5 on uncommitted trees. The final
-flow is that of commit 7ff69d9, and its layout is signed off in run 18.
+the SRAM derate study, in steps T1 to T6 on uncommitted trees. The final
+flow is that of commit 1dae255, and its layout is signed off in run 18.
 
 1. Hold padding on short branches (``flow/hold_branches.tcl``). An SRAM
    input that misses hold at FF on the placement estimate gets its delay at
@@ -113,6 +113,13 @@ flow is that of commit 7ff69d9, and its layout is signed off in run 18.
    register that the port budgets refer to had been picked without
    parasitics. The re-read was not tried on that layout.
 6. Register-file grid (``flow/pdn.tcl``). Section 5.
+7. Clock input buffer (``flow/cts.tcl``). On T5's layout the tree builder
+   had put the root buffer of ``clk`` 82 um from the pin, and the slow
+   view's ``clk`` pin capacitance was 12.8 fF against 1.4 fF in release 1.2.
+   Moving the root to the pin unbalanced the tree below it: the hold stage
+   then ended short of its target at +5.8 ps, with 2,182 hold buffers, over
+   the limit of 2,000. A BUFx12 at the pin that drives the wire to the
+   root (T6) gave 1.34 fF on the same placement.
 
 =====  ===============================  ========  ========  ==========  ========
 Step   Change                           Setup,    Hold,     Study,      Hold
@@ -123,15 +130,17 @@ T1     1                                +39.3     +7.7      +3.9        1,637
 T2     1 (SRAM reserve), 6              +45.2     +7.1      -1.5        1,996
 T3     2, 3                             +48.4     +6.7      +41.7       1,960
 T4     4                                +36.1     +7.0      +36.1       1,767
-T5     5, hold gates kept (run 18)      +44.5     +6.4      +42.9       1,613
+T5     5, hold gates kept               +44.5     +6.4      +42.9       1,613
+T6     7 (run 18)                       +34.9     +5.8      +34.8       1,831
 =====  ===============================  ========  ========  ==========  ========
 
 Setup and hold are the grade's sign-off slack check at 909 ps, the study
 figure is the tightest class with OCV on the SRAMs, and hold buffers are
 counted by ``make hold-buffers``. T2 took the grid of fix 6 from another
 working copy, so its placement differs from T1's, and its study figure
-(weight read, register-file write pins) is the one that led to fix 2. T4's
-tightest class was the input ports, which the study does not derate.
+(weight read, register-file write pins) is the one that led to fix 2. The
+tightest class of T4 and T6 was the input ports, which the study does not
+derate, and their tightest SRAM class read +38.7 and +41.1 ps.
 
 4. Hold margin
 ==============
