@@ -22,6 +22,10 @@ EXPECTED = [
     "electra_wce_func_fast.sdc",
     "electra_wce_shift_slow.sdc",
     "electra_wce_shift_fast.sdc",
+    "electra_wce_1g1_func_slow.sdc",
+    "electra_wce_1g1_func_fast.sdc",
+    "electra_wce_1g1_shift_slow.sdc",
+    "electra_wce_1g1_shift_fast.sdc",
 ]
 
 
