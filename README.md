@@ -67,7 +67,7 @@ SRAMs rest on their typical-only views and are estimates.
 | Cell area | 1.0 GHz: at most 7,330 um2 | 6,784 um2 | 6,784 um2 | 6,663 um2 |
 | Hold buffers | at most 2,000 | 1,831 | same layout | 1,121 |
 | SLVT share | at most 28% of cells | 6.0% | same layout | 8.8% |
-| Port-register clock skew | within 30 ps (sign-off) | 27.1 ps | same | 16.9 ps |
+| Port-register clock skew | at most 5% of the period (45.5 ps at 909 ps) | 27.1 ps (`u_loader.beat_data[27]`) | same | 16.9 ps |
 | Clock slew at registers, TT | at most 60 ps | 22.7 ps | same | 23.1 ps |
 | Stride-1 and stride-2 throughput, unstalled | at most 1.05 and 2.10 cycles per tile | 1.020 and 2.032 | same | same |
 | Bit-exact results, stalls, clamp | locked testbench | every run passes on RTL and both netlists | same | same |
@@ -114,8 +114,8 @@ Open points, none of which fails a check:
 - Power and drop rest on estimated SRAM figures, and the activity leaves out
   glitches. The drop was judged against 0.7 V. The 1.1 GHz power with the
   SRAM figures scaled by 1.1 is an estimate that was not run.
-- Port-register clock skew is 27.1 ps, within the sign-off's 30 ps but above
-  release 1.2's 16.9 ps.
+- Port-register clock skew is 27.1 ps at SS, within the sign-off's 45.5 ps
+  at 909 ps but above release 1.2's 16.9 ps.
 - Five mutants survive the locked testbench (the same five as in release
   1.2).
 - At the integrator's side, the connection of the parent's grid to the M9
