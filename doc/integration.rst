@@ -664,8 +664,7 @@ rebuilds from the sources of release 1.0. Sections 1 to 8 describe release
 it or says that it is not given. Release 1.2 is a new layout of release
 1.1's function, and section 10 gives what changed in it. Release 1.3 is a
 new layout of the same function at two speed grades, and section 11 gives
-what changed in it. The release run of 1.3 from a clean checkout and its
-commit are given in the README.
+what changed in it.
 
 =======  ===========================================  ========  =============
 Release  Layout                                       Sign-off  ID register
@@ -673,7 +672,7 @@ Release  Layout                                       Sign-off  ID register
 1.0      commit 077350a (views equal to run 9's)      run 10    0x5743_0002
 1.1      ECO on release 1.0, commit fef82cc           run 12    0x5743_0102
 1.2      new layout, commit 09ef579                   run 16    0x5743_0102
-1.3      new layout at 909 ps, commit 1dae255         run 18    0x5743_0102
+1.3      new layout at 909 ps, commit 90ac8d9         run 19    0x5743_0102
 =======  ===========================================  ========  =============
 
 Run 12 passed the whole sign-off of the ECO on the layout of commit fef82cc
@@ -1487,8 +1486,9 @@ Release 1.3 has exactly the function of release 1.2 in a new layout, laid
 out for a ``clk`` period of 909 ps and signed off in two speed grades on one
 set of views. The integrator picks the grade by the constraints. The ID
 register still reads 0x5743_0102. Run 18 signed off the layout of commit
-1dae255 with SIGNOFF PASS in both grades, and the release run from a clean
-checkout is recorded in the README.
+1dae255 with SIGNOFF PASS in both grades, and run 19 released it as commit
+90ac8d9, rebuilding every view of run 18 byte for byte and passing the
+release bars of both grades.
 
 =============  ===========  ============  ====================================  ================================
 Grade          ``clk``      ``ctl_clk``   Sign-off configuration                Stand-alone constraints

@@ -34,7 +34,7 @@ clean clone holds no tags, so the commits are given here.
 | 1.0 | `077350a` | 10 (`runs/10_release_1_0.rst`) | First release. Views listed in `runs/release_1.0_manifest.rst`. |
 | 1.1 | `4b52caa` | 13 (`runs/13_release_1_1.rst`) | Output clamp as an ECO on release 1.0's routed database, signed off first in run 12 (`runs/11_clamp_eco.rst`) on the same layout. Views listed in `runs/release_1.1_manifest.rst`. |
 | 1.2 | `09ef579` | 16 (`runs/16_release_1_2.rst`) | Function of 1.1 merged into the RTL, new layout with 1,121 hold buffers in place of 4,146, abstract byte-equal to 1.1's, signed off first in run 15 (`runs/15_hold_at_causes.rst`) on the same layout. Views listed in `runs/release_1.2_manifest.rst`. |
-| 1.3 | not yet released | | Speed grades of 1.1 GHz and 1.0 GHz on one new layout, abstract byte-equal to 1.2's, signed off in both grades in run 18 (`runs/18_signoff_1_3.rst`) on the layout of commit `1dae255`, after the trial of run 17 (`runs/17_trial_909.rst`). |
+| 1.3 | `90ac8d9` | 19 (`runs/19_release_1_3.rst`) | Speed grades of 1.1 GHz and 1.0 GHz on one new layout, abstract byte-equal to 1.2's, signed off first in both grades in run 18 (`runs/18_signoff_1_3.rst`) on the same layout, after the trial of run 17 (`runs/17_trial_909.rst`). Views listed in `runs/release_1.3_manifest.rst`. |
 
 `make` builds release 1.3 from the sources in `rtl/`, `tb/`, `tests/`,
 `model/` and `design.json`. An older release is rebuilt from its own commit
@@ -50,7 +50,8 @@ differ from the files those commits hold.
 
 The table gives each target against the measured figures of release 1.3 in
 both speed grades, from sign-off run 18 on the layout of commit `1dae255`,
-and release 1.2's figure from run 15. Slack, power and drop that involve the
+which release run 19 on commit `90ac8d9` rebuilt byte for byte with the same
+figures, and release 1.2's figure from run 15. Slack, power and drop that involve the
 SRAMs rest on their typical-only views and are estimates.
 
 | Target | Specification or goal | 1.1 GHz grade (run 18) | 1.0 GHz grade (run 18) | Release 1.2 (run 15) |
@@ -80,8 +81,15 @@ SRAMs rest on their typical-only views and are estimates.
 
 ## Status
 
-Release 1.3 is signed off and not yet released. Run 18 signed off the layout
-of commit `1dae255`: `signoff run signoff/electra_wce.toml --record` and
+Release 1.3 is released as commit `90ac8d9`. From a clean checkout of it
+(run 19), `make signoff` gave SIGNOFF PASS in both grades (29 checks each,
+record included) and every own check passed, `signoff run
+signoff/electra_wce.toml --release` and `signoff run
+signoff/electra_wce_1g1.toml --release` each gave SIGNOFF PASS with nothing
+open, and every view, the GDS and the eight constraint files included,
+equals that of run 18 byte for byte (`runs/release_1.3_manifest.rst`). The
+figures of this README come from run 18 on the layout of commit `1dae255`,
+which run 19 rebuilt with the same figures. Run 18 signed off that layout: `signoff run signoff/electra_wce.toml --record` and
 `signoff run signoff/electra_wce_1g1.toml --record` each gave SIGNOFF PASS
 (28 checks passed, with their goals), and every one of the project's own
 checks passed on the same layout, the abstract comparison with release 1.2's
