@@ -75,3 +75,11 @@ max = 7330
 [[goal]]
 figure = "power_mw"
 max = 104
+
+# ------------------------------------------------------------------------------
+# Extra bench: overlapped AXI writes and core restarts
+# ------------------------------------------------------------------------------
+[[extra_bench]]
+top      = "wce_extra_tb"
+files    = ["tests/wce_extra_tb.sv"]
+plusargs = ["+test=overlap", "+test=restart"]

@@ -79,3 +79,11 @@ min = 0.010
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.80
+
+# ------------------------------------------------------------------------------
+# Extra bench: overlapped AXI writes and core restarts
+# ------------------------------------------------------------------------------
+[[extra_bench]]
+top      = "wce_extra_tb"
+files    = ["tests/wce_extra_tb.sv"]
+plusargs = ["+test=overlap", "+test=restart"]

@@ -1,0 +1,947 @@
+// =============================================================================
+// wce_extra_tb.sv
+// Overlapped AXI writes and core restarts of electra_wce
+// =============================================================================
+
+module wce_extra_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ===========================================================================
+  // Constants
+  // ===========================================================================
+
+  localparam int ACT_DEPTH       = 1024;
+  localparam int WGT_DEPTH       = 256;
+  localparam int RES_DEPTH       = 256;
+  localparam int WRITE_DEPTH     = 16;
+  localparam int WATCHDOG_CYCLES = 200000;
+  localparam int AXI_TIMEOUT     = 96;
+  localparam int ERROR_LIMIT     = 20;
+  localparam int NO_EDGE         = -1000000;
+
+  localparam string CASES_DIR = "tests/cases/";
+
+  // register map
+  localparam logic [7:0] CONTROL = 8'h00;
+  localparam logic [7:0] STATUS  = 8'h04;
+  localparam logic [7:0] LAYER   = 8'h08;
+  localparam logic [7:0] SIZE    = 8'h0C;
+  localparam logic [7:0] BANDS   = 8'h10;
+  localparam logic [7:0] BIAS0   = 8'h14;
+  localparam logic [7:0] BIAS1   = 8'h18;
+  localparam logic [7:0] ID      = 8'h1C;
+
+  localparam int BUSY       = 0;
+  localparam int LOADING    = 1;
+  localparam int LAYER_DONE = 2;
+  localparam int LOAD_DONE  = 3;
+  localparam int CORE_RESET = 4;
+
+  localparam logic [31:0] START = 32'h1;
+  localparam logic [31:0] LOAD  = 32'h2;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // words of a case file beyond the register words
+  localparam int ACT_BEATS = 8;
+  localparam int ACT_LINES = 9;
+  localparam int WGT_BEATS = 10;
+  localparam int RES_BEATS = 11;
+
+  // ===========================================================================
+  // Ports and design
+  // ===========================================================================
+
+  logic         clk         = 1'b0;
+  logic         ctl_clk     = 1'b0;
+  logic         rst_n       = 1'b0;
+  logic         ctl_rst_n   = 1'b0;
+  logic         rst_n_next  = 1'b0;
+  logic         ctl_rst_n_next = 1'b0;
+
+  logic [127:0] act_data    = '0;
+  logic         act_valid   = 1'b0;
+  wire          act_ready;
+  logic [63:0]  wgt_data    = '0;
+  logic         wgt_valid   = 1'b0;
+  wire          wgt_ready;
+  wire  [63:0]  res_data;
+  wire          res_valid;
+  logic         res_ready   = 1'b0;
+
+  logic [7:0]   axi_awaddr  = '0;
+  logic         axi_awvalid = 1'b0;
+  wire          axi_awready;
+  logic [31:0]  axi_wdata   = '0;
+  logic [3:0]   axi_wstrb   = '0;
+  logic         axi_wvalid  = 1'b0;
+  wire          axi_wready;
+  wire  [1:0]   axi_bresp;
+  wire          axi_bvalid;
+  logic         axi_bready  = 1'b0;
+  logic [7:0]   axi_araddr  = '0;
+  logic         axi_arvalid = 1'b0;
+  wire          axi_arready;
+  wire  [31:0]  axi_rdata;
+  wire  [1:0]   axi_rresp;
+  wire          axi_rvalid;
+  logic         axi_rready  = 1'b0;
+
+  logic         scan_en     = 1'b0;
+  logic [7:0]   scan_in     = '0;
+  wire  [7:0]   scan_out;
+
+  electra_wce dut (
+    .clk         (clk),
+    .ctl_clk     (ctl_clk),
+    .rst_n       (rst_n),
+    .ctl_rst_n   (ctl_rst_n),
+    .act_data    (act_data),
+    .act_valid   (act_valid),
+    .act_ready   (act_ready),
+    .wgt_data    (wgt_data),
+    .wgt_valid   (wgt_valid),
+    .wgt_ready   (wgt_ready),
+    .res_data    (res_data),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bresp   (axi_bresp),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_araddr  (axi_araddr),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ===========================================================================
+  // Clocks
+  // ===========================================================================
+
+  // edge_count numbers the latest rising edge of clk and is updated before
+  // the edge, so every process woken by the edge reads the same number.
+  real period_ns  = 1.0;
+  int  edge_count = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      edge_count = edge_count + 1;
+      {clk, ctl_clk} = {1'b1, ~ctl_clk};
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // ===========================================================================
+  // Errors and watchdog
+  // ===========================================================================
+
+  int    errors    = 0;
+  string test_name = "overlap";
+
+  int act_taken   = 0;
+  int wgt_taken   = 0;
+  int res_checked = 0;
+
+  // outputs are judged once the first reset has acted
+  bit outputs_known = 1'b0;
+
+  function automatic void report_beats();
+    $display("BEATS act=%0d wgt=%0d res=%0d", act_taken, wgt_taken, res_checked);
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("[cycle %0d] ERROR %s", edge_count, message);
+    if (errors >= ERROR_LIMIT) begin
+      report_beats();
+      $display("BENCH FAIL: test=%s stopped after %0d errors", test_name, errors);
+      $fatal(1, "BENCH FAIL");
+    end
+  endfunction
+
+  initial begin
+    #1;
+    #(WATCHDOG_CYCLES * period_ns);
+    fail($sformatf("watchdog: test=%s still running after %0d cycles", test_name, WATCHDOG_CYCLES));
+    report_beats();
+    $display("BENCH FAIL: watchdog");
+    $fatal(1, "BENCH FAIL");
+  end
+
+  int unsigned junk_state = 32'h9E37_79B9;
+
+  function automatic logic [31:0] junk();
+    junk_state = junk_state ^ (junk_state << 13);
+    junk_state = junk_state ^ (junk_state >> 17);
+    junk_state = junk_state ^ (junk_state << 5);
+    return junk_state;
+  endfunction
+
+  // ===========================================================================
+  // AXI4-Lite monitor
+  // ===========================================================================
+
+  int          aw_taken  = 0;
+  int          w_taken   = 0;
+  int          b_taken   = 0;
+  int          ar_taken  = 0;
+  int          r_taken   = 0;
+  bit          b_pending = 1'b0;
+  bit          r_pending = 1'b0;
+  logic [1:0]  b_held;
+  logic [33:0] r_held;
+
+  always @(posedge ctl_clk) begin : axi_monitor
+    if (b_pending && !(axi_bvalid === 1'b1 && axi_bresp === b_held))
+      fail("write response changed or withdrawn before it was taken");
+    if (r_pending && !(axi_rvalid === 1'b1 && {axi_rresp, axi_rdata} === r_held))
+      fail("read response changed or withdrawn before it was taken");
+
+    // one response per completed request
+    if (axi_bvalid === 1'b1 && axi_bready) begin
+      if (b_taken >= aw_taken || b_taken >= w_taken)
+        fail("write response without a write whose address and data were both taken");
+      b_taken++;
+    end
+    if (axi_rvalid === 1'b1 && axi_rready) begin
+      if (r_taken >= ar_taken)
+        fail("read response without an accepted read");
+      r_taken++;
+    end
+    if (axi_awvalid && axi_awready === 1'b1)
+      aw_taken++;
+    if (axi_wvalid && axi_wready === 1'b1)
+      w_taken++;
+    if (axi_arvalid && axi_arready === 1'b1)
+      ar_taken++;
+
+    b_pending = ctl_rst_n && axi_bvalid === 1'b1 && !axi_bready;
+    b_held    = axi_bresp;
+    r_pending = ctl_rst_n && axi_rvalid === 1'b1 && !axi_rready;
+    r_held    = {axi_rresp, axi_rdata};
+  end
+
+  // ===========================================================================
+  // Activation and weight streams
+  // ===========================================================================
+
+  // A stream offers random junk whenever none is due, so taking a beat
+  // outside a layer or a load is an error.
+  logic [127:0] act_mem [ACT_DEPTH];
+  logic [63:0]  wgt_mem [WGT_DEPTH];
+  int           act_count = 0;
+  int           act_lines = 1;
+  int           act_index = 0;
+  bit           act_armed = 1'b0;
+  int           wgt_count = 0;
+  int           wgt_index = 0;
+  bit           wgt_armed = 1'b0;
+
+  always @(posedge clk) begin : activation_driver
+    if (act_valid && act_ready === 1'b1) begin
+      if (!act_armed || act_index >= act_count)
+        fail($sformatf("activation beat taken outside a layer (beat %0d of %0d)", act_index,
+                       act_count));
+      act_index++;
+      act_taken++;
+    end
+    if (act_armed && act_index < act_count) begin
+      act_valid <= 1'b1;
+      act_data  <= act_mem[act_index % act_lines];
+    end else begin
+      act_valid <= 1'b1;
+      act_data  <= {junk(), junk(), junk(), junk()};
+    end
+  end
+
+  always @(posedge clk) begin : weight_driver
+    if (wgt_valid && wgt_ready === 1'b1) begin
+      if (!wgt_armed || wgt_index >= wgt_count)
+        fail($sformatf("weight beat taken outside a load (beat %0d of %0d)", wgt_index, wgt_count));
+      wgt_index++;
+      wgt_taken++;
+    end
+    if (wgt_armed && wgt_index < wgt_count) begin
+      wgt_valid <= 1'b1;
+      wgt_data  <= wgt_mem[wgt_index];
+    end else begin
+      wgt_valid <= 1'b1;
+      wgt_data  <= {junk(), junk()};
+    end
+  end
+
+  // ===========================================================================
+  // Result monitor
+  // ===========================================================================
+
+  // A beat is taken whenever res_valid is high, because the consumer must
+  // take every beat that it allowed.
+  logic [63:0] res_mem [RES_DEPTH];
+  string       case_name = "";
+  int          exp_count = 0;
+  int          exp_index = 0;
+  bit          ready_high = 1'b1;
+  bit          ready_before = 1'b0;
+
+  always @(posedge clk) begin : result_monitor
+    if (res_valid === 1'b1 && outputs_known) begin
+      if (!ready_before)
+        fail("res_valid high in a cycle after res_ready was low");
+      if (exp_index >= exp_count)
+        fail($sformatf("%s: result beat 0x%016h beyond the %0d expected", case_name, res_data,
+                       exp_count));
+      else if (res_data !== res_mem[exp_index])
+        fail($sformatf("%s: result beat %0d is 0x%016h, expected 0x%016h", case_name, exp_index,
+                       res_data, res_mem[exp_index]));
+      else
+        res_checked++;
+      exp_index++;
+    end
+    ready_before = res_ready;
+    res_ready <= ready_high;
+  end
+
+  // res_data must read 0 at every edge from zero_from to zero_until.
+  int zero_from    = NO_EDGE;
+  int zero_until   = NO_EDGE;
+  int zero_checked = 0;
+  int zero_wrong   = 0;
+
+  always @(posedge clk) begin : result_zero_monitor
+    if (edge_count >= zero_from && edge_count <= zero_until) begin
+      zero_checked++;
+      if (res_data !== 64'h0)
+        zero_wrong++;
+    end
+  end
+
+  // ===========================================================================
+  // Resets and reset checker
+  // ===========================================================================
+
+  // The reset inputs follow their requests at falling edges of clk, from this
+  // block, so the design's logic settles before the next rising edge.
+  // With drop_on_last armed, rst_n falls in the cycle that carries the last
+  // result beat of the layer, so the core is reset at the beat's own edge.
+  bit drop_on_last = 1'b0;
+
+  always @(negedge clk) begin
+    if (drop_on_last && res_valid === 1'b1 && exp_index == exp_count - 1) begin
+      rst_n_next   = 1'b0;
+      drop_on_last = 1'b0;
+    end
+    rst_n     = rst_n_next;
+    ctl_rst_n = ctl_rst_n_next;
+  end
+
+  // At an edge the checker judges the cycle just ended, in which the domain
+  // was in reset if its reset input was low at the edge before.
+  bit core_low_before = 1'b0;
+  bit ctl_low_before  = 1'b0;
+
+  always @(posedge clk) begin : core_reset_checker
+    if (core_low_before && (act_ready === 1'b1 || wgt_ready === 1'b1 || res_valid === 1'b1))
+      fail("stream ready or result valid high while the core is in reset");
+    core_low_before = !rst_n;
+    if (outputs_known && $isunknown({act_ready, wgt_ready, res_valid}))
+      fail("core stream control output unknown");
+  end
+
+  always @(posedge ctl_clk) begin : control_reset_checker
+    if (ctl_low_before && (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1
+                           || axi_bvalid === 1'b1 || axi_rvalid === 1'b1))
+      fail("AXI ready or response valid high while the control domain is in reset");
+    ctl_low_before = !ctl_rst_n;
+    if (outputs_known && $isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
+      fail("AXI control output unknown");
+  end
+
+  // ===========================================================================
+  // Vectors
+  // ===========================================================================
+
+  logic [31:0] case_words [16];
+  logic [31:0] regmap_mem [8];
+
+  function automatic int word(input logic [7:0] address);
+    return int'(address) / 4;
+  endfunction
+
+  // ===========================================================================
+  // AXI4-Lite master
+  // ===========================================================================
+
+  // Writes are posted in a list and run as one job, AW and W each walking
+  // the list on their own. The next AW or W is offered as soon as the one
+  // before it was taken, whether or not its B response has been taken, so
+  // the slave sees overlapped writes. Delays count control cycles from the
+  // transfer before on the same channel.
+  //
+  // The agent drives the pins from this module-level process at falling
+  // edges of clk. Driven from a waiting class task, the simulator did not
+  // pass the new levels through the design before the next edge.
+  logic [7:0]  post_address  [WRITE_DEPTH];
+  logic [31:0] post_data     [WRITE_DEPTH];
+  logic [3:0]  post_strobe   [WRITE_DEPTH];
+  int          post_aw_delay [WRITE_DEPTH];
+  int          post_w_delay  [WRITE_DEPTH];
+  int          post_b_delay  [WRITE_DEPTH];
+  logic [1:0]  post_response [WRITE_DEPTH];
+  int          posted = 0;
+  int          answered = 0;
+
+  int          jobs_posted = 0;
+  int          jobs_served = 0;
+  bit          job_read = 1'b0;
+  logic [7:0]  read_address;
+  logic [31:0] read_data;
+  logic [1:0]  read_response;
+  bit          read_answered;
+
+  int          overlap_lists = 0;
+  int          done_set      = 0;
+  int          done_none     = 0;
+
+  initial begin : axi_agent
+    int aw_index;
+    int w_index;
+    int aw_wait;
+    int w_wait;
+    int b_wait;
+    int waited;
+    bit ar_done;
+
+    forever begin
+      wait (jobs_posted != jobs_served);
+      waited = 0;
+      if (job_read) begin
+        ar_done       = 1'b0;
+        read_answered = 1'b0;
+        read_data     = 'x;
+        read_response = 2'bxx;
+        while (!read_answered && waited < AXI_TIMEOUT) begin
+          @(negedge clk);
+          axi_araddr  = read_address;
+          axi_arvalid = !ar_done;
+          axi_rready  = ar_done;
+          @(posedge ctl_clk);
+          waited++;
+          if (axi_rready && axi_rvalid === 1'b1) begin
+            read_answered = 1'b1;
+            read_data     = axi_rdata;
+            read_response = axi_rresp;
+          end
+          if (axi_arvalid && axi_arready === 1'b1)
+            ar_done = 1'b1;
+        end
+      end else begin
+        aw_index = 0;
+        w_index  = 0;
+        answered = 0;
+        aw_wait  = post_aw_delay[0];
+        w_wait   = post_w_delay[0];
+        b_wait   = post_b_delay[0];
+        while (answered < posted && waited < AXI_TIMEOUT * posted) begin
+          @(negedge clk);
+          axi_awvalid = aw_index < posted && aw_wait == 0;
+          axi_awaddr  = post_address[aw_index < posted ? aw_index : 0];
+          axi_wvalid  = w_index < posted && w_wait == 0;
+          axi_wdata   = post_data[w_index < posted ? w_index : 0];
+          axi_wstrb   = post_strobe[w_index < posted ? w_index : 0];
+          axi_bready  = b_wait == 0;
+          @(posedge ctl_clk);
+          waited++;
+          if (axi_bready && axi_bvalid === 1'b1) begin
+            post_response[answered] = axi_bresp;
+            answered++;
+            b_wait = answered < posted ? post_b_delay[answered] : 0;
+          end else if (b_wait > 0 && aw_index > answered && w_index > answered) begin
+            b_wait--;
+          end
+          if (axi_awvalid && axi_awready === 1'b1) begin
+            aw_index++;
+            aw_wait = aw_index < posted ? post_aw_delay[aw_index] : 0;
+          end else if (aw_wait > 0) begin
+            aw_wait--;
+          end
+          if (axi_wvalid && axi_wready === 1'b1) begin
+            w_index++;
+            w_wait = w_index < posted ? post_w_delay[w_index] : 0;
+          end else if (w_wait > 0) begin
+            w_wait--;
+          end
+        end
+      end
+      @(negedge clk);
+      axi_awvalid = 1'b0;
+      axi_wvalid  = 1'b0;
+      axi_bready  = 1'b0;
+      axi_arvalid = 1'b0;
+      axi_rready  = 1'b0;
+      jobs_served = jobs_posted;
+    end
+  end
+
+  // ===========================================================================
+  // Sequences
+  // ===========================================================================
+
+  // The sequences are static tasks of a class, which the simulator compiles
+  // once instead of expanding them at every call.
+  class bench;
+
+    // =========================================================================
+    // AXI4-Lite accesses
+    // =========================================================================
+
+    static function void post(input logic [7:0] address, input logic [31:0] data,
+                              input logic [3:0] strobe = 4'hF, input int aw_delay = 0,
+                              input int w_delay = 0, input int b_delay = 0);
+      if (posted >= WRITE_DEPTH) begin
+        fail("write list full");
+        return;
+      end
+      post_address[posted]  = address;
+      post_data[posted]     = data;
+      post_strobe[posted]   = strobe;
+      post_aw_delay[posted] = aw_delay;
+      post_w_delay[posted]  = w_delay;
+      post_b_delay[posted]  = b_delay;
+      post_response[posted] = 2'bxx;
+      posted++;
+    endfunction
+
+    static task run_writes();
+      job_read = 1'b0;
+      jobs_posted++;
+      wait (jobs_served == jobs_posted);
+      if (answered < posted)
+        fail($sformatf("%0d of %0d writes answered", answered, posted));
+    endtask
+
+    static task axi_write(input logic [7:0] address, input logic [31:0] data,
+                          output logic [1:0] response, input logic [3:0] strobe = 4'hF);
+      posted = 0;
+      post(address, data, strobe);
+      run_writes();
+      response = post_response[0];
+      posted = 0;
+    endtask
+
+    static task axi_read(input logic [7:0] address);
+      read_address = address;
+      job_read = 1'b1;
+      jobs_posted++;
+      wait (jobs_served == jobs_posted);
+      if (!read_answered)
+        fail($sformatf("read of 0x%02h not answered", address));
+    endtask
+
+    static task write_expect(input logic [7:0] address, input logic [31:0] data,
+                             input logic [1:0] expected, input string what);
+      logic [1:0] response;
+      axi_write(address, data, response);
+      if (response !== expected)
+        fail($sformatf("%s: write of 0x%08h to 0x%02h got %b, expected %b", what, data, address,
+                       response, expected));
+    endtask
+
+    static task read_expect(input logic [7:0] address, input logic [31:0] expected,
+                            input string what);
+      axi_read(address);
+      if (read_response !== OKAY || read_data !== expected)
+        fail($sformatf("%s: read of 0x%02h gave 0x%08h with %b, expected 0x%08h with OKAY", what,
+                       address, read_data, read_response, expected));
+    endtask
+
+    static task wait_status(input int bit_index, input bit value, input int reads,
+                            input string what);
+      int count;
+      count = 0;
+      read_data = ~{32{value}};
+      while (count < reads && read_data[bit_index] !== value) begin
+        axi_read(STATUS);
+        count++;
+      end
+      if (read_data[bit_index] !== value)
+        fail($sformatf("%s: STATUS bit %0d did not become %0d (STATUS 0x%08h)", what, bit_index,
+                       value, read_data));
+    endtask
+
+    // =========================================================================
+    // Resets
+    // =========================================================================
+
+    // A reset input changes at the falling edge of clk after a rising edge
+    // of ctl_clk, whose number is returned.
+    static task core_reset(input bit level, output int edge_number);
+      @(posedge ctl_clk);
+      edge_number = edge_count;
+      rst_n_next = level;
+      @(negedge clk);
+    endtask
+
+    // =========================================================================
+    // Layers
+    // =========================================================================
+
+    static task load_case(input string name);
+      string base;
+      base = {CASES_DIR, name};
+      for (int index = 0; index < 16; index++)
+        case_words[index] = '0;
+      $readmemh({base, "_cfg.hex"}, case_words);
+      $readmemh({base, "_act.hex"}, act_mem);
+      $readmemh({base, "_wgt.hex"}, wgt_mem);
+      $readmemh({base, "_res.hex"}, res_mem);
+      case_name = name;
+      if (case_words[ACT_BEATS] == 0 || case_words[WGT_BEATS] == 0 || case_words[RES_BEATS] == 0)
+        fail($sformatf("case %s has no vectors", name));
+      if (case_words[ACT_LINES] > ACT_DEPTH || case_words[WGT_BEATS] > WGT_DEPTH
+          || case_words[RES_BEATS] > RES_DEPTH)
+        fail($sformatf("case %s is larger than the testbench memories", name));
+    endtask
+
+    static task configure();
+      write_expect(LAYER, case_words[word(LAYER)], OKAY, {case_name, " LAYER"});
+      write_expect(SIZE,  case_words[word(SIZE)],  OKAY, {case_name, " SIZE"});
+      write_expect(BANDS, case_words[word(BANDS)], OKAY, {case_name, " BANDS"});
+      write_expect(BIAS0, case_words[word(BIAS0)], OKAY, {case_name, " BIAS0"});
+      write_expect(BIAS1, case_words[word(BIAS1)], OKAY, {case_name, " BIAS1"});
+    endtask
+
+    static task load_weights();
+      int waited;
+      @(negedge clk);
+      wgt_count = case_words[WGT_BEATS];
+      wgt_index = 0;
+      wgt_armed = 1'b1;
+      write_expect(CONTROL, LOAD, OKAY, {case_name, " LOAD"});
+      waited = 0;
+      while (wgt_index < wgt_count && waited < 100 * wgt_count) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (wgt_index < wgt_count)
+        fail($sformatf("%s: %0d of %0d weight beats taken", case_name, wgt_index, wgt_count));
+      wait_status(LOADING, 1'b0, 8, {case_name, " end of the load"});
+      @(negedge clk);
+      wgt_armed = 1'b0;
+      write_expect(STATUS, 32'h1 << LOAD_DONE, OKAY, "clear LOAD_DONE");
+    endtask
+
+    // Arms the streams and the scoreboard, then gives START.
+    static task start_layer();
+      @(negedge clk);
+      act_count  = case_words[ACT_BEATS];
+      act_lines  = case_words[ACT_LINES];
+      act_index  = 0;
+      act_armed  = 1'b1;
+      exp_count  = case_words[RES_BEATS];
+      exp_index  = 0;
+      write_expect(CONTROL, START, OKAY, {case_name, " START"});
+    endtask
+
+    static task finish_layer();
+      int waited;
+      waited = 0;
+      while (exp_index < exp_count && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (exp_index < exp_count)
+        fail($sformatf("%s: %0d of %0d result beats", case_name, exp_index, exp_count));
+      repeat (8) @(posedge clk);
+      if (act_index != act_count)
+        fail($sformatf("%s: %0d activation beats taken, expected %0d", case_name, act_index,
+                       act_count));
+      wait_status(BUSY, 1'b0, 8, {case_name, " end of the layer"});
+      if (read_data[LAYER_DONE] !== 1'b1)
+        fail($sformatf("%s: STATUS 0x%08h after the last beat", case_name, read_data));
+      write_expect(STATUS, 32'h1 << LAYER_DONE, OKAY, "clear LAYER_DONE");
+      @(negedge clk);
+      act_armed = 1'b0;
+    endtask
+
+    static task run_layer();
+      start_layer();
+      finish_layer();
+    endtask
+
+    // =========================================================================
+    // Test overlap
+    // =========================================================================
+
+    static function logic [31:0] merged(input logic [31:0] value, input logic [31:0] data,
+                                        input logic [3:0] strobe);
+      for (int lane = 0; lane < 4; lane++)
+        if (strobe[lane])
+          value[8 * lane +: 8] = data[8 * lane +: 8];
+      return value;
+    endfunction
+
+    static function int delay_step(input int index);
+      return index == 0 ? 0 : index == 1 ? 1 : 3;
+    endfunction
+
+    // One list of eight writes for every combination of AW, W and B delays.
+    // A zero W delay offers the next W in the cycle after the last one was
+    // taken, and a nonzero B delay holds a response while the next address
+    // and data are offered. Every write must take effect once, with its own
+    // data, in order.
+    static task test_overlap();
+      logic [31:0] contents [8];
+      logic [7:0]  address;
+      logic [31:0] data;
+      logic [3:0]  strobe;
+      logic [1:0]  expected;
+
+      for (int index = 0; index < 8; index++)
+        contents[index] = 32'h0;
+      contents[word(ID)] = regmap_mem[word(ID)];
+
+      for (int aw = 0; aw < 3; aw++) begin
+        for (int w = 0; w < 3; w++) begin
+          for (int b = 0; b < 3; b++) begin
+            posted = 0;
+            for (int item = 0; item < 8; item++) begin
+              case ((item + aw + w + b) % 8)
+                0: address = LAYER;
+                1: address = SIZE;
+                2: address = BIAS0;
+                3: address = 8'h24;
+                4: address = BANDS;
+                5: address = BIAS1;
+                6: address = ID;
+                default: address = BIAS0;
+              endcase
+              data   = junk();
+              strobe = (item % 3 == 2) ? 4'(junk()) : 4'hF;
+              post(address, data, strobe, item % 2 == 0 ? delay_step(aw) : 0,
+                   item % 2 == 1 ? delay_step(w) : 0, delay_step(b));
+            end
+            run_writes();
+
+            for (int item = 0; item < posted; item++) begin
+              address  = post_address[item];
+              expected = address == 8'h24 ? SLVERR : OKAY;
+              if (post_response[item] !== expected)
+                fail($sformatf("overlap list %0d, write %0d to 0x%02h: response %b, expected %b",
+                               overlap_lists, item, address, post_response[item], expected));
+              if (address >= LAYER && address <= BIAS1)
+                contents[word(address)] = merged(contents[word(address)], post_data[item],
+                                                 post_strobe[item]) & regmap_mem[word(address)];
+            end
+            posted = 0;
+            for (int index = 2; index < 8; index++)
+              read_expect(8'(4 * index), contents[index],
+                          $sformatf("overlap list %0d (AW %0d, W %0d, B %0d)", overlap_lists,
+                                    delay_step(aw), delay_step(w), delay_step(b)));
+            overlap_lists++;
+          end
+        end
+      end
+      $display("  %0d lists of 8 overlapped writes, every response and register checked",
+               overlap_lists);
+    endtask
+
+    // =========================================================================
+    // Test restart
+    // =========================================================================
+
+    // Core reset with res_ready low from before it until four cycles after
+    // it. The result register must read 0 from its reset edge until the
+    // pipeline can next advance, which needs res_ready high at an edge.
+    // STATUS must then read 0 except for the sticky bits in allowed.
+    static task held_reset(input int cycles, input string what, input logic [31:0] allowed = '0,
+                           input int lead = 1);
+      int reset_edge;
+      int raise_edge;
+
+      @(negedge clk);
+      ready_high = 1'b0;
+      @(posedge clk);
+      repeat (lead) @(posedge clk);
+      zero_checked = 0;
+      zero_wrong   = 0;
+      reset_edge   = edge_count;
+      rst_n_next   = 1'b0;
+      zero_from    = reset_edge + 3;
+      zero_until   = WATCHDOG_CYCLES;
+      repeat (cycles) @(posedge clk);
+      rst_n_next = 1'b1;
+      @(negedge clk);
+      exp_count = exp_index;
+      act_armed = 1'b0;
+      repeat (4) @(posedge clk);
+      @(negedge clk);
+      ready_high = 1'b1;
+      raise_edge = edge_count;
+      zero_until = raise_edge + 2;
+      repeat (4) @(posedge clk);
+      if (zero_checked == 0 || zero_wrong != 0)
+        fail($sformatf("%s: res_data not 0 at %0d of %0d edges from the reset to res_ready rising",
+                       what, zero_wrong, zero_checked));
+      zero_from  = NO_EDGE;
+      zero_until = NO_EDGE;
+      wait_status(CORE_RESET, 1'b0, 8, {what, ": CORE_RESET after the reset"});
+      if ((read_data & ~allowed) !== 32'h0)
+        fail($sformatf("%s: STATUS 0x%08h after the reset", what, read_data));
+    endtask
+
+    // A layer of one stride is started right after a layer of the other
+    // stride and reset at each offset from its START, from the weight request
+    // of its preamble to its first tiles. It is then started again, with the
+    // weights left from the load before the reset, and must be bit-exact.
+    static task restart_sweep(input string first, input string second, input int offsets);
+      for (int offset = 1; offset <= offsets; offset++) begin
+        load_case(offset % 2 == 1 ? first : second);
+        configure();
+        load_weights();
+        start_layer();
+        repeat (offset) @(posedge clk);
+        held_reset(1 + offset % 3, $sformatf("%s reset %0d cycles after START", case_name, offset));
+        run_layer();
+      end
+      $display("  %s and %s: core reset at offsets 1 to %0d after START, each layer run again bit-exact",
+               first, second, offsets);
+    endtask
+
+    static task test_restart();
+      // a full layer of each stride first
+      load_case("sweep_s2");
+      configure();
+      load_weights();
+      run_layer();
+      load_case("sweep_s1");
+      configure();
+      load_weights();
+      run_layer();
+
+      restart_sweep("sweep_s2", "sweep_s1", 24);
+
+      // a reset between a completed load and START
+      load_case("axi_s2");
+      configure();
+      load_weights();
+      held_reset(2, "axi_s2 reset after the load");
+      run_layer();
+      $display("  axi_s2: core reset between the load and START, layer bit-exact");
+
+      // A reset right after the last result beat, then the same layer again.
+      // The Electra-WCE Interface Specification, sections 6 and 11.2, does
+      // not say whether LAYER_DONE is set when the reset comes before the
+      // end of the layer has crossed to the control domain, so both outcomes
+      // are counted and neither fails.
+      load_case("axi_s1");
+      configure();
+      load_weights();
+      for (int delay = 0; delay < 8; delay++) begin
+        start_layer();
+        while (exp_index < exp_count)
+          @(posedge clk);
+        repeat (delay) @(posedge clk);
+        held_reset(1 + delay % 3, $sformatf("axi_s1 reset %0d cycles after the last beat", delay),
+                   32'h1 << LAYER_DONE, 0);
+        if (read_data[LAYER_DONE] === 1'b1) begin
+          done_set++;
+          write_expect(STATUS, 32'h1 << LAYER_DONE, OKAY, "clear LAYER_DONE");
+        end else begin
+          done_none++;
+        end
+        run_layer();
+      end
+
+      // reset sampled at the edge of the last beat itself
+      for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
+        @(negedge clk);
+        drop_on_last = 1'b1;
+        start_layer();
+        while (rst_n_next)
+          @(posedge clk);
+        repeat (2) @(posedge clk);
+        rst_n_next = 1'b1;
+        @(negedge clk);
+        act_armed = 1'b0;
+        if (exp_index != exp_count)
+          fail($sformatf("axi_s1: %0d of %0d beats before the reset at the last beat", exp_index,
+                         exp_count));
+        wait_status(CORE_RESET, 1'b0, 8, "CORE_RESET after the reset at the last beat");
+        if ((read_data & ~(32'h1 << LAYER_DONE)) !== 32'h0)
+          fail($sformatf("STATUS 0x%08h after the reset at the last beat", read_data));
+        if (read_data[LAYER_DONE] === 1'b1) begin
+          done_set++;
+          write_expect(STATUS, 32'h1 << LAYER_DONE, OKAY, "clear LAYER_DONE");
+        end else begin
+          done_none++;
+        end
+        run_layer();
+      end
+      $display("  axi_s1: core reset 0 to 7 cycles after the last beat and at its edge, layer again bit-exact");
+      $display("  LAYER_DONE set after %0d of these resets and not after %0d", done_set, done_none);
+    endtask
+
+    // =========================================================================
+    // Power-up
+    // =========================================================================
+
+    static task power_up_reset();
+      repeat (8) @(posedge ctl_clk);
+      rst_n_next     = 1'b1;
+      ctl_rst_n_next = 1'b1;
+      @(negedge clk);
+      repeat (4) @(posedge ctl_clk);
+      outputs_known = 1'b1;
+    endtask
+
+  endclass
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    $readmemh({CASES_DIR, "regmap.hex"}, regmap_mem);
+    if (regmap_mem[word(ID)] === 32'h0 || $isunknown(regmap_mem[word(ID)]))
+      fail("register map vectors missing");
+    $display("test=%s period %.3f ns", test_name, period_ns);
+
+    bench::power_up_reset();
+    case (test_name)
+      "overlap": bench::test_overlap();
+      "restart": bench::test_restart();
+      default:   fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (16) @(posedge clk);
+
+    $display("test=%s finished after %0d cycles", test_name, edge_count);
+    report_beats();
+    if (errors != 0) begin
+      $display("BENCH FAIL: test=%s, %0d errors", test_name, errors);
+      $fatal(1, "BENCH FAIL");
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

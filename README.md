@@ -124,8 +124,17 @@ Open points, none of which fails a check:
   SRAM figures scaled by 1.1 is an estimate that was not run.
 - Port-register clock skew is 27.1 ps at SS, within the sign-off's 45.5 ps
   at 909 ps but above release 1.2's 16.9 ps.
-- Five mutants survive the locked testbench (the same five as in release
-  1.2).
+- Five mutants survive the locked testbench, the same five as in release
+  1.2. Two were proved to change no output, and the other three change
+  outputs only in cycles that the Interface Specification leaves free
+  (`tb/README.rst`, section 7). An extra bench added after the release
+  commit (`tests/wce_extra_tb.sv`, overlapped AXI writes and core restarts)
+  catches two planted faults that the locked bench misses, but none of the
+  five.
+- Found by a probe of that bench: a core reset sampled at the edge of a
+  layer's last result beat delivers every beat but leaves LAYER_DONE unset
+  and BUSY at 0. The Interface Specification does not cover the case, and
+  it was left as it is.
 - At the integrator's side, the connection of the parent's grid to the M9
   supply pins and the FN orientation were not tried (Integration Notes,
   section 8).
@@ -169,7 +178,7 @@ with their versions in `tools/README.rst`, with the ASAP7 platform under
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | Behavioural models of the SRAM macros and the clock-gate cell |
 | `model/` | Bit-exact Python reference model and its tests |
-| `tb/`, `tests/` | Self-checking testbench, vector generator and vectors |
+| `tb/`, `tests/` | Self-checking testbench, vector generator and vectors (locked), and an extra bench |
 | `constraints/` | SDC of the `func` and `shift` modes, the period of `func` from the grade |
 | `flow/` | Floorplan, power grid, placement, scan, clock tree, routing, GDS and hand-off scripts |
 | `checks/` | The project's own checks of targets the sign-off command does not measure |
