@@ -16,6 +16,7 @@
   "rtl/wce_output_clamp.sv",
   "rtl/wce_requantizer.sv",
   "rtl/wce_result_port.sv",
+  "rtl/wce_revision.sv",
   "rtl/wce_scatter.sv",
   "rtl/wce_sequencer.sv",
   "rtl/wce_sram_1p_256x128.sv",

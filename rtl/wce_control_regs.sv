@@ -282,6 +282,10 @@ module wce_control_regs
   end
 
   // ---- Read data -----------------------------------------------------------
+  logic [7:0] revision;
+
+  wce_revision #(.VALUE(REVISION)) u_revision (.revision(revision));
+
   logic [31:0] read_value;
   logic        read_known;
 
@@ -295,7 +299,7 @@ module wce_control_regs
       ADDR_BANDS:   read_value = {16'd0, cfg_bands_m1};
       ADDR_BIAS0:   read_value = bias0_q;
       ADDR_BIAS1:   read_value = bias1_q;
-      ADDR_ID:      read_value = {ID_UPPER, REVISION, 8'(OUT_CHANNELS)};
+      ADDR_ID:      read_value = {ID_UPPER, revision, 8'(OUT_CHANNELS)};
       default: begin
         read_value = 32'd0;
         read_known = 1'b0;
