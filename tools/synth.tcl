@@ -80,6 +80,14 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# The revision field's tie cells stay as instantiated, the unused one of each
+# pair included, so that the read path stays and metal alone can change it.
+set revision_cells [get_cells -hierarchical *.u_revision.*]
+if {[llength $revision_cells] != 16} {
+    error "expected 16 revision tie cells, found [llength $revision_cells]"
+}
+set_dont_touch $revision_cells
+
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # ------------------------------------------------------------------------------
