@@ -32,12 +32,13 @@ export CLK_PERIOD_PS := $(LAYOUT_CLK_PERIOD_PS)
 
 FLOORPLAN_SCRIPTS := flow/libraries.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                      flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS     := flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS       := flow/scenes.tcl flow/targets.tcl flow/cts.tcl flow/sram_clocks.tcl flow/gate_taps.tcl flow/hold_branches.tcl flow/scan_reorder.tcl
-GLOBAL_SCRIPTS    := flow/scenes.tcl flow/targets.tcl flow/global_route.tcl
-ROUTE_SCRIPTS     := flow/scenes.tcl flow/targets.tcl flow/route.tcl
-HOLD_SCRIPTS      := flow/scenes.tcl flow/targets.tcl flow/hold_repair.tcl
-FINAL_SCRIPTS     := flow/scenes.tcl flow/targets.tcl flow/finish.tcl
+PLACE_SCRIPTS     := flow/libraries.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/check_spares.tcl
+CTS_SCRIPTS       := flow/scenes.tcl flow/targets.tcl flow/cts.tcl flow/sram_clocks.tcl flow/gate_taps.tcl flow/hold_branches.tcl flow/scan_reorder.tcl \
+                     flow/check_spares.tcl
+GLOBAL_SCRIPTS    := flow/scenes.tcl flow/targets.tcl flow/global_route.tcl flow/check_spares.tcl
+ROUTE_SCRIPTS     := flow/scenes.tcl flow/targets.tcl flow/route.tcl flow/check_spares.tcl
+HOLD_SCRIPTS      := flow/scenes.tcl flow/targets.tcl flow/hold_repair.tcl flow/check_spares.tcl
+FINAL_SCRIPTS     := flow/scenes.tcl flow/targets.tcl flow/finish.tcl flow/check_spares.tcl
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -152,17 +153,42 @@ MANIFEST_OUT ?= $(BUILD)/handoff_manifest.rst
 handoff-manifest:
 	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --run "$(MANIFEST_RUN)" --out $(MANIFEST_OUT)
 
-# The abstract must equal release 1.2's byte for byte, so that the integrator
+# The abstract must equal release 1.3's byte for byte, so that the integrator
 # takes the release as a drop-in.
 .PHONY: check-abstract check-min-period
 
 check-abstract:
-	python3 checks/check_abstract.py $(HANDOFF_DIR)/$(TOP).lef runs/release_1.2_manifest.rst
+	python3 checks/check_abstract.py $(HANDOFF_DIR)/$(TOP).lef runs/release_1.3_manifest.rst
 
 # A parent at 1.1 GHz checks each copy against the slow view's minimum period,
 # which must leave 9 ps of the grade's 909 ps.
 check-min-period:
 	python3 checks/check_min_period.py $(HANDOFF_DIR)/$(TOP)_slow.lib --limit clk=900 --limit ctl_clk=1800
+
+# Every cell within 30 um of a cluster that holds the whole spare mix, on the
+# final layout, then on a copy whose clusters but the first have lost their
+# XOR, which must fail.
+SPARE_MIX  := INVx1 INVx2 BUFx2 BUFx2 BUFx4 HB1xp67 HB3xp67 NAND2x1 NAND3x1 NOR2x1 NOR3x1 \
+              AOI22x1 OAI22x1 XOR2x1 XNOR2x1 SDFHx1 TIEHIx1 TIELOx1
+SPARE_LEFS := $(addprefix --lef $(KIT_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+SPARE_REACH = python3 checks/check_spare_reach.py $(SPARE_LEFS) --limit 30 \
+              --mix $(subst $(EQUIV_SPACE),$(EQUIV_COMMA),$(addsuffix _ASAP7_75t_L,$(SPARE_MIX)))
+
+.PHONY: check-spare-reach
+
+check-spare-reach:
+	@mkdir -p $(CHECKS_DIR)/spares
+	$(SPARE_REACH) $(PNR_DIR)/6_final.def --report $(CHECKS_DIR)/spares/reach.txt | tee $(CHECKS_DIR)/spares/reach.log
+	grep -q '^CHECK PASSED' $(CHECKS_DIR)/spares/reach.log
+	@broken=$(CHECKS_DIR)/spares/broken_reach.def; \
+	sed -E 's/^( *- )spare_(c(0[1-9]|[1-9][0-9]))_xor2 /\1broken_\2_xor2 /' $(PNR_DIR)/6_final.def > $$broken; \
+	echo "$(SPARE_REACH) $$broken, must fail"; \
+	$(SPARE_REACH) $$broken > $(CHECKS_DIR)/spares/broken_reach.log 2>&1 || true; \
+	grep -E '^(Full|Mean|CHECK)' $(CHECKS_DIR)/spares/broken_reach.log; \
+	if ! grep -q '^CHECK FAILED: .* beyond 30 um' $(CHECKS_DIR)/spares/broken_reach.log; then \
+	    echo "CHECK FAILED: the copy without XOR spares was not refused"; exit 1; \
+	fi; \
+	echo "Broken copy refused as it must be: clusters without their XOR"
 
 # ------------------------------------------------------------------------------
 # ECO on the final database

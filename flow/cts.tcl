@@ -124,6 +124,12 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 1 > $results/3_cts_hold.rpt
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+source [file dirname [info script]]/check_spares.tcl
+check_spares $results
+
+# ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------
 write_db  $results/3_cts.odb

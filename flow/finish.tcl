@@ -22,6 +22,13 @@ global_connect
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+source [file dirname [info script]]/check_spares.tcl
+check_spares $results
+write_final_lists $results 6_final_
+
+# ------------------------------------------------------------------------------
 # Final database and netlist
 # ------------------------------------------------------------------------------
 # Both are written before extraction, which drops the router's patches.

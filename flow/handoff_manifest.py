@@ -26,6 +26,8 @@ EXPECTED = [
     "electra_wce_1g1_func_fast.sdc",
     "electra_wce_1g1_shift_slow.sdc",
     "electra_wce_1g1_shift_fast.sdc",
+    "electra_wce_spares.txt",
+    "electra_wce_revision_cells.txt",
 ]
 
 

@@ -57,6 +57,12 @@ report_scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+source [file dirname [info script]]/check_spares.tcl
+check_spares $results
+
+# ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------
 write_db  $results/5_1_hold.odb

@@ -108,6 +108,14 @@ write_db  $results/2_1_global.odb
 write_def $results/2_1_global.def
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Spares go in after global placement, so that the clusters take the grid
+# while the rows are still soft, and ahead of the stitching, which takes the
+# spare flops into the chains.
+source [file dirname [info script]]/spares.tcl
+
+# ------------------------------------------------------------------------------
 # Scan chains and repair
 # ------------------------------------------------------------------------------
 source [file dirname [info script]]/scan_stitch.tcl
@@ -174,6 +182,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "Cells: %d LVT, %d SLVT, SLVT share %.1f%%" [dict get $counts L] [dict get $counts SL] \
     [expr {100.0 * [dict get $counts SL] / ([dict get $counts L] + [dict get $counts SL])}]]
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+source [file dirname [info script]]/check_spares.tcl
+check_spares $results
 
 # ------------------------------------------------------------------------------
 # Results

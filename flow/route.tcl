@@ -24,6 +24,12 @@ detailed_route -output_drc $results/5_route_drc.rpt -verbose 1
 check_antennas -report_file $results/5_route_antenna.rpt
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+source [file dirname [info script]]/check_spares.tcl
+check_spares $results
+
+# ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------
 write_db  $results/5_route.odb
