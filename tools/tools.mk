@@ -172,7 +172,7 @@ HANDOFF_SDC   := $(CHECKS_DIR)/handoff/$(TOP)_func_without_drivers.sdc
 CHECK_ENV      = $(PNR_ENV) FLOW_DIR=flow CHECK_DIR=$(CHECKS_DIR)
 CHECK_RUN      = timeout $(CHECK_TIMEOUT)
 OWN_CHECKS    := check-scan check-reset check-vt check-util check-port-skew check-copies check-handoff-sdc \
-                 check-abstract check-min-period hold-buffers parent-hold
+                 check-abstract check-min-period hold-buffers parent-hold check-spares check-spare-reach
 
 .PHONY: own-checks handoff $(OWN_CHECKS)
 
@@ -193,6 +193,25 @@ check-scan:
 	    $(CHECKS_DIR)/scan/cells.v $(MACRO_MODELS) $(CHECK_NETLIST) checks/scan_check_tb.sv \
 	    2>&1 | tee $(CHECKS_DIR)/scan/run.log
 	grep -q '^CHECK PASSED' $(CHECKS_DIR)/scan/run.log
+
+# Spare and revision cells on the final database against the lists of the
+# placement, then a copy with one spare moved by a site, which must fail
+SPARE_BREAK ?= spare_c00_nand2
+
+check-spares:
+	@mkdir -p $(CHECKS_DIR)/spares
+	$(CHECK_ENV) CHECK_DB=$(FINAL_DB) CHECK_LISTS=$(PNR_DIR) $(CHECK_RUN) $(LAYPNR) -exit checks/check_spares_db.tcl \
+	    2>&1 | tee $(CHECKS_DIR)/spares/run.log
+	grep -q '^CHECK PASSED' $(CHECKS_DIR)/spares/run.log
+	@log=$(CHECKS_DIR)/spares/broken.log; \
+	echo "$(LAYPNR) checks/check_spares_db.tcl with $(SPARE_BREAK) moved > $$log, must fail"; \
+	$(CHECK_ENV) CHECK_DB=$(FINAL_DB) CHECK_LISTS=$(PNR_DIR) CHECK_BREAK=$(SPARE_BREAK) $(CHECK_RUN) $(LAYPNR) -exit \
+	    checks/check_spares_db.tcl > $$log 2>&1 || true; \
+	grep -E '^(Spare check|CHECK|Moved)' $$log || true; \
+	if grep -q '^CHECK PASSED' $$log || ! grep -q "^Spare check: $(SPARE_BREAK) moved" $$log; then \
+	    echo "CHECK FAILED: the moved spare was not refused"; exit 1; \
+	fi; \
+	echo "Broken copy refused as it must be: $(SPARE_BREAK) moved"
 
 # Four-state reset check of the RTL, one run for each order of release
 check-reset:
@@ -318,6 +337,8 @@ handoff: $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST)
 	done
 	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).v
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	cp $(PNR_DIR)/6_final_spares.txt $(HANDOFF_DIR)/$(TOP)_spares.txt
+	cp $(PNR_DIR)/6_final_revision_cells.txt $(HANDOFF_DIR)/$(TOP)_revision_cells.txt
 	ls -l $(HANDOFF_DIR)
 
 # ==============================================================================
