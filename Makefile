@@ -94,6 +94,15 @@ $(SRAM_DERATES): $(call stamps,study/liberty_ratios.py)
 ECO_DIR     := $(BUILD)/eco
 ECO_PNR_DIR := $(ECO_DIR)/pnr
 
+# Patched copy of the sources of revision 0x02, which the bench rules also
+# name
+ECO_SRC          := $(ECO_DIR)/src
+ECO_PATCH        := eco/layer_done.patch
+ECO_COPIED       := rtl tb tests model design.json
+ECO_SOURCE_FILES := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' -not -name '*.pyc' \
+                      2>/dev/null | sort)
+ECO_BENCH_DIR    := $(ECO_DIR)/bench
+
 include tools/tools.mk
 
 .PHONY: synth floorplan place cts global route final gds picture ci-flow early
@@ -220,6 +229,30 @@ eco: $(ECO_PNR_DIR)/6_final.odb
 
 $(ECO_PNR_DIR)/electra_wce_eco.png: $(call stamps,$(ECO_PNR_DIR)/6_final.gds flow/eco_picture.py)
 	KIT_DIR=$(KIT_DIR) ECO_PNR_DIR=$(ECO_PNR_DIR) $(KLAYOUT) -zz -r flow/eco_picture.py 2>&1 | tee $(ECO_PNR_DIR)/eco_picture.log
+
+# ------------------------------------------------------------------------------
+# Revision 0x02
+# ------------------------------------------------------------------------------
+# Revision 0x02 removes erratum 13.1 of the Interface Specification by a
+# metal-only change and raises REVISION to 0x02. Its RTL, model, testbenches
+# and vectors are the patch in eco/, applied to a copy of the sources, while
+# the sources here stay those of revision 0x01. eco-bench runs the benches of
+# that copy, by rules in the tool include, and stands outside make signoff.
+.PHONY: eco-source eco-bench
+
+# The copy is made again unless its stamp holds the checksums of the same
+# patch and sources, so another patch named by ECO_PATCH also starts anew.
+eco-source:
+	@if md5sum $(ECO_PATCH) $(ECO_SOURCE_FILES) | cmp -s - $(ECO_SRC)/.patched 2>/dev/null; then \
+	    echo "$(ECO_SRC) holds $(ECO_PATCH) on the current sources"; \
+	else \
+	    echo "copy of $(ECO_COPIED) to $(ECO_SRC), patched by $(ECO_PATCH)"; \
+	    rm -rf $(ECO_SRC); \
+	    mkdir -p $(ECO_SRC); \
+	    cp -r $(ECO_COPIED) $(ECO_SRC)/; \
+	    patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH); \
+	    md5sum $(ECO_PATCH) $(ECO_SOURCE_FILES) > $(ECO_SRC)/.patched; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Continuous integration

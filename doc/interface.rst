@@ -12,9 +12,10 @@ beat per 2x2 output tile, and an AXI4-Lite slave on the control clock holds
 the configuration, the commands and the status. The arithmetic, memories and
 timing are given in the Electra-WCE Specification.
 
-This document states what is seen at the ports and registers of release 1.1.
-``OUT_CHANNELS`` is 2 unless stated otherwise. The differences from release
-1.0 are listed in section 13.
+This document states what is seen at the ports and registers of the
+function with REVISION 0x01 (section 4.7), which releases 1.1 to 1.3 share.
+``OUT_CHANNELS`` is 2 unless stated otherwise. The errata of that revision
+are listed in section 13, and the differences between releases in section 14.
 
 2. Ports
 ========
@@ -211,9 +212,17 @@ Bits   Field          Access  Value   Description
 =====  =============  ======  ======  ================================
 31:24  LETTER_W       R       0x57    ASCII W
 23:16  LETTER_C       R       0x43    ASCII C
-15:8   REVISION       R       0x01    release 1.1
+15:8   REVISION       R       0x01    revision of the function
 7:0    OUT_CHANNELS   R       2       output channels per engine
 =====  =============  ======  ======  ================================
+
+REVISION counts the revisions of the function. It is raised with every
+change of function, whether the change is made in metal only or in a new
+layout, and a new layout of the same function keeps it. It reads 0x01 for
+the function of this document, from release 1.1 on. Release 1.0 had no
+REVISION field and read 0x00 in these bits. Each bit is set in metal, from
+one high and one low tie cell placed side by side, so a metal-only change
+can raise the value.
 
 5. AXI4-Lite protocol
 =====================
@@ -270,6 +279,8 @@ overwritten, and no reset clears them.
 
 BUSY reads 1 from the accepted START until the layer's last result beat has
 left. LAYER_DONE is then set, and BUSY clears at the same ``ctl_clk`` edge.
+A core reset at the end of a layer can leave LAYER_DONE clear in revision
+0x01 (section 13.1).
 LOADING reads 1 from the accepted LOAD until the last weight word has been
 written. LOAD_DONE is then set, and LOADING clears at the same edge. Both
 sticky bits stay set until they are cleared by a W1C write or by a control
@@ -454,6 +465,10 @@ SRAM contents                      kept                                 kept
 A core reset loads 0 into ``res_data`` whatever the captured CLAMP and
 CLAMP_MAX hold, and the port shows 0 until the pipeline next advances.
 
+A layer whose last result beat has left at or before the first edge that
+samples ``rst_n`` low is complete and is not aborted. In revision 0x01 such
+a layer can end without LAYER_DONE (section 13.1).
+
 CORE_RESET is set in the first ``ctl_clk`` cycle after the core's registered
 reset rises. A command accepted with OKAY before CORE_RESET reads 1 is
 aborted by the reset with the rest of the core's work. CORE_RESET clears in
@@ -490,7 +505,71 @@ The integrator must keep the rules below at every engine:
   all engines only in cycles in which all of their ``act_ready`` outputs are
   high.
 
-13. Revision history
+13. Errata
+==========
+
+The errata of the function with REVISION 0x01 are listed below. Each gives
+the condition, what is seen at the ports and registers, the cause, a
+workaround for host software and the revision that removes it.
+
+13.1 LAYER_DONE lost at a core reset on the last result beat
+------------------------------------------------------------
+
+Let E be the rising edge of ``clk`` that ends the cycle in which
+``res_valid`` is high for the last result beat of a layer (section 9.2). A
+core reset that is first sampled at E, or at E + 1 when E is also a rising
+edge of ``ctl_clk``, lets every result beat of the layer leave, but
+LAYER_DONE is not set for the layer. The table below gives the outcome for
+each edge at which ``rst_n`` is first sampled low (section 11.1), for any
+length of the reset.
+
+=====================  ==============  ========================  ========================
+First edge with        Result beats    LAYER_DONE, E is a        LAYER_DONE, E falls
+``rst_n`` low          delivered       ``ctl_clk`` edge          between ``ctl_clk`` edges
+=====================  ==============  ========================  ========================
+before E               not the last    clear (layer aborted)     clear (layer aborted)
+E                      all             clear                     clear
+E + 1                  all             clear                     set
+E + 2 or later         all             set                       set
+=====================  ==============  ========================  ========================
+
+In the two cases in which every beat leaves and LAYER_DONE stays clear,
+BUSY clears at the first ``ctl_clk`` edge after E, the edge at which a
+normal end would set LAYER_DONE. LOAD_DONE keeps its value, and CORE_RESET
+follows the reset as in section 11.2. After the reset STATUS reads 0,
+apart from a LOAD_DONE left set by an earlier load, which is also what it
+reads after a layer aborted before its last beat. The engine has no
+interrupt output, and no sticky bit records the end of the layer.
+
+The cause is the mask on the end-of-layer event in the control registers.
+The core flips a toggle at E, and the control registers set LAYER_DONE
+when they see it change. A core reset clears the same toggle one edge after
+it is sampled, so the control registers ignore every change of the toggle
+from the first edge that samples ``rst_n`` low until the third edge after
+the last one.
+With the reset sampled at E, the first ``ctl_clk`` edge after E falls in
+that mask, and when that edge is E + 2 the toggle has already been cleared
+at E + 1. With the reset sampled at E + 1, the mask covers the first
+``ctl_clk`` edge after E only when that edge is E + 2.
+
+Host software that needs to know whether a layer completed before a core
+reset can use either of the workarounds below.
+
+- Give the core reset only after STATUS has shown LAYER_DONE set or BUSY
+  clear for the layer. A core reset leaves LAYER_DONE set once it is set.
+- Count the result beats that the result consumer takes. The layer is
+  complete when (BANDS_M1 + 1) x (TILES_M1 + 1) beats have been taken
+  (section 9.1), whatever STATUS reads after the reset. The engine itself
+  holds no count of result beats.
+
+Revision 0x02, a metal-only change, will remove the erratum. It will set
+LAYER_DONE for every layer whose last result beat has left, whatever core
+reset follows, with BUSY clearing at the edge that sets it as in section 6,
+and its ID will read 0x5743_0202. The RTL of release 1.0 holds the same
+mask, so the erratum applies to REVISION 0x00 as well, although that
+release was not simulated for it.
+
+14. Revision history
 ====================
 
 The register-level differences between the releases are listed below.
@@ -504,4 +583,9 @@ Release  Changes
          ID gains the REVISION field (bits 15:8, 0x01) and reads 0x5743_0102.
          Ports, protocols, cycle timing and every other register are as in
          1.0, and with CLAMP at 0 the result stream equals that of 1.0.
+1.2      New layout of the function of 1.1. ID reads 0x5743_0102, and ports,
+         protocols, cycle timing and registers are as in 1.1.
+1.3      New layout of the same function at two speed grades, with the
+         register-level content of 1.2. Erratum 13.1 is published for
+         REVISION 0x01, and applies to releases 1.0 to 1.3.
 =======  ===========================================================================

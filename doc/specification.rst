@@ -538,7 +538,11 @@ the clocks has one core period in either direction. A command crosses
 from the control domain as a toggle that flips once per accepted command, and
 the core acts once per change it sees. A command written on ``ctl_clk`` lasts
 two core cycles, and the toggle makes it start exactly one action. Core
-events cross back as toggles that set sticky status bits.
+events cross back as toggles that set sticky status bits. A core reset
+clears the toggles, so the control domain ignores their changes from the
+edge that samples the reset until three edges after it ends. In revision
+0x01 that mask can hide a layer that ends at the reset (Electra-WCE
+Interface Specification, section 13.1).
 
 The layer configuration crosses with START. The core copies LAYER, SIZE,
 BANDS and the biases into its layer capture register at the edge at which it

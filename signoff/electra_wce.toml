@@ -77,9 +77,9 @@ figure = "power_mw"
 max = 104
 
 # ------------------------------------------------------------------------------
-# Extra bench: overlapped AXI writes and core restarts
+# Extra bench: overlapped AXI writes, core restarts and resets at a last beat
 # ------------------------------------------------------------------------------
 [[extra_bench]]
 top      = "wce_extra_tb"
 files    = ["tests/wce_extra_tb.sv"]
-plusargs = ["+test=overlap", "+test=restart"]
+plusargs = ["+test=overlap", "+test=restart", "+test=last_beat"]

@@ -81,9 +81,9 @@ figure = "ir_drop_pct"
 max = 1.80
 
 # ------------------------------------------------------------------------------
-# Extra bench: overlapped AXI writes and core restarts
+# Extra bench: overlapped AXI writes, core restarts and resets at a last beat
 # ------------------------------------------------------------------------------
 [[extra_bench]]
 top      = "wce_extra_tb"
 files    = ["tests/wce_extra_tb.sv"]
-plusargs = ["+test=overlap", "+test=restart"]
+plusargs = ["+test=overlap", "+test=restart", "+test=last_beat"]

@@ -344,11 +344,39 @@ module wce_extra_tb;
   // result beat of the layer, so the core is reset at the beat's own edge.
   bit drop_on_last = 1'b0;
 
+  // With end_delay at 0 or more, rst_n is first sampled low end_delay edges
+  // after the edge that takes the last result beat, and stays low for
+  // end_length edges. end_on_ctl records whether that edge of the last beat
+  // is also a rising edge of ctl_clk, which then reads 0 in the beat's cycle.
+  int end_delay    = -1;
+  int end_length   = 1;
+  int end_wait     = -1;
+  int end_low_left = 0;
+  bit end_on_ctl   = 1'b0;
+
   always @(negedge clk) begin
     if (drop_on_last && res_valid === 1'b1 && exp_index == exp_count - 1) begin
       rst_n_next   = 1'b0;
       drop_on_last = 1'b0;
     end
+
+    if (end_low_left > 0) begin
+      end_low_left--;
+      if (end_low_left == 0)
+        rst_n_next = 1'b1;
+    end
+    if (end_delay >= 0 && res_valid === 1'b1 && exp_index == exp_count - 1) begin
+      end_wait   = end_delay;
+      end_on_ctl = ctl_clk === 1'b0;
+      end_delay  = -1;
+    end
+    if (end_wait == 0) begin
+      rst_n_next   = 1'b0;
+      end_low_left = end_length;
+    end
+    if (end_wait >= 0)
+      end_wait--;
+
     rst_n     = rst_n_next;
     ctl_rst_n = ctl_rst_n_next;
   end
@@ -848,10 +876,9 @@ module wce_extra_tb;
       $display("  axi_s2: core reset between the load and START, layer bit-exact");
 
       // A reset right after the last result beat, then the same layer again.
-      // The Electra-WCE Interface Specification, sections 6 and 11.2, does
-      // not say whether LAYER_DONE is set when the reset comes before the
-      // end of the layer has crossed to the control domain, so both outcomes
-      // are counted and neither fails.
+      // Both outcomes of LAYER_DONE are counted here and neither fails.
+      // test=last_beat holds each reset edge to the outcome that the
+      // Electra-WCE Interface Specification, section 13.1, gives.
       load_case("axi_s1");
       configure();
       load_weights();
@@ -901,6 +928,93 @@ module wce_extra_tb;
     endtask
 
     // =========================================================================
+    // Test last_beat
+    // =========================================================================
+
+    // Revision 0x01 leaves LAYER_DONE clear after a core reset first sampled
+    // at the edge that takes the last result beat, or one edge later when
+    // that edge is also a ctl_clk edge, although every beat has left
+    // (Electra-WCE Interface Specification, section 13.1).
+    static function bit done_expected(input int delay, input bit on_ctl);
+      return delay >= 2 || (delay == 1 && !on_ctl);
+    endfunction
+
+    // res_ready held low for a few cycles moves the last beat by whole
+    // cycles, which brings it onto both phases of ctl_clk.
+    static task hold_ready(input int cycles);
+      if (cycles == 0)
+        return;
+      while (exp_index < 1)
+        @(posedge clk);
+      @(negedge clk);
+      ready_high = 1'b0;
+      repeat (cycles) @(posedge clk);
+      @(negedge clk);
+      ready_high = 1'b1;
+    endtask
+
+    static task test_last_beat();
+      int          seen [4][2];
+      int          waited;
+      logic [31:0] expected;
+      string       what;
+
+      for (int delay = 0; delay < 4; delay++)
+        for (int phase = 0; phase < 2; phase++)
+          seen[delay][phase] = 0;
+
+      load_case("axi_s1");
+      configure();
+      load_weights();
+      run_layer();
+
+      for (int delay = 0; delay < 4; delay++) begin
+        for (int stall = 0; stall < 4; stall++) begin
+          for (int length = 1; length <= 3; length += 2) begin
+            @(negedge clk);
+            end_delay  = delay;
+            end_length = length;
+            start_layer();
+            hold_ready(stall);
+            waited = 0;
+            while ((end_delay >= 0 || end_wait >= 0 || end_low_left > 0) && waited < 20000) begin
+              @(posedge clk);
+              waited++;
+            end
+            what = $sformatf("axi_s1 reset of %0d cycles %0d edges after the last beat%s",
+                             length, delay, end_on_ctl ? " on a ctl_clk edge" : "");
+            if (end_delay >= 0)
+              fail($sformatf("%s: the last beat never came", what));
+            @(negedge clk);
+            act_armed = 1'b0;
+            if (exp_index != exp_count)
+              fail($sformatf("%s: %0d of %0d result beats", what, exp_index, exp_count));
+            wait_status(CORE_RESET, 1'b0, 8, {what, ": CORE_RESET"});
+            expected = done_expected(delay, end_on_ctl) ? 32'h1 << LAYER_DONE : 32'h0;
+            if (read_data !== expected)
+              fail($sformatf("%s: STATUS 0x%08h, expected 0x%08h", what, read_data, expected));
+            seen[delay][end_on_ctl]++;
+            if (read_data[LAYER_DONE] === 1'b1)
+              write_expect(STATUS, 32'h1 << LAYER_DONE, OKAY, "clear LAYER_DONE");
+            run_layer();
+          end
+        end
+      end
+
+      // both phases at every delay, or the sweep proved nothing
+      for (int delay = 0; delay < 4; delay++)
+        for (int phase = 0; phase < 2; phase++)
+          if (seen[delay][phase] == 0)
+            fail($sformatf("no reset %0d edges after a last beat %s a ctl_clk edge", delay,
+                           phase != 0 ? "on" : "off"));
+      $display("  axi_s1: core reset 0 to 3 edges after the last beat, on and off ctl_clk edges");
+      for (int delay = 0; delay < 4; delay++)
+        $display("    delay %0d: %0d on, %0d off, LAYER_DONE %s on and %s off", delay, seen[delay][1],
+                 seen[delay][0], done_expected(delay, 1'b1) ? "set" : "clear",
+                 done_expected(delay, 1'b0) ? "set" : "clear");
+    endtask
+
+    // =========================================================================
     // Power-up
     // =========================================================================
 
@@ -928,9 +1042,10 @@ module wce_extra_tb;
 
     bench::power_up_reset();
     case (test_name)
-      "overlap": bench::test_overlap();
-      "restart": bench::test_restart();
-      default:   fail($sformatf("unknown test %s", test_name));
+      "overlap":   bench::test_overlap();
+      "restart":   bench::test_restart();
+      "last_beat": bench::test_last_beat();
+      default:     fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (16) @(posedge clk);
 

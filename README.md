@@ -132,9 +132,13 @@ Open points, none of which fails a check:
   catches two planted faults that the locked bench misses, but none of the
   five.
 - Found by a probe of that bench: a core reset sampled at the edge of a
-  layer's last result beat delivers every beat but leaves LAYER_DONE unset
-  and BUSY at 0. The Interface Specification does not cover the case, and
-  it was left as it is.
+  layer's last result beat, or one edge later when that edge is also a
+  `ctl_clk` edge, delivers every beat but leaves LAYER_DONE unset and BUSY
+  at 0. It is published as erratum 13.1 of the Interface Specification and
+  checked by the extra bench's `test=last_beat`. The RTL is unchanged.
+  Revision 0x02, which sets LAYER_DONE in that case and raises REVISION, is
+  the patch in `eco/` (`make eco-source`, `make eco-bench`), planned as a
+  metal-only change that has not been laid out.
 - At the integrator's side, the connection of the parent's grid to the M9
   supply pins and the FN orientation were not tried (Integration Notes,
   section 8).
@@ -166,6 +170,10 @@ not checked at this level. Integration rules, among them the 20 ps limit on
 the skew between the `clk` and `ctl_clk` pins, are in section 13 of the
 Electra-WCE Specification and in the Electra-WCE Interface Specification.
 
+`make eco-source` applies the patch of revision 0x02 to a copy of the
+sources in the ECO's build folder, and `make eco-bench` runs the patched
+benches there (`eco/README.rst`). Neither is part of `make signoff`.
+
 The project needs the installed `signoff` command, whose verdict alone is the
 sign-off, and the synthesis, layout, simulation and equivalence tools listed
 with their versions in `tools/README.rst`, with the ASAP7 platform under
@@ -179,6 +187,7 @@ with their versions in `tools/README.rst`, with the ASAP7 platform under
 | `macros/` | Behavioural models of the SRAM macros and the clock-gate cell |
 | `model/` | Bit-exact Python reference model and its tests |
 | `tb/`, `tests/` | Self-checking testbench, vector generator and vectors (locked), and an extra bench |
+| `eco/` | Patch of revision 0x02 (LAYER_DONE fix, REVISION 0x02) against the sources |
 | `constraints/` | SDC of the `func` and `shift` modes, the period of `func` from the grade |
 | `flow/` | Floorplan, power grid, placement, scan, clock tree, routing, GDS and hand-off scripts |
 | `checks/` | The project's own checks of targets the sign-off command does not measure |
