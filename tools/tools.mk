@@ -523,3 +523,89 @@ sram-clocks:
 	        $(LAYPNR) -exit flow/report_sram_clocks.tcl 2>&1 | tee $(CLOCKS_DIR)/sram_clocks_$$corner.log; \
 	done
 	cat $(foreach corner,slow typical fast,$(CLOCKS_DIR)/sram_clocks_$(corner).txt) > $(CLOCKS_DIR)/sram_clocks.txt
+
+# ==============================================================================
+# Benches of revision 0x02
+# ==============================================================================
+# Every run of the patched locked testbench in the patched design description
+# and every run of the extra bench's sign-off entry, on the patched copy and
+# from inside it, so that each bench reads the copy's vectors. The copy's
+# model tests and four-state reset check run too. Last, the extra bench of
+# the sources here must fail its last_beat run on the patched RTL, for
+# LAYER_DONE set where revision 0x01 leaves it clear.
+ECO_EXTRA_CONFIG ?= signoff/$(TOP).toml
+
+ECO_BENCH_FIELD = python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; \
+                  print("\n".join(value) if isinstance(value, list) else value)' $(ECO_SRC)/design.json
+ECO_EXTRA_FIELD = python3 -c 'import sys, tomllib; value = tomllib.load(open(sys.argv[1], "rb"))["extra_bench"][0][sys.argv[2]]; \
+                  print("\n".join(value) if isinstance(value, list) else value)' $(ECO_EXTRA_CONFIG)
+ECO_RTL_FILES   = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json
+ECO_SIM         = $(CHECK_RUN) $(POPPY) sim --threads 4 --timescale "$$scale"
+
+.PHONY: eco-bench
+
+eco-bench: eco-source
+	@rm -rf $(ECO_BENCH_DIR)
+	@mkdir -p $(ECO_BENCH_DIR)
+	@passed=0; failed=0; \
+	bench=$$(realpath $(ECO_BENCH_DIR)); \
+	macros="$(abspath $(MACRO_MODELS))"; \
+	rtl=$$($(ECO_RTL_FILES)); \
+	scale=$$($(ECO_BENCH_FIELD) timescale); \
+	judge() { \
+	    if [ $$1 -eq 0 ] && grep -q '^BENCH PASS' $$2; then \
+	        echo "PASS $$3"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$3, see $$2"; grep -m 5 'ERROR' $$2 || tail -n 5 $$2; failed=$$((failed + 1)); \
+	    fi; \
+	}; \
+	top=$$($(ECO_BENCH_FIELD) top); \
+	files=$$($(ECO_BENCH_FIELD) files); \
+	run=0; \
+	while read -r args; do \
+	    run=$$((run + 1)); log=$$bench/locked_$$run.log; \
+	    echo "$(POPPY) sim $$top $$args > $$log"; \
+	    status=0; \
+	    (cd $(ECO_SRC) && $(ECO_SIM) --top $$top $$rtl $$macros $$files $$args) > $$log 2>&1 || status=$$?; \
+	    judge $$status $$log "patched $$top $$args"; \
+	done < <($(ECO_BENCH_FIELD) plusargs); \
+	[ $$run -gt 0 ] || { echo "FAIL no run of $$top in $(ECO_SRC)/design.json"; failed=$$((failed + 1)); }; \
+	top=$$($(ECO_EXTRA_FIELD) top); \
+	files=$$($(ECO_EXTRA_FIELD) files); \
+	run=0; \
+	while read -r args; do \
+	    run=$$((run + 1)); log=$$bench/extra_$$run.log; \
+	    echo "$(POPPY) sim $$top $$args > $$log"; \
+	    status=0; \
+	    (cd $(ECO_SRC) && $(ECO_SIM) --top $$top $$rtl $$macros $$files $$args) > $$log 2>&1 || status=$$?; \
+	    judge $$status $$log "patched $$top $$args"; \
+	done < <($(ECO_EXTRA_FIELD) plusargs); \
+	[ $$run -gt 0 ] || { echo "FAIL no run of $$top in $(ECO_EXTRA_CONFIG)"; failed=$$((failed + 1)); }; \
+	log=$$bench/model.log; \
+	echo "python3 -m unittest model.test_model > $$log"; \
+	if (cd $(ECO_SRC) && python3 -m unittest model.test_model) > $$log 2>&1; then \
+	    echo "PASS patched model tests"; passed=$$((passed + 1)); \
+	else \
+	    echo "FAIL patched model tests, see $$log"; tail -n 5 $$log; failed=$$((failed + 1)); \
+	fi; \
+	if $(MAKE) --no-print-directory check-reset CHECKS_DIR=$(ECO_DIR)/checks \
+	       RESET_SOURCES="$$(echo $$rtl | sed 's|[^ ]*|$(ECO_SRC)/&|g')" > $$bench/reset.log 2>&1; then \
+	    echo "PASS patched four-state reset check"; passed=$$((passed + 1)); \
+	else \
+	    echo "FAIL patched four-state reset check, see $$bench/reset.log"; failed=$$((failed + 1)); \
+	fi; \
+	log=$$bench/unpatched_last_beat.log; \
+	expected="edges after the last beat.*STATUS 0x00000004, expected 0x00000000"; \
+	echo "$(POPPY) sim $$top +test=last_beat of the sources here on the patched RTL > $$log, must fail"; \
+	status=0; \
+	$(ECO_SIM) --top $$top $$(echo $$rtl | sed 's|[^ ]*|$(ECO_SRC)/&|g') $$macros $$files +test=last_beat \
+	    > $$log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log && grep -q "$$expected" $$log; then \
+	    echo "PASS unpatched $$top +test=last_beat refused the patched RTL: $$(grep -c "$$expected" $$log) resets with LAYER_DONE set"; \
+	    passed=$$((passed + 1)); \
+	else \
+	    echo "FAIL unpatched $$top +test=last_beat did not refuse the patched RTL for LAYER_DONE, see $$log"; \
+	    failed=$$((failed + 1)); \
+	fi; \
+	echo "eco-bench: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
