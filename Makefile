@@ -103,6 +103,15 @@ ECO_SOURCE_FILES := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__
                       2>/dev/null | sort)
 ECO_BENCH_DIR    := $(ECO_DIR)/bench
 
+# Folders and inputs of the metal-only rehearsal, which the tool rules also
+# name
+REHEARSAL_DIR    := $(BUILD)/rehearsal
+REHEARSAL_PNR    := $(REHEARSAL_DIR)/pnr
+REHEARSAL_SYNTH  := $(REHEARSAL_DIR)/synth/$(TOP).v
+REHEARSAL_CHANGE := eco/layer_done_change.tcl
+REHEARSAL_CONFIG := signoff/$(TOP)_rehearsal.toml
+REHEARSAL_RTL     = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("macros/")))'))
+
 include tools/tools.mk
 
 .PHONY: synth floorplan place cts global route final gds picture ci-flow early
@@ -253,6 +262,52 @@ eco-source:
 	    patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH); \
 	    md5sum $(ECO_PATCH) $(ECO_SOURCE_FILES) > $(ECO_SRC)/.patched; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Metal-only rehearsal of revision 0x02
+# ------------------------------------------------------------------------------
+# Revision 0x02 is made on a copy of the final database from spare cells and
+# the revision tie cells alone, routed, extracted and judged by its own
+# sign-off configuration, whose frozen check keeps the base layers. The
+# 1.1 GHz grade's timing is read by that grade's slack check on the same
+# layout. Nothing of the rehearsal is released, and make signoff leaves it
+# out.
+REHEARSAL_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(REHEARSAL_PNR) -o $(REHEARSAL_PNR)/6_final.odb
+
+.PHONY: eco-rehearsal rehearsal-synth rehearsal-equiv rehearsal-signoff
+
+rehearsal-synth: eco-source
+	$(MAKE) --no-print-directory $(REHEARSAL_SYNTH) SYNTH_DIR=$(REHEARSAL_DIR)/synth \
+	    SYNTH_NETLIST=$(REHEARSAL_SYNTH) RTL_SOURCES="$(REHEARSAL_RTL)"
+
+# The routed netlist of the rehearsal against the patched RTL, proved in full
+# The sub-make takes the rehearsal's database as it stands, since its rule
+# would otherwise rebuild the release layout from the patched netlist.
+rehearsal-equiv: rehearsal-synth $(REHEARSAL_PNR)/6_final.odb
+	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(REHEARSAL_DIR)/equiv NETLIST_DB=$(REHEARSAL_PNR)/6_final.odb \
+	    SYNTH_DIR=$(REHEARSAL_DIR)/synth SYNTH_NETLIST=$(REHEARSAL_SYNTH) RTL_SOURCES="$(REHEARSAL_RTL)" \
+	    -o $(REHEARSAL_PNR)/6_final.odb
+
+rehearsal-signoff: rehearsal-synth $(REHEARSAL_PNR)/6_final.odb
+	$(REHEARSAL_MAKE) gds
+	signoff run $(REHEARSAL_CONFIG) -j 8 --out $(BUILD)/signoff/$(TOP)_rehearsal
+	signoff run signoff/$(TOP)_1g1.toml -D layout=$(REHEARSAL_PNR) --only slack,electrical -j 8 \
+	    --out $(BUILD)/signoff/$(TOP)_rehearsal_1g1
+
+eco-rehearsal: rehearsal-synth $(REHEARSAL_PNR)/6_final.odb
+	python3 flow/eco_rerouted.py $(PNR_DIR)/6_final.def $(REHEARSAL_PNR)/6_final.def \
+	    $(REHEARSAL_PNR)/eco_nets.txt --out $(REHEARSAL_PNR)/eco_rerouted.txt
+	$(MAKE) --no-print-directory rehearsal-equiv
+	$(MAKE) --no-print-directory rehearsal-signoff
+
+# Layout picture with the spare cells marked
+.PHONY: spare-picture
+
+spare-picture: $(PNR_DIR)/electra_wce_spares.png
+
+$(PNR_DIR)/electra_wce_spares.png: $(call stamps,$(PNR_DIR)/6_final.gds flow/eco_picture.py)
+	KIT_DIR=$(KIT_DIR) ECO_PNR_DIR=$(PNR_DIR) MARK_LIST=$(PNR_DIR)/6_final_spares.txt MARK_IMAGE=$@ \
+	    $(KLAYOUT) -zz -r flow/eco_picture.py 2>&1 | tee $(PNR_DIR)/spare_picture.log
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -7,12 +7,16 @@
 # Since release 1.2 they are the repository's own, so a tracked file that
 # still names that folder would synthesize or simulate a stale copy. The
 # folder's path is put together here, so that this file does not name it.
+# The configuration of the metal-only rehearsal and the patch of revision
+# 0x02, whose design description it reads, name the patched copy there on
+# purpose and are the two files allowed to.
 
 import argparse
 import subprocess
 import sys
 
 STALE = "/".join(["build", "eco"])
+ALLOWED = {"signoff/electra_wce_rehearsal.toml", "eco/layer_done.patch"}
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--root", default=".", help="repository to check (default: here)")
@@ -25,7 +29,7 @@ except (OSError, subprocess.CalledProcessError) as error:
     print(f"CHECK FAILED: the tracked files could not be listed ({error})")
     sys.exit(1)
 
-files = [name for name in listing.decode().split("\0") if name]
+files = [name for name in listing.decode().split("\0") if name and name not in ALLOWED]
 if not files:
     print("CHECK FAILED: no tracked file found")
     sys.exit(1)

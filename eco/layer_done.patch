@@ -5,6 +5,85 @@
 # Written by diff from a patched copy of the sources, as eco/README.rst says.
 # patch reads from the first diff line on.
 
+diff -ruN -x __pycache__ -x '*.pyc' base/design.json src/design.json
+--- base/design.json
++++ src/design.json
+@@ -1,29 +1,29 @@
+ {
+  "top": "electra_wce",
+  "files": [
+-  "rtl/wce_pkg.sv",
+-  "rtl/electra_wce.sv",
+-  "rtl/wce_accumulator.sv",
+-  "rtl/wce_channel_slice.sv",
+-  "rtl/wce_clamp_threshold.sv",
+-  "rtl/wce_clock_gate.sv",
+-  "rtl/wce_control_regs.sv",
+-  "rtl/wce_input_transform.sv",
+-  "rtl/wce_input_window.sv",
+-  "rtl/wce_inverse_transform.sv",
+-  "rtl/wce_multiplier.sv",
+-  "rtl/wce_multiplier_array.sv",
+-  "rtl/wce_output_clamp.sv",
+-  "rtl/wce_requantizer.sv",
+-  "rtl/wce_result_port.sv",
+-  "rtl/wce_revision.sv",
+-  "rtl/wce_scatter.sv",
+-  "rtl/wce_sequencer.sv",
+-  "rtl/wce_sram_1p_256x128.sv",
+-  "rtl/wce_sram_1p_256x64.sv",
+-  "rtl/wce_sram_2p_128x64.sv",
+-  "rtl/wce_weight_loader.sv",
+-  "rtl/wce_weight_transform.sv"
++  "build/eco/src/rtl/wce_pkg.sv",
++  "build/eco/src/rtl/electra_wce.sv",
++  "build/eco/src/rtl/wce_accumulator.sv",
++  "build/eco/src/rtl/wce_channel_slice.sv",
++  "build/eco/src/rtl/wce_clamp_threshold.sv",
++  "build/eco/src/rtl/wce_clock_gate.sv",
++  "build/eco/src/rtl/wce_control_regs.sv",
++  "build/eco/src/rtl/wce_input_transform.sv",
++  "build/eco/src/rtl/wce_input_window.sv",
++  "build/eco/src/rtl/wce_inverse_transform.sv",
++  "build/eco/src/rtl/wce_multiplier.sv",
++  "build/eco/src/rtl/wce_multiplier_array.sv",
++  "build/eco/src/rtl/wce_output_clamp.sv",
++  "build/eco/src/rtl/wce_requantizer.sv",
++  "build/eco/src/rtl/wce_result_port.sv",
++  "build/eco/src/rtl/wce_revision.sv",
++  "build/eco/src/rtl/wce_scatter.sv",
++  "build/eco/src/rtl/wce_sequencer.sv",
++  "build/eco/src/rtl/wce_sram_1p_256x128.sv",
++  "build/eco/src/rtl/wce_sram_1p_256x64.sv",
++  "build/eco/src/rtl/wce_sram_2p_128x64.sv",
++  "build/eco/src/rtl/wce_weight_loader.sv",
++  "build/eco/src/rtl/wce_weight_transform.sv"
+  ],
+  "inc": [],
+  "clocks": [
+@@ -53,11 +53,11 @@
+  "bench": {
+   "top": "wce_tb",
+   "files": [
+-   "tb/wce_tb.sv"
++   "build/eco/src/tb/wce_tb.sv"
+   ],
+   "inc": [],
+   "data": [
+-   "tests/cases"
++   "build/eco/src/tests/cases"
+   ],
+   "seconds": 40,
+   "plusargs": [
+@@ -74,7 +74,7 @@
+   "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+- "model": "model/wce_model.py",
++ "model": "build/eco/src/model/wce_model.py",
+  "macros": [
+   "fakeram_256x64",
+   "fakeram_256x128",
 diff -ruN -x __pycache__ -x '*.pyc' base/model/test_model.py src/model/test_model.py
 --- base/model/test_model.py
 +++ src/model/test_model.py

@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco_picture.py
-# Layout picture with the ECO's cells marked
+# Layout picture with a list of cells marked
 # ==============================================================================
 
 import os
@@ -14,12 +14,15 @@ kit = os.environ["KIT_DIR"]
 # ------------------------------------------------------------------------------
 # New cells and their boxes
 # ------------------------------------------------------------------------------
-# The repair stage lists the cells of the change and of its repair. Their
-# places come from the final DEF and their sizes from the kit's LEFs.
+# MARK_LIST names the cells in its first column, by default the ECO repair
+# stage's list of new cells. Their places come from the final DEF and their
+# sizes from the kit's LEFs.
+listing_name = os.environ.get("MARK_LIST", os.path.join(results, "eco_cells_repaired.txt"))
+image_name = os.environ.get("MARK_IMAGE", os.path.join(results, "electra_wce_eco.png"))
 names = set()
-with open(os.path.join(results, "eco_cells_repaired.txt")) as listing:
+with open(listing_name) as listing:
     for line in listing:
-        if line.strip():
+        if line.strip() and not line.startswith("#"):
             names.add(line.split()[0].replace("\\", ""))
 
 sizes = {}
@@ -49,7 +52,7 @@ with open(os.path.join(results, "6_final.def")) as deffile:
                 y = int(match.group(5)) / units
                 boxes.append(pya.DBox(x, y, x + width, y + height))
 if len(boxes) != len(names):
-    raise SystemExit(f"eco_picture: {len(boxes)} of {len(names)} new cells found in the DEF")
+    raise SystemExit(f"eco_picture: {len(boxes)} of {len(names)} listed cells found in the DEF")
 
 # ------------------------------------------------------------------------------
 # Picture
@@ -80,5 +83,5 @@ for index in layout.layer_indexes():
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.zoom_fit()
-view.save_image(os.path.join(results, "electra_wce_eco.png"), 700, 1040)
-print(f"eco_picture: {len(boxes)} new cells marked")
+view.save_image(image_name, 700, 1040)
+print(f"eco_picture: {len(boxes)} cells of {listing_name} marked in {image_name}")
