@@ -530,16 +530,20 @@ sram-clocks:
 # Every run of the patched locked testbench in the patched design description
 # and every run of the extra bench's sign-off entry, on the patched copy and
 # from inside it, so that each bench reads the copy's vectors. The copy's
+# design description names its files from the project's root, as the
+# rehearsal's sign-off reads it, and the copy's own prefix is taken off here. The copy's
 # model tests and four-state reset check run too. Last, the extra bench of
 # the sources here must fail its last_beat run on the patched RTL, for
 # LAYER_DONE set where revision 0x01 leaves it clear.
 ECO_EXTRA_CONFIG ?= signoff/$(TOP).toml
 
 ECO_BENCH_FIELD = python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; \
-                  print("\n".join(value) if isinstance(value, list) else value)' $(ECO_SRC)/design.json
+                  print(("\n".join(value) if isinstance(value, list) else str(value)).replace("$(ECO_SRC)/", ""))' \
+                  $(ECO_SRC)/design.json
 ECO_EXTRA_FIELD = python3 -c 'import sys, tomllib; value = tomllib.load(open(sys.argv[1], "rb"))["extra_bench"][0][sys.argv[2]]; \
                   print("\n".join(value) if isinstance(value, list) else value)' $(ECO_EXTRA_CONFIG)
-ECO_RTL_FILES   = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json
+ECO_RTL_FILES   = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]).replace("$(ECO_SRC)/", ""))' \
+                  $(ECO_SRC)/design.json
 ECO_SIM         = $(CHECK_RUN) $(POPPY) sim --threads 4 --timescale "$$scale"
 
 .PHONY: eco-bench
@@ -609,3 +613,14 @@ eco-bench: eco-source
 	fi; \
 	echo "eco-bench: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ==============================================================================
+# Metal-only rehearsal of revision 0x02
+# ==============================================================================
+# A copy of the final database takes the change list from spare cells in
+# metal only, with hold and slew mended from spares, and is routed again.
+$(REHEARSAL_PNR)/6_final.odb: $(call stamps,$(PNR_DIR)/6_final.odb $(REHEARSAL_CHANGE) flow/eco_metal.tcl \
+                                flow/eco_spares.tcl $(FUNC_INPUTS) $(SHIFT_SDC))
+	@mkdir -p $(REHEARSAL_PNR)
+	$(LAYOUT_ENV) PNR_DIR=$(REHEARSAL_PNR) ECO_PNR_DIR=$(REHEARSAL_PNR) FROZEN_DIR=$(PNR_DIR) \
+	    ECO_CHANGE=$(REHEARSAL_CHANGE) $(LAYPNR) -exit flow/eco_metal.tcl 2>&1 | tee $(REHEARSAL_PNR)/eco_metal.log
