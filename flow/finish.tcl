@@ -44,6 +44,12 @@ extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $results/6_final.spef
 read_spef  $results/6_final.spef
 
+# The port budgets refer to the register nearest the mean clock arrival,
+# which the constraints read at the start picked without parasitics. They
+# are read again on the routes, as in the hold stage, or the reports time
+# the ports against another register than the sign-off does.
+read_modes
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------

@@ -43,6 +43,42 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # back if it broke timing or a limit.
 set hold_margin  $hold_target
 set setup_margin $setup_target
+
+# Delay cells
+# The dont-use list bars the kit's delay cells (HB1 to HB4) only through its
+# *xp* pattern. Freed here, one of them stands for a chain of two or three
+# buffers. The activation inputs are kept out of that repair: their window
+# between hold at FF and setup at SS is a few ps short of both targets at
+# 909 ps, and on one layout the delay cells' slow edges at the register
+# pins, with input buffers resized into delay cells, took their setup from
+# +55 to +10 ps at SS, which the later rounds could not win back.
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
+set activation_nets {}
+set activation_cells {}
+foreach pin [get_fanout -from [get_ports {act_data* act_valid}] -flat] {
+    if {[get_property $pin is_port]} {
+        lappend activation_nets [get_nets -of_objects $pin]
+        continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_sequential]} continue
+    lappend activation_cells $cell
+    if {[get_property $pin direction] eq "output"} {
+        lappend activation_nets [get_nets -of_objects $pin]
+    }
+}
+set activation_nets  [lsort -unique $activation_nets]
+set activation_cells [lsort -unique $activation_cells]
+
+unset_dont_use $delay_cells
+set_dont_touch $activation_nets
+set_dont_touch $activation_cells
+source $::env(HOLD_REPAIR_HOOK)
+
+# Activation inputs, with buffers
+set_dont_use $delay_cells
+unset_dont_touch $activation_nets
+unset_dont_touch $activation_cells
 source $::env(HOLD_REPAIR_HOOK)
 
 # ------------------------------------------------------------------------------

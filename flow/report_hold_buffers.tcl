@@ -72,11 +72,15 @@ proc output_nets {inst} {
 # of the flow name theirs otherwise. The masters are the same buffers that
 # setup repair uses, so the name is the mark and the master is only checked.
 set cells 0
+set spares 0
 set buffers {}
 set masters [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
         incr cells
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
     }
     if {![is_hold_buffer $inst]} continue
     set master [$inst getMaster]
@@ -381,6 +385,7 @@ set total [llength $buffers]
 set lines {}
 lappend lines "Database        $database"
 lappend lines [format "Standard cells  %d, of which %d hold buffers (%.1f%%)" $cells $total [expr {100.0 * $total / $cells}]]
+lappend lines [format "Spare cells     %d, none counted as hold buffers" $spares]
 lappend lines "Masters         [join [lmap {master count} [lsort -stride 2 $masters] {format "%s %d" $master $count}] {, }]"
 lappend lines [format "Chains          %d, of which %d with %d buffers reach more than one class" \
     $chains $shared_chains $shared_buffers]

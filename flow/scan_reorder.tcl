@@ -1,10 +1,9 @@
 # ==============================================================================
 # scan_reorder.tcl
-# Scan chains reordered by clock leaf
+# Scan chains reordered along the clock tree
 # ==============================================================================
 
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
 # ------------------------------------------------------------------------------
@@ -93,44 +92,82 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 # ------------------------------------------------------------------------------
-# Order by clock leaf
+# Order along the clock tree
 # ------------------------------------------------------------------------------
-# A link between flops on two leaf buffers carries the skew between them,
-# which hold repair pads with buffers. The flops of each leaf are kept
-# together, the leaves are taken in bands by the centre of their flops, and
-# within a leaf each flop is followed by the nearest one left. A leaf spans
-# about 6 um each way, which sets the band height.
-set band [expr {round(6.0 * $units)}]
+# A link between two flops carries the skew between their clock pins, and the
+# derates on the part of the two clock paths below the buffer where they part.
+# Links between flops of one leaf or of sibling leaves keep their hold, while
+# a link that parts near the root, or that enters a later branch, needs
+# padding. Ordered by leaf location alone, most links between leaves did. The
+# flops are therefore taken branch by branch down each tree, the branches of
+# a buffer from the latest mean clock arrival at FF to the earliest, so that
+# a link between branches mostly goes into an earlier one. Within a leaf each
+# flop is followed by the nearest one left.
+proc scan_arrival {inst} {
+    with_output_to_variable text { report_arrival -scene func_fast [get_pins "[$inst getName]/CLK"] }
+    if {![regexp {\((clk|ctl_clk) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        error "no rising clock arrival at [$inst getName]/CLK: $text"
+    }
+    return $late
+}
 
-proc leaf_order {insts} {
-    global band core
-    set groups [dict create]
-    foreach inst $insts {
-        dict lappend groups [[$inst findITerm CLK] getNet] $inst
+# Branches below a clock net as {arrival_sum flops leaves}, each leaf a list
+# of the chain's flops that hang on one net
+proc branch_leaves {net members} {
+    set leaf {}
+    set branches {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $members $inst]} {
+            lappend leaf $inst
+        } elseif {[regexp {^(BUF|HB|ICG)} $master]} {
+            set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+            set branch [branch_leaves [$output getNet] $members]
+            if {[lindex $branch 1] > 0} {
+                lappend branches $branch
+            }
+        }
+    }
+    if {[llength $leaf]} {
+        set time [scan_arrival [lindex $leaf 0]]
+        foreach inst $leaf {
+            dict set ::scan_time $inst $time
+        }
+        lappend branches [list [expr {$time * [llength $leaf]}] [llength $leaf] [list $leaf]]
     }
 
-    set keyed {}
-    dict for {net members} $groups {
-        set sum_x 0
-        set sum_y 0
-        foreach inst $members {
-            lassign [$inst getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set x [expr {$sum_x / [llength $members]}]
-        set row [expr {($sum_y / [llength $members] - [$core yMin]) / $band}]
-        if {$row % 2} {
-            set x [expr {[$core xMax] - $x}]
-        }
-        lappend keyed [list $row $x $members]
+    set keyed [lmap branch $branches {
+        list [expr {[lindex $branch 0] / [lindex $branch 1]}] $branch
+    }]
+    set sum 0.0
+    set count 0
+    set leaves {}
+    foreach entry [lsort -real -decreasing -index 0 $keyed] {
+        lassign [lindex $entry 1] branch_sum branch_count branch_leaves
+        set sum [expr {$sum + $branch_sum}]
+        incr count $branch_count
+        lappend leaves {*}$branch_leaves
+    }
+    list $sum $count $leaves
+}
+
+proc tree_order {clock insts} {
+    global block core
+    set members [dict create]
+    foreach inst $insts {
+        dict set members $inst 1
+    }
+    lassign [branch_leaves [[$block findBTerm $clock] getNet] $members] sum count leaves
+    if {$count != [llength $insts]} {
+        error "the $clock tree reaches $count of the [llength $insts] flops of its chains"
     }
 
     set order {}
     set here_x [$core xMin]
     set here_y [$core yMin]
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        set left [lindex $entry 2]
+    foreach left $leaves {
         while {[llength $left]} {
             set best 0
             set best_distance inf
@@ -151,10 +188,38 @@ proc leaf_order {insts} {
     return $order
 }
 
+# The first and last flops of each chain are port registers, whose clock
+# must stay near the mean, while the tree order runs from the latest leaf to
+# the earliest. The order is therefore rotated so that the flops at the ends
+# of the chains lie nearest the mean arrival. The one link across the old
+# ends goes into a later branch and is left to hold repair.
+proc end_rotation {order count} {
+    set times [lmap inst $order {dict get $::scan_time $inst}]
+    set total [llength $order]
+    set mean [expr {[tcl::mathop::+ {*}$times] / $total}]
+    set best 0
+    set best_spread inf
+    for {set start 0} {$start < $total} {incr start} {
+        set spread 0.0
+        for {set chain 0} {$chain < $count} {incr chain} {
+            foreach at [list [expr {$start + $total * $chain / $count}] \
+                             [expr {$start + $total * ($chain + 1) / $count - 1}]] {
+                set spread [expr {max($spread, abs([lindex $times [expr {$at % $total}]] - $mean))}]
+            }
+        }
+        if {$spread < $best_spread} {
+            set best $start
+            set best_spread $spread
+        }
+    }
+    concat [lrange $order $best end] [lrange $order 0 [expr {$best - 1}]]
+}
+
 # Chain 0 keeps the control domain. The core domain is cut again into seven
 # chains whose lengths differ by one flop at most.
-set ordered [list [leaf_order [lindex $chains 0]]]
-set core_flops [leaf_order [concat {*}[lrange $chains 1 end]]]
+set scan_time [dict create]
+set ordered [list [end_rotation [tree_order ctl_clk [lindex $chains 0]] 1]]
+set core_flops [end_rotation [tree_order clk [concat {*}[lrange $chains 1 end]]] 7]
 set total [llength $core_flops]
 for {set chain 0} {$chain < 7} {incr chain} {
     set first [expr {$total * $chain / 7}]

@@ -24,6 +24,13 @@ set setup_target 25.0
 # reads hold about 3 ps tighter than the stage's extraction).
 set hold_target 10.0
 
+# Hold read on the placement estimate of the tree stage comes out worse on
+# the extracted routes at the SRAM inputs. On one layout the phase-bank
+# write data lost a median of 3 ps (a tenth of them 6 ps or more) and the
+# weight SRAM write data 4 ps, so one more buffer each was added after the
+# routes. Padding before the routes aims this much above the hold target.
+set placement_hold_margin 5.0
+
 # SRAM clock taps move an SRAM clock earlier only while the setup of its
 # inputs at SS stays above this reserve. The stages time the SRAMs' setup
 # side as the derate study does (flow/scenes.tcl), so the reserve is the
