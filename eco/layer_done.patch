@@ -261,6 +261,18 @@ diff -ruN -x __pycache__ -x '*.pyc' base/tb/README.rst src/tb/README.rst
  
  A probe outside the repository, not repeated by any make target, found the
  same mask acting on weight loads: a core reset first sampled at the edge
+diff -ruN -x __pycache__ -x '*.pyc' base/tb/wce_tb.sv src/tb/wce_tb.sv
+--- base/tb/wce_tb.sv
++++ src/tb/wce_tb.sv
+@@ -23,7 +23,7 @@
+   localparam int FIELD_DEPTH     = 16;
+ 
+   // vectors, as seen from the repository root
+-  localparam string CASES_DIR = "tests/cases/";
++  localparam string CASES_DIR = "build/eco/src/tests/cases/";
+ 
+   // register map
+   localparam logic [7:0] CONTROL = 8'h00;
 diff -ruN -x __pycache__ -x '*.pyc' base/tests/cases/regmap.hex src/tests/cases/regmap.hex
 --- base/tests/cases/regmap.hex
 +++ src/tests/cases/regmap.hex
@@ -273,6 +285,15 @@ diff -ruN -x __pycache__ -x '*.pyc' base/tests/cases/regmap.hex src/tests/cases/
 diff -ruN -x __pycache__ -x '*.pyc' base/tests/wce_extra_tb.sv src/tests/wce_extra_tb.sv
 --- base/tests/wce_extra_tb.sv
 +++ src/tests/wce_extra_tb.sv
+@@ -21,7 +21,7 @@
+   localparam int ERROR_LIMIT     = 20;
+   localparam int NO_EDGE         = -1000000;
+ 
+-  localparam string CASES_DIR = "tests/cases/";
++  localparam string CASES_DIR = "build/eco/src/tests/cases/";
+ 
+   // register map
+   localparam logic [7:0] CONTROL = 8'h00;
 @@ -931,12 +931,11 @@
      // Test last_beat
      // =========================================================================
