@@ -528,22 +528,19 @@ sram-clocks:
 # Benches of revision 0x02
 # ==============================================================================
 # Every run of the patched locked testbench in the patched design description
-# and every run of the extra bench's sign-off entry, on the patched copy and
-# from inside it, so that each bench reads the copy's vectors. The copy's
-# design description names its files from the project's root, as the
-# rehearsal's sign-off reads it, and the copy's own prefix is taken off here. The copy's
+# and every run of the extra bench's sign-off entry, on the patched copy. The
+# copy names its files and vectors from the project's root, as the
+# rehearsal's sign-off reads them, so the benches run from here. The copy's
 # model tests and four-state reset check run too. Last, the extra bench of
 # the sources here must fail its last_beat run on the patched RTL, for
 # LAYER_DONE set where revision 0x01 leaves it clear.
 ECO_EXTRA_CONFIG ?= signoff/$(TOP).toml
 
 ECO_BENCH_FIELD = python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; \
-                  print(("\n".join(value) if isinstance(value, list) else str(value)).replace("$(ECO_SRC)/", ""))' \
-                  $(ECO_SRC)/design.json
+                  print("\n".join(value) if isinstance(value, list) else value)' $(ECO_SRC)/design.json
 ECO_EXTRA_FIELD = python3 -c 'import sys, tomllib; value = tomllib.load(open(sys.argv[1], "rb"))["extra_bench"][0][sys.argv[2]]; \
                   print("\n".join(value) if isinstance(value, list) else value)' $(ECO_EXTRA_CONFIG)
-ECO_RTL_FILES   = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]).replace("$(ECO_SRC)/", ""))' \
-                  $(ECO_SRC)/design.json
+ECO_RTL_FILES   = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json
 ECO_SIM         = $(CHECK_RUN) $(POPPY) sim --threads 4 --timescale "$$scale"
 
 .PHONY: eco-bench
@@ -570,18 +567,19 @@ eco-bench: eco-source
 	    run=$$((run + 1)); log=$$bench/locked_$$run.log; \
 	    echo "$(POPPY) sim $$top $$args > $$log"; \
 	    status=0; \
-	    (cd $(ECO_SRC) && $(ECO_SIM) --top $$top $$rtl $$macros $$files $$args) > $$log 2>&1 || status=$$?; \
+	    $(ECO_SIM) --top $$top $$rtl $$macros $$files $$args > $$log 2>&1 || status=$$?; \
 	    judge $$status $$log "patched $$top $$args"; \
 	done < <($(ECO_BENCH_FIELD) plusargs); \
 	[ $$run -gt 0 ] || { echo "FAIL no run of $$top in $(ECO_SRC)/design.json"; failed=$$((failed + 1)); }; \
 	top=$$($(ECO_EXTRA_FIELD) top); \
-	files=$$($(ECO_EXTRA_FIELD) files); \
+	unpatched=$$($(ECO_EXTRA_FIELD) files); \
+	files=$(ECO_SRC)/$$unpatched; \
 	run=0; \
 	while read -r args; do \
 	    run=$$((run + 1)); log=$$bench/extra_$$run.log; \
 	    echo "$(POPPY) sim $$top $$args > $$log"; \
 	    status=0; \
-	    (cd $(ECO_SRC) && $(ECO_SIM) --top $$top $$rtl $$macros $$files $$args) > $$log 2>&1 || status=$$?; \
+	    $(ECO_SIM) --top $$top $$rtl $$macros $$files $$args > $$log 2>&1 || status=$$?; \
 	    judge $$status $$log "patched $$top $$args"; \
 	done < <($(ECO_EXTRA_FIELD) plusargs); \
 	[ $$run -gt 0 ] || { echo "FAIL no run of $$top in $(ECO_EXTRA_CONFIG)"; failed=$$((failed + 1)); }; \
@@ -593,7 +591,7 @@ eco-bench: eco-source
 	    echo "FAIL patched model tests, see $$log"; tail -n 5 $$log; failed=$$((failed + 1)); \
 	fi; \
 	if $(MAKE) --no-print-directory check-reset CHECKS_DIR=$(ECO_DIR)/checks \
-	       RESET_SOURCES="$$(echo $$rtl | sed 's|[^ ]*|$(ECO_SRC)/&|g')" > $$bench/reset.log 2>&1; then \
+	       RESET_SOURCES="$$rtl" > $$bench/reset.log 2>&1; then \
 	    echo "PASS patched four-state reset check"; passed=$$((passed + 1)); \
 	else \
 	    echo "FAIL patched four-state reset check, see $$bench/reset.log"; failed=$$((failed + 1)); \
@@ -602,7 +600,7 @@ eco-bench: eco-source
 	expected="edges after the last beat.*STATUS 0x00000004, expected 0x00000000"; \
 	echo "$(POPPY) sim $$top +test=last_beat of the sources here on the patched RTL > $$log, must fail"; \
 	status=0; \
-	$(ECO_SIM) --top $$top $$(echo $$rtl | sed 's|[^ ]*|$(ECO_SRC)/&|g') $$macros $$files +test=last_beat \
+	$(ECO_SIM) --top $$top $$rtl $$macros $$unpatched +test=last_beat \
 	    > $$log 2>&1 || status=$$?; \
 	if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log && grep -q "$$expected" $$log; then \
 	    echo "PASS unpatched $$top +test=last_beat refused the patched RTL: $$(grep -c "$$expected" $$log) resets with LAYER_DONE set"; \
