@@ -316,7 +316,8 @@ $(PNR_DIR)/electra_wce_spares.png: $(call stamps,$(PNR_DIR)/6_final.gds flow/eco
 # where an old copy of the sources would otherwise be synthesized and
 # simulated. Then the model tests, the function checks of the sign-off
 # command, the flow through placement with its checks, equivalence of the
-# placed netlist and the early sign-off run on the placed database.
+# placed netlist, the early sign-off run on the placed database, and the
+# patched benches of revision 0x02.
 .PHONY: ci check-sources model-test signoff-function
 
 check-sources:
@@ -328,7 +329,7 @@ model-test:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff_function
 
-CI_STEPS := check-sources model-test signoff-function ci-flow equiv early
+CI_STEPS := check-sources model-test signoff-function ci-flow equiv early eco-bench
 
 # Each step runs in turn, and the last line counts the steps that passed and
 # failed. A failed step stops the rest, because they build on one another.

@@ -37,6 +37,15 @@ release 1.2. Its slack arithmetic, the clock-tree growth, the area and power
 ceilings and the fit of 909 and 1,818 ps in the locked limits were
 recomputed.
 
+Findings T1 to T4 came from a review of the plan of release 1.4: spare cells
+and a revision field that metal alone can change, in a new layout at the
+pins, outline, abstract and both grades of release 1.3, ahead of a
+metal-only ECO on its routed database. The plan was read against the
+requirements, the flow, configurations, run records, locked bench and
+vectors of release 1.3, and the sign-off's rules for structure, frozen
+designs and equivalence. Its grid of about 38 clusters at a 21 um pitch,
+its count of about 530 spares and its flop count were recomputed.
+
 2. Findings
 ===========
 
@@ -374,3 +383,60 @@ and the test or run that covers it. Testbench runs are named by their
      - The table by class of hold at FF for the macro alone and for one,
        two and sixteen copies (run 18 record), and a parent with a capture
        flop taken out, which the measurement refuses.
+   * - T1
+     - A REVISION raise fails the locked ID test. A metal-only ECO that
+       raises REVISION to 0x02 makes ID read 0x5743_0202, while the locked
+       vectors expect 0x5743_0102 and the bench compares ID exactly. A
+       rehearsal that runs only the frozen check, DRC and LVS passes and
+       hides it.
+     - high
+     - The raise comes with the ECO's patch in ``eco/``, which changes the
+       vectors (``regmap.hex``), the model and the benches' vector folder
+       in the patched copy while the locked files stay. The rehearsal's
+       configuration reads the patched copy, so its bench, gate-level
+       simulation and rtl check run the patched tests.
+     - The rehearsal's whole sign-off run (run 20 record), ``make
+       eco-bench``, and the equivalence proof of the rehearsal's netlist
+       against the patched RTL.
+   * - T2
+     - Neither tied-clock nor dont_touch spare flops pass the flow. A scan
+       flop with a tied clock is an unclocked register, which the flow's
+       constraint checks and the sign-off's constrained check reject and at
+       which the stitching's clock trace stops. A dont_touch flop stops the
+       clock tree builder.
+     - high
+     - Spare flops hang on the clock port's net before the tree is built,
+       with D tied low, and are stitched like every flop. They are placed
+       FIRM without dont_touch, and a check at the end of every stage finds
+       them by name with their cell, place and tie pins unchanged.
+     - The spare check in the log of every stage and ``make check-spares``
+       (which refuses a copy with one spare moved by a site), the scan
+       shift simulation (``make check-scan``) and the chain lengths of the
+       run 20 record.
+   * - T3
+     - A rehearsal on open nets shows nothing of an ECO's timing, hold and
+       routing. The release 1.1 clamp needed 31 hold and 42 slew buffers,
+       hold stood at -14.9 ps at FF before repair, and routing moved 267
+       other nets. In a metal-only ECO every buffer must be a spare.
+     - high
+     - The rehearsal makes the fix of erratum 13.1 on live nets, routes,
+       extracts and times it, mends hold from spare delay cells, and records
+       the spares and buffers used and the nets that routing moved. The
+       mix's buffer share is sized from it and from the clamp's figures.
+     - The rehearsal's record (run 20): one NAND2 on the release layout,
+       with no hold or slew buffer needed and no net moved beyond the
+       touched ones, and on a first trial layout one HB3 delay cell for a
+       hold miss of 12.6 ps at FF; timing of both grades.
+   * - T4
+     - A reset erratum cannot be tested and fixed without an RTL change. If
+       the reset at a layer's last beat is judged a fault and specified as
+       fixed, the extra bench, which both configurations run, fails on the
+       unchanged RTL, and a listed miss turns the verdict OPEN, which a
+       release refuses.
+     - medium
+     - The Interface Specification states this release's behaviour as
+       erratum 13.1 with its reason, and the extra bench tests it as stated.
+       The fix and its REVISION raise go to the metal-only ECO, rehearsed
+       here.
+     - The extra bench's ``test=last_beat`` on the RTL here, and the patched
+       bench's on the rehearsal, which fails the unpatched test as it must.

@@ -664,7 +664,8 @@ rebuilds from the sources of release 1.0. Sections 1 to 8 describe release
 it or says that it is not given. Release 1.2 is a new layout of release
 1.1's function, and section 10 gives what changed in it. Release 1.3 is a
 new layout of the same function at two speed grades, and section 11 gives
-what changed in it.
+what changed in it. Release 1.4 is a new layout with spare cells and a
+metal-selectable REVISION field, and section 12 gives what changed in it.
 
 =======  ===========================================  ========  =============
 Release  Layout                                       Sign-off  ID register
@@ -1769,3 +1770,167 @@ The items below are the same in release 1.3 as in release 1.2:
 - the port budgets, the uncertainties, the 20 ps pin-skew rule of section
   5.1 and the reset rules of section 5.2
 - the chain count, the chain ports, the chain lengths and their polarities
+
+12. Release 1.4
+===============
+
+12.1 Release
+------------
+
+Release 1.4 has the function of release 1.3 in a new layout that carries
+spare cells and a REVISION field that metal alone can change, so that a
+later fix can be made in the metal layers alone (Specification, sections
+10.4 and 10.5). It is signed off in the same two speed grades on one set of
+views, with the constraint files of section 11.1. The ID register still
+reads 0x5743_0102. The Interface Specification now states what REVISION
+counts (section 4.7) and publishes erratum 13.1, a core reset at the edge of
+a layer's last result beat that leaves LAYER_DONE unset, whose fix is
+revision 0x02. Run 20 signed off the layout of commit 469e4b7 with SIGNOFF
+PASS in both grades. From release 1.4 on, both configurations also run the
+extra bench (``tests/wce_extra_tb.sv``), which release 1.3's sign-off did
+not.
+
+12.2 Abstract, pins and cells
+-----------------------------
+
+The abstract equals release 1.3's byte for byte (``make check-abstract``
+against the release 1.3 manifest), so the outline, the pins, the supply
+pins, the obstructions and the orientation and origin rules hold unchanged,
+and the sixteen-copy check passed on the views of run 20.
+
+The netlist is a new synthesis (36,235 cells, against 37,156), which differs
+from release 1.3's by the 16 revision tie cells. The layout holds 41,778
+standard cells and 6,737.5 um2 of cell area (6,784.3 um2 in release 1.3), of
+which 674 cells and 80.1 um2 are spares, 1,272 cells are hold buffers
+(1,831) and 15.3% are SLVT (6.0%). The hold buffers fell because the scan
+chains now follow the clock tree and the SRAM inputs are padded with delay
+cells before routing (Specification, sections 10.3 and 11.6).
+
+12.3 Spare and revision cells
+-----------------------------
+
+The hand-off holds two lists written by the flow from the final database.
+Each line gives the instance, the cell, the lower left corner in um, the
+orientation, the cluster and the nets on the pins that a change must move.
+
+=================================  ============================================
+File                               Content
+=================================  ============================================
+``electra_wce_spares.txt``         674 spare cells in 37 clusters: 592 logic
+                                   spares, 74 tie cells and 45 scan flops, 8 of
+                                   them on ``ctl_clk``
+``electra_wce_revision_cells.txt`` 16 tie cells of the REVISION field, the
+                                   high and the low cell of each bit, with the
+                                   net of each output (``open`` where unused)
+=================================  ============================================
+
+Every spare's name begins with ``spare_``. Logic spares have their inputs on
+the tie nets of their cluster and their outputs open, so they hold a static
+state and draw leakage only. The spare flops are clocked, sit in the scan
+chains and capture their tied D input in the functional mode, so they add
+45 clock pins to the trees. The spares cost 80.1 um2 and about 0.07 mW, the
+layout tool's report of the spare cells themselves at SS with its default
+activity; the share of the clock tree that drives the spare flops was not
+separated.
+
+12.4 Clocks and scan
+--------------------
+
+The mean arrival of the ``clk`` registers at SS is 292.8 ps and that of the
+``ctl_clk`` registers 328.4 ps (``make check-port-skew`` on the extracted
+final database). The port registers of ``clk`` lie within 41.5 ps of their
+mean at SS in the sign-off's clock check (limit 45.5 ps at 909 ps), against
+27.1 ps in release 1.3. The latest is the result valid register
+``u_result.out_valid_q`` with three of the replicated ``res_ready``
+registers, on one branch: the clock-gate taps of the flow (Specification,
+section 11.5) hang 16 gate clock pins on the net above it, whose delay then
+holds its whole subtree about 40 ps after the mean. The ``res_*`` views
+carry it (section 12.5).
+
+The scan chains were stitched anew and are now ordered along the clock tree.
+Chain 0 holds 229 flops (221 and 8 spare flops), chain 1 1,208 and chains 2
+to 7 1,209 each, from the stitching report of the final database. Chains 0
+and 2 to 7 have odd lengths and return their pattern inverted, chain 1 does
+not. The lengths, the polarities of chains 1 to 7 and the order all differ
+from release 1.3, so its test patterns must be generated again from the
+hand-off netlist of release 1.4. The scan shift check shifted a pattern
+through all eight chains of that netlist.
+
+``scan_en`` now presents 23.8 fF in the slow view (4.6 fF in release 1.3),
+because the eight spare flops nearest the pin hang on the port's own net.
+
+12.5 Timing views
+-----------------
+
+The Liberty views of release 1.4 have the same cell, pins and arcs as those
+of release 1.3. The ``clk`` minimum period of the slow view is 870.6 ps
+(857.2 ps), within the 900 ps that ``make check-min-period`` allows, and
+that of ``ctl_clk`` 600.9 ps (608.6 ps). In the fast view they are 545.8
+and 331.6 ps. Over the rise and fall tables, the earliest ``clk`` insertion
+delay is 197.6 to 271.9 ps at SS (220.2 to 293.5 ps) and the latest 306.4 to
+386.9 ps (301.7 to 382.6 ps), and at FF 116.9 to 166.6 ps (134.3 to 184.5
+ps) and 197.1 to 256.2 ps (177.9 to 230.2 ps). A parent balanced to release
+1.3 must balance again.
+
+The largest change of each group of arcs is listed below, printed by
+``doc/liberty_changes.py`` from release 1.3's views (a hand-off folder
+whose fifteen views equal the release 1.3 manifest byte for byte) against
+those of run 20, slow view first and fast view second.
+
+==========  =============================  ==============  ==============
+Group       Arc                            Slow view       Fast view
+==========  =============================  ==============  ==============
+``act_*``   setup                          +28.4 ps        +17.5 ps
+``act_*``   hold                           -29.9 ps        -17.4 ps
+``wgt_*``   setup                          -15.4 ps        +10.6 ps
+``wgt_*``   hold                           -15.7 ps        -9.6 ps
+``res_*``   setup (``res_ready``)          +56.3 ps        +19.9 ps
+``res_*``   clock to output                -65.3 ps        -35.2 ps
+``axi_*``   setup                          +50.1 ps        +28.7 ps
+``axi_*``   clock to output                -55.3 ps        -28.8 ps
+``scan_*``  clock to output                -101.4 ps       -42.3 ps
+resets      setup                          +39.4 ps        +22.0 ps
+==========  =============================  ==============  ==============
+
+Every port budget is met in both grades. The hand-off constraint check read
+all eight constraint files back on the views of run 20 and refused both
+broken copies.
+
+12.6 Power and static drop
+--------------------------
+
+The power and the static drop of run 20 are listed below, with the SRAMs
+from their typical-only views and the specification's per-macro figures, so
+all are estimates. The spare cells are included.
+
+============================  ==============  ==============  ==============
+Figure                        1.0 GHz         1.1 GHz         Release 1.3
+============================  ==============  ==============  ==============
+Power on the workload, TT     99.28 mW        105.20 mW       99.34, 105.27
+Static drop, ``VDD``          5.68 mV         6.03 mV         5.90, 6.28 mV
+Static drop, ``VSS``          4.68 mV         5.00 mV         4.98, 5.32 mV
+Left to the parent, ``VDD``   13.2 mV         12.9 mV         13.0, 12.6 mV
+Left to the parent, ``VSS``   14.2 mV         13.9 mV         13.9, 13.6 mV
+============================  ==============  ==============  ==============
+
+12.7 Hold of copies in a parent
+-------------------------------
+
+``make parent-hold`` ran on the views of run 20 as in section 11.7. Every
+path inside a copy read as alone, the macro alone had +6.85 ps of hold at
+FF, and with sixteen copies the crossings between ``clk`` and ``ctl_clk``
+read 3.8 and 2.9 ps tighter and the output ports +3.26 ps, which remains
+the worst endpoint for the reason given in section 11.7.
+
+12.8 What did not change
+------------------------
+
+The items below are the same in release 1.4 as in release 1.3:
+
+- the function, every port and protocol, and every register, ID included
+- the abstract, byte for byte, and with it the outline, the pins, the supply
+  pins, the obstructions and the orientation and origin rules
+- the port budgets, the uncertainties, the 20 ps pin-skew rule of section
+  5.1 and the reset rules of section 5.2
+- the speed grades and the names of the eight constraint files
+- the chain count and the chain ports

@@ -13,7 +13,7 @@ the configuration, the commands and the status. The arithmetic, memories and
 timing are given in the Electra-WCE Specification.
 
 This document states what is seen at the ports and registers of the
-function with REVISION 0x01 (section 4.7), which releases 1.1 to 1.3 share.
+function with REVISION 0x01 (section 4.7), which releases 1.1 to 1.4 share.
 ``OUT_CHANNELS`` is 2 unless stated otherwise. The errata of that revision
 are listed in section 13, and the differences between releases in section 14.
 
@@ -586,6 +586,10 @@ Release  Changes
 1.2      New layout of the function of 1.1. ID reads 0x5743_0102, and ports,
          protocols, cycle timing and registers are as in 1.1.
 1.3      New layout of the same function at two speed grades, with the
-         register-level content of 1.2. Erratum 13.1 is published for
-         REVISION 0x01, and applies to releases 1.0 to 1.3.
+         register-level content of 1.2.
+1.4      New layout of the same function, with spare cells and the REVISION
+         bits taken from tie cells that metal alone can reselect. ID reads
+         0x5743_0102, and ports, protocols, cycle timing and registers are as
+         in 1.3. Section 4.7 states what REVISION counts, and erratum 13.1 is
+         published for REVISION 0x01 and applies to releases 1.0 to 1.4.
 =======  ===========================================================================

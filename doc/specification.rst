@@ -724,9 +724,12 @@ for each instance (section 11.4).
 Scan replaces every flop. Chain 0 holds the control domain, and chains 1 to 7
 split the core domain's flops evenly, within one flop of each other. The
 chains are stitched by location after placement and restitched after the
-clock tree, with the flops of one clock leaf kept together, so that few scan
-links cross between leaves and need hold buffers. No chain crosses between
-the two clocks.
+clock tree. From release 1.4 the restitching orders the flops along the
+clock tree, branch by branch, and rotates each chain so that its ends stay
+near the mean arrival, because nearly every link between two leaves of
+different branches missed hold at FF (351 of 363 failing links in a trial
+build of the run 20 record).
+No chain crosses between the two clocks.
 
 In release 1.0 (run 9) chain 0 held 212 flops and chains 1 to 7 held 1,197
 or 1,198. The release 1.1 ECO adds its 9 control flops to chain 0 (221 flops)
@@ -736,6 +739,86 @@ stitched anew from its own placement. Chain 0 holds 221 flops, chains 1, 3
 and 5 hold 1,203 and chains 2, 4, 6 and 7 hold 1,204, from the chain report
 of the final database. A chain of odd length returns its pattern inverted,
 because each scan flop passes on its inverted output.
+
+10.4 Spare cells and revision cells
+-----------------------------------
+
+A fix made after the base layers are committed can use only cells that are
+already placed, so the layout carries spare cells in clusters on a regular
+grid, and the REVISION field of the ID register comes from tie cells that
+metal alone can reselect (Interface Specification, section 4.7). The mix of
+one cluster is given below with the reason for each cell. The netlist's own
+statistics guided it: inverters are 22% of the synthesized cells, and the
+logic is mostly AND-OR and OR-AND gates, of which the AOI22 and OAI22 spares
+are the inverting forms that two spares can rebuild.
+
+=====================  =====  =================================================
+Cell                   Count  Reason
+=====================  =====  =================================================
+INVx1, INVx2           1, 1   polarity of a moved signal, at two strengths
+BUFx2, BUFx4           2, 1   slew and fanout on a rerouted or lengthened net
+HB1xp67, HB3xp67       1, 1   hold on a new path, 10 and 22 ps at FF (light load)
+NAND2x1, NAND3x1       1, 1   an enable, a flag or a term of a compare
+NOR2x1, NOR3x1         1, 1   the same in the other polarity
+AOI22x1, OAI22x1       1, 1   a select of a mux, or an AND-OR term
+XOR2x1, XNOR2x1        1, 1   a bit of an equality compare or a toggle
+SDFHx1                 1      a register bit, the design's scan flop, on ``clk``
+TIEHIx1, TIELOx1       1, 1   the ties that hold every spare input
+=====================  =====  =================================================
+
+Five of the sixteen functional spares of a cluster are buffers or delay
+cells. In a metal-only change every buffer that the repairs need must be a
+spare: the release 1.1 clamp, a register field and a compare of 715 cells,
+needed 31 hold and 42 slew buffers, about one for every ten cells, and hold
+stood at -14.9 ps at FF before repair. A late fix of a few gates near one
+cluster therefore finds its buffers in that cluster and the next. The metal-
+only rehearsal of revision 0x02 used one NAND2 on the layout of release
+1.4, and one HB3 delay cell more on a first trial layout, where its new
+path missed hold by 12.6 ps at FF (section 10.5, run 20 record).
+
+The grid has a pitch of 21 um and is anchored 4 um east of the activation
+register region and on the centre line of the activation pins, so that one
+cluster serves the activation registers. Each grid point takes the nearest
+spot of two rows that lies within 7 um and clear of fixed cells, of the
+macros and their 2 um halos, of placement blockages and of the port-register
+bands (the activation region, and 8 um deep strips 2 um beyond the result
+pins on the east edge and the south pins). A point with no such spot is
+dropped. The four clusters nearest the control registers carry two more
+flops each on ``ctl_clk``, for a fix of STATUS, LAYER or SIZE. This gives
+37 clusters and 674 cells, of which 45 are flops (8 on ``ctl_clk``). Every
+standard cell must lie within 30 um (Manhattan, cell centre to cluster
+centre) of a cluster that holds the whole mix, and ``make
+check-spare-reach`` measures it on the final layout.
+
+The spares go in after global placement and ahead of scan stitching. Logic
+spares and tie cells are placed FIRM, held by dont_touch and kept out of
+every repair, and their tie nets are held too. Their outputs stay open. The
+spare flops are placed FIRM but not held, because a held flop stops the
+clock tree builder. They hang on their clock's tree, with D tied low and SE
+on ``scan_en``, and are stitched into the chains, so that a flop taken by a
+fix is already clocked, balanced and tested. A check at the end of every
+layout stage finds every spare and revision cell by name, with its cell,
+place, orientation and tie pins unchanged. Instance names begin with
+``spare_``, the cluster and the type (``spare_c05_nand2``), and the hold
+buffer count leaves them out.
+
+The eight REVISION bits each have a TIEHIx1 and a TIELOx1, instantiated in
+``wce_revision`` so that synthesis keeps the read path, and placed side by
+side next to the read-path gate of their bit. The bit's net joins one cell
+of the pair, and the other cell's output is open.
+
+10.5 Metal-only rehearsal
+-------------------------
+
+Revision 0x02 (Interface Specification, erratum 13.1) is rehearsed on a copy
+of the final database (``make eco-rehearsal``). The change list
+``eco/layer_done_change.tcl`` finds its gates by the registers around them,
+takes the nearest free spare of each type and moves pins between nets. The
+touched nets are routed again, the copy is extracted and timed, and each
+end whose hold falls below the target takes a spare delay cell, in rounds.
+The copy is judged by its own sign-off configuration, whose frozen check
+keeps the base layers, and proved equal to the patched RTL. The rehearsal is
+never released.
 
 11. Timing budgets
 ==================
@@ -899,8 +982,27 @@ SS) behind the accumulator's adder. Before routing, each SRAM input that
 misses hold at FF on the placement estimate therefore gets its delay at the
 last pin of its shortest path whose setup slack pays for it (the reserve
 plus 2.2 times the padding at FF), such as an adder's operand input, which
-the carry path does not pass. In run 18 this placed 477 buffers at 263 pins.
-The hold stage after routing pads what remains at the pins.
+the carry path does not pass. From release 1.4 the padding uses the kit's
+delay cells sized to each miss and runs up to four passes, so that a second
+short path into the same pin is padded too, and it aims 5 ps above the hold
+target, because the routes took a median of 3 ps (a tenth of the pins 6 ps
+or more) from the phase-bank write data against the placement estimate. The
+hold stage after routing pads what remains at the pins, with delay cells
+except on the activation inputs (section 11.7).
+
+11.7 Activation input window
+----------------------------
+
+The hold of an input port counts from the early arrival of the budget's
+reference register, and its capture register's late arrival carries no
+common path, so an activation input at FF needs about 25 ps of padding
+(``act_data[40]`` in a trial build of the run 20 record: reference clock
+173.0 ps, capture 208.7 ps).
+At 909 ps the window between that hold and the setup at SS is a few ps
+short of both layout targets on many activation inputs, which sets the
+design's worst hold and worst setup. The routed repair pads those inputs
+with plain buffers only, because on one trial layout the delay cells' slow
+edges at the register pins took their setup at SS from +55 to +10 ps (run 20 record).
 
 12. Clock pin skew
 ==================
@@ -980,4 +1082,10 @@ Release  Changes
          (section 11.5), SRAM inputs get hold padding on their short branches
          (section 11.6), the ``clk`` pin has a buffer of its own, and the
          register files have a denser grid (section 10.3).
+1.4      The function of 1.1 in a new layout at the same pins, outline, abstract
+         and speed grades, with 674 spare cells in clusters on a grid and the
+         REVISION bits from tie cells that metal alone can reselect (section
+         10.4), and a metal-only rehearsal of revision 0x02 (section 10.5). The
+         scan chains follow the clock tree (section 10.3), and hold padding uses
+         the kit's delay cells (sections 11.6 and 11.7).
 =======  ===========================================================================

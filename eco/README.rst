@@ -17,15 +17,19 @@ this folder, which make applies to a copy.
 
 The folder holds the files below.
 
-=====================  =====================================================
-File                   Content
-=====================  =====================================================
-``layer_done.patch``   RTL, model, testbench notes, vectors and extra bench
-                       of revision 0x02, against the sources of revision 0x01
-=====================  =====================================================
+===========================  ===============================================
+File                         Content
+===========================  ===============================================
+``layer_done.patch``         RTL, model, testbench notes, vectors and extra
+                             bench of revision 0x02, against the sources of
+                             revision 0x01
+``layer_done_change.tcl``    the same change as edits of a routed database
+                             from spare cells in metal only
+===========================  ===============================================
 
-The patch changes the files below. The locked testbench itself needs no
-change, because it takes the ID value from ``regmap.hex``.
+The patch changes the files below. The locked testbench takes the ID value
+from ``regmap.hex``, so its only change is the folder it reads the vectors
+from.
 
 ==============================  ============================================
 File                            Change
@@ -40,9 +44,15 @@ File                            Change
 ``tests/cases/regmap.hex``      ID 0x5743_0202, written by
                                 ``tests/gen_cases.py``
 ``tests/wce_extra_tb.sv``       ``test=last_beat`` expects LAYER_DONE after
-                                every reset
+                                every reset, vectors read from the copy
+``tb/wce_tb.sv``                vectors read from the copy
 ``tb/README.rst``               the same run described for revision 0x02
+``design.json``                 the copy's files named from the project root
 ==============================  ============================================
+
+The copy names its files and vectors from the project root, because the
+sign-off configuration of the rehearsal (section 4) reads its design
+description and runs its benches from there.
 
 2. Change
 =========
@@ -100,14 +110,15 @@ The NAND2x1 gives the inverted clear, which is the polarity that the AO33
 takes. Where the layout's netlist lacks the true outputs, a NOR2x1 and an
 INVx1 on the two QN outputs give the same, and an INVx1 on the QN of
 ``status_hold_q[1]`` gives the mask, so the change needs at most three
-spare cells near the sequencer's status registers. The change list, the
-layout change and the timing of the new paths have not been made yet.
+spare cells near the sequencer's status registers. In the layout of release
+1.4 every true output exists, and the change takes one spare NAND2x1
+(section 4).
 
 3. Flow
 =======
 
 ``make eco-source`` copies the sources to ``src`` in the ECO's build folder
-and applies the patch. ``make eco-bench`` then runs, in that copy, every run
+and applies the patch. ``make eco-bench`` then runs, on that copy, every run
 of the patched locked testbench listed in its ``design.json`` and every run
 of the extra bench listed in ``signoff/electra_wce.toml``, the copy's model
 tests and the four-state reset check. Last it runs ``test=last_beat`` of
@@ -136,7 +147,32 @@ The locked testbench of revision 0x01 fails its ID reads on the patched RTL
 (``test=axi`` was run), which is why the patch carries the new
 ``regmap.hex``.
 
-4. Changing the patch
+4. Metal-only rehearsal
+=======================
+
+``make eco-rehearsal`` makes revision 0x02 on a copy of the final database
+(``build/rehearsal``) from spare cells and the revision tie cells, with no
+cell added, moved, resized or removed. ``layer_done_change.tcl`` finds each
+gate by the registers around it and stops if the netlist does not have the
+expected structure. It takes the nearest free spare of each type and moves
+pins between nets with the commands of ``flow/eco_spares.tcl``, which
+``flow/eco_metal.tcl`` provides together with the routing of the touched
+nets, the extraction and the timing. Each end that then falls below the
+hold target, or further below it than before, takes a spare delay cell,
+and each pin over its slew limit a spare buffer, in up to three rounds.
+
+The target then proves the routed netlist equal to the patched RTL with the
+equivalence checker, and runs the sign-off configuration
+``signoff/electra_wce_rehearsal.toml`` on the copy: the patched design
+description, benches and vectors, the resynthesized patched RTL as the
+netlist that equivalence compares with, and a frozen check that keeps the
+base layers (the same cells in the same places, fill too), the pins and the
+outline of the release. Last, the slack and electrical checks of the
+1.1 GHz grade run on the same copy. The rehearsal's database is never
+released. Its results on the layout of release 1.4 are those of run 20
+(``runs/20_signoff_1_4.rst``, section 6).
+
+5. Changing the patch
 =====================
 
 Edit a copy made by ``make eco-source`` next to a second, untouched copy of
@@ -147,4 +183,7 @@ the banner of the present file kept at its head::
 
 ``regmap.hex`` in the copy is written by running ``python3
 tests/gen_cases.py`` there after the model's change, and every other case
-comes out unchanged.
+comes out unchanged. The copy's ``design.json`` names its files from the
+project root, and both benches of the copy read their vectors from the
+copy's ``tests/cases``, because the rehearsal's sign-off runs them from
+there.
