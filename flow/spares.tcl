@@ -420,6 +420,9 @@ for {set bit 0} {$bit < 8} {incr bit} {
     }
 }
 
+# The new cells take their supply pins from the global connection rules.
+global_connect
+
 # ------------------------------------------------------------------------------
 # Lists
 # ------------------------------------------------------------------------------
