@@ -423,10 +423,9 @@ and the test or run that covers it. Testbench runs are named by their
        extracts and times it, mends hold from spare delay cells, and records
        the spares and buffers used and the nets that routing moved. The
        mix's buffer share is sized from it and from the clamp's figures.
-     - The rehearsal's record (run 20): one NAND2 on the release layout,
-       with no hold or slew buffer needed and no net moved beyond the
-       touched ones, and on a first trial layout one HB3 delay cell for a
-       hold miss of 12.6 ps at FF; timing of both grades.
+     - The rehearsal's record (run 20): one NAND2 and one HB3 delay cell
+       from the spares, hold -12.8 ps at FF before repair, no net moved
+       beyond the touched ones, and the timing of both grades.
    * - T4
      - A reset erratum cannot be tested and fixed without an RTL change. If
        the reset at a layer's last beat is judged a fault and specified as

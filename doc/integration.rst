@@ -1785,7 +1785,7 @@ views, with the constraint files of section 11.1. The ID register still
 reads 0x5743_0102. The Interface Specification now states what REVISION
 counts (section 4.7) and publishes erratum 13.1, a core reset at the edge of
 a layer's last result beat that leaves LAYER_DONE unset, whose fix is
-revision 0x02. Run 20 signed off the layout of commit 469e4b7 with SIGNOFF
+revision 0x02. Run 20 signed off the layout of commit 8bb2bed with SIGNOFF
 PASS in both grades. From release 1.4 on, both configurations also run the
 extra bench (``tests/wce_extra_tb.sv``), which release 1.3's sign-off did
 not.
@@ -1798,11 +1798,11 @@ against the release 1.3 manifest), so the outline, the pins, the supply
 pins, the obstructions and the orientation and origin rules hold unchanged,
 and the sixteen-copy check passed on the views of run 20.
 
-The netlist is a new synthesis (36,235 cells, against 37,156), which differs
-from release 1.3's by the 16 revision tie cells. The layout holds 41,778
-standard cells and 6,737.5 um2 of cell area (6,784.3 um2 in release 1.3), of
-which 674 cells and 80.1 um2 are spares, 1,272 cells are hold buffers
-(1,831) and 15.3% are SLVT (6.0%). The hold buffers fell because the scan
+The netlist is a new synthesis (36,235 cells, against 37,156), whose RTL
+differs from release 1.3's by the 16 revision tie cells. The layout holds
+41,770 standard cells and 6,737.2 um2 of cell area (6,784.3 um2 in release
+1.3), of which 674 cells and 80.1 um2 are spares, 1,264 cells are hold
+buffers (1,831) and 15.3% are SLVT (6.0%). The hold buffers fell because the scan
 chains now follow the clock tree and the SRAM inputs are padded with delay
 cells before routing (Specification, sections 10.3 and 11.6).
 
@@ -1836,9 +1836,9 @@ separated.
 12.4 Clocks and scan
 --------------------
 
-The mean arrival of the ``clk`` registers at SS is 292.8 ps and that of the
-``ctl_clk`` registers 328.4 ps (``make check-port-skew`` on the extracted
-final database). The port registers of ``clk`` lie within 41.5 ps of their
+The mean arrival of the ``clk`` registers at SS is 293.5 ps and that of the
+``ctl_clk`` registers 328.2 ps (``make check-port-skew`` on the extracted
+final database). The port registers of ``clk`` lie within 40.9 ps of their
 mean at SS in the sign-off's clock check (limit 45.5 ps at 909 ps), against
 27.1 ps in release 1.3. The latest is the result valid register
 ``u_result.out_valid_q`` with three of the replicated ``res_ready``
@@ -1856,20 +1856,20 @@ from release 1.3, so its test patterns must be generated again from the
 hand-off netlist of release 1.4. The scan shift check shifted a pattern
 through all eight chains of that netlist.
 
-``scan_en`` now presents 23.8 fF in the slow view (4.6 fF in release 1.3),
+``scan_en`` now presents 23.7 fF in the slow view (4.6 fF in release 1.3),
 because the eight spare flops nearest the pin hang on the port's own net.
 
 12.5 Timing views
 -----------------
 
 The Liberty views of release 1.4 have the same cell, pins and arcs as those
-of release 1.3. The ``clk`` minimum period of the slow view is 870.6 ps
+of release 1.3. The ``clk`` minimum period of the slow view is 870.2 ps
 (857.2 ps), within the 900 ps that ``make check-min-period`` allows, and
-that of ``ctl_clk`` 600.9 ps (608.6 ps). In the fast view they are 545.8
-and 331.6 ps. Over the rise and fall tables, the earliest ``clk`` insertion
-delay is 197.6 to 271.9 ps at SS (220.2 to 293.5 ps) and the latest 306.4 to
-386.9 ps (301.7 to 382.6 ps), and at FF 116.9 to 166.6 ps (134.3 to 184.5
-ps) and 197.1 to 256.2 ps (177.9 to 230.2 ps). A parent balanced to release
+that of ``ctl_clk`` 595.1 ps (608.6 ps). In the fast view they are 546.0
+and 325.2 ps. Over the rise and fall tables, the earliest ``clk`` insertion
+delay is 198.3 to 272.6 ps at SS (220.2 to 293.5 ps) and the latest 306.1 to
+386.6 ps (301.7 to 382.6 ps), and at FF 117.4 to 167.2 ps (134.3 to 184.5
+ps) and 196.9 to 256.1 ps (177.9 to 230.2 ps). A parent balanced to release
 1.3 must balance again.
 
 The largest change of each group of arcs is listed below, printed by
@@ -1880,16 +1880,16 @@ those of run 20, slow view first and fast view second.
 ==========  =============================  ==============  ==============
 Group       Arc                            Slow view       Fast view
 ==========  =============================  ==============  ==============
-``act_*``   setup                          +28.4 ps        +17.5 ps
-``act_*``   hold                           -29.9 ps        -17.4 ps
-``wgt_*``   setup                          -15.4 ps        +10.6 ps
-``wgt_*``   hold                           -15.7 ps        -9.6 ps
-``res_*``   setup (``res_ready``)          +56.3 ps        +19.9 ps
-``res_*``   clock to output                -65.3 ps        -35.2 ps
-``axi_*``   setup                          +50.1 ps        +28.7 ps
-``axi_*``   clock to output                -55.3 ps        -28.8 ps
-``scan_*``  clock to output                -101.4 ps       -42.3 ps
-resets      setup                          +39.4 ps        +22.0 ps
+``act_*``   setup                          +28.0 ps        +14.8 ps
+``act_*``   hold                           -27.8 ps        -14.8 ps
+``wgt_*``   setup                          -16.2 ps        +10.0 ps
+``wgt_*``   hold                           -14.7 ps        -9.0 ps
+``res_*``   setup (``res_ready``)          +53.8 ps        +18.0 ps
+``res_*``   clock to output                -58.9 ps        -32.1 ps
+``axi_*``   setup                          +50.3 ps        +28.8 ps
+``axi_*``   clock to output                -55.6 ps        -28.9 ps
+``scan_*``  clock to output                -98.7 ps        -41.4 ps
+resets      setup                          +39.5 ps        +21.0 ps
 ==========  =============================  ==============  ==============
 
 Every port budget is met in both grades. The hand-off constraint check read
@@ -1907,8 +1907,8 @@ all are estimates. The spare cells are included.
 Figure                        1.0 GHz         1.1 GHz         Release 1.3
 ============================  ==============  ==============  ==============
 Power on the workload, TT     99.28 mW        105.20 mW       99.34, 105.27
-Static drop, ``VDD``          5.68 mV         6.03 mV         5.90, 6.28 mV
-Static drop, ``VSS``          4.68 mV         5.00 mV         4.98, 5.32 mV
+Static drop, ``VDD``          5.67 mV         6.02 mV         5.90, 6.28 mV
+Static drop, ``VSS``          4.67 mV         4.98 mV         4.98, 5.32 mV
 Left to the parent, ``VDD``   13.2 mV         12.9 mV         13.0, 12.6 mV
 Left to the parent, ``VSS``   14.2 mV         13.9 mV         13.9, 13.6 mV
 ============================  ==============  ==============  ==============
@@ -1917,10 +1917,11 @@ Left to the parent, ``VSS``   14.2 mV         13.9 mV         13.9, 13.6 mV
 -------------------------------
 
 ``make parent-hold`` ran on the views of run 20 as in section 11.7. Every
-path inside a copy read as alone, the macro alone had +6.85 ps of hold at
-FF, and with sixteen copies the crossings between ``clk`` and ``ctl_clk``
-read 3.8 and 2.9 ps tighter and the output ports +3.26 ps, which remains
-the worst endpoint for the reason given in section 11.7.
+path inside a copy read as alone, and the macro alone had +6.04 ps of hold
+at FF. With sixteen copies the crossings between ``clk`` and ``ctl_clk``
+read 3.8 and 2.9 ps tighter, ``ctl_clk`` to ``clk`` at +3.13 ps being the
+worst endpoint, and the output ports read +3.60 ps, for the reason given in
+section 11.7.
 
 12.8 What did not change
 ------------------------

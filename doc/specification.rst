@@ -772,9 +772,9 @@ spare: the release 1.1 clamp, a register field and a compare of 715 cells,
 needed 31 hold and 42 slew buffers, about one for every ten cells, and hold
 stood at -14.9 ps at FF before repair. A late fix of a few gates near one
 cluster therefore finds its buffers in that cluster and the next. The metal-
-only rehearsal of revision 0x02 used one NAND2 on the layout of release
-1.4, and one HB3 delay cell more on a first trial layout, where its new
-path missed hold by 12.6 ps at FF (section 10.5, run 20 record).
+only rehearsal of revision 0x02 used one NAND2 and one HB3 delay cell on
+the layout of release 1.4, where its new path missed hold by 12.8 ps at FF
+before repair (section 10.5, run 20 record).
 
 The grid has a pitch of 21 um and is anchored 4 um east of the activation
 register region and on the centre line of the activation pins, so that one

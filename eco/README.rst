@@ -111,8 +111,8 @@ takes. Where the layout's netlist lacks the true outputs, a NOR2x1 and an
 INVx1 on the two QN outputs give the same, and an INVx1 on the QN of
 ``status_hold_q[1]`` gives the mask, so the change needs at most three
 spare cells near the sequencer's status registers. In the layout of release
-1.4 every true output exists, and the change takes one spare NAND2x1
-(section 4).
+1.4 every true output exists, and the change takes one spare NAND2x1 and,
+for hold, one spare HB3xp67 (section 4).
 
 3. Flow
 =======

@@ -5,13 +5,21 @@ Run 20: release 1.4, sign-off of both speed grades and the rehearsal
 1. Run
 ======
 
-Run 20 signed off the layout of commit 469e4b7, built by ``make gds`` from
+Run 20 signed off the layout of commit 8bb2bed, built by ``make gds`` from
 its sources, in both speed grades. Each configuration ran whole with
 ``--record`` on eight threads, one after the other, in about twelve minutes
 each. ``make handoff``, ``make own-checks`` and the SRAM derate study at
 909 ps and at 1.0 ns then ran on the same database, and last the metal-only
 rehearsal of revision 0x02 ran on a copy of it (section 6). The verdict
 lines follow.
+
+A first pass of the same runs on the layout of commit 469e4b7 also gave
+SIGNOFF PASS in both grades and passed every own check. CI then found the
+spare cells' supply pins without a net in the placed database, which only
+the final stage's global connection had joined. Commit 8bb2bed connects
+them at placement, and although the placement stayed the same, one cell
+moved at global route and the hold stage went its own way from there, so
+every run of this record was repeated on the new layout.
 
 ::
 
@@ -36,20 +44,20 @@ views and the specification's per-macro figures.
 ==================================  ===================  ===================  ===================
 Figure                              1.0 GHz              1.1 GHz              Release 1.3
 ==================================  ===================  ===================  ===================
-Setup, ``func``, SS                 +135.1 ps            +44.1 ps             +125.9, +34.9 ps
-Hold, FF                            +6.9 ps              +6.9 ps              +5.8 ps
+Setup, ``func``, SS                 +134.9 ps            +43.9 ps             +125.9, +34.9 ps
+Hold, FF                            +6.2 ps              +6.2 ps              +5.8 ps
 Power on the workload               99.28 mW             105.20 mW            99.34, 105.27 mW
-Static drop, VDD                    5.68 mV (0.81%)      6.03 mV (0.86%)      5.90, 6.28 mV
-Static drop, VSS                    4.68 mV (0.67%)      5.00 mV (0.71%)      4.98, 5.32 mV
-Cell area                           6,737.5 um2          6,737.5 um2          6,784.3 um2
+Static drop, VDD                    5.67 mV (0.81%)      6.02 mV (0.86%)      5.90, 6.28 mV
+Static drop, VSS                    4.67 mV (0.67%)      4.98 mV (0.71%)      4.98, 5.32 mV
+Cell area                           6,737.2 um2          6,737.2 um2          6,784.3 um2
 Synthesis cells                     36,235               36,235               37,156
-Standard cells, spares included     41,778               41,778               42,420
+Standard cells, spares included     41,770               41,770               42,420
 Spare cells                         674 (1.61%)          674                  none
-Hold buffers                        1,272                1,272                1,831
+Hold buffers                        1,264                1,264                1,831
 SLVT share                          15.3%                15.3%                6.0%
-Port-register skew, SS              41.5 ps              41.5 ps              27.1 ps
-Clock slew at registers, TT         23.0 ps              23.0 ps              22.7 ps
-Slow view ``clk`` minimum period    870.6 ps             870.6 ps             857.2 ps
+Port-register skew, SS              40.9 ps              40.9 ps              27.1 ps
+Clock slew at registers, TT         23.1 ps              23.1 ps              22.7 ps
+Slow view ``clk`` minimum period    870.2 ps             870.2 ps             857.2 ps
 ==================================  ===================  ===================  ===================
 
 The goals of both configurations passed: at 1.1 GHz ``period_ns`` 0.909,
@@ -84,7 +92,7 @@ TIEHIx1, TIELOx1                       2      74      3.2
 Total                                  18     674     80.1
 =====================================  =====  ======  ==========
 
-The spares are 1.61% of the 41,778 standard cells and 1.19% of the cell
+The spares are 1.61% of the 41,770 standard cells and 1.19% of the cell
 area. Every one of them, and each of the 16 revision tie cells, was found
 with its cell, place, orientation and tie pins unchanged at the end of the
 placement, tree, global-route, route, hold and final stages (``Spare
@@ -97,17 +105,17 @@ check-spare-reach``).
 Reach (um)  Cells    Share
 ==========  =======  =======
 0 to 5      5,237    12.5%
-5 to 10     13,685   32.8%
-10 to 15    15,191   36.4%
-15 to 20    6,742    16.1%
-20 to 25    901      2.2%
+5 to 10     13,688   32.8%
+10 to 15    15,188   36.4%
+15 to 20    6,736    16.1%
+20 to 25    899      2.2%
 25 to 30    22       0.1%
 over 30     0        0
 ==========  =======  =======
 
 The mean is 10.6 um, the 95th percentile 18.5 um and the maximum 28.4 um
 (``_67953_``, nearest ``spare_c15``). A copy of the final DEF in which every
-cluster but the first lost its XOR spare was refused (41,280 cells beyond
+cluster but the first lost its XOR spare was refused (40,432 cells beyond
 30 um). The spares cost 80.1 um2 of cell area and about 0.07 mW, from the
 layout tool's power report of the spare cells at SS with its default
 activity, most of it in the 45 clocked flops. The clock tree's share for
@@ -147,7 +155,7 @@ routes. The causes found, in order of buffers, are listed below.
    activation input needs about 25 ps at FF (``act_data[40]``: reference
    clock 173.0 ps, capture 208.7 ps).
 
-The fixes are in commit 469e4b7. The restitching orders the flops along the
+The fixes are in commit 469e4b7, and the layout of run 20 keeps them. The restitching orders the flops along the
 clock tree and rotates each chain so that its ends stay near the mean
 arrival (without the rotation a chain-end register sat 44.3 ps early). The
 tree-stage padding uses delay cells sized to each miss, in up to four
@@ -166,22 +174,22 @@ Class                                      Release 1.3  Run 20
 fakeram_256x64 address and write data      19           78
 fakeram_256x128 address                    7            3
 fakeregfile_128x64 address and enables     59           80
-fakeregfile_128x64 write data              520          547
-clk to ctl_clk                             12           10
-ctl_clk to clk                             91           55
-input ports                                562          307
+fakeregfile_128x64 write data              520          548
+clk to ctl_clk                             12           8
+ctl_clk to clk                             91           57
+input ports                                562          297
 hold register into the input window        0            3
-scan links                                 404          44
-other, multiplier arrays                   64           44
-other, input window                        73           81
+scan links                                 404          42
+other, multiplier arrays                   64           45
+other, input window                        73           83
 other                                      20           20
-Total                                      1,831        1,272
-From the tree stage, delay cells           477          636
-From the routed stage                      1,354        636
+Total                                      1,831        1,264
+From the tree stage                        477          636
+From the routed stage                      1,354        628
 =========================================  ===========  ======
 
-The routed stage now adds 636 cells, 503 of them HB1xp67 and the rest
-HB2 to HB4 delay cells and buffers. The activation inputs keep the design's
+Of the 1,264, 989 are delay cells (503 HB1xp67, 174 HB2xp67, 181 HB3xp67
+and 131 HB4xp67) and 275 buffers. The activation inputs keep the design's
 worst hold and setup together: their window between hold at FF and setup
 at SS is a few ps short of both layout targets at 909 ps (Specification,
 section 11.7). The trials were single layouts with no second placement
@@ -201,17 +209,17 @@ SS and 16 ps at FF, and the ``wgt_data`` setup requirement rose 8 to 14 ps
 at SS.
 
 In run 20 the weight registers lie within 2.8 ps of their mean, but the
-skew is 41.5 ps at SS (sign-off clock check, limit 45.5 ps at 909 ps), at
+skew is 40.9 ps at SS (sign-off clock check, limit 45.5 ps at 909 ps), at
 ``u_result.out_valid_q``. The clock-gate taps hang 16 gate clock pins on
 ``clknet_leaf_1_clk``, the net above ``clkbuf_leaf_10_clk`` and the
 ``clkbuf_3_7__f_clk`` subtree, which then clocks the result valid register
 and three ``res_ready`` copies about 40 ps after the mean. A parent sees it
 in the ``res_*`` arcs (Integration Notes, section 12.5): the ``res_ready``
-setup requirement is 56.3 ps higher at SS than in release 1.3. A trial that
+setup requirement is 53.8 ps higher at SS than in release 1.3. A trial that
 moved every clk port register more than 20 ps late up its branch, as the
 gate taps do, on the tree stage's placement estimate, left the result
 interface at +39.9 ps and took the weight interface to +31.6 ps on the
-routes, so it was dropped. The skew stays an open point with 3.9 ps of
+routes, so it was dropped. The skew stays an open point with 4.6 ps of
 margin.
 
 6. Metal-only rehearsal
@@ -219,7 +227,7 @@ margin.
 
 ``make eco-rehearsal`` made revision 0x02 (Interface Specification,
 erratum 13.1) on a copy of run 20's final database. The change list found
-its gates by the registers around them and took one spare:
+its gates by the registers around them and took one spare for the logic:
 
 =============================  ====================================================
 Edit                           Cells and nets
@@ -233,17 +241,31 @@ REVISION 0x02                  bit 0 moved to its low tie cell, bit 1 to its hig
 =============================  ====================================================
 
 The change touched 11 nets, 3 of them without wires before (the spare's
-output and the two revision tie outputs). Timing after the change, routed
-and extracted, was that of the release: no end fell below the hold target
-or further than before, and no pin broke its slew limit, so the repair took
-no hold or slew buffer from the spares. The routers rerouted the 10 touched
-nets that had wires and created one, and moved no other net, no clock net
-among them (``flow/eco_rerouted.py``: 0 beyond the touched nets).
+output and the two revision tie outputs). Routed and extracted, it left the
+new mask path from ``status_hold_q[1]`` into
+``u_control.layer_done_sticky`` 12.8 ps short of hold at FF, because the
+reset window it replaced had come through two hold buffers. The first
+repair round took ``spare_c05_delay3`` (6.3 um from that register) in front
+of its D pin, after which hold was back at the release's +9.9 ps at the
+hold stage's reading, and the second round found nothing below the target
+or worse than before, and no slew violation. The table below lists the
+rounds as the rehearsal stage timed them (ps).
 
-On a first trial, on the layout built by the flow of commit a647757 with
-the same change, the new mask path missed hold by 12.6 ps at FF into
-``u_control.layer_done_sticky``, and the repair took ``spare_c05_delay3``
-from the same cluster, after which hold was back at its release value.
+===========  ===========  ===========  ===========  ===========
+Round        Setup, SS    Hold, SS     Hold, FF     Spares used
+===========  ===========  ===========  ===========  ===========
+release      +38.8        +23.7        +9.9         0
+change       +38.8        +8.6         -12.8        1
+repair 1     +38.8        +23.7        +9.9         2
+===========  ===========  ===========  ===========  ===========
+
+The repair's buffers from spares were one delay cell for hold and none for
+slew. The routers rerouted 12 nets that had wires and made 2 new ones, all
+of them touched by the change or the repair, and moved no other net, no
+clock net among them (``flow/eco_rerouted.py``: 0 beyond the touched nets).
+On the first pass (layout of commit 469e4b7) the same change needed no
+delay cell, and the hold stage had put no buffer on the window net there.
+On a trial layout of commit a647757 it needed one for 12.6 ps.
 
 The checks on the copy are listed below. The rehearsal's configuration
 (``signoff/electra_wce_rehearsal.toml``) reads the patched design
@@ -259,7 +281,7 @@ outline of run 20's final DEF.
 Check                                       Result on the copy
 ==========================================  =======================================================
 frozen, ``base_layers``, pins, outline      0 changes each; cells added, removed, resized and
-                                            moved 0, nets rerouted 11
+                                            moved 0, nets rerouted 14
 equivalence checker against patched RTL     equivalent, proved in full (``make rehearsal-equiv``)
 sign-off equiv against the resynthesis      8,671 of 8,671 registers, 108 outputs, 1,162 macro
                                             inputs proved
@@ -269,14 +291,15 @@ patched locked bench, 9 runs                pass on the RTL, and from four start
                                             the synthesis and the routed netlist (gatesim)
 patched extra bench, 3 runs                 pass, LAYER_DONE set after every reset of
                                             ``test=last_beat``
-DRC, LVS                                    0 judged markers, 0 shorts, 0 of 45,852 nets open
-timing at 1.0 GHz                           setup +135.1 ps at SS, hold +6.9 ps at FF
-timing at 1.1 GHz (grade's slack check)     setup +44.1 ps at SS, hold +6.9 ps at FF
+DRC, LVS                                    0 judged markers, 0 shorts, 0 of 45,845 nets open
+timing at 1.0 GHz                           setup +134.9 ps at SS, hold +6.1 ps at FF
+timing at 1.1 GHz (grade's slack check)     setup +43.9 ps at SS, hold +6.1 ps at FF
 power on the workload, 1.0 GHz              99.28 mW
 ==========================================  =======================================================
 
-The timing equals that of the release in both grades because no path that
-the change made or lengthened comes within reach of the worst ones.
+Setup equals that of the release in both grades, and the worst hold is
+0.01 ps below the release's +6.15 ps, because no path that the change made
+or lengthened comes near the worst ones.
 ``record`` wrote the rehearsal's figures to ``runs/signoff.csv``.
 
 Two faults were found and fixed on the way. The first rehearsal run failed
@@ -302,16 +325,16 @@ Every class is at least 0 at both periods.
 Class                                  909 ps,    909 ps,    1.0 ns,    1.0 ns,
                                        sign-off   study+OCV  sign-off   study+OCV
 =====================================  =========  =========  =========  =========
-Multiplier array                       +43.7      +43.7      +134.7     +134.7
-Register-file write pins               +82.9      +47.6      +173.9     +138.6
-Input port to register                 +50.0      +50.0      +141.0     +141.0
-Advance to clock-gate enables          +221.1     +221.1     +312.1     +312.1
-Advance to SRAM enables                +295.8     +260.4     +386.8     +351.4
+Multiplier array                       +43.4      +43.4      +134.4     +134.4
+Register-file write pins               +81.4      +46.1      +172.4     +137.1
+Input port to register                 +47.9      +47.9      +138.9     +138.9
+Advance to clock-gate enables          +218.0     +218.0     +309.0     +309.0
+Advance to SRAM enables                +285.9     +250.5     +376.9     +341.5
 =====================================  =========  =========  =========  =========
 
-Hold at FF is the same at both periods. Every class keeps +6.2 ps or more
-(``ctl_clk`` to ``clk``), and every SRAM class +10.8 ps or more (register-
-file write pins).
+Hold at FF is the same at both periods. Every class keeps +6.0 ps or more
+(``ctl_clk`` to ``clk``), and every SRAM class +10.9 ps or more with OCV
+(register-file write pins).
 
 8. Not checked
 ==============

@@ -41,7 +41,7 @@ clean clone holds no tags, so the commits are given here.
 | 1.3 | `90ac8d9` | 19 (`runs/19_release_1_3.rst`) | Speed grades of 1.1 GHz and 1.0 GHz on one new layout, abstract byte-equal to 1.2's, signed off first in both grades in run 18 (`runs/18_signoff_1_3.rst`) on the same layout, after the trial of run 17 (`runs/17_trial_909.rst`). Views listed in `runs/release_1.3_manifest.rst`. |
 
 Release 1.4 was signed off in both grades in run 20 (`runs/20_signoff_1_4.rst`)
-on the layout of commit `469e4b7`, and its release run from a clean
+on the layout of commit `8bb2bed`, and its release run from a clean
 checkout follows.
 
 `make` builds release 1.4 from the sources in `rtl/`, `tb/`, `tests/`,
@@ -57,40 +57,40 @@ testbench and vectors differ from the files those commits hold.
 ## Targets and results
 
 The table gives each target against the measured figures of release 1.4 in
-both speed grades, from sign-off run 20 on the layout of commit `469e4b7`,
+both speed grades, from sign-off run 20 on the layout of commit `8bb2bed`,
 and release 1.3's figure from run 18. Slack, power and drop that involve the
 SRAMs rest on their typical-only views and are estimates.
 
 | Target | Specification or goal | 1.1 GHz grade (run 20) | 1.0 GHz grade (run 20) | Release 1.3 (run 18) |
 |---|---|---|---|---|
-| Core clock `clk`, SS 0.63 V 100 C | period, uncertainty 30 ps setup, 8 ps hold, 5% OCV | 909 ps: setup +44.1 ps (goal at least +10), hold +6.9 ps (FF) | 1.0 ns: setup +135.1 ps, hold +6.9 ps | +34.9 and +125.9 ps, hold +5.8 ps |
+| Core clock `clk`, SS 0.63 V 100 C | period, uncertainty 30 ps setup, 8 ps hold, 5% OCV | 909 ps: setup +43.9 ps (goal at least +10), hold +6.2 ps (FF) | 1.0 ns: setup +134.9 ps, hold +6.2 ps | +34.9 and +125.9 ps, hold +5.8 ps |
 | Control clock `ctl_clk` | twice the `clk` period, timed with `clk` | 1,818 ps, met with 20 ps of allowed pin skew | 2,000 ps, met | met |
-| Scan shift mode | 100 MHz | met, hold +6.9 ps | met | met |
+| Scan shift mode | 100 MHz | met, hold +6.2 ps | met | met |
 | Port budgets | act 650, wgt 450, res 500, AXI 900 ps in and out, same in both grades | all met | all met | all met |
-| Slow view `clk` minimum period | at most 900 ps (own check) | 870.6 ps | 870.6 ps (same view) | 857.2 ps |
-| Tightest class of the SRAM derate study, with OCV | at least 0 ps | setup at SS: +47.6 ps (register-file write pins), every class +43.7 ps or more; hold at FF: every class +6.2 ps or more | setup at SS: +138.6 ps, every class +134.7 ps or more; hold as at 909 ps | setup +41.1 and +132.1 ps |
-| Advance enable into the clock gates and SRAM enables | one cycle | +221.1 and +295.8 ps | +312.1 and +386.8 ps | +271.9/+340.7 and +362.9/+431.7 ps |
+| Slow view `clk` minimum period | at most 900 ps (own check) | 870.2 ps | 870.2 ps (same view) | 857.2 ps |
+| Tightest class of the SRAM derate study, with OCV | at least 0 ps | setup at SS: +46.1 ps (register-file write pins), every class +43.4 ps or more; hold at FF: every class +6.0 ps or more | setup at SS: +137.1 ps, every class +134.4 ps or more; hold as at 909 ps | setup +41.1 and +132.1 ps |
+| Advance enable into the clock gates and SRAM enables | one cycle | +218.0 and +285.9 ps | +309.0 and +376.9 ps | +271.9/+340.7 and +362.9/+431.7 ps |
 | Power on the workload | 1.0 GHz: at most 104 mW | 105.20 mW at 909 ps | 99.28 mW | 105.27 and 99.34 mW |
-| Static IR drop | at most 3% per rail; 1.1 GHz goal at most 1.80% of 0.7 V | 0.86% (6.03 mV) | 0.81% (5.68 mV) | 0.90% and 0.84% |
-| Cell area | 1.0 GHz: at most 7,330 um2 | 6,737.5 um2, spares included | same layout | 6,784.3 um2 |
-| Hold buffers | at most 2,000, spares left out | 1,272 | same layout | 1,831 |
+| Static IR drop | at most 3% per rail; 1.1 GHz goal at most 1.80% of 0.7 V | 0.86% (6.02 mV) | 0.81% (5.67 mV) | 0.90% and 0.84% |
+| Cell area | 1.0 GHz: at most 7,330 um2 | 6,737.2 um2, spares included | same layout | 6,784.3 um2 |
+| Hold buffers | at most 2,000, spares left out | 1,264 | same layout | 1,831 |
 | SLVT share | at most 28% of cells | 15.3% | same layout | 6.0% |
 | Spare cells | 1% to 2% of the cells, at least 32 flops, every cell within 30 um of a full cluster | 674 (1.61% of cells, 1.19% of cell area, 80.1 um2, about 0.07 mW), 45 flops (8 on `ctl_clk`), reach at most 28.4 um | same layout | none |
-| Port-register clock skew | at most 5% of the period (45.5 ps at 909 ps) | 41.5 ps (`u_result.out_valid_q`) | same | 27.1 ps |
-| Clock slew at registers, TT | at most 60 ps | 23.0 ps | same | 22.7 ps |
+| Port-register clock skew | at most 5% of the period (45.5 ps at 909 ps) | 40.9 ps (`u_result.out_valid_q`) | same | 27.1 ps |
+| Clock slew at registers, TT | at most 60 ps | 23.1 ps | same | 22.7 ps |
 | Stride-1 and stride-2 throughput, unstalled | at most 1.05 and 2.10 cycles per tile | 1.020 and 2.032 | same | same |
 | Bit-exact results, stalls, clamp | locked testbench and extra bench | every run passes on RTL and both netlists | same | locked bench only |
 | Outline, pins, abstract | release 1.3's | abstract byte-equal to release 1.3's | same | byte-equal to 1.2's |
 | Routing, DRC, LVS | no router violation, no class of error beyond a stock block's | 0 violations, 0 judged markers, LVS clean | same | same |
 | Scan | eight chains, chains 1 to 7 within one flop | 229, 1,208 and 6 x 1,209, spare flops included, new order | same | 221, 3 x 1,203 and 4 x 1,204 |
 | Coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 93% and 85% | same | 100%, 100%, 93% and 85% |
-| Hold of sixteen copies in a parent, FF | measured | every endpoint +3.26 ps (output ports), +6.85 ps alone | same | +3.87 and +5.82 ps |
+| Hold of sixteen copies in a parent, FF | measured | every endpoint +3.13 ps (`ctl_clk` to `clk`), +6.04 ps alone | same | +3.87 and +5.82 ps |
 | Stand-alone hand-off constraints | read back clean | 8 of 8 (both grades), broken copies refused | | 8 of 8 |
-| Metal-only rehearsal of revision 0x02 | frozen check with `base_layers`, equivalence, patched bench, DRC, LVS | SIGNOFF PASS of its own configuration (29 checks): `base_layers` 0 changes, 11 nets rerouted, one spare NAND2 and no buffer, equivalent to the patched RTL, setup +44.1 ps at 909 ps | setup +135.1 ps, hold +6.9 ps | not made |
+| Metal-only rehearsal of revision 0x02 | frozen check with `base_layers`, equivalence, patched bench, DRC, LVS | SIGNOFF PASS of its own configuration (29 checks): `base_layers` 0 changes, 14 nets rerouted, a spare NAND2 and a spare HB3 delay cell (hold -12.8 ps before repair), equivalent to the patched RTL, setup +43.9 ps and hold +6.1 ps at 909 ps | setup +134.9 ps, hold +6.1 ps | not made |
 
 ## Status
 
-Release 1.4 is signed off in run 20 on the layout of commit `469e4b7`:
+Release 1.4 is signed off in run 20 on the layout of commit `8bb2bed`:
 `signoff run signoff/electra_wce.toml --record` and `signoff run
 signoff/electra_wce_1g1.toml --record` each gave SIGNOFF PASS (28 checks
 passed, with their goals), and every one of the project's own checks passed
@@ -106,18 +106,18 @@ Open points, none of which fails a check:
 - All SRAM timing rests on typical-only views carried with 10% added. The
   layout stages time the SRAMs' setup side with the derate study's ratios
   (estimates).
-- Port-register clock skew is 41.5 ps at SS, 3.9 ps within the sign-off's
+- Port-register clock skew is 40.9 ps at SS, 4.6 ps within the sign-off's
   45.5 ps at 909 ps and above release 1.3's 27.1 ps: 16 clock-gate taps on
   one upper net clock the result valid register and three `res_ready`
   copies about 40 ps late (`runs/20_signoff_1_4.rst`, section 5). A trial
   fix by port-register taps was dropped.
-- Hold is +6.9 ps at FF with 1,272 hold buffers. The activation inputs keep
+- Hold is +6.2 ps at FF with 1,264 hold buffers. The activation inputs keep
   the worst hold and setup together, because their window between hold at
   FF and setup at SS is a few ps short of both layout targets at 909 ps
   (Specification, section 11.7).
 - The timing views differ from release 1.3's (Integration Notes, section
   12.5), the scan chains have new lengths, polarities and order, and
-  `scan_en` presents 23.8 fF in place of 4.6 fF. A parent balanced to
+  `scan_en` presents 23.7 fF in place of 4.6 fF. A parent balanced to
   release 1.3 must balance again, and its test patterns must be generated
   again.
 - Power and drop rest on estimated SRAM figures, and the activity leaves out
