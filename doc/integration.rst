@@ -674,6 +674,7 @@ Release  Layout                                       Sign-off  ID register
 1.1      ECO on release 1.0, commit fef82cc           run 12    0x5743_0102
 1.2      new layout, commit 09ef579                   run 16    0x5743_0102
 1.3      new layout at 909 ps, commit 90ac8d9         run 19    0x5743_0102
+1.4      new layout with spares, commit 9ed2b57       run 21    0x5743_0102
 =======  ===========================================  ========  =============
 
 Run 12 passed the whole sign-off of the ECO on the layout of commit fef82cc
@@ -1786,7 +1787,9 @@ reads 0x5743_0102. The Interface Specification now states what REVISION
 counts (section 4.7) and publishes erratum 13.1, a core reset at the edge of
 a layer's last result beat that leaves LAYER_DONE unset, whose fix is
 revision 0x02. Run 20 signed off the layout of commit 8bb2bed with SIGNOFF
-PASS in both grades. From release 1.4 on, both configurations also run the
+PASS in both grades, and run 21 released it as commit 9ed2b57, rebuilding
+every view of run 20 byte for byte and passing the release bars of both
+grades. From release 1.4 on, both configurations also run the
 extra bench (``tests/wce_extra_tb.sv``), which release 1.3's sign-off did
 not.
 

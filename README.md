@@ -39,10 +39,7 @@ clean clone holds no tags, so the commits are given here.
 | 1.1 | `4b52caa` | 13 (`runs/13_release_1_1.rst`) | Output clamp as an ECO on release 1.0's routed database, signed off first in run 12 (`runs/11_clamp_eco.rst`) on the same layout. Views listed in `runs/release_1.1_manifest.rst`. |
 | 1.2 | `09ef579` | 16 (`runs/16_release_1_2.rst`) | Function of 1.1 merged into the RTL, new layout with 1,121 hold buffers in place of 4,146, abstract byte-equal to 1.1's, signed off first in run 15 (`runs/15_hold_at_causes.rst`) on the same layout. Views listed in `runs/release_1.2_manifest.rst`. |
 | 1.3 | `90ac8d9` | 19 (`runs/19_release_1_3.rst`) | Speed grades of 1.1 GHz and 1.0 GHz on one new layout, abstract byte-equal to 1.2's, signed off first in both grades in run 18 (`runs/18_signoff_1_3.rst`) on the same layout, after the trial of run 17 (`runs/17_trial_909.rst`). Views listed in `runs/release_1.3_manifest.rst`. |
-
-Release 1.4 was signed off in both grades in run 20 (`runs/20_signoff_1_4.rst`)
-on the layout of commit `8bb2bed`, and its release run from a clean
-checkout follows.
+| 1.4 | `9ed2b57` | 21 (`runs/21_release_1_4.rst`) | Spare cells and a metal-selectable REVISION field in a new layout at 1.3's pins, outline, abstract and grades, signed off first in both grades in run 20 (`runs/20_signoff_1_4.rst`) on the same layout, with the metal-only rehearsal of revision 0x02 on a copy of it. Views listed in `runs/release_1.4_manifest.rst`. |
 
 `make` builds release 1.4 from the sources in `rtl/`, `tb/`, `tests/`,
 `model/` and `design.json`. An older release is rebuilt from its own commit
@@ -90,7 +87,16 @@ SRAMs rest on their typical-only views and are estimates.
 
 ## Status
 
-Release 1.4 is signed off in run 20 on the layout of commit `8bb2bed`:
+Release 1.4 is released as commit `9ed2b57`. From a clean checkout of it
+(run 21), `make signoff` gave SIGNOFF PASS in both grades (29 checks each,
+record included) and every own check passed, `signoff run
+signoff/electra_wce_1g1.toml --release` and `signoff run
+signoff/electra_wce.toml --release` each gave SIGNOFF PASS with nothing
+open, and every view, the GDS, the eight constraint files and the two lists
+of spare and revision cells included, equals that of run 20 byte for byte
+(`runs/release_1.4_manifest.rst`). The figures of this README come from run
+20 on the layout of commit `8bb2bed`, which run 21 rebuilt with the same
+figures. Run 20 signed off that layout:
 `signoff run signoff/electra_wce.toml --record` and `signoff run
 signoff/electra_wce_1g1.toml --record` each gave SIGNOFF PASS (28 checks
 passed, with their goals), and every one of the project's own checks passed
