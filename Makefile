@@ -57,12 +57,13 @@ endif
 # Content stamps
 # ------------------------------------------------------------------------------
 # A stamp is rewritten only when its file's contents change, so a stage
-# starts again only after a real change in one of its inputs.
+# starts again only after a real change in one of its inputs. The stamp is
+# written while make expands the recipe, which it also does under make -n,
+# so that make -n lists only the stages that would really run.
 stamps = $(patsubst %,$(STAMP_DIR)/%.md5,$(1))
 
 $(STAMP_DIR)/%.md5: % FORCE
-	@mkdir -p $(@D)
-	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+	+@$(shell mkdir -p $(@D); md5sum $< | cmp -s - $@ || md5sum $< > $@)
 
 FORCE:
 
@@ -80,8 +81,7 @@ GRADES := $(TOP):1000 $(TOP)_1g1:909
 FUNC_INPUTS := $(FUNC_SDC) $(PERIOD_FILE) $(SRAM_DERATES)
 
 $(PERIOD_FILE): FORCE
-	@mkdir -p $(@D)
-	@echo "$(CLK_PERIOD_PS)" | cmp -s - $@ || echo "$(CLK_PERIOD_PS)" > $@
+	+@$(shell mkdir -p $(@D); echo "$(CLK_PERIOD_PS)" | cmp -s - $@ || echo "$(CLK_PERIOD_PS)" > $@)
 
 $(SRAM_DERATES): $(call stamps,study/liberty_ratios.py)
 	@mkdir -p $(@D)
@@ -90,27 +90,49 @@ $(SRAM_DERATES): $(call stamps,study/liberty_ratios.py)
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
-# Folders of an ECO on the final database, which the tool rules also name
-ECO_DIR     := $(BUILD)/eco
-ECO_PNR_DIR := $(ECO_DIR)/pnr
-
-# Patched copy of the sources of revision 0x02, which the bench rules also
-# name
+# ------------------------------------------------------------------------------
+# Revision 0x02
+# ------------------------------------------------------------------------------
+# Folders and inputs of the metal-only ECO of revision 0x02, which the tool
+# rules also name. The patched copy of the sources holds revision 0x02's RTL,
+# benches and vectors, and its synthesis is the netlist that the ECO's
+# equivalence compares with.
+ECO_DIR          := $(BUILD)/eco
+ECO_PNR_DIR      := $(ECO_DIR)/pnr
+ECO_ROUNDS       := $(ECO_DIR)/rounds
 ECO_SRC          := $(ECO_DIR)/src
 ECO_PATCH        := eco/layer_done.patch
 ECO_COPIED       := rtl tb tests model design.json
 ECO_SOURCE_FILES := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' -not -name '*.pyc' \
                       2>/dev/null | sort)
 ECO_BENCH_DIR    := $(ECO_DIR)/bench
+ECO_SYNTH_DIR    := $(ECO_DIR)/synth
+ECO_SYNTH        := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_RTL           = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("macros/")))'))
 
-# Folders and inputs of the metal-only rehearsal, which the tool rules also
-# name
-REHEARSAL_DIR    := $(BUILD)/rehearsal
-REHEARSAL_PNR    := $(REHEARSAL_DIR)/pnr
-REHEARSAL_SYNTH  := $(REHEARSAL_DIR)/synth/$(TOP).v
-REHEARSAL_CHANGE := eco/layer_done_change.tcl
-REHEARSAL_CONFIG := signoff/$(TOP)_rehearsal.toml
-REHEARSAL_RTL     = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("macros/")))'))
+# The change list in two parts: the function (logic and revision edits) and
+# the physical moves. Hold and slew repair from spares follows in rounds.
+ECO_FUNCTION := eco/layer_done_change.tcl
+ECO_PHYSICAL := eco/scan_enable_moves.tcl eco/port_clock_moves.tcl
+ECO_CHANGE   := $(ECO_FUNCTION) $(ECO_PHYSICAL)
+
+# Release 1.4's views, which the base must match, and the ECO's sign-off
+ECO_BASE_MANIFEST := runs/release_1.4_manifest.rst
+ECO_CONFIGS       := signoff/$(TOP)_eco.toml signoff/$(TOP)_eco_1g1.toml
+ECO_TIMING_CONFIG := signoff/$(TOP)_eco_1g1.toml
+ECO_REPAIR_ROUNDS ?= 3
+ECO_BASE_TIMING   := $(ECO_DIR)/base_timing
+
+# Spares that a metal-only ECO used, listed in its layout folder. The spare
+# checks read them when PNR_DIR is such a folder.
+SPARE_USED = $(wildcard $(PNR_DIR)/spares_used.txt)
+
+# Function part of the change list on the placed database of the CI flow,
+# which the tool rules also name
+FUNCTION_DIR     := $(ECO_DIR)/function
+FUNCTION_DB      := $(PNR_DIR)/2_place.odb
+FUNCTION_NETLIST := $(FUNCTION_DIR)/$(TOP)_function.v
+FUNCTION_BROKEN  := $(FUNCTION_DIR)/$(TOP)_broken.v
 
 include tools/tools.mk
 
@@ -144,8 +166,11 @@ early: $(PNR_DIR)/2_place.odb
 # Sign-off
 # ------------------------------------------------------------------------------
 # Every stage to the GDS and the hand-off views, then a whole sign-off run of
-# each speed grade and the project's own checks. Every part runs even when an
-# earlier one fails, so that every result is reported.
+# each speed grade and the project's own checks, on release 1.4's database
+# and then on the ECO of revision 0x02 made from it, with the ECO's
+# equivalence proof, patched benches, SRAM derate study and mask change
+# list. Every part runs even when an earlier one fails, so that every result
+# is reported.
 .PHONY: signoff signoff-run
 
 signoff-run: gds picture handoff
@@ -156,11 +181,15 @@ signoff-run: gds picture handoff
 	done; \
 	exit $$status
 
+SIGNOFF_PARTS := signoff-run own-checks eco-signoff eco-equiv eco-bench eco-own-checks eco-study mask-changes
+
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+	@failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
+	    $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF PARTS FAILED:$$failed"; exit 1; fi; \
+	echo "SIGN-OFF PARTS PASSED: $(SIGNOFF_PARTS)"
 
 # Manifest of the hand-off views, for a release record
 MANIFEST_RUN ?= the last run
@@ -175,69 +204,45 @@ handoff-manifest:
 # takes the release as a drop-in.
 .PHONY: check-abstract check-min-period
 
+ABSTRACT_MANIFEST ?= runs/release_1.3_manifest.rst
+
 check-abstract:
-	python3 checks/check_abstract.py $(HANDOFF_DIR)/$(TOP).lef runs/release_1.3_manifest.rst
+	python3 checks/check_abstract.py $(HANDOFF_DIR)/$(TOP).lef $(ABSTRACT_MANIFEST)
 
 # A parent at 1.1 GHz checks each copy against the slow view's minimum period,
 # which must leave 9 ps of the grade's 909 ps.
 check-min-period:
 	python3 checks/check_min_period.py $(HANDOFF_DIR)/$(TOP)_slow.lib --limit clk=900 --limit ctl_clk=1800
 
-# Every cell within 30 um of a cluster that holds the whole spare mix, on the
-# final layout, then on a copy whose clusters but the first have lost their
-# XOR, which must fail.
+# Every cell within 30 um of free spares of each type of the mix, as many as
+# the mix holds, on the final layout, then on a copy whose clusters but the
+# first have lost their XOR, which must fail. The spares that an ECO used
+# count as gone.
 SPARE_MIX  := INVx1 INVx2 BUFx2 BUFx2 BUFx4 HB1xp67 HB3xp67 NAND2x1 NAND3x1 NOR2x1 NOR3x1 \
               AOI22x1 OAI22x1 XOR2x1 XNOR2x1 SDFHx1 TIEHIx1 TIELOx1
 SPARE_LEFS := $(addprefix --lef $(KIT_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 SPARE_REACH = python3 checks/check_spare_reach.py $(SPARE_LEFS) --limit 30 \
-              --mix $(subst $(EQUIV_SPACE),$(EQUIV_COMMA),$(addsuffix _ASAP7_75t_L,$(SPARE_MIX)))
+              --mix $(subst $(EQUIV_SPACE),$(EQUIV_COMMA),$(addsuffix _ASAP7_75t_L,$(SPARE_MIX))) \
+              $(if $(SPARE_USED),--used $(SPARE_USED))
 
 .PHONY: check-spare-reach
 
 check-spare-reach:
 	@mkdir -p $(CHECKS_DIR)/spares
+	@if [ -f $(PNR_DIR)/eco_edits.txt ] && [ -z "$(SPARE_USED)" ]; then \
+	    echo "CHECK FAILED: $(PNR_DIR) holds an edit log but no list of used spares (make eco-lists)"; exit 1; \
+	fi
 	$(SPARE_REACH) $(PNR_DIR)/6_final.def --report $(CHECKS_DIR)/spares/reach.txt | tee $(CHECKS_DIR)/spares/reach.log
 	grep -q '^CHECK PASSED' $(CHECKS_DIR)/spares/reach.log
 	@broken=$(CHECKS_DIR)/spares/broken_reach.def; \
 	sed -E 's/^( *- )spare_(c(0[1-9]|[1-9][0-9]))_xor2 /\1broken_\2_xor2 /' $(PNR_DIR)/6_final.def > $$broken; \
 	echo "$(SPARE_REACH) $$broken, must fail"; \
 	$(SPARE_REACH) $$broken > $(CHECKS_DIR)/spares/broken_reach.log 2>&1 || true; \
-	grep -E '^(Full|Mean|CHECK)' $(CHECKS_DIR)/spares/broken_reach.log; \
+	grep -E '^(Used|Full|Mean|CHECK)' $(CHECKS_DIR)/spares/broken_reach.log; \
 	if ! grep -q '^CHECK FAILED: .* beyond 30 um' $(CHECKS_DIR)/spares/broken_reach.log; then \
 	    echo "CHECK FAILED: the copy without XOR spares was not refused"; exit 1; \
 	fi; \
 	echo "Broken copy refused as it must be: clusters without their XOR"
-
-# ------------------------------------------------------------------------------
-# ECO on the final database
-# ------------------------------------------------------------------------------
-# A later netlist change is taken in on the final database with every cell
-# of it locked. ECO_CHANGE names its change list, in the commands of
-# flow/eco_netlist.tcl; the stages stand in the tool include and run only
-# with ECO_CHANGE set. The ECO's final database takes the usual file names in
-# its own folder, so that the GDS, picture, hand-off and check rules serve it
-# unchanged.
-.PHONY: eco-place eco-repair eco-route eco
-
-eco-place: $(ECO_PNR_DIR)/7_1_place.odb
-
-eco-repair: $(ECO_PNR_DIR)/7_2_repair.odb
-
-eco-route: $(ECO_PNR_DIR)/6_final.odb
-
-ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
-           CHECKS_DIR=$(ECO_DIR)/checks -o $(ECO_PNR_DIR)/6_final.odb -o $(ECO_PNR_DIR)/6_final.v
-
-# GDS, picture and hand-off views of the ECO, the picture with its cells
-# marked, and the list of the nets that its routing changed
-eco: $(ECO_PNR_DIR)/6_final.odb
-	$(ECO_MAKE) gds picture handoff
-	$(MAKE) --no-print-directory $(ECO_PNR_DIR)/electra_wce_eco.png
-	python3 flow/eco_rerouted.py $(PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.def \
-	    $(ECO_PNR_DIR)/eco_nets.txt --out $(ECO_PNR_DIR)/eco_rerouted.txt
-
-$(ECO_PNR_DIR)/electra_wce_eco.png: $(call stamps,$(ECO_PNR_DIR)/6_final.gds flow/eco_picture.py)
-	KIT_DIR=$(KIT_DIR) ECO_PNR_DIR=$(ECO_PNR_DIR) $(KLAYOUT) -zz -r flow/eco_picture.py 2>&1 | tee $(ECO_PNR_DIR)/eco_picture.log
 
 # ------------------------------------------------------------------------------
 # Revision 0x02
@@ -264,41 +269,228 @@ eco-source:
 	fi
 
 # ------------------------------------------------------------------------------
-# Metal-only rehearsal of revision 0x02
+# Metal-only ECO of revision 0x02
 # ------------------------------------------------------------------------------
-# Revision 0x02 is made on a copy of the final database from spare cells and
-# the revision tie cells alone, routed, extracted and judged by its own
-# sign-off configuration, whose frozen check keeps the base layers. The
-# 1.1 GHz grade's timing is read by that grade's slack check on the same
-# layout. Nothing of the rehearsal is released, and make signoff leaves it
-# out.
-REHEARSAL_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(REHEARSAL_PNR) -o $(REHEARSAL_PNR)/6_final.odb
+# Revision 0x02 is made on a copy of release 1.4's final database from spare
+# cells and the revision tie cells alone, routed, and repaired in rounds that
+# the sign-off's timing judges; the rules stand in the tool include. The ECO
+# starts only from a base whose GDS, netlist and abstract have release 1.4's
+# SHA-256, and it never rebuilds the base: its sub-makes take the ECO's
+# databases as they stand, and at the end make -n of the base's final
+# database must have nothing to do.
+.PHONY: eco eco-synth eco-base-check eco-base-kept eco-equiv eco-signoff eco-own-checks eco-study
 
-.PHONY: eco-rehearsal rehearsal-synth rehearsal-equiv rehearsal-signoff
+ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
+           CHECKS_DIR=$(ECO_DIR)/checks -o $(ECO_PNR_DIR)/6_final.odb -o $(ECO_PNR_DIR)/6_final.v
 
-rehearsal-synth: eco-source
-	$(MAKE) --no-print-directory $(REHEARSAL_SYNTH) SYNTH_DIR=$(REHEARSAL_DIR)/synth \
-	    SYNTH_NETLIST=$(REHEARSAL_SYNTH) RTL_SOURCES="$(REHEARSAL_RTL)"
+eco-synth: eco-source
+	$(MAKE) --no-print-directory $(ECO_SYNTH) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$(ECO_SYNTH) \
+	    RTL_SOURCES="$(ECO_RTL)"
 
-# The routed netlist of the rehearsal against the patched RTL, proved in full
-# The sub-make takes the rehearsal's database as it stands, since its rule
-# would otherwise rebuild the release layout from the patched netlist.
-rehearsal-equiv: rehearsal-synth $(REHEARSAL_PNR)/6_final.odb
-	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(REHEARSAL_DIR)/equiv NETLIST_DB=$(REHEARSAL_PNR)/6_final.odb \
-	    SYNTH_DIR=$(REHEARSAL_DIR)/synth SYNTH_NETLIST=$(REHEARSAL_SYNTH) RTL_SOURCES="$(REHEARSAL_RTL)" \
-	    -o $(REHEARSAL_PNR)/6_final.odb
+# The base's GDS, netlist and abstract against release 1.4's manifest, then a
+# copy of the netlist with one cell renamed, which must be refused
+ECO_BASE_VIEWS = $(FINAL_GDS)=$(TOP).gds $(FINAL_NETLIST)=$(TOP).v $(HANDOFF_DIR)/$(TOP).lef=$(TOP).lef
 
-rehearsal-signoff: rehearsal-synth $(REHEARSAL_PNR)/6_final.odb
-	$(REHEARSAL_MAKE) gds
-	signoff run $(REHEARSAL_CONFIG) -j 8 --out $(BUILD)/signoff/$(TOP)_rehearsal
-	signoff run signoff/$(TOP)_1g1.toml -D layout=$(REHEARSAL_PNR) --only slack,electrical -j 8 \
-	    --out $(BUILD)/signoff/$(TOP)_rehearsal_1g1
+eco-base-check:
+	@mkdir -p $(ECO_DIR)/checks/base
+	python3 flow/eco_base_check.py --manifest $(ECO_BASE_MANIFEST) $(ECO_BASE_VIEWS)
+	@broken=$(ECO_DIR)/checks/base/broken.v; \
+	sed '0,/ spare_c00_nand2 (/s// spare_c00_nand2_moved (/' $(FINAL_NETLIST) > $$broken; \
+	echo "python3 flow/eco_base_check.py with $$broken for the netlist, must fail"; \
+	if python3 flow/eco_base_check.py --manifest $(ECO_BASE_MANIFEST) \
+	       $(FINAL_GDS)=$(TOP).gds $$broken=$(TOP).v $(HANDOFF_DIR)/$(TOP).lef=$(TOP).lef \
+	       > $(ECO_DIR)/checks/base/broken.log 2>&1 \
+	   || ! grep -q "^CHECK FAILED: $$broken" $(ECO_DIR)/checks/base/broken.log; then \
+	    cat $(ECO_DIR)/checks/base/broken.log; echo "CHECK FAILED: the wrong base was not refused"; exit 1; \
+	fi; \
+	grep '^CHECK FAILED' $(ECO_DIR)/checks/base/broken.log; \
+	echo "Wrong base refused as it must be"
 
-eco-rehearsal: rehearsal-synth $(REHEARSAL_PNR)/6_final.odb
-	python3 flow/eco_rerouted.py $(PNR_DIR)/6_final.def $(REHEARSAL_PNR)/6_final.def \
-	    $(REHEARSAL_PNR)/eco_nets.txt --out $(REHEARSAL_PNR)/eco_rerouted.txt
-	$(MAKE) --no-print-directory rehearsal-equiv
-	$(MAKE) --no-print-directory rehearsal-signoff
+# The base's sign-off timing at 1.1 GHz, whose parasitics the ECO's first
+# session reads
+$(ECO_BASE_TIMING)/hold_ends.tsv: $(call stamps,$(PNR_DIR)/6_final.odb signoff/$(TOP)_1g1.toml $(FUNC_INPUTS) \
+                                    $(SHIFT_SDC) flow/eco_timing.py)
+	signoff run signoff/$(TOP)_1g1.toml --only slack -j $(PNR_THREADS) --out $(ECO_BASE_TIMING) \
+	    > $(ECO_DIR)/base_timing.log 2>&1 || { tail -n 5 $(ECO_DIR)/base_timing.log; exit 1; }
+	tail -n 1 $(ECO_DIR)/base_timing.log
+	python3 flow/eco_timing.py $(ECO_BASE_TIMING)/report.json --label "of the base" --hold-ends $@
+
+# The base's final database must be up to date after the ECO.
+eco-base-kept:
+	@plan=$$($(MAKE) --no-print-directory -n $(PNR_DIR)/6_final.odb | grep -v "is up to date" || true); \
+	if [ -n "$$plan" ]; then \
+	    echo "$$plan" | head -n 20; echo "CHECK FAILED: make would rebuild the base's final database"; exit 1; \
+	fi; \
+	echo "CHECK PASSED: the base's final database is up to date"
+
+# The ECO writes its edit log but no list. Its spare, revision and scan
+# lists, the list of the spares it used and the hand-off spare list are
+# written from the base's lists and that log, so that the hand-off and the
+# spare checks take the ECO's folder as their layout folder.
+.PHONY: eco-lists
+
+eco-lists:
+	python3 flow/eco_lists.py --base $(PNR_DIR) --edits $(ECO_PNR_DIR)/eco_edits.txt --out $(ECO_PNR_DIR) \
+	    | tee $(ECO_PNR_DIR)/eco_lists.log
+
+# GDS, picture and hand-off views of the ECO, the picture with its cells
+# marked, and the list of the nets that its routing changed, which must hold
+# no net beyond the touched ones
+eco: eco-synth $(ECO_PNR_DIR)/6_final.odb
+	$(MAKE) --no-print-directory eco-lists
+	$(ECO_MAKE) gds picture handoff
+	$(MAKE) --no-print-directory $(ECO_PNR_DIR)/electra_wce_eco.png
+	python3 flow/eco_rerouted.py $(PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.def \
+	    $(ECO_PNR_DIR)/eco_nets.txt --out $(ECO_PNR_DIR)/eco_rerouted.txt
+	@grep -qx 'rerouted beyond the touched nets 0' $(ECO_PNR_DIR)/eco_rerouted.txt \
+	    || { echo "CHECK FAILED: the ECO's routing moved nets beyond the touched ones"; exit 1; }
+	$(MAKE) --no-print-directory eco-base-kept
+
+$(ECO_PNR_DIR)/electra_wce_eco.png: $(call stamps,$(ECO_PNR_DIR)/6_final.gds $(ECO_PNR_DIR)/spares_used.txt flow/eco_picture.py)
+	KIT_DIR=$(KIT_DIR) ECO_PNR_DIR=$(ECO_PNR_DIR) MARK_LIST=$(ECO_PNR_DIR)/spares_used.txt \
+	    $(KLAYOUT) -zz -r flow/eco_picture.py 2>&1 | tee $(ECO_PNR_DIR)/eco_picture.log
+
+# The routed netlist of the ECO against the patched RTL, proved in full. The
+# sub-make takes the ECO's database as it stands.
+eco-equiv: eco-synth $(ECO_PNR_DIR)/6_final.odb
+	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(ECO_DIR)/equiv NETLIST_DB=$(ECO_PNR_DIR)/6_final.odb \
+	    SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$(ECO_SYNTH) RTL_SOURCES="$(ECO_RTL)" \
+	    -o $(ECO_PNR_DIR)/6_final.odb -o $(PNR_DIR)/6_final.odb
+
+# A whole sign-off run of each grade on the ECO
+eco-signoff: eco
+	@status=0; \
+	for config in $(ECO_CONFIGS); do \
+	    echo "signoff run $$config -j 8 --out $(BUILD)/signoff/$$(basename $$config .toml)"; \
+	    signoff run $$config -j 8 --out $(BUILD)/signoff/$$(basename $$config .toml) || status=1; \
+	done; \
+	exit $$status
+
+# The own checks on the ECO. The cells are those of the base, so the
+# utilization is read on the base's floorplan and placement, and the
+# abstract is held to release 1.4's.
+ECO_CHECKS_ENV = FLOORPLAN_DB=$(PNR_DIR)/1_floorplan.odb UTIL_DB=$(PNR_DIR)/2_place.odb \
+                 RESET_SOURCES="$(ECO_RTL)" ABSTRACT_MANIFEST=$(ECO_BASE_MANIFEST) \
+                 PARENT_DIR=$(ECO_DIR)/parent HOLD_DIR=$(ECO_DIR)/hold \
+                 PARENT_SPEF=$(BUILD)/signoff/$(TOP)_eco/parasitics/FF.spef
+
+eco-own-checks:
+	$(ECO_MAKE) $(ECO_CHECKS_ENV) own-checks
+
+eco-study:
+	$(ECO_MAKE) sram-study STUDY_DIR=$(ECO_DIR)/study STUDY_DB=$(ECO_PNR_DIR)/6_final.odb \
+	    STUDY_SPEF_DIR=$(BUILD)/signoff/$(TOP)_eco_1g1/parasitics
+
+# ------------------------------------------------------------------------------
+# Mask change list and DRC windows of the ECO
+# ------------------------------------------------------------------------------
+# Mask layers that the ECO's GDS changes against the base release, which must
+# leave every layer below M1 alone, and the router's patches of the ECO's DEF
+# found in its GDS. A copy of the ECO's GDS with one cell moved by a site must
+# then fail for its layers below M1.
+BASE_GDS    ?= $(BUILD)/pnr/6_final.gds
+ECO_GDS     ?= $(ECO_PNR_DIR)/6_final.gds
+ECO_DEF     ?= $(ECO_PNR_DIR)/6_final.def
+MASK_MOVED  ?= spare_c00_nand2
+MASK_BROKEN := $(ECO_DIR)/mask_changes_broken
+MASK_RUN     = $(CHECK_RUN) $(KLAYOUT) -zz -r flow/mask_changes.py -rd base_gds=$(BASE_GDS) -rd eco_def=$(ECO_DEF) \
+               -rd kit=$(KIT_DIR) -rd threads=4
+MASK_LINES   = grep -E '^(Changed|Layers|Lowest|Router|CHECK)' $$log || tail -n 5 $$log
+
+.PHONY: mask-changes eco-drc-windows
+
+mask-changes:
+	@mkdir -p $(ECO_DIR)
+	$(MASK_RUN) -rd eco_gds=$(ECO_GDS) -rd report=$(ECO_DIR)/mask_changes.rst 2>&1 | tee $(ECO_DIR)/mask_changes.log
+	grep -q '^CHECK PASSED' $(ECO_DIR)/mask_changes.log
+	@log=$(MASK_BROKEN).log; \
+	$(KLAYOUT) -zz -r flow/gds_move_cell.py -rd source=$(ECO_GDS) -rd target=$(MASK_BROKEN).gds \
+	    -rd instance=$(MASK_MOVED) || { echo "CHECK FAILED: no copy with $(MASK_MOVED) moved"; exit 1; }; \
+	echo "flow/mask_changes.py on $(MASK_BROKEN).gds > $$log, must fail"; \
+	$(MASK_RUN) -rd eco_gds=$(MASK_BROKEN).gds -rd report=$(MASK_BROKEN).rst > $$log 2>&1 || true; \
+	$(MASK_LINES); \
+	if grep -q '^CHECK PASSED' $$log || ! grep -q '^CHECK FAILED: layers below M1 differ' $$log; then \
+	    echo "CHECK FAILED: the copy with $(MASK_MOVED) moved was not refused"; exit 1; \
+	fi; \
+	echo "Broken copy refused as it must be: $(MASK_MOVED) moved by one site"
+
+# Sign-off DRC windows that hold the ECO's spare cells and rerouted nets, and
+# the router's own DRC reports. ECO_SIGNOFF_DIR names the sign-off run of the
+# ECO. A copy of that run's report without the count of its windows must then
+# fail.
+ECO_SIGNOFF_DIR    ?= $(BUILD)/signoff/$(TOP)_eco
+ECO_NETS           ?= $(ECO_PNR_DIR)/eco_nets.txt
+ECO_SPARES         ?= $(ECO_PNR_DIR)/eco_spares_used.txt
+ECO_ROUTER_REPORTS ?= $(sort $(wildcard $(ECO_ROUNDS)/*/route_drc.rpt))
+BASE_ROUTER_REPORT ?= $(BUILD)/pnr/5_route_drc.rpt
+WINDOWS_BROKEN     := $(ECO_DIR)/drc_windows_broken
+WINDOWS_RUN         = python3 flow/eco_drc_windows.py --def $(ECO_DEF) --nets $(ECO_NETS) --spares $(ECO_SPARES) \
+                      $(SPARE_LEFS) --router release=$(BASE_ROUTER_REPORT) \
+                      $(foreach report,$(ECO_ROUTER_REPORTS),--router round$(patsubst $(ECO_ROUNDS)/%/route_drc.rpt,%,$(report))=$(report))
+
+eco-drc-windows:
+	@mkdir -p $(ECO_DIR)
+	@test -n "$(ECO_ROUTER_REPORTS)" || { echo "ECO DRC WINDOWS FAILED: no route_drc.rpt in $(ECO_ROUNDS)"; exit 1; }
+	$(WINDOWS_RUN) --signoff $(ECO_SIGNOFF_DIR) --out $(ECO_DIR)/eco_drc_windows.rst 2>&1 | tee $(ECO_DIR)/eco_drc_windows.log
+	@log=$(WINDOWS_BROKEN).log; \
+	mkdir -p $(WINDOWS_BROKEN); \
+	sed -E 's/the deck ran on [0-9]+ of the die/the deck ran on the die/' $(ECO_SIGNOFF_DIR)/report.json \
+	    > $(WINDOWS_BROKEN)/report.json; \
+	ln -sfn $(abspath $(ECO_SIGNOFF_DIR))/drc $(WINDOWS_BROKEN)/drc; \
+	echo "flow/eco_drc_windows.py on $(WINDOWS_BROKEN), a report without its window count > $$log, must fail"; \
+	$(WINDOWS_RUN) --signoff $(WINDOWS_BROKEN) --out $(WINDOWS_BROKEN).rst > $$log 2>&1 || true; \
+	cat $$log; \
+	if ! grep -q '^ECO DRC WINDOWS FAILED: .* names no count of DRC windows' $$log; then \
+	    echo "ECO DRC WINDOWS FAILED: the report without its window count was not refused"; exit 1; \
+	fi; \
+	echo "Broken copy refused as it must be: no window count"
+
+
+# ------------------------------------------------------------------------------
+# Revision 0x02 on the placed database
+# ------------------------------------------------------------------------------
+# CI takes the function part of the change list, the logic from spares and
+# the revision ties, onto the placed database of its own flow and proves the
+# netlist equal to the patched RTL. The edits are made in memory, so the
+# placed database stays that of revision 0x01. The repair of hold and slew
+# needs routes and is left to the ECO on the final database. A copy with one pin moved must
+# then be refused, for a difference at LAYER_DONE of STATUS.
+.PHONY: eco-function eco-function-equiv eco-function-broken
+
+eco-function: $(FUNCTION_NETLIST)
+
+# The hints are the stages of the patched RTL's synthesis. With no hints, or
+# with the stages of the release's synthesis, the search pairs no registers
+# and ends with no answer. The sub-make takes the netlist and the placed
+# database as they stand, since their rules would otherwise rebuild the
+# layout from the patched synthesis.
+FUNCTION_EQUIV = $(MAKE) --no-print-directory equiv SYNTH_DIR=$(ECO_SYNTH_DIR) \
+                 SYNTH_NETLIST=$(ECO_SYNTH) RTL_SOURCES="$(ECO_RTL)" -o $(FUNCTION_DB)
+
+eco-function-equiv: eco-synth $(FUNCTION_NETLIST)
+	$(FUNCTION_EQUIV) EQUIV_DIR=$(FUNCTION_DIR)/equiv PLACED_NETLIST=$(FUNCTION_NETLIST) -o $(FUNCTION_NETLIST)
+	$(MAKE) --no-print-directory eco-function-broken
+
+# The broken copy has input B of the clear's spare NAND on the QN of
+# status_hold_q[0], so the layer-done toggle is cleared in the first cycle
+# of a core reset and in no later one. STATUS is the only register that
+# shows the toggle.
+FUNCTION_EXPECTED := axi_rdata[2]
+
+eco-function-broken: eco-synth $(FUNCTION_BROKEN)
+	@rm -rf $(FUNCTION_DIR)/broken_equiv
+	@log=$(FUNCTION_DIR)/broken_equiv.log; \
+	result=$(FUNCTION_DIR)/broken_equiv/run.log; \
+	echo "equivalence of $(FUNCTION_BROKEN) against the patched RTL > $$log, must fail"; \
+	status=0; \
+	$(FUNCTION_EQUIV) EQUIV_DIR=$(FUNCTION_DIR)/broken_equiv PLACED_NETLIST=$(FUNCTION_BROKEN) \
+	    -o $(FUNCTION_BROKEN) > $$log 2>&1 || status=$$?; \
+	$(EQUIV_LINES) $$result 2>/dev/null || tail -n 5 $$log; \
+	if [ $$status -eq 0 ] || ! $(call EQUIV_REFUSED,$$result,$(FUNCTION_EXPECTED)); then \
+	    echo "CHECK FAILED: the broken copy was not refused for a difference at $(FUNCTION_EXPECTED)"; exit 1; \
+	fi; \
+	echo "Broken copy refused as it must be: a difference at $(FUNCTION_EXPECTED), LAYER_DONE of STATUS"
+
 
 # Layout picture with the spare cells marked
 .PHONY: spare-picture
@@ -310,14 +502,42 @@ $(PNR_DIR)/electra_wce_spares.png: $(call stamps,$(PNR_DIR)/6_final.gds flow/eco
 	    $(KLAYOUT) -zz -r flow/eco_picture.py 2>&1 | tee $(PNR_DIR)/spare_picture.log
 
 # ------------------------------------------------------------------------------
+# SLVT cells by stage
+# ------------------------------------------------------------------------------
+# Which stage made each SLVT cell of the final layout, the class of its worst
+# setup path at SS, and its leakage at SS and TT against its LVT twin. Stage
+# DEFs are read beside their databases. VT_BASELINE_PNR and
+# VT_BASELINE_SYNTH name an earlier release's layout folder and netlist to
+# compare. Nothing is rebuilt here.
+VT_DIR            ?= $(BUILD)/vt
+VT_PNR_DIR        ?= $(PNR_DIR)
+VT_SYNTH          ?= $(SYNTH_NETLIST)
+VT_DB             ?= $(VT_PNR_DIR)/6_final.odb
+VT_SPEF           ?= $(VT_PNR_DIR)/6_final.spef
+VT_SRAM_SDC       ?= $(VT_PNR_DIR)/sram_setup_derates.sdc
+VT_THREADS        ?= 4
+VT_BASELINE_PNR   ?=
+VT_BASELINE_SYNTH ?=
+VT_BASELINE_NAME  ?= baseline
+
+.PHONY: vt-stages
+
+vt-stages: vt-cells
+	python3 flow/report_vt_stages.py --synth $(VT_SYNTH) --pnr $(VT_PNR_DIR) \
+	    --cells $(VT_DIR)/vt_cells_slow --typical-cells $(VT_DIR)/vt_cells_typical \
+	    $(if $(VT_BASELINE_PNR),--baseline-pnr $(VT_BASELINE_PNR) --baseline-synth $(VT_BASELINE_SYNTH) \
+	    --baseline-name "$(VT_BASELINE_NAME)") --out $(VT_DIR)/vt_stages.rpt
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 # The sources first: no tracked file may point into an ECO's build folder,
 # where an old copy of the sources would otherwise be synthesized and
 # simulated. Then the model tests, the function checks of the sign-off
 # command, the flow through placement with its checks, equivalence of the
-# placed netlist, the early sign-off run on the placed database, and the
-# patched benches of revision 0x02.
+# placed netlist, equivalence of that netlist with the function part of
+# revision 0x02 against the patched RTL, the early sign-off run on the
+# placed database, and the patched benches of revision 0x02.
 .PHONY: ci check-sources model-test signoff-function
 
 check-sources:
@@ -329,7 +549,7 @@ model-test:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff_function
 
-CI_STEPS := check-sources model-test signoff-function ci-flow equiv early eco-bench
+CI_STEPS := check-sources model-test signoff-function ci-flow equiv eco-function-equiv early eco-bench
 
 # Each step runs in turn, and the last line counts the steps that passed and
 # failed. A failed step stops the rest, because they build on one another.

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # check_spare_reach.py
-# Distance from every cell to a full spare cluster
+# Distance from every cell to free spares of the mix
 # ==============================================================================
 
 import argparse
@@ -61,11 +61,25 @@ def read_components(def_file):
     return units, components
 
 
+def read_used(path, spares):
+    used = set()
+    with open(path) as listing:
+        for line in listing:
+            if not line.strip() or line.startswith("#"):
+                continue
+            name = line.split()[0]
+            if name not in spares:
+                sys.exit(f"CHECK FAILED: used spare {name} of {path} is not a spare of the design")
+            used.add(name)
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description="spare-cell reach of every standard cell")
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--mix", required=True, help="cells that a full cluster holds, comma separated")
+    parser.add_argument("--used", help="list of the spares that an ECO used, one name a line")
     parser.add_argument("--limit", type=float, default=30.0, help="reach limit in um")
     parser.add_argument("--report")
     args = parser.parse_args()
@@ -91,63 +105,103 @@ def main():
         cells.append((name, master, centre))
         match = re.match(r"^(spare_c\d+)_", name)
         if match:
-            clusters[match.group(1)].append((master, box))
+            clusters[match.group(1)].append((name, master, box))
 
-    full = {}
+    spare_names = {name for members in clusters.values() for name, master, box in members}
+    used = read_used(args.used, spare_names) if args.used else set()
+
+    # ------------------------------------------------------------------------------
+    # Free spares by cluster
+    # ------------------------------------------------------------------------------
+    # A cluster is measured at the centre of all its cells, used ones
+    # included, since a metal-only change moves none of them.
+    centres = {}
+    free = {}
+    full = []
+    lost = {}
     for cluster, members in sorted(clusters.items()):
-        held = collections.Counter(master for master, box in members)
+        held = collections.Counter(master for name, master, box in members)
         missing = mix - held
         if missing:
-            print(f"Cluster {cluster}: lacks {', '.join(sorted(missing.elements()))}, not counted")
-            continue
-        left = min(box[0] for master, box in members)
-        bottom = min(box[1] for master, box in members)
-        right = max(box[2] for master, box in members)
-        top = max(box[3] for master, box in members)
-        full[cluster] = ((left + right) / 2, (bottom + top) / 2)
+            print(f"Cluster {cluster}: lacks {', '.join(sorted(missing.elements()))} as placed")
+        free[cluster] = collections.Counter(master for name, master, box in members if name not in used)
+        taken = sorted(f"{master} ({name})" for name, master, box in members if name in used)
+        if taken:
+            lost[cluster] = taken
+        if not mix - free[cluster]:
+            full.append(cluster)
+        left = min(box[0] for name, master, box in members)
+        bottom = min(box[1] for name, master, box in members)
+        right = max(box[2] for name, master, box in members)
+        top = max(box[3] for name, master, box in members)
+        centres[cluster] = ((left + right) / 2, (bottom + top) / 2)
 
-    if not full:
-        print("CHECK FAILED: no spare cluster holds the whole mix")
-        return 1
+    for master, count in sorted(mix.items()):
+        total = sum(counter[master] for counter in free.values())
+        if total < count:
+            print(f"CHECK FAILED: {total} free {master} spares, the mix needs {count} within reach")
+            return 1
 
-    centres = list(full.items())
+    # ------------------------------------------------------------------------------
+    # Reach of every cell
+    # ------------------------------------------------------------------------------
+    # For each type of the mix, the nearest clusters whose free spares of the
+    # type add up to its count in the mix. The worst type gives the reach.
     reach = []
     for name, master, (x, y) in cells:
-        distance, nearest = min((abs(x - cx) + abs(y - cy), cluster) for cluster, (cx, cy) in centres)
-        reach.append((distance, name, nearest))
+        ranked = sorted((abs(x - cx) + abs(y - cy), cluster) for cluster, (cx, cy) in centres.items())
+        worst = None
+        for spare_master, count in mix.items():
+            found = 0
+            for distance, cluster in ranked:
+                found += free[cluster][spare_master]
+                if found >= count:
+                    break
+            if worst is None or distance > worst[0]:
+                worst = (distance, cluster, spare_master)
+        reach.append((worst[0], name, worst[1], worst[2], ranked[0][0]))
     reach.sort()
 
     spares = sum(len(members) for members in clusters.values())
     print(f"Design          {args.def_file}")
     print(f"Standard cells  {len(cells)}, spare cells {spares} ({100.0 * spares / len(cells):.2f}%)")
-    print(f"Full clusters   {len(full)} of {len(clusters)}, mix of {sum(mix.values())} cells")
+    print(f"Used spares     {len(used)}{' from ' + args.used if args.used else ', no list given'}, "
+          f"{spares - len(used)} free")
+    print(f"Full clusters   {len(full)} of {len(clusters)}, mix of {sum(mix.values())} cells, free spares only")
+    for cluster, taken in lost.items():
+        print(f"Cluster {cluster}: lost {', '.join(taken)}")
     print()
     print("Reach (um)   Cells    Share")
     edges = [5, 10, 15, 20, 25, 30]
     low = 0.0
     for edge in edges + [float("inf")]:
-        count = sum(1 for distance, name, cluster in reach if low <= distance < edge)
+        count = sum(1 for entry in reach if low <= entry[0] < edge)
         label = f"{low:>4.0f}-{edge:<4.0f}" if edge != float("inf") else f"{low:>4.0f}+    "
         print(f"{label}  {count:>7}  {100.0 * count / len(reach):6.2f}%")
         low = edge
-    distances = [distance for distance, name, cluster in reach]
+    distances = [entry[0] for entry in reach]
     print()
     print(f"Mean {sum(distances) / len(distances):.1f} um, median {distances[len(distances) // 2]:.1f} um, "
           f"95th percentile {distances[int(0.95 * (len(distances) - 1))]:.1f} um, maximum {distances[-1]:.1f} um")
     print("Farthest cells:")
-    for distance, name, cluster in reach[-5:][::-1]:
-        print(f"  {distance:6.1f} um  {name}  (nearest {cluster})")
-
+    for distance, name, cluster, spare_master, nearest in reach[-5:][::-1]:
+        print(f"  {distance:6.1f} um  {name}  (worst {spare_master} at {cluster})")
+    farther = sorted((entry[0] - entry[4], entry[1], entry[4], entry[0]) for entry in reach if entry[0] > entry[4])
+    if farther:
+        gain, name, before, after = farther[-1]
+        print(f"Cells farther out than with every spare free: {len(farther)}, the most {name} "
+              f"({before:.1f} to {after:.1f} um)")
     if args.report:
         with open(args.report, "w") as out:
-            for distance, name, cluster in reach:
-                out.write(f"{distance:.2f} {cluster} {name}\n")
+            for distance, name, cluster, spare_master, nearest in reach:
+                out.write(f"{distance:.2f} {cluster} {spare_master} {name}\n")
 
     beyond = [entry for entry in reach if entry[0] > args.limit]
     if beyond:
-        print(f"CHECK FAILED: {len(beyond)} cells lie beyond {args.limit:.0f} um of a full cluster")
+        print(f"CHECK FAILED: {len(beyond)} cells lie beyond {args.limit:.0f} um of a free spare of some type of the mix")
         return 1
-    print(f"CHECK PASSED: every cell within {args.limit:.0f} um of a full cluster (maximum {distances[-1]:.1f} um)")
+    print(f"CHECK PASSED: every cell within {args.limit:.0f} um of a free spare of each type of the mix "
+          f"(maximum {distances[-1]:.1f} um)")
     return 0
 
 

@@ -5,6 +5,7 @@
 
 read_db $::env(CHECK_DB)
 source $::env(FLOW_DIR)/check_spares.tcl
+source [file dirname [info script]]/check_spares_eco.tcl
 
 # A broken copy moves one spare by one site, which the check must refuse.
 if {[info exists ::env(CHECK_BREAK)]} {

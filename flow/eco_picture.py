@@ -5,6 +5,7 @@
 
 import os
 import re
+import sys
 
 import pya
 
@@ -14,10 +15,10 @@ kit = os.environ["KIT_DIR"]
 # ------------------------------------------------------------------------------
 # New cells and their boxes
 # ------------------------------------------------------------------------------
-# MARK_LIST names the cells in its first column, by default the ECO repair
-# stage's list of new cells. Their places come from the final DEF and their
-# sizes from the kit's LEFs.
-listing_name = os.environ.get("MARK_LIST", os.path.join(results, "eco_cells_repaired.txt"))
+# MARK_LIST names the cells in its first column, such as the spares that an
+# ECO used. Their places come from the final DEF and their sizes from the
+# kit's LEFs.
+listing_name = os.environ["MARK_LIST"]
 image_name = os.environ.get("MARK_IMAGE", os.path.join(results, "electra_wce_eco.png"))
 names = set()
 with open(listing_name) as listing:
@@ -51,8 +52,11 @@ with open(os.path.join(results, "6_final.def")) as deffile:
                 x = int(match.group(4)) / units
                 y = int(match.group(5)) / units
                 boxes.append(pya.DBox(x, y, x + width, y + height))
+# KLayout leaves the exit status at 0 for a message given to sys.exit, so
+# the message is printed first.
 if len(boxes) != len(names):
-    raise SystemExit(f"eco_picture: {len(boxes)} of {len(names)} listed cells found in the DEF")
+    print(f"eco_picture: {len(boxes)} of {len(names)} listed cells found in the DEF")
+    sys.exit(1)
 
 # ------------------------------------------------------------------------------
 # Picture
