@@ -133,6 +133,12 @@ $(EQUIV_INPUTS)/stages/hints.lec: $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_INPUTS)/stages
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_INPUTS)/stages
 
+# A broken netlist counts as refused only for a difference found at the
+# named output. No answer, or a difference elsewhere, is no refusal.
+EQUIV_LINES   = grep -E 'Found difference for|Verdict:'
+EQUIV_REFUSED = { grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(1) && grep -qF 'Found difference for PO: $(2) (' $(1); }
+
+
 # Job
 # The job is written on every run, so that a new thread count or budget holds.
 EQUIV_COMMA := ,
@@ -195,23 +201,30 @@ check-scan:
 	grep -q '^CHECK PASSED' $(CHECKS_DIR)/scan/run.log
 
 # Spare and revision cells on the final database against the lists of the
-# placement, then a copy with one spare moved by a site, which must fail
-SPARE_BREAK ?= spare_c00_nand2
+# placement, then a copy with one spare moved by a site, which must fail. In
+# the folder of a metal-only ECO the lists are the ECO's, and a second copy
+# moves the first spare that the ECO used.
+SPARE_BREAK ?= spare_c00_nand2 $(if $(SPARE_USED),$(shell awk '!/^#/ && NF { print $$1; exit }' $(SPARE_USED)))
 
 check-spares:
 	@mkdir -p $(CHECKS_DIR)/spares
 	$(CHECK_ENV) CHECK_DB=$(FINAL_DB) CHECK_LISTS=$(PNR_DIR) $(CHECK_RUN) $(LAYPNR) -exit checks/check_spares_db.tcl \
 	    2>&1 | tee $(CHECKS_DIR)/spares/run.log
 	grep -q '^CHECK PASSED' $(CHECKS_DIR)/spares/run.log
-	@log=$(CHECKS_DIR)/spares/broken.log; \
-	echo "$(LAYPNR) checks/check_spares_db.tcl with $(SPARE_BREAK) moved > $$log, must fail"; \
-	$(CHECK_ENV) CHECK_DB=$(FINAL_DB) CHECK_LISTS=$(PNR_DIR) CHECK_BREAK=$(SPARE_BREAK) $(CHECK_RUN) $(LAYPNR) -exit \
-	    checks/check_spares_db.tcl > $$log 2>&1 || true; \
-	grep -E '^(Spare check|CHECK|Moved)' $$log || true; \
-	if grep -q '^CHECK PASSED' $$log || ! grep -q "^Spare check: $(SPARE_BREAK) moved" $$log; then \
-	    echo "CHECK FAILED: the moved spare was not refused"; exit 1; \
-	fi; \
-	echo "Broken copy refused as it must be: $(SPARE_BREAK) moved"
+	@status=0; \
+	for spare in $(SPARE_BREAK); do \
+	    log=$(CHECKS_DIR)/spares/broken_$$spare.log; \
+	    echo "$(LAYPNR) checks/check_spares_db.tcl with $$spare moved > $$log, must fail"; \
+	    $(CHECK_ENV) CHECK_DB=$(FINAL_DB) CHECK_LISTS=$(PNR_DIR) CHECK_BREAK=$$spare $(CHECK_RUN) $(LAYPNR) -exit \
+	        checks/check_spares_db.tcl > $$log 2>&1 || true; \
+	    grep -E '^(Spare check|CHECK|Moved)' $$log || true; \
+	    if grep -q '^CHECK PASSED' $$log || ! grep -q "^Spare check: $$spare moved" $$log; then \
+	        echo "CHECK FAILED: the moved spare $$spare was not refused"; status=1; \
+	    else \
+	        echo "Broken copy refused as it must be: $$spare moved"; \
+	    fi; \
+	done; \
+	exit $$status
 
 # Four-state reset check of the RTL, one run for each order of release
 check-reset:
@@ -371,6 +384,23 @@ sram-study:
 	    > $(STUDY_DIR)/sram_derate.txt
 
 # ==============================================================================
+# SLVT cells by stage
+# ==============================================================================
+# Worst setup path and leakage of every SLVT cell of the final database, one
+# session at SS and one at TT. The database is only read.
+.PHONY: vt-cells
+
+vt-cells:
+	@mkdir -p $(VT_DIR)
+	rm -f $(VT_DIR)/vt_cells_slow.* $(VT_DIR)/vt_cells_typical.*
+	for corner in slow typical; do \
+	    $(PNR_ENV) PNR_THREADS=$(VT_THREADS) VT_CORNER=$$corner VT_DB=$(VT_DB) VT_SPEF=$(VT_SPEF) \
+	    VT_SRAM_SDC=$(VT_SRAM_SDC) VT_OUT=$(VT_DIR)/vt_cells_$$corner \
+	        $(CHECK_RUN) $(LAYPNR) -exit flow/report_vt_cells.tcl 2>&1 | tee $(VT_DIR)/vt_cells_$$corner.log; \
+	    grep -q '^wrote ' $(VT_DIR)/vt_cells_$$corner.log; \
+	done
+
+# ==============================================================================
 # Hold buffers by endpoint class
 # ==============================================================================
 # The report fails when the layout holds more than HOLD_LIMIT hold buffers.
@@ -390,33 +420,6 @@ hold-buffers:
 	HOLD_CHAINS=$(HOLD_DIR)/hold_chains.txt \
 	    $(LAYPNR) -exit flow/report_hold_buffers.tcl 2>&1 | tee $(HOLD_DIR)/hold_buffers.log
 	grep -q '^CHECK PASSED' $(HOLD_DIR)/hold_buffers.log
-
-# ==============================================================================
-# ECO on the final database
-# ==============================================================================
-# The stages of a later ECO, run only with ECO_CHANGE naming its change list.
-# They are left out of a call that takes the ECO's folder for the final one.
-ECO_ENV = $(LAYOUT_ENV) FROZEN_DIR=$(PNR_DIR) ECO_PNR_DIR=$(ECO_PNR_DIR) ECO_CHANGE=$(ECO_CHANGE)
-
-ifdef ECO_CHANGE
-ifneq ($(PNR_DIR),$(ECO_PNR_DIR))
-$(ECO_PNR_DIR)/7_1_place.odb: $(call stamps,$(PNR_DIR)/6_final.odb $(ECO_CHANGE) flow/eco_place.tcl \
-                                flow/eco_netlist.tcl flow/eco_scan.tcl)
-	@mkdir -p $(ECO_PNR_DIR)
-	$(ECO_ENV) $(LAYPNR) -exit flow/eco_place.tcl 2>&1 | tee $(ECO_PNR_DIR)/7_1_place.log
-
-$(ECO_PNR_DIR)/7_2_repair.odb: $(call stamps,$(ECO_PNR_DIR)/7_1_place.odb flow/eco_repair.tcl \
-                                 $(GLOBAL_SCRIPTS) $(FUNC_INPUTS) $(SHIFT_SDC))
-	$(ECO_ENV) $(LAYPNR) -exit flow/eco_repair.tcl 2>&1 | tee $(ECO_PNR_DIR)/7_2_repair.log
-
-$(ECO_PNR_DIR)/6_final.odb: $(call stamps,$(ECO_PNR_DIR)/7_2_repair.odb flow/eco_route.tcl \
-                              $(FINAL_SCRIPTS) $(FUNC_INPUTS) $(SHIFT_SDC))
-	$(ECO_ENV) $(LAYPNR) -exit flow/eco_route.tcl 2>&1 | tee $(ECO_PNR_DIR)/7_3_route.log
-endif
-else
-$(ECO_PNR_DIR)/7_1_place.odb $(ECO_PNR_DIR)/7_2_repair.odb $(ECO_PNR_DIR)/6_final.odb:
-	@echo "an ECO needs ECO_CHANGE, the file of its change list"; exit 1
-endif
 
 # ==============================================================================
 # Hold at FF, macro alone and in a parent
@@ -530,10 +533,11 @@ sram-clocks:
 # Every run of the patched locked testbench in the patched design description
 # and every run of the extra bench's sign-off entry, on the patched copy. The
 # copy names its files and vectors from the project's root, as the
-# rehearsal's sign-off reads them, so the benches run from here. The copy's
+# ECO's sign-off reads them, so the benches run from here. The copy's
 # model tests and four-state reset check run too. Last, the extra bench of
 # the sources here must fail its last_beat run on the patched RTL, for
-# LAYER_DONE set where revision 0x01 leaves it clear.
+# LAYER_DONE set where revision 0x01 leaves it clear, and the patched extra
+# bench must fail the same run on the RTL here, for LAYER_DONE clear.
 ECO_EXTRA_CONFIG ?= signoff/$(TOP).toml
 
 ECO_BENCH_FIELD = python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; \
@@ -609,16 +613,89 @@ eco-bench: eco-source
 	    echo "FAIL unpatched $$top +test=last_beat did not refuse the patched RTL for LAYER_DONE, see $$log"; \
 	    failed=$$((failed + 1)); \
 	fi; \
+	log=$$bench/patched_last_beat_on_0x01.log; \
+	expected="edges after the last beat.*STATUS 0x00000000, expected 0x00000004"; \
+	echo "$(POPPY) sim $$top +test=last_beat of the patched copy on the RTL here > $$log, must fail"; \
+	status=0; \
+	$(ECO_SIM) --top $$top $(RTL_SOURCES) $$macros $$files +test=last_beat > $$log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log && grep -q "$$expected" $$log; then \
+	    echo "PASS patched $$top +test=last_beat refused the RTL here: $$(grep -c "$$expected" $$log) resets with LAYER_DONE clear"; \
+	    passed=$$((passed + 1)); \
+	else \
+	    echo "FAIL patched $$top +test=last_beat did not refuse the RTL here for LAYER_DONE, see $$log"; \
+	    failed=$$((failed + 1)); \
+	fi; \
 	echo "eco-bench: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # ==============================================================================
-# Metal-only rehearsal of revision 0x02
+# Metal-only ECO of revision 0x02
 # ==============================================================================
-# A copy of the final database takes the change list from spare cells in
-# metal only, with hold and slew mended from spares, and is routed again.
-$(REHEARSAL_PNR)/6_final.odb: $(call stamps,$(PNR_DIR)/6_final.odb $(REHEARSAL_CHANGE) flow/eco_metal.tcl \
-                                flow/eco_spares.tcl $(FUNC_INPUTS) $(SHIFT_SDC))
-	@mkdir -p $(REHEARSAL_PNR)
-	$(LAYOUT_ENV) PNR_DIR=$(REHEARSAL_PNR) ECO_PNR_DIR=$(REHEARSAL_PNR) FROZEN_DIR=$(PNR_DIR) \
-	    ECO_CHANGE=$(REHEARSAL_CHANGE) $(LAYPNR) -exit flow/eco_metal.tcl 2>&1 | tee $(REHEARSAL_PNR)/eco_metal.log
+# The change on a copy of the base's final database first, then repair
+# rounds, each judged by the sign-off's timing of the
+# 1.1 GHz grade on its own output folder. A round that finds nothing to
+# repair ends the loop; after the last round the final session writes the
+# ECO's database. Each session's edit log, touched nets and spares are
+# joined in the ECO's folder.
+# The sessions write their run-time constraint copy to the rounds' folder,
+# never to the base's.
+ECO_SESSION = $(LAYOUT_ENV) PNR_DIR=$(ECO_ROUNDS) ECO_TIMER_HOOK=tools/eco_timer.tcl $(LAYPNR) -exit flow/eco_metal.tcl
+ECO_SIGNOFF = signoff run $(ECO_TIMING_CONFIG) --only slack -j $(PNR_THREADS)
+
+$(ECO_PNR_DIR)/6_final.odb: $(call stamps,$(PNR_DIR)/6_final.odb $(ECO_CHANGE) flow/eco_metal.tcl flow/eco_spares.tcl \
+                              flow/eco_timing.py tools/eco_timer.tcl $(FUNC_INPUTS) $(SHIFT_SDC) $(ECO_TIMING_CONFIG) \
+                                $(ECO_PATCH)) \
+                            $(ECO_BASE_TIMING)/hold_ends.tsv
+	$(MAKE) --no-print-directory gds
+	test -f $(HANDOFF_DIR)/$(TOP).lef || $(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory eco-base-check eco-source
+	rm -rf $(ECO_ROUNDS) $(ECO_PNR_DIR)
+	mkdir -p $(ECO_ROUNDS)/0 $(ECO_PNR_DIR)
+	ECO_STEP=change ECO_START_DB=$(PNR_DIR)/6_final.odb ECO_OUT=$(ECO_ROUNDS)/0 ECO_CHANGE="$(ECO_CHANGE)" \
+	    ECO_BASE_TIMING=$(ECO_BASE_TIMING) $(ECO_SESSION) 2>&1 | tee $(ECO_ROUNDS)/0/eco.log
+	@round=0; \
+	while true; do \
+	    dir=$(ECO_ROUNDS)/$$round; \
+	    echo "$(ECO_SIGNOFF) -D layout=$$dir --out $$dir/timing"; \
+	    $(ECO_SIGNOFF) -D layout=$$dir --out $$dir/timing > $$dir/timing.log 2>&1 || true; \
+	    tail -n 1 $$dir/timing.log; \
+	    python3 flow/eco_timing.py $$dir/timing/report.json --label "after round $$round" \
+	        --hold-ends $$dir/timing/hold_ends.tsv; \
+	    [ $$round -lt $(ECO_REPAIR_ROUNDS) ] || { echo "ECO: repair stops after round $$round"; break; }; \
+	    next=$$((round + 1)); \
+	    mkdir -p $(ECO_ROUNDS)/$$next; \
+	    ECO_STEP=repair ECO_START_DB=$$dir/eco.odb ECO_OUT=$(ECO_ROUNDS)/$$next ECO_TIMING=$$dir/timing \
+	        ECO_BASE_ENDS=$(ECO_ROUNDS)/0/ends_base.tsv $(ECO_SESSION) > $(ECO_ROUNDS)/$$next/eco.log 2>&1 \
+	        || { tail -n 20 $(ECO_ROUNDS)/$$next/eco.log; exit 1; }; \
+	    grep -E '^(Offset|Repair|ECO: (hold|slew|take))' $(ECO_ROUNDS)/$$next/eco.log || true; \
+	    if [ "$$(cat $(ECO_ROUNDS)/$$next/repairs.txt)" = 0 ]; then \
+	        echo "ECO: round $$next finds nothing to repair"; break; \
+	    fi; \
+	    round=$$next; \
+	done; \
+	echo $$round > $(ECO_ROUNDS)/last.txt; \
+	for step in $$(seq 0 $$round); do cat $(ECO_ROUNDS)/$$step/eco_nets.txt; done | sort -u > $(ECO_PNR_DIR)/eco_nets.txt; \
+	{ for step in $$(seq 0 $$round); do sed '/^touched nets /,$$d' $(ECO_ROUNDS)/$$step/eco_edits.txt; done; \
+	  echo "touched nets $$(wc -l < $(ECO_PNR_DIR)/eco_nets.txt)"; \
+	  sed 's/^/  /' $(ECO_PNR_DIR)/eco_nets.txt; } > $(ECO_PNR_DIR)/eco_edits.txt; \
+	for step in $$(seq 0 $$round); do cat $(ECO_ROUNDS)/$$step/eco_spares_used.txt; done > $(ECO_PNR_DIR)/eco_spares_used.txt
+	ECO_STEP=final ECO_START_DB=$(ECO_ROUNDS)/$$(cat $(ECO_ROUNDS)/last.txt)/eco.odb ECO_OUT=$(ECO_PNR_DIR) \
+	    $(ECO_SESSION) 2>&1 | tee $(ECO_PNR_DIR)/6_final.log
+
+# ==============================================================================
+# Revision 0x02 on the placed database
+# ==============================================================================
+# The change list's edits are made in memory on the placed database, and only
+# the netlist and the edit log are written. The broken copy takes one pin
+# moved after the edits.
+FUNCTION_INPUTS = $(call stamps,$(FUNCTION_DB) $(ECO_FUNCTION) flow/eco_function.tcl flow/eco_spares.tcl)
+FUNCTION_RUN    = FUNCTION_DB=$(FUNCTION_DB) ECO_CHANGE=$(ECO_FUNCTION) $(LAYPNR) -exit flow/eco_function.tcl
+
+$(FUNCTION_NETLIST): $(FUNCTION_INPUTS)
+	@mkdir -p $(@D)
+	FUNCTION_NETLIST=$@ FUNCTION_LOG=$(FUNCTION_DIR)/eco_edits.txt $(FUNCTION_RUN) 2>&1 | tee $(FUNCTION_DIR)/eco_function.log
+
+$(FUNCTION_BROKEN): $(FUNCTION_INPUTS)
+	@mkdir -p $(@D)
+	ECO_BREAK=1 FUNCTION_NETLIST=$@ FUNCTION_LOG=$(FUNCTION_DIR)/eco_edits_broken.txt $(FUNCTION_RUN) 2>&1 \
+	    | tee $(FUNCTION_DIR)/eco_function_broken.log
