@@ -181,7 +181,8 @@ signoff-run: gds picture handoff
 	done; \
 	exit $$status
 
-SIGNOFF_PARTS := signoff-run own-checks eco-signoff eco-equiv eco-bench eco-own-checks eco-study mask-changes
+SIGNOFF_PARTS := signoff-run own-checks eco-signoff eco-equiv eco-bench eco-own-checks eco-study eco-paths \
+                 mask-changes eco-drc-windows
 
 signoff:
 	@failed=""; \

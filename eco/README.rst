@@ -4,13 +4,15 @@ Revision 0x02 ECO
 
 Revision 0x02 of the function removes erratum 13.1 of the Electra-WCE
 Interface Specification, so that a layer whose last result beat has left
-sets LAYER_DONE whatever core reset follows it. It is planned as a
-metal-only change from spare cells on a routed database of revision 0x01,
-and it raises REVISION from 0x01 to 0x02 in the tie cells of the ID
-register. The sources in ``rtl/``, ``tb/``, ``tests/``, ``model/`` and
-``design.json`` stay those of revision 0x01, so that make still builds that
-database. Everything that revision 0x02 changes in them is the patch in
-this folder, which make applies to a copy.
+sets LAYER_DONE whatever core reset follows it, and raises REVISION from
+0x01 to 0x02. Release 1.5 is this change made in metal only, from spare
+cells and the revision tie cells, on the routed database of release 1.4:
+the base layers, pins, outline and abstract of release 1.4 with new metal.
+The sources in ``rtl/``, ``tb/``, ``tests/``, ``model/`` and
+``design.json`` stay those of revision 0x01, so that make still builds
+release 1.4's database, which is the ECO's base. Everything that revision
+0x02 changes in them is the patch in this folder, which make applies to a
+copy.
 
 1. Files
 ========
@@ -23,8 +25,15 @@ File                         Content
 ``layer_done.patch``         RTL, model, testbench notes, vectors and extra
                              bench of revision 0x02, against the sources of
                              revision 0x01
-``layer_done_change.tcl``    the same change as edits of a routed database
-                             from spare cells in metal only
+``layer_done_change.tcl``    the function part of the change: the logic and
+                             revision edits, from spare cells in metal only
+``scan_enable_moves.tcl``    physical part: the spare flops and spare
+                             scan-enable buffers on the ``scan_en`` port net
+                             moved onto the nearest nets of the scan-enable
+                             tree
+``port_clock_moves.tcl``     physical part: the clock pins of late result
+                             port registers moved onto ungated leaves near
+                             the interface's mean arrival
 ===========================  ===============================================
 
 The patch changes the files below. The locked testbench takes the ID value
@@ -51,8 +60,8 @@ File                            Change
 ==============================  ============================================
 
 The copy names its files and vectors from the project root, because the
-sign-off configuration of the rehearsal (section 4) reads its design
-description and runs its benches from there.
+ECO's sign-off configurations (section 4) read its design description and
+run its benches from there.
 
 2. Change
 =========
@@ -111,21 +120,88 @@ takes. Where the layout's netlist lacks the true outputs, a NOR2x1 and an
 INVx1 on the two QN outputs give the same, and an INVx1 on the QN of
 ``status_hold_q[1]`` gives the mask, so the change needs at most three
 spare cells near the sequencer's status registers. In the layout of release
-1.4 every true output exists, and the change takes one spare NAND2x1 and,
-for hold, one spare HB3xp67 (section 4).
+1.4 every true output exists, and the function part takes one spare
+NAND2x1.
+
+2.3 Physical moves
+------------------
+
+Two moves of the physical part fix findings of the release 1.4 review and
+change no function.
+
+- ``scan_en`` presented 23.7 fF in the slow view of release 1.4, because six
+  spare flops near the pin and two buffers that serve only spare flops
+  took their scan enable from the port's own net. Each of them moves to the
+  nearest net of the design's scan-enable tree, and the port drives the
+  tree's root alone (0.73 fF). ``scan_en`` is held by case analysis in both
+  modes, so only the loads, slews and pin capacitance change.
+- The port registers of the result interface lay up to 40.9 ps from their
+  mean arrival at SS, because 16 clock-gate clock pins load the net above
+  the branch of ``u_result.out_valid_q`` and ``u_sequencer.res_ready_q[3]``.
+  Each result port register more than 20 ps late moves its clock pin to the
+  nearest ungated leaf within 30 um whose registers arrive within 10 ps of
+  the interface's mean. The hold delay cells that the release's hold stage
+  had put at those registers' data pins for the late clock are bypassed and
+  stay in place with open outputs. The scan links from the two registers
+  into the spare flops on the old branch then need hold padding.
 
 3. Flow
 =======
 
-``make eco-source`` copies the sources to ``src`` in the ECO's build folder
-and applies the patch. ``make eco-bench`` then runs, on that copy, every run
-of the patched locked testbench listed in its ``design.json`` and every run
-of the extra bench listed in ``signoff/electra_wce.toml``, the copy's model
-tests and the four-state reset check. Last it runs ``test=last_beat`` of
-the extra bench of revision 0x01 on the patched RTL, which must fail for
-LAYER_DONE set where revision 0x01 leaves it clear. The target closes with
-a line that counts the steps that passed and failed. Neither target is part
-of ``make signoff``.
+``make eco`` builds release 1.5 from release 1.4's final database, which it
+builds first if it is missing. The steps are listed below, each with its
+result folder in the ECO's build folder.
+
+1. ``eco-base-check`` compares the base's GDS, netlist and abstract with the
+   SHA-256 of ``runs/release_1.4_manifest.rst`` and stops the ECO unless
+   all three match. It then refuses a copy of the netlist with one cell
+   renamed.
+2. ``eco-source`` copies the sources to ``src`` and applies the patch, and
+   ``eco-synth`` synthesizes the patched RTL into ``synth``.
+3. The base's slack is read once by the sign-off's slack check of the
+   1.1 GHz grade (``base_timing``).
+4. A session of ``flow/eco_metal.tcl`` reads a copy of the final database
+   and the sign-off's parasitics of the base, keeps the hold slack of
+   every end below the hold target plus 20 ps, and applies the change list:
+   the function part, then the physical moves, each routed in an
+   incremental pass of its own (``rounds/0``).
+5. Repair rounds follow, up to three. Each starts with the sign-off's slack
+   check of the layout it starts from and reads that check's parasitics. An
+   end below the hold target plus the offset between the two readings,
+   which the change made more than 0.5 ps worse, takes a spare delay cell;
+   a pin over its slew limit takes a spare buffer. A round that finds
+   nothing ends the loop (``rounds/N``).
+6. A last session writes the final database, DEF, netlist and parasitics
+   (``pnr``), and holds the tie nets and revision nets again.
+7. ``eco-lists`` writes the ECO's spare, revision and scan lists and the
+   hand-off spare list from the base's lists and the edit log, the GDS,
+   picture and hand-off views are written as for the base, and the nets
+   that the routing changed are listed. ``make eco`` fails if any net
+   beyond the touched ones was rerouted, or if the base's final database
+   would be rebuilt (``eco-base-kept``).
+
+``make eco-signoff`` runs the two sign-off configurations of section 4.
+``make eco-equiv`` proves the routed netlist equal to the patched RTL with
+the equivalence checker. ``make eco-own-checks`` runs the project's own
+checks on the ECO's database and views, ``make eco-paths`` times every end
+that the edits reach, in both modes at both corners, ``make eco-study``
+runs the SRAM derate study, ``make mask-changes`` writes the mask change
+list, and ``make eco-drc-windows`` reports which windows of the sign-off's
+DRC hold the ECO's cells and nets. ``make signoff`` runs them all after the
+base's own sign-off. ``make eco-bench`` runs the patched benches and is a
+step of CI.
+
+CI also applies the function part of the change list to the placed base
+(``make eco-function-equiv``). ``flow/eco_function.tcl`` reads the placed
+database, sources ``flow/eco_spares.tcl`` and ``layer_done_change.tcl``,
+and writes the edited netlist and the edit log to ``function`` without
+routing or writing a database, so the placed database stays that of
+revision 0x01. The netlist is proved equal to the patched RTL, taking the
+synthesis of the patched RTL as hints. A copy with input B of the clear's
+spare NAND2 on the QN of ``status_hold_q[0]`` must then be refused for a
+difference at ``axi_rdata[2]``, the LAYER_DONE bit of STATUS. The physical
+part needs the clock tree and the routes, so it runs only on the final
+database.
 
 The results of ``make eco-bench`` on the patch as committed are listed
 below.
@@ -141,36 +217,29 @@ four-state reset check, 3 orders               pass
 ``test=last_beat`` of revision 0x01            fails     14 resets set LAYER_DONE, 8 at E and
 on the patched RTL                             as it     6 at E + 1 on a ``ctl_clk`` edge
                                                must
+patched ``test=last_beat`` on the RTL of       fails     14 resets leave LAYER_DONE clear
+revision 0x01                                  as it
+                                               must
 =============================================  ========  ==========================================
 
 The locked testbench of revision 0x01 fails its ID reads on the patched RTL
 (``test=axi`` was run), which is why the patch carries the new
 ``regmap.hex``.
 
-4. Metal-only rehearsal
-=======================
+4. Sign-off
+===========
 
-``make eco-rehearsal`` makes revision 0x02 on a copy of the final database
-(``build/rehearsal``) from spare cells and the revision tie cells, with no
-cell added, moved, resized or removed. ``layer_done_change.tcl`` finds each
-gate by the registers around it and stops if the netlist does not have the
-expected structure. It takes the nearest free spare of each type and moves
-pins between nets with the commands of ``flow/eco_spares.tcl``, which
-``flow/eco_metal.tcl`` provides together with the routing of the touched
-nets, the extraction and the timing. Each end that then falls below the
-hold target, or further below it than before, takes a spare delay cell,
-and each pin over its slew limit a spare buffer, in up to three rounds.
-
-The target then proves the routed netlist equal to the patched RTL with the
-equivalence checker, and runs the sign-off configuration
-``signoff/electra_wce_rehearsal.toml`` on the copy: the patched design
-description, benches and vectors, the resynthesized patched RTL as the
-netlist that equivalence compares with, and a frozen check that keeps the
-base layers (the same cells in the same places, fill too), the pins and the
-outline of the release. Last, the slack and electrical checks of the
-1.1 GHz grade run on the same copy. The rehearsal's database is never
-released. Its results on the layout of release 1.4 are those of run 20
-(``runs/20_signoff_1_4.rst``, section 6).
+Each grade has its own configuration, ``signoff/electra_wce_eco.toml`` at
+1.0 GHz and ``signoff/electra_wce_eco_1g1.toml`` at 1.1 GHz. Both read the
+patched copy's design description, benches and vectors and the synthesis of
+the patched RTL, so that equivalence compares the routed netlist with it and
+the rtl check compares it with the patched sources. Their frozen table
+starts from release 1.4's final DEF and keeps the base layers (the same
+cells in the same places, fill too), the pins and the outline, and their
+goals hold the cells added, removed, resized and moved at 0, hold at FF at
++5 ps or more, setup at SS at +40 ps or more at 909 ps, and the other goals
+of release 1.4. The results of release 1.5 are those of run 22
+(``runs/22_eco_1_5.rst``).
 
 5. Changing the patch
 =====================
@@ -185,5 +254,4 @@ the banner of the present file kept at its head::
 tests/gen_cases.py`` there after the model's change, and every other case
 comes out unchanged. The copy's ``design.json`` names its files from the
 project root, and both benches of the copy read their vectors from the
-copy's ``tests/cases``, because the rehearsal's sign-off runs them from
-there.
+copy's ``tests/cases``, because the ECO's sign-off runs them from there.

@@ -353,11 +353,18 @@ foreach head $buffers {
             }
         }
     }
-    if {![llength $reached]} {
+    # A chain whose last output has no load is one that a metal-only ECO
+    # bypassed and left in place. A chain with loads but no endpoint is a
+    # fault of this report.
+    if {![llength $reached] && $sinks == 0} {
+        lappend reached open
+    } elseif {![llength $reached]} {
         error "chain from [$head getName] reaches no endpoint"
     }
 
-    set found [lsort -unique [lmap endpoint $reached {class_of $endpoint $sources}]]
+    set found [lsort -unique [lmap endpoint $reached {
+        expr {$endpoint eq "open" ? "other (output left open)" : [class_of $endpoint $sources]}
+    }]]
     set class [lindex [lsort -command {apply {{a b} {expr {[rank $a] - [rank $b]}}}} $found] 0]
     if {[llength $found] > 1} {
         incr shared_chains

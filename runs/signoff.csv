@@ -27,17 +27,31 @@ electra_wce-1g1,setup_slack_ns,0.043856
 electra_wce-1g1,synth_cells,36235
 electra_wce-1g1,timed_endpoints,36800
 electra_wce-1g1,wire_length_um,331762
-electra_wce-rehearsal,bench_s1_cycles_per_tile,1.02
-electra_wce-rehearsal,bench_s2_cycles_per_tile,2.032
-electra_wce-rehearsal,cell_area_um2,6737.17
-electra_wce-rehearsal,core_area_um2,24059.6
-electra_wce-rehearsal,die_area_um2,24748.2
-electra_wce-rehearsal,excepted_endpoints,0
-electra_wce-rehearsal,exceptions,2
-electra_wce-rehearsal,hold_slack_ns,0.006143
-electra_wce-rehearsal,period_ns,1
-electra_wce-rehearsal,power_mw,99.2803
-electra_wce-rehearsal,setup_slack_ns,0.134856
-electra_wce-rehearsal,synth_cells,36616
-electra_wce-rehearsal,timed_endpoints,36800
-electra_wce-rehearsal,wire_length_um,331795
+electra_wce-eco,bench_s1_cycles_per_tile,1.02
+electra_wce-eco,bench_s2_cycles_per_tile,2.032
+electra_wce-eco,cell_area_um2,6737.17
+electra_wce-eco,core_area_um2,24059.6
+electra_wce-eco,die_area_um2,24748.2
+electra_wce-eco,excepted_endpoints,0
+electra_wce-eco,exceptions,2
+electra_wce-eco,hold_slack_ns,0.006139
+electra_wce-eco,period_ns,1
+electra_wce-eco,power_mw,99.2821
+electra_wce-eco,setup_slack_ns,0.134874
+electra_wce-eco,synth_cells,36616
+electra_wce-eco,timed_endpoints,36800
+electra_wce-eco,wire_length_um,331718
+electra_wce-eco-1g1,bench_s1_cycles_per_tile,1.02
+electra_wce-eco-1g1,bench_s2_cycles_per_tile,2.032
+electra_wce-eco-1g1,cell_area_um2,6737.17
+electra_wce-eco-1g1,core_area_um2,24059.6
+electra_wce-eco-1g1,die_area_um2,24748.2
+electra_wce-eco-1g1,excepted_endpoints,0
+electra_wce-eco-1g1,exceptions,2
+electra_wce-eco-1g1,hold_slack_ns,0.006139
+electra_wce-eco-1g1,period_ns,0.909
+electra_wce-eco-1g1,power_mw,105.205
+electra_wce-eco-1g1,setup_slack_ns,0.043874
+electra_wce-eco-1g1,synth_cells,36616
+electra_wce-eco-1g1,timed_endpoints,36800
+electra_wce-eco-1g1,wire_length_um,331718
