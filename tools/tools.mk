@@ -682,6 +682,21 @@ $(ECO_PNR_DIR)/6_final.odb: $(call stamps,$(PNR_DIR)/6_final.odb $(ECO_CHANGE) f
 	ECO_STEP=final ECO_START_DB=$(ECO_ROUNDS)/$$(cat $(ECO_ROUNDS)/last.txt)/eco.odb ECO_OUT=$(ECO_PNR_DIR) \
 	    $(ECO_SESSION) 2>&1 | tee $(ECO_PNR_DIR)/6_final.log
 
+# Setup and hold of every end that the ECO's edits reach, in both modes at
+# both corners, on the sign-off's parasitics of the ECO at 909 ps
+ECO_PATHS_DIR    ?= $(ECO_DIR)/paths
+ECO_PATHS_TIMING ?= $(BUILD)/signoff/$(TOP)_eco_1g1
+
+.PHONY: eco-paths
+
+eco-paths:
+	@mkdir -p $(ECO_PATHS_DIR)
+	$(LAYOUT_ENV) PNR_DIR=$(ECO_PATHS_DIR) ECO_TIMER_HOOK=tools/eco_timer.tcl PATHS_DB=$(ECO_PNR_DIR)/6_final.odb \
+	    PATHS_DIR=$(ECO_PATHS_DIR) PATHS_TIMING=$(ECO_PATHS_TIMING) PATHS_NETS=$(ECO_PNR_DIR)/eco_nets.txt \
+	    PATHS_EDITS=$(ECO_PNR_DIR)/eco_edits.txt $(CHECK_RUN) $(LAYPNR) -exit flow/eco_paths.tcl \
+	    2>&1 | tee $(ECO_PATHS_DIR)/run.log
+	grep -q '^ECO paths: ' $(ECO_PATHS_DIR)/run.log
+
 # ==============================================================================
 # Revision 0x02 on the placed database
 # ==============================================================================
