@@ -46,6 +46,16 @@ vectors of release 1.3, and the sign-off's rules for structure, frozen
 designs and equivalence. Its grid of about 38 clusters at a 21 um pitch,
 its count of about 530 spares and its flop count were recomputed.
 
+Findings U1 to U5 came from a review of the plan of release 1.5: revision
+0x02, the fix of erratum 13.1 with REVISION raised to 0x02, as a metal-only
+ECO from spare cells on the routed database of release 1.4, signed off in
+both grades with the base layers, pins, outline and abstract of release
+1.4. The plan was read against the requirements, release 1.4's
+``Makefile``, ECO and spare scripts, configurations, locked files, run
+records and manifest, and the sign-off's rules for frozen designs and
+equivalence. Its first draft moved revision 0x02 into the sources and the
+lock, and the plan was changed as U1 and U2 give.
+
 2. Findings
 ===========
 
@@ -439,3 +449,68 @@ and the test or run that covers it. Testbench runs are named by their
        here.
      - The extra bench's ``test=last_beat`` on the RTL here, and the patched
        bench's on the rehearsal, which fails the unpatched test as it must.
+   * - U1
+     - Revision 0x02 in the sources rebuilds the base from the wrong
+       netlist. With ``design.json`` naming the 0x02 files, ``make final``
+       lays out a new 0x02 database, and a 0x02 synthesis in the base's
+       synthesis folder makes every rule that reaches the placed or final
+       database rebuild the base from it. Run 20 saw a sub-make overwrite
+       the base once.
+     - high
+     - The sources, tests and lock stay those of release 1.4, and revision
+       0x02 is the patch in ``eco/`` applied to a copy with its own
+       configurations. The ECO stops unless the base's GDS, netlist and
+       abstract have release 1.4's SHA-256, and its sub-makes take the
+       databases as they stand.
+     - ``make eco-base-check``, which refuses a netlist with one cell
+       renamed, and ``make eco-base-kept`` at the end of ``make eco``: make
+       -n of the base's final database has nothing to do (run 22 record).
+   * - U2
+     - A changed lock blocks every landing until the whole job lands. With
+       the locked register-map vectors at 0x5743_0202, CI fails the lock on
+       the present sources, a landing that changes the sources fails the
+       patched bench, whose hunks no longer apply, and CI's flow places a
+       0x02 netlist instead of the base.
+     - medium
+     - The lock is unchanged (follows from U1).
+     - ``make ci`` on each landing, whose lock and patched-bench steps pass.
+   * - U3
+     - Release 1.4's spare checks fail on an ECO database. The rehearsal
+       took ``spare_c05_nand2`` and ``spare_c05_delay3``, whose inputs left
+       the cluster's tie nets and whose NAND2 drives a new net, which the
+       check reports; the ECO wrote none of the spare, scan and stage lists
+       that the hand-off and own checks read, and the reach check counted
+       the used spares as present.
+     - medium
+     - The ECO writes its own spare, revision and scan lists from the
+       base's lists and its edit log. Free spares are checked as before,
+       used ones against the log's connections, and the reach counts free
+       spares only and names the clusters that lost a cell.
+     - ``make check-spares`` and ``make check-spare-reach`` on the ECO's
+       folder; a copy with one used spare moved by a site is refused (run
+       22 record).
+   * - U4
+     - CI's placed database cannot take the physical part of the change.
+       At placement there is no clock tree, the repair needs propagated
+       clocks and extracted routes, and the reset window reaches the AO221
+       through no hold buffers there and through two on the routed base.
+     - medium
+     - The change is split into a function part, applied in CI to the
+       placed base and proved equal to the patched RTL, and a physical part
+       (repair, clock and scan-enable moves) run on the routed database in
+       ``make signoff``.
+     - CI's ``eco-function-equiv`` step, and its copy with one pin swapped, which
+       the equivalence checker refuses.
+   * - U5
+     - The hold target is tighter than the rehearsal's repair rule. The
+       rehearsal repaired an end only if it was negative, new or more than
+       2.0 ps worse in the flow's reading, which read +9.9 ps where the
+       sign-off read +6.2 ps, so an end at +6.2 ps made 1.9 ps worse would
+       stay and sign off near +4.3 ps, under the plan's +5.0 ps.
+     - medium
+     - Every end that the change makes more than 0.5 ps worse and that lies
+       below the flow's hold target plus the measured offset is repaired,
+       in rounds that each end with the sign-off's timing of the round's
+       layout. The rounds read the sign-off's parasitics of that layout.
+     - The worst hold after each round in the sign-off's reading (run 22
+       record).

@@ -23,8 +23,10 @@ as estimates.
 
 Sections 1 to 8 describe release 1.0. Release 1.1 adds a programmable clamp
 on the results as an ECO on that layout, and section 9 gives what it changes.
-The abstract, the pin tables and the orientation rules hold for release 1.1
-unchanged.
+Sections 10 to 12 give what releases 1.2 to 1.4 change, each a new layout,
+and section 13 what release 1.5, a metal-only ECO on release 1.4's layout,
+changes. The abstract, the pin tables and the orientation rules hold for
+every release unchanged.
 
 The tables of sections 2.2, 2.3, 3.1 and 3.2 were printed by
 ``doc/abstract_tables.py`` from the abstract of run 9, with the track script
@@ -1938,3 +1940,124 @@ The items below are the same in release 1.4 as in release 1.3:
   5.1 and the reset rules of section 5.2
 - the speed grades and the names of the eight constraint files
 - the chain count and the chain ports
+
+13. Release 1.5
+===============
+
+13.1 Release
+------------
+
+Release 1.5 is revision 0x02 of the function, made in metal only on the
+layout of release 1.4. A core reset no longer hides the end of a layer
+whose last result beat has left (Interface Specification, erratum 13.1),
+and the ID register reads 0x5743_0202. Every other port, protocol, register
+and cycle is as in release 1.4. The cells, their places and every layer
+below the first metal are those of release 1.4; the ECO took six spare
+cells and the revision tie cells, and moved the clock pins of two result
+port registers and the scan-enable pins of eight spare loads. Run 22 signed
+off both grades, with the constraint files of section 11.1.
+
+13.2 Masks, abstract and pins
+-----------------------------
+
+The mask change list of the project compares every GDS layer of release 1.5
+with release 1.4's, flat and shape by shape. The masks that change are V1
+to M7. M1 changes by its via shapes only, where new vias land on cell pins
+(83 shapes gone and 83 new, with the merged M1 geometry the same), so M1 is
+on the list of changed masks too. Every layer below M1 (wells, fins, gate,
+active, implants, the Vt layers, contacts and V0) and V7 to M9 is
+unchanged, and so are every pin and label layer.
+
+The abstract equals release 1.4's byte for byte (``make check-abstract``
+against the release 1.4 manifest), and so release 1.0's, so the outline,
+the pins, the supply pins, the obstructions and the orientation and origin
+rules hold unchanged, and the sixteen-copy check passed on the views of
+run 22. Copies of release 1.4 are replaced in place.
+
+13.3 Spare and revision cells
+-----------------------------
+
+The spare list of the hand-off now marks each spare as free or used, gives
+each used one its new function under it, and ends with the count of free
+spares by type and by cluster. Six spares are used and 668 are free.
+
+====================  ===========  ==========================================================
+Spare                 Cell         Function
+====================  ===========  ==========================================================
+``spare_c05_nand2``   NAND2x1      clear of the layer-done toggle
+``spare_c05_delay1``  HB1xp67      hold of ``u_control.layer_done_sticky``
+``spare_c09_delay1``  HB1xp67      hold of ``u_sequencer.layer_bias[63]``
+``spare_c24_delay3``  HB3xp67      hold of the scan link into ``spare_c24_flop``
+``spare_c24_delay1``  HB1xp67      the same link
+``spare_c31_delay3``  HB3xp67      hold of the scan link into ``spare_c31_flop``
+====================  ===========  ==========================================================
+
+Clusters ``spare_c05``, ``spare_c09``, ``spare_c24`` and ``spare_c31`` have
+lost cells, so a later fix near them finds its delay cells one cluster
+further. 708 cells now lie beyond 30 um of a free delay cell of one size,
+41.9 um at most. The revision cells read 0x02: bit 0 from its low tie
+cell and bit 1 from its high tie cell.
+
+13.4 Clocks and scan
+--------------------
+
+``u_result.out_valid_q`` and ``u_sequencer.res_ready_q[3]`` take their
+clock from leaves near the result interface's mean arrival, so the port
+registers of ``clk`` lie within 13.2 ps of their mean at SS in the
+sign-off's clock check (40.9 ps in release 1.4, limit 45.5 ps at 909 ps).
+``scan_en`` now drives only the root of its buffer tree and presents
+0.75 fF in the slow view (23.7 fF in release 1.4, 4.6 fF in release 1.3).
+
+The chains keep release 1.4's order, lengths and polarities, and the scan
+shift check shifted a pattern through all eight chains of the netlist of
+release 1.5. The scan links into ``spare_c24_flop`` and ``spare_c31_flop``
+pass through spare delay cells now. The logic changed, so the test patterns
+of release 1.4 must be generated again from the netlist of release 1.5.
+
+13.5 Timing views
+-----------------
+
+The Liberty views of release 1.5 have the same cell, pins and arcs as those
+of release 1.4. The ``clk`` minimum period of the slow view is 870.2 ps,
+as in release 1.4, and that of ``ctl_clk`` 594.9 ps (595.1 ps). The largest
+changes of the arcs that moved by more than 2 ps are listed below, printed
+by ``doc/liberty_changes.py`` from release 1.4's views against those of run
+22. Every other arc moved by 1.6 ps or less.
+
+==========  =============================  ==============  ==============
+Group       Arc                            Slow view       Fast view
+==========  =============================  ==============  ==============
+``res_*``   setup (``res_ready``)          -26.5 ps        +1.0 ps
+``res_*``   hold (``res_ready``)           +6.3 ps         -18.7 ps
+``res_*``   clock to output                -39.5 ps        -43.2 ps
+``scan_*``  ``scan_en`` pin capacitance    -22.97 fF       -24.01 fF
+``scan_*``  ``scan_en`` maximum            +27.6 ps        +29.0 ps
+            transition
+==========  =============================  ==============  ==============
+
+Every port budget is met in both grades. The hand-off constraint check read
+all eight constraint files back on the views of run 22 and refused both
+broken copies.
+
+13.6 Power, drop and hold in a parent
+-------------------------------------
+
+Power and static drop are those of release 1.4 to within 0.01 mW and
+0.01 mV: 99.28 mW and 5.67 mV on ``VDD`` at 1.0 GHz, 105.21 mW and 6.02 mV
+at 1.1 GHz, estimates from the SRAMs' typical-only views. ``make
+parent-hold`` ran on the views of run 22 as in section 11.7: the macro
+alone has +6.02 ps of hold at FF, and with sixteen copies ``ctl_clk`` to
+``clk`` reads +3.11 ps (+3.13 ps in release 1.4).
+
+13.7 What did not change
+------------------------
+
+The items below are the same in release 1.5 as in release 1.4:
+
+- the abstract, byte for byte, and the placement of every cell, fill
+  included
+- every port and protocol, and every register but the REVISION field of ID
+- the port budgets, the uncertainties, the 20 ps pin-skew rule of section
+  5.1 and the reset rules of section 5.2
+- the speed grades and the names of the eight constraint files
+- the chain count, order, lengths and ports

@@ -212,15 +212,16 @@ Bits   Field          Access  Value   Description
 =====  =============  ======  ======  ================================
 31:24  LETTER_W       R       0x57    ASCII W
 23:16  LETTER_C       R       0x43    ASCII C
-15:8   REVISION       R       0x01    revision of the function
+15:8   REVISION       R       0x02    revision of the function
 7:0    OUT_CHANNELS   R       2       output channels per engine
 =====  =============  ======  ======  ================================
 
 REVISION counts the revisions of the function. It is raised with every
 change of function, whether the change is made in metal only or in a new
-layout, and a new layout of the same function keeps it. It reads 0x01 for
-the function of this document, from release 1.1 on. Release 1.0 had no
-REVISION field and read 0x00 in these bits. Each bit is set in metal, from
+layout, and a new layout of the same function keeps it. It reads 0x02 in
+release 1.5, whose function removes erratum 13.1, and 0x01 in releases 1.1
+to 1.4, whose function this document describes apart from that erratum.
+Release 1.0 had no REVISION field and read 0x00 in these bits. Each bit is set in metal, from
 one high and one low tie cell placed side by side, so a metal-only change
 can raise the value.
 
@@ -510,7 +511,8 @@ The integrator must keep the rules below at every engine:
 
 The errata of the function with REVISION 0x01 are listed below. Each gives
 the condition, what is seen at the ports and registers, the cause, a
-workaround for host software and the revision that removes it.
+workaround for host software and the revision that removes it. REVISION
+0x02 (release 1.5) has none.
 
 13.1 LAYER_DONE lost at a core reset on the last result beat
 ------------------------------------------------------------
@@ -562,12 +564,18 @@ reset can use either of the workarounds below.
   (section 9.1), whatever STATUS reads after the reset. The engine itself
   holds no count of result beats.
 
-Revision 0x02, a metal-only change, will remove the erratum. It will set
-LAYER_DONE for every layer whose last result beat has left, whatever core
-reset follows, with BUSY clearing at the edge that sets it as in section 6,
-and its ID will read 0x5743_0202. The RTL of release 1.0 holds the same
-mask, so the erratum applies to REVISION 0x00 as well, although that
-release was not simulated for it.
+Revision 0x02, the metal-only change of release 1.5, removes the erratum.
+It sets LAYER_DONE for every layer whose last result beat has left,
+whatever core reset follows, with BUSY clearing at the edge that sets it as
+in section 6, and its ID reads 0x5743_0202. The core's toggle is cleared
+only after ``rst_n`` has been sampled low at two edges in a row, and the
+control registers mask the toggle only from two edges after the reset is
+first sampled, so a flip at E always meets a ``ctl_clk`` edge. A core reset
+of one cycle leaves the toggle alone. A reset at the last weight beat still
+leaves LOAD_DONE clear, which section 11.2 treats as an aborted load.
+
+The RTL of release 1.0 holds the same mask, so the erratum applies to
+REVISION 0x00 as well, although that release was not simulated for it.
 
 14. Revision history
 ====================
@@ -592,4 +600,8 @@ Release  Changes
          0x5743_0102, and ports, protocols, cycle timing and registers are as
          in 1.3. Section 4.7 states what REVISION counts, and erratum 13.1 is
          published for REVISION 0x01 and applies to releases 1.0 to 1.4.
+1.5      Revision 0x02, made in metal only on the layout of 1.4. Erratum 13.1 is
+         removed: LAYER_DONE is set for every layer whose last result beat has
+         left, whatever core reset follows. ID reads 0x5743_0202. Ports,
+         protocols, cycle timing and every other register are as in 1.4.
 =======  ===========================================================================

@@ -16,9 +16,11 @@ The engine is one flat hard macro in ASAP7, laid out for 1.1 GHz at the slow
 corner (SS, 0.63 V, 100 C) and signed off in two speed grades, 1.1 GHz and
 1.0 GHz, on the same layout and views. Ports, registers and protocols are
 given in the Electra-WCE Interface Specification. This specification
-describes release 1.3. The function is that of release 1.1, which added a
-programmable upper clamp on the results to release 1.0. The changes are
-listed in section 15.
+describes release 1.5. Its function is revision 0x02, that of release 1.1
+(a programmable upper clamp on the results, added to release 1.0) with
+erratum 13.1 of the Interface Specification removed, made in metal only on
+the layout of release 1.4 (section 10.5). The sources hold revision 0x01,
+the function of releases 1.1 to 1.4. The changes are listed in section 15.
 
 A layer is computed band row by band row. A band row is two output rows. For
 each band row the input channels are taken in turn, and for each input channel
@@ -774,7 +776,8 @@ stood at -14.9 ps at FF before repair. A late fix of a few gates near one
 cluster therefore finds its buffers in that cluster and the next. The metal-
 only rehearsal of revision 0x02 used one NAND2 and one HB3 delay cell on
 the layout of release 1.4, where its new path missed hold by 12.8 ps at FF
-before repair (section 10.5, run 20 record).
+before repair (run 20 record), and release 1.5 made the same change
+(section 10.5).
 
 The grid has a pitch of 21 um and is anchored 4 um east of the activation
 register region and on the centre line of the activation pins, so that one
@@ -807,18 +810,45 @@ The eight REVISION bits each have a TIEHIx1 and a TIELOx1, instantiated in
 side next to the read-path gate of their bit. The bit's net joins one cell
 of the pair, and the other cell's output is open.
 
-10.5 Metal-only rehearsal
--------------------------
+10.5 Metal-only ECO of revision 0x02
+------------------------------------
 
-Revision 0x02 (Interface Specification, erratum 13.1) is rehearsed on a copy
-of the final database (``make eco-rehearsal``). The change list
-``eco/layer_done_change.tcl`` finds its gates by the registers around them,
-takes the nearest free spare of each type and moves pins between nets. The
-touched nets are routed again, the copy is extracted and timed, and each
-end whose hold falls below the target takes a spare delay cell, in rounds.
-The copy is judged by its own sign-off configuration, whose frozen check
-keeps the base layers, and proved equal to the patched RTL. The rehearsal is
-never released.
+Release 1.5 is revision 0x02 (Interface Specification, erratum 13.1) made
+from spare cells and the revision tie cells on a copy of release 1.4's
+final database (``make eco``), with no cell added, removed, resized or
+moved. The ECO starts only from a base whose GDS, netlist and abstract have
+release 1.4's SHA-256, and the sources stay those of revision 0x01, so that
+make builds that base; revision 0x02's RTL and benches are the patch in
+``eco/``, which make applies to a copy.
+
+The change list has a function part, the logic and revision edits, which
+finds its gates by the registers around them, takes the nearest free spare
+of each type and moves pins between nets. It may have a physical part of
+clock and scan-enable moves. The nets whose pins change are routed again
+inside an incremental session, and every other wire stays. Hold and slew
+are then repaired from spares in rounds, each ending with the sign-off's
+timing of the round's layout. A round reads the sign-off's parasitics of
+the layout it starts from and repairs every end that lies below the hold
+target of section 11.1 plus the offset between its own reading and the
+sign-off's at the worst ends, and that the change made more than 0.5 ps
+worse than the base, or that misses hold. A repair puts a spare delay cell
+in front of the end's pin, the HB3xp67 where more than 15 ps lack, and a
+spare BUFx4 in front of a pin over its slew limit. The rounds stop when one
+finds nothing, or after three.
+
+The ECO writes its own spare, revision and scan lists from the base's lists
+and its edit log, and the hand-off spare list marks each used spare with
+its new function. The reach of section 10.4 is then measured to free spares
+only. Release 1.5 took six spares (a NAND2x1 and five delay cells) and
+misses the 30 um reach at 708 cells, 41.9 um at most, because a cluster
+holds one delay cell of each size; the next layout should hold two. The ECO has its own sign-off configuration for each grade,
+whose frozen check keeps the base layers (the same cells in the same
+places, fill too), the pins and the outline of release 1.4, and whose
+equivalence check compares the routed netlist with a synthesis of the
+patched RTL. In CI the function part is applied to the placed base and
+proved equal to the patched RTL. The mask change list compares every GDS
+layer with release 1.4's and shows that no layer below the first metal
+changed.
 
 11. Timing budgets
 ==================
@@ -1088,4 +1118,9 @@ Release  Changes
          10.4), and a metal-only rehearsal of revision 0x02 (section 10.5). The
          scan chains follow the clock tree (section 10.3), and hold padding uses
          the kit's delay cells (sections 11.6 and 11.7).
+1.5      Revision 0x02, made in metal only from spare cells on the layout of 1.4
+         (section 10.5). A core reset no longer hides the end of a layer whose
+         last result beat has left (Interface Specification, erratum 13.1), and
+         REVISION reads 0x02. Base layers, pins, outline and abstract are those
+         of 1.4.
 =======  ===========================================================================
