@@ -117,6 +117,17 @@ net ``_39582_`` beside the old ``scan_en`` wire. Routed part by part, it
 moved none, and ``make eco`` now fails if any net beyond the touched ones
 is rerouted. The router reported 0 violations after every pass.
 
+The 39 nets of ``eco_nets.txt``::
+
+    _08241_  _08584_  _11726_  _11727_  _11728_  _13289_  _13298_  _13443_
+    _39558_  _40137_  _40288_  _40361_  _40363_
+    clknet_leaf_63_clk  clknet_leaf_64_clk  clknet_leaf_70_clk  clknet_leaf_72_clk
+    eco_layer_done_keep  net20  net21  net24  net269  net40  net41
+    net5230  net5231  net5232  net6  scan_en
+    spare_c05_delay1_out  spare_c05_high  spare_c05_low  spare_c09_delay1_out
+    spare_c09_low  spare_c24_delay1_out  spare_c24_delay3_out  spare_c24_low
+    spare_c31_delay3_out  spare_c31_low
+
 5. Physical moves
 =================
 

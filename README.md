@@ -42,7 +42,7 @@ clean clone holds no tags, so the commits are given here.
 | 1.2 | `09ef579` | 16 (`runs/16_release_1_2.rst`) | Function of 1.1 merged into the RTL, new layout with 1,121 hold buffers in place of 4,146, abstract byte-equal to 1.1's, signed off first in run 15 (`runs/15_hold_at_causes.rst`) on the same layout. Views listed in `runs/release_1.2_manifest.rst`. |
 | 1.3 | `90ac8d9` | 19 (`runs/19_release_1_3.rst`) | Speed grades of 1.1 GHz and 1.0 GHz on one new layout, abstract byte-equal to 1.2's, signed off first in both grades in run 18 (`runs/18_signoff_1_3.rst`) on the same layout, after the trial of run 17 (`runs/17_trial_909.rst`). Views listed in `runs/release_1.3_manifest.rst`. |
 | 1.4 | `9ed2b57` | 21 (`runs/21_release_1_4.rst`) | Spare cells and a metal-selectable REVISION field in a new layout at 1.3's pins, outline, abstract and grades, signed off first in both grades in run 20 (`runs/20_signoff_1_4.rst`) on the same layout, with the metal-only rehearsal of revision 0x02 on a copy of it. Views listed in `runs/release_1.4_manifest.rst`. |
-| 1.5 | this commit | 22 (`runs/22_eco_1_5.rst`) | Revision 0x02 as a metal-only ECO on release 1.4's database, signed off in both grades in run 22 at commit `34ea28e`, whose layout this commit builds unchanged. |
+| 1.5 | `bdd2fcc` | 23 (`runs/23_release_1_5.rst`) | Revision 0x02 as a metal-only ECO on release 1.4's database, signed off first in both grades in run 22 (`runs/22_eco_1_5.rst`) at commit `34ea28e` on the same layout. Views listed in `runs/release_1.5_manifest.rst`. |
 
 `make` builds release 1.4's database from the sources in `rtl/`, `tb/`,
 `tests/`, `model/` and `design.json`, which hold revision 0x01, and `make
@@ -96,8 +96,13 @@ involve the SRAMs rest on their typical-only views and are estimates.
 
 ## Status
 
-Release 1.5 is built by this commit, whose layout, views and sign-off
-configurations are those of commit `34ea28e`, on which run 22 ran. In run
+Release 1.5 is commit `bdd2fcc`, whose layout, views and sign-off
+configurations are those of commit `34ea28e`, on which run 22 ran. Run 23
+built it from a clean checkout: `signoff run --release` gave SIGNOFF PASS
+for both ECO configurations (30 checks each), release 1.4's configurations
+passed on the base, and a second build wrote every view of
+`runs/release_1.5_manifest.rst` byte-equal; `make signoff` failed only the
+listed spare reach (`runs/23_release_1_5.rst`). In run
 22, `signoff run signoff/electra_wce_eco_1g1.toml --record` and `signoff
 run signoff/electra_wce_eco.toml --record` each gave SIGNOFF PASS (29
 checks, with the frozen check at 0 changes of `base_layers`, `pins` and
