@@ -19,7 +19,7 @@ changed), and the steps below ran there in turn.
 2. ``signoff run signoff/electra_wce_eco_1g1.toml --release`` (10 min
    21 s) and ``signoff run signoff/electra_wce_eco.toml --release`` (9 min
    45 s) applied the release bars to the same build.
-3. ``make handoff-manifest HANDOFF_DIR=build/eco/handoff`` wrote
+3. ``make handoff-manifest``, given the ECO's hand-off folder, wrote
    ``runs/release_1.5_manifest.rst`` from the ECO's hand-off folder.
 
 A second build of the same tree in another folder (``make eco``, 16 min
