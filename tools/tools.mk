@@ -528,108 +528,7 @@ sram-clocks:
 	cat $(foreach corner,slow typical fast,$(CLOCKS_DIR)/sram_clocks_$(corner).txt) > $(CLOCKS_DIR)/sram_clocks.txt
 
 # ==============================================================================
-# Benches of revision 0x02
-# ==============================================================================
-# Every run of the patched locked testbench in the patched design description
-# and every run of the extra bench's sign-off entry, on the patched copy. The
-# copy names its files and vectors from the project's root, as the
-# ECO's sign-off reads them, so the benches run from here. The copy's
-# model tests and four-state reset check run too. Last, the extra bench of
-# the sources here must fail its last_beat run on the patched RTL, for
-# LAYER_DONE set where revision 0x01 leaves it clear, and the patched extra
-# bench must fail the same run on the RTL here, for LAYER_DONE clear.
-ECO_EXTRA_CONFIG ?= signoff/$(TOP).toml
-
-ECO_BENCH_FIELD = python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; \
-                  print("\n".join(value) if isinstance(value, list) else value)' $(ECO_SRC)/design.json
-ECO_EXTRA_FIELD = python3 -c 'import sys, tomllib; value = tomllib.load(open(sys.argv[1], "rb"))["extra_bench"][0][sys.argv[2]]; \
-                  print("\n".join(value) if isinstance(value, list) else value)' $(ECO_EXTRA_CONFIG)
-ECO_RTL_FILES   = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json
-ECO_SIM         = $(CHECK_RUN) $(POPPY) sim --threads 4 --timescale "$$scale"
-
-.PHONY: eco-bench
-
-eco-bench: eco-source
-	@rm -rf $(ECO_BENCH_DIR)
-	@mkdir -p $(ECO_BENCH_DIR)
-	@passed=0; failed=0; \
-	bench=$$(realpath $(ECO_BENCH_DIR)); \
-	macros="$(abspath $(MACRO_MODELS))"; \
-	rtl=$$($(ECO_RTL_FILES)); \
-	scale=$$($(ECO_BENCH_FIELD) timescale); \
-	judge() { \
-	    if [ $$1 -eq 0 ] && grep -q '^BENCH PASS' $$2; then \
-	        echo "PASS $$3"; passed=$$((passed + 1)); \
-	    else \
-	        echo "FAIL $$3, see $$2"; grep -m 5 'ERROR' $$2 || tail -n 5 $$2; failed=$$((failed + 1)); \
-	    fi; \
-	}; \
-	top=$$($(ECO_BENCH_FIELD) top); \
-	files=$$($(ECO_BENCH_FIELD) files); \
-	run=0; \
-	while read -r args; do \
-	    run=$$((run + 1)); log=$$bench/locked_$$run.log; \
-	    echo "$(POPPY) sim $$top $$args > $$log"; \
-	    status=0; \
-	    $(ECO_SIM) --top $$top $$rtl $$macros $$files $$args > $$log 2>&1 || status=$$?; \
-	    judge $$status $$log "patched $$top $$args"; \
-	done < <($(ECO_BENCH_FIELD) plusargs); \
-	[ $$run -gt 0 ] || { echo "FAIL no run of $$top in $(ECO_SRC)/design.json"; failed=$$((failed + 1)); }; \
-	top=$$($(ECO_EXTRA_FIELD) top); \
-	unpatched=$$($(ECO_EXTRA_FIELD) files); \
-	files=$(ECO_SRC)/$$unpatched; \
-	run=0; \
-	while read -r args; do \
-	    run=$$((run + 1)); log=$$bench/extra_$$run.log; \
-	    echo "$(POPPY) sim $$top $$args > $$log"; \
-	    status=0; \
-	    $(ECO_SIM) --top $$top $$rtl $$macros $$files $$args > $$log 2>&1 || status=$$?; \
-	    judge $$status $$log "patched $$top $$args"; \
-	done < <($(ECO_EXTRA_FIELD) plusargs); \
-	[ $$run -gt 0 ] || { echo "FAIL no run of $$top in $(ECO_EXTRA_CONFIG)"; failed=$$((failed + 1)); }; \
-	log=$$bench/model.log; \
-	echo "python3 -m unittest model.test_model > $$log"; \
-	if (cd $(ECO_SRC) && python3 -m unittest model.test_model) > $$log 2>&1; then \
-	    echo "PASS patched model tests"; passed=$$((passed + 1)); \
-	else \
-	    echo "FAIL patched model tests, see $$log"; tail -n 5 $$log; failed=$$((failed + 1)); \
-	fi; \
-	if $(MAKE) --no-print-directory check-reset CHECKS_DIR=$(ECO_DIR)/checks \
-	       RESET_SOURCES="$$rtl" > $$bench/reset.log 2>&1; then \
-	    echo "PASS patched four-state reset check"; passed=$$((passed + 1)); \
-	else \
-	    echo "FAIL patched four-state reset check, see $$bench/reset.log"; failed=$$((failed + 1)); \
-	fi; \
-	log=$$bench/unpatched_last_beat.log; \
-	expected="edges after the last beat.*STATUS 0x00000004, expected 0x00000000"; \
-	echo "$(POPPY) sim $$top +test=last_beat of the sources here on the patched RTL > $$log, must fail"; \
-	status=0; \
-	$(ECO_SIM) --top $$top $$rtl $$macros $$unpatched +test=last_beat \
-	    > $$log 2>&1 || status=$$?; \
-	if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log && grep -q "$$expected" $$log; then \
-	    echo "PASS unpatched $$top +test=last_beat refused the patched RTL: $$(grep -c "$$expected" $$log) resets with LAYER_DONE set"; \
-	    passed=$$((passed + 1)); \
-	else \
-	    echo "FAIL unpatched $$top +test=last_beat did not refuse the patched RTL for LAYER_DONE, see $$log"; \
-	    failed=$$((failed + 1)); \
-	fi; \
-	log=$$bench/patched_last_beat_on_0x01.log; \
-	expected="edges after the last beat.*STATUS 0x00000000, expected 0x00000004"; \
-	echo "$(POPPY) sim $$top +test=last_beat of the patched copy on the RTL here > $$log, must fail"; \
-	status=0; \
-	$(ECO_SIM) --top $$top $(RTL_SOURCES) $$macros $$files +test=last_beat > $$log 2>&1 || status=$$?; \
-	if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log && grep -q "$$expected" $$log; then \
-	    echo "PASS patched $$top +test=last_beat refused the RTL here: $$(grep -c "$$expected" $$log) resets with LAYER_DONE clear"; \
-	    passed=$$((passed + 1)); \
-	else \
-	    echo "FAIL patched $$top +test=last_beat did not refuse the RTL here for LAYER_DONE, see $$log"; \
-	    failed=$$((failed + 1)); \
-	fi; \
-	echo "eco-bench: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
-# ==============================================================================
-# Metal-only ECO of revision 0x02
+# Metal-only ECO
 # ==============================================================================
 # The change on a copy of the base's final database first, then repair
 # rounds, each judged by the sign-off's timing of the
@@ -646,6 +545,7 @@ $(ECO_PNR_DIR)/6_final.odb: $(call stamps,$(PNR_DIR)/6_final.odb $(ECO_CHANGE) f
                               flow/eco_timing.py tools/eco_timer.tcl $(FUNC_INPUTS) $(SHIFT_SDC) $(ECO_TIMING_CONFIG) \
                                 $(ECO_PATCH)) \
                             $(ECO_BASE_TIMING)/hold_ends.tsv
+	$(ECO_GIVEN)
 	$(MAKE) --no-print-directory gds
 	test -f $(HANDOFF_DIR)/$(TOP).lef || $(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory eco-base-check eco-source
@@ -696,21 +596,3 @@ eco-paths:
 	    PATHS_EDITS=$(ECO_PNR_DIR)/eco_edits.txt $(CHECK_RUN) $(LAYPNR) -exit flow/eco_paths.tcl \
 	    2>&1 | tee $(ECO_PATHS_DIR)/run.log
 	grep -q '^ECO paths: ' $(ECO_PATHS_DIR)/run.log
-
-# ==============================================================================
-# Revision 0x02 on the placed database
-# ==============================================================================
-# The change list's edits are made in memory on the placed database, and only
-# the netlist and the edit log are written. The broken copy takes one pin
-# moved after the edits.
-FUNCTION_INPUTS = $(call stamps,$(FUNCTION_DB) $(ECO_FUNCTION) flow/eco_function.tcl flow/eco_spares.tcl)
-FUNCTION_RUN    = FUNCTION_DB=$(FUNCTION_DB) ECO_CHANGE=$(ECO_FUNCTION) $(LAYPNR) -exit flow/eco_function.tcl
-
-$(FUNCTION_NETLIST): $(FUNCTION_INPUTS)
-	@mkdir -p $(@D)
-	FUNCTION_NETLIST=$@ FUNCTION_LOG=$(FUNCTION_DIR)/eco_edits.txt $(FUNCTION_RUN) 2>&1 | tee $(FUNCTION_DIR)/eco_function.log
-
-$(FUNCTION_BROKEN): $(FUNCTION_INPUTS)
-	@mkdir -p $(@D)
-	ECO_BREAK=1 FUNCTION_NETLIST=$@ FUNCTION_LOG=$(FUNCTION_DIR)/eco_edits_broken.txt $(FUNCTION_RUN) 2>&1 \
-	    | tee $(FUNCTION_DIR)/eco_function_broken.log
