@@ -91,19 +91,22 @@ $(SRAM_DERATES): $(call stamps,study/liberty_ratios.py)
 # Stages
 # ------------------------------------------------------------------------------
 # ------------------------------------------------------------------------------
-# Revision 0x02
+# Metal-only ECO
 # ------------------------------------------------------------------------------
-# Folders and inputs of the metal-only ECO of revision 0x02, which the tool
-# rules also name. The patched copy of the sources holds revision 0x02's RTL,
-# benches and vectors, and its synthesis is the netlist that the ECO's
-# equivalence compares with.
+# Folders and inputs of a metal-only ECO on the release's routed database,
+# which the tool rules also name. A change in hand gives its patch of the
+# sources, its change list and its sign-off configurations on the command
+# line; eco/README.rst says how. With none given, the ECO's rules refuse to
+# run. The patched copy of the sources holds the change's RTL, benches and
+# vectors, and its synthesis is the netlist that the ECO's equivalence
+# compares with.
 ECO_DIR          := $(BUILD)/eco
 ECO_PNR_DIR      := $(ECO_DIR)/pnr
 ECO_ROUNDS       := $(ECO_DIR)/rounds
 ECO_SRC          := $(ECO_DIR)/src
-ECO_PATCH        := eco/layer_done.patch
+ECO_PATCH        ?=
 ECO_COPIED       := rtl tb tests model design.json
-ECO_SOURCE_FILES := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' -not -name '*.pyc' \
+ECO_SOURCE_FILES  = $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' -not -name '*.pyc' \
                       2>/dev/null | sort)
 ECO_BENCH_DIR    := $(ECO_DIR)/bench
 ECO_SYNTH_DIR    := $(ECO_DIR)/synth
@@ -112,27 +115,25 @@ ECO_RTL           = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; pri
 
 # The change list in two parts: the function (logic and revision edits) and
 # the physical moves. Hold and slew repair from spares follows in rounds.
-ECO_FUNCTION := eco/layer_done_change.tcl
-ECO_PHYSICAL := eco/scan_enable_moves.tcl eco/port_clock_moves.tcl
-ECO_CHANGE   := $(ECO_FUNCTION) $(ECO_PHYSICAL)
+ECO_FUNCTION ?=
+ECO_PHYSICAL ?=
+ECO_CHANGE   := $(strip $(ECO_FUNCTION) $(ECO_PHYSICAL))
 
-# Release 1.4's views, which the base must match, and the ECO's sign-off
-ECO_BASE_MANIFEST := runs/release_1.4_manifest.rst
-ECO_CONFIGS       := signoff/$(TOP)_eco.toml signoff/$(TOP)_eco_1g1.toml
-ECO_TIMING_CONFIG := signoff/$(TOP)_eco_1g1.toml
+# The release whose views the base must match, and the ECO's sign-off. The
+# manifest of release 1.6 exists only after its release run.
+ECO_BASE_MANIFEST ?= runs/release_1.6_manifest.rst
+ECO_CONFIGS       ?=
+ECO_TIMING_CONFIG ?= $(lastword $(ECO_CONFIGS))
 ECO_REPAIR_ROUNDS ?= 3
 ECO_BASE_TIMING   := $(ECO_DIR)/base_timing
+
+# An ECO rule run with no change in hand stops here.
+ECO_GIVEN = @test -n "$(ECO_PATCH)" -a -n "$(ECO_CHANGE)" -a -n "$(ECO_CONFIGS)" \
+            || { echo "ECO FAILED: no change in hand; give ECO_PATCH, ECO_FUNCTION, ECO_PHYSICAL and ECO_CONFIGS (eco/README.rst)"; exit 1; }
 
 # Spares that a metal-only ECO used, listed in its layout folder. The spare
 # checks read them when PNR_DIR is such a folder.
 SPARE_USED = $(wildcard $(PNR_DIR)/spares_used.txt)
-
-# Function part of the change list on the placed database of the CI flow,
-# which the tool rules also name
-FUNCTION_DIR     := $(ECO_DIR)/function
-FUNCTION_DB      := $(PNR_DIR)/2_place.odb
-FUNCTION_NETLIST := $(FUNCTION_DIR)/$(TOP)_function.v
-FUNCTION_BROKEN  := $(FUNCTION_DIR)/$(TOP)_broken.v
 
 include tools/tools.mk
 
@@ -166,11 +167,8 @@ early: $(PNR_DIR)/2_place.odb
 # Sign-off
 # ------------------------------------------------------------------------------
 # Every stage to the GDS and the hand-off views, then a whole sign-off run of
-# each speed grade and the project's own checks, on release 1.4's database
-# and then on the ECO of revision 0x02 made from it, with the ECO's
-# equivalence proof, patched benches, SRAM derate study and mask change
-# list. Every part runs even when an earlier one fails, so that every result
-# is reported.
+# each speed grade and the project's own checks. Every part runs even when an
+# earlier one fails, so that every result is reported.
 .PHONY: signoff signoff-run
 
 signoff-run: gds picture handoff
@@ -181,8 +179,7 @@ signoff-run: gds picture handoff
 	done; \
 	exit $$status
 
-SIGNOFF_PARTS := signoff-run own-checks eco-signoff eco-equiv eco-bench eco-own-checks eco-study eco-paths \
-                 mask-changes eco-drc-windows
+SIGNOFF_PARTS := signoff-run own-checks
 
 signoff:
 	@failed=""; \
@@ -246,18 +243,17 @@ check-spare-reach:
 	echo "Broken copy refused as it must be: clusters without their XOR"
 
 # ------------------------------------------------------------------------------
-# Revision 0x02
+# Sources of a metal-only ECO
 # ------------------------------------------------------------------------------
-# Revision 0x02 removes erratum 13.1 of the Interface Specification by a
-# metal-only change and raises REVISION to 0x02. Its RTL, model, testbenches
-# and vectors are the patch in eco/, applied to a copy of the sources, while
-# the sources here stay those of revision 0x01. eco-bench runs the benches of
-# that copy, by rules in the tool include, and stands outside make signoff.
-.PHONY: eco-source eco-bench
+# The change's RTL, model, benches and vectors are its patch, applied to a
+# copy of the sources, while the sources here stay those of the release
+# that is the ECO's base.
+.PHONY: eco-source
 
 # The copy is made again unless its stamp holds the checksums of the same
 # patch and sources, so another patch named by ECO_PATCH also starts anew.
 eco-source:
+	$(ECO_GIVEN)
 	@if md5sum $(ECO_PATCH) $(ECO_SOURCE_FILES) | cmp -s - $(ECO_SRC)/.patched 2>/dev/null; then \
 	    echo "$(ECO_SRC) holds $(ECO_PATCH) on the current sources"; \
 	else \
@@ -270,13 +266,13 @@ eco-source:
 	fi
 
 # ------------------------------------------------------------------------------
-# Metal-only ECO of revision 0x02
+# Metal-only ECO
 # ------------------------------------------------------------------------------
-# Revision 0x02 is made on a copy of release 1.4's final database from spare
+# A change is made on a copy of the release's final database from spare
 # cells and the revision tie cells alone, routed, and repaired in rounds that
 # the sign-off's timing judges; the rules stand in the tool include. The ECO
-# starts only from a base whose GDS, netlist and abstract have release 1.4's
-# SHA-256, and it never rebuilds the base: its sub-makes take the ECO's
+# starts only from a base whose GDS, netlist and abstract have the SHA-256
+# of ECO_BASE_MANIFEST, and it never rebuilds the base: its sub-makes take the ECO's
 # databases as they stand, and at the end make -n of the base's final
 # database must have nothing to do.
 .PHONY: eco eco-synth eco-base-check eco-base-kept eco-equiv eco-signoff eco-own-checks eco-study
@@ -288,11 +284,12 @@ eco-synth: eco-source
 	$(MAKE) --no-print-directory $(ECO_SYNTH) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$(ECO_SYNTH) \
 	    RTL_SOURCES="$(ECO_RTL)"
 
-# The base's GDS, netlist and abstract against release 1.4's manifest, then a
+# The base's GDS, netlist and abstract against the release's manifest, then a
 # copy of the netlist with one cell renamed, which must be refused
 ECO_BASE_VIEWS = $(FINAL_GDS)=$(TOP).gds $(FINAL_NETLIST)=$(TOP).v $(HANDOFF_DIR)/$(TOP).lef=$(TOP).lef
 
 eco-base-check:
+	$(ECO_GIVEN)
 	@mkdir -p $(ECO_DIR)/checks/base
 	python3 flow/eco_base_check.py --manifest $(ECO_BASE_MANIFEST) $(ECO_BASE_VIEWS)
 	@broken=$(ECO_DIR)/checks/base/broken.v; \
@@ -360,6 +357,7 @@ eco-equiv: eco-synth $(ECO_PNR_DIR)/6_final.odb
 
 # A whole sign-off run of each grade on the ECO
 eco-signoff: eco
+	$(ECO_GIVEN)
 	@status=0; \
 	for config in $(ECO_CONFIGS); do \
 	    echo "signoff run $$config -j 8 --out $(BUILD)/signoff/$$(basename $$config .toml)"; \
@@ -369,7 +367,7 @@ eco-signoff: eco
 
 # The own checks on the ECO. The cells are those of the base, so the
 # utilization is read on the base's floorplan and placement, and the
-# abstract is held to release 1.4's.
+# abstract is held to the base release's.
 ECO_CHECKS_ENV = FLOORPLAN_DB=$(PNR_DIR)/1_floorplan.odb UTIL_DB=$(PNR_DIR)/2_place.odb \
                  RESET_SOURCES="$(ECO_RTL)" ABSTRACT_MANIFEST=$(ECO_BASE_MANIFEST) \
                  PARENT_DIR=$(ECO_DIR)/parent HOLD_DIR=$(ECO_DIR)/hold \
@@ -447,52 +445,6 @@ eco-drc-windows:
 	echo "Broken copy refused as it must be: no window count"
 
 
-# ------------------------------------------------------------------------------
-# Revision 0x02 on the placed database
-# ------------------------------------------------------------------------------
-# CI takes the function part of the change list, the logic from spares and
-# the revision ties, onto the placed database of its own flow and proves the
-# netlist equal to the patched RTL. The edits are made in memory, so the
-# placed database stays that of revision 0x01. The repair of hold and slew
-# needs routes and is left to the ECO on the final database. A copy with one pin moved must
-# then be refused, for a difference at LAYER_DONE of STATUS.
-.PHONY: eco-function eco-function-equiv eco-function-broken
-
-eco-function: $(FUNCTION_NETLIST)
-
-# The hints are the stages of the patched RTL's synthesis. With no hints, or
-# with the stages of the release's synthesis, the search pairs no registers
-# and ends with no answer. The sub-make takes the netlist and the placed
-# database as they stand, since their rules would otherwise rebuild the
-# layout from the patched synthesis.
-FUNCTION_EQUIV = $(MAKE) --no-print-directory equiv SYNTH_DIR=$(ECO_SYNTH_DIR) \
-                 SYNTH_NETLIST=$(ECO_SYNTH) RTL_SOURCES="$(ECO_RTL)" -o $(FUNCTION_DB)
-
-eco-function-equiv: eco-synth $(FUNCTION_NETLIST)
-	$(FUNCTION_EQUIV) EQUIV_DIR=$(FUNCTION_DIR)/equiv PLACED_NETLIST=$(FUNCTION_NETLIST) -o $(FUNCTION_NETLIST)
-	$(MAKE) --no-print-directory eco-function-broken
-
-# The broken copy has input B of the clear's spare NAND on the QN of
-# status_hold_q[0], so the layer-done toggle is cleared in the first cycle
-# of a core reset and in no later one. STATUS is the only register that
-# shows the toggle.
-FUNCTION_EXPECTED := axi_rdata[2]
-
-eco-function-broken: eco-synth $(FUNCTION_BROKEN)
-	@rm -rf $(FUNCTION_DIR)/broken_equiv
-	@log=$(FUNCTION_DIR)/broken_equiv.log; \
-	result=$(FUNCTION_DIR)/broken_equiv/run.log; \
-	echo "equivalence of $(FUNCTION_BROKEN) against the patched RTL > $$log, must fail"; \
-	status=0; \
-	$(FUNCTION_EQUIV) EQUIV_DIR=$(FUNCTION_DIR)/broken_equiv PLACED_NETLIST=$(FUNCTION_BROKEN) \
-	    -o $(FUNCTION_BROKEN) > $$log 2>&1 || status=$$?; \
-	$(EQUIV_LINES) $$result 2>/dev/null || tail -n 5 $$log; \
-	if [ $$status -eq 0 ] || ! $(call EQUIV_REFUSED,$$result,$(FUNCTION_EXPECTED)); then \
-	    echo "CHECK FAILED: the broken copy was not refused for a difference at $(FUNCTION_EXPECTED)"; exit 1; \
-	fi; \
-	echo "Broken copy refused as it must be: a difference at $(FUNCTION_EXPECTED), LAYER_DONE of STATUS"
-
-
 # Layout picture with the spare cells marked
 .PHONY: spare-picture
 
@@ -536,9 +488,7 @@ vt-stages: vt-cells
 # where an old copy of the sources would otherwise be synthesized and
 # simulated. Then the model tests, the function checks of the sign-off
 # command, the flow through placement with its checks, equivalence of the
-# placed netlist, equivalence of that netlist with the function part of
-# revision 0x02 against the patched RTL, the early sign-off run on the
-# placed database, and the patched benches of revision 0x02.
+# placed netlist and the early sign-off run on the placed database.
 .PHONY: ci check-sources model-test signoff-function
 
 check-sources:
@@ -550,7 +500,7 @@ model-test:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff_function
 
-CI_STEPS := check-sources model-test signoff-function ci-flow equiv eco-function-equiv early eco-bench
+CI_STEPS := check-sources model-test signoff-function ci-flow equiv early
 
 # Each step runs in turn, and the last line counts the steps that passed and
 # failed. A failed step stops the rest, because they build on one another.

@@ -7,16 +7,16 @@
 # Since release 1.2 they are the repository's own, so a tracked file that
 # still names that folder would synthesize or simulate a stale copy. The
 # folder's path is put together here, so that this file does not name it.
-# The two sign-off configurations of the metal-only ECO of revision 0x02
-# and its patch, whose design description they read, name the patched copy
-# and the ECO's layout there on purpose and are the files allowed to.
+# No tracked file is allowed to name it: a metal-only ECO's patch and
+# configurations are given on the command line while the change is in hand
+# (eco/README.rst) and are merged without the copy's paths.
 
 import argparse
 import subprocess
 import sys
 
 STALE = "/".join(["build", "eco"])
-ALLOWED = {"signoff/electra_wce_eco.toml", "signoff/electra_wce_eco_1g1.toml", "eco/layer_done.patch"}
+ALLOWED = set()
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--root", default=".", help="repository to check (default: here)")

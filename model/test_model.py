@@ -600,7 +600,7 @@ class StreamTest(LayerCase):
         self.assertEqual(words[0x08], 0x00FF_0000)
         with self.assertRaises(ValueError):
             wce.config_words(1, False, 0, 1, 1, 1, 1, [0], clamp=True, clamp_max=128)
-        self.assertEqual(wce.ID_VALUE, 0x5743_0102)
+        self.assertEqual(wce.ID_VALUE, 0x5743_0202)
         with self.assertRaises(ValueError):
             wce.config_words(1, False, 0, 257, 1, 1, 1, [0])
 

@@ -34,7 +34,7 @@ ADDR_BANDS     = 0x10
 ADDR_BIAS0     = 0x14
 ADDR_BIAS1     = 0x18
 ADDR_ID        = 0x1C
-REVISION       = 0x01
+REVISION       = 0x02
 ID_VALUE       = 0x5743_0000 | (REVISION << 8) | OUT_CHANNELS
 
 PHASES         = ("EE", "EO", "OE", "OO")

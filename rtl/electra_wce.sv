@@ -74,6 +74,7 @@ module electra_wce
   logic                       load_done_toggle;
   logic                       core_in_reset;
   logic                       core_reset_window;
+  logic                       core_reset_late;
 
   wce_control_regs #(
     .OUT_CHANNELS (OUT_CHANNELS)
@@ -99,6 +100,7 @@ module electra_wce
     .axi_rready        (axi_rready),
     .core_in_reset     (core_in_reset),
     .core_reset_window (core_reset_window),
+    .core_reset_late   (core_reset_late),
     .layer_busy        (layer_busy),
     .loading           (loading),
     .layer_done_toggle (layer_done_toggle),
@@ -186,6 +188,7 @@ module electra_wce
     .load_done_toggle      (load_done_toggle),
     .core_in_reset         (core_in_reset),
     .core_reset_window     (core_reset_window),
+    .core_reset_late       (core_reset_late),
     .load_busy             (load_busy),
     .load_done             (load_done),
     .layer_last_out        (layer_last_out),

@@ -31,6 +31,7 @@ module wce_control_regs
 
   input  logic                       core_in_reset,
   input  logic                       core_reset_window,
+  input  logic                       core_reset_late,
   input  logic                       layer_busy,
   input  logic                       loading,
   input  logic                       layer_done_toggle,
@@ -248,6 +249,9 @@ module wce_control_regs
   // ---- Status --------------------------------------------------------------
   // Done toggles change when the core is reset. Their seen copies follow
   // them every cycle, and a change inside the reset window is not an event.
+  // The layer-done toggle is cleared later in a core reset and is masked
+  // only in the late part of the window, so a layer that ends at the edge
+  // that samples the reset still sets LAYER_DONE.
   logic layer_done_seen_q;
   logic load_done_seen_q;
   logic layer_done_sticky;
@@ -261,7 +265,7 @@ module wce_control_regs
     core_reset_flag_q <= core_in_reset;
   end
 
-  assign layer_done_event = (layer_done_toggle ^ layer_done_seen_q) & ~core_reset_window;
+  assign layer_done_event = (layer_done_toggle ^ layer_done_seen_q) & ~core_reset_late;
   assign load_done_event  = (load_done_toggle ^ load_done_seen_q) & ~core_reset_window;
 
   // The core drops its busy flag when it flips the done toggle, one control

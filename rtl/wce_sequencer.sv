@@ -33,6 +33,7 @@ module wce_sequencer
   output logic                            load_done_toggle,
   output logic                            core_in_reset,
   output logic                            core_reset_window,
+  output logic                            core_reset_late,
 
   input  logic                            load_busy,
   input  logic                            load_done,
@@ -118,6 +119,17 @@ module wce_sequencer
   assign core_in_reset     = status_rst_q;
   assign core_reset_window = status_rst_q | status_hold_q[0] | status_hold_q[1];
 
+  // The layer-done toggle is cleared only after rst_n has been sampled low
+  // at two edges in a row, and a one-cycle reset leaves it alone. A layer
+  // that ends at the edge that samples the reset then shows its toggle for
+  // at least two cycles, so a ctl_clk edge sees it. The control side ignores
+  // this toggle only while core_reset_late is high, which covers the change
+  // made by the clear and starts after that ctl_clk edge.
+  logic layer_done_clear;
+
+  assign layer_done_clear = status_rst_q & status_hold_q[0];
+  assign core_reset_late  = status_hold_q[1];
+
   // ---- Commands ------------------------------------------------------------
   // The seen copy always follows the toggle. A change that arrives during
   // either reset is dropped, because the control side then either refused
@@ -151,15 +163,21 @@ module wce_sequencer
       load_start_q <= 1'b0;
       layer_busy_q <= 1'b0;
       loading_q    <= 1'b0;
-      layer_done_q <= 1'b0;
       load_done_q  <= 1'b0;
     end else begin
       head_start_q <= start_event;
       load_start_q <= load_event;
       layer_busy_q <= start_event | (layer_busy_q & ~layer_last_out);
       loading_q    <= load_event | (loading_q & ~load_done);
-      layer_done_q <= layer_done_q ^ (layer_busy_q & layer_last_out);
       load_done_q  <= load_done_q ^ load_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (layer_done_clear) begin
+      layer_done_q <= 1'b0;
+    end else begin
+      layer_done_q <= layer_done_q ^ (layer_busy_q & layer_last_out);
     end
   end
 

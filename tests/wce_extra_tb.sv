@@ -931,12 +931,11 @@ module wce_extra_tb;
     // Test last_beat
     // =========================================================================
 
-    // Revision 0x01 leaves LAYER_DONE clear after a core reset first sampled
-    // at the edge that takes the last result beat, or one edge later when
-    // that edge is also a ctl_clk edge, although every beat has left
-    // (Electra-WCE Interface Specification, section 13.1).
+    // From revision 0x02 on, every layer whose last result beat has left
+    // sets LAYER_DONE, whatever core reset follows it (Electra-WCE Interface
+    // Specification, section 13.1).
     static function bit done_expected(input int delay, input bit on_ctl);
-      return delay >= 2 || (delay == 1 && !on_ctl);
+      return delay >= 0;
     endfunction
 
     // res_ready held low for a few cycles moves the last beat by whole
