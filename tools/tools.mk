@@ -169,7 +169,7 @@ UTIL_DB       ?= $(PNR_DIR)/2_place.odb
 COPIES_LEF    ?= $(HANDOFF_DIR)/$(TOP).lef
 COPIES_LIBS   ?= $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
 RESET_SOURCES ?= $(RTL_SOURCES)
-SLVT_SHARE    ?= 28
+SLVT_SHARE    ?= 6.0
 CELL_MODELS   ?= $(KIT_DIR)/verilog/stdcell
 CHECK_TIMEOUT ?= 1800
 
@@ -177,7 +177,7 @@ MACRO_MODELS  := $(wildcard macros/*.v)
 HANDOFF_SDC   := $(CHECKS_DIR)/handoff/$(TOP)_func_without_drivers.sdc
 CHECK_ENV      = $(PNR_ENV) FLOW_DIR=flow CHECK_DIR=$(CHECKS_DIR)
 CHECK_RUN      = timeout $(CHECK_TIMEOUT)
-OWN_CHECKS    := check-scan check-reset check-vt check-util check-port-skew check-copies check-handoff-sdc \
+OWN_CHECKS    := check-scan check-reset check-vt check-util check-port-skew check-port-taps check-copies check-handoff-sdc \
                  check-abstract check-min-period hold-buffers parent-hold check-spares check-spare-reach
 
 .PHONY: own-checks handoff $(OWN_CHECKS)
@@ -203,8 +203,11 @@ check-scan:
 # Spare and revision cells on the final database against the lists of the
 # placement, then a copy with one spare moved by a site, which must fail. In
 # the folder of a metal-only ECO the lists are the ECO's, and a second copy
-# moves the first spare that the ECO used.
+# moves the first spare that the ECO used. A last copy drops both HB1xp67 of
+# the first cluster from the database and the lists alike, which only the
+# check of the cluster mix can refuse.
 SPARE_BREAK ?= spare_c00_nand2 $(if $(SPARE_USED),$(shell awk '!/^#/ && NF { print $$1; exit }' $(SPARE_USED)))
+SPARE_DROP  ?= spare_c00 HB1xp67_ASAP7_75t_L
 
 check-spares:
 	@mkdir -p $(CHECKS_DIR)/spares
@@ -224,6 +227,17 @@ check-spares:
 	        echo "Broken copy refused as it must be: $$spare moved"; \
 	    fi; \
 	done; \
+	log=$(CHECKS_DIR)/spares/broken_mix.log; \
+	echo "$(LAYPNR) checks/check_spares_db.tcl with $(SPARE_DROP) dropped > $$log, must fail"; \
+	$(CHECK_ENV) CHECK_DB=$(FINAL_DB) CHECK_LISTS=$(PNR_DIR) CHECK_DROP="$(SPARE_DROP)" $(CHECK_RUN) $(LAYPNR) -exit \
+	    checks/check_spares_db.tcl > $$log 2>&1 || true; \
+	grep -E '^(Spare check|CHECK|Dropped)' $$log || true; \
+	if grep -q '^CHECK PASSED' $$log \
+	    || ! grep -Eq "^Spare check: $(word 1,$(SPARE_DROP)) holds 0 of the [0-9]+ $(word 2,$(SPARE_DROP)) of its mix" $$log; then \
+	    echo "CHECK FAILED: the cluster without $(word 2,$(SPARE_DROP)) was not refused"; status=1; \
+	else \
+	    echo "Broken copy refused as it must be: $(word 1,$(SPARE_DROP)) without $(word 2,$(SPARE_DROP))"; \
+	fi; \
 	exit $$status
 
 # Four-state reset check of the RTL, one run for each order of release
@@ -239,6 +253,31 @@ check-reset:
 	    grep -q '^CHECK PASSED' $$log || status=1; \
 	done; \
 	exit $$status
+
+# Extra bench's last_beat run on the RTL. Its failure line is the one that
+# the revision 0x01 fault of the sign-off configurations waits for, so it is
+# printed only for a verdict of the bench itself, and a run that gives none
+# fails with a line of its own.
+LAST_BEAT_DIR   ?= $(CHECKS_DIR)/last_beat
+BENCH_TIMESCALE := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
+
+.PHONY: check-last-beat
+
+check-last-beat:
+	@mkdir -p $(LAST_BEAT_DIR)
+	@log=$(LAST_BEAT_DIR)/run.log; \
+	echo "$(POPPY) sim wce_extra_tb +test=last_beat > $$log"; \
+	status=0; \
+	$(CHECK_RUN) $(POPPY) sim --threads 4 --timescale $(BENCH_TIMESCALE) --top wce_extra_tb +test=last_beat \
+	    $(RTL_SOURCES) $(MACRO_MODELS) tests/wce_extra_tb.sv > $$log 2>&1 || status=$$?; \
+	grep -E '^(test=|  |\[cycle|BEATS|BENCH)' $$log | head -n 40 || true; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log; then \
+	    echo "LAST BEAT PASSED"; \
+	elif grep -q '^BENCH FAIL' $$log; then \
+	    echo "LAST BEAT FAILED: errors in the last_beat run of the extra bench"; exit 1; \
+	else \
+	    echo "LAST BEAT NOT RUN: no verdict of the bench, status $$status, see $$log"; exit 1; \
+	fi
 
 # SLVT share of the standard cells
 check-vt:
@@ -266,6 +305,27 @@ check-port-skew:
 	    grep -q '^CHECK PASSED' $$log || status=1; \
 	done; \
 	exit $$status
+
+# Taps on the clock nets of the port registers after the tree stage, then the
+# same database with one clock gate moved onto a port-register leaf, which
+# must fail
+TAPS_DB ?= $(PNR_DIR)/3_cts.odb
+
+check-port-taps:
+	@mkdir -p $(CHECKS_DIR)/port_taps
+	$(CHECK_ENV) CHECK_DB=$(TAPS_DB) $(CHECK_RUN) $(LAYPNR) -exit checks/check_port_taps.tcl \
+	    2>&1 | tee $(CHECKS_DIR)/port_taps/run.log
+	grep -q '^CHECK PASSED' $(CHECKS_DIR)/port_taps/run.log
+	@log=$(CHECKS_DIR)/port_taps/broken.log; \
+	echo "$(LAYPNR) checks/check_port_taps.tcl with one clock gate moved > $$log, must fail"; \
+	$(CHECK_ENV) CHECK_DB=$(TAPS_DB) CHECK_BREAK=1 $(CHECK_RUN) $(LAYPNR) -exit checks/check_port_taps.tcl \
+	    > $$log 2>&1 || true; \
+	grep -E '^(Moved|Taps on|CHECK)' $$log || true; \
+	if grep -q '^CHECK PASSED' $$log || ! grep -q '^Moved .*/CLK from ' $$log \
+	   || ! grep -Eq ' 1  clock-gate clock pin ' $$log || ! grep -q '^CHECK FAILED: [0-9]* taps' $$log; then \
+	    echo "CHECK FAILED: the clock gate moved onto a port-register leaf was not refused"; exit 1; \
+	fi; \
+	echo "Broken copy refused as it must be: one clock gate on a port-register leaf"
 
 # Sixteen copies of the hand-off abstract, with its timing views
 check-copies:
@@ -403,12 +463,16 @@ vt-cells:
 # ==============================================================================
 # Hold buffers by endpoint class
 # ==============================================================================
-# The report fails when the layout holds more than HOLD_LIMIT hold buffers.
+# The report fails when the layout holds more than HOLD_LIMIT hold buffers,
+# or a buffer or delay cell whose output drives nothing. A second run cuts
+# the output of HOLD_BREAK, the first padding cell of the tree stage, in
+# memory, and must fail.
 # The database is only read, so a stale one is judged as it stands and never
 # rebuilt from here.
 HOLD_DIR   ?= $(BUILD)/hold
 HOLD_DB    ?= $(FINAL_DB)
-HOLD_LIMIT ?= 2000
+HOLD_LIMIT ?= 1400
+HOLD_BREAK ?= hold_branch_0
 
 .PHONY: hold-buffers
 
@@ -420,6 +484,15 @@ hold-buffers:
 	HOLD_CHAINS=$(HOLD_DIR)/hold_chains.txt \
 	    $(LAYPNR) -exit flow/report_hold_buffers.tcl 2>&1 | tee $(HOLD_DIR)/hold_buffers.log
 	grep -q '^CHECK PASSED' $(HOLD_DIR)/hold_buffers.log
+	@log=$(HOLD_DIR)/broken.log; \
+	echo "$(LAYPNR) flow/report_hold_buffers.tcl with the output of $(HOLD_BREAK) cut > $$log, must fail"; \
+	HOLD_DB=$(HOLD_DB) HOLD_LIMIT=$(HOLD_LIMIT) HOLD_REPORT=$(HOLD_DIR)/broken.rpt HOLD_BREAK=$(HOLD_BREAK) \
+	HOLD_CHAINS=$(HOLD_DIR)/broken_chains.txt $(LAYPNR) -exit flow/report_hold_buffers.tcl > $$log 2>&1 || true; \
+	grep -E '^(Broken copy|Open outputs|CHECK)' $$log || tail -n 3 $$log; \
+	if grep -q '^CHECK PASSED' $$log || ! grep -q '^CHECK FAILED: 1 buffer or delay cell outputs drive nothing' $$log; then \
+	    echo "CHECK FAILED: the copy with $(HOLD_BREAK) open was not refused"; exit 1; \
+	fi; \
+	echo "Broken copy refused as it must be: $(HOLD_BREAK) drives nothing"
 
 # ==============================================================================
 # Hold at FF, macro alone and in a parent
