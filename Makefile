@@ -32,13 +32,14 @@ export CLK_PERIOD_PS := $(LAYOUT_CLK_PERIOD_PS)
 
 FLOORPLAN_SCRIPTS := flow/libraries.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                      flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS     := flow/libraries.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/check_spares.tcl
+PLACE_SCRIPTS     := flow/libraries.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable.tcl \
+                     flow/check_spares.tcl flow/vt_cells.tcl
 CTS_SCRIPTS       := flow/scenes.tcl flow/targets.tcl flow/cts.tcl flow/sram_clocks.tcl flow/gate_taps.tcl flow/hold_branches.tcl flow/scan_reorder.tcl \
-                     flow/check_spares.tcl
-GLOBAL_SCRIPTS    := flow/scenes.tcl flow/targets.tcl flow/global_route.tcl flow/check_spares.tcl
+                     flow/check_spares.tcl flow/vt_cells.tcl
+GLOBAL_SCRIPTS    := flow/scenes.tcl flow/targets.tcl flow/global_route.tcl flow/check_spares.tcl flow/vt_cells.tcl
 ROUTE_SCRIPTS     := flow/scenes.tcl flow/targets.tcl flow/route.tcl flow/check_spares.tcl
-HOLD_SCRIPTS      := flow/scenes.tcl flow/targets.tcl flow/hold_repair.tcl flow/check_spares.tcl
-FINAL_SCRIPTS     := flow/scenes.tcl flow/targets.tcl flow/finish.tcl flow/check_spares.tcl
+HOLD_SCRIPTS      := flow/scenes.tcl flow/targets.tcl flow/hold_repair.tcl flow/check_spares.tcl flow/vt_cells.tcl
+FINAL_SCRIPTS     := flow/scenes.tcl flow/targets.tcl flow/finish.tcl flow/check_spares.tcl flow/vt_cells.tcl
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -212,16 +213,19 @@ check-abstract:
 check-min-period:
 	python3 checks/check_min_period.py $(HANDOFF_DIR)/$(TOP)_slow.lib --limit clk=900 --limit ctl_clk=1800
 
-# Every cell within 30 um of free spares of each type of the mix, as many as
-# the mix holds, on the final layout, then on a copy whose clusters but the
-# first have lost their XOR, which must fail. The spares that an ECO used
-# count as gone.
-SPARE_MIX  := INVx1 INVx2 BUFx2 BUFx2 BUFx4 HB1xp67 HB3xp67 NAND2x1 NAND3x1 NOR2x1 NOR3x1 \
+# Every cell within 30 um of a free spare of each type of the mix on the
+# final layout, with the spares that an ECO used counted as gone, then with
+# one HB1xp67 and one HB3xp67 taken from every cluster of the spare list, as
+# the first hold repair in each cluster would take them. A copy whose
+# clusters but the first have lost their XOR must fail. The count of each
+# type in a cluster is held by check-spares.
+SPARE_MIX  := INVx1 INVx2 BUFx2 BUFx4 HB1xp67 HB3xp67 NAND2x1 NAND3x1 NOR2x1 NOR3x1 \
               AOI22x1 OAI22x1 XOR2x1 XNOR2x1 SDFHx1 TIEHIx1 TIELOx1
+SPARE_LIST ?= $(PNR_DIR)/6_final_spares.txt
 SPARE_LEFS := $(addprefix --lef $(KIT_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
-SPARE_REACH = python3 checks/check_spare_reach.py $(SPARE_LEFS) --limit 30 \
-              --mix $(subst $(EQUIV_SPACE),$(EQUIV_COMMA),$(addsuffix _ASAP7_75t_L,$(SPARE_MIX))) \
-              $(if $(SPARE_USED),--used $(SPARE_USED))
+SPARE_RUN   = python3 checks/check_spare_reach.py $(SPARE_LEFS) --limit 30 \
+              --mix $(subst $(EQUIV_SPACE),$(EQUIV_COMMA),$(addsuffix _ASAP7_75t_L,$(SPARE_MIX)))
+SPARE_REACH = $(SPARE_RUN) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 .PHONY: check-spare-reach
 
@@ -232,6 +236,18 @@ check-spare-reach:
 	fi
 	$(SPARE_REACH) $(PNR_DIR)/6_final.def --report $(CHECKS_DIR)/spares/reach.txt | tee $(CHECKS_DIR)/spares/reach.log
 	grep -q '^CHECK PASSED' $(CHECKS_DIR)/spares/reach.log
+	@taken=$(CHECKS_DIR)/spares/delay_taken.txt; \
+	awk '!/^#/ && NF && $$2 ~ /^HB[13]xp67_/ && !seen[$$6 " " $$2]++ { print $$1 }' $(SPARE_LIST) > $$taken; \
+	clusters=$$(awk '!/^#/ && NF { print $$6 }' $(SPARE_LIST) | sort -u | wc -l); \
+	if [ $$(wc -l < $$taken) -ne $$((2 * clusters)) ] || [ $$clusters -eq 0 ]; then \
+	    echo "CHECK FAILED: $$taken holds $$(wc -l < $$taken) delay cells, not one of each size from each of $$clusters clusters"; \
+	    exit 1; \
+	fi; \
+	echo "$(SPARE_RUN) $(PNR_DIR)/6_final.def --used $$taken"; \
+	$(SPARE_RUN) $(PNR_DIR)/6_final.def --used $$taken --report $(CHECKS_DIR)/spares/reach_delay_taken.txt \
+	    > $(CHECKS_DIR)/spares/reach_delay_taken.log 2>&1 || true; \
+	grep -E '^(Used|Full|Mean|CHECK)' $(CHECKS_DIR)/spares/reach_delay_taken.log; \
+	grep -q '^CHECK PASSED' $(CHECKS_DIR)/spares/reach_delay_taken.log
 	@broken=$(CHECKS_DIR)/spares/broken_reach.def; \
 	sed -E 's/^( *- )spare_(c(0[1-9]|[1-9][0-9]))_xor2 /\1broken_\2_xor2 /' $(PNR_DIR)/6_final.def > $$broken; \
 	echo "$(SPARE_REACH) $$broken, must fail"; \
@@ -473,7 +489,19 @@ VT_BASELINE_PNR   ?=
 VT_BASELINE_SYNTH ?=
 VT_BASELINE_NAME  ?= baseline
 
-.PHONY: vt-stages
+.PHONY: vt-stages vt-trace
+
+# SLVT count after each step of the layout, from the lines that each stage
+# writes; a stage whose lines are missing fails the trace.
+VT_TRACE_STAGES := 2_place 3_cts 4_global 5_1_hold 6_final
+
+vt-trace:
+	@for stage in $(VT_TRACE_STAGES); do \
+	    test -s $(PNR_DIR)/vt_$$stage.txt || { echo "VT TRACE FAILED: no $(PNR_DIR)/vt_$$stage.txt"; exit 1; }; \
+	done
+	@{ printf "%-34s %8s %8s %8s\n" step LVT SLVT share; \
+	   cat $(addprefix $(PNR_DIR)/vt_,$(addsuffix .txt,$(VT_TRACE_STAGES))); } | tee $(PNR_DIR)/vt_trace.rpt
+
 
 vt-stages: vt-cells
 	python3 flow/report_vt_stages.py --synth $(VT_SYNTH) --pnr $(VT_PNR_DIR) \

@@ -211,7 +211,10 @@ foreach term [$block getBTerms] {
 # ------------------------------------------------------------------------------
 # Skew against the mean of each interface
 # ------------------------------------------------------------------------------
-set limit 50.0
+# The port budgets count on 5% of the period (45.5 ps at 909 ps). Since
+# release 1.6 the tree keeps every tap off the port registers' clock nets,
+# and the check holds the skew to 20 ps.
+set limit 20.0
 set failures {}
 puts "Database: $::env(CHECK_DB), $corner corner, parasitics $parasitics"
 puts "Ports traced: $port_count"

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # check_spare_reach.py
-# Distance from every cell to free spares of the mix
+# Distance from every cell to a free spare of each type
 # ==============================================================================
 
 import argparse
@@ -78,7 +78,7 @@ def main():
     parser = argparse.ArgumentParser(description="spare-cell reach of every standard cell")
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--mix", required=True, help="cells that a full cluster holds, comma separated")
+    parser.add_argument("--mix", required=True, help="spare cell types, comma separated, each listed once")
     parser.add_argument("--used", help="list of the spares that an ECO used, one name a line")
     parser.add_argument("--limit", type=float, default=30.0, help="reach limit in um")
     parser.add_argument("--report")
@@ -86,7 +86,9 @@ def main():
 
     sizes, classes = read_sizes(args.lef)
     units, components = read_components(args.def_file)
-    mix = collections.Counter(args.mix.split(","))
+    mix = args.mix.split(",")
+    if len(set(mix)) != len(mix) or "" in mix:
+        sys.exit(f"CHECK FAILED: the mix {args.mix} lists a type twice or an empty one")
 
     clusters = collections.defaultdict(list)
     cells = []
@@ -114,21 +116,18 @@ def main():
     # Free spares by cluster
     # ------------------------------------------------------------------------------
     # A cluster is measured at the centre of all its cells, used ones
-    # included, since a metal-only change moves none of them.
+    # included, since a metal-only change moves none of them. How many cells
+    # of each type a cluster holds is the spare check's concern.
     centres = {}
     free = {}
     full = []
     lost = {}
     for cluster, members in sorted(clusters.items()):
-        held = collections.Counter(master for name, master, box in members)
-        missing = mix - held
-        if missing:
-            print(f"Cluster {cluster}: lacks {', '.join(sorted(missing.elements()))} as placed")
         free[cluster] = collections.Counter(master for name, master, box in members if name not in used)
         taken = sorted(f"{master} ({name})" for name, master, box in members if name in used)
         if taken:
             lost[cluster] = taken
-        if not mix - free[cluster]:
+        if all(free[cluster][master] for master in mix):
             full.append(cluster)
         left = min(box[0] for name, master, box in members)
         bottom = min(box[1] for name, master, box in members)
@@ -136,30 +135,27 @@ def main():
         top = max(box[3] for name, master, box in members)
         centres[cluster] = ((left + right) / 2, (bottom + top) / 2)
 
-    for master, count in sorted(mix.items()):
-        total = sum(counter[master] for counter in free.values())
-        if total < count:
-            print(f"CHECK FAILED: {total} free {master} spares, the mix needs {count} within reach")
+    holders = {master: [cluster for cluster in centres if free[cluster][master]] for master in mix}
+    for master, found in holders.items():
+        if not found:
+            print(f"CHECK FAILED: no free {master} spare in the design")
             return 1
 
     # ------------------------------------------------------------------------------
     # Reach of every cell
     # ------------------------------------------------------------------------------
-    # For each type of the mix, the nearest clusters whose free spares of the
-    # type add up to its count in the mix. The worst type gives the reach.
+    # For each type of the mix, the nearest cluster that holds a free spare
+    # of the type. The worst type gives the reach.
     reach = []
     for name, master, (x, y) in cells:
-        ranked = sorted((abs(x - cx) + abs(y - cy), cluster) for cluster, (cx, cy) in centres.items())
         worst = None
-        for spare_master, count in mix.items():
-            found = 0
-            for distance, cluster in ranked:
-                found += free[cluster][spare_master]
-                if found >= count:
-                    break
+        for spare_master, found in holders.items():
+            distance, cluster = min((abs(x - centres[cluster][0]) + abs(y - centres[cluster][1]), cluster)
+                                    for cluster in found)
             if worst is None or distance > worst[0]:
                 worst = (distance, cluster, spare_master)
-        reach.append((worst[0], name, worst[1], worst[2], ranked[0][0]))
+        nearest = min(abs(x - cx) + abs(y - cy) for cx, cy in centres.values())
+        reach.append((worst[0], name, worst[1], worst[2], nearest))
     reach.sort()
 
     spares = sum(len(members) for members in clusters.values())
@@ -167,7 +163,7 @@ def main():
     print(f"Standard cells  {len(cells)}, spare cells {spares} ({100.0 * spares / len(cells):.2f}%)")
     print(f"Used spares     {len(used)}{' from ' + args.used if args.used else ', no list given'}, "
           f"{spares - len(used)} free")
-    print(f"Full clusters   {len(full)} of {len(clusters)}, mix of {sum(mix.values())} cells, free spares only")
+    print(f"Full clusters   {len(full)} of {len(clusters)} with a free spare of each of the {len(mix)} types")
     for cluster, taken in lost.items():
         print(f"Cluster {cluster}: lost {', '.join(taken)}")
     print()

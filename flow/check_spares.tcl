@@ -3,6 +3,44 @@
 # Spare and revision cells as placed
 # ==============================================================================
 
+# ------------------------------------------------------------------------------
+# Mix of one cluster
+# ------------------------------------------------------------------------------
+# Type, cell and the tie that holds its inputs. NAND and AOI inputs sit high,
+# the rest low, so that every spare holds a static state.
+#
+# Two cells of each delay size stand in every cluster, so that an ECO's first
+# hold repair in a cluster leaves the other one in place. The second cell of
+# a size takes a suffix, so that the ECO's search by type (delay1, delay3)
+# still finds the first.
+proc cluster_mix {} {
+    return {
+        inv1     INVx1_ASAP7_75t_L    low
+        inv2     INVx2_ASAP7_75t_L    low
+        buf2a    BUFx2_ASAP7_75t_L    low
+        buf2b    BUFx2_ASAP7_75t_L    low
+        buf4     BUFx4_ASAP7_75t_L    low
+        delay1   HB1xp67_ASAP7_75t_L  low
+        delay1b  HB1xp67_ASAP7_75t_L  low
+        delay3   HB3xp67_ASAP7_75t_L  low
+        delay3b  HB3xp67_ASAP7_75t_L  low
+        nand2    NAND2x1_ASAP7_75t_L  high
+        nand3    NAND3x1_ASAP7_75t_L  high
+        nor2     NOR2x1_ASAP7_75t_L   low
+        nor3     NOR3x1_ASAP7_75t_L   low
+        aoi22    AOI22x1_ASAP7_75t_L  high
+        oai22    OAI22x1_ASAP7_75t_L  low
+        xor2     XOR2x1_ASAP7_75t_L   low
+        xnor2    XNOR2x1_ASAP7_75t_L  low
+        flop     SDFHx1_ASAP7_75t_L   low
+        tie_high TIEHIx1_ASAP7_75t_L  {}
+        tie_low  TIELOx1_ASAP7_75t_L  {}
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Lists
+# ------------------------------------------------------------------------------
 # One line a cell: name, cell, lower left corner in um, orientation, cluster
 # and the nets on its input pins. The checks after each stage compare with it.
 proc write_cells {file_name insts_with_cluster} {
@@ -24,6 +62,58 @@ proc write_cells {file_name insts_with_cluster} {
             [[$inst getMaster] getName] [expr {double($x) / $units}] [expr {double($y) / $units}] [$inst getOrient] $cluster [join $pins " "]]
     }
     close $out
+}
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+# Every cluster of the spare list must hold the cells of its mix, counted by
+# cell in the database, used spares included. A cluster's extra cells (the
+# control flops) are allowed.
+proc spare_mix_faults {list_dir} {
+    set block [ord::get_db_block]
+    set needed [dict create]
+    foreach {type master tie} [cluster_mix] {
+        dict incr needed $master
+    }
+
+    set path $list_dir/spares.txt
+    if {![file exists $path]} {
+        error "spare check: no list $path"
+    }
+    set held [dict create]
+    set file [open $path]
+    foreach line [split [read $file] "\n"] {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        lassign $line name master x y orient cluster
+        if {![regexp {^spare_c[0-9]+$} $cluster]} {
+            error "spare check: unparsed line of $path: $line"
+        }
+        if {![dict exists $held $cluster]} {
+            dict set held $cluster {}
+        }
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            dict update held $cluster counts {
+                dict incr counts [[$inst getMaster] getName]
+            }
+        }
+    }
+    close $file
+    if {![dict size $held]} {
+        error "spare check: $path lists no cluster"
+    }
+
+    set faults {}
+    dict for {cluster counts} $held {
+        dict for {master count} $needed {
+            set have [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+            if {$have < $count} {
+                lappend faults "$cluster holds $have of the $count $master of its mix"
+            }
+        }
+    }
+    return $faults
 }
 
 # Every cell of the lists written at placement must stand with its cell, place,
@@ -111,6 +201,7 @@ proc check_spares {list_dir} {
             lappend faults "[$inst getName] is not in the spare list"
         }
     }
+    lappend faults {*}[spare_mix_faults $list_dir]
 
     if {[llength $faults]} {
         foreach fault [lrange $faults 0 19] {
@@ -122,6 +213,9 @@ proc check_spares {list_dir} {
         [dict get $counts spare] [dict get $counts flop] [dict get $counts revision]]
 }
 
+# ------------------------------------------------------------------------------
+# Hand-off lists
+# ------------------------------------------------------------------------------
 # The lists again from the database as it stands, in the order of the
 # placement's lists, for the hand-off.
 proc write_final_lists {list_dir prefix} {

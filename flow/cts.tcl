@@ -7,6 +7,7 @@ set results $::env(PNR_DIR)
 
 read_db $results/2_place.odb
 source [file dirname [info script]]/scenes.tcl
+source [file dirname [info script]]/vt_cells.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -52,6 +53,10 @@ insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [[$clock_port getNe
 # ------------------------------------------------------------------------------
 # SRAM clock taps
 # ------------------------------------------------------------------------------
+# No tap may load the first four nets above a port register. Level 3 is the
+# tree leaf that a port register's branch hangs from and level 4 its parent,
+# where the taps of releases 1.4 and 1.3 stood.
+set port_clock_levels 4
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
@@ -88,6 +93,10 @@ puts [format "Clock arrival at the slow corner: clk %.1f ps, ctl_clk %.1f ps" $c
 # ------------------------------------------------------------------------------
 source [file dirname [info script]]/scan_reorder.tcl
 
+# The restitched chains end on other flops, so the port registers are found
+# again and any tap on their clock nets is moved off.
+clear_port_taps
+
 write_db  $results/3_1_tree.odb
 write_def $results/3_1_tree.def
 
@@ -104,9 +113,19 @@ report_scenes
 # ------------------------------------------------------------------------------
 # Setup only, at both corners and in both modes, with a little slack kept
 # for the routes to come. Hold is repaired once the routes are extracted.
+# The padding of the SRAM inputs goes in before the setup repair, so that
+# the repair sees the setup that the padding takes. In release 1.4 the
+# padding came after it and left the register-file write data below the
+# target, which the global-route repair then met by sizing the whole design
+# up to SLVT. Electrical repair uses no SLVT cell.
+vt_bar_slvt
 repair_design
-repair_timing -setup -setup_margin $setup_target
+vt_note $results 3_cts "tree-stage electrical repair"
 source [file dirname [info script]]/hold_branches.tcl
+vt_note $results 3_cts "tree-stage hold padding"
+vt_allow_slvt
+repair_timing -setup -setup_margin $setup_target
+vt_note $results 3_cts "tree-stage setup repair"
 
 detailed_placement
 check_placement -verbose

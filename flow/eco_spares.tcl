@@ -132,7 +132,7 @@ proc eco_take {type near} {
     set best {}
     set best_distance {}
     foreach inst [$eco_block getInsts] {
-        if {![regexp "^spare_c\[0-9\]+_${type}\$" [$inst getName]]} continue
+        if {![regexp "^spare_c\[0-9\]+_${type}b?\$" [$inst getName]]} continue
         if {![eco_is_free $inst]} continue
         lassign [eco_centre $inst] sx sy
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]

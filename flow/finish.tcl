@@ -9,6 +9,7 @@ set results $::env(PNR_DIR)
 read_db $results/5_1_hold.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/scenes.tcl
+source [file dirname [info script]]/vt_cells.tcl
 
 # ------------------------------------------------------------------------------
 # Fill
@@ -20,6 +21,7 @@ set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLER
 filler_placement $fillers
 global_connect
 check_placement -verbose
+vt_note $results 6_final "final"
 
 # ------------------------------------------------------------------------------
 # Spare cells

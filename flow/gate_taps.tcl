@@ -10,7 +10,9 @@
 # took 330 buffers. A gate whose registers arrive later than the mean of all
 # clk registers by more than the bound is moved up its own branch, half a
 # level at a time (through a delay buffer, then directly), until it is
-# within the bound. The gate's clock pin is the only sink that moves.
+# within the bound. The gate's clock pin is the only sink that moves, and a
+# step that would leave a tap on a port-register clock net is passed over
+# (port_taps, from sram_clocks.tcl, which the tree stage sources first).
 
 set gate_bound      25.0
 set gate_delay_cell BUFx4_ASAP7_75t_L
@@ -31,14 +33,14 @@ proc gate_sinks {net} {
     return $found
 }
 
-proc gate_mean {pins} {
+proc gate_mean {pins midpoint} {
     set sum 0.0
     foreach pin $pins {
         with_output_to_variable text { report_arrival -scene func_slow [get_pins $pin] }
         if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
             error "no rising clk arrival at $pin: $text"
         }
-        set sum [expr {$sum + $late}]
+        set sum [expr {$sum + ($midpoint ? ($early + $late) / 2.0 : $late)}]
     }
     expr {$sum / [llength $pins]}
 }
@@ -91,8 +93,13 @@ proc gate_feed {gate term branch original step} {
     $delay setPlacementStatus PLACED
 }
 
+# A gate that clocks port registers is held to the port bound instead, on
+# the midpoint of early and late arrival, which is how the reference mean
+# and the port budgets count. On the late arrival alone, the result gate
+# was taken three steps up and its registers came 33 ps early.
 set gate_reference [mean_clock_arrival clk func_slow]
 set gate_rows {}
+set gate_port_path [lindex [port_clock_nets] 1]
 # The phase banks' read hold gates stay where they are: taken earlier they
 # would lose hold from the hold register into the input window.
 foreach gate [$gate_block getInsts] {
@@ -102,8 +109,10 @@ foreach gate [$gate_block getInsts] {
     if {![llength $pins]} continue
     with_output_to_variable text { report_arrival -scene func_slow [get_pins [lindex $pins 0]] }
     if {![string match "*(clk ^)*" $text]} continue
-    set start [gate_mean $pins]
-    if {$start <= $gate_reference + $gate_bound} continue
+    set port_gate [dict exists $gate_port_path $gate]
+    set bound     [expr {$port_gate ? $port_branch_bound : $gate_bound}]
+    set start     [gate_mean $pins $port_gate]
+    if {$start <= $gate_reference + $bound} continue
 
     set term     [$gate findITerm CLK]
     set original [$term getNet]
@@ -114,19 +123,25 @@ foreach gate [$gate_block getInsts] {
     for {set step 1} {$step <= $steps} {incr step} {
         gate_feed $gate $term $branch $original $step
         estimate_parasitics -placement
-        set next [gate_mean $pins]
-        if {$next < $gate_reference - $gate_bound} {
+        if {[llength [port_taps]]} {
+            gate_feed $gate $term $branch $original $kept
+            estimate_parasitics -placement
+            continue
+        }
+        set next [gate_mean $pins $port_gate]
+        if {$next < $gate_reference - $bound} {
             gate_feed $gate $term $branch $original $kept
             estimate_parasitics -placement
             break
         }
         set kept $step
         set mean $next
-        if {$mean <= $gate_reference + $gate_bound} break
+        if {$mean <= $gate_reference + $bound} break
     }
-    lappend gate_rows [format "%-62s %5d %4d %8.1f %8.1f" [$gate getName] [llength $pins] $kept $start $mean]
+    lappend gate_rows [format "%-62s %5d %4s %4d %8.1f %8.1f" [$gate getName] [llength $pins] \
+                           [expr {$port_gate ? "yes" : "no"}] $kept $start $mean]
 }
 
 puts [format "Clock-gate taps against a mean clk arrival of %.1f ps at SS, bound %.1f ps" $gate_reference $gate_bound]
-puts [format "%-62s %5s %4s %8s %8s" "Clock gate" sinks step before after]
+puts [format "%-62s %5s %4s %4s %8s %8s" "Clock gate" sinks port step before after]
 puts [join $gate_rows \n]

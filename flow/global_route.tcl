@@ -8,6 +8,7 @@ set results $::env(PNR_DIR)
 read_db $results/3_cts.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/scenes.tcl
+source [file dirname [info script]]/vt_cells.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -26,8 +27,24 @@ read_modes
 report_scenes
 
 global_route -start_incremental
+vt_bar_slvt
 repair_design
+vt_allow_slvt
 repair_timing -setup -setup_margin $setup_target
+vt_note $results 4_global "global-route repair"
+
+# ------------------------------------------------------------------------------
+# Swap back to LVT
+# ------------------------------------------------------------------------------
+# Setup repair sizes every path under its margin, most of them only a little
+# under, and SLVT cells leak about ten times their LVT twins at SS. Before
+# the detailed routes, every SLVT cell whose worst path keeps the swap-back
+# margin after the swap is made LVT again. The margin is the stages' setup
+# target plus 15 ps, so that the detailed routes and the hold stage's cells
+# do not take the swapped paths under the grade's +30 ps at sign-off.
+set vt_margin [expr {$setup_target + 15.0}]
+vt_swap_back $vt_margin
+vt_note $results 4_global "swap back to LVT"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $results/4_congestion_repaired.rpt

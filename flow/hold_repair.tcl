@@ -9,6 +9,7 @@ set results $::env(PNR_DIR)
 read_db $results/5_route.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/scenes.tcl
+source [file dirname [info script]]/vt_cells.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -88,6 +89,7 @@ extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $results/5_1_hold_after.spef
 read_spef  $results/5_1_hold_after.spef
 puts "After hold repair:"
+vt_note $results 5_1_hold "routed hold repair"
 report_design_area
 report_scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators

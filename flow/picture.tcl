@@ -26,6 +26,17 @@ foreach layer $hidden {
     lappend options -display_option [list Layers/$layer false]
 }
 
+set image [file normalize $results/electra_wce.png]
+if {[file isfile $image]} {
+    file delete $image
+}
 save_image -width 400 {*}$options \
     -display_option {Misc/Instances/Names false} \
-    [file normalize $results/electra_wce.png]
+    $image
+
+# save_image only warns when it cannot write, and the script would end with
+# status 0, so the file is checked here.
+if {![file isfile $image] || [file size $image] == 0} {
+    puts "picture: no picture written to $image"
+    exit 1
+}

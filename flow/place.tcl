@@ -7,7 +7,20 @@ set results $::env(PNR_DIR)
 
 read_db $results/1_floorplan.odb
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/vt_cells.tcl
 read_sdc $::env(FUNC_SDC)
+
+# ------------------------------------------------------------------------------
+# Threshold voltage
+# ------------------------------------------------------------------------------
+# Placement and electrical repair add no SLVT cell. The tree and global-route
+# stages take SLVT where setup needs it, and the swap back before the routes
+# returns every cell that keeps its margin, synthesis's too, to LVT. A trial
+# that swapped synthesis's SLVT cells to LVT here left the SRAM clock taps
+# less setup room to move early, and took 2,347 hold buffers in place of
+# 1,394.
+vt_note $results 2_place synthesis
+vt_bar_slvt
 
 # Signal routes stay on M2 to M7, clocks on M4 to M7. M8 and M9 carry power.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -120,11 +133,12 @@ source [file dirname [info script]]/spares.tcl
 # ------------------------------------------------------------------------------
 source [file dirname [info script]]/scan_stitch.tcl
 
-# Every port that switches gets its own buffer. The scan enable port is held
-# by case analysis in this mode and is buffered all the same.
+# Every port that switches gets its own buffer. The scan enable port, held by
+# case analysis, gets its root buffer in scan_enable.tcl.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design -case_ports
+source [file dirname [info script]]/scan_enable.tcl
 
 # ------------------------------------------------------------------------------
 # Detailed placement
@@ -172,16 +186,7 @@ foreach path $paths {
 }
 close $table
 
-# Share of SLVT among the standard cells, whose bar is 28%.
-set counts [dict create L 0 SL 0]
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> flavour]
-        && ![string match TAPCELL* [[$inst getMaster] getName]]} {
-        dict incr counts $flavour
-    }
-}
-puts [format "Cells: %d LVT, %d SLVT, SLVT share %.1f%%" [dict get $counts L] [dict get $counts SL] \
-    [expr {100.0 * [dict get $counts SL] / ([dict get $counts L] + [dict get $counts SL])}]]
+vt_note $results 2_place "placement repair"
 
 # ------------------------------------------------------------------------------
 # Spare cells

@@ -10,6 +10,28 @@ if {[info exists ::env(HOLD_DB)]} {
 read_db $database
 set block [ord::get_db_block]
 
+# Broken copy
+# HOLD_BREAK names a buffer or delay cell whose output is cut from its net in
+# memory only, so that the open-output count below can be seen to fail. The
+# database on disk is never written.
+if {[info exists ::env(HOLD_BREAK)] && $::env(HOLD_BREAK) ne ""} {
+    set broken [$block findInst $::env(HOLD_BREAK)]
+    if {$broken eq "NULL" || ![regexp {^(BUF|HB)} [[$broken getMaster] getName]]} {
+        error "HOLD_BREAK: no buffer or delay cell $::env(HOLD_BREAK) in $database"
+    }
+    set cut 0
+    foreach term [$broken getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            puts "Broken copy: [$broken getName] output cut from [[$term getNet] getName] in memory"
+            $term disconnect
+            incr cut
+        }
+    }
+    if {!$cut} {
+        error "HOLD_BREAK: $::env(HOLD_BREAK) has no output net to cut"
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Cells
 # ------------------------------------------------------------------------------
@@ -102,6 +124,37 @@ foreach inst [$block getInsts] {
 if {![llength $buffers]} {
     error "no hold buffer (instance hold<N>) in $database"
 }
+
+# Buffers and delay cells with an open output
+# Every BUF and HB cell is counted, not only hold buffers. Spare cells are
+# left open on purpose and are skipped.
+proc load_count {inst} {
+    set loads 0
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        foreach other [[$term getNet] getITerms] {
+            if {[$other isInputSignal]} {
+                incr loads
+            }
+        }
+        foreach port [[$term getNet] getBTerms] {
+            if {[$port getIoType] ne "INPUT"} {
+                incr loads
+            }
+        }
+    }
+    return $loads
+}
+
+set open_cells {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    if {[load_count $inst] == 0} {
+        lappend open_cells [$inst getName]
+    }
+}
+set open_cells [lsort $open_cells]
 
 # ------------------------------------------------------------------------------
 # Clock of every register
@@ -353,9 +406,9 @@ foreach head $buffers {
             }
         }
     }
-    # A chain whose last output has no load is one that a metal-only ECO
-    # bypassed and left in place. A chain with loads but no endpoint is a
-    # fault of this report.
+    # A chain whose last output has no load is classed as open here, and its
+    # last buffer fails the open-output count. A chain with loads but no
+    # endpoint is a fault of this report.
     if {![llength $reached] && $sinks == 0} {
         lappend reached open
     } elseif {![llength $reached]} {
@@ -393,6 +446,13 @@ set lines {}
 lappend lines "Database        $database"
 lappend lines [format "Standard cells  %d, of which %d hold buffers (%.1f%%)" $cells $total [expr {100.0 * $total / $cells}]]
 lappend lines [format "Spare cells     %d, none counted as hold buffers" $spares]
+lappend lines [format "Open outputs    %d, buffers and delay cells that drive nothing" [llength $open_cells]]
+foreach name [lrange $open_cells 0 19] {
+    lappend lines "                $name"
+}
+if {[llength $open_cells] > 20} {
+    lappend lines "                and [expr {[llength $open_cells] - 20}] more"
+}
 lappend lines "Masters         [join [lmap {master count} [lsort -stride 2 $masters] {format "%s %d" $master $count}] {, }]"
 lappend lines [format "Chains          %d, of which %d with %d buffers reach more than one class" \
     $chains $shared_chains $shared_buffers]
@@ -425,10 +485,15 @@ if {![string is integer -strict $limit] || $limit < 0} {
     error "HOLD_LIMIT is $limit, not a count of buffers"
 }
 lappend lines ""
+set failed [expr {$total > $limit || [llength $open_cells] > 0}]
 if {$total > $limit} {
     lappend lines "CHECK FAILED: $total hold buffers, more than $limit"
-} else {
-    lappend lines "CHECK PASSED: $total hold buffers, at most $limit"
+}
+if {[llength $open_cells]} {
+    lappend lines "CHECK FAILED: [llength $open_cells] buffer or delay cell outputs drive nothing"
+}
+if {!$failed} {
+    lappend lines "CHECK PASSED: $total hold buffers, at most $limit, and no open buffer output"
 }
 
 puts [join $lines \n]
@@ -437,6 +502,6 @@ if {[info exists ::env(HOLD_REPORT)]} {
     puts $file [join $lines \n]
     close $file
 }
-if {$total > $limit} {
+if {$failed} {
     exit 1
 }

@@ -44,13 +44,14 @@ foreach memory {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 # ------------------------------------------------------------------------------
 # Cells that repair may not use
 # ------------------------------------------------------------------------------
-set_dont_use {
+set repair_dont_use {
     *_ASAP7_75t_R
     *x1p*_ASAP7_75t_*
     *xp*_ASAP7_75t_*
     DFFHQx4_*  DFFLQx4_*  DFFASRHQN*
     DHL*  DLL*  ICG*
 }
+set_dont_use $repair_dont_use
 
 # ------------------------------------------------------------------------------
 # Modes and scenes

@@ -21,28 +21,9 @@ proc dbu {value} {
 # ------------------------------------------------------------------------------
 # Mix of one cluster
 # ------------------------------------------------------------------------------
-# Type, cell and the tie that holds its inputs. NAND and AOI inputs sit high,
-# the rest low, so that every spare holds a static state.
-set spare_mix {
-    inv1   INVx1_ASAP7_75t_L    low
-    inv2   INVx2_ASAP7_75t_L    low
-    buf2a  BUFx2_ASAP7_75t_L    low
-    buf2b  BUFx2_ASAP7_75t_L    low
-    buf4   BUFx4_ASAP7_75t_L    low
-    delay1 HB1xp67_ASAP7_75t_L  low
-    delay3 HB3xp67_ASAP7_75t_L  low
-    nand2  NAND2x1_ASAP7_75t_L  high
-    nand3  NAND3x1_ASAP7_75t_L  high
-    nor2   NOR2x1_ASAP7_75t_L   low
-    nor3   NOR3x1_ASAP7_75t_L   low
-    aoi22  AOI22x1_ASAP7_75t_L  high
-    oai22  OAI22x1_ASAP7_75t_L  low
-    xor2   XOR2x1_ASAP7_75t_L   low
-    xnor2  XNOR2x1_ASAP7_75t_L  low
-    flop   SDFHx1_ASAP7_75t_L   low
-}
-set tie_high_master TIEHIx1_ASAP7_75t_L
-set tie_low_master  TIELOx1_ASAP7_75t_L
+# The mix stands with the spare checks, which hold every cluster to it.
+source [file dirname [info script]]/check_spares.tcl
+set spare_mix [cluster_mix]
 
 # Clusters on a 21 um grid reach every cell within about 26 um. The four
 # clusters nearest the control registers carry two more flops on ctl_clk.
@@ -265,7 +246,6 @@ for {set grid_y $first_y} {$grid_y < [$core yMax]} {incr grid_y $pitch} {
         foreach {type master_name tie} $spare_mix {
             lappend cells [list $type $master_name $tie]
         }
-        lappend cells [list tie_high $tie_high_master {}] [list tie_low $tie_low_master {}]
 
         # Two rows of like width, widest cells first
         set rows [dict create 0 {} 1 {}]
@@ -426,7 +406,6 @@ global_connect
 # ------------------------------------------------------------------------------
 # Lists
 # ------------------------------------------------------------------------------
-source [file dirname [info script]]/check_spares.tcl
 write_cells $::env(PNR_DIR)/spares.txt [lmap entry $spares { lrange $entry 0 1 }]
 write_cells $::env(PNR_DIR)/revision_cells.txt [lmap inst $revision { list $inst revision }]
 
@@ -434,11 +413,34 @@ write_cells $::env(PNR_DIR)/revision_cells.txt [lmap inst $revision { list $inst
 # Report
 # ------------------------------------------------------------------------------
 set placed 0
+set cell_area 0.0
 foreach inst [$block getInsts] {
-    set type [[$inst getMaster] getType]
-    if {$type in {CORE CORE_TIEHIGH CORE_TIELOW}} { incr placed }
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+        incr placed
+        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
 }
+set spare_area 0.0
+foreach entry $spares {
+    set master [[lindex $entry 0] getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+set mix_counts [dict create]
+set mix_area 0.0
+foreach {type master_name tie} $spare_mix {
+    dict incr mix_counts [regsub {_ASAP7_75t_\w+$} $master_name {}]
+    set master [$db findMaster $master_name]
+    set mix_area [expr {$mix_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set mix_text [lmap {name count} $mix_counts { format "%d %s" $count $name }]
+
 set flops [llength [lsearch -all -regexp [lmap entry $spares { lindex $entry 2 }] {flop}]]
+puts [format "Spare mix: %d cells of %.2f um2 a cluster (%s)" \
+    [expr {[llength $spare_mix] / 3}] $mix_area [join $mix_text ", "]]
 puts [format "Spare cells: %d clusters, %d cells (%d flops, %d on ctl_clk), %.2f%% of %d standard cells" \
     [llength $clusters] [llength $spares] $flops [expr {$control_flop_clusters * $control_flops_each}] \
     [expr {100.0 * [llength $spares] / $placed}] $placed]
+puts [format "Spare area: %.1f um2, %.2f%% of %.1f um2 of standard cells" \
+    $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]

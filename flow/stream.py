@@ -57,8 +57,12 @@ for cell in layout.each_cell():
             cell.clear()
         else:
             missing.append(cell.name)
+# KLayout ends with status 0 after sys.exit with a message, so the message
+# is printed and the status is given as a number.
 if missing:
-    sys.exit("no layout for cells: " + " ".join(sorted(missing)))
+    print("stream: no layout for cells: " + " ".join(sorted(missing)))
+    sys.stdout.flush()
+    sys.exit(1)
 
 # Cells of the GDS libraries that the design does not use are dropped.
 used = set(top.called_cells()) | {top.cell_index()}

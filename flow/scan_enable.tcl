@@ -1,0 +1,45 @@
+# ==============================================================================
+# scan_enable.tcl
+# One root buffer for the scan-enable tree
+# ==============================================================================
+
+# scan_en is held by case analysis in both modes, and port buffering leaves
+# such a port alone. Electrical repair then hangs its tree buffers, the
+# nearest design flops and the spare flops, which are dont_touch, on the
+# port's own net, where every one of them adds to the pin's capacitance in
+# the slow view. A buffer at the pin takes all of them, so that the port
+# drives the tree's root alone and the spare flops sit on the tree.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set scan_port [$block findBTerm scan_en]
+set scan_port_net [$scan_port getNet]
+
+proc scan_input_loads {net} {
+    llength [lmap term [$net getITerms] { if {[$term isInputSignal]} { set term } else continue }]
+}
+
+set scan_loads_before [scan_input_loads $scan_port_net]
+set pin_box [$scan_port getBBox]
+set pin_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $units}]
+set pin_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $units}]
+insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [$scan_port_net getName]] \
+    -location [list $pin_x $pin_y] -buffer_name scan_en_root -net_name scan_en_root
+estimate_parasitics -placement
+repair_design
+
+set scan_port_net [$scan_port getNet]
+set scan_port_loads [scan_input_loads $scan_port_net]
+set scan_spares 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm SE] ne "NULL"} {
+        if {[[$inst findITerm SE] getNet] eq $scan_port_net} {
+            error "scan enable: [$inst getName] is still on the scan_en port net"
+        }
+        incr scan_spares
+    }
+}
+puts [format "Scan enable: %d loads of the port net moved behind scan_en_root, %d spare flops on the tree, %d load on the port net" \
+    $scan_loads_before $scan_spares $scan_port_loads]
+if {$scan_port_loads != 1} {
+    error "scan enable: the scan_en port net drives $scan_port_loads loads, one expected"
+}
