@@ -87,3 +87,14 @@ max = 1.80
 top      = "wce_extra_tb"
 files    = ["tests/wce_extra_tb.sv"]
 plusargs = ["+test=overlap", "+test=restart", "+test=last_beat"]
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+# Revision 0x01 cleared the layer-done toggle at the first edge of a core
+# reset, so a layer whose last beat met that reset left LAYER_DONE clear.
+[[fault]]
+name    = "revision_01_layer_done"
+patch   = "tests/faults/revision_01_layer_done.patch"
+command = "make check-last-beat"
+says    = "LAST BEAT FAILED: errors in the last_beat run of the extra bench"
