@@ -465,14 +465,14 @@ vt-cells:
 # ==============================================================================
 # The report fails when the layout holds more than HOLD_LIMIT hold buffers,
 # or a buffer or delay cell whose output drives nothing. A second run cuts
-# the output of HOLD_BREAK, the first padding cell of the tree stage, in
-# memory, and must fail.
+# the output of HOLD_BREAK, by default the head of the first chain of the
+# report, in memory, and must fail.
 # The database is only read, so a stale one is judged as it stands and never
 # rebuilt from here.
 HOLD_DIR   ?= $(BUILD)/hold
 HOLD_DB    ?= $(FINAL_DB)
 HOLD_LIMIT ?= 1400
-HOLD_BREAK ?= hold_branch_0
+HOLD_BREAK ?=
 
 .PHONY: hold-buffers
 
@@ -485,14 +485,17 @@ hold-buffers:
 	    $(LAYPNR) -exit flow/report_hold_buffers.tcl 2>&1 | tee $(HOLD_DIR)/hold_buffers.log
 	grep -q '^CHECK PASSED' $(HOLD_DIR)/hold_buffers.log
 	@log=$(HOLD_DIR)/broken.log; \
-	echo "$(LAYPNR) flow/report_hold_buffers.tcl with the output of $(HOLD_BREAK) cut > $$log, must fail"; \
-	HOLD_DB=$(HOLD_DB) HOLD_LIMIT=$(HOLD_LIMIT) HOLD_REPORT=$(HOLD_DIR)/broken.rpt HOLD_BREAK=$(HOLD_BREAK) \
+	broken="$(HOLD_BREAK)"; \
+	[ -n "$$broken" ] || broken=$$(awk 'NR == 1 { print $$1 }' $(HOLD_DIR)/hold_chains.txt); \
+	[ -n "$$broken" ] || { echo "CHECK FAILED: no hold buffer in $(HOLD_DIR)/hold_chains.txt to cut"; exit 1; }; \
+	echo "$(LAYPNR) flow/report_hold_buffers.tcl with the output of $$broken cut > $$log, must fail"; \
+	HOLD_DB=$(HOLD_DB) HOLD_LIMIT=$(HOLD_LIMIT) HOLD_REPORT=$(HOLD_DIR)/broken.rpt HOLD_BREAK=$$broken \
 	HOLD_CHAINS=$(HOLD_DIR)/broken_chains.txt $(LAYPNR) -exit flow/report_hold_buffers.tcl > $$log 2>&1 || true; \
 	grep -E '^(Broken copy|Open outputs|CHECK)' $$log || tail -n 3 $$log; \
 	if grep -q '^CHECK PASSED' $$log || ! grep -q '^CHECK FAILED: 1 buffer or delay cell outputs drive nothing' $$log; then \
-	    echo "CHECK FAILED: the copy with $(HOLD_BREAK) open was not refused"; exit 1; \
+	    echo "CHECK FAILED: the copy with $$broken open was not refused"; exit 1; \
 	fi; \
-	echo "Broken copy refused as it must be: $(HOLD_BREAK) drives nothing"
+	echo "Broken copy refused as it must be: $$broken drives nothing"
 
 # ==============================================================================
 # Hold at FF, macro alone and in a parent
