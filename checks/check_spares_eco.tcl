@@ -3,10 +3,9 @@
 # Spare check that also reads an ECO's used spares
 # ==============================================================================
 
-# The layout stages keep the check of flow/check_spares.tcl, which is frozen
-# with the scripts of release 1.4 so that its database is built unchanged.
-# This check replaces it in the own check of a final database, where it
-# serves the base and a metal-only ECO alike.
+# The layout stages run the check of flow/check_spares.tcl. This one
+# replaces it in the own check of a final database, where it serves the base
+# and a metal-only ECO alike.
 # Every cell of the lists must stand with its cell, place and orientation
 # unchanged, FIRM, and with every listed pin on its listed net. Free logic
 # spares keep every input on a tie net of their cluster, their outputs open

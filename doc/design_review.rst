@@ -56,6 +56,15 @@ records and manifest, and the sign-off's rules for frozen designs and
 equivalence. Its first draft moved revision 0x02 into the sources and the
 lock, and the plan was changed as U1 and U2 give.
 
+Findings V1 to V5 came from a review of the plan of release 1.6: revision
+0x02 merged into the sources, and a new layout at release 1.5's pins,
+outline and abstract in both grades, with SLVT and leakage brought back
+down, a spare mix that keeps its reach after an ECO, and the port clocks
+and ``scan_en`` fixed at their causes. The plan was read against the
+requirements, release 1.5's ``Makefile``, patch, configurations, spare and
+clock scripts, locked files and run records, and the sign-off's rules for
+faults, goals and releases.
+
 2. Findings
 ===========
 
@@ -514,3 +523,63 @@ and the test or run that covers it. Testbench runs are named by their
        layout. The rounds read the sign-off's parasitics of that layout.
      - The worst hold after each round in the sign-off's reading (run 22
        record).
+   * - V1
+     - No check catches the planted revision 0x01 fault. Planted for the
+       bench check, it passes, because the locked bench passes on both
+       revisions. The extra bench's ``test=last_beat`` tells them apart,
+       but the mutant and coverage checks leave extra benches out at a
+       release, and a failing extra bench there stops the check rather than
+       catching the fault.
+     - high
+     - The fault is planted in its command form: ``make check-last-beat``
+       simulates the extra bench's ``test=last_beat`` and prints one fixed
+       line on a failure, which the fault waits for.
+     - The target passing on a clean copy and failing on the planted copy;
+       the faults check of both configurations in a whole sign-off run.
+   * - V2
+     - Power goals at release 1.5's figures fail at once and cannot be
+       listed. The record holds 99.2821 mW, so a goal of 99.28 mW fails on
+       release 1.5's own layout. Power is judged at the typical corner,
+       where all standard-cell leakage is about 0.1 mW, and layouts have
+       moved by about 0.4 mW. A missed goal fails the run, and a listed one
+       stays open, which a release run refuses.
+     - high
+     - Power is reported for each grade with a breakdown against release
+       1.5, under the standing 104 mW goal. Only bounds that must stop the
+       release are goals; the other targets are own checks or recorded
+       figures, so that a miss can be listed with its figure.
+     - The power breakdown in the release 1.6 run record; the goals of both
+       configurations.
+   * - V3
+     - The first submission fails CI. The patch's design description hunks
+       are only the prefixes of the ECO's source copy, and the extra bench's
+       vector folder moves the same way, so a plain merge points the sources
+       into the ECO's build folder. CI's ECO steps run ``patch -p1`` on
+       sources that already hold the change.
+     - medium
+     - Only the content hunks are merged. The same submission removes the
+       patch, the ECO's configurations, CI's ECO steps, their parts of
+       ``make signoff`` and their entries in the source check.
+     - ``make ci`` on a clean clone of the merge commit.
+   * - V4
+     - The spare-reach target fails by construction. The reach check asked
+       for as many free cells of a type within reach as the mix lists, so
+       with two of each delay size and one of each taken from every cluster
+       it measured to the second-nearest cluster, past 30 um across the die.
+     - medium
+     - Reach is measured to one free spare of each type, and the spare
+       check holds every cluster to the counts of its mix.
+     - ``make check-spare-reach`` with one cell of each delay size taken
+       from every cluster; ``make check-spares`` refusing a copy in which
+       one cluster has lost both cells of a size.
+   * - V5
+     - The port-skew fix leaves out a recorded cause. Release 1.3's 27.1 ps
+       came from SRAM and gate taps on the parent of the weight-port
+       branch, so forbidding gate taps on the port leaves alone lets that
+       case recur above 20 ps.
+     - medium
+     - No tap of any kind loads the port registers' clock nets up to a tree
+       level that the flow names, and a check after the tree stage lists
+       such taps and each interface's arrival spread.
+     - ``make check-port-taps``, seen failing once; the port-register skew
+       of the release 1.6 sign-off.

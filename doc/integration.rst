@@ -24,8 +24,9 @@ as estimates.
 Sections 1 to 8 describe release 1.0. Release 1.1 adds a programmable clamp
 on the results as an ECO on that layout, and section 9 gives what it changes.
 Sections 10 to 12 give what releases 1.2 to 1.4 change, each a new layout,
-and section 13 what release 1.5, a metal-only ECO on release 1.4's layout,
-changes. The abstract, the pin tables and the orientation rules hold for
+section 13 what release 1.5, a metal-only ECO on release 1.4's layout,
+changes, and section 14 what release 1.6, a new layout of release 1.5's
+function, changes. The abstract, the pin tables and the orientation rules hold for
 every release unchanged.
 
 The tables of sections 2.2, 2.3, 3.1 and 3.2 were printed by
@@ -2061,3 +2062,124 @@ The items below are the same in release 1.5 as in release 1.4:
   5.1 and the reset rules of section 5.2
 - the speed grades and the names of the eight constraint files
 - the chain count, order, lengths and ports
+
+14. Release 1.6
+===============
+
+14.1 Release
+------------
+
+Release 1.6 is revision 0x02 of the function, the function of release 1.5,
+in a new layout at release 1.5's pins, outline and abstract, built from
+sources that now hold revision 0x02. The ID register reads 0x5743_0202, and
+every port, protocol, register and cycle is as in release 1.5. The REVISION
+field keeps its tie-cell pairs, now wired for 0x02, so that a later
+revision can again be made in metal. Run 24 signed off both grades with the
+constraint files of section 11.1.
+
+14.2 Abstract, pins and placement
+---------------------------------
+
+The abstract equals release 1.5's byte for byte (``make check-abstract``
+against the release 1.3 manifest, which releases 1.4 and 1.5 also equal),
+so the outline, the pins, the supply pins, the obstructions and the
+orientation and origin rules hold unchanged, and the sixteen-copy check
+passed on the views of run 24. Copies of release 1.5 are replaced in place.
+Every standard cell is placed anew, so the GDS, the netlist, the parasitics
+and both timing views are new.
+
+14.3 Scan
+---------
+
+The scan chains were stitched anew along the new clock tree. Chain 0 holds
+229 flops, chain 1 1,208 and chains 2 to 7 1,209 each, the same lengths as
+in release 1.4, but the order differs. The test patterns of release 1.5
+therefore do not apply, and patterns must be generated for release 1.6
+from its hand-off netlist and the chain order of its stitching report. No
+pattern generator is on the machine that built the release, so none were
+generated here. The scan shift check shifted a pattern through all eight
+chains of the hand-off netlist.
+
+``scan_en`` drives one buffer at the pin, and the whole scan-enable tree,
+the 45 spare flops included, hangs below it. The pin presents 0.66 fF in
+the slow view (0.75 fF in release 1.5, 23.7 fF in release 1.4).
+
+14.4 Spare and revision cells
+-----------------------------
+
+The spare list of the hand-off gives 748 spare cells in 37 clusters (85.5
+um2). Each cluster now holds two HB1xp67 and two HB3xp67 delay cells, so
+that a metal fix that takes one of a size from a cluster leaves every cell
+within 30 um of a free spare of each type. Every spare is free. The
+revision cells read 0x02 as in release 1.5, with bit 1 on its high tie cell
+and every other bit on its low one.
+
+14.5 Clocks
+-----------
+
+No clock-gate clock pin, SRAM clock pin or tap buffer loads the first four
+clock nets above any port register. The port registers of ``clk`` lie
+within 13.8 ps of their interface's mean arrival at SS in the sign-off's
+clock check (13.2 ps in release 1.5 after its clock-pin move, 40.9 ps in
+release 1.4), against the 20 ps that ``make check-port-skew`` now allows
+and the 45.5 ps that the port budgets count on at 909 ps.
+
+14.6 Timing views
+-----------------
+
+The Liberty views of release 1.6 have the same cell, pins and arcs as those
+of release 1.5, with new values. The ``clk`` minimum period of the slow
+view is 869.05 ps (870.2 ps), within the 900 ps that ``make
+check-min-period`` allows, and that of ``ctl_clk`` 622.12 ps (594.9 ps).
+The largest change of each group of arcs is listed below, printed by
+``doc/liberty_changes.py`` from release 1.5's views, rebuilt from commit
+bdd2fcc with every file equal to the release 1.5 manifest, against those
+of run 24, slow view first and fast view second.
+
+==========  =============================  ==============  ==============
+Group       Arc                            Slow view       Fast view
+==========  =============================  ==============  ==============
+``act_*``   setup                          -30.8 ps        -18.4 ps
+``act_*``   hold                           +31.7 ps        +18.2 ps
+``act_*``   clock to output (fall)         +44.2 ps        +26.6 ps
+``wgt_*``   setup                          +61.1 ps        +25.2 ps
+``wgt_*``   hold                           +22.1 ps        +15.4 ps
+``res_*``   hold (``res_ready``)           +12.7 ps        +12.8 ps
+``res_*``   clock to output (fall)         +75.0 ps        +41.4 ps
+``axi_*``   setup                          -40.3 ps        -18.9 ps
+``axi_*``   clock to output (fall)         -42.1 ps        -19.6 ps
+``scan_*``  clock to output (rise)         +172.6 ps       +63.6 ps
+resets      setup                          -37.0 ps        -15.5 ps
+``clk``     insertion delay, latest        +26.4 ps        +2.8 ps
+==========  =============================  ==============  ==============
+
+The ``act_*`` hold and ``wgt_*`` setup arcs moved most, since every
+register and the clock tree are placed anew. Every port budget is met in
+both grades. The hand-off constraint check read all eight constraint files
+back on the views of run 24 and refused both broken copies. A parent
+balanced to release 1.5 must balance again.
+
+14.7 Power, drop and hold in a parent
+-------------------------------------
+
+Power on the workload is 98.99 mW at 1.0 GHz and 104.89 mW at 1.1 GHz
+(99.28 and 105.21 mW in release 1.5), and the static drop on ``VDD`` is
+5.80 and 6.16 mV (0.83% and 0.88% of 0.7 V), estimates from the SRAMs'
+typical-only views. The standard cells leak 529.7 uW at SS (764.1 uW in
+release 1.5) and 58.1 uW at TT, since 2.4% of them are SLVT cells in place
+of 15.3%. ``make parent-hold`` ran on the views of run 24 as in section
+11.7: the macro alone has +8.05 ps of hold at FF, and with sixteen copies
+every endpoint reads +5.37 ps or more (the output ports).
+
+14.8 What did not change
+------------------------
+
+The items below are the same in release 1.6 as in release 1.5:
+
+- the function, every port and protocol, and every register, ID included
+- the abstract, byte for byte, and with it the outline, the pins, the
+  supply pins, the obstructions and the orientation and origin rules
+- the port budgets, the uncertainties, the 20 ps pin-skew rule of section
+  5.1 and the reset rules of section 5.2
+- the speed grades and the names of the eight constraint files
+- the chain count, the chain lengths and the chain ports

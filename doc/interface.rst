@@ -13,9 +13,11 @@ the configuration, the commands and the status. The arithmetic, memories and
 timing are given in the Electra-WCE Specification.
 
 This document states what is seen at the ports and registers of the
-function with REVISION 0x01 (section 4.7), which releases 1.1 to 1.4 share.
-``OUT_CHANNELS`` is 2 unless stated otherwise. The errata of that revision
-are listed in section 13, and the differences between releases in section 14.
+function with REVISION 0x02 (section 4.7), which releases 1.5 and 1.6 share.
+Release 1.5 made it in metal only, and from release 1.6 on the sources hold
+it. ``OUT_CHANNELS`` is 2 unless stated otherwise. The erratum of REVISION
+0x01 (releases 1.1 to 1.4) is listed in section 13, and the differences
+between releases in section 14.
 
 2. Ports
 ========
@@ -97,7 +99,7 @@ Address  Name        Access                      Reset           Content
 0x10     BANDS       read and write              0               band rows
 0x14     BIAS0       read and write              0               bias of output channel 0
 0x18     BIAS1       read and write              0               bias of output channel 1
-0x1C     ID          read                        0x5743_0102     identification
+0x1C     ID          read                        0x5743_0202     identification
 =======  ==========  ==========================  ==============  ==========================
 
 Unused bits read 0 and ignore writes. Each field is given below, with its
@@ -219,8 +221,9 @@ Bits   Field          Access  Value   Description
 REVISION counts the revisions of the function. It is raised with every
 change of function, whether the change is made in metal only or in a new
 layout, and a new layout of the same function keeps it. It reads 0x02 in
-release 1.5, whose function removes erratum 13.1, and 0x01 in releases 1.1
-to 1.4, whose function this document describes apart from that erratum.
+releases 1.5 and 1.6, whose function removes erratum 13.1, and 0x01 in
+releases 1.1 to 1.4, whose function differs from the one described here
+only by that erratum.
 Release 1.0 had no REVISION field and read 0x00 in these bits. Each bit is set in metal, from
 one high and one low tie cell placed side by side, so a metal-only change
 can raise the value.
@@ -467,8 +470,9 @@ A core reset loads 0 into ``res_data`` whatever the captured CLAMP and
 CLAMP_MAX hold, and the port shows 0 until the pipeline next advances.
 
 A layer whose last result beat has left at or before the first edge that
-samples ``rst_n`` low is complete and is not aborted. In revision 0x01 such
-a layer can end without LAYER_DONE (section 13.1).
+samples ``rst_n`` low is complete and is not aborted, and it sets
+LAYER_DONE. In revision 0x01 such a layer can end without LAYER_DONE
+(section 13.1).
 
 CORE_RESET is set in the first ``ctl_clk`` cycle after the core's registered
 reset rises. A command accepted with OKAY before CORE_RESET reads 1 is
@@ -512,7 +516,7 @@ The integrator must keep the rules below at every engine:
 The errata of the function with REVISION 0x01 are listed below. Each gives
 the condition, what is seen at the ports and registers, the cause, a
 workaround for host software and the revision that removes it. REVISION
-0x02 (release 1.5) has none.
+0x02 (releases 1.5 and 1.6) has none.
 
 13.1 LAYER_DONE lost at a core reset on the last result beat
 ------------------------------------------------------------
@@ -564,7 +568,8 @@ reset can use either of the workarounds below.
   (section 9.1), whatever STATUS reads after the reset. The engine itself
   holds no count of result beats.
 
-Revision 0x02, the metal-only change of release 1.5, removes the erratum.
+Revision 0x02, made in metal only in release 1.5 and held in the sources
+from release 1.6 on, removes the erratum.
 It sets LAYER_DONE for every layer whose last result beat has left,
 whatever core reset follows, with BUSY clearing at the edge that sets it as
 in section 6, and its ID reads 0x5743_0202. The core's toggle is cleared
@@ -604,4 +609,7 @@ Release  Changes
          removed: LAYER_DONE is set for every layer whose last result beat has
          left, whatever core reset follows. ID reads 0x5743_0202. Ports,
          protocols, cycle timing and every other register are as in 1.4.
+1.6      New layout of revision 0x02, which the sources now hold, at the pins,
+         outline and abstract of 1.5. ID reads 0x5743_0202, and ports,
+         protocols, cycle timing and registers are as in 1.5.
 =======  ===========================================================================

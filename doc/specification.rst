@@ -16,11 +16,13 @@ The engine is one flat hard macro in ASAP7, laid out for 1.1 GHz at the slow
 corner (SS, 0.63 V, 100 C) and signed off in two speed grades, 1.1 GHz and
 1.0 GHz, on the same layout and views. Ports, registers and protocols are
 given in the Electra-WCE Interface Specification. This specification
-describes release 1.5. Its function is revision 0x02, that of release 1.1
+describes release 1.6. Its function is revision 0x02, that of release 1.1
 (a programmable upper clamp on the results, added to release 1.0) with
-erratum 13.1 of the Interface Specification removed, made in metal only on
-the layout of release 1.4 (section 10.5). The sources hold revision 0x01,
-the function of releases 1.1 to 1.4. The changes are listed in section 15.
+erratum 13.1 of the Interface Specification removed. Release 1.5 made
+revision 0x02 in metal only on the layout of release 1.4 (section 10.5).
+Release 1.6 lays it out anew from the sources, which now hold revision 0x02,
+at the pins, outline and abstract of release 1.5. The changes are listed in
+section 15.
 
 A layer is computed band row by band row. A band row is two output rows. For
 each band row the input channels are taken in turn, and for each input channel
@@ -542,9 +544,12 @@ the core acts once per change it sees. A command written on ``ctl_clk`` lasts
 two core cycles, and the toggle makes it start exactly one action. Core
 events cross back as toggles that set sticky status bits. A core reset
 clears the toggles, so the control domain ignores their changes from the
-edge that samples the reset until three edges after it ends. In revision
-0x01 that mask can hide a layer that ends at the reset (Electra-WCE
-Interface Specification, section 13.1).
+edge that samples the reset until three edges after it ends. The layer-done
+toggle is cleared only after ``rst_n`` has been sampled low at two edges in
+a row, and its changes are ignored only from two edges after the reset is
+first sampled, so a layer that ends at the reset still sets LAYER_DONE. In
+revision 0x01 the toggle shared the mask of the load-done toggle, which
+could hide such a layer (Electra-WCE Interface Specification, section 13.1).
 
 The layer configuration crosses with START. The core copies LAYER, SIZE,
 BANDS and the biases into its layer capture register at the edge at which it
@@ -718,10 +723,24 @@ pins. The ``ctl_clk`` tree ends one delay step, about 25 ps at SS, after
 the mean arrival of the ``clk`` tree, because hold into the core from the
 control domain has no common clock path and carries the 20 ps of the
 pin-skew rule (section 12), while hold from the core into the control
-domain has the room to give. The clock at every port
-register is within 50 ps of the mean arrival of its interface. The SRAM
-clock pins are clocked ahead of the registers around them, by an amount set
-for each instance (section 11.4).
+domain has the room to give. From release 1.6 the clock at every port
+register is within 20 ps of the mean arrival of its interface, because no
+tap loads the first four clock nets above a port register: no clock-gate
+clock pin, no SRAM clock pin or SRAM tap buffer, and no buffer that drives
+only such pins. Level 1 is the net at the register's clock pin, level 3 the
+tree leaf that its branch hangs from and level 4 that leaf's parent. The
+tree stage moves every such tap to a copy of its branch that starts on the
+nearest free net above, buffer for buffer, so that the tap's arrival barely
+moves, sizes again the driver of each cleared branch to bring its port
+registers back to the mean, and removes clock buffers left with no load.
+Release 1.4 had 16 gate taps on the leaf above the result valid register
+(40.9 ps), and release 1.3 SRAM and gate taps on the parent of the weight
+port branch (27.1 ps). The SRAM clock pins are clocked ahead of the
+registers around them, by an amount set for each instance (section 11.4).
+
+``scan_en`` drives one buffer placed at the pin, which drives the whole
+scan-enable tree, spare flops included, so that the pin presents one
+buffer input in the slow view.
 
 Scan replaces every flop. Chain 0 holds the control domain, and chains 1 to 7
 split the core domain's flops evenly, within one flop of each other. The
@@ -759,7 +778,7 @@ Cell                   Count  Reason
 =====================  =====  =================================================
 INVx1, INVx2           1, 1   polarity of a moved signal, at two strengths
 BUFx2, BUFx4           2, 1   slew and fanout on a rerouted or lengthened net
-HB1xp67, HB3xp67       1, 1   hold on a new path, 10 and 22 ps at FF (light load)
+HB1xp67, HB3xp67       2, 2   hold on a new path, 10 and 22 ps at FF (light load)
 NAND2x1, NAND3x1       1, 1   an enable, a flag or a term of a compare
 NOR2x1, NOR3x1         1, 1   the same in the other polarity
 AOI22x1, OAI22x1       1, 1   a select of a mux, or an AND-OR term
@@ -768,8 +787,11 @@ SDFHx1                 1      a register bit, the design's scan flop, on ``clk``
 TIEHIx1, TIELOx1       1, 1   the ties that hold every spare input
 =====================  =====  =================================================
 
-Five of the sixteen functional spares of a cluster are buffers or delay
-cells. In a metal-only change every buffer that the repairs need must be a
+Seven of the eighteen functional spares of a cluster are buffers or delay
+cells. From release 1.6 a cluster holds two delay cells of each size, so
+that the first fix that takes one from a cluster leaves every cell's reach
+as it was (release 1.5 took both delay cells of one cluster and missed the
+reach by 11.9 um). In a metal-only change every buffer that the repairs need must be a
 spare: the release 1.1 clamp, a register field and a compare of 715 cells,
 needed 31 hold and 42 slew buffers, about one for every ten cells, and hold
 stood at -14.9 ps at FF before repair. A late fix of a few gates near one
@@ -788,17 +810,20 @@ bands (the activation region, and 8 um deep strips 2 um beyond the result
 pins on the east edge and the south pins). A point with no such spot is
 dropped. The four clusters nearest the control registers carry two more
 flops each on ``ctl_clk``, for a fix of STATUS, LAYER or SIZE. This gives
-37 clusters and 674 cells, of which 45 are flops (8 on ``ctl_clk``). Every
-standard cell must lie within 30 um (Manhattan, cell centre to cluster
-centre) of a cluster that holds the whole mix, and ``make
-check-spare-reach`` measures it on the final layout.
+37 clusters and 748 cells (85.5 um2), of which 45 are flops (8 on
+``ctl_clk``). Every standard cell must lie within 30 um (Manhattan, cell
+centre to spare centre) of one free spare of each type of the mix, both
+with every spare free and after one cell of each delay size has been taken
+from every cluster, and ``make check-spare-reach`` measures both on the
+final layout. The spare check holds every cluster to the counts of its
+mix.
 
 The spares go in after global placement and ahead of scan stitching. Logic
 spares and tie cells are placed FIRM, held by dont_touch and kept out of
 every repair, and their tie nets are held too. Their outputs stay open. The
 spare flops are placed FIRM but not held, because a held flop stops the
 clock tree builder. They hang on their clock's tree, with D tied low and SE
-on ``scan_en``, and are stitched into the chains, so that a flop taken by a
+on the scan-enable tree, and are stitched into the chains, so that a flop taken by a
 fix is already clocked, balanced and tested. A check at the end of every
 layout stage finds every spare and revision cell by name, with its cell,
 place, orientation and tie pins unchanged. Instance names begin with
@@ -817,9 +842,12 @@ Release 1.5 is revision 0x02 (Interface Specification, erratum 13.1) made
 from spare cells and the revision tie cells on a copy of release 1.4's
 final database (``make eco``), with no cell added, removed, resized or
 moved. The ECO starts only from a base whose GDS, netlist and abstract have
-release 1.4's SHA-256, and the sources stay those of revision 0x01, so that
-make builds that base; revision 0x02's RTL and benches are the patch in
-``eco/``, which make applies to a copy.
+the SHA-256 of the base release's manifest. While a change is in hand the
+sources stay those of the base, so that make builds it, and the change's
+RTL and benches are a patch that make applies to a copy. Release 1.6 took
+revision 0x02 into the sources, so the patch and change list of release
+1.5 are gone from the tree, and the flow waits for the next change on
+release 1.6's database (``eco/README.rst``).
 
 The change list has a function part, the logic and revision edits, which
 finds its gates by the registers around them, takes the nearest free spare
@@ -845,8 +873,7 @@ holds one delay cell of each size; the next layout should hold two. The ECO has 
 whose frozen check keeps the base layers (the same cells in the same
 places, fill too), the pins and the outline of release 1.4, and whose
 equivalence check compares the routed netlist with a synthesis of the
-patched RTL. In CI the function part is applied to the placed base and
-proved equal to the patched RTL. The mask change list compares every GDS
+patched RTL. The mask change list compares every GDS
 layer with release 1.4's and shows that no layer below the first metal
 changed.
 
@@ -991,7 +1018,10 @@ only coarsely. A gate whose registers arrive more than 25 ps after the mean
 of the ``clk`` registers at SS is moved up its own branch once the tree is
 built, half a level at a time, until its branch is within the 25 ps. Only
 the gate's clock pin moves, and the phase banks' read hold gates stay in
-place (section 11.4). On a layout of run 17 the active weight registers of
+place (section 11.4). From release 1.6 a step that would put a gate on one
+of the port registers' clock nets (section 10.3) is not taken, and a gate
+that clocks port registers is judged on the midpoint of its early and late
+arrival, as the mean of the clock is. On a layout of run 17 the active weight registers of
 slice 1's multiplier array arrived 29 ps after the shadow registers that
 load them, and their hold took 336 buffers. In run 18 ten gates moved, by
 one or two half-levels, the multiplier arrays' active and shadow gates and
@@ -1020,6 +1050,12 @@ or more) from the phase-bank write data against the placement estimate. The
 hold stage after routing pads what remains at the pins, with delay cells
 except on the activation inputs (section 11.7).
 
+From release 1.6 the padding goes in before the tree stage's setup repair,
+so that the repair sees the setup that the padding takes. In release 1.4
+it came after, left the register-file write data below the stage's
+target, and the global-route repair met that by sizing the whole design,
+which made 15.3% of the cells SLVT (section 11.8).
+
 11.7 Activation input window
 ----------------------------
 
@@ -1033,6 +1069,19 @@ short of both layout targets on many activation inputs, which sets the
 design's worst hold and worst setup. The routed repair pads those inputs
 with plain buffers only, because on one trial layout the delay cells' slow
 edges at the register pins took their setup at SS from +55 to +10 ps (run 20 record).
+
+11.8 Threshold voltage
+----------------------
+
+Synthesis maps to LVT and SLVT cells. Placement and every electrical repair
+add no SLVT cell, and the setup repairs of the tree and global-route stages
+may use SLVT. Before detailed routing every SLVT cell, the one with the
+most slack first, takes its LVT twin and keeps it while the worst setup
+path through the cell keeps 40 ps at SS, the stages' 25 ps target plus
+15 ps for the routes and the hold stage. Every stage writes its SLVT count
+(``make vt-trace``). SLVT cells leak about ten times their LVT twins at SS,
+and the standard cells' leakage at SS must stay within 600 uW, which
+allows about 5.7% SLVT cells.
 
 12. Clock pin skew
 ==================
@@ -1123,4 +1172,10 @@ Release  Changes
          last result beat has left (Interface Specification, erratum 13.1), and
          REVISION reads 0x02. Base layers, pins, outline and abstract are those
          of 1.4.
+1.6      Revision 0x02 merged into the sources, in a new layout at the pins,
+         outline and abstract of 1.5. SLVT cells are swapped back to LVT
+         before the routes (section 11.8), no tap loads the port registers'
+         clock nets (section 10.3), ``scan_en`` drives one root buffer, and
+         each spare cluster holds two delay cells of each size (section
+         10.4).
 =======  ===========================================================================
