@@ -79,7 +79,9 @@ check-spares`` holds every spare cluster to its mix and its place, and
 with all spares free and after one cell of each delay size has been taken
 from every cluster, so that the first use of a cluster leaves the reach as
 it was. Both are own checks of ``make signoff``. The base check reads the
-manifest of the release that it is run on, and release 1.6's manifest is
-written only by its release run, so the base check has not been run on
-release 1.6. The ECO steps that need a change list were last run for
-release 1.5.
+manifest of the release that it is run on, which for release 1.6 exists
+only since its release run (``runs/release_1.6_manifest.rst``). Run 25's
+record gives ``flow/eco_base_check.py`` run by hand on release 1.6's
+database against it, which passed, and on a copy of the netlist with one
+spare renamed, which it refused. The ECO steps that need a change list were
+last run for release 1.5.

@@ -44,6 +44,7 @@ clean clone holds no tags, so the commits are given here.
 | 1.3 | `90ac8d9` | 19 (`runs/19_release_1_3.rst`) | Speed grades of 1.1 GHz and 1.0 GHz on one new layout, abstract byte-equal to 1.2's, signed off first in both grades in run 18 (`runs/18_signoff_1_3.rst`) on the same layout, after the trial of run 17 (`runs/17_trial_909.rst`). Views listed in `runs/release_1.3_manifest.rst`. |
 | 1.4 | `9ed2b57` | 21 (`runs/21_release_1_4.rst`) | Spare cells and a metal-selectable REVISION field in a new layout at 1.3's pins, outline, abstract and grades, signed off first in both grades in run 20 (`runs/20_signoff_1_4.rst`) on the same layout, with the metal-only rehearsal of revision 0x02 on a copy of it. Views listed in `runs/release_1.4_manifest.rst`. |
 | 1.5 | `bdd2fcc` | 23 (`runs/23_release_1_5.rst`) | Revision 0x02 as a metal-only ECO on release 1.4's database, signed off first in both grades in run 22 (`runs/22_eco_1_5.rst`) at commit `34ea28e` on the same layout. Views listed in `runs/release_1.5_manifest.rst`. |
+| 1.6 | `72b6ece` | 25 (`runs/25_release_1_6.rst`) | Revision 0x02 merged into the sources, new layout at 1.5's pins, outline and abstract with SLVT 2.4% and standard-cell leakage 529.7 uW at SS, signed off first in both grades in run 24 (`runs/24_signoff_1_6.rst`) on the same layout. Views listed in `runs/release_1.6_manifest.rst`. |
 
 `make` builds release 1.6's database from the sources in `rtl/`, `tb/`,
 `tests/`, `model/` and `design.json`, which hold revision 0x02 since release
@@ -54,7 +55,7 @@ views are compared with the release's manifest: `make final handoff` for
 GDS, netlist and abstract against release 1.4's manifest, and writes 1.5's
 views into the ECO's folder under `build` (run 14 did so for 1.1: all equal
 but the GDS, whose headers carry the date it was written; run 21 rebuilt
-1.4's from an empty folder byte for byte; run 25 rebuilt 1.5's, section 4
+1.4's from an empty folder byte for byte; run 25 rebuilt 1.5's, section 3
 of its record). Their sign-off verdicts are those recorded in runs 10, 13,
 16, 19, 21 and 23. A sign-off of an older release today fails at the lock,
 because the locked vectors hold ID 0x5743_0202 since release 1.6.
@@ -95,14 +96,17 @@ involve the SRAMs rest on their typical-only views and are estimates.
 
 ## Status
 
-Release 1.6 is in progress. Run 24 built commit `d543e21` from an empty
-build folder: `make signoff` passed every part (SIGN-OFF PARTS PASSED:
+Release 1.6 is commit `72b6ece`. Run 25 built it from a clean checkout:
+`make signoff` passed every part, `signoff run --release` gave SIGNOFF PASS
+for both configurations (30 checks each), and every view equals run 24's
+and `runs/release_1.6_manifest.rst` (`runs/25_release_1_6.rst`). Run 24
+built commit `d543e21`, whose layout and configurations the release keeps,
+from an empty build folder: `make signoff` passed every part (SIGN-OFF PARTS PASSED:
 signoff-run own-checks), `signoff run signoff/electra_wce.toml` and
 `signoff run signoff/electra_wce_1g1.toml` each gave SIGNOFF PASS (30
 checks, the planted revision 0x01 fault caught), and both ran again with
 `--record` (`runs/24_signoff_1_6.rst`). The figures of this README come
 from run 24. `signoff lock` passes with the vectors of ID 0x5743_0202.
-Release 1.5 is commit `bdd2fcc` (run 23).
 
 Closed in release 1.6: revision 0x02 in the sources; SLVT 15.3% and
 standard-cell leakage 764.1 uW at SS (now 2.4% and 529.7 uW); the spare
