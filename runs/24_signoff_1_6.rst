@@ -225,3 +225,6 @@ messages, where they had ended with 0 before.
   eight, so their figures are not those of run 24.
 - Test patterns for the new chains were not generated, since no pattern
   generator is on this machine.
+- The clock slew at the registers rose from 23.1 to 28.3 ps at TT (limit
+  60 ps) and the drop from 0.86% to 0.88% at 1.1 GHz. Neither was traced
+  to a cause.
