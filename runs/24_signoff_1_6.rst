@@ -165,10 +165,20 @@ From the tree stage                        636          574
 =========================================  ===========  ======
 
 The phase-bank address and write data took 123 more buffers and the
-register-file write data 194 fewer. The SRAM taps of the tree stage may no
-longer step onto a port register's clock net, which is the likely cause of
-the first, but it was not traced bank by bank, nor were the 104 buffers of
-``u_scatter``. A trial that swapped synthesis's SLVT cells to LVT at
+register-file write data 194 fewer. ``make sram-clocks`` on the final
+databases of run 24 and of release 1.5 (rebuilt in run 25) traced the
+first to phase banks 0 and 1, clocked +5.3 and +7.3 ps ahead of the
+register mean at SS where release 1.5 had +38.7 and +40.5 ps. The tree
+stage had advanced them by 44.2 and 45.6 ps on its estimate, but the second
+pass of the port-tap clearing, after the scan chains were restitched,
+found their tap buffers (``clkbuf_leaf_26_clk_tap`` and
+``clkbuf_leaf_27_clk_tap``) on a copied branch that had become a port
+register's clock net and moved them to a copy of that copy, which took most
+of the advance back. The register-file write clocks lie nearer the mean
+than in release 1.5 (-0.9 to -6.9 ps against -7.6 to -43.3 ps), which
+explains the second. The next layout should run the SRAM clock steps again
+after the second clearing, or keep the clearing off SRAM tap chains that
+the first pass built. The 104 buffers of ``u_scatter`` were not traced. A trial that swapped synthesis's SLVT cells to LVT at
 placement left the SRAM taps less setup room and took 2,347 buffers, so
 the flow leaves those cells for the swap back.
 

@@ -120,6 +120,10 @@ Open points:
   `runs/24_signoff_1_6.rst`, section 2).
 - Setup at 909 ps is +38.7 ps, 5.2 ps under release 1.5's, at the
   activation input window (Specification, section 11.7).
+- Hold buffers rose from 1,264 to 1,357. Phase banks 0 and 1 lost most of
+  their clock advance when the second pass of the port-tap clearing moved
+  their SRAM tap buffers, so their write data took 123 more buffers
+  (`runs/24_signoff_1_6.rst`, section 4); the flow is not yet changed.
 - The test patterns must be generated for release 1.6, whose chains have a
   new order; no pattern generator is on this machine.
 - All SRAM timing rests on typical-only views carried with 10% added. Power
