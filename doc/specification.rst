@@ -602,7 +602,8 @@ area is the synthesized area less the macros, before the scan flops are
 swapped in.
 
 The specification's ceiling is 100,000 cells. SLVT cells may make up at most
-28% of the cells, and LVT cells are unrestricted.
+6.0% of the cells from release 1.6 on (28% before), and LVT cells are
+unrestricted. The leakage bound of section 11.8 binds first, near 5.7%.
 
 10. Physical plan
 =================
@@ -868,8 +869,9 @@ The ECO writes its own spare, revision and scan lists from the base's lists
 and its edit log, and the hand-off spare list marks each used spare with
 its new function. The reach of section 10.4 is then measured to free spares
 only. Release 1.5 took six spares (a NAND2x1 and five delay cells) and
-misses the 30 um reach at 708 cells, 41.9 um at most, because a cluster
-holds one delay cell of each size; the next layout should hold two. The ECO has its own sign-off configuration for each grade,
+missed the 30 um reach at 708 cells, 41.9 um at most, because a cluster
+held one delay cell of each size; from release 1.6 a cluster holds two
+(section 10.4). The ECO has its own sign-off configuration for each grade,
 whose frozen check keeps the base layers (the same cells in the same
 places, fill too), the pins and the outline of release 1.4, and whose
 equivalence check compares the routed netlist with a synthesis of the
