@@ -672,3 +672,46 @@ eco-paths:
 	    PATHS_EDITS=$(ECO_PNR_DIR)/eco_edits.txt $(CHECK_RUN) $(LAYPNR) -exit flow/eco_paths.tcl \
 	    2>&1 | tee $(ECO_PATHS_DIR)/run.log
 	grep -q '^ECO paths: ' $(ECO_PATHS_DIR)/run.log
+
+# ==============================================================================
+# Mutant survivors, side by side
+# ==============================================================================
+# Each mutant runs beside the original in tests/mutants/wce_pair_tb.sv, one
+# run per seed, from a copy whose modules carry the prefix mutant_. Mutant 6
+# of the draw, whose result beats differ, must then fail the same bench.
+PAIR_SIM = $(CHECK_RUN) $(POPPY) sim --threads 4 --timescale 1ns/1ps --top wce_pair_tb
+
+.PHONY: mutant-pairs
+
+mutant-pairs:
+	@rm -rf $(MUTANT_DIR)/pairs
+	@mkdir -p $(MUTANT_DIR)/pairs
+	@status=0; \
+	for mutant in $(MUTANT_PAIRS) faults/$(MUTANT_VISIBLE); do \
+	    name=$$(basename $$mutant); \
+	    copy=$(MUTANT_DIR)/pairs/$$name; \
+	    sh tests/mutants/make_copy.sh tests/mutants/$$mutant.patch $$copy mutant_ \
+	        || { echo "PAIRS FAILED: tests/mutants/$$mutant.patch does not apply"; status=1; continue; }; \
+	    sources="$(RTL_SOURCES) $$(for file in $(RTL_SOURCES); do echo $$copy/$$file; done)"; \
+	    seeds="$(MUTANT_SEEDS)"; \
+	    [ $$mutant != faults/$(MUTANT_VISIBLE) ] || seeds=$(firstword $(MUTANT_SEEDS)); \
+	    for seed in $$seeds; do \
+	        log=$$copy/seed$$seed.log; \
+	        result=0; \
+	        $(PAIR_SIM) $$sources $(MACRO_MODELS) tests/mutants/wce_pair_tb.sv +seed=$$seed \
+	            +cycles=$(MUTANT_CYCLES) > $$log 2>&1 || result=$$?; \
+	        summary="$$name seed $$seed: $$(grep -h '^PAIR differences' $$log || echo 'no summary')"; \
+	        if [ $$mutant = faults/$(MUTANT_VISIBLE) ]; then \
+	            if [ $$result -ne 0 ] && grep -q '^PAIR .* result_beats_differing=[1-9]' $$log; then \
+	                echo "refused as it must be, $$summary"; \
+	            else \
+	                echo "PAIRS FAILED: $$name was not refused, see $$log"; status=1; \
+	            fi; \
+	        elif [ $$result -eq 0 ] && grep -q '^BENCH PASS' $$log; then \
+	            echo "$$summary"; \
+	        else \
+	            echo "PAIRS FAILED: $$summary, see $$log"; grep -m 5 'DIFFERENCE\|BENCH FAIL' $$log || true; status=1; \
+	        fi; \
+	    done; \
+	done; \
+	exit $$status
