@@ -510,6 +510,35 @@ vt-stages: vt-cells
 	    --baseline-name "$(VT_BASELINE_NAME)") --out $(VT_DIR)/vt_stages.rpt
 
 # ------------------------------------------------------------------------------
+# Mutant survivors
+# ------------------------------------------------------------------------------
+# Formal runs on mutants 2 and 5 and the side-by-side simulation of mutants
+# 96, 98 and 2, for the survivors that tb/README.rst lists in section 7. The
+# simulation rule stands in the tool include. Each part runs even when the
+# other fails. Outside CI, about two minutes on four threads.
+MUTANT_DIR     ?= $(BUILD)/mutants
+MUTANT_PAIRS   ?= 96_eo_prefetch_last_band 98_kernel_valid_stuck 02_scatter_eo_entry2
+MUTANT_VISIBLE ?= 06_first_word_bit35
+MUTANT_SEEDS   ?= 1 2 3 4 5 6 7 8 9 10
+MUTANT_CYCLES  ?= 500000
+MUTANT_TIMEOUT ?= 600
+
+.PHONY: mutant-proofs mutant-formal
+
+mutant-formal:
+	@mkdir -p $(MUTANT_DIR)
+	python3 tests/mutants/formal/prove.py --root . --out $(MUTANT_DIR)/formal --jobs 4 \
+	    --timeout $(MUTANT_TIMEOUT) 2>&1 | tee $(MUTANT_DIR)/formal.log
+
+mutant-proofs:
+	@failed=""; \
+	for part in mutant-formal mutant-pairs; do \
+	    $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "MUTANT PROOFS FAILED:$$failed"; exit 1; fi; \
+	echo "MUTANT PROOFS PASSED: mutant-formal mutant-pairs"
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 # The sources first: no tracked file may point into an ECO's build folder,

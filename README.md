@@ -131,7 +131,9 @@ Open points:
   glitches, and the drop was judged against 0.7 V.
 - The sign-off's DRC deck ran on 52 of 260 windows.
 - Five mutants survive the locked testbench, the same five as in release
-  1.5 (`tb/README.rst`, section 7).
+  1.5. `make mutant-proofs` now proves that mutants 2 and 5 change no
+  output and compares mutants 96 and 98 with the original side by side;
+  mutant 95 has no run (`tb/README.rst`, sections 7 and 7.2).
 - A reset at the last weight beat leaves LOAD_DONE clear, which the
   specification treats as an aborted load (`tb/README.rst`, section 7.1).
 - At the integrator's side, the connection of the parent's grid to the M9
