@@ -29,7 +29,8 @@ $(SYNTH_NETLIST): $(call stamps,$(RTL_SOURCES) tools/synth.tcl $(FUNC_INPUTS))
 # Each stage is one session of OpenROAD's commands. The stamps of the earlier
 # stage's database start a stage again only if its contents changed.
 PNR_ENV = KIT_DIR=$(KIT_DIR) DESIGN_TOP=$(TOP) PNR_DIR=$(PNR_DIR) \
-          SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) PNR_THREADS=$(PNR_THREADS)
+          SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) PNR_THREADS=$(PNR_THREADS) \
+          BLOCK_SETTINGS=$(BLOCK_SETTINGS) INST_PREFIX=$(INST_PREFIX)
 
 $(PNR_DIR)/1_floorplan.odb: $(call stamps,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(FUNC_INPUTS))
 	@mkdir -p $(PNR_DIR)
@@ -61,7 +62,7 @@ $(PNR_DIR)/6_final.odb: $(call stamps,$(PNR_DIR)/5_1_hold.odb $(FINAL_SCRIPTS) $
 $(PNR_DIR)/6_final.gds: $(call stamps,$(PNR_DIR)/6_final.odb flow/stream.py)
 	KIT_DIR=$(KIT_DIR) PNR_DIR=$(PNR_DIR) $(KLAYOUT) -zz -r flow/stream.py 2>&1 | tee $(PNR_DIR)/6_stream.log
 
-$(PNR_DIR)/electra_wce.png: $(call stamps,$(PNR_DIR)/6_final.odb flow/picture.tcl)
+$(PNR_DIR)/$(TOP).png: $(call stamps,$(PNR_DIR)/6_final.odb flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PNR_DIR=$(PNR_DIR) \
 	$(OPENROAD) -exit flow/picture.tcl 2>&1 | tee $(PNR_DIR)/picture.log
 
@@ -92,7 +93,7 @@ NETLIST_DB     ?= $(PNR_DIR)/2_place.odb
 PLACED_NETLIST ?= $(EQUIV_DIR)/$(TOP)_place.v
 
 EQUIV_LIBRARY_DIR := $(KIT_DIR)/lib/NLDM
-EQUIV_MACROS      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+EQUIV_MACROS      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["macros"]))')
 EQUIV_LIBERTY     := $(foreach flavour,LVT SLVT,$(addprefix $(EQUIV_LIBRARY_DIR)/asap7sc7p5t_, \
                          AO_$(flavour)_SS_nldm_211120.lib.gz INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
                          OA_$(flavour)_SS_nldm_211120.lib.gz SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
@@ -109,7 +110,7 @@ equiv: $(EQUIV_DIR)/$(TOP).yaml $(EQUIV_INPUTS)/$(TOP)_ref.v $(EQUIV_INPUTS)/$(T
 # Reference
 # The SRAMs have no function in their Liberty views and are compared at their
 # pins. The clock gates are library cells on both sides.
-$(EQUIV_INPUTS)/$(TOP)_ref.v: $(call stamps,$(RTL_SOURCES) design.json)
+$(EQUIV_INPUTS)/$(TOP)_ref.v: $(call stamps,$(RTL_SOURCES) $(DESIGN_FILE))
 	@mkdir -p $(@D)
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(addprefix -I ,$(RTL_INCLUDES)) \
 	    --remove-port scan_out --findings $@.findings -o $@ $(RTL_SOURCES) 2>&1 | tee $(EQUIV_DIR)/ref.log
@@ -259,7 +260,7 @@ check-reset:
 # printed only for a verdict of the bench itself, and a run that gives none
 # fails with a line of its own.
 LAST_BEAT_DIR   ?= $(CHECKS_DIR)/last_beat
-BENCH_TIMESCALE := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
+BENCH_TIMESCALE := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["bench"]["timescale"])')
 
 .PHONY: check-last-beat
 
@@ -403,7 +404,7 @@ handoff: $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST)
 	        for mode in func shift; do \
 	            $(PNR_ENV) CLK_PERIOD_PS=$$period HANDOFF_NAME=$$name \
 	                HANDOFF_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(dir $(HANDOFF_SDC))$$name \
-	                HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_MODE_SDC=constraints/$(TOP)_$$mode.sdc \
+	                HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_MODE_SDC=$$(test $$mode = func && echo $(FUNC_SDC) || echo $(SHIFT_SDC)) \
 	                $(LAYPNR) -exit flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/sdc_$${name}_$${mode}_$$corner.log; \
 	        done; \
 	    done; \
