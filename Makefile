@@ -6,9 +6,20 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-TOP      := electra_wce
-BUILD    ?= build
-KIT_DIR  ?= $(FLOW_HOME)/platforms/asap7
+# The block comes from the command line (make BLOCK=electra_wce_1ch ...).
+# What differs by block stands in its settings under flow/blocks: the make
+# settings here, the layout's in the Tcl file of the same name.
+BLOCK      ?= electra_wce
+BLOCKS     := electra_wce electra_wce_1ch
+BUILD_ROOT ?= build
+ifeq ($(filter $(BLOCK),$(BLOCKS)),)
+$(error BLOCK must be one of $(BLOCKS), not '$(BLOCK)')
+endif
+include flow/blocks/$(BLOCK).mk
+BLOCK_SETTINGS := flow/blocks/$(BLOCK).tcl
+
+TOP        := $(BLOCK)
+KIT_DIR    ?= $(FLOW_HOME)/platforms/asap7
 
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -18,37 +29,35 @@ FLOORPLAN_DB  ?= $(PNR_DIR)/1_floorplan.odb
 STAMP_DIR     := $(BUILD)/stamps
 
 SIGNOFF_CONFIG  := signoff/$(TOP).toml
-SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) signoff/$(TOP)_1g1.toml
 
 FUNC_SDC  := constraints/electra_wce_func.sdc
 SHIFT_SDC := constraints/electra_wce_shift.sdc
 
 # The functional constraints take the clk period of a speed grade from
 # CLK_PERIOD_PS. Synthesis, the layout and the checks of this Makefile use
-# the 1.1 GHz grade's 909 ps, so that one layout serves both grades; each
-# sign-off configuration sets its own grade's period.
-LAYOUT_CLK_PERIOD_PS ?= 909
+# the block's layout period; each sign-off configuration sets its own
+# grade's period.
 export CLK_PERIOD_PS := $(LAYOUT_CLK_PERIOD_PS)
 
-FLOORPLAN_SCRIPTS := flow/libraries.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+FLOORPLAN_SCRIPTS := $(BLOCK_SETTINGS) flow/libraries.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                      flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS     := flow/libraries.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable.tcl \
+PLACE_SCRIPTS     := $(BLOCK_SETTINGS) flow/libraries.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable.tcl \
                      flow/check_spares.tcl flow/vt_cells.tcl
-CTS_SCRIPTS       := flow/scenes.tcl flow/targets.tcl flow/cts.tcl flow/sram_clocks.tcl flow/gate_taps.tcl flow/hold_branches.tcl flow/scan_reorder.tcl \
+CTS_SCRIPTS       := $(BLOCK_SETTINGS) flow/scenes.tcl flow/targets.tcl flow/cts.tcl flow/sram_clocks.tcl flow/sram_taps.tcl flow/gate_taps.tcl flow/hold_branches.tcl flow/scan_reorder.tcl \
                      flow/check_spares.tcl flow/vt_cells.tcl
-GLOBAL_SCRIPTS    := flow/scenes.tcl flow/targets.tcl flow/global_route.tcl flow/check_spares.tcl flow/vt_cells.tcl
-ROUTE_SCRIPTS     := flow/scenes.tcl flow/targets.tcl flow/route.tcl flow/check_spares.tcl
-HOLD_SCRIPTS      := flow/scenes.tcl flow/targets.tcl flow/hold_repair.tcl flow/check_spares.tcl flow/vt_cells.tcl
-FINAL_SCRIPTS     := flow/scenes.tcl flow/targets.tcl flow/finish.tcl flow/check_spares.tcl flow/vt_cells.tcl
+GLOBAL_SCRIPTS    := $(BLOCK_SETTINGS) flow/scenes.tcl flow/targets.tcl flow/global_route.tcl flow/check_spares.tcl flow/vt_cells.tcl
+ROUTE_SCRIPTS     := $(BLOCK_SETTINGS) flow/scenes.tcl flow/targets.tcl flow/route.tcl flow/check_spares.tcl
+HOLD_SCRIPTS      := $(BLOCK_SETTINGS) flow/scenes.tcl flow/targets.tcl flow/hold_repair.tcl flow/check_spares.tcl flow/vt_cells.tcl
+FINAL_SCRIPTS     := $(BLOCK_SETTINGS) flow/scenes.tcl flow/targets.tcl flow/finish.tcl flow/check_spares.tcl flow/vt_cells.tcl
 
 # ------------------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------------------
 # The design description names the RTL. The SRAM models stand in for macros
 # that synthesis takes from their Liberty views.
-ifneq ($(wildcard design.json),)
-RTL_SOURCES  ?= $(filter-out macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+ifneq ($(wildcard $(DESIGN_FILE)),)
+RTL_SOURCES  ?= $(filter-out macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))'))
+RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("inc") or []))')
 else
 RTL_SOURCES  ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 RTL_INCLUDES ?=
@@ -76,9 +85,6 @@ PERIOD_FILE := $(BUILD)/layout_clk_period_ps.txt
 # with the kit's corner ratios in place of the constraints' added derate.
 export SRAM_DERATES := $(BUILD)/sram_derates.tcl
 
-# Stand-alone constraints of each speed grade, as name:period. The 1.0 GHz
-# grade keeps the names of earlier releases.
-GRADES := $(TOP):1000 $(TOP)_1g1:909
 FUNC_INPUTS := $(FUNC_SDC) $(PERIOD_FILE) $(SRAM_DERATES)
 
 $(PERIOD_FILE): FORCE
@@ -156,7 +162,7 @@ final: $(PNR_DIR)/6_final.odb
 
 gds: $(PNR_DIR)/6_final.gds
 
-picture: $(PNR_DIR)/electra_wce.png
+picture: $(PNR_DIR)/$(TOP).png
 
 # Flow through placement with the checks of the placed design, as run in CI.
 ci-flow: synth floorplan place check-placed check-floorplan
@@ -182,13 +188,25 @@ signoff-run: gds picture handoff
 
 SIGNOFF_PARTS := signoff-run own-checks
 
+# Each block in turn, electra_wce first, in its own build folder
+.PHONY: signoff-block
+
 signoff:
+	@failed=""; \
+	for block in $(BLOCKS); do \
+	    echo "make BLOCK=$$block signoff-block"; \
+	    $(MAKE) --no-print-directory BLOCK=$$block signoff-block || failed="$$failed $$block"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED FOR:$$failed"; exit 1; fi; \
+	echo "SIGN-OFF PARTS PASSED FOR: $(BLOCKS)"
+
+signoff-block:
 	@failed=""; \
 	for part in $(SIGNOFF_PARTS); do \
 	    $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "SIGN-OFF PARTS FAILED:$$failed"; exit 1; fi; \
-	echo "SIGN-OFF PARTS PASSED: $(SIGNOFF_PARTS)"
+	if [ -n "$$failed" ]; then echo "SIGN-OFF PARTS FAILED ($(BLOCK)):$$failed"; exit 1; fi; \
+	echo "SIGN-OFF PARTS PASSED ($(BLOCK)): $(SIGNOFF_PARTS)"
 
 # Manifest of the hand-off views, for a release record
 MANIFEST_RUN ?= the last run
@@ -208,10 +226,10 @@ ABSTRACT_MANIFEST ?= runs/release_1.3_manifest.rst
 check-abstract:
 	python3 checks/check_abstract.py $(HANDOFF_DIR)/$(TOP).lef $(ABSTRACT_MANIFEST)
 
-# A parent at 1.1 GHz checks each copy against the slow view's minimum period,
-# which must leave 9 ps of the grade's 909 ps.
+# A parent checks each copy against the slow view's minimum period, held to
+# the limits of the block's settings.
 check-min-period:
-	python3 checks/check_min_period.py $(HANDOFF_DIR)/$(TOP)_slow.lib --limit clk=900 --limit ctl_clk=1800
+	python3 checks/check_min_period.py $(HANDOFF_DIR)/$(TOP)_slow.lib $(addprefix --limit ,$(MIN_PERIOD_LIMITS))
 
 # Every cell within 30 um of a free spare of each type of the mix on the
 # final layout, with the spares that an ECO used counted as gone, then with
@@ -544,9 +562,10 @@ mutant-proofs:
 # The sources first: no tracked file may point into an ECO's build folder,
 # where an old copy of the sources would otherwise be synthesized and
 # simulated. Then the model tests, the function checks of the sign-off
-# command, the flow through placement with its checks, equivalence of the
-# placed netlist and the early sign-off run on the placed database.
-.PHONY: ci check-sources model-test signoff-function
+# command for both blocks side by side, and for each block in turn the flow
+# through placement with its checks, equivalence of the placed netlist and
+# the early sign-off run on the placed database.
+.PHONY: ci check-sources model-test signoff-function signoff-function-block ci-block ci-blocks
 
 check-sources:
 	python3 checks/check_sources.py
@@ -554,10 +573,33 @@ check-sources:
 model-test:
 	python3 -m unittest model.test_model
 
-signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff_function
+FUNCTION_DIR := $(BUILD_ROOT)/signoff_function
 
-CI_STEPS := check-sources model-test signoff-function ci-flow equiv early
+signoff-function-block:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out $(FUNCTION_DIR)/$(TOP)
+
+# Each block's log is printed once both runs have ended.
+signoff-function:
+	@mkdir -p $(FUNCTION_DIR)
+	@pids=""; \
+	for block in $(BLOCKS); do \
+	    $(MAKE) --no-print-directory BLOCK=$$block signoff-function-block > $(FUNCTION_DIR)/$$block.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for block in $(BLOCKS); do echo "== $$block"; cat $(FUNCTION_DIR)/$$block.log; done; \
+	exit $$status
+
+ci-block: ci-flow equiv early
+
+ci-blocks:
+	@for block in $(BLOCKS); do \
+	    echo "make BLOCK=$$block ci-block"; \
+	    $(MAKE) --no-print-directory BLOCK=$$block ci-block || exit 1; \
+	done
+
+CI_STEPS := check-sources model-test signoff-function ci-blocks
 
 # Each step runs in turn, and the last line counts the steps that passed and
 # failed. A failed step stops the rest, because they build on one another.

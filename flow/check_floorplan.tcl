@@ -15,8 +15,8 @@ set failures {}
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-set utilization          0.53
-set utilization_margin   0.02
+source $::env(BLOCK_SETTINGS)
+
 set keepout              2.0
 set activation_reach     30.0
 set chain_count          8
@@ -59,6 +59,7 @@ proc pin_side {inst} {
 }
 
 set macros {}
+set inner_banks {}
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -72,7 +73,7 @@ foreach inst [$block getInsts] {
     switch $master {
         fakeram_256x64 {
             if {$side ne "east" || ![against [$box xMin] [$core xMin]]} {
-                fail "phase bank $name is not at the west edge with its pins facing east"
+                lappend inner_banks $inst
             }
         }
         fakeram_256x128 {
@@ -91,12 +92,30 @@ foreach inst [$block getInsts] {
     }
 }
 
-set weight_edges [lsort [lmap inst $macros {
+# A bank of an inner column stands two keep-outs east of a bank at the west
+# edge, at the same height, with its pins facing east too.
+foreach inst $inner_banks {
+    set box   [$inst getBBox]
+    set outer {}
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {[[$other getMaster] getName] eq "fakeram_256x64" && [against [$other_box xMin] [$core xMin]]
+            && [against [$other_box yMin] [$box yMin]]
+            && [against [$other_box xMax] [expr {[$box xMin] - round(2 * $keepout * $units)}]]} {
+            set outer $other
+        }
+    }
+    if {$bank_columns < 2 || [pin_side $inst] ne "east" || $outer eq ""} {
+        fail "phase bank [$inst getName] is not in a west column of $bank_columns with its pins facing east"
+    }
+}
+
+set found_weight_edges [lsort [lmap inst $macros {
     if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
     expr {[against [[$inst getBBox] yMax] [$core yMax]] ? "north" : "south"}
 }]]
-if {$weight_edges ne {north south}} {
-    fail "the weight SRAMs are not one at the north and one at the south edge: $weight_edges"
+if {$found_weight_edges ne [lsort $weight_edges]} {
+    fail "the weight SRAMs are at the edges $found_weight_edges, not $weight_edges"
 }
 
 # ------------------------------------------------------------------------------
@@ -262,9 +281,10 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used [expr {$area / $core_area}]
 if {!$placed} {
     puts [format "Floorplan utilization: %.1f%%" [expr {100 * $used}]]
-    if {abs($used - $utilization) > $utilization_margin} {
-        fail [format "utilization %.1f%% is not within %.0f points of %.0f%%" \
-            [expr {100 * $used}] [expr {100 * $utilization_margin}] [expr {100 * $utilization}]]
+    lassign $utilization_band low high
+    if {$used < $low || $used > $high} {
+        fail [format "utilization %.1f%% is not within %.0f%% to %.0f%%" [expr {100 * $used}] \
+            [expr {100 * $low}] [expr {100 * $high}]]
     }
 }
 

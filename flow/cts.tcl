@@ -97,6 +97,13 @@ source [file dirname [info script]]/scan_reorder.tcl
 # again and any tap on their clock nets is moved off.
 clear_port_taps
 
+# Moved after this last clearing, the SRAM clock taps keep the advance that
+# they are given. In release 1.6 this clearing moved the taps of two phase
+# banks onto a copy of a copied branch and took most of their advance.
+if {$sram_taps_after_clearing} {
+    source [file dirname [info script]]/sram_taps.tcl
+}
+
 write_db  $results/3_1_tree.odb
 write_def $results/3_1_tree.def
 

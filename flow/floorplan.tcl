@@ -26,11 +26,8 @@ read_sdc $::env(FUNC_SDC)
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# The core was sized when the RTL was frozen, at 53% utilization of its cells
-# and the ten SRAMs with the flops counted as scan twins, at 1.5 to 1. It stays
-# fixed through later RTL changes, so the utilization here is only reported.
-set core_width  126.576
-set core_height 190.080
+# The block's settings give the core and the macro and pin plans.
+source $::env(BLOCK_SETTINGS)
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

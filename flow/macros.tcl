@@ -54,8 +54,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-if {[dict size $banks] != 4 || [dict size $weights] != 2 || [dict size $accumulators] != 2} {
-    error "expected 4 phase banks, 2 weight and 4 accumulator SRAMs"
+set expected_rows [lrepeat $block_channels 2]
+set found_rows [lmap channel [lsort [dict keys $accumulators]] { dict size [dict get $accumulators $channel] }]
+if {[dict size $banks] != 4 || [dict size $weights] != $block_channels || $found_rows ne $expected_rows} {
+    error "expected 4 phase banks and, for each of $block_channels channels, a weight SRAM and 2 accumulator SRAMs"
 }
 
 # ------------------------------------------------------------------------------
@@ -96,51 +98,6 @@ proc macro_size {inst} {
 }
 
 # ------------------------------------------------------------------------------
-# Phase banks, west edge
-# ------------------------------------------------------------------------------
-# One column, EE at the north edge and OO at the south edge, mirrored so that
-# the pins face the scatter and input window. The larger gap between EO and
-# OE is left open for the activation pins and their input registers.
-lassign [macro_size [dict get $banks ee]] bank_width bank_height
-
-place_sram [dict get $banks ee] $core_left [expr {$core_top - $bank_height}] MY -1
-place_sram [dict get $banks eo] $core_left [expr {$core_top - 2 * $bank_height - $macro_gap}] MY -1
-place_sram [dict get $banks oe] $core_left [expr {$core_bottom + $bank_height + $macro_gap}] MY 1
-place_sram [dict get $banks oo] $core_left $core_bottom MY 1
-
-set bank_right [expr {$core_left + $bank_width}]
-
-# ------------------------------------------------------------------------------
-# Accumulator SRAMs, east edge
-# ------------------------------------------------------------------------------
-# Channel 0 in the north-east and channel 1 in the south-east, pins facing
-# west. Channel 1 is the mirror image, so row 0 is at the core edge for both.
-lassign [macro_size [dict get $accumulators 0 0]] accumulator_width accumulator_height
-set accumulator_left [expr {$core_right - $accumulator_width}]
-
-place_sram [dict get $accumulators 0 0] $accumulator_left [expr {$core_top - $accumulator_height}] R0 -1
-place_sram [dict get $accumulators 0 1] $accumulator_left \
-    [expr {$core_top - 2 * $accumulator_height - $macro_gap}] R0 -1
-place_sram [dict get $accumulators 1 0] $accumulator_left $core_bottom MX 1
-place_sram [dict get $accumulators 1 1] $accumulator_left \
-    [expr {$core_bottom + $accumulator_height + $macro_gap}] MX 1
-
-# ------------------------------------------------------------------------------
-# Weight SRAMs, north and south edges
-# ------------------------------------------------------------------------------
-# Centred between the two macro columns, pins facing west to the slot
-# registers and multipliers of their channel. The inverse transform and the
-# accumulator logic take the room to the east. They stand upright, because a
-# quarter turn lays their M4 pins along the edge, where the router finds no
-# access to them.
-lassign [macro_size [dict get $weights 0]] weight_width weight_height
-set weight_left [expr {($bank_right + $accumulator_left - $weight_width) / 2}]
-set weight_left [expr {round($weight_left / $site_width) * $site_width}]
-
-place_sram [dict get $weights 0] $weight_left [expr {$core_top - $weight_height}] R0 -1
-place_sram [dict get $weights 1] $weight_left $core_bottom MX 1
-
-# ------------------------------------------------------------------------------
 # Channel blockages
 # ------------------------------------------------------------------------------
 # The channels between stacked SRAMs carry no pins, and cells placed there
@@ -155,7 +112,5 @@ proc block_channel {upper lower} {
                                   [expr {double($right) / $units}] [expr {double($top) / $units}]]
 }
 
-block_channel [dict get $banks ee] [dict get $banks eo]
-block_channel [dict get $banks oe] [dict get $banks oo]
-block_channel [dict get $accumulators 0 0] [dict get $accumulators 0 1]
-block_channel [dict get $accumulators 1 1] [dict get $accumulators 1 0]
+place_block_macros
+block_macro_channels

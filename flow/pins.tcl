@@ -112,23 +112,14 @@ place_ports $result_ports east M4 \
 # ------------------------------------------------------------------------------
 # Weights, AXI, clocks, resets and scan, south edge
 # ------------------------------------------------------------------------------
-# The stretch between the bank column and weight SRAM 1 takes the control
-# interface, the weight stream and the clocks, which end beside the middle of
-# the edge where both clock trees start. Scan takes the stretch east of the
-# weight SRAM.
-lassign [lindex [macro_boxes fakeram_256x64] 0] bank_left bank_bottom bank_right
-foreach box [macro_boxes fakeram_256x128] {
-    lassign $box weight_left weight_bottom weight_right
-}
-set accumulator_left [lindex [lindex [macro_boxes fakeregfile_128x64] 0] 0]
+# The block's plan gives the two stretches of the edge.
+lassign [south_pin_stretches] port_stretch scan_stretch
 
 set south_ports [concat \
     [ports_matching {axi_*}] \
     [ports_matching {ctl_rst_n ctl_clk}] \
     [ports_matching {wgt_*}] \
     [ports_matching {rst_n clk}]]
-place_ports $south_ports south M5 \
-    [expr {$bank_right + $macro_halo}] [expr {$weight_left - $macro_halo}]
+place_ports $south_ports south M5 {*}$port_stretch
 
-place_ports [ports_matching {scan_*}] south M5 \
-    [expr {$weight_right + $macro_halo}] [expr {$accumulator_left - $macro_halo}]
+place_ports [ports_matching {scan_*}] south M5 {*}$scan_stretch

@@ -68,9 +68,11 @@ foreach term [$block getBTerms] {
     }
 }
 
+# Where the banks stand beside the band, the region starts east of them.
+source $::env(BLOCK_SETTINGS)
 set bank_right 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    if {$activation_beside_banks && [[$inst getMaster] getName] eq "fakeram_256x64"} {
         set bank_right [expr {max($bank_right, [[$inst getBBox] xMax])}]
     }
 }
@@ -86,7 +88,7 @@ set left   [[$block getCoreArea] xMin]
 set bottom [expr {$band_low - round(1.0 * $units)}]
 set top    [expr {$band_high + round(1.0 * $units)}]
 set step [expr {round(1.0 * $units)}]
-for {set right [expr {$bank_right + $step}]} {$right < [[$block getCoreArea] xMax]} {incr right $step} {
+for {set right [expr {max($bank_right, $left) + $step}]} {$right < [[$block getCoreArea] xMax]} {incr right $step} {
     set room 0.0
     foreach row [$block getRows] {
         set box [$row getBBox]

@@ -305,7 +305,7 @@ set sum_x 0.0
 set sum_y 0.0
 set count 0
 foreach inst [$block getInsts] {
-    if {![string match u_control.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    if {![string match $::env(INST_PREFIX)u_control.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
     lassign [$inst getLocation] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
@@ -358,9 +358,9 @@ set revision {}
 for {set bit 0} {$bit < 8} {incr bit} {
     set pair {}
     foreach side {high low} {
-        set inst [$block findInst "u_control.u_revision.g_bit\\\[$bit\\\].u_$side"]
+        set inst [$block findInst "$::env(INST_PREFIX)u_control.u_revision.g_bit\\\[$bit\\\].u_$side"]
         if {$inst eq "NULL"} {
-            set inst [$block findInst "u_control.u_revision.g_bit\[$bit\].u_$side"]
+            set inst [$block findInst "$::env(INST_PREFIX)u_control.u_revision.g_bit\[$bit\].u_$side"]
         }
         if {$inst eq "NULL"} {
             error "revision bit $bit: no $side tie cell"

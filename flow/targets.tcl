@@ -1,6 +1,6 @@
 # ==============================================================================
 # targets.tcl
-# Setup and hold targets of the layout stages, for a clk period of 909 ps
+# Setup and hold targets of the layout stages
 # ==============================================================================
 
 # The layout is built for the 1.1 GHz grade (clk 909 ps, ctl_clk 1,818 ps),
@@ -37,3 +37,10 @@ set placement_hold_margin 5.0
 # setup target itself. Release 1.2, which timed the SRAMs as the constraints
 # do, kept 35 ps more for the study: 60 + 35 = 95 ps at 1.0 GHz.
 set sram_setup_reserve $setup_target
+
+# ------------------------------------------------------------------------------
+# Block
+# ------------------------------------------------------------------------------
+# The targets above are those of electra_wce. Another block's settings may
+# set its own.
+source $::env(BLOCK_SETTINGS)

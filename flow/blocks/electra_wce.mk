@@ -1,0 +1,23 @@
+# ==============================================================================
+# electra_wce.mk
+# Make settings of the electra_wce block
+# ==============================================================================
+
+# The block of release 1.6 keeps its folder and its command sequence, so that
+# its views stay those of the release manifest.
+BUILD       ?= $(BUILD_ROOT)
+DESIGN_FILE := design.json
+INST_PREFIX :=
+
+# One layout serves both speed grades. It is built for the 1.1 GHz grade,
+# and each sign-off configuration sets its own grade's period.
+LAYOUT_CLK_PERIOD_PS ?= 909
+
+SIGNOFF_CONFIGS := signoff/electra_wce.toml signoff/electra_wce_1g1.toml
+
+# Stand-alone constraints of each speed grade, as name:period. The 1.0 GHz
+# grade keeps the names of earlier releases.
+GRADES := electra_wce:1000 electra_wce_1g1:909
+
+# The slow view's minimum period must leave 9 ps of the 1.1 GHz grade.
+MIN_PERIOD_LIMITS := clk=900 ctl_clk=1800

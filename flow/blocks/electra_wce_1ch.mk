@@ -1,0 +1,19 @@
+# ==============================================================================
+# electra_wce_1ch.mk
+# Make settings of the electra_wce_1ch block
+# ==============================================================================
+
+# The derivative is built in a folder of its own. Its netlist names every
+# cell below the instance of electra_wce in its top.
+BUILD       ?= $(BUILD_ROOT)/electra_wce_1ch
+DESIGN_FILE := design_1ch.json
+INST_PREFIX := core.
+
+# One speed grade, 1.0 GHz.
+LAYOUT_CLK_PERIOD_PS ?= 1000
+
+SIGNOFF_CONFIGS := signoff/electra_wce_1ch.toml
+GRADES          := electra_wce_1ch:1000
+
+# The slow view's minimum period is reported against the 1.0 GHz grade.
+MIN_PERIOD_LIMITS := clk=1000 ctl_clk=2000

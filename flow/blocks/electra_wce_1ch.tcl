@@ -1,0 +1,130 @@
+# ==============================================================================
+# electra_wce_1ch.tcl
+# Layout settings of the electra_wce_1ch block
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# 53% utilization of the block's own synthesis (cells with every flop counted
+# as its scan twin, and the seven SRAMs) at 1.5 to 1, on whole sites and rows.
+# The Specification's physical plan derives it.
+set core_width     107.028
+set core_height    160.380
+set block_channels 1
+
+# ------------------------------------------------------------------------------
+# Macro placement
+# ------------------------------------------------------------------------------
+# The four phase banks (168 um of height) do not fit one west column of a
+# 160 um core, so they stand in two pairs at the north-west and south-west
+# corners, each pair two columns wide. The gap between the pairs takes the
+# activation pins, their input registers, the scatter and the input window.
+# Every bank is mirrored so that its M4 pins face east. The outer column's
+# pins reach the logic over the inner column on M5 and M6, which the banks
+# leave free, so the columns stand two halos apart, as stacked banks do.
+proc place_block_macros {} {
+    global banks weights accumulators site_width macro_gap
+    global core_left core_right core_top core_bottom
+    global bank_width bank_height bank_right
+    global accumulator_width accumulator_height accumulator_left
+    global weight_width weight_height weight_left
+
+    # Phase banks, two columns
+    lassign [macro_size [dict get $banks ee]] bank_width bank_height
+    set inner_left [expr {$core_left + $bank_width + $macro_gap}]
+
+    place_sram [dict get $banks ee] $core_left   [expr {$core_top - $bank_height}] MY -1
+    place_sram [dict get $banks eo] $inner_left  [expr {$core_top - $bank_height}] MY -1
+    place_sram [dict get $banks oe] $core_left   $core_bottom MY 1
+    place_sram [dict get $banks oo] $inner_left  $core_bottom MY 1
+
+    set bank_right [expr {$inner_left + $bank_width}]
+
+    # Accumulator SRAMs, north-east, pins facing west
+    lassign [macro_size [dict get $accumulators 0 0]] accumulator_width accumulator_height
+    set accumulator_left [expr {$core_right - $accumulator_width}]
+
+    place_sram [dict get $accumulators 0 0] $accumulator_left [expr {$core_top - $accumulator_height}] R0 -1
+    place_sram [dict get $accumulators 0 1] $accumulator_left \
+        [expr {$core_top - 2 * $accumulator_height - $macro_gap}] R0 -1
+
+    # Weight SRAM, north edge
+    # Centred between the bank pairs and the accumulators, with its pins
+    # facing west to the slot registers. The south edge stays free for the
+    # control, weight and clock pins.
+    lassign [macro_size [dict get $weights 0]] weight_width weight_height
+    set weight_left [expr {($bank_right + $accumulator_left - $weight_width) / 2}]
+    set weight_left [expr {round($weight_left / $site_width) * $site_width}]
+
+    place_sram [dict get $weights 0] $weight_left [expr {$core_top - $weight_height}] R0 -1
+}
+
+# The channels between the bank columns and between the accumulators
+proc block_macro_channels {} {
+    global banks accumulators
+
+    block_column_channel [dict get $banks ee] [dict get $banks eo]
+    block_column_channel [dict get $banks oe] [dict get $banks oo]
+    block_channel [dict get $accumulators 0 0] [dict get $accumulators 0 1]
+}
+
+proc block_column_channel {outer inner} {
+    global units
+    set left   [[$outer getBBox] xMax]
+    set right  [[$inner getBBox] xMin]
+    set bottom [expr {max([[$outer getBBox] yMin], [[$inner getBBox] yMin])}]
+    set top    [expr {min([[$outer getBBox] yMax], [[$inner getBBox] yMax])}]
+    create_blockage -region [list [expr {double($left) / $units}] [expr {double($bottom) / $units}] \
+                                  [expr {double($right) / $units}] [expr {double($top) / $units}]]
+}
+
+# ------------------------------------------------------------------------------
+# Pin plan
+# ------------------------------------------------------------------------------
+# South edge stretches, as {from to} in um. The control interface, the weight
+# stream and the clocks take the edge from the bank pair to the south-east
+# corner but its last 16 um, which take the scan ports.
+proc south_pin_stretches {} {
+    global macro_halo core_right bank_right
+
+    set bank_right 0
+    foreach box [macro_boxes fakeram_256x64] {
+        set bank_right [expr {max($bank_right, [lindex $box 2])}]
+    }
+    set scan_left [expr {$core_right - 16.0}]
+
+    list [list [expr {$bank_right + $macro_halo}] [expr {$scan_left - $macro_halo}]] \
+         [list $scan_left [expr {$core_right - $macro_halo}]]
+}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+# No bank stands beside the activation band, so the activation registers'
+# region starts at the west edge of the core.
+set activation_beside_banks 0
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The SRAM clock taps move after the last clearing of the port-register
+# nets, which follows the scan restitching.
+set sram_taps_after_clearing 1
+
+# ------------------------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------------------------
+set utilization_band {0.52 0.55}
+set bank_columns     2
+set weight_edges     {north}
+
+# ------------------------------------------------------------------------------
+# Layout targets
+# ------------------------------------------------------------------------------
+# The layout is built at the 1.0 GHz grade's 1,000 ps, whose sign-off goal is
+# +30 ps of setup at SS. Release 1.6's routed sign-off came out 14 ps above
+# the 25 ps that its stages repaired toward, so the stages aim at the goal
+# itself. Hold stays at electra_wce's targets.
+set setup_target       30.0
+set sram_setup_reserve $setup_target
