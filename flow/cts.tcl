@@ -102,6 +102,7 @@ clear_port_taps
 # banks onto a copy of a copied branch and took most of their advance.
 if {$sram_taps_after_clearing} {
     source [file dirname [info script]]/sram_taps.tcl
+    puts "Empty clock buffers after the SRAM clock taps: [remove_empty_clock_buffers] removed"
 }
 
 write_db  $results/3_1_tree.odb

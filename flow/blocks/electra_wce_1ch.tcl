@@ -24,7 +24,7 @@ set block_channels 1
 # pins reach the logic over the inner column on M5 and M6, which the banks
 # leave free, so the columns stand two halos apart, as stacked banks do.
 proc place_block_macros {} {
-    global banks weights accumulators site_width macro_gap
+    global banks weights accumulators site_width macro_gap block tech units
     global core_left core_right core_top core_bottom
     global bank_width bank_height bank_right
     global accumulator_width accumulator_height accumulator_left
@@ -42,8 +42,25 @@ proc place_block_macros {} {
     set bank_right [expr {$inner_left + $bank_width}]
 
     # Accumulator SRAMs, north-east, pins facing west
+    # Their 213 pins stand 0.158 um apart. With an M5 track over the pin
+    # column, the router took every pin straight up on that track and left
+    # 581 shorts and spacing faults there. The column stands a third of an M5
+    # pitch east of a track instead, as in electra_wce, where the router
+    # leaves each pin west on its own M4 track.
     lassign [macro_size [dict get $accumulators 0 0]] accumulator_width accumulator_height
-    set accumulator_left [expr {$core_right - $accumulator_width}]
+    set pin_offset  0.012
+    set track_phase 0.016
+    set limit [expr {round(($core_right - $accumulator_width + $pin_offset - $track_phase) * $units)}]
+    set track {}
+    foreach grid_x [[$block findTrackGrid [$tech findLayer M5]] getGridX] {
+        if {$grid_x <= $limit} {
+            set track $grid_x
+        }
+    }
+    if {$track eq ""} {
+        error "no M5 track west of the accumulators' place"
+    }
+    set accumulator_left [expr {double($track) / $units + $track_phase - $pin_offset}]
 
     place_sram [dict get $accumulators 0 0] $accumulator_left [expr {$core_top - $accumulator_height}] R0 -1
     place_sram [dict get $accumulators 0 1] $accumulator_left \
