@@ -9,13 +9,16 @@
 
 import argparse
 import hashlib
+import pathlib
 import re
 import sys
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("lef", help="abstract to check")
 parser.add_argument("manifest", help="manifest of the release to compare with")
+parser.add_argument("--view", help="row of the manifest, by default the file name of the abstract")
 args = parser.parse_args()
+view = args.view or pathlib.Path(args.lef).name
 
 
 def fail(message):
@@ -31,9 +34,9 @@ try:
 except OSError as error:
     fail(f"cannot read {error.filename} ({error.strerror})")
 
-rows = re.findall(r"^electra_wce\.lef\s+([\d,]+)\s+([0-9a-f]{64})\s*$", manifest, re.MULTILINE)
+rows = re.findall(rf"^{re.escape(view)}\s+([\d,]+)\s+([0-9a-f]{{64}})\s*$", manifest, re.MULTILINE)
 if len(rows) != 1:
-    fail(f"{args.manifest} has {len(rows)} rows for electra_wce.lef, not one")
+    fail(f"{args.manifest} has {len(rows)} rows for {view}, not one")
 size, expected = int(rows[0][0].replace(",", "")), rows[0][1]
 
 # Moved pin

@@ -5,6 +5,7 @@
 
 set kit     $::env(KIT_DIR)
 set scratch $::env(CHECK_DIR)
+set top     $::env(DESIGN_TOP)
 
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -12,9 +13,9 @@ read_lef $::env(COPIES_LEF)
 
 set db     [ord::get_db]
 set tech   [ord::get_db_tech]
-set master [$db findMaster electra_wce]
+set master [$db findMaster $top]
 if {$master eq "NULL" || ![$master isBlock]} {
-    error "$::env(COPIES_LEF) holds no block electra_wce"
+    error "$::env(COPIES_LEF) holds no block $top"
 }
 
 set failures {}
@@ -33,11 +34,11 @@ set lef_pins [lsort [lmap mterm [$master getMTerms] {
 foreach liberty $::env(COPIES_LIBS) {
     read_liberty $liberty
     set library [file rootname [file tail $liberty]]
-    if {![llength [get_lib_cells -quiet $library/electra_wce]]} {
-        fail "$liberty has no cell electra_wce in a library $library"
+    if {![llength [get_lib_cells -quiet $library/$top]]} {
+        fail "$liberty has no cell $top in a library $library"
         continue
     }
-    set lib_pins [lsort [lmap pin [get_lib_pins $library/electra_wce/*] { get_name $pin }]]
+    set lib_pins [lsort [lmap pin [get_lib_pins $library/$top/*] { get_name $pin }]]
     if {$lib_pins ne $lef_pins} {
         fail "the pins of $liberty differ from those of the abstract"
     }
@@ -121,7 +122,7 @@ proc microns {value} {
 set netlist [open $scratch/copies.v w]
 puts $netlist "module copies ();"
 for {set index 0} {$index < $columns * $rows} {incr index} {
-    puts $netlist "  electra_wce copy_$index ();"
+    puts $netlist "  $top copy_$index ();"
 }
 puts $netlist "endmodule"
 close $netlist

@@ -7,7 +7,7 @@ set views   $::env(CHECK_VIEWS)
 set corner  $::env(CHECK_CORNER)
 set sdc     $::env(CHECK_SDC)
 set scratch $::env(CHECK_DIR)
-set top     electra_wce
+set top     $::env(DESIGN_TOP)
 
 set failures {}
 proc fail {message} {

@@ -53,7 +53,7 @@ def minimum_period(pin_body):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("liberty")
-    parser.add_argument("--cell", default="electra_wce")
+    parser.add_argument("--cell", required=True, help="cell of the block in the view")
     parser.add_argument("--limit", action="append", required=True, metavar="PIN=PS",
                         help="largest minimum period of a clock pin, in the view's time unit")
     args = parser.parse_args()

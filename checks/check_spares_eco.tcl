@@ -183,12 +183,14 @@ proc check_spares {list_dir} {
     }
 
     # REVISION as the read path takes it: each bit from the one tie cell of
-    # its pair whose net has loads
+    # its pair whose net has loads. The tie cells sit in the engine, which is
+    # the instance INST_PREFIX in a derivative's top.
+    set engine [expr {[info exists ::env(INST_PREFIX)] ? $::env(INST_PREFIX) : ""}]
     set revision_value 0
     for {set bit 0} {$bit < 8} {incr bit} {
         set loaded {}
         foreach side {high low} {
-            set inst [spare_find_inst $block "u_control.u_revision.g_bit\\\[$bit\\\].u_$side"]
+            set inst [spare_find_inst $block "${engine}u_control.u_revision.g_bit\\\[$bit\\\].u_$side"]
             if {$inst eq "NULL"} {
                 lappend faults "revision bit $bit has no $side cell"
                 continue

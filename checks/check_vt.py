@@ -26,7 +26,7 @@ KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg",
 STATEMENT = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.S)
 
 
-def read_instances(path):
+def read_instances(path, top):
     """Yield the master of every instance in the netlist."""
     text = path.read_text()
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
@@ -38,6 +38,9 @@ def read_instances(path):
             continue
         if words[0] == "module":
             modules += 1
+            name = words[1].split("(")[0] if len(words) > 1 else ""
+            if top and name != top:
+                raise ValueError(f"module {name}, not {top}")
         if words[0] in KEYWORDS:
             continue
         match = STATEMENT.match(statement)
@@ -51,12 +54,13 @@ def read_instances(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", type=Path)
+    parser.add_argument("--top", help="module that the netlist must hold")
     parser.add_argument("--max-share", type=float, default=28.0,
                         help="highest SLVT share of the standard cells, in percent")
     args = parser.parse_args()
 
     try:
-        masters = Counter(read_instances(args.netlist))
+        masters = Counter(read_instances(args.netlist, args.top))
     except (OSError, ValueError) as error:
         print(f"CHECK FAILED: cannot read {args.netlist}: {error}")
         return 1

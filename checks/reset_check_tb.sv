@@ -3,6 +3,11 @@
 // Four-state check of the control outputs around resets
 // =============================================================================
 
+// Block under test
+`ifndef WCE_DUT
+`define WCE_DUT electra_wce
+`endif
+
 module reset_check_tb;
 
   timeunit 1ns;
@@ -66,7 +71,7 @@ module reset_check_tb;
   logic         axi_rready = 1'b0;
   logic [7:0]   scan_out;
 
-  electra_wce dut (
+  `WCE_DUT dut (
     .clk         (clk),
     .ctl_clk     (ctl_clk),
     .rst_n       (rst_n),

@@ -5,6 +5,11 @@
 
 `timescale 1ns/10ps
 
+// Block under test
+`ifndef WCE_DUT
+`define WCE_DUT electra_wce
+`endif
+
 module scan_check_tb;
 
   // ===========================================================================
@@ -42,7 +47,7 @@ module scan_check_tb;
 
   // Every functional input is held at 0 and both resets are released, so
   // only the scan enable decides what the flops load.
-  electra_wce dut (
+  `WCE_DUT dut (
     .clk         (clk),
     .ctl_clk     (ctl_clk),
     .rst_n       (1'b1),
