@@ -25,9 +25,11 @@ proc elapsed {step} {
 # PARENT_RUN is alone for the macro on its own and parent for the copies in a
 # generated parent, which needs the results of the run alone. PARENT_HOOK
 # holds the timer's settings beyond OpenROAD's, and PARENT_PARASITICS the port
-# nets of the copies as nets of the parent.
+# nets of the copies as nets of the parent. INST_PREFIX is the engine's
+# instance in the macro's top, empty where the top is the engine itself.
 set run     [setting PARENT_RUN]
-set top     [setting MACRO_TOP electra_wce]
+set top     [setting MACRO_TOP]
+set engine  [expr {[info exists ::env(INST_PREFIX)] ? $::env(INST_PREFIX) : ""}]
 set netlist [setting MACRO_NETLIST]
 set spef    [setting MACRO_SPEF]
 set sdc     [setting FUNC_SDC]
@@ -558,7 +560,7 @@ proc scope_classes {name} {
     set banks [get_cells -quiet -filter "ref_name == fakeram_256x64" $prefix*]
     set hold_pins [get_pins -quiet -of_objects [matching $registers $prefix {*.u_bank.hold_q*}] -filter "name == D"]
     dict set ends "macro read data into the hold register" [list objects $banks objects $hold_pins]
-    set window_pins [get_pins -quiet -of_objects [matching $registers $prefix {u_window.*}] -filter "name == D"]
+    set window_pins [get_pins -quiet -of_objects [matching $registers $prefix "${::engine}u_window.*"] -filter "name == D"]
     dict set ends "input window" [list any {} objects $window_pins]
     dict set ends "scan links" [list any {} objects [get_pins -quiet -of_objects $registers -filter "name == SI"]]
     dict set ends "multiplier arrays" [list any {} objects [matching $registers $prefix {*.u_multiplier_array.*}]]

@@ -427,7 +427,7 @@ def main():
     parser = argparse.ArgumentParser(
         description="Parent netlist and port-net SPEF of macro copies for flat hold timing")
     parser.add_argument("--netlist", type=Path, required=True, help="macro netlist")
-    parser.add_argument("--top", default="electra_wce", help="macro module")
+    parser.add_argument("--top", required=True, help="macro module")
     parser.add_argument("--ports", type=Path, required=True, help="clock of every port bit, from the macro's timing")
     parser.add_argument("--insertion", type=Path, required=True, help="insertion delay, from the macro's timing")
     parser.add_argument("--kit", type=Path, required=True, help="ASAP7 platform folder")

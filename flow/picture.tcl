@@ -5,6 +5,7 @@
 
 set kit     $::env(KIT_DIR)
 set results $::env(PNR_DIR)
+set top     $::env(DESIGN_TOP)
 
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -26,7 +27,7 @@ foreach layer $hidden {
     lappend options -display_option [list Layers/$layer false]
 }
 
-set image [file normalize $results/electra_wce.png]
+set image [file normalize $results/$top.png]
 if {[file isfile $image]} {
     file delete $image
 }

@@ -10,6 +10,22 @@ if {[info exists ::env(HOLD_DB)]} {
 read_db $database
 set block [ord::get_db_block]
 
+# Engine instance
+# A derivative's top holds the engine one level down, under INST_PREFIX
+# (core.). Units and classes are named below it, as in electra_wce, and the
+# prefix must lead to the engine's control unit, so that a wrong prefix
+# stops the report instead of classing every chain as other.
+set engine [expr {[info exists ::env(INST_PREFIX)] ? $::env(INST_PREFIX) : ""}]
+set engine_cells 0
+foreach inst [$block getInsts] {
+    if {[string first "${engine}u_control." [string map {\\ {}} [$inst getName]]] == 0} {
+        incr engine_cells
+    }
+}
+if {!$engine_cells} {
+    error "no instance ${engine}u_control.* in $database, so INST_PREFIX '$engine' does not lead to the engine"
+}
+
 # Broken copy
 # HOLD_BREAK names a buffer or delay cell whose output is cut from its net in
 # memory only, so that the open-output count below can be seen to fail. The
@@ -239,9 +255,14 @@ proc sources {net} {
     return $found
 }
 
-# The unit is the first u_ level of the path, below the channel slice.
+# The unit is the first u_ level of the path in the engine, below the
+# channel slice.
 proc unit_of {inst} {
-    set path [lrange [split [string map {\\ {}} [$inst getName]] .] 0 end-1]
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string first $::engine $name] == 0} {
+        set name [string range $name [string length $::engine] end]
+    }
+    set path [lrange [split $name .] 0 end-1]
     set unit {}
     foreach part $path {
         lappend unit $part

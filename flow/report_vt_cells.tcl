@@ -40,6 +40,24 @@ set ::env(PNR_THREADS) [setting PNR_THREADS 4]
 if {[catch {source $root/flow/corner.tcl} message]} { fail $message }
 
 read_db $database
+
+# A derivative's top holds the engine one level down, under INST_PREFIX
+# (core.). Paths are classed by their names below it, as in electra_wce, and
+# a prefix that leads to no control unit stops the report.
+set engine [expr {[info exists ::env(INST_PREFIX)] ? $::env(INST_PREFIX) : ""}]
+set engine_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first "${engine}u_control." [$inst getName]] == 0} { incr engine_cells }
+}
+if {!$engine_cells} { fail "no instance ${engine}u_control.* in $database, so INST_PREFIX does not lead to the engine" }
+
+proc local_name {name} {
+    if {[string first $::engine $name] == 0} {
+        return [string range $name [string length $::engine] end]
+    }
+    return $name
+}
+
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -116,6 +134,8 @@ proc port_group {name} {
 proc class_of {start end start_clock end_clock} {
     lassign $start start_kind start_name start_ref
     lassign $end end_kind end_name end_ref end_pin
+    set start_name [local_name $start_name]
+    set end_name [local_name $end_name]
     if {$start_clock ne "" && $end_clock ne "" && $start_clock ne $end_clock} {
         return "$start_clock to $end_clock"
     }

@@ -12,8 +12,9 @@ proc setting {name default} {
 set root     [file normalize [file join [file dirname [info script]] ..]]
 set corner   [setting STUDY_CORNER ""]
 set mode     [setting STUDY_MODE func]
+set top      [setting DESIGN_TOP electra_wce]
 set database [setting STUDY_DB $root/build/pnr/6_final.odb]
-set spef_dir [setting STUDY_SPEF_DIR $root/build/signoff/electra_wce/parasitics]
+set spef_dir [setting STUDY_SPEF_DIR $root/build/signoff/$top/parasitics]
 set wires    [setting STUDY_WIRES spef]
 set out_dir  [setting STUDY_DIR $root/build/study]
 set threads  [setting STUDY_THREADS 4]
@@ -147,6 +148,9 @@ set write_data [required "register file write data" \
 set gate_enables [required "clock-gate enables" \
                       [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == ENA"]]
 
+# Anchored names take the engine's instance in front, INST_PREFIX (core.)
+# in a derivative's top.
+set engine [expr {[info exists ::env(INST_PREFIX)] ? $::env(INST_PREFIX) : ""}]
 set registers [all_registers -cells]
 proc registers {pattern} {
     set found {}
@@ -155,7 +159,7 @@ proc registers {pattern} {
     }
     return [required "registers $pattern" $found]
 }
-set window_registers     [registers {u_window.*}]
+set window_registers     [registers "${engine}u_window.*"]
 set hold_registers       [registers {*.u_bank.hold_q*}]
 set hold_data_pins       [required "hold register data pins" [get_pins -of_objects $hold_registers -filter "name == D"]]
 # The hold register's scan output also feeds window registers, and those
@@ -163,7 +167,7 @@ set hold_data_pins       [required "hold register data pins" [get_pins -of_objec
 set window_data_pins     [required "input window data pins" [get_pins -of_objects $window_registers -filter "name == D"]]
 set transform_registers  [registers {*.u_weight_transform.*}]
 set multiplier_registers [registers {*.u_multiplier_array.*}]
-set advance_registers    [concat [registers {u_sequencer.band_valid_q*}] [registers {u_sequencer.res_ready_q*}]]
+set advance_registers    [concat [registers "${engine}u_sequencer.band_valid_q*"] [registers "${engine}u_sequencer.res_ready_q*"]]
 set read_registers       [registers {*.u_accumulator.read_word*}]
 set adder_registers      [concat $read_registers [registers {*.u_accumulator.sum_data*}]]
 set input_ports          [required "input ports" [all_inputs -no_clocks]]
