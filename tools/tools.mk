@@ -61,8 +61,8 @@ $(PNR_DIR)/6_final.odb: $(call stamps,$(PNR_DIR)/5_1_hold.odb $(FINAL_SCRIPTS) $
 $(PNR_DIR)/6_final.gds: $(call stamps,$(PNR_DIR)/6_final.odb flow/stream.py)
 	KIT_DIR=$(KIT_DIR) PNR_DIR=$(PNR_DIR) $(KLAYOUT) -zz -r flow/stream.py 2>&1 | tee $(PNR_DIR)/6_stream.log
 
-$(PNR_DIR)/electra_wce.png: $(call stamps,$(PNR_DIR)/6_final.odb flow/picture.tcl)
-	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PNR_DIR=$(PNR_DIR) \
+$(PNR_DIR)/$(TOP).png: $(call stamps,$(PNR_DIR)/6_final.odb flow/picture.tcl)
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PNR_DIR=$(PNR_DIR) DESIGN_TOP=$(TOP) \
 	$(OPENROAD) -exit flow/picture.tcl 2>&1 | tee $(PNR_DIR)/picture.log
 
 # ------------------------------------------------------------------------------
@@ -174,9 +174,14 @@ CELL_MODELS   ?= $(KIT_DIR)/verilog/stdcell
 CHECK_TIMEOUT ?= 1800
 
 MACRO_MODELS  := $(wildcard macros/*.v)
+CHECK_DUT     := -D WCE_DUT=$(TOP)
 HANDOFF_SDC   := $(CHECKS_DIR)/handoff/$(TOP)_func_without_drivers.sdc
 CHECK_ENV      = $(PNR_ENV) FLOW_DIR=flow CHECK_DIR=$(CHECKS_DIR)
 CHECK_RUN      = timeout $(CHECK_TIMEOUT)
+
+# The checks and reports that name the engine's units find them under
+# INST_PREFIX, the engine's instance in the top, empty in electra_wce.
+export INST_PREFIX
 OWN_CHECKS    := check-scan check-reset check-vt check-util check-port-skew check-port-taps check-copies check-handoff-sdc \
                  check-abstract check-min-period hold-buffers parent-hold check-spares check-spare-reach
 
@@ -195,7 +200,7 @@ check-scan:
 	@mkdir -p $(CHECKS_DIR)/scan
 	python3 checks/scan_prepare.py --kit $(CELL_MODELS) --report $(SCAN_REPORT) \
 	    --skip $(basename $(notdir $(MACRO_MODELS))) --out $(CHECKS_DIR)/scan
-	$(CHECK_RUN) $(POPPY) sim --threads 4 -nospecify --top scan_check_tb -f $(CHECKS_DIR)/scan/lengths.f \
+	$(CHECK_RUN) $(POPPY) sim --threads 4 -nospecify $(CHECK_DUT) --top scan_check_tb -f $(CHECKS_DIR)/scan/lengths.f \
 	    $(CHECKS_DIR)/scan/cells.v $(MACRO_MODELS) $(CHECK_NETLIST) checks/scan_check_tb.sv \
 	    2>&1 | tee $(CHECKS_DIR)/scan/run.log
 	grep -q '^CHECK PASSED' $(CHECKS_DIR)/scan/run.log
@@ -247,7 +252,7 @@ check-reset:
 	for order in both core control; do \
 	    log=$(CHECKS_DIR)/reset/$$order.log; \
 	    echo "$(POPPY) sim reset_check_tb +order=$$order > $$log"; \
-	    $(CHECK_RUN) $(POPPY) sim --threads 4 --top reset_check_tb +order=$$order \
+	    $(CHECK_RUN) $(POPPY) sim --threads 4 $(CHECK_DUT) --top reset_check_tb +order=$$order \
 	        $(RESET_SOURCES) $(MACRO_MODELS) checks/reset_check_tb.sv > $$log 2>&1 || status=1; \
 	    grep -v 'while waiting' $$log | tail -n 12 || true; \
 	    grep -q '^CHECK PASSED' $$log || status=1; \
@@ -282,7 +287,7 @@ check-last-beat:
 # SLVT share of the standard cells
 check-vt:
 	@mkdir -p $(CHECKS_DIR)
-	python3 checks/check_vt.py $(CHECK_NETLIST) --max-share $(SLVT_SHARE) 2>&1 | tee $(CHECKS_DIR)/vt.log
+	python3 checks/check_vt.py $(CHECK_NETLIST) --top $(TOP) --max-share $(SLVT_SHARE) 2>&1 | tee $(CHECKS_DIR)/vt.log
 
 # Utilization, outline and aspect ratio at the floorplan and after placement
 check-util:
@@ -400,10 +405,11 @@ handoff: $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST)
 	for grade in $(GRADES); do \
 	    name=$${grade%%:*}; period=$${grade##*:}; \
 	    for corner in slow fast; do \
-	        for mode in func shift; do \
+	        for mode_sdc in func:$(FUNC_SDC) shift:$(SHIFT_SDC); do \
+	            mode=$${mode_sdc%%:*}; \
 	            $(PNR_ENV) CLK_PERIOD_PS=$$period HANDOFF_NAME=$$name \
 	                HANDOFF_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(dir $(HANDOFF_SDC))$$name \
-	                HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_MODE_SDC=constraints/$(TOP)_$$mode.sdc \
+	                HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_MODE_SDC=$${mode_sdc#*:} \
 	                $(LAYPNR) -exit flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/sdc_$${name}_$${mode}_$$corner.log; \
 	        done; \
 	    done; \
