@@ -197,7 +197,8 @@ MANIFEST_OUT ?= $(BUILD)/handoff_manifest.rst
 .PHONY: handoff-manifest
 
 handoff-manifest:
-	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --run "$(MANIFEST_RUN)" --out $(MANIFEST_OUT)
+	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --top $(TOP) $(foreach grade,$(GRADES),--grade $(firstword $(subst :, ,$(grade)))) \
+	    --run "$(MANIFEST_RUN)" --out $(MANIFEST_OUT)
 
 # The abstract must equal release 1.3's byte for byte, so that the integrator
 # takes the release as a drop-in.
@@ -211,7 +212,7 @@ check-abstract:
 # A parent at 1.1 GHz checks each copy against the slow view's minimum period,
 # which must leave 9 ps of the grade's 909 ps.
 check-min-period:
-	python3 checks/check_min_period.py $(HANDOFF_DIR)/$(TOP)_slow.lib --limit clk=900 --limit ctl_clk=1800
+	python3 checks/check_min_period.py $(HANDOFF_DIR)/$(TOP)_slow.lib --cell $(TOP) --limit clk=900 --limit ctl_clk=1800
 
 # Every cell within 30 um of a free spare of each type of the mix on the
 # final layout, with the spares that an ECO used counted as gone, then with
