@@ -211,8 +211,10 @@ check-abstract:
 
 # A parent at 1.1 GHz checks each copy against the slow view's minimum period,
 # which must leave 9 ps of the grade's 909 ps.
+MIN_PERIOD_LIMITS ?= clk=900 ctl_clk=1800
+
 check-min-period:
-	python3 checks/check_min_period.py $(HANDOFF_DIR)/$(TOP)_slow.lib --cell $(TOP) --limit clk=900 --limit ctl_clk=1800
+	python3 checks/check_min_period.py $(HANDOFF_DIR)/$(TOP)_slow.lib --cell $(TOP) $(addprefix --limit ,$(MIN_PERIOD_LIMITS))
 
 # Every cell within 30 um of a free spare of each type of the mix on the
 # final layout, with the spares that an ECO used counted as gone, then with
