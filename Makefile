@@ -215,7 +215,8 @@ MANIFEST_OUT ?= $(BUILD)/handoff_manifest.rst
 .PHONY: handoff-manifest
 
 handoff-manifest:
-	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --run "$(MANIFEST_RUN)" --out $(MANIFEST_OUT)
+	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --top $(TOP) $(foreach grade,$(GRADES),--grade $(firstword $(subst :, ,$(grade)))) \
+	    --run "$(MANIFEST_RUN)" --out $(MANIFEST_OUT)
 
 # The abstract must equal release 1.3's byte for byte, so that the integrator
 # takes the release as a drop-in.
@@ -229,7 +230,56 @@ check-abstract:
 # A parent checks each copy against the slow view's minimum period, held to
 # the limits of the block's settings.
 check-min-period:
-	python3 checks/check_min_period.py $(HANDOFF_DIR)/$(TOP)_slow.lib $(addprefix --limit ,$(MIN_PERIOD_LIMITS))
+	python3 checks/check_min_period.py $(HANDOFF_DIR)/$(TOP)_slow.lib --cell $(TOP) $(addprefix --limit ,$(MIN_PERIOD_LIMITS))
+
+# ------------------------------------------------------------------------------
+# Side by side with the released block
+# ------------------------------------------------------------------------------
+# A derivative's hand-off views beside electra_wce's of release 1.6, built in
+# the same tree, then copies of its abstract and GDS with the macro named as
+# the release's, which must fail.
+SIDE_RELEASE_TOP      ?= electra_wce
+SIDE_RELEASE_VIEWS    ?= $(BUILD_ROOT)/handoff
+SIDE_RELEASE_MANIFEST ?= runs/release_1.6_manifest.rst
+SIDE_PYTHON           ?= $(or $(PYTHON_EXE),python3)
+SIDE_DIR              := $(CHECKS_DIR)/side_by_side
+SIDE_RUN               = $(SIDE_PYTHON) checks/check_side_by_side.py --top $(TOP) --release-top $(SIDE_RELEASE_TOP) \
+                         --release-views $(SIDE_RELEASE_VIEWS) --release-manifest $(SIDE_RELEASE_MANIFEST) --kit $(KIT_DIR)
+
+.PHONY: check-side-by-side
+
+check-side-by-side:
+	@mkdir -p $(SIDE_DIR)
+	$(SIDE_RUN) $(HANDOFF_DIR) 2>&1 | tee $(SIDE_DIR)/run.log
+	grep -q '^CHECK PASSED' $(SIDE_DIR)/run.log
+	@status=0; \
+	for view in lef gds; do \
+	    broken=$(SIDE_DIR)/broken_$$view; \
+	    log=$$broken.log; \
+	    rm -rf $$broken; \
+	    mkdir -p $$broken; \
+	    for file in $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).gds $(TOP).v; do \
+	        ln -s $(abspath $(HANDOFF_DIR))/$$file $$broken/$$file; \
+	    done; \
+	    rm $$broken/$(TOP).$$view; \
+	    case $$view in \
+	        lef) sed -e 's/^MACRO $(TOP)$$/MACRO $(SIDE_RELEASE_TOP)/' -e 's/^  FOREIGN $(TOP) /  FOREIGN $(SIDE_RELEASE_TOP) /' \
+	                 -e 's/^END $(TOP)$$/END $(SIDE_RELEASE_TOP)/' $(HANDOFF_DIR)/$(TOP).lef > $$broken/$(TOP).lef; \
+	             expected="LEF: MACRO $(SIDE_RELEASE_TOP) is defined by both blocks" ;; \
+	        gds) $(KLAYOUT) -zz -r checks/gds_rename_top.py -rd source=$(HANDOFF_DIR)/$(TOP).gds \
+	                 -rd target=$$broken/$(TOP).gds -rd name=$(SIDE_RELEASE_TOP); \
+	             expected="GDS: top structure $(SIDE_RELEASE_TOP) stands in both files" ;; \
+	    esac; \
+	    echo "checks/check_side_by_side.py on $$broken, with the macro of $(TOP).$$view named $(SIDE_RELEASE_TOP) > $$log, must fail"; \
+	    $(SIDE_RUN) $$broken > $$log 2>&1 || true; \
+	    grep -E '^(CHECK|  )' $$log || tail -n 3 $$log; \
+	    if grep -q '^CHECK PASSED' $$log || ! grep -qF "  $$expected" $$log; then \
+	        echo "CHECK FAILED: the copy of $(TOP).$$view with the macro renamed was not refused"; status=1; \
+	    else \
+	        echo "Broken copy refused as it must be: $$expected"; \
+	    fi; \
+	done; \
+	exit $$status
 
 # Every cell within 30 um of a free spare of each type of the mix on the
 # final layout, with the spares that an ECO used counted as gone, then with

@@ -21,3 +21,6 @@ GRADES := electra_wce:1000 electra_wce_1g1:909
 
 # The slow view's minimum period must leave 9 ps of the 1.1 GHz grade.
 MIN_PERIOD_LIMITS := clk=900 ctl_clk=1800
+
+# The abstract stays release 1.3's, byte for byte.
+BLOCK_CHECKS := check-abstract

@@ -17,3 +17,6 @@ GRADES          := electra_wce_1ch:1000
 
 # The slow view's minimum period is reported against the 1.0 GHz grade.
 MIN_PERIOD_LIMITS := clk=1000 ctl_clk=2000
+
+# The derivative's views must load beside electra_wce's without a clash.
+BLOCK_CHECKS := check-side-by-side
