@@ -103,16 +103,33 @@ def pattern(name, shape, rng):
 
 PATTERNS = ("plus", "minus", "board", "inverse board", "extreme random", "random")
 
+MODEL_OUT_CHANNELS = wce.OUT_CHANNELS
+ID_VALUES = {1: 0x5743_0201, 2: 0x5743_0202}
 
-class LayerCase(unittest.TestCase):
+
+class ChannelCase(unittest.TestCase):
+    # Each class runs at the model's count and again, as a subclass at the end
+    # of this file, at OUT_CHANNELS = 1.
+    out_channels = 2
 
     def setUp(self):
+        wce.set_out_channels(self.out_channels)
+        self.addCleanup(wce.set_out_channels, MODEL_OUT_CHANNELS)
+
+    def channel_biases(self, biases):
+        return list(biases)[:self.out_channels]
+
+
+class LayerCase(ChannelCase):
+
+    def setUp(self):
+        super().setUp()
         self.rng = np.random.default_rng(20)
 
-    def random_layer(self, stride, channels, tiles, bands, out_channels=2):
+    def random_layer(self, stride, channels, tiles, bands):
         height, width = wce.layer_geometry(stride, tiles, bands)
         x = self.rng.integers(-128, 128, size=(channels, height, width))
-        w = self.rng.integers(-128, 128, size=(out_channels, channels, 3, 3))
+        w = self.rng.integers(-128, 128, size=(self.out_channels, channels, 3, 3))
         return x, w
 
     def assert_agree(self, x, w, bias, stride, shift, relu, **size):
@@ -128,7 +145,7 @@ class LayerCase(unittest.TestCase):
 # Requantization
 # =============================================================================
 
-class RequantizeTest(unittest.TestCase):
+class RequantizeTest(ChannelCase):
 
     def test_directed_ties(self):
         cases = ((5,          1,  2),
@@ -172,7 +189,7 @@ class RequantizeTest(unittest.TestCase):
 # Output clamp
 # =============================================================================
 
-class ClampTest(unittest.TestCase):
+class ClampTest(ChannelCase):
 
     def test_clamped_examples(self):
         cases = ((100,      4, False, 6,    6),
@@ -308,8 +325,8 @@ class DirectTest(LayerCase):
                 channels = int(self.rng.integers(1, 4))
                 height, width = self.rng.integers(3, 9, size=2)
                 x = self.rng.integers(-128, 128, size=(channels, height, width))
-                w = self.rng.integers(-128, 128, size=(2, channels, 3, 3))
-                bias = self.rng.integers(-(1 << 31), 1 << 31, size=2)
+                w = self.rng.integers(-128, 128, size=(self.out_channels, channels, 3, 3))
+                bias = self.rng.integers(-(1 << 31), 1 << 31, size=self.out_channels)
                 shift = int(self.rng.integers(0, 20))
                 relu = bool(self.rng.integers(0, 2))
                 result = wce.direct_conv(x, w, bias, stride, shift, relu)
@@ -345,8 +362,8 @@ class WinogradTest(LayerCase):
                 channels = int(self.rng.integers(1, 9))
                 height, width = self.rng.integers(3, 20, size=2)
                 x = self.rng.integers(-128, 128, size=(channels, height, width))
-                w = self.rng.integers(-128, 128, size=(2, channels, 3, 3))
-                bias = self.rng.integers(-(1 << 20), 1 << 20, size=2)
+                w = self.rng.integers(-128, 128, size=(self.out_channels, channels, 3, 3))
+                bias = self.rng.integers(-(1 << 20), 1 << 20, size=self.out_channels)
                 shift = int(self.rng.integers(0, 18))
                 relu = bool(self.rng.integers(0, 2))
                 with self.subTest(stride=stride, shape=x.shape):
@@ -356,19 +373,20 @@ class WinogradTest(LayerCase):
         for stride, beats in ((1, 17), (2, 33)):
             self.assertTrue(wce.legal_sizes(stride, wce.MAX_TILES, beats))
             x, w = self.random_layer(stride, wce.MAX_CHANNELS, wce.MAX_TILES, 1)
-            bias = self.rng.integers(-(1 << 16), 1 << 16, size=2)
+            bias = self.rng.integers(-(1 << 16), 1 << 16, size=self.out_channels)
             with self.subTest(stride=stride):
                 y = self.assert_agree(x, w, bias, stride, 13, False)
-                self.assertEqual(y.shape, (2, 2, 256))
+                self.assertEqual(y.shape, (self.out_channels, 2, 256))
                 self.assertGreater(len(np.unique(y)), 100)
 
     def test_cropped_layer(self):
         for stride, beats in ((1, 2), (2, 3)):
             x = self.rng.integers(-128, 128, size=(3, 15, 16 * beats))
-            w = self.rng.integers(-128, 128, size=(2, 3, 3, 3))
-            full = wce.direct_conv(x, w, [3, -3], stride, 8, True)
+            w = self.rng.integers(-128, 128, size=(self.out_channels, 3, 3, 3))
+            bias = self.channel_biases([3, -3])
+            full = wce.direct_conv(x, w, bias, stride, 8, True)
             with self.subTest(stride=stride):
-                y = self.assert_agree(x, w, [3, -3], stride, 8, True, out_height=4, out_width=6)
+                y = self.assert_agree(x, w, bias, stride, 8, True, out_height=4, out_width=6)
                 self.assertTrue(np.array_equal(y, full[:, :4, :6]))
 
     def test_one_tile_per_band_row(self):
@@ -376,15 +394,15 @@ class WinogradTest(LayerCase):
             for bands in (1, 2, 5):
                 x, w = self.random_layer(stride, 3, 1, bands)
                 with self.subTest(stride=stride, bands=bands):
-                    y = self.assert_agree(x, w, [17, -4000], stride, 9, False)
-                    self.assertEqual(y.shape, (2, 2 * bands, 2))
+                    y = self.assert_agree(x, w, self.channel_biases([17, -4000]), stride, 9, False)
+                    self.assertEqual(y.shape, (self.out_channels, 2 * bands, 2))
 
     def test_shift_and_relu_limits(self):
         for stride in (1, 2):
             x, w = self.random_layer(stride, 16, 8, 2)
             for shift in (0, 31):
                 for relu in (False, True):
-                    bias = [(1 << 30) - 5000, -(1 << 30)]
+                    bias = self.channel_biases([(1 << 30) - 5000, -(1 << 30)])
                     with self.subTest(stride=stride, shift=shift, relu=relu):
                         y = self.assert_agree(x, w, bias, stride, shift, relu)
                         if relu:
@@ -396,10 +414,10 @@ class WinogradTest(LayerCase):
             for kernel_name in PATTERNS:
                 for input_name in PATTERNS:
                     x = pattern(input_name, (4, height, width), self.rng)
-                    w = pattern(kernel_name, (2, 4, 3, 3), self.rng)
+                    w = pattern(kernel_name, (self.out_channels, 4, 3, 3), self.rng)
                     for shift in (0, 11, 31):
                         with self.subTest(stride=stride, kernel=kernel_name, input=input_name, shift=shift):
-                            self.assert_agree(x, w, [0, -1], stride, shift, False)
+                            self.assert_agree(x, w, self.channel_biases([0, -1]), stride, shift, False)
 
     def test_wrapping_sums(self):
         for stride in (1, 2):
@@ -407,11 +425,12 @@ class WinogradTest(LayerCase):
             x = checkerboard((64, height, width))
             w = checkerboard((2, 64, 3, 3))
             w[1] = checkerboard((64, 3, 3), -128, 127)
-            bias = [(1 << 31) - 1_000_000, -(1 << 31) + 1_000_000]
+            w = w[:self.out_channels]
+            bias = self.channel_biases([(1 << 31) - 1_000_000, -(1 << 31) + 1_000_000])
             sums = scalar_sums(x, w, bias, stride, 4, 4)
             exact = scalar_sums(x, w, bias, stride, 4, 4, wrap=False)
             with self.subTest(stride=stride):
-                self.assertTrue(np.any(sums[0] != exact[0]) and np.any(sums[1] != exact[1]))
+                self.assertTrue(all(np.any(sums[o] != exact[o]) for o in range(self.out_channels)))
                 for shift in (0, 16, 24):
                     y = self.assert_agree(x, w, bias, stride, shift, False)
                     expected = np.vectorize(lambda total: scalar_requantize(total, shift, False),
@@ -421,7 +440,7 @@ class WinogradTest(LayerCase):
     def test_clamped_layers(self):
         for stride in (1, 2):
             x, w = self.random_layer(stride, 6, 4, 2)
-            bias = [40, -40]
+            bias = self.channel_biases([40, -40])
             for shift, relu, clamp_max in ((6, True, 6), (7, False, -3), (0, False, 0),
                                            (9, True, -1), (5, False, 127), (31, False, -1)):
                 with self.subTest(stride=stride, shift=shift, relu=relu, clamp_max=clamp_max):
@@ -438,13 +457,11 @@ class WinogradTest(LayerCase):
         for stride in (1, 2):
             height, width = wce.layer_geometry(stride, 1, 1)
             x = np.zeros((2, height, width), dtype=np.int64)
-            w = np.zeros((2, 2, 3, 3), dtype=np.int64)
+            w = np.zeros((self.out_channels, 2, 3, 3), dtype=np.int64)
             x[0, 0, 0] = 5
             w[:, 0, 0, 0] = 1
-            bias = [0, 2]
-            y = self.assert_agree(x, w, bias, stride, 1, False)
-            self.assertEqual(int(y[0, 0, 0]), 2)
-            self.assertEqual(int(y[1, 0, 0]), 4)
+            y = self.assert_agree(x, w, self.channel_biases([0, 2]), stride, 1, False)
+            self.assertEqual([int(value) for value in y[:, 0, 0]], [2, 4][:self.out_channels])
 
 # =============================================================================
 # Transforms and slot packing
@@ -562,26 +579,28 @@ class StreamTest(LayerCase):
             wce.act_stream(np.zeros((1, 5, 40), dtype=np.int64), 2, 4, 2, 2)
 
     def test_weight_round_trip(self):
-        w = self.rng.integers(-128, 128, size=(2, 5, 3, 3))
+        w = self.rng.integers(-128, 128, size=(self.out_channels, 5, 3, 3))
         words = wce.wgt_stream(w)
-        self.assertEqual(len(words), 20)
+        self.assertEqual(len(words), 10 * self.out_channels)
         self.assertTrue(all(word >> 8 == 0 for word in words[1::2]))
         self.assertTrue(np.array_equal(wce.parse_wgt_stream(words, 5), w))
-        channel, out_channel, tap = 3, 1, 7
-        word = words[4 * channel + 2 * out_channel]
-        self.assertEqual((word >> (8 * tap)) & 0xFF, int(w[out_channel, channel, 2, 1]) & 0xFF)
-        self.assertEqual(words[4 * channel + 2 * out_channel + 1], int(w[out_channel, channel, 2, 2]) & 0xFF)
+        channel, out_channel, tap = 3, self.out_channels - 1, 7
+        first = 2 * self.out_channels * channel + 2 * out_channel
+        self.assertEqual((words[first] >> (8 * tap)) & 0xFF, int(w[out_channel, channel, 2, 1]) & 0xFF)
+        self.assertEqual(words[first + 1], int(w[out_channel, channel, 2, 2]) & 0xFF)
 
     def test_result_round_trip(self):
-        y = self.rng.integers(-128, 128, size=(2, 6, 10))
+        y = self.rng.integers(-128, 128, size=(self.out_channels, 6, 10))
         words = wce.result_beats(y)
         self.assertEqual(len(words), 15)
         self.assertTrue(np.array_equal(wce.parse_result_beats(words, 5, 3), y))
-        band, tile, o, i, j = 2, 3, 1, 0, 1
+        band, tile, o, i, j = 2, 3, self.out_channels - 1, 0, 1
         byte = (words[5 * band + tile] >> (8 * (4 * o + 2 * i + j))) & 0xFF
         self.assertEqual(byte, int(y[o, 2 * band + i, 2 * tile + j]) & 0xFF)
         single = wce.result_beats(y[:1])
         self.assertTrue(all(word >> 32 == 0 for word in single))
+        with self.assertRaises(ValueError):
+            wce.result_beats(np.zeros((self.out_channels + 1, 2, 2), dtype=np.int64))
 
     def test_config_words(self):
         words = wce.config_words(2, True, 17, 256, 128, 33, 65536, [-1, 5])
@@ -600,9 +619,19 @@ class StreamTest(LayerCase):
         self.assertEqual(words[0x08], 0x00FF_0000)
         with self.assertRaises(ValueError):
             wce.config_words(1, False, 0, 1, 1, 1, 1, [0], clamp=True, clamp_max=128)
-        self.assertEqual(wce.ID_VALUE, 0x5743_0202)
+        with self.assertRaises(ValueError):
+            wce.config_words(1, False, 0, 1, 1, 1, 1, [0, 0, 0])
+        self.assertEqual(wce.ID_VALUE, ID_VALUES[self.out_channels])
         with self.assertRaises(ValueError):
             wce.config_words(1, False, 0, 257, 1, 1, 1, [0])
+
+    def test_channel_setting(self):
+        self.assertEqual(MODEL_OUT_CHANNELS, 2)
+        self.assertEqual(wce.OUT_CHANNELS, self.out_channels)
+        for count in (0, 3):
+            with self.assertRaises(ValueError):
+                wce.set_out_channels(count)
+        self.assertEqual(wce.OUT_CHANNELS, self.out_channels)
 
     def test_legal_sizes(self):
         cases = ((1, 128, 17, True),
@@ -623,6 +652,33 @@ class StreamTest(LayerCase):
                 self.assertEqual(wce.legal_sizes(stride, tiles, beats), legal)
         self.assertEqual(wce.layer_geometry(1, 128, 1), (4, 258))
         self.assertEqual(wce.layer_geometry(2, 128, 1), (5, 513))
+
+# =============================================================================
+# The same cases at OUT_CHANNELS = 1
+# =============================================================================
+
+class RequantizeTestOneChannel(RequantizeTest):
+    out_channels = 1
+
+
+class ClampTestOneChannel(ClampTest):
+    out_channels = 1
+
+
+class DirectTestOneChannel(DirectTest):
+    out_channels = 1
+
+
+class WinogradTestOneChannel(WinogradTest):
+    out_channels = 1
+
+
+class TransformTestOneChannel(TransformTest):
+    out_channels = 1
+
+
+class StreamTestOneChannel(StreamTest):
+    out_channels = 1
 
 
 if __name__ == "__main__":

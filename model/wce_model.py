@@ -34,10 +34,21 @@ ADDR_BANDS     = 0x10
 ADDR_BIAS0     = 0x14
 ADDR_BIAS1     = 0x18
 ADDR_ID        = 0x1C
+BIAS_REGISTERS = 2
 REVISION       = 0x02
 ID_VALUE       = 0x5743_0000 | (REVISION << 8) | OUT_CHANNELS
 
 PHASES         = ("EE", "EO", "OE", "OO")
+
+
+def set_out_channels(count):
+    # The parameter of a derivative, for its vectors and tests. Functions
+    # read OUT_CHANNELS when they are called, so they follow this setting.
+    global OUT_CHANNELS, ID_VALUE
+    if count not in (1, 2):
+        raise ValueError("OUT_CHANNELS must be 1 or 2")
+    OUT_CHANNELS = count
+    ID_VALUE = 0x5743_0000 | (REVISION << 8) | count
 
 # =============================================================================
 # Transform matrices
@@ -193,10 +204,12 @@ def config_words(stride, relu, shift, channels, tiles, beats, bands, bias,
     for value, low, high, name in fields:
         if not low <= value <= high:
             raise ValueError(f"{name} must be {low} to {high}")
+    # BIAS1 is held but unused with one output channel, so both registers
+    # take a value whatever OUT_CHANNELS is.
     bias = [int(value) for value in bias]
-    if len(bias) > OUT_CHANNELS:
-        raise ValueError(f"at most {OUT_CHANNELS} biases")
-    bias += [0] * (OUT_CHANNELS - len(bias))
+    if len(bias) > BIAS_REGISTERS:
+        raise ValueError(f"at most {BIAS_REGISTERS} biases")
+    bias += [0] * (BIAS_REGISTERS - len(bias))
 
     layer = ((stride == 2)
              | (int(bool(relu)) << 1)
@@ -530,7 +543,8 @@ def wgt_stream(w):
     return words
 
 
-def parse_wgt_stream(words, channels, out_channels=OUT_CHANNELS):
+def parse_wgt_stream(words, channels, out_channels=None):
+    out_channels = OUT_CHANNELS if out_channels is None else out_channels
     if len(words) != 2 * channels * out_channels:
         raise ValueError(f"expected {2 * channels * out_channels} weight beats")
 
@@ -567,7 +581,8 @@ def result_beats(y):
             for tile in range(data.shape[1])]
 
 
-def parse_result_beats(words, tiles, bands, out_channels=OUT_CHANNELS):
+def parse_result_beats(words, tiles, bands, out_channels=None):
+    out_channels = OUT_CHANNELS if out_channels is None else out_channels
     if len(words) != tiles * bands:
         raise ValueError(f"expected {tiles * bands} result beats, got {len(words)}")
     data = b"".join(int(word).to_bytes(8, "little") for word in words)
