@@ -1,7 +1,15 @@
 // =============================================================================
 // wce_extra_tb.sv
-// Overlapped AXI writes and core restarts of electra_wce
+// Overlapped AXI writes and core restarts of both blocks
 // =============================================================================
+
+// Block and vector folder, those of electra_wce unless defined on the command line
+`ifndef WCE_DUT
+`define WCE_DUT electra_wce
+`endif
+`ifndef WCE_CASES
+`define WCE_CASES "tests/cases/"
+`endif
 
 module wce_extra_tb;
 
@@ -21,7 +29,7 @@ module wce_extra_tb;
   localparam int ERROR_LIMIT     = 20;
   localparam int NO_EDGE         = -1000000;
 
-  localparam string CASES_DIR = "tests/cases/";
+  localparam string CASES_DIR = `WCE_CASES;
 
   // register map
   localparam logic [7:0] CONTROL = 8'h00;
@@ -94,7 +102,7 @@ module wce_extra_tb;
   logic [7:0]   scan_in     = '0;
   wire  [7:0]   scan_out;
 
-  electra_wce dut (
+  `WCE_DUT dut (
     .clk         (clk),
     .ctl_clk     (ctl_clk),
     .rst_n       (rst_n),
@@ -1014,6 +1022,62 @@ module wce_extra_tb;
     endtask
 
     // =========================================================================
+    // Test ctl_pulse
+    // =========================================================================
+
+    // A control reset clears the command toggle at its second control edge,
+    // which for a reset of one control cycle is the edge where the reset
+    // ends. The core must ignore that change too, so no command may start
+    // after the reset, whatever the toggle held before it.
+    static task control_reset(input int cycles);
+      @(posedge ctl_clk);
+      ctl_rst_n_next = 1'b0;
+      repeat (cycles) @(posedge ctl_clk);
+      ctl_rst_n_next = 1'b1;
+      @(negedge clk);
+    endtask
+
+    // Both streams offer beats that no layer or load is due to take, and the
+    // scoreboard expects no result, so a started command fails here.
+    static task expect_quiet(input string what);
+      exp_count = exp_index;
+      repeat (64) @(posedge clk);
+      read_expect(STATUS, 32'h0, {what, ": STATUS"});
+    endtask
+
+    static task test_ctl_pulse();
+      bit    toggle;
+      int    toggled;
+      string what;
+
+      toggle  = 1'b0;
+      toggled = 0;
+      load_case("axi_s1");
+      for (int cycles = 1; cycles <= 3; cycles++) begin
+        for (int wanted = 0; wanted < 2; wanted++) begin
+          configure();
+          load_weights();
+          toggle = ~toggle;
+          if (toggle != wanted) begin
+            run_layer();
+            toggle = ~toggle;
+          end
+          what = $sformatf("control reset of %0d cycles with the command toggle at %0d", cycles,
+                           toggle);
+          toggled += toggle;
+          control_reset(cycles);
+          toggle = 1'b0;
+          expect_quiet(what);
+          configure();
+          run_layer();
+          toggle = ~toggle;
+        end
+      end
+      $display("  axi_s1: control resets of 1 to 3 cycles, %0d with the command toggle at 1, no command started, layer again bit-exact",
+               toggled);
+    endtask
+
+    // =========================================================================
     // Power-up
     // =========================================================================
 
@@ -1044,6 +1108,7 @@ module wce_extra_tb;
       "overlap":   bench::test_overlap();
       "restart":   bench::test_restart();
       "last_beat": bench::test_last_beat();
+      "ctl_pulse": bench::test_ctl_pulse();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (16) @(posedge clk);
