@@ -19,5 +19,5 @@ cp -r rtl "$dest/"
 patch --no-backup-if-mismatch -s -p1 -d "$dest" < "$patch_file"
 
 if [ -n "$prefix" ]; then
-    sed -i -E "s/\b(electra_wce|wce_[a-z0-9_]+)\b/${prefix}\1/g" "$dest"/rtl/*.sv
+    sed -i -E "s/\b(electra_wce[a-z0-9_]*|wce_[a-z0-9_]+)\b/${prefix}\1/g" "$dest"/rtl/*.sv
 fi

@@ -1,7 +1,19 @@
 // =============================================================================
 // wce_pair_tb.sv
-// Original and mutant electra_wce compared cycle by cycle
+// Original and mutant copy of a block compared cycle by cycle
 // =============================================================================
+
+// Block, its mutant copy and the scatter's path, those of electra_wce unless
+// defined on the command line
+`ifndef WCE_DUT
+`define WCE_DUT electra_wce
+`endif
+`ifndef WCE_MUTANT_DUT
+`define WCE_MUTANT_DUT mutant_electra_wce
+`endif
+`ifndef WCE_SCATTER
+`define WCE_SCATTER u_scatter
+`endif
 
 module wce_pair_tb;
 
@@ -74,7 +86,7 @@ module wce_pair_tb;
   wire          axi_rvalid  [2];
   wire  [7:0]   scan_out    [2];
 
-  electra_wce u_original (
+  `WCE_DUT u_original (
     .clk         (clk),
     .ctl_clk     (ctl_clk),
     .rst_n       (rst_n),
@@ -110,7 +122,7 @@ module wce_pair_tb;
     .scan_out    (scan_out[0])
   );
 
-  mutant_electra_wce u_mutant (
+  `WCE_MUTANT_DUT u_mutant (
     .clk         (clk),
     .ctl_clk     (ctl_clk),
     .rst_n       (rst_n),
@@ -504,7 +516,7 @@ module wce_pair_tb;
         res_beats++;
 
       // band flags of the scatter, where mutant 2 acts
-      if (u_original.u_scatter.band_full !== u_mutant.u_scatter.band_full)
+      if (u_original.`WCE_SCATTER.band_full !== u_mutant.`WCE_SCATTER.band_full)
         flag_cycles++;
     end
     if (!rst_n)
