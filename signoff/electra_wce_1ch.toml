@@ -1,0 +1,124 @@
+# ==============================================================================
+# electra_wce_1ch.toml
+# Sign-off configuration of the electra_wce_1ch macro
+# ==============================================================================
+
+include = "signoff/electra_wce_1ch.limits.toml"
+design  = "design_1ch.json"
+
+# clk and ctl_clk come from one source, ctl_clk divided by two with coincident
+# rising edges, and are timed together.
+related_clocks = [["clk", "ctl_clk"]]
+
+# A trial layout in another folder is judged with -D layout=FOLDER.
+[vars]
+layout = "build/electra_wce_1ch/pnr"
+
+[files]
+synth = "build/electra_wce_1ch/synth/electra_wce_1ch.v"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+# The constraints of electra_wce name ports and library cells only, so they
+# hold for the derivative as written.
+[[mode]]
+name = "func"
+sdc  = ["constraints/electra_wce_func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/electra_wce_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ------------------------------------------------------------------------------
+# Constant outputs
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = [
+  "res_data[32]", "res_data[33]", "res_data[34]", "res_data[35]", "res_data[36]", "res_data[37]",
+  "res_data[38]", "res_data[39]", "res_data[40]", "res_data[41]", "res_data[42]", "res_data[43]",
+  "res_data[44]", "res_data[45]", "res_data[46]", "res_data[47]", "res_data[48]", "res_data[49]",
+  "res_data[50]", "res_data[51]", "res_data[52]", "res_data[53]", "res_data[54]", "res_data[55]",
+  "res_data[56]", "res_data[57]", "res_data[58]", "res_data[59]", "res_data[60]", "res_data[61]",
+  "res_data[62]", "res_data[63]"
+]
+reason = "with one output channel, result bytes 4 to 7 are 0 (Electra-WCE Interface Specification, section 9.1)"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+# The sign-off judges the static drop against 0.7 V. At most 1.80% of it
+# (12.6 mV, 2.0% of 0.63 V) leaves the parent's grid 6.3 mV of the 3% at
+# 0.63 V, as for electra_wce's 1.1 GHz grade (Electra-WCE Integration Notes,
+# section 4.2).
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.80
+
+# ------------------------------------------------------------------------------
+# Extra bench: overlapped AXI writes, core restarts, resets at a last beat and
+# control resets of one cycle
+# ------------------------------------------------------------------------------
+[[extra_bench]]
+top      = "wce_extra_tb"
+files    = ["tests/wce_extra_tb.sv"]
+plusargs = ["+test=overlap", "+test=restart", "+test=last_beat", "+test=ctl_pulse"]
+defines  = { WCE_DUT = "electra_wce_1ch", WCE_CASES = "\"tests/cases/one_channel/\"" }
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+# With one output channel LAST_OUTPUT is 0, so the loader's output index
+# never leaves 0 and the arms that step it to a second channel are dead code
+# that the parameter does not remove.
+[[coverage.exclude]]
+module = "wce_weight_loader"
+text   = ["take_output <= (take_output == LAST_OUTPUT) ? 1'b0 : 1'b1;",
+          "if (take_output == LAST_OUTPUT) begin"]
+reason = "unreachable with OUT_CHANNELS = 1, where take_output stays at LAST_OUTPUT (0)"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+# Revision 0x01 cleared the layer-done toggle at the first edge of a core
+# reset, so a layer whose last beat met that reset left LAYER_DONE clear. The
+# derivative's own extra bench must catch it.
+[[fault]]
+name    = "revision_01_layer_done"
+patch   = "tests/faults/revision_01_layer_done.patch"
+command = "make check-last-beat BLOCK=electra_wce_1ch"
+says    = "LAST BEAT FAILED: errors in the last_beat run of the extra bench"
