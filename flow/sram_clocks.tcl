@@ -327,12 +327,19 @@ proc remove_empty_clock_buffers {} {
 
 # Taps moved off, then the branches balanced. The tree stage calls this
 # again once the scan chains are restitched, because their ends move.
+#
+# A copy made by an earlier pass can itself carry port registers by then, so
+# taps moved onto it are moved once more, onto a copy of the copy.
 proc clear_port_taps {} {
     set ::port_clock_registers [port_registers]
-    set cleared [move_port_taps]
-    set emptied [remove_empty_clock_buffers]
-    balance_port_branches $cleared
-    set left [port_taps]
+    for {set round 1} {1} {incr round} {
+        set cleared [move_port_taps]
+        set emptied [remove_empty_clock_buffers]
+        balance_port_branches $cleared
+        set left [port_taps]
+        if {![llength $left] || $round == 3} break
+        puts "Port-register clock nets: [llength $left] taps left after round $round, moved again"
+    }
     if {[llength $left]} {
         error "[llength $left] taps left on port-register clock nets, first [[[lindex $left 0 1] getInst] getName]"
     }
