@@ -275,6 +275,7 @@ check-last-beat:
 	echo "$(POPPY) sim wce_extra_tb +test=last_beat > $$log"; \
 	status=0; \
 	$(CHECK_RUN) $(POPPY) sim --threads 4 --timescale $(BENCH_TIMESCALE) --top wce_extra_tb +test=last_beat \
+	    $(if $(EXTRA_BENCH_DUT),-DWCE_DUT=$(EXTRA_BENCH_DUT) '-DWCE_CASES="$(EXTRA_BENCH_CASES)"') \
 	    $(RTL_SOURCES) $(MACRO_MODELS) tests/wce_extra_tb.sv > $$log 2>&1 || status=$$?; \
 	grep -E '^(test=|  |\[cycle|BEATS|BENCH)' $$log | head -n 40 || true; \
 	if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log; then \
