@@ -20,3 +20,7 @@ MIN_PERIOD_LIMITS := clk=1000 ctl_clk=2000
 
 # The derivative's views must load beside electra_wce's without a clash.
 BLOCK_CHECKS := check-side-by-side
+
+# The extra bench's design and vector folder, as its configuration gives them
+EXTRA_BENCH_DUT   := electra_wce_1ch
+EXTRA_BENCH_CASES := tests/cases/one_channel/
