@@ -235,12 +235,22 @@ proc port_branch_delay {driver wanted} {
         $delay setLocation $x $y
         $delay setPlacementStatus PLACED
     } elseif {!$wanted && $delay ne "NULL"} {
+        # A later pass may have hung a copied buffer on the delay's net, and
+        # that buffer goes back to the feed with the driver.
         set feed [[$delay findITerm A] getNet]
         set delay_net [[$delay findITerm Y] getNet]
-        $input disconnect
+        set loads [lmap term [$delay_net getITerms] {
+            if {![$term isInputSignal]} continue
+            set term
+        }]
+        foreach term $loads {
+            $term disconnect
+        }
         odb::dbInst_destroy $delay
         odb::dbNet_destroy $delay_net
-        $input connect $feed
+        foreach term $loads {
+            $term connect $feed
+        }
     }
 }
 
