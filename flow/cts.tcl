@@ -97,9 +97,10 @@ source [file dirname [info script]]/scan_reorder.tcl
 # again and any tap on their clock nets is moved off.
 clear_port_taps
 
-# Moved after this last clearing, the SRAM clock taps keep the advance that
-# they are given. In release 1.6 this clearing moved the taps of two phase
-# banks onto a copy of a copied branch and took most of their advance.
+# Moved after the gate taps and this last clearing, the SRAM clock taps keep
+# the advance that they are given. In release 1.6 the gate taps, which follow
+# the SRAM taps there, hung 24 late gates on the net of two phase banks' taps
+# and took most of their advance.
 if {$sram_taps_after_clearing} {
     source [file dirname [info script]]/sram_taps.tcl
     puts "Empty clock buffers after the SRAM clock taps: [remove_empty_clock_buffers] removed"

@@ -506,6 +506,18 @@ if {![string is integer -strict $limit] || $limit < 0} {
     error "HOLD_LIMIT is $limit, not a count of buffers"
 }
 lappend lines ""
+
+# A block may also bound them as a share of its standard cells.
+if {[info exists ::env(HOLD_SHARE)] && $::env(HOLD_SHARE) ne ""} {
+    set share $::env(HOLD_SHARE)
+    if {![string is double -strict $share] || $share <= 0} {
+        error "HOLD_SHARE is $share, not a percentage"
+    }
+    set share_limit [expr {int(floor($share / 100.0 * $cells))}]
+    lappend lines [format "Limit: %.1f%% of %d standard cells is %d buffers (%.2f%% held)" \
+        $share $cells $share_limit [expr {100.0 * $total / $cells}]]
+    set limit [expr {min($limit, $share_limit)}]
+}
 set failed [expr {$total > $limit || [llength $open_cells] > 0}]
 if {$total > $limit} {
     lappend lines "CHECK FAILED: $total hold buffers, more than $limit"

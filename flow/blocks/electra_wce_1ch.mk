@@ -24,3 +24,7 @@ BLOCK_CHECKS := check-side-by-side
 # The extra bench's design and vector folder, as its configuration gives them
 EXTRA_BENCH_DUT   := electra_wce_1ch
 EXTRA_BENCH_CASES := tests/cases/one_channel/
+
+# Hold buffers at most 4.0% of the standard cells; the record derives the
+# bound class by class.
+HOLD_SHARE := 4.0
