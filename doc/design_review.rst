@@ -583,3 +583,103 @@ and the test or run that covers it. Testbench runs are named by their
        such taps and each interface's arrival spread.
      - ``make check-port-taps``, seen failing once; the port-register skew
        of the release 1.6 sign-off.
+
+3. Release 1.7
+==============
+
+Findings W1 to W5 came from the review of the plan of release 1.7, which
+adds a second block, ``electra_wce_1ch``: the engine at ``OUT_CHANNELS`` =
+1 under its own top, with seven SRAMs, built by the same flow from the same
+sources at its own outline, while ``electra_wce`` keeps the views of
+release 1.6 byte for byte. The plan was read against the requirements,
+release 1.6's ``Makefile``, flow, configurations, locked testbench and
+generator, run records and Integration Notes, a synthesis of the sources at
+one channel and the sign-off's rules for locks, benches and goals. The
+findings and their failing cases are those of the "Release 1.7 plan review:
+the single-channel derivative electra_wce_1ch". Each is listed below with
+the fix as it landed and the test or run that covers it. Run 26 is the
+derivative's layout and sign-off and run 27 the release run, and neither is
+complete yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 25 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The derivative's vectors would overwrite the locked ones.
+       ``tests/gen_cases.py`` is locked, writes into ``tests/cases/`` and
+       takes the channel count from the model when it is imported, so
+       editing it, or running it with the model at one channel, changes
+       locked files.
+     - high
+     - The locked generator and the model's defaults stay as they are.
+       ``tests/gen_one_channel.py`` sets the model to one channel before
+       it imports the generator and writes the derivative's vectors to
+       ``tests/cases/one_channel/``, whose ``regmap.hex`` holds ID
+       0x5743_0201 (Top-Level Testbench, section 9.2). ``make
+       check-vectors`` runs both generators, fails when any file under
+       ``tests/cases/`` changes, and checks the ID of each set.
+     - ``make check-vectors`` in CI, seen failing on a copy whose
+       one-channel generator wrote a changed header line; the lock check
+       of both configurations.
+   * - W2
+     - The testbench cannot take the channel count as a parameter, and a
+       synthesis parameter renames nothing. The locked testbench
+       instantiates ``electra_wce dut``, the sign-off's bench rules take
+       only the design file's defines for each configuration, and a
+       parameter given to synthesis alone leaves the RTL and gate-level
+       checks on the two-channel default and the netlist named
+       ``electra_wce``.
+     - high
+     - A thin top, ``rtl/electra_wce_1ch.sv``, holds ``electra_wce`` at
+       ``OUT_CHANNELS`` = 1 as ``core``, with its own design file
+       ``design_1ch.json``. ``tb/gen_1ch_tb.py`` writes
+       ``tb/wce_1ch_tb.sv`` from the locked testbench, with the design's
+       name and vector folder taken from the defines ``WCE_DUT`` and
+       ``WCE_CASES``. ``make check-bench-copy`` allows no other line to
+       differ.
+     - ``make check-bench-copy`` in CI, which also refuses a copy with
+       ``ERROR_LIMIT`` changed; the lock, design and bench checks of the
+       derivative, in which ``test=clamp`` of the locked testbench fails
+       and is listed (Top-Level Testbench, section 9.5).
+   * - W3
+     - CI time with a second block. The mutant check of ``electra_wce``
+       alone has taken 823 to 1,486 s in whole runs, and adding the
+       derivative's function checks, flow, early run and equivalence in
+       series would take CI far past its 4 min 20 s.
+     - medium
+     - ``make ci`` runs the function checks of both blocks side by side
+       (lock, design, bench, mutants and coverage), then the flow through
+       placement with its checks, the equivalence check and the early
+       sign-off run of each block in turn.
+     - A timed ``make ci`` on a clean clone, in run 27. It has not been
+       made yet.
+   * - W4
+     - The hold-buffer bound fails on classes that do not scale. Input
+       ports (328), phase banks (201), clock crossings (102), the input
+       window (97) and other (130) stay the same with one channel, and
+       scaling the rest gives about 3.85% of the cells against a 3.5%
+       bound.
+     - medium
+     - The bound is 4.0% of the standard cells, derived class by class
+       from run 24's classes in the run 26 record.
+     - ``make hold-buffers`` on the derivative's final database, with its
+       class table, in run 26. The derivative has no final database yet.
+   * - W5
+     - The drop limit leaves the parent no share. The sign-off judges the
+       drop against 0.7 V, so 3% there is 21.0 mV, more than the whole
+       18.9 mV of 3% at 0.63 V. The 1.1 GHz grade of ``electra_wce``
+       carries a goal of 1.80% for this reason.
+     - medium
+     - The derivative's sign-off configuration has the goal
+       ``ir_drop_pct`` at most 1.80 (12.6 mV), which leaves the parent
+       6.3 mV. The Integration Notes give the macro's drop and the
+       parent's share in mV.
+     - The goals check of the derivative's sign-off in run 26, and the
+       Integration Notes' drop table from its figure. Neither has been
+       made yet.
