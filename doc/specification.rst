@@ -24,6 +24,13 @@ Release 1.6 lays it out anew from the sources, which now hold revision 0x02,
 at the pins, outline and abstract of release 1.5. The changes are listed in
 section 15.
 
+Release 1.7 adds a second block, ``electra_wce_1ch``, which is the engine
+at one output channel (section 9) under a top of its own, with seven SRAMs,
+and is signed off at 1.0 GHz alone. Sections 2 to 8 hold for it with
+``OUT_CHANNELS`` = 1, and section 10.6 gives its physical plan. Sections
+10.1 to 10.5 and 11 describe ``electra_wce``, whose RTL, layout and views
+release 1.7 keeps as they were in release 1.6.
+
 A layer is computed band row by band row. A band row is two output rows. For
 each band row the input channels are taken in turn, and for each input channel
 the engine reads that channel's row band from the phase banks and computes one
@@ -601,6 +608,32 @@ and a copy of the same RTL with the parameter set to 1). The standard-cell
 area is the synthesized area less the macros, before the scan flops are
 swapped in.
 
+From release 1.7 the value 1 is built as well, as the block
+``electra_wce_1ch`` (section 10.6). Its own synthesis with ``clk`` at
+1,000 ps (``make BLOCK=electra_wce_1ch synth`` in run 26) gave the figures
+below, next to those of a synthesis of release 1.6's sources at one channel
+and 909 ps, made for the plan of release 1.7 (Electra-WCE Design Review,
+section 3). The last row counts every flop at the area of its scan twin, as
+the floorplan stage does, and sizes the outline of section 10.6.1.
+
+===================================  ========================  ========================
+Item                                 Plan of release 1.7       ``electra_wce_1ch``
+                                     (909 ps)                  (1,000 ps, run 26)
+===================================  ========================  ========================
+Standard cells                       24,058                    24,346
+Registers                                                      6,699
+Synthesized area (um2)                                         8,520.7
+Macro area (um2)                     4,775.2                   4,775.2
+Standard-cell area (um2)             3,747.5                   3,745.5
+Standard-cell area, scan flops       4,333.2                   4,330.9
+(um2)
+===================================  ========================  ========================
+
+The block's own synthesis has 1.2% more cells than the plan's and 2.0 um2
+less standard-cell area, so the outline derived from the plan's figure
+would hardly differ. The derivative's limits set its planned size at
+56,000 cells, twice the estimate of about 28,000 after layout.
+
 The specification's ceiling is 100,000 cells. SLVT cells may make up at most
 6.0% of the cells from release 1.6 on (28% before), and LVT cells are
 unrestricted. The leakage bound of section 11.8 binds first, near 5.7%.
@@ -878,6 +911,183 @@ equivalence check compares the routed netlist with a synthesis of the
 patched RTL. The mask change list compares every GDS
 layer with release 1.4's and shows that no layer below the first metal
 changed.
+
+10.6 Physical plan of electra_wce_1ch
+-------------------------------------
+
+``electra_wce_1ch`` is built by the same flow as ``electra_wce``
+(``make BLOCK=electra_wce_1ch``, into ``build/electra_wce_1ch``), with
+its own outline, macro and pin plans, floorplan check, activation region,
+clock-tap order and layout targets. Everything else in sections 10.1 to
+10.4 holds for it: the halos and channel blockages, the snapping of every
+SRAM to the M4 tracks, the power grid with the accumulators' own grid and
+the activation band free of M6 straps, signal routing on M1 to M7, the
+clock rules, eight scan chains with chain 0 on ``ctl_clk``, and the spare
+mix and grid rule.
+
+10.6.1 Outline
+~~~~~~~~~~~~~~
+
+The derivative holds the seven SRAMs below, of the sizes of section 10.1.
+
+=======================  ================  =====  ===============
+Macro                    Size (um)         Count  Area (um2)
+=======================  ================  =====  ===============
+fakeram_256x64           16.72 x 42.0      4      2,809.0
+fakeram_256x128          16.72 x 84.0      1      1,404.5
+fakeregfile_128x64       8.36 x 33.6       2      561.8
+Total                                      7      4,775.2
+=======================  ================  =====  ===============
+
+The core is sized for 53% starting utilization of the block's own
+synthesis (section 9) and its SRAMs, at 1.5 to 1 with the long sides west
+and east, and is then set on whole sites (0.054 um) and rows (0.270 um).
+The die margin is that of ``electra_wce``, 1.08 um on each side. The
+derivation is given below.
+
+==================================  ==========================================
+Step                                Value
+==================================  ==========================================
+Standard cells, scan flops          4,330.9 um2
+Macros                              4,775.2 um2
+Core at 53%                         (4,330.9 + 4,775.2) / 0.53 = 17,181 um2
+Aspect ratio 1.5 to 1               107.02 x 160.54 um
+Core, on the site and row grid      107.028 x 160.380 um (1,982 sites by 594
+                                    rows, 17,165 um2, ratio 1.4985)
+Starting utilization                9,106.1 / 17,165 = 53.05%
+Die, with the pin margin            109.188 x 162.540 um (17,747 um2)
+==================================  ==========================================
+
+The die lies within the 18,000 um2 that the derivative's limits allow. The
+floorplan check holds the utilization at the floorplan, tap cells
+included, between 52% and 55%, and read 53.5% in run 26.
+
+10.6.2 Floorplan
+~~~~~~~~~~~~~~~~
+
+The four phase banks are 168 um tall in one column, more than the
+160.38 um west edge, so they stand in two pairs at the north-west and
+south-west corners. Each pair is two columns wide, with EE and EO in the
+north and OE and OO in the south, and EE and OE at the west core edge.
+Every bank is mirrored with its pins facing east. The columns stand 4 um
+(two halos) apart, as stacked banks do, and the channel between them is
+blocked. The outer column's pins reach the logic over the inner
+column on M5 and M6, which the banks leave free, because a bank obstructs
+M1 to M4 only. The two pairs take 84.0 um of the west edge and leave
+76.4 um between them, which takes the activation pins, their input
+registers, the scatter and the input window. The regions are listed
+below.
+
+=========================  ====================================================
+Region                     Contents
+=========================  ====================================================
+North-west corner          Phase banks EE (west) and EO (east), 37.44 x 42.0 um
+                           with the channel, pins facing east
+South-west corner          Phase banks OE (west) and OO (east), placed alike
+West middle                Activation input registers in a placement region
+                           that starts at the west core edge, scatter and
+                           input window
+North edge                 Weight SRAM, upright, centred between the inner
+                           bank column and the accumulators, pins facing west
+North-east corner          The two accumulator SRAMs, stacked 4 um apart
+                           (71.2 um), pins facing west
+=========================  ====================================================
+
+Only the activation input registers are held in a region. No bank stands
+beside the activation band, so the region starts at the west core edge,
+and it reaches east only as far as it must to hold three times the
+registers' area. The first activation register lay at most 17.2 um from
+its pin after placement in run 26, against the 30 um of section 11.2.
+
+The weight SRAM stands at the north edge, so that the whole south edge
+east of the south-west pair is left to the pins. Like every SRAM of both
+blocks it stands upright. A quarter-turned SRAM would lay its M4 pins
+along an edge that the router cannot reach.
+
+The accumulator SRAMs stand against the east core edge, less a fraction
+of an M5 pitch. Their 213 pins stand 0.158 um apart in one column. With the
+macros against the core edge an M5 track lay over that column, and in the
+first route of run 26 the router took every pin up on that track and left
+581 shorts and spacing faults at the pins. The macros are therefore moved
+west to the first place at which their pin column stands a third of an M5
+pitch (0.016 um) east of an M5 track. The accumulators of ``electra_wce``
+stand so at their core edge, and there the router leaves each pin west on
+its own M4 track.
+
+10.6.3 Pins
+~~~~~~~~~~~
+
+The pins are placed by interface on the edges below.
+
+===========  =================================  =====  ============================================
+Edge         Ports                              Pins   Layer and position
+===========  =================================  =====  ============================================
+West         ``act_*``                          130    M6, middle of the edge between the bank
+                                                       pairs, 16.6 um at two tracks per pin
+East         ``res_*``                          66     M4, centred on the 89.2 um of edge below
+                                                       the accumulators, 12.7 um at four tracks
+                                                       per pin
+South        ``axi_*``, ``ctl_clk``,            168    M5, from the south-west bank pair to 16 um
+             ``ctl_rst_n``, ``wgt_*``,                 short of the south-east corner
+             ``clk``, ``rst_n``
+South        ``scan_*``                         17     M5, the last 16 um of the edge
+===========  =================================  =====  ============================================
+
+10.6.4 Clock tree
+~~~~~~~~~~~~~~~~~
+
+The tree is built as in sections 10.3, 11.4 and 11.5, with the SRAM clock
+taps in a later place. In ``electra_wce`` they move before the scan chains
+are restitched and the port-register nets cleared again, as in release
+1.6, so that its layout stays. In the derivative they move after that last
+clearing, and the clock buffers that the moves leave with no load are
+removed after them. In release 1.6 the clock-gate step, which runs after
+the SRAM taps, moved 24 late clock gates onto the net that fed the tap
+buffers of phase banks 0 and 1, and that load took most of the banks'
+advance (run 26 record, section 4). Moved last, the SRAM taps step past
+such a net.
+
+The clearing of the port-register nets runs in up to three rounds. A copy
+made by an earlier pass can carry port registers once the chains are
+restitched, and a tap that was moved onto it is then moved again, onto a
+copy of that copy. The tree stage fails if a tap is left after the third
+round.
+
+The layout stages repair setup toward +30 ps at 1,000 ps, the sign-off
+goal of the derivative's grade, because release 1.6's routed sign-off came
+out 14 ps above the 25 ps that its stages aimed at. The hold targets are
+those of ``electra_wce``.
+
+10.6.5 Targets
+~~~~~~~~~~~~~~
+
+The targets of the derivative that differ from those of ``electra_wce``
+are listed below. Every other target of release 1.6 holds for it as for
+``electra_wce``: the port budgets, hold of at least +5 ps in both modes,
+SLVT at most 6.0%, the port-register skew and taps, ``scan_en`` at most
+5 fF in the slow view, eight balanced chains, the spare reach, the hold
+of sixteen copies in a parent, the hand-off constraints and the equivalence
+of the routed netlist.
+
+=======================================  =======================================  ================================
+Target                                   ``electra_wce_1ch``                      ``electra_wce``, release 1.6
+=======================================  =======================================  ================================
+Setup, ``func``, SS                      at least +30 ps at 1,000 ps              at least +30 ps at 909 ps
+Slow view ``clk`` minimum period         reported, at most the 1,000 ps period    at most 900 ps
+SRAM derate study, with OCV              every class at least 0 ps at 1,000 ps    the same at 909 ps
+Standard-cell leakage                    at most 400 uW at SS, given at TT        at most 600 uW at SS
+Power on the workload, TT                reported with its breakdown against      at most 104 mW at 1.0 GHz
+                                         ``electra_wce``'s 98.99 mW
+Static IR drop                           goal at most 1.80% of 0.7 V, with the    at most 3% per rail, goal 1.80%
+                                         parent's share in mV                     in the 1.1 GHz grade
+Hold buffers                             at most 4.0% of the standard cells,      at most 1,400
+                                         derived class by class (run 26 record)
+Die area                                 at most 18,000 um2                       fixed at 24,748 um2
+Hand-off views                           load beside release 1.6's with no        abstract byte-equal to release
+                                         clash of names                           1.3's
+Views of two builds                      equal byte for byte                      equal to the release 1.6
+                                                                                  manifest
+=======================================  =======================================  ================================
 
 11. Timing budgets
 ==================
@@ -1180,4 +1390,10 @@ Release  Changes
          clock nets (section 10.3), ``scan_en`` drives one root buffer, and
          each spare cluster holds two delay cells of each size (section
          10.4).
+1.7      A second block, ``electra_wce_1ch``: the engine at ``OUT_CHANNELS`` =
+         1 under its own top, with seven SRAMs and its own outline, floorplan,
+         pins, clock tree, chains and spares (section 10.6), signed off at
+         1.0 GHz. Its SRAM clock taps move after the last port-tap clearing
+         (section 10.6.4). The RTL of ``electra_wce`` does not change, and its
+         layout and views are those of 1.6.
 =======  ===========================================================================
