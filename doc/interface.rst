@@ -13,11 +13,23 @@ the configuration, the commands and the status. The arithmetic, memories and
 timing are given in the Electra-WCE Specification.
 
 This document states what is seen at the ports and registers of the
-function with REVISION 0x02 (section 4.7), which releases 1.5 and 1.6 share.
+function with REVISION 0x02 (section 4.7), which releases 1.5 to 1.7 share.
 Release 1.5 made it in metal only, and from release 1.6 on the sources hold
 it. ``OUT_CHANNELS`` is 2 unless stated otherwise. The erratum of REVISION
 0x01 (releases 1.1 to 1.4) is listed in section 13, and the differences
 between releases in section 14.
+
+Release 1.7 adds the block ``electra_wce_1ch``, the same engine at
+``OUT_CHANNELS`` = 1 under a top of its own. Its ports have the same names,
+widths, directions, clocks, edges and budgets as those of ``electra_wce``
+(section 2), and its protocols, registers and cycle timing are the same. It
+differs only where this document names ``OUT_CHANNELS``, in the points
+below:
+
+- ID reads 0x5743_0201 (section 4.7).
+- BIAS1 is held but unused (section 4.6).
+- A weight load takes two beats per input channel (section 8).
+- Result bytes 4 to 7 are 0 (section 9.1).
 
 2. Ports
 ========
@@ -69,7 +81,8 @@ driven by a register, except ``res_valid``, which is the AND of two registers.
 Inputs are timed as driven by ``BUFx4_ASAP7_75t_R``, and every output drives a
 10 fF load. Scan chain 0 (``scan_in[0]`` to ``scan_out[0]``) runs on
 ``ctl_clk`` and chains 1 to 7 on ``clk``. Before scan insertion
-``scan_out`` is 0 and ``scan_in`` is unconnected.
+``scan_out`` is 0 and ``scan_in`` is unconnected. ``electra_wce_1ch`` has
+the same ports, and drives ``res_data[63:32]`` to 0.
 
 3. Clocks and modes
 ===================
@@ -81,7 +94,7 @@ the same in both grades. Every rising edge of ``ctl_clk`` falls on a rising edge
 ``clk``. In scan shift (``scan_en`` = 1) both clocks run at 100 MHz. Both
 resets are active low and synchronous to their own clock. The registers
 below are in the ``ctl_clk`` domain and the three streams in the ``clk``
-domain.
+domain. ``electra_wce_1ch`` has the 1.0 GHz grade alone.
 
 4. Register map
 ===============
@@ -221,12 +234,15 @@ Bits   Field          Access  Value   Description
 REVISION counts the revisions of the function. It is raised with every
 change of function, whether the change is made in metal only or in a new
 layout, and a new layout of the same function keeps it. It reads 0x02 in
-releases 1.5 and 1.6, whose function removes erratum 13.1, and 0x01 in
+releases 1.5 to 1.7, whose function removes erratum 13.1, and 0x01 in
 releases 1.1 to 1.4, whose function differs from the one described here
 only by that erratum.
 Release 1.0 had no REVISION field and read 0x00 in these bits. Each bit is set in metal, from
 one high and one low tie cell placed side by side, so a metal-only change
 can raise the value.
+
+In ``electra_wce_1ch`` OUT_CHANNELS reads 1, so ID reads 0x5743_0201 with
+the same REVISION, 0x02.
 
 5. AXI4-Lite protocol
 =====================
@@ -516,7 +532,7 @@ The integrator must keep the rules below at every engine:
 The errata of the function with REVISION 0x01 are listed below. Each gives
 the condition, what is seen at the ports and registers, the cause, a
 workaround for host software and the revision that removes it. REVISION
-0x02 (releases 1.5 and 1.6) has none.
+0x02 (releases 1.5 to 1.7) has none.
 
 13.1 LAYER_DONE lost at a core reset on the last result beat
 ------------------------------------------------------------
@@ -612,4 +628,8 @@ Release  Changes
 1.6      New layout of revision 0x02, which the sources now hold, at the pins,
          outline and abstract of 1.5. ID reads 0x5743_0202, and ports,
          protocols, cycle timing and registers are as in 1.5.
+1.7      ``electra_wce`` is that of 1.6. The new block ``electra_wce_1ch`` is
+         revision 0x02 at one output channel, with the ports, protocols,
+         cycle timing and registers of ``electra_wce``. Its ID reads
+         0x5743_0201, BIAS1 is unused and result bytes 4 to 7 are 0.
 =======  ===========================================================================
