@@ -11,6 +11,14 @@ the transform-domain products. The Electra-WCE Specification and the
 Electra-WCE Interface Specification, both in `doc/`, give the function and
 every port, register and protocol.
 
+Release 1.7 adds a second block from the same sources, `electra_wce_1ch`:
+the engine at one output channel under a top of its own, with seven SRAMs
+and 16 multipliers, laid out at its own outline for 1.0 GHz (Electra-WCE
+Specification, section 10.6). It has the ports, names, edges and budgets of
+`electra_wce`, reads ID 0x5743_0201, leaves BIAS1 unused and drives result
+bytes 4 to 7 to 0. The RTL of `electra_wce` does not change in release 1.7,
+and its layout and views stay those of release 1.6.
+
 Release 1.1 added a programmable upper clamp on the results (ReLU6 and
 similar bounds, set by the LAYER fields CLAMP and CLAMP_MAX, see Electra-WCE
 Specification, section 3.4), taken in as an ECO on the routed database of
@@ -33,22 +41,24 @@ sections 10.3, 10.4 and 11.8; Integration Notes, section 14).
 
 ## Releases
 
-Each release is named by its commit and by the run that signed it off. A
-clean clone holds no tags, so the commits are given here.
+Each release is named by its block, its commit and the run that signed it
+off. A clean clone holds no tags, so the commits are given here.
 
-| Release | Commit | Run | Content |
-|---|---|---|---|
-| 1.0 | `077350a` | 10 (`runs/10_release_1_0.rst`) | First release. Views listed in `runs/release_1.0_manifest.rst`. |
-| 1.1 | `4b52caa` | 13 (`runs/13_release_1_1.rst`) | Output clamp as an ECO on release 1.0's routed database, signed off first in run 12 (`runs/11_clamp_eco.rst`) on the same layout. Views listed in `runs/release_1.1_manifest.rst`. |
-| 1.2 | `09ef579` | 16 (`runs/16_release_1_2.rst`) | Function of 1.1 merged into the RTL, new layout with 1,121 hold buffers in place of 4,146, abstract byte-equal to 1.1's, signed off first in run 15 (`runs/15_hold_at_causes.rst`) on the same layout. Views listed in `runs/release_1.2_manifest.rst`. |
-| 1.3 | `90ac8d9` | 19 (`runs/19_release_1_3.rst`) | Speed grades of 1.1 GHz and 1.0 GHz on one new layout, abstract byte-equal to 1.2's, signed off first in both grades in run 18 (`runs/18_signoff_1_3.rst`) on the same layout, after the trial of run 17 (`runs/17_trial_909.rst`). Views listed in `runs/release_1.3_manifest.rst`. |
-| 1.4 | `9ed2b57` | 21 (`runs/21_release_1_4.rst`) | Spare cells and a metal-selectable REVISION field in a new layout at 1.3's pins, outline, abstract and grades, signed off first in both grades in run 20 (`runs/20_signoff_1_4.rst`) on the same layout, with the metal-only rehearsal of revision 0x02 on a copy of it. Views listed in `runs/release_1.4_manifest.rst`. |
-| 1.5 | `bdd2fcc` | 23 (`runs/23_release_1_5.rst`) | Revision 0x02 as a metal-only ECO on release 1.4's database, signed off first in both grades in run 22 (`runs/22_eco_1_5.rst`) at commit `34ea28e` on the same layout. Views listed in `runs/release_1.5_manifest.rst`. |
-| 1.6 | `72b6ece` | 25 (`runs/25_release_1_6.rst`) | Revision 0x02 merged into the sources, new layout at 1.5's pins, outline and abstract with SLVT 2.4% and standard-cell leakage 529.7 uW at SS, signed off first in both grades in run 24 (`runs/24_signoff_1_6.rst`) on the same layout. Views listed in `runs/release_1.6_manifest.rst`. |
+| Release | Block | Commit | Run | Content |
+|---|---|---|---|---|
+| 1.0 | `electra_wce` | `077350a` | 10 (`runs/10_release_1_0.rst`) | First release. Views listed in `runs/release_1.0_manifest.rst`. |
+| 1.1 | `electra_wce` | `4b52caa` | 13 (`runs/13_release_1_1.rst`) | Output clamp as an ECO on release 1.0's routed database, signed off first in run 12 (`runs/11_clamp_eco.rst`) on the same layout. Views listed in `runs/release_1.1_manifest.rst`. |
+| 1.2 | `electra_wce` | `09ef579` | 16 (`runs/16_release_1_2.rst`) | Function of 1.1 merged into the RTL, new layout with 1,121 hold buffers in place of 4,146, abstract byte-equal to 1.1's, signed off first in run 15 (`runs/15_hold_at_causes.rst`) on the same layout. Views listed in `runs/release_1.2_manifest.rst`. |
+| 1.3 | `electra_wce` | `90ac8d9` | 19 (`runs/19_release_1_3.rst`) | Speed grades of 1.1 GHz and 1.0 GHz on one new layout, abstract byte-equal to 1.2's, signed off first in both grades in run 18 (`runs/18_signoff_1_3.rst`) on the same layout, after the trial of run 17 (`runs/17_trial_909.rst`). Views listed in `runs/release_1.3_manifest.rst`. |
+| 1.4 | `electra_wce` | `9ed2b57` | 21 (`runs/21_release_1_4.rst`) | Spare cells and a metal-selectable REVISION field in a new layout at 1.3's pins, outline, abstract and grades, signed off first in both grades in run 20 (`runs/20_signoff_1_4.rst`) on the same layout, with the metal-only rehearsal of revision 0x02 on a copy of it. Views listed in `runs/release_1.4_manifest.rst`. |
+| 1.5 | `electra_wce` | `bdd2fcc` | 23 (`runs/23_release_1_5.rst`) | Revision 0x02 as a metal-only ECO on release 1.4's database, signed off first in both grades in run 22 (`runs/22_eco_1_5.rst`) at commit `34ea28e` on the same layout. Views listed in `runs/release_1.5_manifest.rst`. |
+| 1.6 | `electra_wce` | `72b6ece` | 25 (`runs/25_release_1_6.rst`) | Revision 0x02 merged into the sources, new layout at 1.5's pins, outline and abstract with SLVT 2.4% and standard-cell leakage 529.7 uW at SS, signed off first in both grades in run 24 (`runs/24_signoff_1_6.rst`) on the same layout. Views listed in `runs/release_1.6_manifest.rst`. |
 
-`make` builds release 1.6's database from the sources in `rtl/`, `tb/`,
-`tests/`, `model/` and `design.json`, which hold revision 0x02 since release
-1.6. An older release is rebuilt from its own commit for its views, and the
+`make` builds release 1.6's database of `electra_wce` from the sources in
+`rtl/`, `tb/`, `tests/`, `model/` and `design.json`, which hold revision
+0x02 since release 1.6. `make BLOCK=electra_wce_1ch` builds the derivative
+from the same sources and `design_1ch.json` into `build/electra_wce_1ch`.
+An older release is rebuilt from its own commit for its views, and the
 views are compared with the release's manifest: `make final handoff` for
 1.0, 1.2, 1.3 and 1.4, `make final handoff` then `make eco` for 1.1, and
 `make eco` for 1.5, which builds release 1.4's database first, checks its
@@ -62,9 +72,9 @@ because the locked vectors hold ID 0x5743_0202 since release 1.6.
 
 ## Targets and results
 
-The table gives each target against the measured figures of release 1.6 in
-both speed grades, from sign-off run 24 on the database of commit
-`d543e21`, and release 1.5's figure from run 22. Slack, power and drop that
+The table gives each target of `electra_wce` against the measured figures
+of release 1.6 in both speed grades, from sign-off run 24 on the database
+of commit `d543e21`, and release 1.5's figure from run 22. Slack, power and drop that
 involve the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Specification or goal | 1.1 GHz grade (run 24) | 1.0 GHz grade (run 24) | Release 1.5 (run 22) |
@@ -94,7 +104,16 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | Hold of sixteen copies in a parent, FF | at least 0 ps | every endpoint +5.37 ps, +8.05 ps alone | same | +3.11 ps |
 | Stand-alone hand-off constraints | read back clean | 8 of 8, broken copies refused | | 8 of 8 |
 
+The targets of `electra_wce_1ch` that differ from these are listed in the
+Electra-WCE Specification, section 10.6.5.
+
 ## Status
+
+Release 1.7 is not complete, and `electra_wce_1ch` is not signed off. Its
+layout is run 26 (`runs/26_derivative_1_7.rst`). It cannot reach SIGNOFF
+PASS with `--release` while the locked testbench stays as it is, because
+that testbench's clamp run fails on one output channel (open points
+below).
 
 Release 1.6 is commit `72b6ece`. Run 25 built it from a clean checkout:
 `make signoff` passed every part, `signoff run --release` gave SIGNOFF PASS
@@ -116,14 +135,23 @@ on an error; the two hold delay cells with open outputs.
 
 Open points:
 
-- Cell area is 6,809.7 um2 against the 6,800 um2 target (`tb/pending`,
-  `runs/24_signoff_1_6.rst`, section 2).
+- `test=clamp` of the locked testbench fails on `electra_wce_1ch`. Where
+  the LAYER word alone fixes the outcome, it holds all eight result bytes
+  to the bound, and with one channel bytes 4 to 7 are 0. The run, and the
+  coverage and mutant draws that it stops, are listed in `tb/pending`
+  (`tb/README.rst`, section 9.5).
+- Cell area of `electra_wce` is 6,809.7 um2 against the 6,800 um2 target
+  (`tb/pending`, `runs/24_signoff_1_6.rst`, section 2).
 - Setup at 909 ps is +38.7 ps, 5.2 ps under release 1.5's, at the
   activation input window (Specification, section 11.7).
-- Hold buffers rose from 1,264 to 1,357. Phase banks 0 and 1 lost most of
-  their clock advance when the second pass of the port-tap clearing moved
-  their SRAM tap buffers, so their write data took 123 more buffers
-  (`runs/24_signoff_1_6.rst`, section 4); the flow is not yet changed.
+- Hold buffers rose from 1,264 to 1,357, 123 of them on the write data of
+  phase banks 0 and 1, which lost most of their clock advance. The trace
+  of release 1.6 (`runs/26_derivative_1_7.rst`, section 4) found that the
+  gate-tap step took the advance by loading the net of their SRAM taps
+  with 24 late gates, and not the second port-tap clearing that run 24's
+  record names. `electra_wce` keeps release 1.6's flow, so that its views
+  stay, and only the derivative moves its SRAM taps after the last
+  clearing.
 - The test patterns must be generated for release 1.6, whose chains have a
   new order; no pattern generator is on this machine.
 - All SRAM timing rests on typical-only views carried with 10% added. Power
@@ -146,25 +174,38 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It first checks that no tracked file points into an ECO's build folder
-(`checks/check_sources.py`), then runs the reference model's tests, the
-sign-off command's lock, design, bench, mutant and coverage checks, the
-flow through placement with its checks, equivalence checking of the placed
-netlist against the RTL, and the early sign-off run on the placed
-database. `make signoff` rebuilds every stage to GDS, runs the whole
-sign-off of both speed grades (`signoff/electra_wce.toml` at 1.0 GHz,
-`signoff/electra_wce_1g1.toml` at 1.1 GHz) and the project's own checks,
-and lists the parts that failed. Synthesis and layout use the 1.1 GHz
+It covers both blocks. It first checks that no tracked file points into an
+ECO's build folder (`checks/check_sources.py`), then runs the reference
+model's tests at both channel counts, regenerates both vector sets and
+fails if either differs from the committed files (`make check-vectors`),
+and compares the derivative's testbench with the locked one (`make
+check-bench-copy`). The sign-off command's lock, design, bench, mutant and
+coverage checks of both blocks then run side by side. Last, for each block
+in turn, come the flow through placement with its checks, equivalence
+checking of the placed netlist against the RTL, and the early sign-off run
+on the placed database.
+
+`BLOCK` selects the block of every make target, `electra_wce` by default
+(`make BLOCK=electra_wce_1ch final`, for example). Each block is built in
+its own folder, `build` for `electra_wce` and `build/electra_wce_1ch` for
+the derivative, with its settings in `flow/blocks/`. `make signoff` builds
+both blocks in turn, `electra_wce` first. For each it rebuilds every stage
+to GDS, runs the whole sign-off of each of its configurations and the
+project's own checks, and lists the parts that failed. `electra_wce` is
+signed off in two speed grades (`signoff/electra_wce.toml` at 1.0 GHz,
+`signoff/electra_wce_1g1.toml` at 1.1 GHz) and laid out at the 1.1 GHz
 period (`LAYOUT_CLK_PERIOD_PS`, 909 ps), which the functional constraints
-read from `CLK_PERIOD_PS`. `make handoff` writes the views for the
-integrator into `build/handoff`: GDS, LEF abstract, Liberty at the slow and
+read from `CLK_PERIOD_PS`. `electra_wce_1ch` is laid out and signed off at
+1.0 GHz (`signoff/electra_wce_1ch.toml`). `make handoff` writes the views
+for the integrator into the block's `handoff` folder (`build/handoff` for
+`electra_wce`): GDS, LEF abstract, Liberty at the slow and
 fast corners (each written in a session of its own), the netlist, SPEF,
 stand-alone constraints of both modes at both corners for each grade, with
 every value resolved, and the lists of spare and revision cells. `make
 vt-trace` prints the SLVT count after each step of the layout, and `make
 vt-stages` the SLVT cells by stage with their leakage. `make
 check-last-beat` runs the extra bench's last_beat test, which the planted
-revision 0x01 fault of both configurations must fail. The Electra-WCE
+revision 0x01 fault of every configuration must fail. The Electra-WCE
 Integration Notes, in `doc/`, describe the views, the pin map, the
 placement of copies, the supply connection, clocks, timing and what was
 not checked at this level. Integration rules, among them the 20 ps limit
@@ -182,15 +223,15 @@ with their versions in `tools/README.rst`, with the ASAP7 platform under
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL, one module per file, with the top of each block |
 | `macros/` | Behavioural models of the SRAM macros, the clock-gate cell and the tie cells |
 | `model/` | Bit-exact Python reference model and its tests |
-| `tb/`, `tests/` | Self-checking testbench, vector generator and vectors (locked), an extra bench, and the planted revision 0x01 fault |
+| `tb/`, `tests/` | Self-checking testbench, vector generator and vectors (locked), the derivative's testbench and vectors with their generators, an extra bench, and the planted revision 0x01 fault |
 | `eco/` | Description of the metal-only ECO flow and how a change is given to it |
 | `constraints/` | SDC of the `func` and `shift` modes, the period of `func` from the grade |
-| `flow/` | Floorplan, power grid, placement, scan, clock tree, routing, GDS and hand-off scripts |
+| `flow/` | Floorplan, power grid, placement, scan, clock tree, routing, GDS and hand-off scripts, and each block's settings in `flow/blocks/` |
 | `checks/` | The project's own checks of targets the sign-off command does not measure |
-| `signoff/` | Sign-off configurations of both speed grades and the locked limits |
+| `signoff/` | Sign-off configurations of both blocks and speed grades, and the locked limits |
 | `tools/` | Tool commands, synthesis script and versions |
 | `doc/` | Specification, interface, design review, integration notes |
 | `study/` | SRAM derate study of the routed database |
