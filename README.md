@@ -110,10 +110,10 @@ Electra-WCE Specification, section 10.6.5.
 ## Status
 
 Release 1.7 is not complete, and `electra_wce_1ch` is not signed off. Its
-layout is run 26 (`runs/26_derivative_1_7.rst`). It cannot reach SIGNOFF
-PASS with `--release` while the locked testbench stays as it is, because
-that testbench's clamp run fails on one output channel (open points
-below).
+layout and sign-off are run 26 (`runs/26_derivative_1_7.rst`). It cannot
+reach SIGNOFF PASS with `--release` while the locked testbench stays as it
+is, because that testbench's clamp run fails on one output channel (open
+points below).
 
 Release 1.6 is commit `72b6ece`. Run 25 built it from a clean checkout:
 `make signoff` passed every part, `signoff run --release` gave SIGNOFF PASS
