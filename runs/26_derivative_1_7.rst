@@ -73,14 +73,14 @@ The tree stage clears the port registers' clock nets twice, once after
 the tree is built and once after the scan chains are restitched. On the
 derivative the second clearing left two taps on a copy that the first
 clearing had made, which carried port registers once the chains were
-restitched, and the stage stopped.
-A first trial of the tree stage in release 1.6's order, with the SRAM
-clock taps before the restitching, failed the same way, so the failure did
-not come from the derivative's order.
+restitched, and the stage stopped. A first trial of the tree stage in
+release 1.6's order, with the SRAM clock taps before the restitching,
+failed the same way, so the failure did not come from the derivative's
+order.
 
 Commit d9c5fa2 repeats the clearing in up to three rounds, so that a tap
-left on such a copy moves again, onto a copy of the copy. The stage still fails if
-a tap is left after the third round.
+left on such a copy moves again, onto a copy of the copy. The stage still
+fails if a tap is left after the third round.
 
 3.3 Order of the SRAM clock taps
 --------------------------------
