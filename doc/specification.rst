@@ -26,7 +26,7 @@ section 15.
 
 Release 1.7 adds a second block, ``electra_wce_1ch``, which is the engine
 at one output channel (section 9) under a top of its own, with seven SRAMs,
-and is signed off at 1.0 GHz alone. Sections 2 to 8 hold for it with
+and has one speed grade, 1.0 GHz. Sections 2 to 8 hold for it with
 ``OUT_CHANNELS`` = 1, and section 10.6 gives its physical plan. Sections
 10.1 to 10.5 and 11 describe ``electra_wce``, whose RTL, layout and views
 release 1.7 keeps as they were in release 1.6.
@@ -1392,8 +1392,8 @@ Release  Changes
          10.4).
 1.7      A second block, ``electra_wce_1ch``: the engine at ``OUT_CHANNELS`` =
          1 under its own top, with seven SRAMs and its own outline, floorplan,
-         pins, clock tree, chains and spares (section 10.6), signed off at
-         1.0 GHz. Its SRAM clock taps move after the last port-tap clearing
-         (section 10.6.4). The RTL of ``electra_wce`` does not change, and its
-         layout and views are those of 1.6.
+         pins, clock tree, chains and spares (section 10.6), in one speed
+         grade, 1.0 GHz. Its SRAM clock taps move after the last port-tap
+         clearing (section 10.6.4). The RTL of ``electra_wce`` does not
+         change, and its layout and views are those of 1.6.
 =======  ===========================================================================
