@@ -26,14 +26,15 @@ set band_obstruction [create_obstruction -region $band_box -layer M6]
 # Core grid
 # ------------------------------------------------------------------------------
 # Rails on M1 and M2, straps on M5 to M7 and a mesh on M8 and M9, whose
-# straps are the block's supply pins.
+# straps are the block's supply pins. The block's settings place the M7
+# straps (see the accumulator grid below).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 10.8 -offset 1.000
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 10.8 -offset $core_m7_offset
 # The M8 and M9 pitch of 10.8 um puts a strap of each net within about 11 um
 # of every point. At 21.6 um the east accumulators lay 35 um from the nearest
 # VDD strap on M9 and dropped 3.2% of the supply.

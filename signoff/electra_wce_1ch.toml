@@ -58,21 +58,6 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
 # ------------------------------------------------------------------------------
-# Constant outputs
-# ------------------------------------------------------------------------------
-[[allow]]
-what   = "constant_output"
-names  = [
-  "res_data[32]", "res_data[33]", "res_data[34]", "res_data[35]", "res_data[36]", "res_data[37]",
-  "res_data[38]", "res_data[39]", "res_data[40]", "res_data[41]", "res_data[42]", "res_data[43]",
-  "res_data[44]", "res_data[45]", "res_data[46]", "res_data[47]", "res_data[48]", "res_data[49]",
-  "res_data[50]", "res_data[51]", "res_data[52]", "res_data[53]", "res_data[54]", "res_data[55]",
-  "res_data[56]", "res_data[57]", "res_data[58]", "res_data[59]", "res_data[60]", "res_data[61]",
-  "res_data[62]", "res_data[63]"
-]
-reason = "with one output channel, result bytes 4 to 7 are 0 (Electra-WCE Interface Specification, section 9.1)"
-
-# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 [power]

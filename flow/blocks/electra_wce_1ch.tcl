@@ -116,6 +116,17 @@ proc south_pin_stretches {} {
 }
 
 # ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+# The accumulators' own grid ends at M6 and joins the core M7 straps that
+# cross the macro. At electra_wce's offset only the VDD strap crossed them,
+# the VSS strap standing in their halo, and their VSS dropped 8.7% (61.2 mV
+# at the row 0 SRAM, first sign-off of run 26). This offset puts both
+# straps over the macros, 1.584 and 2.288 um from their west edge, as in
+# electra_wce.
+set core_m7_offset 3.016
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 # No bank stands beside the activation band, so the activation registers'
