@@ -25,9 +25,10 @@ proc dbu {value} {
 source [file dirname [info script]]/check_spares.tcl
 set spare_mix [cluster_mix]
 
-# Clusters on a 21 um grid reach every cell within about 26 um. The four
+# The block's settings give the grid pitch (spare_grid_pitch). The four
 # clusters nearest the control registers carry two more flops on ctl_clk.
-set grid_pitch   21.0
+source $::env(BLOCK_SETTINGS)
+set grid_pitch   $spare_grid_pitch
 set move_limit   7.0
 set control_flop_clusters 4
 set control_flops_each    2

@@ -106,6 +106,9 @@ set core_m7_offset 1.000
 # stands beside the activation band.
 set activation_beside_banks 1
 
+# Spare clusters on a 21 um grid reach every cell within about 26 um.
+set spare_grid_pitch 21.0
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
