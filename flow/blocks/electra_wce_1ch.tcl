@@ -133,11 +133,13 @@ set core_m7_offset 3.016
 # region starts at the west edge of the core.
 set activation_beside_banks 0
 
-# Spare clusters on a 19 um grid. On electra_wce's 21 um grid the clusters
-# nearest the north edge between the bank pair and the weight SRAM fell on
-# macros, and five cells there lay up to 30.9 um from a spare inverter
-# (first sign-off of run 26).
-set spare_grid_pitch 19.0
+# Spare clusters on electra_wce's 21 um grid. Five cells at the north edge
+# between the bank pair and the weight SRAM lie up to 30.9 um from a spare
+# inverter, since the grid points there fall on macros. A 19 um grid reached
+# every cell within 21.1 um, but the moved cells changed the clock tree, and
+# that layout took 1,395 hold buffers and put a port register 43.7 ps off
+# its interface's mean (run 26).
+set spare_grid_pitch 21.0
 
 # ------------------------------------------------------------------------------
 # Clock tree
