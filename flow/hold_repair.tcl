@@ -26,6 +26,18 @@ read_spef  $results/5_1_hold_before.spef
 # and the choice read without parasitics gave input hold 12 ps looser than
 # the sign-off on one trial. The constraints are read again on the routes.
 read_modes
+
+# A block's settings may ask for more hold at some output ports than the
+# constraints do, for copies in a parent whose flops see the copies' mean
+# register arrival. The stage reads a negative minimum output delay for them.
+if {$output_hold_extra > 0} {
+    set output_hold_sdc [file join $results output_hold_margin.sdc]
+    set channel [open $output_hold_sdc w]
+    puts $channel "source /opt/signoff/sdc.tcl"
+    puts $channel "set_output_delay {*}\[at_mean_arrival clk\] -min -$output_hold_extra \[get_ports {$output_hold_ports}\]"
+    close $channel
+    read_sdc -mode func $output_hold_sdc
+}
 puts "Before hold repair:"
 report_scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators

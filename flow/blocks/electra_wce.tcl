@@ -117,6 +117,13 @@ set spare_grid_pitch 21.0
 set sram_taps_after_clearing 0
 
 # ------------------------------------------------------------------------------
+# Hold stage
+# ------------------------------------------------------------------------------
+# No hold margin beyond the constraints at the output ports
+set output_hold_extra 0
+set output_hold_ports {}
+
+# ------------------------------------------------------------------------------
 # Floorplan check
 # ------------------------------------------------------------------------------
 # Utilization at the floorplan within two points of 53%, one bank column, and

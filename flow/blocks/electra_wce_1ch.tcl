@@ -149,6 +149,16 @@ set spare_grid_pitch 21.0
 set sram_taps_after_clearing 1
 
 # ------------------------------------------------------------------------------
+# Hold stage
+# ------------------------------------------------------------------------------
+# With sixteen copies the parent's flops see each copy's mean register
+# arrival, and the result registers launch about 30 ps before it: the
+# output ports had +28.9 ps of hold alone and -1.4 ps in the parent (run
+# 26). The hold stage pads the result and ready outputs to 24 ps more.
+set output_hold_extra 24
+set output_hold_ports {res_data* res_valid act_ready wgt_ready}
+
+# ------------------------------------------------------------------------------
 # Floorplan check
 # ------------------------------------------------------------------------------
 set utilization_band {0.52 0.55}
