@@ -27,7 +27,9 @@ Sections 10 to 12 give what releases 1.2 to 1.4 change, each a new layout,
 section 13 what release 1.5, a metal-only ECO on release 1.4's layout,
 changes, and section 14 what release 1.6, a new layout of release 1.5's
 function, changes. The abstract, the pin tables and the orientation rules hold for
-every release unchanged.
+every release of ``electra_wce`` unchanged. Section 15 describes
+``electra_wce_1ch``, the single-output-channel macro that release 1.7 adds
+beside ``electra_wce``, whose views stay those of release 1.6.
 
 The tables of sections 2.2, 2.3, 3.1 and 3.2 were printed by
 ``doc/abstract_tables.py`` from the abstract of run 9, with the track script
@@ -1819,16 +1821,16 @@ The hand-off holds two lists written by the flow from the final database.
 Each line gives the instance, the cell, the lower left corner in um, the
 orientation, the cluster and the nets on the pins that a change must move.
 
-=================================  ============================================
-File                               Content
-=================================  ============================================
-``electra_wce_spares.txt``         674 spare cells in 37 clusters: 592 logic
-                                   spares, 74 tie cells and 45 scan flops, 8 of
-                                   them on ``ctl_clk``
-``electra_wce_revision_cells.txt`` 16 tie cells of the REVISION field, the
-                                   high and the low cell of each bit, with the
-                                   net of each output (``open`` where unused)
-=================================  ============================================
+==================================  ============================================
+File                                Content
+==================================  ============================================
+``electra_wce_spares.txt``          674 spare cells in 37 clusters: 592 logic
+                                    spares, 74 tie cells and 45 scan flops, 8 of
+                                    them on ``ctl_clk``
+``electra_wce_revision_cells.txt``  16 tie cells of the REVISION field, the
+                                    high and the low cell of each bit, with the
+                                    net of each output (``open`` where unused)
+==================================  ============================================
 
 Every spare's name begins with ``spare_``. Logic spares have their inputs on
 the tie nets of their cluster and their outputs open, so they hold a static
@@ -2183,3 +2185,139 @@ The items below are the same in release 1.6 as in release 1.5:
   5.1 and the reset rules of section 5.2
 - the speed grades and the names of the eight constraint files
 - the chain count, the chain lengths and the chain ports
+
+15. Release 1.7: electra_wce_1ch
+================================
+
+15.1 Block
+----------
+
+``electra_wce_1ch`` is the engine with one output channel
+(``OUT_CHANNELS`` = 1), for an NPU configuration that gives each engine a
+single output channel. It is a second macro built from the same sources by
+the same flow, and ``electra_wce`` and its views of release 1.6 do not
+change. The ports, their names, widths, directions, protocols and budgets
+are those of ``electra_wce``, and the block runs at 1.0 GHz only, with
+``ctl_clk`` at 500 MHz and the shift mode at 100 MHz. The ID register reads
+0x5743_0201, REVISION reads 0x02 from the same tie-cell pairs, and BIAS1 is
+not used. Result bytes 4 to 7 are always 0, so a parent may leave
+``res_data[63:32]`` unconnected. Each beat of the result stream carries the
+four results of one tile of the single output channel. A layer of N output
+channels takes N passes, against N/2 on ``electra_wce``, at the same cycles
+per tile: 1.02 at stride 1 and 2.032 at stride 2 per input channel on the
+workload of run 26.
+
+The figures of this section come from run 26 (``runs/26_derivative_1_7.rst``),
+which left the block not signed off: the locked testbench's clamp run holds
+all eight result bytes to the clamp bound and fails on one channel, and with
+it the coverage and mutant draws and the clamp run on the netlists stay
+open. Every other check of the sign-off passed. Figures that rest on the
+typical-only SRAM views are estimates.
+
+15.2 Views
+----------
+
+The hand-off holds thirteen views, named after the block so that they load
+beside those of ``electra_wce`` without a clash (``make BLOCK=electra_wce_1ch
+check-side-by-side`` passed on them against release 1.6's views, and
+refused copies with the macro renamed to ``electra_wce``):
+
+- ``electra_wce_1ch.gds``, ``.lef`` and ``.v``
+- ``electra_wce_1ch_slow.lib``, ``_fast.lib``, ``_slow.spef`` and ``_fast.spef``
+- ``electra_wce_1ch_func_slow.sdc``, ``_func_fast.sdc``, ``_shift_slow.sdc``
+  and ``_shift_fast.sdc``, for the one grade
+- ``electra_wce_1ch_spares.txt`` and ``electra_wce_1ch_revision_cells.txt``
+
+The standard cells and the SRAM macros inside are the kit's own cells under
+the kit's names, shared with ``electra_wce``. The views and their SHA-256
+are listed in the release manifest of ``electra_wce_1ch`` in ``runs/``.
+
+15.3 Outline and pins
+---------------------
+
+The die is 109.188 x 162.540 um (17,747 um2), with the core at 1.08 um
+inside each edge, and the pins stand on the same edges and layers as those
+of ``electra_wce``, at other positions. The table below was printed by
+``doc/abstract_tables.py`` from the abstract of run 26.
+
+==========  ====  =====  =====  =========  =======
+Group       Pins  Edge   Layer  From (um)  To (um)
+==========  ====  =====  =====  =========  =======
+``act_*``   130   west   M6     73.024     89.568
+``wgt_*``   66    south  M5     70.176     89.400
+``res_*``   66    east   M4     39.408     51.912
+``axi_*``   98    south  M5     40.656     69.288
+``scan_*``  17    south  M5     92.496     105.720
+==========  ====  =====  =====  =========  =======
+
+``ctl_clk`` and ``ctl_rst_n`` stand at 69.612 and 69.900 um on the south
+edge, and ``clk`` and ``rst_n`` at 89.676 and 89.964 um. The supply pins are
+ten ``VDD`` and ten ``VSS`` stripes on M9, 1.6 um wide at a pitch of 10.8
+um, the first at x = 4.880 and 2.280 um. M1 to M7 are obstructed over the
+whole outline. The orientation and origin rules of section 3 hold, with the
+block's own track offsets.
+
+15.4 Clocks and timing views
+----------------------------
+
+At SS and 1.0 GHz the block has +54.4 ps of setup, and +6.49 ps of hold at
+FF in both modes. The ``clk`` minimum period of the slow view is 951.77 ps,
+that of ``ctl_clk`` 556.68 ps. The port registers of every interface lie
+within 18.5 ps of their interface's mean ``clk`` or ``ctl_clk`` arrival at
+SS, the mean ``clk`` arrival at the registers is 313.2 ps at SS, and the
+clock slew at the registers is 23.2 ps at TT. The four stand-alone
+constraint files were read back on the views at both corners. The ``clk``
+and ``ctl_clk`` pins keep the 20 ps skew rule of section 5.1.
+
+``scan_en`` presents 8.97 fF in the slow view, above the 5 fF of the block's
+targets, because a second buffer and a moved root buffer stand on its net.
+A parent's scan-enable driver must allow for it.
+
+15.5 Power and static drop
+--------------------------
+
+Power on the workload at TT and 1.0 GHz is 64.03 mW, against 98.99 mW for
+``electra_wce`` in run 24, estimates from the SRAMs' figures. The parts are
+listed below.
+
+=======================  ===============  ===============  =====
+Part                     electra_wce_1ch  electra_wce      Ratio
+=======================  ===============  ===============  =====
+SRAM macros              50.26 mW         77.12 mW         0.65
+Clock network            2.42 mW          3.66 mW          0.66
+Registers                5.79 mW          8.56 mW          0.68
+Other logic              5.56 mW          9.65 mW          0.58
+Total                    64.03 mW         98.99 mW         0.65
+Leakage, all, TT         0.94 mW          1.35 mW          0.70
+=======================  ===============  ===============  =====
+
+The four phase banks carry the same traffic in both blocks, while the weight
+SRAM and the accumulator SRAMs, one and two against two and four, halve,
+which leaves the SRAMs at 0.65. The multiplier arrays and the accumulator
+logic halve, while the activation path does not, which puts the other logic
+at 0.58 and the registers and clock at about two thirds. The standard cells
+leak 355.1 uW at SS and 37.7 uW at TT, with 1.1% of them SLVT cells.
+
+The static drop is 7.10 mV (1.01% of the 0.7 V that the sign-off judges
+against), within the block's goal of 1.80%. Of the 18.9 mV that 3% of
+0.63 V allows, 11.8 mV are left for the parent's grid.
+
+15.6 Scan, spares and test
+--------------------------
+
+The eight chains hold 229 flops (chain 0, ``ctl_clk``), 929 (chain 1) and
+930 (chains 2 to 7), on the scan ports of ``electra_wce``. Test patterns
+must be generated for this block from its hand-off netlist and stitching
+report; no pattern generator is on the machine that built it, so none were
+generated. The spare list gives 628 spare cells (39 flops) in 31 clusters
+of the same mix as ``electra_wce``. Five cells near the north edge lie up to
+30.9 um from a spare inverter, above the 30 um reach of the block's targets.
+
+15.7 Hold in a parent
+---------------------
+
+``make BLOCK=electra_wce_1ch parent-hold`` ran on the views of run 26 as in
+section 11.7: the macro alone has +6.42 ps of hold at FF, and with sixteen
+copies every endpoint reads +3.41 ps or more (paths from ``ctl_clk`` to
+``clk``). The result and ready outputs were padded in the layout for this
+check, and read +4.67 ps or more in the parent.
