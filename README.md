@@ -39,6 +39,8 @@ sections 10.3, 10.4 and 11.8; Integration Notes, section 14).
 
 ![Layout of run 24, release 1.6](runs/electra_wce_1_6.png)
 
+![Layout of electra_wce_1ch, run 26](runs/electra_wce_1ch_1_7.png)
+
 ## Releases
 
 Each release is named by its block, its commit and the run that signed it
@@ -104,16 +106,47 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | Hold of sixteen copies in a parent, FF | at least 0 ps | every endpoint +5.37 ps, +8.05 ps alone | same | +3.11 ps |
 | Stand-alone hand-off constraints | read back clean | 8 of 8, broken copies refused | | 8 of 8 |
 
-The targets of `electra_wce_1ch` that differ from these are listed in the
-Electra-WCE Specification, section 10.6.5.
+The table below gives the targets of `electra_wce_1ch` against the figures
+of run 26, its final layout and sign-off at 1.0 GHz (`runs/26_derivative_1_7.rst`).
+The targets come from the Electra-WCE Specification, section 10.6, and the
+block's limits and configuration.
+
+| Target | Specification or goal | `electra_wce_1ch` (run 26) |
+|---|---|---|
+| Core clock `clk`, SS 0.63 V 100 C | 1.0 ns: setup at least +30 ps, hold at FF at least +5 ps in both modes | setup +54.4 ps, hold +6.49 ps (FF, both modes) |
+| Slow view `clk` minimum period | reported (own check against the grade's 1,000 ps) | 951.77 ps (`ctl_clk` 556.68 ps) |
+| SRAM derate study at 1.0 ns | every class at least 0 ps | setup at SS every class +54.2 ps or more (SRAM classes +64.1 ps or more), hold at FF +6.42 ps or more |
+| Port budgets, drivers and loads | those of `electra_wce` | all met |
+| SLVT share | at most 6.0% of standard cells | 1.1% (297 cells) |
+| Standard-cell leakage | at most 400 uW at SS, given at TT | 355.1 uW SS, 37.7 uW TT |
+| Power on the workload, TT | reported against `electra_wce`'s 98.99 mW with its parts | 64.03 mW (SRAM 50.26, clock 2.42, registers 5.79, other logic 5.56) |
+| Static IR drop | at most 3% per rail; goal at most 1.80% of 0.7 V | 1.01% (7.10 mV), 11.8 mV left for the parent |
+| Die area | at most 18,000 um2 | 17,747 um2 (109.188 x 162.540 um), 53.0% at the floorplan |
+| Hold buffers | at most 4.0% of standard cells, none with an open output | 773 of 27,875 (2.77%), none open |
+| Port-register clock skew | at most 20 ps, no tap on the first four clock nets above a port register | within 18.5 ps at SS, no tap |
+| `scan_en` pin capacitance, slow view | at most 5 fF | 8.97 fF (miss, listed) |
+| Scan | eight chains, balanced within one flop per clock domain, shift check | 229, 929 and 6 x 930, shift check passes |
+| Spare cells | `electra_wce`'s mix, reach at most 30 um all free and with a delay cell of each size taken | 628 cells in 31 clusters, 30.9 um all free (miss, listed); the reach with delay cells taken not measured |
+| Hold of sixteen copies in a parent, FF | at least 0 ps | every endpoint +3.41 ps, +6.42 ps alone |
+| Stand-alone hand-off constraints | read back clean | 4 of 4, broken copies refused |
+| Views beside release 1.6's | no clash of names, shared leaf cells the kit's own | passed, broken copies refused |
+| Routed netlist against the RTL | proved equal | EQUIVALENT |
+| Stride-1 and stride-2 throughput, unstalled | at most 1.05 and 2.10 cycles per tile | 1.020 and 2.032 |
+| Bit-exact results, stalls, clamp | every run of the locked testbench on the derivative | every run but `test=clamp`, which the locked testbench fails on one channel (listed) |
+| Coverage and mutants | `electra_wce`'s bars | not measured by the sign-off (the clamp run stops them); a scratch copy of the testbench: 100% and 100%, 26 of 30 and 20 of 20 |
+| Routing, DRC, LVS | no router violation, no class of error beyond a stock block's | 0 violations, 0 judged markers, LVS clean |
 
 ## Status
 
-Release 1.7 is not complete, and `electra_wce_1ch` is not signed off. Its
-layout and sign-off are run 26 (`runs/26_derivative_1_7.rst`). It cannot
-reach SIGNOFF PASS with `--release` while the locked testbench stays as it
-is, because that testbench's clamp run fails on one output channel (open
-points below).
+`electra_wce_1ch` is not signed off. Its final layout and sign-off are run
+26 (`runs/26_derivative_1_7.rst`): the whole sign-off gave SIGNOFF OPEN, with
+25 checks passed and the bench, gatesim, coverage and mutant checks open,
+all on the locked testbench's clamp run, which fails on one output channel.
+It cannot reach SIGNOFF PASS with `--release` while the locked testbench
+stays as it is. Its own checks passed but the spare reach (30.9 um against
+30 um), and `scan_en` presents 8.97 fF against 5 fF. These four items are
+listed in `tb/pending`. `electra_wce` keeps release 1.6's views and
+sign-off.
 
 Release 1.6 is commit `72b6ece`. Run 25 built it from a clean checkout:
 `make signoff` passed every part, `signoff run --release` gave SIGNOFF PASS
@@ -140,6 +173,13 @@ Open points:
   to the bound, and with one channel bytes 4 to 7 are 0. The run, and the
   coverage and mutant draws that it stops, are listed in `tb/pending`
   (`tb/README.rst`, section 9.5).
+- `electra_wce_1ch`'s spare reach is 30.9 um for five cells north of the
+  bank pair, against 30 um; a 19 um spare grid reached every cell within
+  21.1 um but moved the clock tree to 1,395 hold buffers and a 43.7 ps
+  port-register offset, and was not kept (`tb/pending`, run 26).
+- `electra_wce_1ch`'s `scan_en` presents 8.97 fF in the slow view against
+  5 fF: the tree stage's repair hung a second buffer on the port net and
+  moved the root buffer about 57 um from the pin (`tb/pending`, run 26).
 - Cell area of `electra_wce` is 6,809.7 um2 against the 6,800 um2 target
   (`tb/pending`, `runs/24_signoff_1_6.rst`, section 2).
 - Setup at 909 ps is +38.7 ps, 5.2 ps under release 1.5's, at the
