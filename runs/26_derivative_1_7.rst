@@ -13,10 +13,20 @@ of which 4,775.2 um2 are the seven SRAMs. That leaves 3,745.5 um2 of
 standard cells, or 4,330.9 um2 with every flop counted as its scan twin,
 which is the area line of the floorplan stage (Specification, section 9).
 
-This record holds the floorplan's reasoning, the failures of the first
-layouts and their fixes, the trace of release 1.6 on its final database
-that set the derivative's order of clock steps, and the hold-buffer bound of
-the derivative, derived class by class.
+The final layout is that of commit ae26017. It was built from the
+tree-stage database of the layout before it, because the stages up to the
+tree take the same inputs at that commit and are deterministic, and the
+hold stage and every stage after it ran again with the output hold margin
+of section 3.5. The sign-off then ran with ``--record``, and the own
+checks after it. Their verdict lines follow.
+
+::
+
+    SIGNOFF OPEN electra_wce_1ch (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, record
+    OWN CHECKS FAILED: check-spare-reach
+
+Every open check of the sign-off is stopped by the clamp run of the locked
+testbench, and the own checks fail on the spare reach alone (section 7).
 
 2. Floorplan
 ============
@@ -50,48 +60,162 @@ north-east corner with their pins facing west, and the result pins sit on
 the east edge below them. No SRAM is quarter-turned, because a turned
 SRAM lays its M4 pins along an edge that the router cannot reach.
 
-3. First layouts
-================
+3. Layout history
+=================
 
 3.1 Accumulator pins
 --------------------
 
 The first layout placed the accumulator SRAMs against the east core edge.
-An M5 track then lay over their pin column, 213 pins 0.158 um apart. The
-router took every pin straight up on that track, and left 581 shorts and
-spacing faults at those pins.
+Its detailed route left 581 violations, all at the accumulators' pins
+(x 95 to 100 um, y 90 to 160 um). A first guess put the cause in the core
+M5 straps that stood in the pin-side halo of the macros. Moving the M5
+strap offset still left 561 violations at the same pins, so the guess was
+wrong and the change was taken back.
 
-The accumulators of ``electra_wce`` stand with their pin column a third of
-an M5 pitch (0.016 um) east of an M5 track, and there the router leaves
-each pin west on its own M4 track. Commit 59c4c96 moves the derivative's
-accumulators west onto the first such place.
+The cause lay in the M5 tracks. One track ran 0.004 um from the pin column,
+whose pins are 0.024 um squares 0.158 um apart, and the router stacked its
+vias up that track. The accumulators of ``electra_wce`` stand with the
+column a third of an M5 pitch (0.016 um) east of a track, and there the
+router leaves each pin west on its own M4 track. Commit 59c4c96 places the
+derivative's accumulators on the same phase, at x 99.712 um, 0.036 um west
+of the core edge. The router's violations before and after are listed
+below.
 
-3.2 Port-tap clearing on the tree stage
----------------------------------------
+=========================  ===============  ==================
+Violation                  At core edge     On the track phase
+=========================  ===============  ==================
+M4 spacing                 248              0
+Shorts                     161              0
+End-of-line keep-out       140              0
+Cut spacing                7                0
+Total                      581              0
+=========================  ===============  ==================
 
-The tree stage clears the port registers' clock nets twice, once after
-the tree is built and once after the scan chains are restitched. On the
-derivative the second clearing left two taps on a copy that the first
-clearing had made, which carried port registers once the chains were
-restitched, and the stage stopped. A first trial of the tree stage in
-release 1.6's order, with the SRAM clock taps before the restitching,
-failed the same way, so the failure did not come from the derivative's
-order.
+3.2 Tree stage
+--------------
 
-Commit d9c5fa2 repeats the clearing in up to three rounds, so that a tap
-left on such a copy moves again, onto a copy of the copy. The stage still
-fails if a tap is left after the third round.
+The tree stage clears the port registers' clock nets twice, once after the
+tree is built and once after the scan chains are restitched. In the first
+layout a trial of the stage in release 1.6's order, with the SRAM clock
+taps before the restitching, left one tap (``clkbuf_leaf_8_clk_delay``) on
+a port register's clock net, and the stage stopped. With the SRAM taps
+after the last clearing the stage passed.
 
-3.3 Order of the SRAM clock taps
---------------------------------
+In the second layout the second clearing left two taps, of
+``clkbuf_leaf_3_clk_delay`` and of a bank hold gate, on
+``clkbuf_2_1__f_clk_taps_net``. The first clearing had made that copy, and
+it carried port registers once the chains were restitched. Commit d9c5fa2
+repeats the clearing in up to three rounds, so that a tap left on such a
+copy moves again, onto a copy of the copy. Two rounds were used. The stage
+still fails if a tap is left after the third.
+
+The late SRAM clock taps then failed on a copied buffer with an open input.
+When the balancing of the port branches removed a delay buffer, a copy that
+a later pass had hung on the delay's net was left unconnected. Commit
+1e99fec returns every load of the delay's net to the feed.
 
 The derivative moves its SRAM clock taps after the last clearing
 (``sram_taps_after_clearing``, commit 37d8339), for the reason that section
-4 gives. On release 1.6's placement this order left three first-clearing
-copies with no load (trial E of section 4.4), and the hold-buffer report
-fails on an open buffer output. Commit 59c4c96 removes clock buffers left
-with no load after the SRAM taps. ``electra_wce`` keeps release 1.6's
-order, so that its layout and views stay those of the release.
+4 gives. Moved there, they can leave first-clearing copies with no load, as
+in trial E of section 4.4, and the hold-buffer report fails on an open
+buffer output. Commit 59c4c96 removes the clock buffers left with no load
+after the SRAM taps, four in this layout. ``electra_wce`` keeps release
+1.6's order, so that its layout and views stay those of the release.
+
+3.3 First sign-off
+------------------
+
+The first complete layout, on the 21 um spare grid of ``electra_wce``, ran
+through the sign-off and the own checks. The failures and their fixes are
+listed below.
+
+=========================  ==========================================  ==============================
+Check                      Finding                                     Fix
+=========================  ==========================================  ==============================
+structure                  the 32 names of the configuration's         allowance removed, commit
+                           constant-output allowance matched no        f1ce897
+                           finding
+ir, goals                  ``VSS`` 8.74% of 0.7 V (61.2 mV) at the     core M7 offset 3.016 um,
+                           row 0 accumulator SRAM                      commit f1ce897
+record                     no row of the derivative in                 figures written by
+                           ``runs/signoff.csv``                        ``--record``
+gatesim                    clamp run of the locked testbench on        listed (section 7)
+                           both netlists
+Spare reach (own)          30.9 um, five cells                         section 3.4
+Hold of sixteen copies     -1.40 ps, output ports                      section 3.5
+(own)
+=========================  ==========================================  ==============================
+
+The accumulators have their own grid up to M6, which joins the core M7
+straps that cross the macros. At the M7 offset of ``electra_wce`` the core
+``VSS`` strap stood in the accumulators' halo at x 99.28 um, and only the
+``VDD`` strap crossed them. An offset of 3.016 um puts both straps over the
+macros, 1.584 and 2.288 um from their west edge, as in ``electra_wce``. On
+the final layout both rails pass, the worst at 1.01% (7.10 mV).
+
+3.4 Spare grid of 19 um
+-----------------------
+
+The five cells beyond reach lie at the north edge between the north-west
+bank pair and the weight SRAM, where the grid points fall on macros. The
+reach report of the final layout, on the same grid, reads:
+
+::
+
+    Mean 10.1 um, median 10.0 um, 95th percentile 18.3 um, maximum 30.9 um
+    Farthest cells:
+        30.9 um  clkbuf_leaf_38_clk  (worst INVx1_ASAP7_75t_L at spare_c28)
+    CHECK FAILED: 5 cells lie beyond 30 um of a free spare of some type of the mix
+
+Trial B set a grid pitch of 19 um for the derivative alone (commit
+91e6db9). It reached every cell, but the moved cells changed the clock
+tree, and the layout missed two other targets. The figures of both grids
+are listed below.
+
+=======================================  ===============  ====================
+Figure                                   21 um grid       19 um grid (B)
+=======================================  ===============  ====================
+Spare reach, every spare free            30.9 um          21.1 um
+Hold buffers                             742              1,395 (bound 1,145)
+Port-register skew at SS, worst          within 20 ps     +43.7 ps
+=======================================  ===============  ====================
+
+Trial B's input ports took 710 buffers, and ``core.u_scatter.act_ready_q``
+stood 43.7 ps after the mean of its ``core_reset`` group (319.4 ps).
+Commit 792cb51 restored the 21 um grid, and the reach miss is listed.
+
+3.5 Hold margin at the output ports
+-----------------------------------
+
+In a parent of sixteen copies, the parent's flops are clocked at each
+copy's mean register arrival. The result registers launch about 30 ps
+before that mean (``res_data[48]`` was the worst), so the output ports,
+with +28.9 ps of hold alone, fell to -1.40 ps in the parent. Commit ae26017
+lets the hold stage pad a block's output ports by an extra margin, and the
+derivative pads ``res_data*``, ``res_valid``, ``act_ready`` and
+``wgt_ready`` by 24 ps more (``output_hold_extra``). The parent's hold
+table of the final layout reads:
+
+::
+
+    Class                                        Alone   u_copy0
+    ctl_clk to clk                                6.42      3.41
+    output ports                                 35.95      4.67
+    every endpoint                                6.42      3.41
+
+The figures before and after are listed below.
+
+=======================================  ===============  ===============
+Figure                                   Before           After
+=======================================  ===============  ===============
+Output ports, hold alone, FF             +28.9 ps         +35.95 ps
+Output ports, sixteen copies, FF         -1.40 ps         +4.67 ps
+Every endpoint, sixteen copies, FF       -1.40 ps         +3.41 ps
+Hold buffers                             742              773
+=======================================  ===============  ===============
+
+The worst endpoint in the parent is now ``ctl_clk`` to ``clk``.
 
 4. Release 1.6 traced on its final database
 ===========================================
@@ -272,6 +396,11 @@ it cost about 7 ps of stage setup at SS on release 1.6's placement and left
 ``u_scatter`` at 130 buffers. The guard and the port-gate feed together
 were not tried with it.
 
+On the derivative's own layout the regressions that the three changes
+not taken address stayed small without them. Its class "other" holds 112 buffers, 33 of them on ``u_scatter`` against
+104 in release 1.6, and the clock slew at its registers is 23.2 ps at TT
+against 28.3 ps.
+
 4.6 Correction of run 24, section 4
 -----------------------------------
 
@@ -286,33 +415,36 @@ Running the SRAM taps after the last clearing does help, but because they
 then run after the gate taps and step past the loaded net, not because
 they run after the clearing.
 
-5. Hold-buffer bound
-====================
+5. Hold buffers
+===============
 
-The bound of 4.0% of the standard cells is derived below from the classes
-of release 1.6 (run 24's layout, read by ``make hold-buffers`` on run 25's
+The bound of 4.0% of the standard cells is derived from the classes of
+release 1.6 (run 24's layout, read by ``make hold-buffers`` on run 25's
 database, which equals it). A class tied to the channel slice is halved,
 and every other class is kept, because the derivative has the same four
-phase banks, ports, clocks, input window and eight scan chains.
+phase banks, ports, clocks, input window and eight scan chains. The
+estimate of each class is listed below beside the count of release 1.6
+and that of the derivative's final layout.
 
-============================================  ==========  ==================  ==========
-Class                                         Run 24      With one channel    Estimate
-============================================  ==========  ==================  ==========
-fakeram_256x64 address and write data         201         same                201
-fakeram_256x128 address                       0           halved              0
-fakeregfile_128x64 address                    32          halved              16
-fakeregfile_128x64 write data                 354         halved              177
-clk to ctl_clk, ctl_clk to clk                102         same                102
-input ports                                   328         same                328
-hold register into the input window           1           same                1
-scan links                                    21          same                21
-other, slice control and accumulators         14          halved              7
-other, multiplier arrays                      92          halved              46
-other, ``u_scatter``                          104         same                104
-other, ``u_sequencer`` and ``u_transform``    12          same                12
-other, ``u_window``                           96          same                96
-Total                                         1,357                           1,111
-============================================  ==========  ==================  ==========
+============================================  ======  ================  ========  ======
+Class                                         Run 24  With one channel  Estimate  Run 26
+============================================  ======  ================  ========  ======
+fakeram_256x64 address and write data         201     same              201       30
+fakeram_256x128 address and write data        0       halved            0         2
+fakeregfile_128x64 address and enables        32      halved            16        30
+fakeregfile_128x64 write data                 354     halved            177       176
+clk to ctl_clk, ctl_clk to clk                102     same              102       51
+input ports                                   328     same              328       317
+output ports                                  0       same              0         31
+hold register into the input window           1       same              1         0
+scan links                                    21      same              21        24
+other, slice control and accumulators         14      halved            7         9
+other, multiplier arrays                      92      halved            46        12
+other, ``u_scatter``                          104     same              104       33
+other, ``u_sequencer`` and ``u_transform``    12      same              12        1
+other, ``u_window``                           96      same              96        57
+Total                                         1,357                     1,111     773
+============================================  ======  ================  ========  ======
 
 The release 1.6 database holds 42,539 standard cells, spares included, of
 which 1,357 are hold buffers (3.2%), from 36,616 cells at synthesis. Its
@@ -325,9 +457,229 @@ layout to the next that section 4.4 shows, and the derivative's order of
 clock steps moves buffers between classes (trial E). The class table of
 the derivative's own layout decides.
 
-6. Not checked
+On the final layout ``make hold-buffers`` counted 773 hold buffers among
+27,875 standard cells, with none open:
+
+::
+
+    Standard cells  27875, of which 773 hold buffers (2.8%)
+    Limit: 4.0% of 27875 standard cells is 1115 buffers (2.77% held)
+    CHECK PASSED: 773 hold buffers, at most 1115, and no open buffer output
+
+The phase banks took 30 buffers where the estimate kept release 1.6's 201,
+because the late SRAM taps kept the banks' advance (section 6.2). The
+clock crossings, the multiplier array, ``u_scatter`` and ``u_window`` came
+out below the estimate as well. The output ports hold the 31 buffers of
+the margin of section 3.5, where release 1.6 had none.
+
+6. Figures
+==========
+
+6.1 Targets
+-----------
+
+The figures of the final layout are listed below against the targets of
+the derivative (Specification, section 10.6.5) and those it shares with
+``electra_wce``. Timing is at SS, 0.63 V, 100 C for setup and at FF for
+hold. Figures that touch the SRAMs rest on their typical-only views and
+are estimates.
+
+=====================================  ==============================  ==============================  ========
+Target                                 Limit                           Run 26                          Result
+=====================================  ==============================  ==============================  ========
+Setup, ``func``, SS, 1,000 ps          at least +30 ps                 +54.4 ps                        met
+Hold, both modes, FF                   at least +5 ps                  +6.49 ps                        met
+Slow view ``clk`` minimum period       at most 1,000 ps                951.77 ps                       met
+SRAM derate study with OCV, SS         every class at least 0 ps       +54.2 ps, SRAM classes          met
+                                                                       +64.1 ps or more
+SLVT share                             at most 6.0%                    1.1% (297 of 27,875)            met
+Standard-cell leakage, SS              at most 400 uW                  355.1 uW                        met
+Power on the workload, TT              reported against 98.99 mW       64.03 mW                        reported
+Static IR drop, worst rail             goal at most 1.80% of 0.7 V     1.01% (7.10 mV)                 met
+Hold buffers                           at most 4.0% of the standard    773 of 27,875 (2.77%)           met
+                                       cells (1,115)
+Die area                               at most 18,000 um2              17,747 um2                      met
+Port-register skew, SS and FF          within 20 ps of the             18.5 ps at SS, 9.2 ps at FF     met
+                                       interface's mean
+Clock slew at registers, TT            at most 60 ps                   23.2 ps                         met
+``scan_en`` pin capacitance, slow      at most 5 fF                    8.97 fF                         miss
+Scan chains                            eight, chains 1 to 7 within     229, 929 and 6 x 930            met
+                                       one flop
+Spare reach, every spare free          at most 30 um                   30.9 um                         miss
+Hold of sixteen copies, FF             at least 0 ps                   +3.41 ps                        met
+Throughput, stride 1 and stride 2      at most 1.05 and 2.10 cycles    1.02 and 2.032                  met
+                                       per tile
+Bit-exact results, locked testbench    every run passes                12 of 13 runs, clamp fails      miss
+Hand-off views beside release 1.6's    no clash of names               no clash, both broken copies    met
+                                                                       refused
+Routed netlist                         equivalent to the RTL           equivalent (``scan_en`` = 0)    met
+Views of two builds                    equal byte for byte             run 27                          not run
+=====================================  ==============================  ==============================  ========
+
+The layout is shown below.
+
+.. image:: electra_wce_1ch_1_7.png
+
+6.2 Clocks
+----------
+
+The SRAM clock pins are clocked ahead of the register mean of 313.2 ps at
+SS by the amounts below (``make sram-clocks``).
+
+===============================  ==============================
+SRAM clock                       Advance at SS
+===============================  ==============================
+Phase banks 0 to 3               +71.4, +37.8, +27.1, +43.0 ps
+Weight SRAM                      +76.2 ps
+Accumulators, read clock         +47.5, +48.9 ps
+Accumulators, write clock        -16.0, -12.6 ps
+===============================  ==============================
+
+Banks 0 and 1 keep their advance, where release 1.6 had +5.3 and +7.3 ps.
+``make check-port-skew`` found every port register within 20 ps of its
+interface's mean at SS and FF. The worst at SS are
+``u_scatter.act_ready_q``, -18.5 ps from the activation mean (312.7 ps)
+and -13.5 ps from the ``core_reset`` mean, the weight register
+``beat_data[6]`` at -13.5 ps and the scan group at +13.4 ps. At FF the
+worst is -9.2 ps. The sign-off's own measure of the port skew read
+25.9 ps. ``make check-port-taps`` found no tap on the port registers'
+clock nets at levels 1 to 4 and refused the broken copy. The ``ctl_clk``
+latency is 350 ps at SS.
+
+6.3 Power
+---------
+
+The power on the workload at TT and 1.0 GHz is listed below against
+``electra_wce`` in run 24, with the ratio of each part. The leakage line
+is a part of the four rows above it, not a fifth.
+
+=======================  ===============  ===============  ======
+Part                     electra_wce_1ch  electra_wce      Ratio
+=======================  ===============  ===============  ======
+SRAM macros              50.26 mW         77.12 mW         0.65
+Clock network            2.42 mW          3.66 mW          0.66
+Registers                5.79 mW          8.56 mW          0.68
+Other logic              5.56 mW          9.65 mW          0.58
+Total                    64.03 mW         98.99 mW         0.65
+Leakage, all, TT         0.94 mW          1.35 mW          0.70
+=======================  ===============  ===============  ======
+
+Each ratio follows from what the block holds.
+
+- SRAM macros. The derivative holds 7 SRAMs against 10. Both blocks have
+  the four phase banks, and the derivative has one weight SRAM against two
+  and two accumulator SRAMs against four. Only the larger weight macros
+  and the two-port accumulators are halved. Weighted by the per-macro
+  estimates of the IR analysis (3, 5 and 4 mW), the seven come to 25 of
+  38 mW, a ratio of 0.66.
+- Other logic. The array has 16 multipliers against 32, with the weight
+  transform, merge and inverse transform of one slice, while the input
+  transform, scatter and input window stay whole. The part therefore falls
+  to 0.58, not to one half.
+- Registers. The block holds 6,699 registers against about 8,340 (0.80),
+  and their power falls further. The 1,640 or so registers of the second
+  slice carry products and sums on most cycles of the workload, while many
+  registers of the shared units hold settings or wait behind gated clocks.
+  The power was not split by unit to confirm this.
+- Clock network. The tree reaches 0.80 times the registers and 7 SRAM
+  clock pins against 10, on a die of 0.72 times the area (17,747 against
+  24,748 um2), so its buffers and wires shrink with the die as well. The
+  split between sinks, buffers and wire was not measured.
+- Leakage. The SRAMs' typical views give 902.3 uW of the 940.0 uW, about
+  129 uW a macro in both blocks, so the leakage follows the macro count of
+  7 to 10. The standard cells leak 37.7 uW at TT, against 58.1 uW in
+  release 1.6.
+
+6.4 Other figures
+-----------------
+
+The remaining figures of the final layout are listed below.
+
+==========================================  ==================================================
+Figure                                      Run 26
+==========================================  ==================================================
+Setup and hold at TT                        +191.7 ps, +16.4 ps
+Flow's final stage                          setup +48.2 ps at SS, hold +10.1 ps at FF
+Slow view ``ctl_clk`` minimum period        556.68 ps
+SRAM derate study, hold at FF               +6.42 ps at every endpoint
+Leakage, all cells, SS and TT               1,257.4 uW, 940.0 uW (SRAMs 902.3 uW)
+Die and core                                109.188 x 162.540 um, 107.028 x 160.380 um
+                                            (17,165 um2)
+Utilization                                 53.0% at the floorplan stage, 53.5% by the
+                                            floorplan check, 55.6% final
+Cell area                                   4,693.7 um2
+Standard cells placed                       27,875
+Wire                                        201,975 um
+Router and judged DRC violations            0, 0
+Spares                                      628 cells (39 flops) in 31 clusters, mean reach
+                                            10.1 um
+Hand-off                                    13 views, 4 constraint files read back, both
+                                            broken copies refused, 16 copies placed legally
+Scan                                        shift check passed on the final netlist
+==========================================  ==================================================
+
+The SRAM derate study's worst setup class is the multiplier array. Its
+worst SRAM class is "into fakeregfile_128x64 write pins" at +64.1 ps, and
+the weight read into the weight transform has +86.3 ps. ``make ci`` on a
+clean clone of commit 1e99fec passed 6 of 6 in 390 s, with the machine
+loaded by a layout. Run 27 times it again on the release commit.
+
+7. Misses
+=========
+
+Three targets are missed, and each stands in ``tb/pending`` with its
+figure.
+
+The spare reach is 30.9 um against 30 um, at the five cells of section
+3.4 (``spare-reach-1ch``). The one other grid that was tried reached every
+cell but missed the hold-buffer bound and the port-register skew.
+
+``scan_en`` presents 8.97 fF in the slow view against 5 fF
+(``scan-en-1ch``). Placement had the root buffer alone at the pin, at
+(92.4, 1.35) um. The tree stage's electrical repair then put
+``rebuffer1`` on the port net beside the root and moved the root, upsized
+from BUFx6f to BUFx12f, to (72.9, 37.5) um, about 57 um of wire from the
+pin. The fix is to hold the port net and its root after the scan-enable
+step, and it is not made in this release.
+
+The clamp run of the locked testbench fails on every netlist and on the
+RTL, and it stops four checks of the sign-off:
+
+::
+
+    [cycle 423] ERROR clamp_s1_n128_r0: result beat 0 is 0x0000000080808080, but every byte must be the bound 0x80
+
+The locked testbench requires all eight result bytes to equal the clamp
+bound when the LAYER word alone fixes the outcome, but with one output
+channel bytes 4 to 7 are 0 (Interface Specification, result stream). The
+bench passes 12 of its 13 runs, and the gate-level simulation 16 of its
+18, the clamp run failing on the synthesized and the routed netlist.
+Coverage and mutants are not measured, because their draws need a passing
+bench.
+The testbench is locked, so the miss stays until it changes to serve one
+channel.
+
+8. Not checked
 ==============
 
+- The spare reach with one delay cell of each size taken from every
+  cluster was not measured, because the reach check stops after the first
+  failure.
+- Coverage and mutants of the derivative were measured only on a scratch
+  copy of the testbench with the four-byte comparison, which is not
+  committed. It gave 762 of 762 lines, 288 of 288 branches and 26 of 30
+  and 20 of 20 mutants (Top-Level Testbench, section 9).
+- SRAM timing, power, leakage and drop rest on typical-only views and are
+  estimates.
+- The drop is judged against 0.7 V. The parent's share of 11.8 mV is the
+  18.9 mV of 3% at 0.63 V less the 7.10 mV of the macro.
+- Test patterns for the chains were not generated, since no pattern
+  generator is on this machine.
+- The sign-off's DRC deck ran on 38 of the die's 187 windows. Its RTL check
+  rests 445 of 20,957 compare points on 20,000 random cycles, and both
+  equivalence checks compare with ``scan_en`` = 0 only.
+- The views of two builds and a timed ``make ci`` on the release commit are
+  left to run 27.
 - The trials of section 4.4 went through no sign-off. Their figures come
   from the flow's final-stage timing and the trace's own scripts, which
   are not part of the project.
@@ -338,8 +690,3 @@ the derivative's own layout decides.
   release 1.6 was not found.
 - The ten hold buffers between the head gate and the control gates of the
   slices have no proposed fix beyond the gate-tap guard.
-- ``make hold-buffers`` holds the derivative to 1,400 buffers, the limit
-  of ``electra_wce``, and prints the share of the standard cells. The bound
-  of 4.0% is judged on that share in this record, not by the check.
-- The comment at the order setting of the tree stage still gives the
-  second clearing as the cause of release 1.6's lost bank advance.
