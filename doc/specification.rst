@@ -1004,15 +1004,22 @@ east of the south-west pair is left to the pins. Like every SRAM of both
 blocks it stands upright. A quarter-turned SRAM would lay its M4 pins
 along an edge that the router cannot reach.
 
-The accumulator SRAMs stand against the east core edge, less a fraction
-of an M5 pitch. Their 213 pins stand 0.158 um apart in one column. With the
-macros against the core edge an M5 track lay over that column, and in the
-first route of run 26 the router took every pin up on that track and left
-581 shorts and spacing faults at the pins. The macros are therefore moved
-west to the first place at which their pin column stands a third of an M5
-pitch (0.016 um) east of an M5 track. The accumulators of ``electra_wce``
-stand so at their core edge, and there the router leaves each pin west on
-its own M4 track.
+The accumulator SRAMs stand 0.036 um west of the east core edge, at
+x 99.712 um, the first place at which their pin column lies a third of an
+M5 pitch (0.016 um) east of an M5 track. Their 213 pins are 0.024 um
+squares 0.158 um apart in one column. Against the core edge an M5 track
+ran 0.004 um from that column, and in the first route of run 26 the router
+stacked its vias up that track and left 581 violations at the pins. The
+accumulators of ``electra_wce`` stand at the same phase at their core
+edge, and there the router leaves each pin west on its own M4 track.
+
+The core M7 straps are laid at an offset of 3.016 um, which puts both the
+``VDD`` and the ``VSS`` strap over the accumulators, 1.584 and 2.288 um
+from their west edge, as in ``electra_wce``. The accumulators' own grid
+ends at M6 and reaches the core grid through these straps. At the offset
+of ``electra_wce`` the ``VSS`` strap stood in their halo, and the first
+sign-off of run 26 found a ``VSS`` drop of 8.74% (61.2 mV) at the row 0
+accumulator.
 
 10.6.3 Pins
 ~~~~~~~~~~~
@@ -1058,6 +1065,13 @@ goal of the derivative's grade, because release 1.6's routed sign-off came
 out 14 ps above the 25 ps that its stages aimed at. The hold targets are
 those of ``electra_wce``.
 
+The hold stage repairs ``res_data*``, ``res_valid``, ``act_ready`` and
+``wgt_ready`` to 24 ps more hold than the constraints ask. In a parent of
+sixteen copies the parent's flops are clocked at each copy's mean register
+arrival, and the result registers launch about 30 ps before that mean.
+Without the margin these outputs had +28.9 ps of hold alone and -1.40 ps
+in the parent.
+
 10.6.5 Targets
 ~~~~~~~~~~~~~~
 
@@ -1088,6 +1102,33 @@ Hand-off views                           load beside release 1.6's with no      
 Views of two builds                      equal byte for byte                      equal to the release 1.6
                                                                                   manifest
 =======================================  =======================================  ================================
+
+Run 26 met every target above but two, the spare reach and the
+``scan_en`` load of section 10.6.6. Its figures stand in its record,
+section 6.1.
+
+10.6.6 Spares and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spare grid of section 10.4, at its pitch of 21 um, gives the
+derivative 31 clusters of 628 cells, of which 39 are flops. Five cells at
+the north edge between the north-west bank pair and the weight SRAM lie up
+to 30.9 um from a free spare inverter, because the grid points there fall
+on macros, and miss the reach of 30 um. A grid of 19 um reached every cell
+within 21.1 um, but it changed the clock tree, and that layout missed the
+hold-buffer bound and the port-register skew. The 21 um grid is kept, and
+the miss is listed.
+
+Chain 0 holds the 229 flops of ``ctl_clk``, and chains 1 to 7 hold 929 or
+930 flops of ``clk``, one chain of 929 and six of 930.
+
+``scan_en`` drives one root buffer placed at the pin, as in
+``electra_wce``. The tree stage's electrical repair then put a second
+buffer (``rebuffer1``) on the port net beside it and moved the root,
+upsized to BUFx12f, about 57 um from the pin. The pin presents 8.97 fF in
+the slow view against the target of 5 fF. Holding the port net and its
+root after the scan-enable step is the fix, and it is not made in release
+1.7.
 
 11. Timing budgets
 ==================
