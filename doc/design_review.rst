@@ -598,8 +598,8 @@ one channel and the sign-off's rules for locks, benches and goals. The
 findings and their failing cases are those of the "Release 1.7 plan review:
 the single-channel derivative electra_wce_1ch". Each is listed below with
 the fix as it landed and the test or run that covers it. Run 26 is the
-derivative's layout and sign-off and run 27 the release run, and neither is
-complete yet.
+derivative's layout and sign-off, and run 27, the release run, is not made
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -657,8 +657,9 @@ complete yet.
        (lock, design, bench, mutants and coverage), then the flow through
        placement with its checks, the equivalence check and the early
        sign-off run of each block in turn.
-     - A timed ``make ci`` on a clean clone, in run 27. It has not been
-       made yet.
+     - ``make ci`` passed 6 of 6 in 390 s on a clean clone of an earlier
+       commit, with the machine loaded by a layout. Run 27 times it on the
+       release commit.
    * - W4
      - The hold-buffer bound fails on classes that do not scale. Input
        ports (328), phase banks (201), clock crossings (102), the input
@@ -668,8 +669,9 @@ complete yet.
      - medium
      - The bound is 4.0% of the standard cells, derived class by class
        from run 24's classes in the run 26 record.
-     - ``make hold-buffers`` on the derivative's final database, with its
-       class table, in run 26. The derivative has no final database yet.
+     - ``make hold-buffers`` on the derivative's final database in run 26
+       counted 773 hold buffers of 27,875 standard cells (2.77%) against
+       4.0%. The run 26 record sets its class table beside run 24's.
    * - W5
      - The drop limit leaves the parent no share. The sign-off judges the
        drop against 0.7 V, so 3% there is 21.0 mV, more than the whole
@@ -680,6 +682,7 @@ complete yet.
        ``ir_drop_pct`` at most 1.80 (12.6 mV), which leaves the parent
        6.3 mV. The Integration Notes give the macro's drop and the
        parent's share in mV.
-     - The goals check of the derivative's sign-off in run 26, and the
-       Integration Notes' drop table from its figure. Neither has been
-       made yet.
+     - The goals check of the derivative's sign-off in run 26 passed with
+       a drop of 1.01% (7.10 mV) against the goal of 1.80%, which leaves
+       the parent 11.8 mV of the 18.9 mV. The Integration Notes' drop
+       table has not been made from it yet.
