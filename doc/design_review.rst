@@ -684,5 +684,5 @@ yet.
        parent's share in mV.
      - The goals check of the derivative's sign-off in run 26 passed with
        a drop of 1.01% (7.10 mV) against the goal of 1.80%, which leaves
-       the parent 11.8 mV of the 18.9 mV. The Integration Notes' drop
-       table has not been made from it yet.
+       the parent 11.8 mV of the 18.9 mV, as the Integration Notes,
+       section 15.5, give it.
