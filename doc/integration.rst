@@ -2230,7 +2230,8 @@ refused copies with the macro renamed to ``electra_wce``):
 
 The standard cells and the SRAM macros inside are the kit's own cells under
 the kit's names, shared with ``electra_wce``. The views and their SHA-256
-are listed in the release manifest of ``electra_wce_1ch`` in ``runs/``.
+are listed in ``runs/release_1.7_electra_wce_1ch_manifest.rst``, written
+by release run 27, which gave the same bytes as run 26.
 
 15.3 Outline and pins
 ---------------------

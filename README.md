@@ -55,6 +55,8 @@ off. A clean clone holds no tags, so the commits are given here.
 | 1.4 | `electra_wce` | `9ed2b57` | 21 (`runs/21_release_1_4.rst`) | Spare cells and a metal-selectable REVISION field in a new layout at 1.3's pins, outline, abstract and grades, signed off first in both grades in run 20 (`runs/20_signoff_1_4.rst`) on the same layout, with the metal-only rehearsal of revision 0x02 on a copy of it. Views listed in `runs/release_1.4_manifest.rst`. |
 | 1.5 | `electra_wce` | `bdd2fcc` | 23 (`runs/23_release_1_5.rst`) | Revision 0x02 as a metal-only ECO on release 1.4's database, signed off first in both grades in run 22 (`runs/22_eco_1_5.rst`) at commit `34ea28e` on the same layout. Views listed in `runs/release_1.5_manifest.rst`. |
 | 1.6 | `electra_wce` | `72b6ece` | 25 (`runs/25_release_1_6.rst`) | Revision 0x02 merged into the sources, new layout at 1.5's pins, outline and abstract with SLVT 2.4% and standard-cell leakage 529.7 uW at SS, signed off first in both grades in run 24 (`runs/24_signoff_1_6.rst`) on the same layout. Views listed in `runs/release_1.6_manifest.rst`. |
+| 1.7 | `electra_wce` | `521b0ca` | 27 (`runs/27_release_1_7.rst`) | Release 1.6's views, rebuilt byte-equal to `runs/release_1.6_manifest.rst` by the flow that now serves both blocks, and SIGNOFF PASS with `--release` in both grades again. |
+| 1.7 | `electra_wce_1ch` | `521b0ca` | 27 (`runs/27_release_1_7.rst`) | Single-output-channel derivative, first layout (run 26, `runs/26_derivative_1_7.rst`), not signed off: the locked testbench's clamp run fails on one channel, so bench, gatesim, coverage and mutants fail with `--release` (26 checks pass); spare reach and `scan_en` load missed. Views listed in `runs/release_1.7_electra_wce_1ch_manifest.rst`. |
 
 `make` builds release 1.6's database of `electra_wce` from the sources in
 `rtl/`, `tb/`, `tests/`, `model/` and `design.json`, which hold revision
@@ -137,6 +139,14 @@ block's limits and configuration.
 | Routing, DRC, LVS | no router violation, no class of error beyond a stock block's | 0 violations, 0 judged markers, LVS clean |
 
 ## Status
+
+Release 1.7 is commit `521b0ca`. Run 27 built it from a clean checkout
+(`runs/27_release_1_7.rst`): the 17 views of `electra_wce` equal release
+1.6's manifest, and `signoff run --release` gave SIGNOFF PASS for
+`electra_wce` and `electra_wce-1g1` (30 checks each) and SIGNOFF FAIL for
+`electra_wce_1ch` (26 checks passed; bench, gatesim, coverage and mutants
+failed, all on the clamp run below). Its 13 views equal those of run 26 and
+of a second build of the commit byte for byte.
 
 `electra_wce_1ch` is not signed off. Its final layout and sign-off are run
 26 (`runs/26_derivative_1_7.rst`): the whole sign-off gave SIGNOFF OPEN, with
