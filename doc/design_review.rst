@@ -657,9 +657,9 @@ yet.
        (lock, design, bench, mutants and coverage), then the flow through
        placement with its checks, the equivalence check and the early
        sign-off run of each block in turn.
-     - ``make ci`` passed 6 of 6 in 390 s on a clean clone of an earlier
-       commit, with the machine loaded by a layout. Run 27 times it on the
-       release commit.
+     - ``make ci`` passed 6 of 6 in 371 s (6 min 11 s) on a clean clone
+       of the release commit 521b0ca with an empty HOME (run 27), within
+       the 30 minutes asked.
    * - W4
      - The hold-buffer bound fails on classes that do not scale. Input
        ports (328), phase banks (201), clock crossings (102), the input

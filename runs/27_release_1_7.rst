@@ -67,9 +67,10 @@ figures are therefore those of the release.
 3. CI
 =====
 
-``make ci`` ran on a clean clone of commit 521b0ca with an empty HOME, as
-``.ci/run`` does; its time is given in the README and in the design
-review, row W3.
+``.ci/run`` ran on a clean clone of commit 521b0ca with an empty HOME
+after the release run: ``ci: 6 passed, 0 failed`` in 371 s (6 min 11 s),
+with both blocks' function checks side by side and each block's flow
+through placement, equivalence and early run in turn.
 
 4. Not checked
 ==============

@@ -224,7 +224,8 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It covers both blocks. It first checks that no tracked file points into an
+It covers both blocks, and took 6 min 11 s on a clean clone of the
+release 1.7 commit (run 27). It first checks that no tracked file points into an
 ECO's build folder (`checks/check_sources.py`), then runs the reference
 model's tests at both channel counts, regenerates both vector sets and
 fails if either differs from the committed files (`make check-vectors`),
