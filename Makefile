@@ -232,6 +232,27 @@ check-abstract:
 check-min-period:
 	python3 checks/check_min_period.py $(HANDOFF_DIR)/$(TOP)_slow.lib --cell $(TOP) $(addprefix --limit ,$(MIN_PERIOD_LIMITS))
 
+# The scan_en pin of the slow view, rise and fall, at most 5 fF, so that a
+# parent's scan-enable tree sees one small load for each copy. A copy of the
+# view with a larger value must fail.
+SCAN_EN_LIMIT_FF ?= 5
+PIN_LOAD_DIR     := $(CHECKS_DIR)/pin_load
+
+.PHONY: check-scan-en-load
+
+check-scan-en-load:
+	@mkdir -p $(PIN_LOAD_DIR)
+	python3 checks/check_pin_load.py $(HANDOFF_DIR)/$(TOP)_slow.lib --cell $(TOP) --limit scan_en=$(SCAN_EN_LIMIT_FF)
+	@broken=$(PIN_LOAD_DIR)/broken_slow.lib; \
+	sed -E '/pin\("?scan_en"?\)/,/\}/ s/(fall_capacitance : )[0-9.]+/\16.000000/' $(HANDOFF_DIR)/$(TOP)_slow.lib > $$broken; \
+	echo "checks/check_pin_load.py on $$broken, with scan_en's fall capacitance at 6 fF, must fail"; \
+	status=0; python3 checks/check_pin_load.py $$broken --cell $(TOP) --limit scan_en=$(SCAN_EN_LIMIT_FF) \
+	    > $(PIN_LOAD_DIR)/broken.log 2>&1 || status=$$?; \
+	cat $(PIN_LOAD_DIR)/broken.log; \
+	if [ $$status -eq 1 ] && grep -q '^CHECK FAILED: capacitance above its limit on scan_en' $(PIN_LOAD_DIR)/broken.log; then \
+	    echo "Broken copy refused as it must be: scan_en at 6 fF"; \
+	else echo "CHECK FAILED: the copy with scan_en at 6 fF was not refused (status $$status)"; exit 1; fi
+
 # ------------------------------------------------------------------------------
 # Side by side with the released block
 # ------------------------------------------------------------------------------
@@ -284,7 +305,8 @@ check-side-by-side:
 # Every cell within 30 um of a free spare of each type of the mix on the
 # final layout, with the spares that an ECO used counted as gone, then with
 # one HB1xp67 and one HB3xp67 taken from every cluster of the spare list, as
-# the first hold repair in each cluster would take them. A copy whose
+# the first hold repair in each cluster would take them. Both cases are
+# printed in full and either fails the check. A copy whose
 # clusters but the first have lost their XOR must fail. The count of each
 # type in a cluster is held by check-spares.
 SPARE_MIX  := INVx1 INVx2 BUFx2 BUFx4 HB1xp67 HB3xp67 NAND2x1 NAND3x1 NOR2x1 NOR3x1 \
@@ -302,20 +324,32 @@ check-spare-reach:
 	@if [ -f $(PNR_DIR)/eco_edits.txt ] && [ -z "$(SPARE_USED)" ]; then \
 	    echo "CHECK FAILED: $(PNR_DIR) holds an edit log but no list of used spares (make eco-lists)"; exit 1; \
 	fi
-	$(SPARE_REACH) $(PNR_DIR)/6_final.def --report $(CHECKS_DIR)/spares/reach.txt | tee $(CHECKS_DIR)/spares/reach.log
-	grep -q '^CHECK PASSED' $(CHECKS_DIR)/spares/reach.log
-	@taken=$(CHECKS_DIR)/spares/delay_taken.txt; \
+	@status=0; \
+	echo "== Every spare free"; \
+	echo "$(SPARE_REACH) $(PNR_DIR)/6_final.def"; \
+	$(SPARE_REACH) $(PNR_DIR)/6_final.def --report $(CHECKS_DIR)/spares/reach.txt \
+	    > $(CHECKS_DIR)/spares/reach.log 2>&1 || true; \
+	cat $(CHECKS_DIR)/spares/reach.log; \
+	grep -q '^CHECK PASSED' $(CHECKS_DIR)/spares/reach.log || status=1; \
+	echo; \
+	echo "== One cell of each delay size taken from every cluster"; \
+	taken=$(CHECKS_DIR)/spares/delay_taken.txt; \
+	rm -f $(CHECKS_DIR)/spares/reach_delay_taken.log; \
 	awk '!/^#/ && NF && $$2 ~ /^HB[13]xp67_/ && !seen[$$6 " " $$2]++ { print $$1 }' $(SPARE_LIST) > $$taken; \
 	clusters=$$(awk '!/^#/ && NF { print $$6 }' $(SPARE_LIST) | sort -u | wc -l); \
 	if [ $$(wc -l < $$taken) -ne $$((2 * clusters)) ] || [ $$clusters -eq 0 ]; then \
 	    echo "CHECK FAILED: $$taken holds $$(wc -l < $$taken) delay cells, not one of each size from each of $$clusters clusters"; \
-	    exit 1; \
+	    status=1; \
+	else \
+	    echo "$(SPARE_RUN) $(PNR_DIR)/6_final.def --used $$taken"; \
+	    $(SPARE_RUN) $(PNR_DIR)/6_final.def --used $$taken --report $(CHECKS_DIR)/spares/reach_delay_taken.txt \
+	        > $(CHECKS_DIR)/spares/reach_delay_taken.log 2>&1 || true; \
+	    cat $(CHECKS_DIR)/spares/reach_delay_taken.log; \
+	    grep -q '^CHECK PASSED' $(CHECKS_DIR)/spares/reach_delay_taken.log || status=1; \
 	fi; \
-	echo "$(SPARE_RUN) $(PNR_DIR)/6_final.def --used $$taken"; \
-	$(SPARE_RUN) $(PNR_DIR)/6_final.def --used $$taken --report $(CHECKS_DIR)/spares/reach_delay_taken.txt \
-	    > $(CHECKS_DIR)/spares/reach_delay_taken.log 2>&1 || true; \
-	grep -E '^(Used|Full|Mean|CHECK)' $(CHECKS_DIR)/spares/reach_delay_taken.log; \
-	grep -q '^CHECK PASSED' $(CHECKS_DIR)/spares/reach_delay_taken.log
+	echo; \
+	if [ $$status -ne 0 ]; then echo "CHECK FAILED: spare reach beyond 30 um in one case or both (above)"; exit 1; fi; \
+	echo "CHECK PASSED: spare reach within 30 um with every spare free and with the delay cells taken"
 	@broken=$(CHECKS_DIR)/spares/broken_reach.def; \
 	sed -E 's/^( *- )spare_(c(0[1-9]|[1-9][0-9]))_xor2 /\1broken_\2_xor2 /' $(PNR_DIR)/6_final.def > $$broken; \
 	echo "$(SPARE_REACH) $$broken, must fail"; \
