@@ -252,8 +252,9 @@ moved before. The second clearing then moved the same 27 loads, unchanged,
 to ``clkbuf_2_2__f_clk_taps_taps``, a BUFx12 fed from
 ``clkbuf_1_1__f_clk``.
 
-An in-memory test on the tree-stage database, at SS on the placement
-estimate, separates the two steps:
+An in-memory test on the tree-stage database of the rerun in section 4.1,
+at SS on the placement estimate, separates the two steps. It came from a
+trial script that was not kept in the project.
 
 ::
 
@@ -315,7 +316,13 @@ there was not found.
 ---------------------------------------
 
 Each trial is one layout from the tree stage on, from release 1.6's placed
-database on four threads. None went through the sign-off.
+database on four threads. None went through the sign-off. Trials A to D
+came from trial scripts that were not kept in the project, each run on a
+copy of the placed database of the rerun in section 4.1 (``2_place.odb``
+of commit 8850b56's flow, equal to release 1.6's). Trial E ran the flow of
+commit 37d8339 unchanged but for its setting, on the same placed database.
+The base column is that rerun itself. The figures of A to D cannot be
+rebuilt from the project.
 
 - A: the gate-tap step refuses a step that makes any SRAM clock pin, or the
   first sink of a gate already moved, more than 3 ps later at SS on the
