@@ -43,3 +43,25 @@ puts [format "Scan enable: %d loads of the port net moved behind scan_en_root, %
 if {$scan_port_loads != 1} {
     error "scan enable: the scan_en port net drives $scan_port_loads loads, one expected"
 }
+
+# ------------------------------------------------------------------------------
+# Held port net and root
+# ------------------------------------------------------------------------------
+# Where the block's settings ask for it, no later repair may hang a load on
+# the port net or resize or move the root buffer, since either adds to the
+# pin's capacitance in the slow view.
+if {$scan_root_held} {
+    # The buffer's name carries a number that the insertion appends.
+    set scan_root {}
+    foreach term [$scan_port_net getITerms] {
+        if {[$term isInputSignal]} {
+            set scan_root [$term getInst]
+        }
+    }
+    if {$scan_root eq "" || ![string match scan_en_root* [$scan_root getName]]} {
+        error "scan enable: no scan_en_root buffer on the port net to hold"
+    }
+    $scan_port_net setDoNotTouch 1
+    $scan_root setDoNotTouch 1
+    puts "Scan enable: port net [$scan_port_net getName] and [$scan_root getName] held (dont_touch)"
+}

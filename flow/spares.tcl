@@ -238,66 +238,100 @@ set first_y [expr {$anchor_y - (($anchor_y - [$core yMin]) / $pitch) * $pitch}]
 set clusters {}
 set spares {}
 set tie_nets {}
+set dropped {}
 set index 0
+
+# Two rows of like width, widest cells first
+set cluster_rows [dict create 0 {} 1 {}]
+set widths [dict create 0 0 1 0]
+set sized {}
+foreach {type master_name tie} $spare_mix {
+    lappend sized [list [[$db findMaster $master_name] getWidth] $type $master_name $tie]
+}
+foreach cell [lsort -integer -decreasing -index 0 $sized] {
+    set row [expr {[dict get $widths 0] <= [dict get $widths 1] ? 0 : 1}]
+    dict lappend cluster_rows $row [lrange $cell 1 end]
+    dict incr widths $row [lindex $cell 0]
+}
+set cluster_width [expr {max([dict get $widths 0], [dict get $widths 1])}]
+
+proc place_cluster {x y} {
+    global block clock_nets scan_enable cluster_rows cluster_width row_height
+    global index spares tie_nets clusters
+    set prefix [format spare_c%02d $index]
+
+    set ties [dict create high [odb::dbNet_create $block ${prefix}_high] \
+                          low  [odb::dbNet_create $block ${prefix}_low]]
+    foreach row {0 1} {
+        set insts {}
+        foreach cell [dict get $cluster_rows $row] {
+            lassign $cell type master_name tie
+            set inst [make_cell ${prefix}_$type $master_name]
+            switch $type {
+                tie_high { [$inst findITerm H] connect [dict get $ties high] }
+                tie_low  { [$inst findITerm L] connect [dict get $ties low] }
+                flop {
+                    [$inst findITerm CLK] connect [dict get $clock_nets clk]
+                    [$inst findITerm SE] connect $scan_enable
+                    [$inst findITerm D] connect [dict get $ties low]
+                }
+                default { tie_inputs $inst [dict get $ties $tie] }
+            }
+            if {$type ne "flop"} {
+                $inst setDoNotTouch 1
+            }
+            lappend insts $inst
+            lappend spares [list $inst $prefix $type]
+        }
+        place_row $insts $x [expr {$y + $row * $row_height}]
+    }
+    lappend tie_nets {*}[dict values $ties]
+    block_box $x $y [expr {$x + $cluster_width}] [expr {$y + 2 * $row_height}]
+    lappend clusters [list $prefix [expr {$x + $cluster_width / 2}] [expr {$y + $row_height}] [dict get $ties low]]
+    incr index
+}
+
 for {set grid_y $first_y} {$grid_y < [$core yMax]} {incr grid_y $pitch} {
     for {set grid_x $first_x} {$grid_x < [$core xMax]} {incr grid_x $pitch} {
-        set prefix [format spare_c%02d $index]
-
-        set cells {}
-        foreach {type master_name tie} $spare_mix {
-            lappend cells [list $type $master_name $tie]
+        set spot [find_spot $grid_x $grid_y 2 $cluster_width [dbu $move_limit]]
+        if {$spot eq ""} {
+            lappend dropped [list $grid_x $grid_y]
+            continue
         }
-
-        # Two rows of like width, widest cells first
-        set rows [dict create 0 {} 1 {}]
-        set widths [dict create 0 0 1 0]
-        set sized {}
-        foreach cell $cells {
-            set master [$db findMaster [lindex $cell 1]]
-            lappend sized [list [$master getWidth] {*}$cell]
-        }
-        foreach cell [lsort -integer -decreasing -index 0 $sized] {
-            set row [expr {[dict get $widths 0] <= [dict get $widths 1] ? 0 : 1}]
-            dict lappend rows $row [lrange $cell 1 end]
-            dict incr widths $row [lindex $cell 0]
-        }
-        set width [expr {max([dict get $widths 0], [dict get $widths 1])}]
-
-        set spot [find_spot $grid_x $grid_y 2 $width [dbu $move_limit]]
-        if {$spot eq ""} continue
-        lassign $spot x y
-
-        set ties [dict create high [odb::dbNet_create $block ${prefix}_high] \
-                              low  [odb::dbNet_create $block ${prefix}_low]]
-        foreach row {0 1} {
-            set insts {}
-            foreach cell [dict get $rows $row] {
-                lassign $cell type master_name tie
-                set inst [make_cell ${prefix}_$type $master_name]
-                switch $type {
-                    tie_high { [$inst findITerm H] connect [dict get $ties high] }
-                    tie_low  { [$inst findITerm L] connect [dict get $ties low] }
-                    flop {
-                        [$inst findITerm CLK] connect [dict get $clock_nets clk]
-                        [$inst findITerm SE] connect $scan_enable
-                        [$inst findITerm D] connect [dict get $ties low]
-                    }
-                    default { tie_inputs $inst [dict get $ties $tie] }
-                }
-                if {$type ne "flop"} {
-                    $inst setDoNotTouch 1
-                }
-                lappend insts $inst
-                lappend spares [list $inst $prefix $type]
-            }
-            place_row $insts $x [expr {$y + $row * $row_height}]
-        }
-        lappend tie_nets {*}[dict values $ties]
-        block_box $x $y [expr {$x + $width}] [expr {$y + 2 * $row_height}]
-        lappend clusters [list $prefix [expr {$x + $width / 2}] [expr {$y + $row_height}] [dict get $ties low]]
-        incr index
+        place_cluster {*}$spot
     }
 }
+
+# Grid points on a macro or a band
+# Where the block's settings ask for it, such a point's cluster goes to the
+# nearest free rows instead, so that the cells in the gaps beside the macros
+# keep a cluster within reach. A spot within a quarter pitch of a placed
+# cluster serves the same cells and is left out.
+set moved 0
+if {$spare_move_dropped} {
+    foreach point $dropped {
+        lassign $point grid_x grid_y
+        set spot [find_spot $grid_x $grid_y 2 $cluster_width {}]
+        if {$spot eq ""} continue
+        lassign $spot x y
+        set centre_x [expr {$x + $cluster_width / 2}]
+        set centre_y [expr {$y + $row_height}]
+        set nearest {}
+        foreach cluster $clusters {
+            set distance [expr {abs([lindex $cluster 1] - $centre_x) + abs([lindex $cluster 2] - $centre_y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest ne "" && $nearest < $pitch / 4} continue
+        puts [format "Spare cluster spare_c%02d for grid point (%.1f, %.1f) at (%.1f, %.1f)" \
+            $index [um $grid_x] [um $grid_y] [um $centre_x] [um $centre_y]]
+        place_cluster $x $y
+        incr moved
+    }
+}
+puts [format "Spare grid: %d points dropped, %d of them placed at the nearest free rows" \
+    [llength $dropped] $moved]
 
 # ------------------------------------------------------------------------------
 # Control-clock flops

@@ -107,7 +107,13 @@ set core_m7_offset 1.000
 set activation_beside_banks 1
 
 # Spare clusters on a 21 um grid reach every cell within about 26 um.
-set spare_grid_pitch 21.0
+# Grid points that fall on a macro are dropped, as in release 1.6.
+set spare_grid_pitch   21.0
+set spare_move_dropped 0
+
+# The scan-enable port net and its root buffer stay open to the later
+# repairs, as in release 1.6.
+set scan_root_held 0
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -133,13 +133,22 @@ set core_m7_offset 3.016
 # region starts at the west edge of the core.
 set activation_beside_banks 0
 
-# Spare clusters on electra_wce's 21 um grid. Five cells at the north edge
-# between the bank pair and the weight SRAM lie up to 30.9 um from a spare
-# inverter, since the grid points there fall on macros. A 19 um grid reached
-# every cell within 21.1 um, but the moved cells changed the clock tree, and
-# that layout took 1,395 hold buffers and put a port register 43.7 ps off
-# its interface's mean (run 26).
-set spare_grid_pitch 21.0
+# Spare clusters on electra_wce's 21 um grid. In run 26 the grid points
+# beside the bank pairs fell on the banks and were dropped, and five cells
+# at the north edge between the bank pair and the weight SRAM lay up to
+# 30.9 um from a spare inverter. Such a point's cluster now goes to the
+# nearest free rows. A 19 um grid reached every cell within 21.1 um, but
+# the moved cells changed the clock tree, and that layout took 1,395 hold
+# buffers and put a port register 43.7 ps off its interface's mean, so the
+# pitch stays.
+set spare_grid_pitch   21.0
+set spare_move_dropped 1
+
+# The tree stage's repair hung a second buffer on the scan_en port net and
+# moved the upsized root 57 um from the pin, which left 8.97 fF on the pin
+# in the slow view (run 26). The port net and its root buffer are held from
+# the scan-enable step on.
+set scan_root_held 1
 
 # ------------------------------------------------------------------------------
 # Clock tree
