@@ -71,7 +71,12 @@
    "+test=forward",
    "+test=clamp"
   ],
-  "timescale": "1ns/1ps"
+  "timescale": "1ns/1ps",
+  "defines": {
+   "WCE_DUT": "electra_wce",
+   "WCE_CASES": "\"tests/cases/\"",
+   "WCE_OUT_CHANNELS": "2"
+  }
  },
  "spec": "doc/specification.rst",
  "model": "model/wce_model.py",

@@ -1,7 +1,19 @@
 // =============================================================================
 // wce_tb.sv
-// Self-checking top-level testbench of electra_wce
+// Self-checking top-level testbench of electra_wce and electra_wce_1ch
 // =============================================================================
+
+// Block, vector folder and output channels, set by the bench defines of each
+// design file
+`ifndef WCE_DUT
+`define WCE_DUT electra_wce
+`endif
+`ifndef WCE_CASES
+`define WCE_CASES "tests/cases/"
+`endif
+`ifndef WCE_OUT_CHANNELS
+`define WCE_OUT_CHANNELS 2
+`endif
 
 module wce_tb;
 
@@ -23,7 +35,10 @@ module wce_tb;
   localparam int FIELD_DEPTH     = 16;
 
   // vectors, as seen from the repository root
-  localparam string CASES_DIR = "tests/cases/";
+  localparam string CASES_DIR = `WCE_CASES;
+
+  // result bytes 4*c to 4*c+3 carry output channel c, and the rest are 0
+  localparam int OUT_CHANNELS = `WCE_OUT_CHANNELS;
 
   // register map
   localparam logic [7:0] CONTROL = 8'h00;
@@ -118,7 +133,7 @@ module wce_tb;
   logic [7:0]   scan_in     = '0;
   wire  [7:0]   scan_out;
 
-  electra_wce dut (
+  `WCE_DUT dut (
     .clk         (clk),
     .ctl_clk     (ctl_clk),
     .rst_n       (rst_n),
@@ -594,6 +609,15 @@ module wce_tb;
   bit          bound_only     = 1'b0;
   logic [7:0]  bound_byte     = '0;
 
+  // A beat whose every present channel holds the bound
+  function automatic logic [63:0] bound_beat(input logic [7:0] bound);
+    logic [63:0] beat;
+    beat = '0;
+    for (int channel = 0; channel < OUT_CHANNELS; channel++)
+      beat[32 * channel +: 32] = {4{bound}};
+    return beat;
+  endfunction
+
   // The consumer must take every beat it allowed, so a beat is taken whenever
   // res_valid is high, whatever res_ready does in that cycle.
   always @(posedge clk) begin : result_monitor
@@ -617,9 +641,9 @@ module wce_tb;
                          case_name, exp_index, exp_index / case_words[TILES],
                          exp_index % case_words[TILES], res_data, res_mem[exp_index]));
       end
-      if (bound_only && res_data !== {8{bound_byte}})
-        fail($sformatf("%s: result beat %0d is 0x%016h, but every byte must be the bound 0x%02h",
-                       case_name, exp_index, res_data, bound_byte));
+      if (bound_only && res_data !== bound_beat(bound_byte))
+        fail($sformatf("%s: result beat %0d is 0x%016h, but %0d channels at the bound give 0x%016h",
+                       case_name, exp_index, res_data, OUT_CHANNELS, bound_beat(bound_byte)));
       if (exp_index < RES_DEPTH)
         beat_edge[exp_index] = edge_count;
       exp_index++;
@@ -2256,6 +2280,12 @@ module wce_tb;
     $readmemh({CASES_DIR, "regmap.hex"}, regmap_mem);
     if (regmap_mem[word(ID)] === 32'h0 || $isunknown(regmap_mem[word(ID)]))
       fail("register map vectors missing");
+
+    // The ID's low byte is the block's output channel count, so vectors and
+    // define must agree.
+    if (regmap_mem[word(ID)][7:0] !== 8'(OUT_CHANNELS))
+      fail($sformatf("ID 0x%08h of the vectors in %s is not that of %0d output channels",
+                     regmap_mem[word(ID)], CASES_DIR, OUT_CHANNELS));
     $display("test=%s seed=%0d period %.3f ns", test_name, seed, period_ns);
 
     bench::power_up_reset();
