@@ -643,7 +643,7 @@ signoff-function:
 
 # Both vector sets as their generators write them, with the ID of each
 # block. Run on a clean checkout, since the generators write into it.
-.PHONY: check-vectors check-bench-copy
+.PHONY: check-vectors
 
 check-vectors:
 	python3 tests/gen_cases.py > /dev/null
@@ -657,22 +657,6 @@ check-vectors:
 	    || { echo "CHECK FAILED: tests/cases/one_channel/regmap.hex does not hold ID 0x57430201"; exit 1; }
 	@echo "CHECK PASSED: both vector sets as their generators write them, IDs 0x57430202 and 0x57430201"
 
-# The derivative's testbench against the locked one, then a copy with one
-# more line changed, which must be refused
-BENCH_COPY_DIR ?= $(BUILD_ROOT)/checks/bench_copy
-
-check-bench-copy:
-	python3 checks/check_bench_copy.py
-	@mkdir -p $(BENCH_COPY_DIR)
-	sed 's/localparam int ERROR_LIMIT     = 20;/localparam int ERROR_LIMIT     = 1000;/' tb/wce_1ch_tb.sv \
-	    > $(BENCH_COPY_DIR)/changed_tb.sv
-	@status=0; python3 checks/check_bench_copy.py --copy $(BENCH_COPY_DIR)/changed_tb.sv \
-	    > $(BENCH_COPY_DIR)/changed.log 2>&1 || status=$$?; \
-	cat $(BENCH_COPY_DIR)/changed.log; \
-	if [ $$status -eq 1 ] && grep -q '^CHECK FAILED: 1 lines differ' $(BENCH_COPY_DIR)/changed.log; then \
-	    echo "Broken copy refused as it must be: ERROR_LIMIT changed"; \
-	else echo "CHECK FAILED: the copy with ERROR_LIMIT changed was not refused (status $$status)"; exit 1; fi
-
 ci-block: ci-flow equiv early
 
 ci-blocks:
@@ -681,7 +665,7 @@ ci-blocks:
 	    $(MAKE) --no-print-directory BLOCK=$$block ci-block || exit 1; \
 	done
 
-CI_STEPS := check-sources model-test check-vectors check-bench-copy signoff-function ci-blocks
+CI_STEPS := check-sources model-test check-vectors signoff-function ci-blocks
 
 # Each step runs in turn, and the last line counts the steps that passed and
 # failed. A failed step stops the rest, because they build on one another.

@@ -638,15 +638,16 @@ yet.
      - high
      - A thin top, ``rtl/electra_wce_1ch.sv``, holds ``electra_wce`` at
        ``OUT_CHANNELS`` = 1 as ``core``, with its own design file
-       ``design_1ch.json``. ``tb/gen_1ch_tb.py`` writes
-       ``tb/wce_1ch_tb.sv`` from the locked testbench, with the design's
-       name and vector folder taken from the defines ``WCE_DUT`` and
-       ``WCE_CASES``. ``make check-bench-copy`` allows no other line to
-       differ.
-     - ``make check-bench-copy`` in CI, which also refuses a copy with
-       ``ERROR_LIMIT`` changed; the lock, design and bench checks of the
-       derivative, in which ``test=clamp`` of the locked testbench fails
-       and is listed (Top-Level Testbench, section 9.5).
+       ``design_1ch.json``. Since release 1.8 both blocks run
+       ``tb/wce_tb.sv``, which takes the design's name, the vector folder
+       and the output channel count from the defines ``WCE_DUT``,
+       ``WCE_CASES`` and ``WCE_OUT_CHANNELS`` of each design file. In
+       release 1.7 the derivative ran a copy of the then locked testbench
+       with the first two taken from defines.
+     - The lock, design and bench checks of both blocks, in which
+       ``test=clamp`` passes on each; the derivative's planted fault
+       ``one_channel_mirror``, which only the clamp run's bound-only
+       comparison can catch (Top-Level Testbench, section 9.5).
    * - W3
      - CI time with a second block. The mutant check of ``electra_wce``
        alone has taken 823 to 1,486 s in whole runs, and adding the

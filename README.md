@@ -228,10 +228,10 @@ It covers both blocks, and took 6 min 11 s on a clean clone of the
 release 1.7 commit (run 27). It first checks that no tracked file points into an
 ECO's build folder (`checks/check_sources.py`), then runs the reference
 model's tests at both channel counts, regenerates both vector sets and
-fails if either differs from the committed files (`make check-vectors`),
-and compares the derivative's testbench with the locked one (`make
-check-bench-copy`). The sign-off command's lock, design, bench, mutant and
-coverage checks of both blocks then run side by side. Last, for each block
+fails if either differs from the committed files (`make check-vectors`).
+The sign-off command's lock, design, bench, mutant and coverage checks of
+both blocks then run side by side, both with the testbench `tb/wce_tb.sv`
+under the bench defines of each design file. Last, for each block
 in turn, come the flow through placement with its checks, equivalence
 checking of the placed netlist against the RTL, and the early sign-off run
 on the placed database.
