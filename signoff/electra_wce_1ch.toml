@@ -107,3 +107,13 @@ name    = "revision_01_layer_done"
 patch   = "tests/faults/revision_01_layer_done.patch"
 command = "make check-last-beat BLOCK=electra_wce_1ch"
 says    = "LAST BEAT FAILED: errors in the last_beat run of the extra bench"
+
+# Result bytes 4 to 7 repeat channel 0, and the model's one-channel vectors
+# are written the same way, so every run's comparison with the vectors
+# passes. The clamp run's bound-only comparison must catch it, because it
+# holds the bytes of the absent channel to 0.
+[[fault]]
+name    = "one_channel_mirror"
+patch   = "tests/faults/one_channel_mirror.patch"
+build   = "python3 tests/gen_one_channel.py"
+fails   = "bench:run/test=clamp"
