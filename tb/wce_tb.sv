@@ -1537,6 +1537,46 @@ module wce_tb;
       report_case(cycles);
     endtask
 
+    // A control reset clears the command toggle at its second control edge,
+    // which for a reset of one control cycle is the edge where it ends. The
+    // core must ignore that change, so each pulse below follows an even or an
+    // odd count of accepted commands, and nothing may start after it.
+    static task control_reset_pulse(input int commands);
+      logic [31:0] status;
+
+      drive_control_reset(1'b0);
+      drive_control_reset(1'b1);
+      @(negedge clk);
+      exp_count = exp_index;
+      repeat (64) @(posedge clk);
+      read_status(status);
+      if (status !== 32'h0)
+        fail($sformatf("STATUS 0x%08h after a control reset of one cycle, %0d commands before it",
+                       status, commands));
+    endtask
+
+    static task control_reset_pulses();
+      int cycles;
+
+      load_case("axi_s1");
+      control_reset_pulse(1);
+      configure();
+      load_weights(1'b0);
+      control_reset_pulse(1);
+      configure();
+      load_weights(1'b0);
+      arm_layer(READY_HIGH, 1'b0);
+      command(START, OKAY, "axi_s1 START");
+      finish_layer(cycles);
+      control_reset_pulse(2);
+
+      configure();
+      arm_layer(READY_HIGH, 1'b0);
+      command(START, OKAY, "axi_s1 START after control resets of one cycle");
+      finish_layer(cycles);
+      report_case(cycles);
+    endtask
+
     static task test_resets();
       core_reset_mid_layer();
       core_reset_in_stream(1'b0);
@@ -1545,6 +1585,7 @@ module wce_tb;
       core_reset_release_flag();
       control_reset_mid_layer();
       control_reset_mid_load();
+      control_reset_pulses();
     endtask
 
     // =========================================================================
