@@ -642,7 +642,7 @@ module wce_tb;
                          exp_index % case_words[TILES], res_data, res_mem[exp_index]));
       end
       if (bound_only && res_data !== bound_beat(bound_byte))
-        fail($sformatf("%s: result beat %0d is 0x%016h, but the bound in each present channel gives 0x%016h",
+        fail($sformatf("%s: result beat %0d is 0x%016h, but the bound in each channel gives 0x%016h",
                        case_name, exp_index, res_data, bound_beat(bound_byte)));
       if (exp_index < RES_DEPTH)
         beat_edge[exp_index] = edge_count;
