@@ -178,11 +178,15 @@ early: $(PNR_DIR)/2_place.odb
 # earlier one fails, so that every result is reported.
 .PHONY: signoff signoff-run
 
+# A release run gives SIGNOFF_FLAGS=--release, under which nothing may be
+# open.
+SIGNOFF_FLAGS ?=
+
 signoff-run: gds picture handoff
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	    echo "signoff run $$config -j 8 --out $(BUILD)/signoff/$$(basename $$config .toml)"; \
-	    signoff run $$config -j 8 --out $(BUILD)/signoff/$$(basename $$config .toml) || status=1; \
+	    echo "signoff run $$config $(SIGNOFF_FLAGS) -j 8 --out $(BUILD)/signoff/$$(basename $$config .toml)"; \
+	    signoff run $$config $(SIGNOFF_FLAGS) -j 8 --out $(BUILD)/signoff/$$(basename $$config .toml) || status=1; \
 	done; \
 	exit $$status
 
