@@ -687,3 +687,108 @@ yet.
        a drop of 1.01% (7.10 mV) against the goal of 1.80%, which leaves
        the parent 11.8 mV of the 18.9 mV, as the Integration Notes,
        section 15.5, give it.
+
+4. Release 1.8
+==============
+
+Release 1.8 signs off ``electra_wce_1ch``. The testbench that was locked
+until release 1.7 is mended to serve one output channel and used by both
+blocks, and the derivative is laid out anew with its ``scan_en`` load and
+spare reach at their targets, while ``electra_wce`` keeps the views of
+release 1.6. Row B1 is the fault in the formerly locked testbench that
+blocked release 1.7. Findings X1 to X5 came from the review of the plan of
+release 1.8, which was read against the requirements, release 1.7's
+testbench, design files, configurations, ``Makefile``, spare and tree
+scripts, run records 26 and 27, and the sign-off's rules for benches,
+extra benches, faults and locks. Each is listed below with the fix as it
+landed and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 25 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The testbench's clamp run held all eight result bytes to the clamp
+       bound where the LAYER word alone fixes the outcome. With one output
+       channel bytes 4 to 7 are 0 (Interface Specification, result
+       stream), so ``clamp_s1_n128_r0`` failed on ``electra_wce_1ch`` at
+       beat 0 (0x0000000080808080), on the RTL and on both netlists, and
+       the coverage and mutant draws could not run.
+     - high
+     - The comparison holds the bytes of every present channel to the
+       bound and those of absent channels to 0, with the channel count
+       from ``WCE_OUT_CHANNELS``. At two channels it equals the old
+       eight-byte comparison for every bound.
+     - Bench and gatesim of both blocks in run 28 (9 of 9 runs, 18 of 18
+       gate-level items on the derivative); the planted fault
+       ``one_channel_mirror``.
+   * - X1
+     - The spare reach judged at placement misses the cell that fails it.
+       The farthest cell of run 26 was the clock leaf
+       ``clkbuf_leaf_38_clk``, which the tree stage makes. The reach check
+       reads the final DEF and counts every core cell, tree and hold
+       buffers included, so a layout clean at placement can fail at the
+       end, and each cluster adds a flop on ``clk``, which moves the tree.
+     - high
+     - Reach is judged on the final DEF, in both cases, each printed in
+       full. Grid points that fall on a macro place their cluster at the
+       nearest free rows, unless a placed cluster lies within a quarter
+       pitch. The pitch stays 21 um.
+     - ``make check-spare-reach`` on the final layout of run 28: 27.1 um
+       with every spare free and 27.1 um with a delay cell of each size
+       taken from every cluster.
+   * - X2
+     - The derivative's mutant score has no margin at a release.
+       ``[[extra_bench]]`` does not count at a release, the scratch figure
+       of 26 of 30 included the extra bench's runs, and 85% of 30 needs
+       26, so a mutant caught only by ``restart``, ``last_beat`` or
+       ``ctl_pulse`` fails ``--release``. A rule that no other testbench
+       line changes would forbid the better test.
+     - high
+     - Mutants measured first by the design's own bench alone. The
+       testbench may gain checks or runs for survivors, with no comparison
+       removed or loosened and every change listed in the run 28 record.
+       Control resets of one control cycle were added to ``test=resets``
+       for mutant 99, which only ``ctl_pulse`` caught.
+     - Run 28: 26 of 30 and 20 of 20 on the derivative and 28 of 30 and
+       17 of 20 on ``electra_wce``, by the own bench alone; ``signoff run
+       --release`` of both blocks in run 29. The derivative's score still
+       has no margin (listed).
+   * - X3
+     - The planted fault is caught before the mended comparison. Every run
+       compares each beat with the vectors, which hold 0 in bytes 4 to 7,
+       so a fault in the RTL alone fails ``test=workload`` at beat 0 and
+       would be caught as well with a mend that skipped bytes 4 to 7.
+     - high
+     - The fault patches the RTL and the model together, its build
+       regenerates the one-channel vectors, and it names
+       ``bench:run/test=clamp`` as the check that fails.
+     - The faults check of the derivative's sign-off in run 28 (caught by
+       the clamp run alone); a scratch copy with the old eight-byte
+       comparison passed the clamp run on the same fault.
+   * - X4
+     - No check measured the ``scan_en`` load, so run 27 passed its own
+       checks with 8.97 fF, and the release could have been called signed
+       off with own checks failing.
+     - high
+     - New own check ``make check-scan-en-load`` on each block's slow
+       Liberty view, at most 5 fF, run by ``make signoff`` for both blocks
+       and seen refusing a copy at 6 fF. The derivative counts as signed
+       off only when its sign-off and every own check pass.
+     - Own checks of both blocks in run 28 and run 29: 1.27 fF on the
+       derivative, 0.66 fF on ``electra_wce``.
+   * - X5
+     - Two points against the requirements. CI was held to 30 minutes
+       where the requirements aim at 20, and committing the trial scripts
+       of run 26 would add a method comparison to the deliverable.
+     - low
+     - CI within 20 minutes. The trial figures of run 26 are marked as
+       coming from trial scripts that were not kept, with the database
+       each ran on.
+     - Timed ``make ci`` on a clean clone of the release commit (run 29
+       record); run 26 record, sections 4.2 and 4.4.

@@ -29,7 +29,8 @@ changes, and section 14 what release 1.6, a new layout of release 1.5's
 function, changes. The abstract, the pin tables and the orientation rules hold for
 every release of ``electra_wce`` unchanged. Section 15 describes
 ``electra_wce_1ch``, the single-output-channel macro that release 1.7 adds
-beside ``electra_wce``, whose views stay those of release 1.6.
+beside ``electra_wce`` and release 1.8 lays out anew. The views of
+``electra_wce`` stay those of release 1.6.
 
 The tables of sections 2.2, 2.3, 3.1 and 3.2 were printed by
 ``doc/abstract_tables.py`` from the abstract of run 9, with the track script
@@ -2186,8 +2187,8 @@ The items below are the same in release 1.6 as in release 1.5:
 - the speed grades and the names of the eight constraint files
 - the chain count, the chain lengths and the chain ports
 
-15. Release 1.7: electra_wce_1ch
-================================
+15. electra_wce_1ch
+====================
 
 15.1 Block
 ----------
@@ -2205,14 +2206,15 @@ not used. Result bytes 4 to 7 are always 0, so a parent may leave
 four results of one tile of the single output channel. A layer of N output
 channels takes N passes, against N/2 on ``electra_wce``, at the same cycles
 per tile: 1.02 at stride 1 and 2.032 at stride 2 per input channel on the
-workload of run 26.
+workload of run 28.
 
-The figures of this section come from run 26 (``runs/26_derivative_1_7.rst``),
-which left the block not signed off: the locked testbench's clamp run holds
-all eight result bytes to the clamp bound and fails on one channel, and with
-it the coverage and mutant draws and the clamp run on the netlists stay
-open. Every other check of the sign-off passed. Figures that rest on the
-typical-only SRAM views are estimates.
+The block was first released in release 1.7 (run 26's layout), which was
+not signed off. Release 1.8 has a new layout at the same outline, pins and
+abstract, with spare clusters beside the bank pairs and the ``scan_en``
+root held at its pin. The figures of this section come from run 28
+(``runs/28_derivative_1_8.rst``), whose whole sign-off gave SIGNOFF PASS
+with every own check passing, and the release run 29. Figures that rest
+on the typical-only SRAM views are estimates.
 
 15.2 Views
 ----------
@@ -2230,8 +2232,9 @@ refused copies with the macro renamed to ``electra_wce``):
 
 The standard cells and the SRAM macros inside are the kit's own cells under
 the kit's names, shared with ``electra_wce``. The views and their SHA-256
-are listed in ``runs/release_1.7_electra_wce_1ch_manifest.rst``, written
-by release run 27, which gave the same bytes as run 26.
+are listed in ``runs/release_1.8_electra_wce_1ch_manifest.rst``, written
+by release run 29. The abstract equals that of release 1.7 byte for byte,
+while the GDS, netlist, timing views, SPEF and cell lists are new.
 
 15.3 Outline and pins
 ---------------------
@@ -2239,7 +2242,8 @@ by release run 27, which gave the same bytes as run 26.
 The die is 109.188 x 162.540 um (17,747 um2), with the core at 1.08 um
 inside each edge, and the pins stand on the same edges and layers as those
 of ``electra_wce``, at other positions. The table below was printed by
-``doc/abstract_tables.py`` from the abstract of run 26.
+``doc/abstract_tables.py`` from the abstract of run 26, which run 28
+keeps.
 
 ==========  ====  =====  =====  =========  =======
 Group       Pins  Edge   Layer  From (um)  To (um)
@@ -2261,34 +2265,34 @@ block's own track offsets.
 15.4 Clocks and timing views
 ----------------------------
 
-At SS and 1.0 GHz the block has +54.4 ps of setup, and +6.49 ps of hold at
-FF in both modes. The ``clk`` minimum period of the slow view is 951.77 ps,
-that of ``ctl_clk`` 556.68 ps. The port registers of every interface lie
-within 18.5 ps of their interface's mean ``clk`` or ``ctl_clk`` arrival at
-SS, the mean ``clk`` arrival at the registers is 313.2 ps at SS, and the
-clock slew at the registers is 23.2 ps at TT. The four stand-alone
+At SS and 1.0 GHz the block has +53.5 ps of setup, and +8.94 ps of hold at
+FF in both modes. The ``clk`` minimum period of the slow view is 952.87 ps,
+that of ``ctl_clk`` 555.96 ps. The port registers of every interface lie
+within 14.7 ps of their interface's mean ``clk`` or ``ctl_clk`` arrival at
+SS, the mean ``clk`` arrival at the registers is 295.8 ps at SS, and the
+clock slew at the registers is 23.3 ps at TT. The four stand-alone
 constraint files were read back on the views at both corners. The ``clk``
 and ``ctl_clk`` pins keep the 20 ps skew rule of section 5.1.
 
-``scan_en`` presents 8.97 fF in the slow view, above the 5 fF of the block's
-targets, because a second buffer and a moved root buffer stand on its net.
-A parent's scan-enable driver must allow for it.
+``scan_en`` presents 1.27 fF in the slow view, within the 5 fF of the
+block's targets: the port drives one root buffer at the pin, which no
+repair after the scan-enable step may move or resize.
 
 15.5 Power and static drop
 --------------------------
 
-Power on the workload at TT and 1.0 GHz is 64.03 mW, against 98.99 mW for
+Power on the workload at TT and 1.0 GHz is 64.08 mW, against 98.99 mW for
 ``electra_wce`` in run 24, estimates from the SRAMs' figures. The parts are
 listed below.
 
 =======================  ===============  ===============  =====
 Part                     electra_wce_1ch  electra_wce      Ratio
 =======================  ===============  ===============  =====
-SRAM macros              50.26 mW         77.12 mW         0.65
-Clock network            2.42 mW          3.66 mW          0.66
-Registers                5.79 mW          8.56 mW          0.68
-Other logic              5.56 mW          9.65 mW          0.58
-Total                    64.03 mW         98.99 mW         0.65
+SRAM macros              50.25 mW         77.12 mW         0.65
+Clock network            2.48 mW          3.66 mW          0.68
+Registers                5.77 mW          8.56 mW          0.67
+Other logic              5.58 mW          9.65 mW          0.58
+Total                    64.08 mW         98.99 mW         0.65
 Leakage, all, TT         0.94 mW          1.35 mW          0.70
 =======================  ===============  ===============  =====
 
@@ -2297,28 +2301,31 @@ SRAM and the accumulator SRAMs, one and two against two and four, halve,
 which leaves the SRAMs at 0.65. The multiplier arrays and the accumulator
 logic halve, while the activation path does not, which puts the other logic
 at 0.58 and the registers and clock at about two thirds. The standard cells
-leak 355.1 uW at SS and 37.7 uW at TT, with 1.1% of them SLVT cells.
+leak 352.3 uW at SS and 37.3 uW at TT, with 1.1% of them SLVT cells.
 
-The static drop is 7.10 mV (1.01% of the 0.7 V that the sign-off judges
+The static drop is 7.45 mV (1.06% of the 0.7 V that the sign-off judges
 against), within the block's goal of 1.80%. Of the 18.9 mV that 3% of
-0.63 V allows, 11.8 mV are left for the parent's grid.
+0.63 V allows, 11.4 mV are left for the parent's grid.
 
 15.6 Scan, spares and test
 --------------------------
 
-The eight chains hold 229 flops (chain 0, ``ctl_clk``), 929 (chain 1) and
-930 (chains 2 to 7), on the scan ports of ``electra_wce``. Test patterns
+The eight chains hold 229 flops (chain 0, ``ctl_clk``), 930 (chains 1 to
+6) and 931 (chain 7), on the scan ports of ``electra_wce``. Test patterns
 must be generated for this block from its hand-off netlist and stitching
-report; no pattern generator is on the machine that built it, so none were
-generated. The spare list gives 628 spare cells (39 flops) in 31 clusters
-of the same mix as ``electra_wce``. Five cells near the north edge lie up to
-30.9 um from a spare inverter, above the 30 um reach of the block's targets.
+report. No pattern generator is on the machine that built it, so none were
+generated. The spare list gives 668 spare cells (41 flops) in 33 clusters
+of the same mix as ``electra_wce``, two of them in the gaps east of the
+bank pairs. Every standard cell lies within 27.1 um of a free spare of
+each type, also with one delay cell of each size taken from every
+cluster.
 
 15.7 Hold in a parent
 ---------------------
 
-``make BLOCK=electra_wce_1ch parent-hold`` ran on the views of run 26 as in
-section 11.7: the macro alone has +6.42 ps of hold at FF, and with sixteen
-copies every endpoint reads +3.41 ps or more (paths from ``ctl_clk`` to
-``clk``). The result and ready outputs were padded in the layout for this
-check, and read +4.67 ps or more in the parent.
+``make BLOCK=electra_wce_1ch parent-hold`` ran on the views of run 28 as in
+section 11.7: the macro alone has +8.90 ps of hold at FF, and with sixteen
+copies every endpoint reads +1.56 ps or more, on the output ports. The
+result and ready outputs were padded in the layout for this check (+38.65
+ps alone), and the crossings read +6.16 ps (``ctl_clk`` to ``clk``) and
++7.76 ps (``clk`` to ``ctl_clk``) in the parent.

@@ -29,7 +29,8 @@ at one output channel (section 9) under a top of its own, with seven SRAMs,
 and has one speed grade, 1.0 GHz. Sections 2 to 8 hold for it with
 ``OUT_CHANNELS`` = 1, and section 10.6 gives its physical plan. Sections
 10.1 to 10.5 and 11 describe ``electra_wce``, whose RTL, layout and views
-release 1.7 keeps as they were in release 1.6.
+releases 1.7 and 1.8 keep as they were in release 1.6. Release 1.8 lays
+``electra_wce_1ch`` out anew at the same outline and pins.
 
 A layer is computed band row by band row. A band row is two output rows. For
 each band row the input channels are taken in turn, and for each input channel
@@ -1104,31 +1105,38 @@ Views of two builds                      equal byte for byte                    
 =======================================  =======================================  ================================
 
 Run 26 met every target above but two, the spare reach and the
-``scan_en`` load of section 10.6.6. Its figures stand in its record,
-section 6.1.
+``scan_en`` load of section 10.6.6. Run 28, the layout of release 1.8, met
+every target, and its figures stand in its record, section 3.1.
 
 10.6.6 Spares and scan
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The spare grid of section 10.4, at its pitch of 21 um, gives the
-derivative 31 clusters of 628 cells, of which 39 are flops. Five cells at
-the north edge between the north-west bank pair and the weight SRAM lie up
-to 30.9 um from a free spare inverter, because the grid points there fall
-on macros, and miss the reach of 30 um. A grid of 19 um reached every cell
-within 21.1 um, but it changed the clock tree, and that layout missed the
-hold-buffer bound and the port-register skew. The 21 um grid is kept, and
-the miss is listed.
+The spare grid of section 10.4 keeps its pitch of 21 um. On the
+derivative four of its points fall on the bank pairs. In release 1.7 they
+were dropped, as in ``electra_wce``, and five cells at the north edge
+between the north-west bank pair and the weight SRAM lay up to 30.9 um
+from a free spare inverter. In release 1.8 a dropped point's cluster goes
+to the nearest free rows, unless a placed cluster lies within a quarter
+pitch (5.25 um) of that spot, since both would serve the same cells. Two
+clusters are added that way, east of each bank pair, which gives 33
+clusters of 668 cells, 41 of them flops, and a reach of 27.1 um on the
+final layout. A grid of 19 um, tried in release 1.7, reached every cell
+within 21.1 um but changed the clock tree, and that layout missed the
+hold-buffer bound and the port-register skew. The setting
+``spare_move_dropped`` of the block's settings selects the rule, and it is
+off for ``electra_wce``, whose layout stays that of release 1.6.
 
-Chain 0 holds the 229 flops of ``ctl_clk``, and chains 1 to 7 hold 929 or
-930 flops of ``clk``, one chain of 929 and six of 930.
+Chain 0 holds the 229 flops of ``ctl_clk``, and chains 1 to 7 hold 930 or
+931 flops of ``clk``.
 
 ``scan_en`` drives one root buffer placed at the pin, as in
-``electra_wce``. The tree stage's electrical repair then put a second
-buffer (``rebuffer1``) on the port net beside it and moved the root,
-upsized to BUFx12f, about 57 um from the pin. The pin presents 8.97 fF in
-the slow view against the target of 5 fF. Holding the port net and its
-root after the scan-enable step is the fix, and it is not made in release
-1.7.
+``electra_wce``. In release 1.7 the tree stage's electrical repair then put
+a second buffer (``rebuffer1``) on the port net beside it and moved the
+root, upsized to BUFx12f, about 57 um from the pin, so that the pin
+presented 8.97 fF in the slow view against the target of 5 fF. In release
+1.8 the scan-enable step marks the port net and its root buffer
+dont_touch (setting ``scan_root_held``), and the pin presents 1.27 fF.
+The own check ``make check-scan-en-load`` holds both blocks to 5 fF.
 
 11. Timing budgets
 ==================
@@ -1437,4 +1445,8 @@ Release  Changes
          grade, 1.0 GHz. Its SRAM clock taps move after the last port-tap
          clearing (section 10.6.4). The RTL of ``electra_wce`` does not
          change, and its layout and views are those of 1.6.
+1.8      ``electra_wce_1ch`` laid out anew at its outline and pins, with spare
+         clusters for the grid points on its banks and the ``scan_en`` port
+         net and root held (section 10.6.6). One testbench serves both
+         blocks. ``electra_wce`` keeps the views of 1.6.
 =======  ===========================================================================

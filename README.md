@@ -17,7 +17,11 @@ and 16 multipliers, laid out at its own outline for 1.0 GHz (Electra-WCE
 Specification, section 10.6). It has the ports, names, edges and budgets of
 `electra_wce`, reads ID 0x5743_0201, leaves BIAS1 unused and drives result
 bytes 4 to 7 to 0. The RTL of `electra_wce` does not change in release 1.7,
-and its layout and views stay those of release 1.6.
+and its layout and views stay those of release 1.6. Release 1.8 signs the
+derivative off: one testbench now serves both blocks, its clamp run holds
+the bytes of absent channels to 0, and the derivative is laid out anew with
+spare clusters beside its bank pairs and the `scan_en` root held at its pin.
+`electra_wce` keeps release 1.6's views again.
 
 Release 1.1 added a programmable upper clamp on the results (ReLU6 and
 similar bounds, set by the LAYER fields CLAMP and CLAMP_MAX, see Electra-WCE
@@ -39,7 +43,7 @@ sections 10.3, 10.4 and 11.8; Integration Notes, section 14).
 
 ![Layout of run 24, release 1.6](runs/electra_wce_1_6.png)
 
-![Layout of electra_wce_1ch, run 26](runs/electra_wce_1ch_1_7.png)
+![Layout of electra_wce_1ch, run 28, release 1.8](runs/electra_wce_1ch_1_8.png)
 
 ## Releases
 
@@ -100,7 +104,7 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | Spare cells | reach at most 30 um to a free spare of each type, all free and with one of each delay size taken from every cluster | 748 cells, 85.5 um2; 26.0 um and 26.0 um | same | 674 cells; 41.9 um after the ECO (miss) |
 | Clock slew at registers, TT | at most 60 ps | 28.3 ps | same | 23.1 ps |
 | Stride-1 and stride-2 throughput, unstalled | at most 1.05 and 2.10 cycles per tile | 1.020 and 2.032 | same | same |
-| Bit-exact results, stalls, clamp, reset at the last beat | locked testbench and extra bench | every run passes on the RTL and both netlists; the planted revision 0x01 fault is caught by `make check-last-beat` | same | patched benches |
+| Bit-exact results, stalls, clamp, reset at the last beat | testbench and extra bench | every run passes on the RTL and both netlists; the planted revision 0x01 fault is caught by `make check-last-beat` | same | patched benches |
 | Outline, pins, abstract | release 1.5's | abstract byte-equal | same | byte-equal to 1.4's |
 | Routing, DRC, LVS | no router violation, no class of error beyond a stock block's | 0 violations, 0 judged markers, LVS clean | same | same |
 | Scan | eight chains, chains 1 to 7 within one flop | 229, 1,208 and 6 x 1,209, new order, shift check passes | same | release 1.4's order |
@@ -109,54 +113,59 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | Stand-alone hand-off constraints | read back clean | 8 of 8, broken copies refused | | 8 of 8 |
 
 The table below gives the targets of `electra_wce_1ch` against the figures
-of run 26, its final layout and sign-off at 1.0 GHz (`runs/26_derivative_1_7.rst`).
-The targets come from the Electra-WCE Specification, section 10.6, and the
-block's limits and configuration.
+of run 28, its layout and whole sign-off of release 1.8 at 1.0 GHz
+(`runs/28_derivative_1_8.rst`), on the layout built by the flow of commit
+`af6a915`. The targets come from the Electra-WCE Specification, section
+10.6, and the block's limits and configuration. Run 26's figures, those of
+release 1.7, stand in its record.
 
-| Target | Specification or goal | `electra_wce_1ch` (run 26) |
+| Target | Specification or goal | `electra_wce_1ch` (run 28) |
 |---|---|---|
-| Core clock `clk`, SS 0.63 V 100 C | 1.0 ns: setup at least +30 ps, hold at FF at least +5 ps in both modes | setup +54.4 ps, hold +6.49 ps (FF, both modes) |
-| Slow view `clk` minimum period | reported (own check against the grade's 1,000 ps) | 951.77 ps (`ctl_clk` 556.68 ps) |
-| SRAM derate study at 1.0 ns | every class at least 0 ps | setup at SS every class +54.2 ps or more (SRAM classes +64.1 ps or more), hold at FF +6.42 ps or more |
+| Core clock `clk`, SS 0.63 V 100 C | 1.0 ns: setup at least +30 ps, hold at FF at least +5 ps in both modes | setup +53.5 ps, hold +8.94 ps (FF, both modes) |
+| Slow view `clk` minimum period | reported (own check against the grade's 1,000 ps) | 952.87 ps (`ctl_clk` 555.96 ps) |
+| SRAM derate study at 1.0 ns | every class at least 0 ps | setup at SS every class +53.0 ps or more (SRAM classes +58.9 ps or more with OCV), hold at FF +8.39 ps or more |
 | Port budgets, drivers and loads | those of `electra_wce` | all met |
-| SLVT share | at most 6.0% of standard cells | 1.1% (297 cells) |
-| Standard-cell leakage | at most 400 uW at SS, given at TT | 355.1 uW SS, 37.7 uW TT |
-| Power on the workload, TT | reported against `electra_wce`'s 98.99 mW with its parts | 64.03 mW (SRAM 50.26, clock 2.42, registers 5.79, other logic 5.56) |
-| Static IR drop | at most 3% per rail; goal at most 1.80% of 0.7 V | 1.01% (7.10 mV), 11.8 mV left for the parent |
+| SLVT share | at most 6.0% of standard cells | 1.1% (298 cells) |
+| Standard-cell leakage | at most 400 uW at SS, given at TT | 352.3 uW SS, 37.3 uW TT |
+| Power on the workload, TT | reported against `electra_wce`'s 98.99 mW with its parts | 64.08 mW (SRAM 50.25, clock 2.48, registers 5.77, other logic 5.58) |
+| Static IR drop | at most 3% per rail; goal at most 1.80% of 0.7 V | 1.06% (7.45 mV), 11.4 mV left for the parent |
 | Die area | at most 18,000 um2 | 17,747 um2 (109.188 x 162.540 um), 53.0% at the floorplan |
-| Hold buffers | at most 4.0% of standard cells, none with an open output | 773 of 27,875 (2.77%), none open |
-| Port-register clock skew | at most 20 ps, no tap on the first four clock nets above a port register | within 18.5 ps at SS, no tap |
-| `scan_en` pin capacitance, slow view | at most 5 fF | 8.97 fF (miss, listed) |
-| Scan | eight chains, balanced within one flop per clock domain, shift check | 229, 929 and 6 x 930, shift check passes |
-| Spare cells | `electra_wce`'s mix, reach at most 30 um all free and with a delay cell of each size taken | 628 cells in 31 clusters, 30.9 um all free (miss, listed); the reach with delay cells taken not measured |
-| Hold of sixteen copies in a parent, FF | at least 0 ps | every endpoint +3.41 ps, +6.42 ps alone |
+| Hold buffers | at most 4.0% of standard cells, none with an open output | 969 of 28,356 (3.42%), none open |
+| Port-register clock skew | at most 20 ps, no tap on the first four clock nets above a port register | within 14.7 ps at SS, no tap |
+| `scan_en` pin capacitance, slow view | at most 5 fF | 1.27 fF |
+| Scan | eight chains, balanced within one flop per clock domain, shift check | 229, 6 x 930 and 931, shift check passes |
+| Spare cells | `electra_wce`'s mix, reach at most 30 um all free and with a delay cell of each size taken | 668 cells in 33 clusters, 27.1 um all free and 27.1 um with the delay cells taken |
+| Hold of sixteen copies in a parent, FF | at least 0 ps | every endpoint +1.56 ps, +8.90 ps alone |
 | Stand-alone hand-off constraints | read back clean | 4 of 4, broken copies refused |
 | Views beside release 1.6's | no clash of names, shared leaf cells the kit's own | passed, broken copies refused |
 | Routed netlist against the RTL | proved equal | EQUIVALENT |
 | Stride-1 and stride-2 throughput, unstalled | at most 1.05 and 2.10 cycles per tile | 1.020 and 2.032 |
-| Bit-exact results, stalls, clamp | every run of the locked testbench on the derivative | every run but `test=clamp`, which the locked testbench fails on one channel (listed) |
-| Coverage and mutants | `electra_wce`'s bars | not measured by the sign-off (the clamp run stops them); a scratch copy of the testbench: 100% and 100%, 26 of 30 and 20 of 20 |
+| Bit-exact results, stalls, clamp | every run of the testbench, on the RTL and both netlists | 9 of 9 runs, gate-level 18 of 18; both planted faults caught |
+| Coverage and mutants | `electra_wce`'s bars | 100%, 100%, 26 of 30 and 20 of 20 by the testbench alone |
 | Routing, DRC, LVS | no router violation, no class of error beyond a stock block's | 0 violations, 0 judged markers, LVS clean |
 
 ## Status
+
+Run 28 (`runs/28_derivative_1_8.rst`) laid `electra_wce_1ch` out anew and
+signed it off with the testbench that now serves both blocks: the whole
+sign-off gave SIGNOFF PASS (30 checks, both planted faults caught, record
+written with `--record`), and every own check of the block passed, the
+spare reach at 27.1 um and `scan_en` at 1.27 fF among them. Release 1.8 is
+built from a clean checkout in run 29, which runs `signoff run --release`
+on `electra_wce_1ch`, `electra_wce` and `electra_wce-1g1`, the own checks
+of both blocks and the comparison of `electra_wce`'s views with release
+1.6's manifest; `electra_wce_1ch` is called signed off only on that run's
+SIGNOFF PASS with every own check passing. A build of `electra_wce` by this
+flow under `/var/cache` gave views equal to release 1.6's manifest but the
+constraint files' header line, which names the build folder.
 
 Release 1.7 is commit `521b0ca`. Run 27 built it from a clean checkout
 (`runs/27_release_1_7.rst`): the 17 views of `electra_wce` equal release
 1.6's manifest, and `signoff run --release` gave SIGNOFF PASS for
 `electra_wce` and `electra_wce-1g1` (30 checks each) and SIGNOFF FAIL for
 `electra_wce_1ch` (26 checks passed; bench, gatesim, coverage and mutants
-failed, all on the clamp run below). Its 13 views equal those of run 26 and
-of a second build of the commit byte for byte.
-
-`electra_wce_1ch` is not signed off. Its final layout and sign-off are run
-26 (`runs/26_derivative_1_7.rst`): the whole sign-off gave SIGNOFF OPEN, with
-25 checks passed and the bench, gatesim, coverage and mutant checks open,
-all on the locked testbench's clamp run, which fails on one output channel.
-It cannot reach SIGNOFF PASS with `--release` while the locked testbench
-stays as it is. Its own checks passed but the spare reach (30.9 um against
-30 um), and `scan_en` presents 8.97 fF against 5 fF. These four items are
-listed in `tb/pending`. `electra_wce` keeps release 1.6's views and
-sign-off.
+failed on the then locked testbench's clamp run, which held all eight
+result bytes to the bound).
 
 Release 1.6 is commit `72b6ece`. Run 25 built it from a clean checkout:
 `make signoff` passed every part, `signoff run --release` gave SIGNOFF PASS
@@ -176,20 +185,24 @@ reach after a metal fix; the port-register clock taps and the `scan_en`
 load at their causes in the flow; the GDS and picture scripts' exit status
 on an error; the two hold delay cells with open outputs.
 
+Closed in release 1.8: the clamp run on one output channel (the
+testbench's comparison, row B1 of the Electra-WCE Design Review), the
+derivative's spare reach and its `scan_en` load, and an own check of the
+`scan_en` load on both blocks.
+
 Open points:
 
-- `test=clamp` of the locked testbench fails on `electra_wce_1ch`. Where
-  the LAYER word alone fixes the outcome, it holds all eight result bytes
-  to the bound, and with one channel bytes 4 to 7 are 0. The run, and the
-  coverage and mutant draws that it stops, are listed in `tb/pending`
-  (`tb/README.rst`, section 9.5).
-- `electra_wce_1ch`'s spare reach is 30.9 um for five cells north of the
-  bank pair, against 30 um; a 19 um spare grid reached every cell within
-  21.1 um but moved the clock tree to 1,395 hold buffers and a 43.7 ps
-  port-register offset, and was not kept (`tb/pending`, run 26).
-- `electra_wce_1ch`'s `scan_en` presents 8.97 fF in the slow view against
-  5 fF: the tree stage's repair hung a second buffer on the port net and
-  moved the root buffer about 57 um from the pin (`tb/pending`, run 26).
+- `electra_wce_1ch` meets the mutant bar of 26 of 30 exactly. Its
+  survivors 1 and 4 show only on `res_data` while `res_valid` is low after
+  a core reset, where the Interface Specification leaves the data free,
+  and 24 and 25 gave no differing beat in side-by-side runs; none is
+  proved harmless (`runs/28_derivative_1_8.rst`, section 4).
+- On `electra_wce_1ch`, bytes 4 to 7 of `res_data` are compared with 0 on
+  result beats and across a core reset, not in every cycle (`tb/README.rst`,
+  section 8).
+- `electra_wce_1ch`'s layout moved 162 hold buffers onto `u_scatter` and
+  `u_window` against run 26, and phase bank 0 lost most of its clock
+  advance; the cause was not traced (run 28, section 3.2).
 - Cell area of `electra_wce` is 6,809.7 um2 against the 6,800 um2 target
   (`tb/pending`, `runs/24_signoff_1_6.rst`, section 2).
 - Setup at 909 ps is +38.7 ps, 5.2 ps under release 1.5's, at the
@@ -203,13 +216,14 @@ Open points:
   stay, and only the derivative moves its SRAM taps after the last
   clearing.
 - The test patterns must be generated for release 1.6, whose chains have a
-  new order; no pattern generator is on this machine.
+  new order, and for `electra_wce_1ch`; no pattern generator is on this
+  machine.
 - All SRAM timing rests on typical-only views carried with 10% added. Power
   and drop rest on estimated SRAM figures, the activity leaves out
   glitches, and the drop was judged against 0.7 V.
 - The sign-off's DRC deck ran on 52 of 260 windows.
-- Five mutants survive the locked testbench, the same five as in release
-  1.5. `make mutant-proofs` now proves that mutants 2 and 5 change no
+- Five mutants of `electra_wce` survive the testbench, the same five as in
+  release 1.5. `make mutant-proofs` now proves that mutants 2 and 5 change no
   output and compares mutants 96 and 98 with the original side by side;
   mutant 95 has no run (`tb/README.rst`, sections 7 and 7.2).
 - A reset at the last weight beat leaves LOAD_DONE clear, which the
@@ -242,7 +256,8 @@ its own folder, `build` for `electra_wce` and `build/electra_wce_1ch` for
 the derivative, with its settings in `flow/blocks/`. `make signoff` builds
 both blocks in turn, `electra_wce` first. For each it rebuilds every stage
 to GDS, runs the whole sign-off of each of its configurations and the
-project's own checks, and lists the parts that failed. `electra_wce` is
+project's own checks, and lists the parts that failed. A release run gives
+`make signoff SIGNOFF_FLAGS=--release`, under which nothing may be open. `electra_wce` is
 signed off in two speed grades (`signoff/electra_wce.toml` at 1.0 GHz,
 `signoff/electra_wce_1g1.toml` at 1.1 GHz) and laid out at the 1.1 GHz
 period (`LAYOUT_CLK_PERIOD_PS`, 909 ps), which the functional constraints
@@ -277,7 +292,7 @@ with their versions in `tools/README.rst`, with the ASAP7 platform under
 | `rtl/` | SystemVerilog RTL, one module per file, with the top of each block |
 | `macros/` | Behavioural models of the SRAM macros, the clock-gate cell and the tie cells |
 | `model/` | Bit-exact Python reference model and its tests |
-| `tb/`, `tests/` | Self-checking testbench, vector generator and vectors (locked), the derivative's testbench and vectors with their generators, an extra bench, and the planted revision 0x01 fault |
+| `tb/`, `tests/` | Self-checking testbench of both blocks, vector generator and vectors (locked), the derivative's vectors and their generator, an extra bench, and the planted faults |
 | `eco/` | Description of the metal-only ECO flow and how a change is given to it |
 | `constraints/` | SDC of the `func` and `shift` modes, the period of `func` from the grade |
 | `flow/` | Floorplan, power grid, placement, scan, clock tree, routing, GDS and hand-off scripts, and each block's settings in `flow/blocks/` |
