@@ -279,6 +279,13 @@ which release 1.7's side-by-side runs found no differing result beat in 5
 million cycles. The sign-off's own proof attempt found an output
 difference for 1, 4 and 24 from a start of zeros with the SRAM read data
 free, and left 25 undecided, so none of the four is proved harmless.
+Reading the RTL gives a reason for the last two, which no run has
+confirmed. Mutant 24 requests the next channel's kernels with every tile
+of a band instead of the first, always at the same channel within the
+band, so the slot registers take the same kernels again while the weight
+SRAM holds them. Mutant 25 resets the load-done toggle to 1, and the
+control side ignores a toggle change inside the core reset window, so
+only the toggle's parity after a reset differs, which no register shows.
 
 5. Pending list
 ===============

@@ -253,7 +253,11 @@ on the placed database.
 `BLOCK` selects the block of every make target, `electra_wce` by default
 (`make BLOCK=electra_wce_1ch final`, for example). Each block is built in
 its own folder, `build` for `electra_wce` and `build/electra_wce_1ch` for
-the derivative, with its settings in `flow/blocks/`. `make signoff` builds
+the derivative, with its settings in `flow/blocks/`. The flow changes of
+releases 1.7 and 1.8 that would move `electra_wce`'s views are off in its
+settings (`sram_taps_after_clearing`, `output_hold_extra`,
+`spare_move_dropped` and `scan_root_held`), so that `make` still builds
+release 1.6's views. `make signoff` builds
 both blocks in turn, `electra_wce` first. For each it rebuilds every stage
 to GDS, runs the whole sign-off of each of its configurations and the
 project's own checks, and lists the parts that failed. A release run gives
