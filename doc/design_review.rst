@@ -757,8 +757,8 @@ landed and the test or run that covers it.
        for mutant 99, which only ``ctl_pulse`` caught.
      - Run 28: 26 of 30 and 20 of 20 on the derivative and 28 of 30 and
        17 of 20 on ``electra_wce``, by the own bench alone; ``signoff run
-       --release`` of both blocks in run 29. The derivative's score still
-       has no margin (listed).
+       --release`` of both blocks passed with the same figures in run 29.
+       The derivative's score still has no margin (listed).
    * - X3
      - The planted fault is caught before the mended comparison. Every run
        compares each beat with the vectors, which hold 0 in bytes 4 to 7,
@@ -790,5 +790,6 @@ landed and the test or run that covers it.
      - CI within 20 minutes. The trial figures of run 26 are marked as
        coming from trial scripts that were not kept, with the database
        each ran on.
-     - Timed ``make ci`` on a clean clone of the release commit (run 29
-       record); run 26 record, sections 4.2 and 4.4.
+     - ``make ci`` passed 5 of 5 in 378 s on a clean clone of the release
+       commit bc367ec with an empty HOME (run 29); run 26 record, sections
+       4.2 and 4.4.

@@ -299,8 +299,9 @@ went after the whole sign-off and the own checks of this layout passed.
 6. Not checked
 ==============
 
-- The layout is one build at eight threads with no second seed. Its views
-  equal a second build only if run 29 shows it.
+- The layout is one build at eight threads with no second seed. Run 29
+  rebuilt it from a clean checkout, and all 13 views came out equal byte
+  for byte.
 - Test patterns for the chains were not generated, since no pattern
   generator is on this machine.
 - SRAM timing, power, leakage and drop rest on typical-only views and are
@@ -311,7 +312,7 @@ went after the whole sign-off and the own checks of this layout passed.
   manifest from a build under ``/var/cache``. The GDS, abstract, netlist,
   Liberty, SPEF and cell lists are equal, and the eight constraint files
   differ only in the header line that names the build folder. Run 29
-  compares them from a clean checkout.
+  found all 17 equal from a clean checkout.
 - On the derivative, bytes 4 to 7 of ``res_data`` are compared with 0 on
   result beats and across a core reset, not in every cycle (Top-Level
   Testbench, section 8).

@@ -61,6 +61,8 @@ off. A clean clone holds no tags, so the commits are given here.
 | 1.6 | `electra_wce` | `72b6ece` | 25 (`runs/25_release_1_6.rst`) | Revision 0x02 merged into the sources, new layout at 1.5's pins, outline and abstract with SLVT 2.4% and standard-cell leakage 529.7 uW at SS, signed off first in both grades in run 24 (`runs/24_signoff_1_6.rst`) on the same layout. Views listed in `runs/release_1.6_manifest.rst`. |
 | 1.7 | `electra_wce` | `521b0ca` | 27 (`runs/27_release_1_7.rst`) | Release 1.6's views, rebuilt byte-equal to `runs/release_1.6_manifest.rst` by the flow that now serves both blocks, and SIGNOFF PASS with `--release` in both grades again. |
 | 1.7 | `electra_wce_1ch` | `521b0ca` | 27 (`runs/27_release_1_7.rst`) | Single-output-channel derivative, first layout (run 26, `runs/26_derivative_1_7.rst`), not signed off: the locked testbench's clamp run fails on one channel, so bench, gatesim, coverage and mutants fail with `--release` (26 checks pass); spare reach and `scan_en` load missed. Views listed in `runs/release_1.7_electra_wce_1ch_manifest.rst`. |
+| 1.8 | `electra_wce` | `bc367ec` | 29 (`runs/29_release_1_8.rst`) | Release 1.6's views again, byte-equal to `runs/release_1.6_manifest.rst`, SIGNOFF PASS with `--release` in both grades on the testbench that now serves both blocks. |
+| 1.8 | `electra_wce_1ch` | `bc367ec` | 29 (`runs/29_release_1_8.rst`) | New layout with spare clusters beside the bank pairs and the `scan_en` root held, signed off first in run 28 (`runs/28_derivative_1_8.rst`) on the same layout: SIGNOFF PASS with `--release` and every own check passing. Views listed in `runs/release_1.8_electra_wce_1ch_manifest.rst`. |
 
 `make` builds release 1.6's database of `electra_wce` from the sources in
 `rtl/`, `tb/`, `tests/`, `model/` and `design.json`, which hold revision
@@ -146,18 +148,16 @@ release 1.7, stand in its record.
 
 ## Status
 
-Run 28 (`runs/28_derivative_1_8.rst`) laid `electra_wce_1ch` out anew and
-signed it off with the testbench that now serves both blocks: the whole
-sign-off gave SIGNOFF PASS (30 checks, both planted faults caught, record
-written with `--record`), and every own check of the block passed, the
-spare reach at 27.1 um and `scan_en` at 1.27 fF among them. Release 1.8 is
-built from a clean checkout in run 29, which runs `signoff run --release`
-on `electra_wce_1ch`, `electra_wce` and `electra_wce-1g1`, the own checks
-of both blocks and the comparison of `electra_wce`'s views with release
-1.6's manifest; `electra_wce_1ch` is called signed off only on that run's
-SIGNOFF PASS with every own check passing. A build of `electra_wce` by this
-flow under `/var/cache` gave views equal to release 1.6's manifest but the
-constraint files' header line, which names the build folder.
+Release 1.8 is commit `bc367ec`, and `electra_wce_1ch` is signed off in
+it. Run 29 built the commit from a clean checkout with `make signoff
+SIGNOFF_FLAGS=--release` (`runs/29_release_1_8.rst`): SIGNOFF PASS for
+`electra_wce_1ch`, `electra_wce` and `electra_wce-1g1` (30 checks each,
+nothing open), every own check of both blocks passed, the 17 views of
+`electra_wce` equal release 1.6's manifest, and the 13 views of
+`electra_wce_1ch` equal those of run 28 byte for byte. The derivative's
+figures above come from run 28 (`runs/28_derivative_1_8.rst`), its layout
+and whole sign-off, recorded with `--record`; those of `electra_wce` from
+run 24. `signoff lock` passes.
 
 Release 1.7 is commit `521b0ca`. Run 27 built it from a clean checkout
 (`runs/27_release_1_7.rst`): the 17 views of `electra_wce` equal release
@@ -176,8 +176,8 @@ from an empty build folder: `make signoff` passed every part (SIGN-OFF PARTS PAS
 signoff-run own-checks), `signoff run signoff/electra_wce.toml` and
 `signoff run signoff/electra_wce_1g1.toml` each gave SIGNOFF PASS (30
 checks, the planted revision 0x01 fault caught), and both ran again with
-`--record` (`runs/24_signoff_1_6.rst`). The figures of this README come
-from run 24. `signoff lock` passes with the vectors of ID 0x5743_0202.
+`--record` (`runs/24_signoff_1_6.rst`). The figures of `electra_wce` in this
+README come from run 24. `signoff lock` passes with the vectors of ID 0x5743_0202.
 
 Closed in release 1.6: revision 0x02 in the sources; SLVT 15.3% and
 standard-cell leakage 764.1 uW at SS (now 2.4% and 529.7 uW); the spare
@@ -238,8 +238,8 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It covers both blocks, and took 6 min 11 s on a clean clone of the
-release 1.7 commit (run 27). It first checks that no tracked file points into an
+It covers both blocks, and took 6 min 18 s on a clean clone of the
+release 1.8 commit (run 29). It first checks that no tracked file points into an
 ECO's build folder (`checks/check_sources.py`), then runs the reference
 model's tests at both channel counts, regenerates both vector sets and
 fails if either differs from the committed files (`make check-vectors`).
