@@ -41,19 +41,19 @@ At a release the extra bench does not count, and the pending list is not
 read. The function checks and the project's items of the three
 configurations are listed below.
 
-=========================  ==================  ==================  ==================
-Item                       ``electra_wce_1ch``  ``electra_wce``     ``electra_wce-1g1``
-=========================  ==================  ==================  ==================
-bench                      13 of 13            13 of 13            13 of 13
-gatesim                    18 of 18            18 of 18            18 of 18
-coverage, lines, branches  100%, 100%          100%, 100%          100%, 100%
-mutants, all               26 of 30            28 of 30            28 of 30
-mutants, control           20 of 20            17 of 20            17 of 20
-faults                     2 of 2              1 of 1              1 of 1
-goals                      4 of 4              5 of 5              6 of 6
-lock                       3 of 3              3 of 3              2 of 2
-record                     16 of 16            16 of 16            16 of 16
-=========================  ==================  ==================  ==================
+=========================  ===================  ===================  ===================
+Item                       ``electra_wce_1ch``  ``electra_wce``      ``electra_wce-1g1``
+=========================  ===================  ===================  ===================
+bench                      13 of 13             13 of 13             13 of 13
+gatesim                    18 of 18             18 of 18             18 of 18
+coverage, lines, branches  100%, 100%           100%, 100%           100%, 100%
+mutants, all               26 of 30             28 of 30             28 of 30
+mutants, control           20 of 20             17 of 20             17 of 20
+faults                     2 of 2               1 of 1               1 of 1
+goals                      4 of 4               5 of 5               6 of 6
+lock                       3 of 3               3 of 3               2 of 2
+record                     16 of 16             16 of 16             16 of 16
+=========================  ===================  ===================  ===================
 
 The derivative's second fault was caught by its clamp run alone::
 
