@@ -146,6 +146,12 @@ from the slice's ``product_last`` into the accumulator's ``fetch_last``:
     hold FF   +8.9 ps   g_slice[0].u_slice.product_last -> u_accumulator.fetch_last
     hold FF   +9.1 ps   u_control.bias0_q[15] -> u_sequencer.layer_bias[15]
 
+The equivalence checker proved the routed netlist equal to the RTL with
+``scan_en`` = 0 (``make BLOCK=electra_wce_1ch equiv
+NETLIST_DB=build/electra_wce_1ch/pnr/6_final.odb
+EQUIV_DIR=build/electra_wce_1ch/equiv_final``, 10 s), beside the sign-off's
+equiv and rtl checks, which passed.
+
 The parent of sixteen copies reads +1.56 ps at FF on the output ports,
 where the copy alone has +38.65 ps. The margin of the output hold stage
 (Specification, section 10.6) holds them above zero, 1.85 ps closer than
