@@ -66,9 +66,9 @@ off. A clean clone holds no tags, so the commits are given here.
 
 `make` builds release 1.6's database of `electra_wce` from the sources in
 `rtl/`, `tb/`, `tests/`, `model/` and `design.json`, which hold revision
-0x02 since release 1.6. `make BLOCK=electra_wce_1ch` builds the derivative
-from the same sources and `design_1ch.json` into `build/electra_wce_1ch`.
-An older release is rebuilt from its own commit for its views, and the
+0x02 since release 1.6. `make BLOCK=electra_wce_1ch` builds release 1.8's
+database of the derivative from the same sources and `design_1ch.json`
+into `build/electra_wce_1ch`. An older release is rebuilt from its own commit for its views, and the
 views are compared with the release's manifest: `make final handoff` for
 1.0, 1.2, 1.3 and 1.4, `make final handoff` then `make eco` for 1.1, and
 `make eco` for 1.5, which builds release 1.4's database first, checks its
