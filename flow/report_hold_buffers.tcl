@@ -525,8 +525,53 @@ if {$total > $limit} {
 if {[llength $open_cells]} {
     lappend lines "CHECK FAILED: [llength $open_cells] buffer or delay cell outputs drive nothing"
 }
+
+# Class limits
+# HOLD_CLASS_LIMITS holds entries CLASS=COUNT separated by semicolons. One
+# entry may join several classes of the table by +, and then bounds their
+# sum. A name that is no class of this table fails the check, so that a
+# misspelt setting cannot pass unseen.
+set class_limits {}
+if {[info exists ::env(HOLD_CLASS_LIMITS)]} {
+    set class_limits [string trim $::env(HOLD_CLASS_LIMITS)]
+}
+set known [concat $classes $others]
+set class_checked 0
+foreach entry [split $class_limits ";"] {
+    set entry [string trim $entry]
+    if {$entry eq ""} continue
+    if {![regexp {^([^=]+)=\s*([0-9]+)$} $entry -> names bound]} {
+        error "HOLD_CLASS_LIMITS entry '$entry' is not CLASS=COUNT"
+    }
+    set names [lmap name [split $names +] {string trim $name}]
+    set unknown 0
+    foreach name $names {
+        if {$name ni $known} {
+            lappend lines "CHECK FAILED: class '$name' of HOLD_CLASS_LIMITS is no class of this report"
+            incr unknown
+        }
+    }
+    if {$unknown} {
+        set failed 1
+        continue
+    }
+    set count 0
+    foreach name $names {
+        if {[dict exists $table $name/buffers]} {
+            incr count [dict get $table $name/buffers]
+        }
+    }
+    set label [join $names " + "]
+    lappend lines [format "Class limit: %s, %d buffers, at most %d" $label $count $bound]
+    if {$count > $bound} {
+        lappend lines "CHECK FAILED: $count hold buffers in $label, more than $bound"
+        set failed 1
+    }
+    incr class_checked
+}
 if {!$failed} {
-    lappend lines "CHECK PASSED: $total hold buffers, at most $limit, and no open buffer output"
+    set held [expr {$class_checked ? ", every class within its limit" : ""}]
+    lappend lines "CHECK PASSED: $total hold buffers, at most $limit$held, and no open buffer output"
 }
 
 puts [join $lines \n]
