@@ -472,16 +472,21 @@ vt-cells:
 # Hold buffers by endpoint class
 # ==============================================================================
 # The report fails when the layout holds more than HOLD_LIMIT hold buffers,
-# or a buffer or delay cell whose output drives nothing. A second run cuts
+# more in a class than HOLD_CLASS_LIMITS allows (CLASS=COUNT, or classes
+# joined by + for their sum, entries separated by semicolons), or a buffer
+# or delay cell whose output drives nothing. A second run cuts
 # the output of HOLD_BREAK, by default the head of the first chain of the
 # report, in memory, and must fail.
 # The database is only read, so a stale one is judged as it stands and never
 # rebuilt from here.
-HOLD_DIR   ?= $(BUILD)/hold
-HOLD_DB    ?= $(FINAL_DB)
-HOLD_LIMIT ?= 1400
-HOLD_SHARE ?=
-HOLD_BREAK ?=
+HOLD_DIR          ?= $(BUILD)/hold
+HOLD_DB           ?= $(FINAL_DB)
+HOLD_LIMIT        ?= 1400
+HOLD_SHARE        ?=
+HOLD_CLASS_LIMITS ?=
+HOLD_BREAK        ?=
+HOLD_ENV           = HOLD_DB=$(HOLD_DB) HOLD_LIMIT=$(HOLD_LIMIT) HOLD_SHARE=$(HOLD_SHARE) \
+                     HOLD_CLASS_LIMITS="$(HOLD_CLASS_LIMITS)"
 
 .PHONY: hold-buffers
 
@@ -489,8 +494,7 @@ hold-buffers:
 	@mkdir -p $(HOLD_DIR)
 	@test -f $(HOLD_DB) || { echo "CHECK FAILED: no $(HOLD_DB) to report"; exit 1; }
 	rm -f $(HOLD_DIR)/hold_buffers.rpt
-	HOLD_DB=$(HOLD_DB) HOLD_LIMIT=$(HOLD_LIMIT) HOLD_SHARE=$(HOLD_SHARE) HOLD_REPORT=$(HOLD_DIR)/hold_buffers.rpt \
-	HOLD_CHAINS=$(HOLD_DIR)/hold_chains.txt \
+	$(HOLD_ENV) HOLD_REPORT=$(HOLD_DIR)/hold_buffers.rpt HOLD_CHAINS=$(HOLD_DIR)/hold_chains.txt \
 	    $(LAYPNR) -exit flow/report_hold_buffers.tcl 2>&1 | tee $(HOLD_DIR)/hold_buffers.log
 	grep -q '^CHECK PASSED' $(HOLD_DIR)/hold_buffers.log
 	@log=$(HOLD_DIR)/broken.log; \
@@ -498,7 +502,7 @@ hold-buffers:
 	[ -n "$$broken" ] || broken=$$(awk 'NR == 1 { print $$1 }' $(HOLD_DIR)/hold_chains.txt); \
 	[ -n "$$broken" ] || { echo "CHECK FAILED: no hold buffer in $(HOLD_DIR)/hold_chains.txt to cut"; exit 1; }; \
 	echo "$(LAYPNR) flow/report_hold_buffers.tcl with the output of $$broken cut > $$log, must fail"; \
-	HOLD_DB=$(HOLD_DB) HOLD_LIMIT=$(HOLD_LIMIT) HOLD_SHARE=$(HOLD_SHARE) HOLD_REPORT=$(HOLD_DIR)/broken.rpt HOLD_BREAK=$$broken \
+	$(HOLD_ENV) HOLD_REPORT=$(HOLD_DIR)/broken.rpt HOLD_BREAK=$$broken \
 	HOLD_CHAINS=$(HOLD_DIR)/broken_chains.txt $(LAYPNR) -exit flow/report_hold_buffers.tcl > $$log 2>&1 || true; \
 	grep -E '^(Broken copy|Open outputs|CHECK)' $$log || tail -n 3 $$log; \
 	if grep -q '^CHECK PASSED' $$log || ! grep -q '^CHECK FAILED: 1 buffer or delay cell outputs drive nothing' $$log; then \
