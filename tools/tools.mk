@@ -409,7 +409,7 @@ handoff: $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST)
 	    for corner in slow fast; do \
 	        for mode_sdc in func:$(FUNC_SDC) shift:$(SHIFT_SDC); do \
 	            mode=$${mode_sdc%%:*}; \
-	            $(PNR_ENV) CLK_PERIOD_PS=$$period HANDOFF_NAME=$$name \
+	            $(PNR_ENV) CLK_PERIOD_PS=$$period HANDOFF_NAME=$$name BUILD_ROOT=$(BUILD_ROOT) \
 	                HANDOFF_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(dir $(HANDOFF_SDC))$$name \
 	                HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_MODE_SDC=$${mode_sdc#*:} \
 	                $(LAYPNR) -exit flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/sdc_$${name}_$${mode}_$$corner.log; \
