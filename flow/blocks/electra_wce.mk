@@ -24,3 +24,8 @@ MIN_PERIOD_LIMITS := clk=900 ctl_clk=1800
 
 # The abstract stays release 1.3's, byte for byte.
 BLOCK_CHECKS := check-abstract
+
+# Hold buffers at most 1,100, and at most 40 on the phase banks' address and
+# write data, where release 1.6's layout held 1,357 and 201 (17 + 184).
+HOLD_LIMIT        := 1100
+HOLD_CLASS_LIMITS := fakeram_256x64 address+fakeram_256x64 write data=40
