@@ -473,6 +473,30 @@ foreach {side check} $checks {
     lappend lines [format $row_format {*}$row ""] $rule
 }
 
+# Verdict
+# Every class must keep at least 0 ps in each of the three runs, so that
+# neither the kit's ratios nor the OCV on them leaves an SRAM path failing.
+set failing {}
+foreach {side check} $checks {
+    foreach name [concat $classes other] {
+        foreach run {signoff study ocv} {
+            set slack [lindex $worst($run,$side,$name) 0 0]
+            if {$slack < 0} {
+                lappend failing [format "%s, %s, %s run, %.2f ps" $name $check $run $slack]
+            }
+        }
+    }
+}
+lappend lines ""
+if {[llength $failing]} {
+    lappend lines "CHECK FAILED: [llength $failing] class results below 0 ps, mode $mode, corner $corner ($tag)"
+    foreach entry $failing {
+        lappend lines "  $entry"
+    }
+} else {
+    lappend lines "CHECK PASSED: every class at least 0 ps in every run, mode $mode, corner $corner ($tag)"
+}
+
 set channel [open ${prefix}.txt w]
 foreach line $lines {
     puts $line
@@ -480,3 +504,6 @@ foreach line $lines {
 }
 close $channel
 puts "wrote ${prefix}.txt and $paths_file"
+if {[llength $failing]} {
+    exit 1
+}
