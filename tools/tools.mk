@@ -291,6 +291,31 @@ check-vt:
 	@mkdir -p $(CHECKS_DIR)
 	python3 checks/check_vt.py $(CHECK_NETLIST) --top $(TOP) --max-share $(SLVT_SHARE) 2>&1 | tee $(CHECKS_DIR)/vt.log
 
+# Standard-cell leakage of the final layout at SS, for a block that sets
+# LEAKAGE_LIMIT_UW, then the same layout with every LVT cell made SLVT in
+# memory, which must fail
+LEAKAGE_DB   ?= $(FINAL_DB)
+LEAKAGE_SPEF ?= $(PNR_DIR)/6_final.spef
+LEAKAGE_DIR  := $(CHECKS_DIR)/leakage
+LEAKAGE_RUN   = $(CHECK_ENV) CHECK_DB=$(LEAKAGE_DB) CHECK_SPEF=$(LEAKAGE_SPEF) LEAKAGE_LIMIT_UW=$(LEAKAGE_LIMIT_UW) \
+                $(CHECK_RUN) $(LAYPNR) -exit checks/check_leakage.tcl
+
+.PHONY: check-leakage
+
+check-leakage:
+	@mkdir -p $(LEAKAGE_DIR)
+	@test -n "$(LEAKAGE_LIMIT_UW)" || { echo "CHECK FAILED: LEAKAGE_LIMIT_UW is not set for $(TOP)"; exit 1; }
+	$(LEAKAGE_RUN) 2>&1 | tee $(LEAKAGE_DIR)/run.log
+	grep -q '^CHECK PASSED' $(LEAKAGE_DIR)/run.log
+	@log=$(LEAKAGE_DIR)/broken.log; \
+	echo "$(LAYPNR) checks/check_leakage.tcl with every LVT cell made SLVT > $$log, must fail"; \
+	CHECK_BREAK=1 $(LEAKAGE_RUN) > $$log 2>&1 || true; \
+	grep -E '^(Broken copy|Leakage|CHECK)' $$log || tail -n 3 $$log; \
+	if grep -q '^CHECK PASSED' $$log || ! grep -q '^CHECK FAILED: standard-cell leakage .* above' $$log; then \
+	    echo "CHECK FAILED: the copy with SLVT cells in place of LVT was not refused"; exit 1; \
+	fi; \
+	echo "Broken copy refused as it must be: every LVT cell made SLVT"
+
 # Utilization, outline and aspect ratio at the floorplan and after placement
 check-util:
 	@mkdir -p $(CHECKS_DIR)
@@ -428,6 +453,8 @@ handoff: $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST)
 # A study, not part of the sign-off. The SRAMs' typical view is timed with
 # corner ratios of the kit's cells in place of its extra derate, one session
 # for each mode and corner. The database is only read, never rebuilt here.
+# Every session runs, and the study fails if any class of any session is
+# below 0 ps.
 STUDY_DIR      ?= $(BUILD)/study
 STUDY_DB       ?= $(PNR_DIR)/6_final.odb
 STUDY_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
@@ -442,14 +469,19 @@ sram-study:
 	rm -f $(STUDY_DIR)/sram_derates.tcl $(STUDY_DIR)/sram_derate.txt
 	python3 study/liberty_ratios.py --kit $(KIT_DIR) --out $(STUDY_DIR)/sram_derates.tcl \
 	    2>&1 | tee $(STUDY_DIR)/liberty_ratios.txt
+	@status=0; \
 	for mode in func shift; do \
 	    for corner in slow fast; do \
+	        echo "$(LAYPNR) study/sram_derate.tcl, mode $$mode, corner $$corner"; \
 	        $(STUDY_ENV) STUDY_MODE=$$mode STUDY_CORNER=$$corner $(LAYPNR) -exit study/sram_derate.tcl \
-	            2>&1 | tee $(STUDY_DIR)/sram_derate_$${mode}_$$corner.log; \
+	            2>&1 | tee $(STUDY_DIR)/sram_derate_$${mode}_$$corner.log || status=1; \
 	    done; \
-	done
+	done; \
 	cat $(foreach run,func_slow func_fast shift_slow shift_fast,$(STUDY_DIR)/sram_derate_$(run).txt) \
-	    > $(STUDY_DIR)/sram_derate.txt
+	    > $(STUDY_DIR)/sram_derate.txt || status=1; \
+	grep -h '^CHECK' $(STUDY_DIR)/sram_derate.txt || true; \
+	if [ $$(grep -c '^CHECK PASSED' $(STUDY_DIR)/sram_derate.txt) -ne 4 ]; then status=1; fi; \
+	exit $$status
 
 # ==============================================================================
 # SLVT cells by stage
