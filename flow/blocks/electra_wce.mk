@@ -22,8 +22,10 @@ GRADES := electra_wce:1000 electra_wce_1g1:909
 # The slow view's minimum period must leave 9 ps of the 1.1 GHz grade.
 MIN_PERIOD_LIMITS := clk=900 ctl_clk=1800
 
-# The abstract stays release 1.3's, byte for byte.
-BLOCK_CHECKS := check-abstract
+# The abstract stays release 1.3's, byte for byte, and the standard cells
+# leak no more at SS than release 1.6's 529.7 uW.
+BLOCK_CHECKS     := check-abstract check-leakage
+LEAKAGE_LIMIT_UW := 529.7
 
 # Hold buffers at most 1,100, and at most 40 on the phase banks' address and
 # write data, where release 1.6's layout held 1,357 and 201 (17 + 184).
