@@ -62,19 +62,32 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 workload = "test=workload"
 
 # ------------------------------------------------------------------------------
-# Goals of the 1.0 GHz grade, from release 1.3 on
+# Goals of the 1.0 GHz grade, from release 1.9 on
 # ------------------------------------------------------------------------------
 # The layout is built for the 1.1 GHz grade, whose own configuration holds
-# setup at SS to +10 ps at 909 ps, so this grade's setup is reported and has
-# no goal. Release 1.2 had 6,662.6 um2 of cells and 98.9 mW on the workload;
-# the goals allow 10% more area and 5% more power.
+# setup at SS, so this grade's setup is reported and has no goal. Release
+# 1.6's layout had 6,809.7 um2 of cells, 98.99 mW on the workload, hold
+# +8.1 ps at FF and 28.3 ps of clock slew at TT.
+
+# Cell area below release 1.6's
 [[goal]]
 figure = "cell_area_um2"
-max = 7330
+max = 6770
 
+# Power no higher than release 1.6's
 [[goal]]
 figure = "power_mw"
-max = 104
+max = 98.99
+
+# Hold at least +5 ps in both modes at every corner
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+# Clock slew at TT no higher than release 1.6's
+[[goal]]
+figure = "clock_slew_ps"
+max = 28.3
 
 # ------------------------------------------------------------------------------
 # Extra bench: overlapped AXI writes, core restarts and resets at a last beat

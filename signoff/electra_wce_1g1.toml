@@ -69,9 +69,32 @@ workload = "test=workload +period_ns=0.909"
 figure = "period_ns"
 max = 0.909
 
+# Setup at SS at 909 ps, 30 ps of margin for the new layout (release 1.6
+# had +38.7 ps)
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.010
+min = 0.030
+
+# Hold at least +5 ps in both modes at every corner (release 1.6 had
+# +8.1 ps at FF)
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+# Cell area below release 1.6's 6,809.7 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 6770
+
+# Power no higher than release 1.6's 104.89 mW on the workload at 909 ps
+[[goal]]
+figure = "power_mw"
+max = 104.89
+
+# Clock slew at TT no higher than release 1.6's 28.3 ps
+[[goal]]
+figure = "clock_slew_ps"
+max = 28.3
 
 # Static drop at most release 1.2's 1.80% of 0.7 V, so that the parent's
 # share of the rail budget (Integration Notes, section 4.2) is the same for
