@@ -724,3 +724,30 @@ mutant-pairs:
 	    done; \
 	done; \
 	exit $$status
+
+# ==============================================================================
+# SRAM clock tap loads
+# ==============================================================================
+# The nets above every SRAM clock pin with their loads and the tree-stage steps
+# that put each clock gate there, on a tree-stage database (placement
+# estimate) or a final one (TRACE_SPEF), with optional in-memory changes. The
+# databases are only read; the session writes to TRACE_DIR alone.
+TRACE_DIR         ?= $(BUILD)/trace
+TRACE_DB          ?= $(PNR_DIR)/3_1_tree.odb
+TRACE_SPEF        ?=
+TRACE_LOG         ?= $(PNR_DIR)/3_cts.log
+TRACE_WHATIF      ?=
+TRACE_NETS        ?=
+TRACE_GATES       ?=
+TRACE_HOLD_CHAINS ?=
+TRACE_THREADS     ?= 4
+
+.PHONY: trace-tap-loads
+
+trace-tap-loads:
+	@mkdir -p $(TRACE_DIR)
+	@test -f $(TRACE_DB) || { echo "no $(TRACE_DB) to trace"; exit 1; }
+	$(LAYOUT_ENV) PNR_DIR=$(TRACE_DIR) PNR_THREADS=$(TRACE_THREADS) TRACE_DB=$(TRACE_DB) TRACE_SPEF=$(TRACE_SPEF) \
+	    TRACE_LOG=$(TRACE_LOG) TRACE_WHATIF="$(TRACE_WHATIF)" TRACE_NETS="$(TRACE_NETS)" TRACE_GATES="$(TRACE_GATES)" \
+	    TRACE_HOLD_CHAINS=$(TRACE_HOLD_CHAINS) \
+	    $(LAYPNR) -exit flow/trace_tap_loads.tcl 2>&1 | tee $(TRACE_DIR)/trace_tap_loads.log
