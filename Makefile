@@ -43,7 +43,7 @@ FLOORPLAN_SCRIPTS := $(BLOCK_SETTINGS) flow/libraries.tcl flow/floorplan.tcl flo
                      flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS     := $(BLOCK_SETTINGS) flow/libraries.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable.tcl \
                      flow/check_spares.tcl flow/vt_cells.tcl
-CTS_SCRIPTS       := $(BLOCK_SETTINGS) flow/scenes.tcl flow/targets.tcl flow/cts.tcl flow/sram_clocks.tcl flow/sram_taps.tcl flow/gate_taps.tcl flow/hold_branches.tcl flow/scan_reorder.tcl \
+CTS_SCRIPTS       := $(BLOCK_SETTINGS) flow/scenes.tcl flow/targets.tcl flow/cts.tcl flow/sram_clocks.tcl flow/sram_taps.tcl flow/gate_taps.tcl flow/port_gate_feed.tcl flow/leaf_slew.tcl flow/hold_branches.tcl flow/scan_reorder.tcl \
                      flow/check_spares.tcl flow/vt_cells.tcl
 GLOBAL_SCRIPTS    := $(BLOCK_SETTINGS) flow/scenes.tcl flow/targets.tcl flow/global_route.tcl flow/check_spares.tcl flow/vt_cells.tcl
 ROUTE_SCRIPTS     := $(BLOCK_SETTINGS) flow/scenes.tcl flow/targets.tcl flow/route.tcl flow/check_spares.tcl

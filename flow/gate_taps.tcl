@@ -99,12 +99,50 @@ proc gate_feed {gate term branch original step} {
 # was taken three steps up and its registers came 33 ps early.
 set gate_reference [mean_clock_arrival clk func_slow]
 set gate_rows {}
+
+# Guard
+# With gate_tap_guard set, a step is refused when it makes an SRAM clock pin,
+# or the first sink of a gate moved before, later at SS than the guard allows.
+# In release 1.6 the step hung 24 late gates on the net of two phase banks'
+# SRAM taps and took about 46 ps of their clock advance, since it timed
+# neither again.
+proc guard_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene func_slow [get_pins $pin] }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clk arrival at $pin: $text"
+    }
+    return $late
+}
+
+proc guard_broken {} {
+    dict for {pin reference} $::guard_pins {
+        if {[guard_arrival $pin] > $reference + $::gate_tap_guard} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+set guard_pins    [dict create]
+set guard_refused 0
+if {$gate_tap_guard > 0} {
+    foreach inst [$gate_block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach term [$inst getITerms] {
+            if {![regexp {^[rw]?clk$} [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} continue
+            set pin "[$inst getName]/[[$term getMTerm] getName]"
+            dict set guard_pins $pin [guard_arrival $pin]
+        }
+    }
+}
+
 set gate_port_path [lindex [port_clock_nets] 1]
 # The phase banks' read hold gates stay where they are: taken earlier they
 # would lose hold from the hold register into the input window.
 foreach gate [$gate_block getInsts] {
     if {![regexp {^ICG} [[$gate getMaster] getName]]} continue
     if {[string match {*.u_hold_gate.u_icg} [string map {\\ {}} [$gate getName]]]} continue
+    if {[dict exists $feed_gates $gate]} continue
     set pins [gate_sinks [[$gate findITerm GCLK] getNet]]
     if {![llength $pins]} continue
     with_output_to_variable text { report_arrival -scene func_slow [get_pins [lindex $pins 0]] }
@@ -128,6 +166,12 @@ foreach gate [$gate_block getInsts] {
             estimate_parasitics -placement
             continue
         }
+        if {$gate_tap_guard > 0 && [guard_broken] ne ""} {
+            gate_feed $gate $term $branch $original $kept
+            estimate_parasitics -placement
+            incr guard_refused
+            continue
+        }
         set next [gate_mean $pins $port_gate]
         if {$next < $gate_reference - $bound} {
             gate_feed $gate $term $branch $original $kept
@@ -138,6 +182,10 @@ foreach gate [$gate_block getInsts] {
         set mean $next
         if {$mean <= $gate_reference + $bound} break
     }
+    if {$gate_tap_guard > 0 && $kept} {
+        set first [lindex $pins 0]
+        dict set guard_pins $first [guard_arrival $first]
+    }
     lappend gate_rows [format "%-62s %5d %4s %4d %8.1f %8.1f" [$gate getName] [llength $pins] \
                            [expr {$port_gate ? "yes" : "no"}] $kept $start $mean]
 }
@@ -145,3 +193,7 @@ foreach gate [$gate_block getInsts] {
 puts [format "Clock-gate taps against a mean clk arrival of %.1f ps at SS, bound %.1f ps" $gate_reference $gate_bound]
 puts [format "%-62s %5s %4s %4s %8s %8s" "Clock gate" sinks port step before after]
 puts [join $gate_rows \n]
+if {$gate_tap_guard > 0} {
+    puts [format "Gate-tap guard of %.1f ps on %d SRAM clock pins and moved gates: %d steps refused" \
+              $gate_tap_guard [dict size $guard_pins] $guard_refused]
+}

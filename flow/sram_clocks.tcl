@@ -360,6 +360,17 @@ proc clear_port_taps {} {
 clear_port_taps
 
 # ------------------------------------------------------------------------------
+# Port capture gates and slow leaves
+# ------------------------------------------------------------------------------
+set feed_gates [dict create]
+if {[llength $port_gate_feed]} {
+    source [file join [file dirname [info script]] port_gate_feed.tcl]
+}
+if {$leaf_slew_bound > 0} {
+    source [file join [file dirname [info script]] leaf_slew.tcl]
+}
+
+# ------------------------------------------------------------------------------
 # SRAM clock taps
 # ------------------------------------------------------------------------------
 # A block whose settings set sram_taps_after_clearing moves its SRAM clock

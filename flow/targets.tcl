@@ -39,6 +39,16 @@ set placement_hold_margin 5.0
 set sram_setup_reserve $setup_target
 
 # ------------------------------------------------------------------------------
+# Clock-tree steps
+# ------------------------------------------------------------------------------
+# Off unless a block's settings turn them on: the guard of the gate taps in
+# ps, the port capture gates fed from above the tap levels, and the slew
+# bound of the clock leaves in ps.
+set gate_tap_guard  0
+set port_gate_feed  {}
+set leaf_slew_bound 0
+
+# ------------------------------------------------------------------------------
 # Block
 # ------------------------------------------------------------------------------
 # The targets above are those of electra_wce. Another block's settings may
