@@ -3,8 +3,7 @@
 # Make settings of the electra_wce block
 # ==============================================================================
 
-# The block of release 1.6 keeps its folder and its command sequence, so that
-# its views stay those of the release manifest.
+# The block keeps the folder and command sequence of its earlier releases.
 BUILD       ?= $(BUILD_ROOT)
 DESIGN_FILE := design.json
 INST_PREFIX :=

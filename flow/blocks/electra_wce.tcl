@@ -118,9 +118,24 @@ set scan_root_held 0
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# Release 1.6's order: the SRAM clock taps move before the scan chains are
-# restitched and the port-register nets cleared again.
-set sram_taps_after_clearing 0
+# In release 1.6 the gate-tap step hung 24 late gates on the net of phase
+# banks 0 and 1's SRAM taps, which took 201 hold buffers on the banks'
+# address and write data and about 100 in u_scatter, and the BUFx4 leaves of
+# the activation port gate raised the clock slew to 28.3 ps at TT. Gate taps
+# may not make an SRAM clock or a moved gate more than 3 ps later, the entry
+# gates of the activation input buffer take their clock from above the port
+# tap levels, and leaves above the tree builder's own slew aim of 32.6 ps at
+# SS are upsized. The SRAM clock taps move after the last clearing of the
+# port-register nets. Run 30 compares these steps on full layouts.
+set gate_tap_guard           3.0
+set port_gate_feed           {u_scatter.g_buffer\[0\].u_entry_gate.u_icg u_scatter.g_buffer\[1\].u_entry_gate.u_icg}
+set leaf_slew_bound          32.6
+set sram_taps_after_clearing 1
+
+# The SRAM taps keep 30 ps of setup at SS on the estimate, the 1.1 GHz
+# grade's setup goal. The sign-off read the final layout's setup 1.7 to
+# 2.3 ps above the final stage in run 30, so no more is added.
+set sram_setup_reserve 30.0
 
 # ------------------------------------------------------------------------------
 # Hold stage
