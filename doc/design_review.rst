@@ -793,3 +793,88 @@ landed and the test or run that covers it.
      - ``make ci`` passed 5 of 5 in 378 s on a clean clone of the release
        commit bc367ec with an empty HOME (run 29); run 26 record, sections
        4.2 and 4.4.
+
+5. Release 1.9
+==============
+
+Release 1.9 lays ``electra_wce`` out anew at release 1.6's sources, pins,
+outline and abstract, with the clock-tree fixes that the trace of run 26,
+section 4 proposed taken into the flow as block settings. The derivative
+keeps the views of release 1.8. Findings Y1 to Y5 came from the review of
+the plan of release 1.9, which was read against the requirements, runs
+24, 26 and 28, the tree, hold and spare scripts, the block settings, the
+``Makefile``, the tool make include, the configurations and the locked
+files. Each is listed below with the fix as it landed and the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 25 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - The derivative's side-by-side check still expected release 1.6's
+       views. ``SIDE_RELEASE_MANIFEST`` named release 1.6's manifest and
+       the check reads ``electra_wce``'s views from the build, which hold
+       the new layout's LEF, Liberty, GDS and netlist, so the derivative's
+       own checks would fail at the release run.
+     - high
+     - ``electra_wce``'s release 1.9 manifest is written from the layout
+       of run 30 before the release run, and the check points at it in the
+       same commit.
+     - ``make BLOCK=electra_wce_1ch check-side-by-side`` failing against
+       release 1.6's manifest and passing against release 1.9's (run 30);
+       the own checks of the release run.
+   * - Y2
+     - The SRAM taps after the last clearing (trial E) judged at the tree
+       stage hide their cost, which showed only after routing and hold
+       repair, and nothing held +30 ps at 909 ps: the SRAM taps stopped at
+       a 25 ps reserve and the 1.1 GHz configuration's goal was +10 ps.
+     - high
+     - The fixes were compared on full layouts from release 1.6's
+       placement, timed by the sign-off at 909 ps, and E was taken at
+       +35.8 ps with the other fixes in. The SRAM tap reserve of
+       ``electra_wce`` is 30 ps, and the 1.1 GHz configuration's setup
+       goal is +30 ps.
+     - Run 30, section 3 (base, A+B+D and A+B+D+E); the goals of both
+       configurations.
+   * - Y3
+     - New settings off for the derivative contradicted its existing
+       setting for E, and E would have been decided before the trace of
+       the derivative's lost bank advance, which ran in E's order.
+     - medium
+     - Every new setting is off by default and the derivative keeps E.
+       The derivative's trace came first and found that its bank 0 lost
+       no advance to a later step: the SRAM tap step stopped at its hold
+       target on a different tree.
+     - The derivative's 13 views at the new flow equal release 1.8's
+       manifest (run 30); run 30, section 4.
+   * - Y4
+     - The release could pass on a layout that recovers nothing. The
+       hold-buffer bound was 1,400 with no class bound, the goals were
+       7,330 um2, 104 mW and +10 ps at 909 ps, and run 29 passed every
+       check on release 1.6's layout with 1,357 buffers, 201 of them on
+       the phase banks, and 6,809.7 um2.
+     - medium
+     - ``electra_wce``'s hold-buffer bound is 1,100 with at most 40 on
+       the phase banks' address and write data, the goals hold cell area,
+       power, hold, clock slew and the 909 ps setup at their targets, and
+       a new own check holds the standard-cell leakage at SS.
+     - The tightened checks refusing release 1.6's database and figures
+       once (``checks/README.rst``); run 30.
+   * - Y5
+     - The leaf-slew step had no bound in ps and could do nothing. The
+       flow's only aim was the 60 ps sink slew, which no leaf reaches, and
+       resized leaves move the activation port registers (trial C read
+       17.2 ps of skew).
+     - medium
+     - Leaves above 32.6 ps at SS on the estimate take the next buffer
+       size, counted in the tree-stage log, and each resized leaf that
+       clocks port registers is balanced again to its clock's mean from
+       its new size up.
+     - Tree-stage log of run 30 (13 leaves resized); ``check-port-skew``
+       at SS and FF; the sign-off's clock slew of 23.5 ps at TT.
