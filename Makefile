@@ -260,12 +260,12 @@ check-scan-en-load:
 # ------------------------------------------------------------------------------
 # Side by side with the released block
 # ------------------------------------------------------------------------------
-# A derivative's hand-off views beside electra_wce's of release 1.6, built in
+# A derivative's hand-off views beside electra_wce's of release 1.9, built in
 # the same tree, then copies of its abstract and GDS with the macro named as
 # the release's, which must fail.
 SIDE_RELEASE_TOP      ?= electra_wce
 SIDE_RELEASE_VIEWS    ?= $(BUILD_ROOT)/handoff
-SIDE_RELEASE_MANIFEST ?= runs/release_1.6_manifest.rst
+SIDE_RELEASE_MANIFEST ?= runs/release_1.9_manifest.rst
 SIDE_PYTHON           ?= $(or $(PYTHON_EXE),python3)
 SIDE_DIR              := $(CHECKS_DIR)/side_by_side
 SIDE_RUN               = $(SIDE_PYTHON) checks/check_side_by_side.py --top $(TOP) --release-top $(SIDE_RELEASE_TOP) \
