@@ -29,8 +29,9 @@ changes, and section 14 what release 1.6, a new layout of release 1.5's
 function, changes. The abstract, the pin tables and the orientation rules hold for
 every release of ``electra_wce`` unchanged. Section 15 describes
 ``electra_wce_1ch``, the single-output-channel macro that release 1.7 adds
-beside ``electra_wce`` and release 1.8 lays out anew. The views of
-``electra_wce`` stay those of release 1.6.
+beside ``electra_wce`` and release 1.8 lays out anew. Section 16 gives what
+release 1.9, a new layout of ``electra_wce`` at release 1.6's function,
+pins, outline and abstract, changes.
 
 The tables of sections 2.2, 2.3, 3.1 and 3.2 were printed by
 ``doc/abstract_tables.py`` from the abstract of run 9, with the track script
@@ -2221,8 +2222,9 @@ on the typical-only SRAM views are estimates.
 
 The hand-off holds thirteen views, named after the block so that they load
 beside those of ``electra_wce`` without a clash (``make BLOCK=electra_wce_1ch
-check-side-by-side`` passed on them against release 1.6's views, and
-refused copies with the macro renamed to ``electra_wce``):
+check-side-by-side`` passed on them against release 1.6's views, and from
+release 1.9 against release 1.9's, and refused copies with the macro
+renamed to ``electra_wce``):
 
 - ``electra_wce_1ch.gds``, ``.lef`` and ``.v``
 - ``electra_wce_1ch_slow.lib``, ``_fast.lib``, ``_slow.spef`` and ``_fast.spef``
@@ -2329,3 +2331,140 @@ copies every endpoint reads +1.56 ps or more, on the output ports. The
 result and ready outputs were padded in the layout for this check (+38.65
 ps alone), and the crossings read +6.16 ps (``ctl_clk`` to ``clk``) and
 +7.76 ps (``clk`` to ``ctl_clk``) in the parent.
+
+16. Release 1.9
+===============
+
+16.1 Release
+------------
+
+Release 1.9 is a new layout of ``electra_wce`` at release 1.6's function,
+sources, pins, outline and abstract, in both speed grades. The ID register
+reads 0x5743_0202, and every port, protocol, register and cycle is as in
+release 1.6. The clock tree is built with the fixes that run 26 traced on
+release 1.6's database (Electra-WCE Specification, sections 10.3, 11.4 and
+11.5), which take the hold buffers from 1,357 to 1,046 and the cell area
+from 6,809.7 to 6,757.4 um2. The figures of this section come from run 30
+(``runs/30_signoff_1_9.rst``), whose whole sign-off passed in both grades
+with every own check passing. ``electra_wce_1ch`` keeps release 1.8's
+views.
+
+16.2 Abstract, pins and placement
+---------------------------------
+
+The abstract equals release 1.6's byte for byte, so the outline, the pins,
+the supply pins, the obstructions and the orientation and origin rules
+hold unchanged, and the sixteen-copy check passed on the views of run 30.
+Copies of release 1.6 are replaced in place. The placement equals release
+1.6's, and the clock tree, hold buffers and routes are new, so the GDS, the
+netlist, the parasitics, both timing views and the eight constraint files
+are new. The spare list and the revision-cell list equal release 1.6's.
+The views are listed in ``runs/release_1.9_manifest.rst``.
+
+16.3 Scan
+---------
+
+The chains were restitched along the new clock tree. Chain 0 holds 229
+flops, chain 1 1,208 and chains 2 to 7 1,209 each, as in release 1.6, in a
+new order, so test patterns must be generated for release 1.9 from its
+hand-off netlist and the chain order of its stitching report. The scan
+shift check shifted a pattern through all eight chains of the hand-off
+netlist. ``scan_en`` presents 3.41 fF in the slow view (0.66 fF in release
+1.6), within the 5 fF of ``make check-scan-en-load``.
+
+16.4 Clocks
+-----------
+
+No clock-gate clock pin, SRAM clock pin or tap buffer loads the first four
+clock nets above any port register. The port registers of ``clk`` lie
+within 12.9 ps of their interface's mean arrival at SS and 7.9 ps at FF in
+``make check-port-skew`` (14.8 and 11.8 ps in release 1.6), and within
+13.2 ps in the sign-off's clock check (13.8 ps). The mean ``clk`` arrival
+at the registers is 312.7 ps at SS and 180.5 ps at FF (310.2 and 179.0 ps),
+and the clock slew at the registers is 23.5 ps at TT (28.3 ps). The SRAM
+clocks are set beside release 1.6's below, as the advance of each pin on
+the register mean at SS (``make sram-clocks``).
+
+=======================================  ==================  ==================
+SRAM clock, advance at SS                Release 1.6         Release 1.9
+=======================================  ==================  ==================
+Phase banks 0 to 3                       +5.3, +7.3, +48.2,  +41.3, +43.3,
+                                         +54.6 ps            +51.4, +60.2 ps
+Weight SRAMs, slices 0 and 1             +55.7, +58.8 ps     +70.2, +71.7 ps
+Register files, ``wclk``                 -6.9 to -0.9 ps     -5.3 to +2.1 ps
+Register files, ``rclk``                 +0.3 to +27.9 ps    +24.1 to +32.0 ps
+=======================================  ==================  ==================
+
+16.5 Timing views
+-----------------
+
+The Liberty views have the same cell, pins and arcs as those of release
+1.6, with new values. The ``clk`` minimum period of the slow view is 873.53
+ps (869.05 ps), within the 900 ps that ``make check-min-period`` allows,
+and that of ``ctl_clk`` 623.02 ps. The latest ``clk`` insertion delay fell
+by 28.6 ps in the slow view and 19.4 ps in the fast view. The largest
+change of each group of arcs is listed below, printed by
+``doc/liberty_changes.py`` from release 1.6's views, rebuilt in run 29 with
+every file equal to the release 1.6 manifest, against those of run 30,
+slow view first and fast view second.
+
+==========  =============================  ==============  ==============
+Group       Arc                            Slow view       Fast view
+==========  =============================  ==============  ==============
+``act_*``   setup                          +19.9 ps        +10.3 ps
+``act_*``   hold                           -14.2 ps        +8.7 ps
+``act_*``   clock to output (fall)         -21.7 ps        -5.2 ps
+``wgt_*``   setup                          -28.2 ps        -20.2 ps
+``wgt_*``   hold                           +25.3 ps        +18.3 ps
+``res_*``   hold (``res_ready``)           -3.1 ps         -1.2 ps
+``res_*``   clock to output (fall)         -39.9 ps        -20.1 ps
+``axi_*``   setup                          +22.9 ps        -14.8 ps
+``axi_*``   clock to output (fall)         -16.7 ps        -8.5 ps
+``scan_*``  clock to output (fall)         -92.5 ps        -50.2 ps
+resets      setup                          -20.5 ps        -9.4 ps
+``clk``     insertion delay, latest        -28.6 ps        -19.4 ps
+==========  =============================  ==============  ==============
+
+Every port budget is met in both grades. The hand-off constraint check
+read all eight constraint files back on the views of run 30 and refused
+both broken copies. A parent balanced to release 1.6 must balance again.
+
+16.6 Power, drop and hold in a parent
+-------------------------------------
+
+Power on the workload at TT is set beside release 1.6's below, as
+estimates from the SRAMs' typical-only views.
+
+=====================  ======================  ======================
+Power, TT, workload    1.0 GHz, 1.6 / 1.9      1.1 GHz, 1.6 / 1.9
+=====================  ======================  ======================
+SRAMs                  77.12 / 77.12 mW        80.86 / 80.86 mW
+Clock tree             3.66 / 3.69 mW          4.03 / 4.06 mW
+Registers              8.56 / 8.65 mW          9.40 / 9.50 mW
+Other logic            9.65 / 9.47 mW          10.60 / 10.40 mW
+Total                  98.99 / 98.93 mW        104.89 / 104.83 mW
+=====================  ======================  ======================
+
+The static drop is worst on ``VDD`` at the activation input registers,
+5.90 mV at 1.0 GHz and 6.27 mV at 1.1 GHz (0.84% and 0.90% of 0.7 V), and
+``VSS`` drops 5.20 mV at 1.1 GHz. Of the specification's 18.9 mV per rail
+(section 4.2), 12.6 mV is left to the parent's grid up to the pins of each
+copy at 1.1 GHz (13.7 mV on ``VSS``). The standard cells leak 526.1 uW at
+SS (529.7 uW in release 1.6), and 2.2% of them are SLVT cells. ``make
+parent-hold`` ran on the views of run 30 as in section 11.7: the macro
+alone has +8.70 ps of hold at FF, and with sixteen copies every endpoint
+reads +5.41 ps or more (the output ports).
+
+16.7 What did not change
+------------------------
+
+The items below are the same in release 1.9 as in release 1.6:
+
+- the function, every port and protocol, and every register, ID included
+- the abstract, byte for byte, and with it the outline, the pins, the
+  supply pins, the obstructions and the orientation and origin rules
+- the placement, the spare cells and the revision cells
+- the port budgets, the uncertainties, the 20 ps pin-skew rule of section
+  5.1 and the reset rules of section 5.2
+- the speed grades and the names of the eight constraint files
+- the chain count, the chain lengths and the chain ports

@@ -770,7 +770,12 @@ moves, sizes again the driver of each cleared branch to bring its port
 registers back to the mean, and removes clock buffers left with no load.
 Release 1.4 had 16 gate taps on the leaf above the result valid register
 (40.9 ps), and release 1.3 SRAM and gate taps on the parent of the weight
-port branch (27.1 ps). The SRAM clock pins are clocked ahead of the
+port branch (27.1 ps). From release 1.9 every clock leaf whose worst slew
+at its registers exceeds 32.6 ps at SS, the tree builder's own aim, takes
+the next size of the tree's buffer list before the SRAM taps, and a
+resized leaf that clocks port registers is balanced again to its clock's
+mean. Release 1.6's activation port leaves were BUFx4 and gave 28.3 ps of
+clock slew at the registers at TT. The SRAM clock pins are clocked ahead of the
 registers around them, by an amount set for each instance (section 11.4).
 
 ``scan_en`` drives one buffer placed at the pin, which drives the whole
@@ -1231,8 +1236,11 @@ steps end once their hold at FF without buffers reaches 8 ps and the setup
 of the paths from the read data is at or above the reserve. Both are read
 on the placement estimate before any repair, with the SRAMs' setup side
 timed as the SRAM derate study times it (late delay 1.5026 and setup check
-1.7076 times the typical view). The reserve is the layout's setup target of
-25 ps at 909 ps. Because the tap is taken as low in the branch as the hold
+1.7076 times the typical view). The reserve is 30 ps at 909 ps, the 1.1
+GHz grade's setup goal (25 ps, the layout's setup target, up to release
+1.6). From release 1.9 the taps are set after the gate taps of section
+11.5 and the last clearing of the port registers' clock nets (section
+10.3), so that no later step loads their nets. Because the tap is taken as low in the branch as the hold
 and the read allow, the common clock path that a separate branch loses
 under the 5% derate stays small. The register files' ``wclk`` and ``rclk``
 are set apart. Writes are bounded by the reserve, and reads, whose setup
@@ -1288,6 +1296,17 @@ load them, and their hold took 336 buffers. In run 18 ten gates moved, by
 one or two half-levels, the multiplier arrays' active and shadow gates and
 those of the inverse transform, the scatter's first queue and two
 input-window rows among them.
+
+From release 1.9 a step is also refused when it makes an SRAM clock pin,
+or the first register of a gate moved before, more than 3 ps later at SS.
+In release 1.6 the step hung 24 late gates on the net that fed the SRAM
+taps of phase banks 0 and 1 and took about 46 ps of their advance. The
+entry gates of the activation input buffer (``u_scatter.g_buffer[0]`` and
+``g_buffer[1]``), which capture straight from the activation port
+registers, are fed from the first clock net above the port-tap levels
+through a copy of the buffer that drives level 4 there, and are not moved
+by the step. In release 1.6 the gap between that capture clock and the
+port registers' clock took about 100 hold buffers.
 
 The root buffer of ``clk`` is driven from the pin by a buffer placed at the
 pin, so that the pin's capacitance is that of one buffer input (1.34 fF in
@@ -1449,4 +1468,10 @@ Release  Changes
          clusters for the grid points on its banks and the ``scan_en`` port
          net and root held (section 10.6.6). One testbench serves both
          blocks. ``electra_wce`` keeps the views of 1.6.
+1.9      ``electra_wce`` laid out anew from the placement of 1.6 at its pins,
+         outline and abstract. The gate taps are guarded and the activation
+         input buffer's entry gates fed from above the port-tap levels
+         (section 11.5), slow clock leaves are upsized (section 10.3), and the
+         SRAM clock taps follow the last port-tap clearing with a 30 ps
+         reserve (section 11.4). ``electra_wce_1ch`` keeps the views of 1.8.
 =======  ===========================================================================
