@@ -126,9 +126,8 @@ ECO_FUNCTION ?=
 ECO_PHYSICAL ?=
 ECO_CHANGE   := $(strip $(ECO_FUNCTION) $(ECO_PHYSICAL))
 
-# The release whose views the base must match, and the ECO's sign-off. The
-# manifest of release 1.6 exists only after its release run.
-ECO_BASE_MANIFEST ?= runs/release_1.6_manifest.rst
+# The release whose views the base must match, and the ECO's sign-off
+ECO_BASE_MANIFEST ?= runs/release_1.9_manifest.rst
 ECO_CONFIGS       ?=
 ECO_TIMING_CONFIG ?= $(lastword $(ECO_CONFIGS))
 ECO_REPAIR_ROUNDS ?= 3

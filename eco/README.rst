@@ -29,7 +29,7 @@ Variable               Content
 ``ECO_CONFIGS``        sign-off configurations of the ECO, one for each
                        speed grade; the last one times the repair rounds
 ``ECO_BASE_MANIFEST``  manifest of the release that is the base, by default
-                       ``runs/release_1.6_manifest.rst``
+                       ``runs/release_1.9_manifest.rst``
 =====================  =====================================================
 
 The patch is applied to a copy of the sources in the ECO's build folder,
@@ -83,5 +83,6 @@ manifest of the release that it is run on, which for release 1.6 exists
 only since its release run (``runs/release_1.6_manifest.rst``). Run 25's
 record gives ``flow/eco_base_check.py`` run by hand on release 1.6's
 database against it, which passed, and on a copy of the netlist with one
-spare renamed, which it refused. The ECO steps that need a change list were
-last run for release 1.5.
+spare renamed, which it refused. From release 1.9 the base is that release's layout, whose manifest was
+written from run 30 before its release run. The base check was not run on
+it. The ECO steps that need a change list were last run for release 1.5.
