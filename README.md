@@ -21,7 +21,15 @@ and its layout and views stay those of release 1.6. Release 1.8 signs the
 derivative off: one testbench now serves both blocks, its clamp run holds
 the bytes of absent channels to 0, and the derivative is laid out anew with
 spare clusters beside its bank pairs and the `scan_en` root held at its pin.
-`electra_wce` keeps release 1.6's views again.
+`electra_wce` keeps release 1.6's views again. Release 1.9 lays
+`electra_wce` out anew from release 1.6's sources and placement, with the
+clock-tree fixes that the trace of release 1.6 found: a guard on the
+gate-tap step, the activation input buffer's entry gates fed from above
+the port-tap levels, slow clock leaves upsized, and the SRAM clock taps
+after the last clearing of the port-register nets (Integration Notes,
+section 16). Its hold buffers fall from 1,357 to 1,046 and its cell area
+from 6,809.7 to 6,757.4 um2, at release 1.6's pins, outline and abstract.
+The derivative keeps release 1.8's views.
 
 Release 1.1 added a programmable upper clamp on the results (ReLU6 and
 similar bounds, set by the LAYER fields CLAMP and CLAMP_MAX, see Electra-WCE
@@ -41,7 +49,7 @@ port registers' clock nets, one root buffer on `scan_en`, and spare clusters
 that keep their reach after a metal fix (Electra-WCE Specification,
 sections 10.3, 10.4 and 11.8; Integration Notes, section 14).
 
-![Layout of run 24, release 1.6](runs/electra_wce_1_6.png)
+![Layout of run 30, release 1.9](runs/electra_wce_1_9.png)
 
 ![Layout of electra_wce_1ch, run 28, release 1.8](runs/electra_wce_1ch_1_8.png)
 
@@ -63,11 +71,13 @@ off. A clean clone holds no tags, so the commits are given here.
 | 1.7 | `electra_wce_1ch` | `521b0ca` | 27 (`runs/27_release_1_7.rst`) | Single-output-channel derivative, first layout (run 26, `runs/26_derivative_1_7.rst`), not signed off: the locked testbench's clamp run fails on one channel, so bench, gatesim, coverage and mutants fail with `--release` (26 checks pass); spare reach and `scan_en` load missed. Views listed in `runs/release_1.7_electra_wce_1ch_manifest.rst`. |
 | 1.8 | `electra_wce` | `bc367ec` | 29 (`runs/29_release_1_8.rst`) | Release 1.6's views again, byte-equal to `runs/release_1.6_manifest.rst`, SIGNOFF PASS with `--release` in both grades on the testbench that now serves both blocks. |
 | 1.8 | `electra_wce_1ch` | `bc367ec` | 29 (`runs/29_release_1_8.rst`) | New layout with spare clusters beside the bank pairs and the `scan_en` root held, signed off first in run 28 (`runs/28_derivative_1_8.rst`) on the same layout: SIGNOFF PASS with `--release` and every own check passing. Views listed in `runs/release_1.8_electra_wce_1ch_manifest.rst`. |
+| 1.9 | `electra_wce` | see Status | run 30 (`runs/30_signoff_1_9.rst`); release run 31 to follow | New layout from release 1.6's placement with the clock-tree fixes of run 26's trace, abstract byte-equal to 1.6's, signed off first in both grades in run 30 (`runs/30_signoff_1_9.rst`) on the same layout: 1,046 hold buffers, 6,757.4 um2 of cells. Views listed in `runs/release_1.9_manifest.rst`. |
+| 1.9 | `electra_wce_1ch` | see Status | run 30; release run 31 to follow | Release 1.8's views, rebuilt byte-equal to `runs/release_1.8_electra_wce_1ch_manifest.rst` by the flow of release 1.9. |
 
-`make` builds release 1.6's database of `electra_wce` from the sources in
+`make` builds release 1.9's database of `electra_wce` from the sources in
 `rtl/`, `tb/`, `tests/`, `model/` and `design.json`, which hold revision
 0x02 since release 1.6. `make BLOCK=electra_wce_1ch` builds release 1.8's
-database of the derivative from the same sources and `design_1ch.json`
+database of the derivative, which release 1.9 keeps, from the same sources and `design_1ch.json`
 into `build/electra_wce_1ch`. An older release is rebuilt from its own commit for its views, and the
 views are compared with the release's manifest: `make final handoff` for
 1.0, 1.2, 1.3 and 1.4, `make final handoff` then `make eco` for 1.1, and
@@ -83,35 +93,37 @@ because the locked vectors hold ID 0x5743_0202 since release 1.6.
 ## Targets and results
 
 The table gives each target of `electra_wce` against the measured figures
-of release 1.6 in both speed grades, from sign-off run 24 on the database
-of commit `d543e21`, and release 1.5's figure from run 22. Slack, power and drop that
-involve the SRAMs rest on their typical-only views and are estimates.
+of release 1.9 in both speed grades, from sign-off run 30 on the database
+of commit `583d017`, and release 1.6's figure from run 24. Slack, power and
+drop that involve the SRAMs rest on their typical-only views and are
+estimates.
 
-| Target | Specification or goal | 1.1 GHz grade (run 24) | 1.0 GHz grade (run 24) | Release 1.5 (run 22) |
+| Target | Specification or goal | 1.1 GHz grade (run 30) | 1.0 GHz grade (run 30) | Release 1.6 (run 24) |
 |---|---|---|---|---|
-| Core clock `clk`, SS 0.63 V 100 C | period, uncertainty 30 ps setup, 8 ps hold, 5% OCV; release 1.6: setup at least +30 ps at 909 ps, hold at least +5 ps in both modes | 909 ps: setup +38.7 ps, hold +8.1 ps (FF) | 1.0 ns: setup +129.7 ps, hold +8.1 ps | +43.9 and +134.9 ps, hold +6.1 ps |
+| Core clock `clk`, SS 0.63 V 100 C | period, uncertainty 30 ps setup, 8 ps hold, 5% OCV; goals: setup at least +30 ps at 909 ps, hold at least +5 ps in both modes | 909 ps: setup +35.8 ps, hold +8.8 ps (FF) | 1.0 ns: setup +126.8 ps, hold +8.8 ps | +38.7 and +129.7 ps, hold +8.1 ps |
 | Control clock `ctl_clk` | twice the `clk` period, timed with `clk` | 1,818 ps, met | 2,000 ps, met | met |
-| Scan shift mode | 100 MHz | met, hold +8.1 ps | met | met |
+| Scan shift mode | 100 MHz | met, hold +8.8 ps | met | met |
 | Port budgets | act 650, wgt 450, res 500, AXI 900 ps in and out | all met | all met | all met |
-| Slow view `clk` minimum period | at most 900 ps (own check) | 869.1 ps | same view | 870.2 ps |
-| SRAM derate study, with OCV | every class at least 0 ps | setup at SS every class +39.7 ps or more (SRAM +40.5 ps), hold at FF +8.05 ps or more | not run | +43.4, +46.1 and +6.0 ps |
-| Power on the workload | 1.0 GHz: at most 104 mW; reported against release 1.5 | 104.89 mW at 909 ps | 98.99 mW | 105.21 and 99.28 mW |
-| Standard-cell leakage | at most 600 uW at SS, given at TT | 529.7 uW SS, 58.1 uW TT | same | 764.1 and 99.9 uW |
-| SLVT share | at most 6.0% of cells (own check) | 2.4% (1,000 cells) | same | 15.3% |
-| Static IR drop | at most 3% per rail; 1.1 GHz goal at most 1.80% of 0.7 V | 0.88% (6.16 mV) | 0.83% (5.80 mV) | 0.86% and 0.81% |
-| Cell area | 1.0 GHz goal at most 7,330 um2; release 1.6 target at most 6,800 um2 | 6,809.7 um2, of which spares 85.5 um2 (miss, listed) | same | 6,737.2 um2 |
-| Hold buffers | at most 1,400, none with an open output | 1,357, none open | same | 1,264, two open |
-| Port-register clock skew | at most 20 ps at SS, no tap on the first four clock nets above a port register | 13.8 ps (sign-off), 14.8 ps (own check), no tap | same | 13.2 ps after the clock-pin move |
-| `scan_en` pin capacitance, slow view | at most 5 fF | 0.66 fF | same | 0.75 fF |
-| Spare cells | reach at most 30 um to a free spare of each type, all free and with one of each delay size taken from every cluster | 748 cells, 85.5 um2; 26.0 um and 26.0 um | same | 674 cells; 41.9 um after the ECO (miss) |
-| Clock slew at registers, TT | at most 60 ps | 28.3 ps | same | 23.1 ps |
+| Slow view `clk` minimum period | at most 900 ps (own check) | 873.5 ps (`ctl_clk` 623.0 ps) | same view | 869.1 ps |
+| SRAM derate study at 909 ps, with OCV | every class at least 0 ps (own check) | setup at SS every class +35.7 ps or more (SRAM classes +41.3 ps), hold at FF +8.70 ps or more | not run | +39.7, +40.5 and +8.05 ps |
+| Power on the workload, TT | goals: not above release 1.6's | 104.83 mW | 98.93 mW | 104.89 and 98.99 mW |
+| Standard-cell leakage | at most release 1.6's 529.7 uW at SS (own check) | 526.1 uW | same | 529.7 uW |
+| SLVT share | at most 6.0% of cells (own check) | 2.2% | same | 2.4% |
+| Static IR drop | at most 3% per rail; 1.1 GHz goal at most 1.80% of 0.7 V | 0.90% (6.27 mV) | 0.84% (5.90 mV) | 0.88% and 0.83% |
+| Cell area | goal at most 6,770 um2, spares included | 6,757.4 um2, of which spares 85.5 um2 | same | 6,809.7 um2 (miss of the 6,800 um2 target) |
+| Hold buffers | at most 1,100, at most 40 on the phase banks' address and write data, none with an open output (own check) | 1,046, 9 on the phase banks, none open | same | 1,357, 201 on the phase banks |
+| Port-register clock skew | at most 20 ps at SS and FF, no tap on the first four clock nets above a port register | 12.9 ps SS, 7.9 ps FF (own check), 13.2 ps (sign-off), no tap | same | 14.8 ps, 11.8 ps, 13.8 ps |
+| `scan_en` pin capacitance, slow view | at most 5 fF | 3.41 fF | same | 0.66 fF |
+| Spare cells | reach at most 30 um to a free spare of each type, all free and with one of each delay size taken from every cluster | 748 cells, 85.5 um2; 26.0 um and 26.0 um | same | same |
+| Clock slew at registers, TT | goal at most 28.3 ps | 23.5 ps | same | 28.3 ps |
 | Stride-1 and stride-2 throughput, unstalled | at most 1.05 and 2.10 cycles per tile | 1.020 and 2.032 | same | same |
-| Bit-exact results, stalls, clamp, reset at the last beat | testbench and extra bench | every run passes on the RTL and both netlists; the planted revision 0x01 fault is caught by `make check-last-beat` | same | patched benches |
-| Outline, pins, abstract | release 1.5's | abstract byte-equal | same | byte-equal to 1.4's |
+| Bit-exact results, stalls, clamp, reset at the last beat | testbench and extra bench | every run passes on the RTL and both netlists; the planted revision 0x01 fault is caught by `make check-last-beat` | same | same |
+| Outline, pins, abstract | release 1.6's | abstract byte-equal | same | byte-equal to 1.5's |
 | Routing, DRC, LVS | no router violation, no class of error beyond a stock block's | 0 violations, 0 judged markers, LVS clean | same | same |
-| Scan | eight chains, chains 1 to 7 within one flop | 229, 1,208 and 6 x 1,209, new order, shift check passes | same | release 1.4's order |
+| Routed netlist against the RTL | proved equal | EQUIVALENT (`scan_en` = 0) | same | same |
+| Scan | eight chains, chains 1 to 7 within one flop | 229, 1,208 and 6 x 1,209, new order, shift check passes | same | 229, 1,208 and 6 x 1,209 |
 | Coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 93.3% and 85.0% | same | same |
-| Hold of sixteen copies in a parent, FF | at least 0 ps | every endpoint +5.37 ps, +8.05 ps alone | same | +3.11 ps |
+| Hold of sixteen copies in a parent, FF | at least 0 ps | every endpoint +5.41 ps, +8.70 ps alone | same | +5.37 ps |
 | Stand-alone hand-off constraints | read back clean | 8 of 8, broken copies refused | | 8 of 8 |
 
 The table below gives the targets of `electra_wce_1ch` against the figures
@@ -148,6 +160,20 @@ release 1.7, stand in its record.
 
 ## Status
 
+Release 1.9 is built from the commit that first carries its rows in the
+table of releases, by a release run from a clean checkout with `make
+signoff SIGNOFF_FLAGS=--release` (run 31, recorded after it). Run 30 laid
+`electra_wce` out with the flow of commit `583d017`. Its whole sign-off of
+both grades passed every check but the record item, on the wire length,
+and gave SIGNOFF PASS for both configurations when run again with
+`--record`. Every own check of `electra_wce` passed, and every own check
+of the derivative passed once its side-by-side check named release 1.9's
+manifest. The derivative's 13 views, rebuilt by the new flow, equal
+release 1.8's manifest. The figures of `electra_wce` above come from run 30
+(`runs/30_signoff_1_9.rst`), its layout and whole sign-off in both grades,
+recorded with `--record`; those of the derivative from run 28. `signoff
+lock` passes.
+
 Release 1.8 is commit `bc367ec`, and `electra_wce_1ch` is signed off in
 it. Run 29 built the commit from a clean checkout with `make signoff
 SIGNOFF_FLAGS=--release` (`runs/29_release_1_8.rst`): SIGNOFF PASS for
@@ -156,8 +182,7 @@ nothing open), every own check of both blocks passed, the 17 views of
 `electra_wce` equal release 1.6's manifest, and the 13 views of
 `electra_wce_1ch` equal those of run 28 byte for byte. The derivative's
 figures above come from run 28 (`runs/28_derivative_1_8.rst`), its layout
-and whole sign-off, recorded with `--record`; those of `electra_wce` from
-run 24. `signoff lock` passes.
+and whole sign-off, recorded with `--record`.
 
 Release 1.7 is commit `521b0ca`. Run 27 built it from a clean checkout
 (`runs/27_release_1_7.rst`): the 17 views of `electra_wce` equal release
@@ -176,8 +201,7 @@ from an empty build folder: `make signoff` passed every part (SIGN-OFF PARTS PAS
 signoff-run own-checks), `signoff run signoff/electra_wce.toml` and
 `signoff run signoff/electra_wce_1g1.toml` each gave SIGNOFF PASS (30
 checks, the planted revision 0x01 fault caught), and both ran again with
-`--record` (`runs/24_signoff_1_6.rst`). The figures of `electra_wce` in this
-README come from run 24. `signoff lock` passes with the vectors of ID 0x5743_0202.
+`--record` (`runs/24_signoff_1_6.rst`).
 
 Closed in release 1.6: revision 0x02 in the sources; SLVT 15.3% and
 standard-cell leakage 764.1 uW at SS (now 2.4% and 529.7 uW); the spare
@@ -190,6 +214,18 @@ testbench's comparison, row B1 of the Electra-WCE Design Review), the
 derivative's spare reach and its `scan_en` load, and an own check of the
 `scan_en` load on both blocks.
 
+Closed in release 1.9: the cell area of `electra_wce` (6,757.4 um2 against
+6,770 um2, release 1.6's listed miss), its hold buffers (1,046, 9 on the
+phase banks, where release 1.6 had 1,357 and 201) and its clock slew at the
+registers (23.5 ps against 28.3 ps), each at the cause that run 26's trace
+found; the trace of the derivative's lost bank advance and hold-buffer rise
+of run 28 (`runs/30_signoff_1_9.rst`, section 4); hand-off constraint
+headers that named the build folder; and checks that hold every target of
+release 1.9 (the hold-buffer bound of 1,100 with 40 on the phase banks, a
+leakage check, a verdict from the SRAM derate study, and goals for cell
+area, power, hold, clock slew and the 909 ps setup), each seen refusing
+release 1.6's layout or a broken copy (`checks/README.rst`).
+
 Open points:
 
 - `electra_wce_1ch` meets the mutant bar of 26 of 30 exactly. Its
@@ -200,22 +236,19 @@ Open points:
 - On `electra_wce_1ch`, bytes 4 to 7 of `res_data` are compared with 0 on
   result beats and across a core reset, not in every cycle (`tb/README.rst`,
   section 8).
-- `electra_wce_1ch`'s layout moved 162 hold buffers onto `u_scatter` and
-  `u_window` against run 26, and phase bank 0 lost most of its clock
-  advance; the cause was not traced (run 28, section 3.2).
-- Cell area of `electra_wce` is 6,809.7 um2 against the 6,800 um2 target
-  (`tb/pending`, `runs/24_signoff_1_6.rst`, section 2).
-- Setup at 909 ps is +38.7 ps, 5.2 ps under release 1.5's, at the
-  activation input window (Specification, section 11.7).
-- Hold buffers rose from 1,264 to 1,357, 123 of them on the write data of
-  phase banks 0 and 1, which lost most of their clock advance. The trace
-  of release 1.6 (`runs/26_derivative_1_7.rst`, section 4) found that the
-  gate-tap step took the advance by loading the net of their SRAM taps
-  with 24 late gates, and not the second port-tap clearing that run 24's
-  record names. `electra_wce` keeps release 1.6's flow, so that its views
-  stay, and only the derivative moves its SRAM taps after the last
-  clearing.
-- The test patterns must be generated for release 1.6, whose chains have a
+- `electra_wce_1ch`'s layout of run 28 keeps the 162 hold buffers on
+  `u_scatter` and `u_window` that the gate-tap load put there, since the
+  derivative was not laid out again. Why its bank 0 started near its hold
+  target on run 28's tree was not traced (`runs/30_signoff_1_9.rst`,
+  section 4).
+- Setup at 909 ps is +35.8 ps, at the activation input window as in
+  release 1.6 (Specification, section 11.7), and the power goals hold with
+  0.06 mW to spare in both grades.
+- The input-port hold class of `electra_wce` rose from 328 to 375 buffers
+  and the `scan_en` pin from 0.66 to 3.41 fF in the new layout, both
+  within their bounds and not traced (`runs/30_signoff_1_9.rst`, section
+  7).
+- The test patterns must be generated for release 1.9, whose chains have a
   new order, and for `electra_wce_1ch`; no pattern generator is on this
   machine.
 - All SRAM timing rests on typical-only views carried with 10% added. Power
@@ -253,11 +286,16 @@ on the placed database.
 `BLOCK` selects the block of every make target, `electra_wce` by default
 (`make BLOCK=electra_wce_1ch final`, for example). Each block is built in
 its own folder, `build` for `electra_wce` and `build/electra_wce_1ch` for
-the derivative, with its settings in `flow/blocks/`. The flow changes of
-releases 1.7 and 1.8 that would move `electra_wce`'s views are off in its
-settings (`sram_taps_after_clearing`, `output_hold_extra`,
-`spare_move_dropped` and `scan_root_held`), so that `make` still builds
-release 1.6's views. `make signoff` builds
+the derivative, with its settings in `flow/blocks/`. Steps of the flow
+that only one block takes are settings there. `electra_wce` sets the
+tree-stage steps of release 1.9 (`gate_tap_guard`, `port_gate_feed`,
+`leaf_slew_bound` and `sram_taps_after_clearing`, with a
+`sram_setup_reserve` of 30 ps), which are off by default, and the
+derivative keeps only `sram_taps_after_clearing` of them. The derivative
+sets `output_hold_extra`, `spare_move_dropped` and `scan_root_held`,
+which are off for `electra_wce`. `make trace-tap-loads` prints the SRAM
+clock tap nets of a tree-stage or final database with their loads and
+clock gates. `make signoff` builds
 both blocks in turn, `electra_wce` first. For each it rebuilds every stage
 to GDS, runs the whole sign-off of each of its configurations and the
 project's own checks, and lists the parts that failed. A release run gives
@@ -282,7 +320,7 @@ not checked at this level. Integration rules, among them the 20 ps limit
 on the skew between the `clk` and `ctl_clk` pins, are in section 13 of the
 Electra-WCE Specification and in the Electra-WCE Interface Specification.
 `eco/README.rst` describes the metal-only ECO flow, which waits for a
-change on release 1.6's database.
+change on a released database.
 
 The project needs the installed `signoff` command, whose verdict alone is the
 sign-off, and the synthesis, layout, simulation and equivalence tools listed
