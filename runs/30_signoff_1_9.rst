@@ -137,7 +137,13 @@ Accumulators, read clock         +0.3 to +27.9 ps    not read     +4.5 to      +
 
 Trial D's figures are run 26's tree-stage estimate from a trial script
 that was not kept. The other columns are final layouts with their own
-extraction.
+extraction. At the tree stage itself, on the placement estimate, the SRAM
+tap step gave banks 0 and 1 +44.2 and +45.6 ps in release 1.6's order
+(base and A+B+D alike, before the later steps) and +35.8 and +36.8 ps in
+E's order. The base lost that advance to the gate taps that followed,
+A+B+D kept it under the guard, and in E's order the final layout came to
+within 2 ps of A+B+D. The estimate at the tap step does not show what the
+later steps take.
 
 Both new layouts give banks 0 and 1 their advance back, and the port-gate
 feed takes the ``u_scatter`` class from 104 buffers to none. Without E the
