@@ -71,8 +71,8 @@ off. A clean clone holds no tags, so the commits are given here.
 | 1.7 | `electra_wce_1ch` | `521b0ca` | 27 (`runs/27_release_1_7.rst`) | Single-output-channel derivative, first layout (run 26, `runs/26_derivative_1_7.rst`), not signed off: the locked testbench's clamp run fails on one channel, so bench, gatesim, coverage and mutants fail with `--release` (26 checks pass); spare reach and `scan_en` load missed. Views listed in `runs/release_1.7_electra_wce_1ch_manifest.rst`. |
 | 1.8 | `electra_wce` | `bc367ec` | 29 (`runs/29_release_1_8.rst`) | Release 1.6's views again, byte-equal to `runs/release_1.6_manifest.rst`, SIGNOFF PASS with `--release` in both grades on the testbench that now serves both blocks. |
 | 1.8 | `electra_wce_1ch` | `bc367ec` | 29 (`runs/29_release_1_8.rst`) | New layout with spare clusters beside the bank pairs and the `scan_en` root held, signed off first in run 28 (`runs/28_derivative_1_8.rst`) on the same layout: SIGNOFF PASS with `--release` and every own check passing. Views listed in `runs/release_1.8_electra_wce_1ch_manifest.rst`. |
-| 1.9 | `electra_wce` | see Status | run 30 (`runs/30_signoff_1_9.rst`); release run 31 to follow | New layout from release 1.6's placement with the clock-tree fixes of run 26's trace, abstract byte-equal to 1.6's, signed off first in both grades in run 30 (`runs/30_signoff_1_9.rst`) on the same layout: 1,046 hold buffers, 6,757.4 um2 of cells. Views listed in `runs/release_1.9_manifest.rst`. |
-| 1.9 | `electra_wce_1ch` | see Status | run 30; release run 31 to follow | Release 1.8's views, rebuilt byte-equal to `runs/release_1.8_electra_wce_1ch_manifest.rst` by the flow of release 1.9. |
+| 1.9 | `electra_wce` | `61486b9` | 31 (`runs/31_release_1_9.rst`) | New layout from release 1.6's placement with the clock-tree fixes of run 26's trace, abstract byte-equal to 1.6's, signed off first in both grades in run 30 (`runs/30_signoff_1_9.rst`) on the same layout: 1,046 hold buffers, 6,757.4 um2 of cells. Views listed in `runs/release_1.9_manifest.rst`. |
+| 1.9 | `electra_wce_1ch` | `61486b9` | 31 (`runs/31_release_1_9.rst`) | Release 1.8's views, rebuilt byte-equal to `runs/release_1.8_electra_wce_1ch_manifest.rst` by the flow of release 1.9, and SIGNOFF PASS with `--release` again. |
 
 `make` builds release 1.9's database of `electra_wce` from the sources in
 `rtl/`, `tb/`, `tests/`, `model/` and `design.json`, which hold revision
@@ -160,16 +160,15 @@ release 1.7, stand in its record.
 
 ## Status
 
-Release 1.9 is built from the commit that first carries its rows in the
-table of releases, by a release run from a clean checkout with `make
-signoff SIGNOFF_FLAGS=--release` (run 31, recorded after it). Run 30 laid
-`electra_wce` out with the flow of commit `583d017`. Its whole sign-off of
-both grades passed every check but the record item, on the wire length,
-and gave SIGNOFF PASS for both configurations when run again with
-`--record`. Every own check of `electra_wce` passed, and every own check
-of the derivative passed once its side-by-side check named release 1.9's
-manifest. The derivative's 13 views, rebuilt by the new flow, equal
-release 1.8's manifest. The figures of `electra_wce` above come from run 30
+Release 1.9 is commit `61486b9`, and both blocks are signed off in it. Run
+31 built the commit from a clean checkout with `make signoff
+SIGNOFF_FLAGS=--release` (`runs/31_release_1_9.rst`): SIGNOFF PASS for
+`electra_wce`, `electra_wce-1g1` and `electra_wce_1ch` (30 checks each,
+nothing open), every own check of both blocks passed, the 17 views of
+`electra_wce` equal `runs/release_1.9_manifest.rst`, written from run 30
+through a linked build folder, and the 13 views of `electra_wce_1ch` equal
+release 1.8's manifest. Run 30 laid `electra_wce` out with the flow of
+commit `583d017`. The figures of `electra_wce` above come from run 30
 (`runs/30_signoff_1_9.rst`), its layout and whole sign-off in both grades,
 recorded with `--record`; those of the derivative from run 28. `signoff
 lock` passes.
@@ -271,8 +270,8 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It covers both blocks, and took 6 min 18 s on a clean clone of the
-release 1.8 commit (run 29). It first checks that no tracked file points into an
+It covers both blocks, and took 6 min 32 s on a clean clone of the
+release 1.9 commit (run 31). It first checks that no tracked file points into an
 ECO's build folder (`checks/check_sources.py`), then runs the reference
 model's tests at both channel counts, regenerates both vector sets and
 fails if either differs from the committed files (`make check-vectors`).
