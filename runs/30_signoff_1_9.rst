@@ -306,10 +306,19 @@ release 1.6's manifest, on the four views that moved, and passed once
   second seed.
 - The A+B+D layout went through the sign-off's slack, clocks and
   placement checks only.
-- The input-port class rose by about 47 buffers in both new layouts. The
-  leaves that the slew step resized were named as the cause from the tree
-  log, not traced path by path.
-- The ``scan_en`` pin capacitance rose from 0.66 to 3.41 fF. It stays
-  under 5 fF, and its cause was not traced.
+- The input-port class rose by about 47 buffers in both new layouts, and
+  was not traced path by path. The likely cause is the balancing of the
+  resized activation leaves. In ``make check-port-skew`` the activation
+  port registers' mean arrival moved from 10.3 ps before the ``clk`` mean
+  to 0.9 ps after it at SS (300.8 against 311.1 ps, then 314.0 against
+  313.1 ps) and from 7.7 to 1.4 ps before it at FF, and the input hold
+  budgets count from the clock's mean. Hold buffers on the ``act_data``
+  port nets themselves rose from 6 to 20, read from the final DEFs.
+- The ``scan_en`` pin capacitance rose from 0.66 to 3.41 fF and stays under
+  5 fF. The final DEF shows the cause: the timing repair made
+  ``rebuffer59`` (BUFx2) the port net's only load, 5.9 um from the pin on
+  M5 and M4, where release 1.6's root buffer stood at the pin. The
+  derivative's ``scan_root_held`` would hold the root, and was left off for
+  ``electra_wce``.
 - The cause of bank 0's start near its hold target in the derivative's run
   28 (section 4).

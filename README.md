@@ -244,9 +244,12 @@ Open points:
   release 1.6 (Specification, section 11.7), and the power goals hold with
   0.06 mW to spare in both grades.
 - The input-port hold class of `electra_wce` rose from 328 to 375 buffers
-  and the `scan_en` pin from 0.66 to 3.41 fF in the new layout, both
-  within their bounds and not traced (`runs/30_signoff_1_9.rst`, section
-  7).
+  in the new layout, within the total bound. The activation port registers
+  now arrive at the clock's mean where they came about 10 ps before it,
+  which is the likely cause, not traced path by path. The `scan_en` pin
+  rose from 0.66 to 3.41 fF, within 5 fF, because the timing repair put a
+  buffer 5.9 um from the pin as its only load (`runs/30_signoff_1_9.rst`,
+  section 7).
 - The test patterns must be generated for release 1.9, whose chains have a
   new order, and for `electra_wce_1ch`; no pattern generator is on this
   machine.
