@@ -311,7 +311,7 @@ release 1.6's manifest, on the four views that moved, and passed once
   resized activation leaves. In ``make check-port-skew`` the activation
   port registers' mean arrival moved from 10.3 ps before the ``clk`` mean
   to 0.9 ps after it at SS (300.8 against 311.1 ps, then 314.0 against
-  313.1 ps) and from 7.7 to 1.4 ps before it at FF, and the input hold
+  313.1 ps) and from 7.7 to 1.0 ps before it at FF, and the input hold
   budgets count from the clock's mean. Hold buffers on the ``act_data``
   port nets themselves rose from 6 to 20, read from the final DEFs.
 - The ``scan_en`` pin capacitance rose from 0.66 to 3.41 fF and stays under
