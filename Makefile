@@ -688,11 +688,11 @@ check-vectors:
 	@changed=$$(git status --porcelain -- tests/cases); \
 	if [ -n "$$changed" ]; then echo "$$changed" | head -n 20; \
 	    echo "CHECK FAILED: regenerated vectors differ from the committed ones"; exit 1; fi
-	@grep -q '^@7 57430202 ' tests/cases/regmap.hex \
-	    || { echo "CHECK FAILED: tests/cases/regmap.hex does not hold ID 0x57430202"; exit 1; }
-	@grep -q '^@7 57430201 ' tests/cases/one_channel/regmap.hex \
-	    || { echo "CHECK FAILED: tests/cases/one_channel/regmap.hex does not hold ID 0x57430201"; exit 1; }
-	@echo "CHECK PASSED: both vector sets as their generators write them, IDs 0x57430202 and 0x57430201"
+	@grep -q '^@7 57430302 ' tests/cases/regmap.hex \
+	    || { echo "CHECK FAILED: tests/cases/regmap.hex does not hold ID 0x57430302"; exit 1; }
+	@grep -q '^@7 57430301 ' tests/cases/one_channel/regmap.hex \
+	    || { echo "CHECK FAILED: tests/cases/one_channel/regmap.hex does not hold ID 0x57430301"; exit 1; }
+	@echo "CHECK PASSED: both vector sets as their generators write them, IDs 0x57430302 and 0x57430301"
 
 ci-block: ci-flow equiv early
 

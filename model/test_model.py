@@ -104,7 +104,7 @@ def pattern(name, shape, rng):
 PATTERNS = ("plus", "minus", "board", "inverse board", "extreme random", "random")
 
 MODEL_OUT_CHANNELS = wce.OUT_CHANNELS
-ID_VALUES = {1: 0x5743_0201, 2: 0x5743_0202}
+ID_VALUES = {1: 0x5743_0301, 2: 0x5743_0302}
 
 
 class ChannelCase(unittest.TestCase):

@@ -35,7 +35,7 @@ ADDR_BIAS0     = 0x14
 ADDR_BIAS1     = 0x18
 ADDR_ID        = 0x1C
 BIAS_REGISTERS = 2
-REVISION       = 0x02
+REVISION       = 0x03
 ID_VALUE       = 0x5743_0000 | (REVISION << 8) | OUT_CHANNELS
 
 PHASES         = ("EE", "EO", "OE", "OO")

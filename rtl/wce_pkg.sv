@@ -107,7 +107,7 @@ package wce_pkg;
   localparam logic [7:0] ADDR_ID      = 8'h1C;
 
   localparam logic [15:0] ID_UPPER    = 16'h5743;
-  localparam logic [7:0]  REVISION    = 8'h02;
+  localparam logic [7:0]  REVISION    = 8'h03;
 
   localparam logic [1:0] RESP_OKAY    = 2'b00;
   localparam logic [1:0] RESP_SLVERR  = 2'b10;

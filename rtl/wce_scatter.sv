@@ -37,6 +37,7 @@ module wce_scatter
   logic                            port_valid_q;
   logic                            act_ready_q;
   logic                            act_ready_d;
+  logic                            port_take;
 
   logic                            accepting_q;
   logic [7:0]                      arrive_left_q;
@@ -115,7 +116,7 @@ module wce_scatter
       port_valid_q <= 1'b0;
       act_ready_q  <= 1'b0;
     end else begin
-      port_valid_q <= act_valid & act_ready_q;
+      port_valid_q <= port_take;
       act_ready_q  <= act_ready_d & rst_n;
     end
   end
@@ -200,12 +201,15 @@ module wce_scatter
   end
 
   // ---- act_ready -----------------------------------------------------------
-  // One beat may be on the pins now and one more is allowed, so both must
-  // fit in the buffer. The last beat of the layer closes the port early.
+  // A beat transferred now and one more allowed must both fit in the buffer.
+  // The transfer of the layer's last beat closes the port early. Both terms
+  // take the transfer itself, not act_ready alone, so that ready stays high
+  // in every cycle in which no beat is taken, whatever the source's cadence.
+  assign port_take   = act_valid & act_ready_q;
   assign one_left_n  = arrive_last_n & (port_valid_q ? (~arrive_end_q & (arrive_left_q == 8'd1)) : arrive_end_q);
   assign act_ready_d = accepting_n
-                     & ~(one_left_n & act_ready_q)
-                     & ({1'b0, buffer_count_n} + {2'b00, act_ready_q} <= 3'd1);
+                     & ~(one_left_n & port_take)
+                     & ({1'b0, buffer_count_n} + {2'b00, port_take} <= 3'd1);
 
   // ---- Input buffer --------------------------------------------------------
   assign beat_valid  = (buffer_count_q != 2'd0) | port_valid_q;

@@ -115,8 +115,10 @@ module wce_sequencer
 
   // Toggles from the core change during a core reset. The control side
   // ignores them while this window is high, which covers at least one of its
-  // edges after the change.
-  assign core_in_reset     = status_rst_q;
+  // edges after the change. The core's reset flag is held one cycle past the
+  // registered reset, so that a ctl_clk edge sees every core reset, one
+  // cycle long included.
+  assign core_in_reset     = status_rst_q | status_hold_q[0];
   assign core_reset_window = status_rst_q | status_hold_q[0] | status_hold_q[1];
 
   // The layer-done toggle is cleared only after rst_n has been sampled low
