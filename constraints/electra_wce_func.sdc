@@ -55,10 +55,13 @@ set_timing_derate -cell_delay -late  1.05
 set_timing_derate -net_delay  -early 0.95
 set_timing_derate -net_delay  -late  1.05
 
-# The SRAMs have a typical view only, so they carry twice the margin.
+# The SRAMs have a typical view only, so their delay arcs carry twice the
+# margin, and their setup (late) and hold (early) check arcs 10% more.
 foreach memory {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
     set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$memory]
     set_timing_derate -cell_delay -late  1.10 [get_lib_cells */$memory]
+    set_timing_derate -cell_check -early 1.10 [get_lib_cells */$memory]
+    set_timing_derate -cell_check -late  1.10 [get_lib_cells */$memory]
 }
 
 # ------------------------------------------------------------------------------

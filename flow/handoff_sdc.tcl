@@ -160,7 +160,9 @@ set expected [list \
 foreach memory {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
     foreach side {early late} {
         lappend expected "set_timing_derate -cell_delay -$side \\S+ \\\[get_lib_cells \\{$memory/$memory\\}\\\]" \
-            "$side derate of $memory"
+            "$side derate of $memory" \
+            "set_timing_derate -cell_check -$side \\S+ \\\[get_lib_cells \\{$memory/$memory\\}\\\]" \
+            "$side check derate of $memory"
     }
 }
 

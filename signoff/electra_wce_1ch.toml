@@ -74,6 +74,17 @@ workload = "test=workload"
 figure = "ir_drop_pct"
 max    = 1.80
 
+# Setup at SS at 1,000 ps in the functional mode at least +30 ps
+# (Electra-WCE Specification, section 10.6.5)
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.030
+
+# Hold at least +5 ps in both modes at every corner (same section)
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
+
 # ------------------------------------------------------------------------------
 # Extra bench: overlapped AXI writes, core restarts, resets at a last beat and
 # control resets of one cycle
