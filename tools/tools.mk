@@ -184,7 +184,8 @@ CHECK_RUN      = timeout $(CHECK_TIMEOUT)
 # INST_PREFIX, the engine's instance in the top, empty in electra_wce.
 export INST_PREFIX
 OWN_CHECKS    := check-scan check-reset check-vt check-util check-port-skew check-port-taps check-copies check-handoff-sdc \
-                 $(BLOCK_CHECKS) check-min-period check-scan-en-load hold-buffers parent-hold check-spares check-spare-reach
+                 $(BLOCK_CHECKS) check-min-period check-scan-en-load hold-buffers parent-hold check-spares check-spare-reach \
+                 sram-study
 
 .PHONY: own-checks handoff $(OWN_CHECKS)
 
