@@ -25,7 +25,14 @@ set pin_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $units}]
 insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [$scan_port_net getName]] \
     -location [list $pin_x $pin_y] -buffer_name scan_en_root -net_name scan_en_root
 estimate_parasitics -placement
+
+# Under its case value the tree shows no transition, so repair would see
+# no slew on it, and on one placement an INVx1 was left driving 100 um of
+# the tree at 0.56 ns in the sign-off. The tree is repaired with the port
+# free, then the case value is set again.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 set scan_port_net [$scan_port getNet]
 set scan_port_loads [scan_input_loads $scan_port_net]
