@@ -13,11 +13,10 @@ the configuration, the commands and the status. The arithmetic, memories and
 timing are given in the Electra-WCE Specification.
 
 This document states what is seen at the ports and registers of the
-function with REVISION 0x02 (section 4.7), which releases 1.5 to 1.7 share.
-Release 1.5 made it in metal only, and from release 1.6 on the sources hold
-it. ``OUT_CHANNELS`` is 2 unless stated otherwise. The erratum of REVISION
-0x01 (releases 1.1 to 1.4) is listed in section 13, and the differences
-between releases in section 14.
+function with REVISION 0x03 (section 4.7), which release 1.10 carries.
+``OUT_CHANNELS`` is 2 unless stated otherwise. The errata of the earlier
+revisions are listed in section 13, and the differences between releases in
+section 14.
 
 Release 1.7 adds the block ``electra_wce_1ch``, the same engine at
 ``OUT_CHANNELS`` = 1 under a top of its own. Its ports have the same names,
@@ -26,7 +25,7 @@ widths, directions, clocks, edges and budgets as those of ``electra_wce``
 differs only where this document names ``OUT_CHANNELS``, in the points
 below:
 
-- ID reads 0x5743_0201 (section 4.7).
+- ID reads 0x5743_0301 (section 4.7).
 - BIAS1 is held but unused (section 4.6).
 - A weight load takes two beats per input channel (section 8).
 - Result bytes 4 to 7 are 0 (section 9.1).
@@ -112,7 +111,7 @@ Address  Name        Access                      Reset           Content
 0x10     BANDS       read and write              0               band rows
 0x14     BIAS0       read and write              0               bias of output channel 0
 0x18     BIAS1       read and write              0               bias of output channel 1
-0x1C     ID          read                        0x5743_0202     identification
+0x1C     ID          read                        0x5743_0302     identification
 =======  ==========  ==========================  ==============  ==========================
 
 Unused bits read 0 and ignore writes. Each field is given below, with its
@@ -151,8 +150,10 @@ Bits   Field        Access  Reset  Description
 
 BUSY and LOADING show the action running in the core, so after a control
 reset they read 1 until an action that was running before the reset has
-ended. CORE_RESET follows the registered core reset through one ``ctl_clk``
-register.
+ended. A STATUS read accepted at a ``ctl_clk`` edge returns CORE_RESET 1
+when ``rst_n`` was sampled low at either of the two ``clk`` edges before that
+edge, so every core reset shows in it, one cycle long included. Section 11.2
+gives the edges at which it is set and cleared.
 
 4.3 LAYER (0x08)
 ----------------
@@ -227,22 +228,22 @@ Bits   Field          Access  Value   Description
 =====  =============  ======  ======  ================================
 31:24  LETTER_W       R       0x57    ASCII W
 23:16  LETTER_C       R       0x43    ASCII C
-15:8   REVISION       R       0x02    revision of the function
+15:8   REVISION       R       0x03    revision of the function
 7:0    OUT_CHANNELS   R       2       output channels per engine
 =====  =============  ======  ======  ================================
 
 REVISION counts the revisions of the function. It is raised with every
 change of function, whether the change is made in metal only or in a new
-layout, and a new layout of the same function keeps it. It reads 0x02 in
-releases 1.5 to 1.7, whose function removes erratum 13.1, and 0x01 in
-releases 1.1 to 1.4, whose function differs from the one described here
-only by that erratum.
-Release 1.0 had no REVISION field and read 0x00 in these bits. Each bit is set in metal, from
-one high and one low tie cell placed side by side, so a metal-only change
-can raise the value.
+layout, and a new layout of the same function keeps it. It reads 0x03 from
+release 1.10 on. It read 0x02 in releases 1.5 to 1.9, whose function
+differs from the one described here by errata 13.2 and 13.3, and 0x01 in
+releases 1.1 to 1.4, whose function has errata 13.1 to 13.3. Release 1.0
+had no REVISION field and read 0x00 in these bits. Each bit is set in
+metal, from one high and one low tie cell placed side by side, so a
+metal-only change can raise the value.
 
-In ``electra_wce_1ch`` OUT_CHANNELS reads 1, so ID reads 0x5743_0201 with
-the same REVISION, 0x02.
+In ``electra_wce_1ch`` OUT_CHANNELS reads 1, so ID reads 0x5743_0301 with
+the same REVISION, 0x03. It read 0x5743_0201 in releases 1.7 to 1.9.
 
 5. AXI4-Lite protocol
 =====================
@@ -250,15 +251,28 @@ the same REVISION, 0x02.
 The slave follows AXI4-Lite with 32-bit data and without the PROT signals. A
 transfer on any channel takes place at a rising edge of ``ctl_clk`` at which
 its valid and ready are both high, and the master must hold valid and the
-payload until then. The slave has one write and one read in progress at a
-time, and it may hold the ready outputs of a direction low while that
-direction's response waits.
+payload until then. Besides one response of each direction that waits to
+be taken, the slave holds one write and one read not yet answered, and it
+may hold the ready outputs of a direction low while that direction's
+response waits.
 
 The write address and write data are accepted independently, in either
 order or in the same cycle, with the same result. The write takes effect
-once both have been accepted, and one B response follows. The read data is
-returned with one R response. ``axi_bresp`` and ``axi_rresp`` are OKAY
-(2'b00) or SLVERR (2'b10).
+once both have been accepted, and one B response is formed at the next
+``ctl_clk`` edge. A read returns the registers as they stand when its one R
+response is formed, one ``ctl_clk`` cycle after the read address is
+accepted, so a write accepted at or after the read's acceptance edge is not
+seen by it. ``axi_bresp`` and ``axi_rresp`` are OKAY (2'b00) or SLVERR
+(2'b10).
+
+A response is formed later while an earlier response of the same direction
+waits for ``axi_bready`` or ``axi_rready``. A read accepted while an earlier
+R waits is served before any write that has not yet been carried out, so a
+write accepted after a read that waits behind a held R gets its B once that
+R has been taken. This cannot deadlock a master that takes R independently
+of B, as AXI requires. A write that waits in either way takes effect one
+``ctl_clk`` cycle before its B is formed, and the rules of this document
+that name the edge at which a write is accepted then apply to that edge.
 
 Byte lanes are written only where their strobe is set. An address that is
 not in the register map, or whose bits 1:0 are not zero, gets SLVERR, the
@@ -277,12 +291,19 @@ every action and register as it was.
 Condition at the write                                         Response  Effect
 =============================================================  ========  ===========================================
 ``axi_wstrb[0]`` clear, or START and LOAD both 0 or both 1     SLVERR    none
-CORE_RESET is 1                                                SLVERR    none
+CORE_RESET reads 1 at the write or at the next edge            SLVERR    none
 BUSY or LOADING is 1                                           SLVERR    none, the running action continues
 START with illegal sizes                                       SLVERR    none
 START                                                          OKAY      a layer starts and BUSY is set
 LOAD                                                           OKAY      a weight load starts and LOADING is set
 =============================================================  ========  ===========================================
+
+The conditions are judged at the ``ctl_clk`` edge at which the B response is
+formed. BUSY and LOADING are taken as a STATUS read accepted with the write
+returns them, and CORE_RESET as such a read, or one accepted at the next
+``ctl_clk`` edge, returns it. A core reset first sampled at the ``clk`` edge
+after the write takes effect therefore refuses the command before
+CORE_RESET reads 1 (section 11.2).
 
 With tiles = TILES_M1 + 1 and beats = BEATS_M1 + 1, the sizes are legal when:
 
@@ -316,7 +337,9 @@ A beat is transferred at a rising edge of ``clk`` at which ``act_valid`` and
 ``act_ready`` are both high. The source may raise and lower ``act_valid`` in
 any cycle. ``act_ready`` is registered and is high only while a layer is
 running and still expects beats, so exactly the beats of the layer are taken.
-It is low outside a layer.
+It is low outside a layer. While a layer runs, ``act_ready`` falls only at an
+edge at which a beat is transferred, or when the core is reset, so every
+beat is taken whichever cycles the source offers it in.
 
 7.2 Beat format and order
 -------------------------
@@ -427,9 +450,14 @@ in the same cycle
 START or LOAD while BUSY or LOADING is 1          SLVERR, nothing starts, and the running action goes on.
 LOAD during a layer                               SLVERR. Weight beats are not taken outside a load.
 START during a weight load                        SLVERR.
-START or LOAD while CORE_RESET is 1               SLVERR, nothing starts.
-W1C of LAYER_DONE or LOAD_DONE at the edge at     The bit stays set, so no event is lost.
-which its event sets it
+START or LOAD around a core reset                 SLVERR, or OKAY with the action aborted or run
+                                                  once, by the edge at which its B is formed
+                                                  (section 11.2).
+W1C of LAYER_DONE or LOAD_DONE and the event      A W1C accepted at or after the edge at which the
+that sets the bit                                 event sets the bit clears it, as a read accepted at
+                                                  that edge already returns it set. One accepted
+                                                  earlier leaves the event's bit set, so no event is
+                                                  lost.
 Write to LAYER, SIZE, BANDS, BIAS0 or BIAS1       OKAY. The running layer keeps its captured copy.
 during a layer
 Bank read and scatter write to one phase bank     The read wins and the write waits in the bank's queue.
@@ -473,12 +501,14 @@ Running weight load                aborted, the weights must be loaded  complete
                                    layer leaves after the reset
 LAYER, SIZE, BANDS, BIAS0, BIAS1   keep their values                    cleared to their reset values
 STATUS                             CORE_RESET is 1, BUSY and LOADING    sticky bits cleared, BUSY and
-                                   read 0, no sticky bit is set by the  LOADING show a running action
-                                   abort
-AXI4-Lite                          runs, commands get SLVERR            transfers in progress are dropped
-                                                                        without a response
-Commands                           the first one accepted after the     the reset itself starts no action
-                                   reset starts exactly one action
+                                   read 0, no sticky bit is set by the  LOADING show a running action, an
+                                   abort                                action that ends in the reset sets
+                                                                        no sticky bit
+AXI4-Lite                          runs, commands get SLVERR or are     transfers in progress are dropped
+                                   aborted as listed below              without a response
+Commands                           one that takes effect at or after    the reset itself starts no action,
+                                   the edge at which CORE_RESET clears  and drops a START or LOAD whose B
+                                   starts exactly one action            is not formed before it
 SRAM contents                      kept                                 kept
 =================================  ===================================  ===================================
 
@@ -488,21 +518,53 @@ CLAMP_MAX hold, and the port shows 0 until the pipeline next advances.
 A layer whose last result beat has left at or before the first edge that
 samples ``rst_n`` low is complete and is not aborted, and it sets
 LAYER_DONE. In revision 0x01 such a layer can end without LAYER_DONE
-(section 13.1).
+(section 13.1). A weight load whose last beat is taken at edge W is left
+with LOAD_DONE clear by a core reset first sampled at W or W + 1, or at
+W + 2 when W + 1 is a ``ctl_clk`` edge. Such a load counts as aborted and
+must be given again. A reset first sampled later leaves LOAD_DONE set.
 
-CORE_RESET is set in the first ``ctl_clk`` cycle after the core's registered
-reset rises. A command accepted with OKAY before CORE_RESET reads 1 is
-aborted by the reset with the rest of the core's work. CORE_RESET clears in
-the first ``ctl_clk`` cycle after the core leaves reset, and the first START
-or LOAD accepted after that starts exactly one action.
+Let L be the first ``clk`` edge that samples ``rst_n`` low and M the last.
+CORE_RESET is set at the first ``ctl_clk`` edge after L and cleared at the
+first ``ctl_clk`` edge after M + 2 (section 4.2), so it reads 1 for at least
+one ``ctl_clk`` cycle after every core reset. The outcome of a START or LOAD
+depends on the edge at which its B response is formed (section 6), as
+listed below for a core reset of any length.
+
+=====================  ========  ===================================================
+B formed at            Response  Action
+=====================  ========  ===================================================
+L or earlier           OKAY      aborted by the reset unless it has already ended,
+                                 and never started when the B is formed at L
+L + 1 to M + 4         SLVERR    none
+M + 5 or later         OKAY      runs once
+=====================  ========  ===================================================
+
+A command is therefore refused exactly when a STATUS read accepted at the
+edge at which it takes effect, or at the next ``ctl_clk`` edge, returns
+CORE_RESET 1, and a command answered OKAY is aborted only by a reset that
+CORE_RESET shows after its B. For a core reset of one cycle (M = L),
+CORE_RESET reads 1 for one ``ctl_clk`` cycle.
+
+A control reset drops a START or LOAD whose B would be formed at or after
+the first edge that samples ``ctl_rst_n`` low, one ``ctl_clk`` cycle after
+AW and W are both accepted. A START or LOAD whose B was formed before that
+edge is not undone, even while its B waits for ``axi_bready``, and the
+action runs once.
+
+An action ends at the ``clk`` edge at which its last result beat leaves or
+its last weight word is written. One that ends at or after the first
+``ctl_clk`` edge that samples ``ctl_rst_n`` low, and before the first that
+samples it high again, sets no sticky bit. One that ends later sets its bit
+as in section 6.
 
 11.3 First access after a reset
 -------------------------------
 
 In the first cycle after a core reset ends, ``act_ready`` and ``wgt_ready``
 are low because no action runs, and a beat offered then is not taken.
-``res_valid`` is low. A command written in the first ``ctl_clk`` cycle after
-``rst_n`` rises gets SLVERR while CORE_RESET still reads 1. In the first cycle
+``res_valid`` is low. A START or LOAD that takes effect at the ``ctl_clk``
+edge at which CORE_RESET clears, or later, runs once, and one that takes
+effect at the edge before gets SLVERR (section 11.2). In the first cycle
 after a control reset ends, an AXI request is held by the master until the
 slave's ready rises, and it then completes normally.
 
@@ -529,10 +591,10 @@ The integrator must keep the rules below at every engine:
 13. Errata
 ==========
 
-The errata of the function with REVISION 0x01 are listed below. Each gives
-the condition, what is seen at the ports and registers, the cause, a
-workaround for host software and the revision that removes it. REVISION
-0x02 (releases 1.5 to 1.7) has none.
+The errata of the earlier revisions of the function are listed below. Each
+gives the condition, what is seen at the ports and registers, the cause, a
+workaround for host software or for the source and the revision that
+removes it. REVISION 0x03 (release 1.10) has none.
 
 13.1 LAYER_DONE lost at a core reset on the last result beat
 ------------------------------------------------------------
@@ -558,9 +620,9 @@ E + 2 or later         all             set                       set
 In the two cases in which every beat leaves and LAYER_DONE stays clear,
 BUSY clears at the first ``ctl_clk`` edge after E, the edge at which a
 normal end would set LAYER_DONE. LOAD_DONE keeps its value, and CORE_RESET
-follows the reset as in section 11.2. After the reset STATUS reads 0,
-apart from a LOAD_DONE left set by an earlier load, which is also what it
-reads after a layer aborted before its last beat. The engine has no
+follows the reset as in section 11.2, apart from erratum 13.3. After the
+reset STATUS reads 0, apart from a LOAD_DONE left set by an earlier load,
+which is also what it reads after a layer aborted before its last beat. The engine has no
 interrupt output, and no sticky bit records the end of the layer.
 
 The cause is the mask on the end-of-layer event in the control registers.
@@ -592,11 +654,71 @@ in section 6, and its ID reads 0x5743_0202. The core's toggle is cleared
 only after ``rst_n`` has been sampled low at two edges in a row, and the
 control registers mask the toggle only from two edges after the reset is
 first sampled, so a flip at E always meets a ``ctl_clk`` edge. A core reset
-of one cycle leaves the toggle alone. A reset at the last weight beat still
-leaves LOAD_DONE clear, which section 11.2 treats as an aborted load.
+of one cycle leaves the toggle alone. A core reset at the last weight beat
+can still leave LOAD_DONE clear, which section 11.2 treats as an aborted
+load.
 
 The RTL of release 1.0 holds the same mask, so the erratum applies to
 REVISION 0x00 as well, although that release was not simulated for it.
+
+13.2 Last activation beat not taken from a source at an even cadence
+--------------------------------------------------------------------
+
+In REVISION 0x02, once one beat of a layer is left, ``act_ready`` is high
+only in every other cycle, whether or not a beat is transferred. A source
+that raises ``act_valid`` only in the other cycles never has the last beat
+taken. This happens to sources that offer a beat every second or every
+fourth cycle, and can happen to one that drives ``act_valid`` from a
+registered copy of ``act_ready``. No further result leaves, BUSY stays 1
+and LAYER_DONE is not set, so the layer hangs until a core reset. While the
+input buffer holds a beat, ``act_ready`` also falls after a cycle in which
+it was high and no beat was transferred, which delays such a source but does
+not stop the layer.
+
+The cause is the decision of ``act_ready`` for the next cycle from
+``act_ready`` itself rather than from the transfer, both in the term that
+closes the port before the last beat and in the term that keeps room in the
+input buffer.
+
+The source can avoid the hang in either of the ways below.
+
+- Hold ``act_valid`` high with the same beat from the cycle in which the
+  beat is first offered until it is taken.
+- Drive ``act_valid`` from ``act_ready`` in the same cycle, so that it is
+  high in every cycle in which ``act_ready`` is high while a beat is due.
+
+REVISION 0x03, from release 1.10 on, removes the erratum. ``act_ready``
+falls only at an edge at which a beat is transferred (section 7.1). The RTL
+of releases 1.0 to 1.4 holds the same logic, so the erratum applies to
+REVISION 0x00 and 0x01 as well, although those releases were not simulated
+for it.
+
+13.3 One-cycle core reset not shown in CORE_RESET
+-------------------------------------------------
+
+In REVISION 0x02, a core reset whose ``rst_n`` is sampled low at one
+``clk`` edge alone, and that edge a ``ctl_clk`` edge, never shows in
+CORE_RESET. A START or LOAD whose B is formed at that edge is answered OKAY
+and never starts, so BUSY or LOADING never reads 1 for it and no sticky bit
+is set. An action that is running at such a reset is aborted with no trace
+in STATUS. Every other core reset shows in CORE_RESET, for reads accepted at
+the ``ctl_clk`` edges from L + 1 to M + 1 (section 11.2), one ``clk`` cycle
+less than in REVISION 0x03.
+
+The cause is the core's reset flag that the control registers sample on
+``ctl_clk``. It was exactly as long as the core's registered reset, so a
+pulse of one ``clk`` cycle between two ``ctl_clk`` edges was not sampled,
+and the core drops a command toggle that changes while it is in reset.
+
+The reset source can avoid the erratum by holding ``rst_n`` low for at
+least two ``clk`` cycles. Every such reset shows in CORE_RESET, and a
+command answered OKAY before CORE_RESET reads 1 is then known to be aborted.
+
+REVISION 0x03, from release 1.10 on, removes the erratum. The flag is held
+one ``clk`` cycle past the registered reset, so every core reset shows in
+CORE_RESET (section 4.2). The RTL of releases 1.0 to 1.4 holds the same
+flag, so the erratum applies to REVISION 0x00 and 0x01 as well, although
+those releases were not simulated for it.
 
 14. Revision history
 ====================
@@ -632,4 +754,16 @@ Release  Changes
          revision 0x02 at one output channel, with the ports, protocols,
          cycle timing and registers of ``electra_wce``. Its ID reads
          0x5743_0201, BIAS1 is unused and result bytes 4 to 7 are 0.
+1.8      ``electra_wce`` is that of 1.6. ``electra_wce_1ch`` is laid out anew,
+         with the register-level content of 1.7.
+1.9      New layout of ``electra_wce`` of revision 0x02. ``electra_wce_1ch`` is
+         that of 1.8. Ports, protocols, cycle timing and registers are as in
+         1.8.
+1.10     Revision 0x03 of both blocks. ``act_ready`` falls only at an edge at
+         which a beat is transferred, which removes erratum 13.2. CORE_RESET
+         is held one ``clk`` cycle longer, so every core reset shows in it
+         and START and LOAD follow it as section 11.2 gives, which removes
+         erratum 13.3. ID reads 0x5743_0302, and 0x5743_0301 in
+         ``electra_wce_1ch``. Every other port, protocol and register is as
+         in 1.9.
 =======  ===========================================================================
