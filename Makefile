@@ -685,6 +685,8 @@ signoff-function:
 check-vectors:
 	python3 tests/gen_cases.py > /dev/null
 	python3 tests/gen_one_channel.py > /dev/null
+	python3 tests/gen_cadence.py > /dev/null
+	python3 tests/gen_cadence.py --one-channel > /dev/null
 	@changed=$$(git status --porcelain -- tests/cases); \
 	if [ -n "$$changed" ]; then echo "$$changed" | head -n 20; \
 	    echo "CHECK FAILED: regenerated vectors differ from the committed ones"; exit 1; fi
