@@ -1,6 +1,6 @@
 // =============================================================================
 // wce_extra_tb.sv
-// Overlapped AXI writes and core restarts of both blocks
+// AXI, reset and activation cadence runs of both blocks
 // =============================================================================
 
 // Block and vector folder, those of electra_wce unless defined on the command line
@@ -25,6 +25,7 @@ module wce_extra_tb;
   localparam int RES_DEPTH       = 256;
   localparam int WRITE_DEPTH     = 16;
   localparam int WATCHDOG_CYCLES = 200000;
+  localparam int STALL_CYCLES    = 4000;
   localparam int AXI_TIMEOUT     = 96;
   localparam int ERROR_LIMIT     = 20;
   localparam int NO_EDGE         = -1000000;
@@ -264,15 +265,70 @@ module wce_extra_tb;
   int           wgt_index = 0;
   bit           wgt_armed = 1'b0;
 
+  // Source cadence of a layer. A periodic source raises act_valid in one
+  // cycle of every source_period, source_phase cycles after source_origin. A
+  // registered source raises it in the cycle after each cycle with act_ready
+  // high, from source_phase cycles after act_ready first rises in the layer.
+  // Both offer the next beat whenever act_valid is high and junk otherwise.
+  localparam int SOURCE_STEADY     = 0;
+  localparam int SOURCE_PERIODIC   = 1;
+  localparam int SOURCE_REGISTERED = 2;
+
+  int source_kind   = SOURCE_STEADY;
+  int source_period = 1;
+  int source_phase  = 0;
+  int source_origin = 0;
+  int ready_rise    = NO_EDGE;
+
+  // stream history for the report of a layer that stops
+  int          last_take_edge = 0;
+  int          idle_cycles    = 0;
+  int          idle_valid     = 0;
+  int          idle_ready     = 0;
+  int          source_gaps    = 0;
+  logic [15:0] valid_trace    = '0;
+  logic [15:0] ready_trace    = '0;
+
+  function automatic bit source_offers();
+    case (source_kind)
+      SOURCE_PERIODIC:
+        return edge_count >= source_origin
+               && (edge_count - source_origin) % source_period == source_phase;
+      SOURCE_REGISTERED:
+        return ready_rise != NO_EDGE && edge_count >= ready_rise + source_phase
+               && act_ready === 1'b1;
+      default:
+        return 1'b1;
+    endcase
+  endfunction
+
   always @(posedge clk) begin : activation_driver
+    valid_trace = {valid_trace[14:0], act_valid};
+    ready_trace = {ready_trace[14:0], act_ready === 1'b1};
+    if (act_armed && act_ready === 1'b1 && ready_rise == NO_EDGE)
+      ready_rise = edge_count;
+
     if (act_valid && act_ready === 1'b1) begin
       if (!act_armed || act_index >= act_count)
         fail($sformatf("activation beat taken outside a layer (beat %0d of %0d)", act_index,
                        act_count));
       act_index++;
       act_taken++;
+      last_take_edge = edge_count;
+      idle_cycles    = 0;
+      idle_valid     = 0;
+      idle_ready     = 0;
+    end else begin
+      idle_cycles++;
+      idle_valid += act_valid;
+      idle_ready += act_ready === 1'b1;
     end
-    if (act_armed && act_index < act_count) begin
+
+    if (act_armed && act_index < act_count && source_kind != SOURCE_STEADY && !source_offers()) begin
+      source_gaps += act_index > 0;
+      act_valid <= 1'b0;
+      act_data  <= {junk(), junk(), junk(), junk()};
+    end else if (act_armed && act_index < act_count) begin
       act_valid <= 1'b1;
       act_data  <= act_mem[act_index % act_lines];
     end else begin
@@ -1078,6 +1134,115 @@ module wce_extra_tb;
     endtask
 
     // =========================================================================
+    // Test act_cadence
+    // =========================================================================
+
+    // Frees the engine after a layer that stopped, so that the next source
+    // can be tried. The weights stay in their SRAMs through a core reset.
+    static task abandon_layer(input string what);
+      @(posedge clk);
+      rst_n_next = 1'b0;
+      repeat (2) @(posedge clk);
+      rst_n_next = 1'b1;
+      @(negedge clk);
+      act_armed = 1'b0;
+      exp_count = exp_index;
+      wait_status(CORE_RESET, 1'b0, 8, {what, ": CORE_RESET after the reset"});
+      if (read_data[LAYER_DONE] === 1'b1)
+        write_expect(STATUS, 32'h1 << LAYER_DONE, OKAY, "clear LAYER_DONE");
+    endtask
+
+    // One layer of the loaded case from a source of the given cadence. A
+    // layer that has not ended STALL_CYCLES after START fails the run, and
+    // its stream history is printed before a core reset clears it.
+    static task cadence_layer(input int kind, input int period, input int phase,
+                              inout int stopped, inout int gaps);
+      int    start_edge;
+      int    end_edge;
+      int    waited;
+      string what;
+
+      if (kind == SOURCE_REGISTERED)
+        what = $sformatf("%s, act_valid from registered act_ready, start %0d", case_name, phase);
+      else
+        what = $sformatf("%s, period %0d phase %0d", case_name, period, phase);
+
+      @(posedge ctl_clk);
+      source_kind   = kind;
+      source_period = period;
+      source_phase  = phase;
+      source_origin = edge_count + 1;
+      source_gaps   = 0;
+      ready_rise    = NO_EDGE;
+      start_edge    = edge_count;
+      start_layer();
+
+      waited = 0;
+      while ((exp_index < exp_count || act_index < act_count) && waited < STALL_CYCLES) begin
+        @(posedge clk);
+        waited++;
+      end
+      end_edge = edge_count;
+
+      if (exp_index < exp_count || act_index < act_count) begin
+        stopped++;
+        fail($sformatf("%s: stopped at %0d of %0d activation beats and %0d of %0d result beats",
+                       what, act_index, act_count, exp_index, exp_count));
+        $display("    last beat taken at cycle %0d; in the %0d cycles since, act_ready high in %0d and act_valid in %0d",
+                 last_take_edge, idle_cycles, idle_ready, idle_valid);
+        $display("    last 16 cycles, newest last: act_ready %016b, act_valid %016b", ready_trace,
+                 valid_trace);
+        source_kind = SOURCE_STEADY;
+        abandon_layer(what);
+        return;
+      end
+
+      gaps += source_gaps;
+      if (kind == SOURCE_PERIODIC && source_gaps == 0)
+        fail($sformatf("%s: act_valid never low between beats", what));
+      finish_layer();
+      source_kind = SOURCE_STEADY;
+      $display("  %s: %0d of %0d beats, %0d result beats checked, LAYER_DONE, %0d cycles, act_valid low in %0d",
+               what, act_index, act_count, exp_count, end_edge - start_edge, source_gaps);
+    endtask
+
+    static task test_act_cadence();
+      int stopped;
+      int layers;
+      int gaps;
+
+      stopped = 0;
+      layers  = 0;
+
+      // 16 beats at half and quarter rate, every phase
+      load_case("cadence_s1");
+      configure();
+      load_weights();
+      gaps = 0;
+      for (int period = 2; period <= 4; period += 2) begin
+        for (int phase = 0; phase < period; phase++) begin
+          cadence_layer(SOURCE_PERIODIC, period, phase, stopped, gaps);
+          layers++;
+        end
+      end
+
+      // 260 beats from a registered copy of act_ready, started late by 0 to 23 cycles
+      load_case("cadence_s2");
+      configure();
+      load_weights();
+      gaps = 0;
+      for (int start = 0; start < 24; start++) begin
+        cadence_layer(SOURCE_REGISTERED, 1, start, stopped, gaps);
+        layers++;
+      end
+      if (gaps == 0)
+        fail("cadence_s2: the registered source never lowered act_valid between beats");
+
+      $display("  %0d of %0d layers ended with every beat taken, %0d stopped", layers - stopped,
+               layers, stopped);
+    endtask
+
+    // =========================================================================
     // Power-up
     // =========================================================================
 
@@ -1105,11 +1270,12 @@ module wce_extra_tb;
 
     bench::power_up_reset();
     case (test_name)
-      "overlap":   bench::test_overlap();
-      "restart":   bench::test_restart();
-      "last_beat": bench::test_last_beat();
-      "ctl_pulse": bench::test_ctl_pulse();
-      default:     fail($sformatf("unknown test %s", test_name));
+      "overlap":     bench::test_overlap();
+      "restart":     bench::test_restart();
+      "last_beat":   bench::test_last_beat();
+      "ctl_pulse":   bench::test_ctl_pulse();
+      "act_cadence": bench::test_act_cadence();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (16) @(posedge clk);
 
