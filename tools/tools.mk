@@ -287,6 +287,29 @@ check-last-beat:
 	    echo "LAST BEAT NOT RUN: no verdict of the bench, status $$status, see $$log"; exit 1; \
 	fi
 
+# Extra bench's act_cadence run on the RTL, in the form of check-last-beat.
+# Its failure line is the one that the revision 0x02 act_ready fault waits for.
+ACT_CADENCE_DIR ?= $(CHECKS_DIR)/act_cadence
+
+.PHONY: check-act-cadence
+
+check-act-cadence:
+	@mkdir -p $(ACT_CADENCE_DIR)
+	@log=$(ACT_CADENCE_DIR)/run.log; \
+	echo "$(POPPY) sim wce_extra_tb +test=act_cadence > $$log"; \
+	status=0; \
+	$(CHECK_RUN) $(POPPY) sim --threads 4 --timescale $(BENCH_TIMESCALE) --top wce_extra_tb +test=act_cadence \
+	    $(if $(EXTRA_BENCH_DUT),-DWCE_DUT=$(EXTRA_BENCH_DUT) '-DWCE_CASES="$(EXTRA_BENCH_CASES)"') \
+	    $(RTL_SOURCES) $(MACRO_MODELS) tests/wce_extra_tb.sv > $$log 2>&1 || status=$$?; \
+	grep -E '^(test=|  |\[cycle|BEATS|BENCH)' $$log | head -n 80 || true; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log; then \
+	    echo "ACT CADENCE PASSED"; \
+	elif grep -q '^BENCH FAIL' $$log; then \
+	    echo "ACT CADENCE FAILED: errors in the act_cadence run of the extra bench"; exit 1; \
+	else \
+	    echo "ACT CADENCE NOT RUN: no verdict of the bench, status $$status, see $$log"; exit 1; \
+	fi
+
 # SLVT share of the standard cells
 check-vt:
 	@mkdir -p $(CHECKS_DIR)
