@@ -90,12 +90,13 @@ figure = "clock_slew_ps"
 max = 28.3
 
 # ------------------------------------------------------------------------------
-# Extra bench: overlapped AXI writes, core restarts and resets at a last beat
+# Extra bench: overlapped AXI writes, core restarts, resets at a last beat and
+# activation sources at uneven cadences
 # ------------------------------------------------------------------------------
 [[extra_bench]]
 top      = "wce_extra_tb"
 files    = ["tests/wce_extra_tb.sv"]
-plusargs = ["+test=overlap", "+test=restart", "+test=last_beat"]
+plusargs = ["+test=overlap", "+test=restart", "+test=last_beat", "+test=act_cadence"]
 
 # ------------------------------------------------------------------------------
 # Faults
@@ -107,3 +108,12 @@ name    = "revision_01_layer_done"
 patch   = "tests/faults/revision_01_layer_done.patch"
 command = "make check-last-beat"
 says    = "LAST BEAT FAILED: errors in the last_beat run of the extra bench"
+
+# Revision 0x02 decided act_ready from act_ready alone, so with one beat of
+# the layer left it rose only in every other cycle, and a source whose
+# act_valid fell in the other cycles never gave the last beat.
+[[fault]]
+name    = "revision_02_act_ready"
+patch   = "tests/faults/revision_02_act_ready.patch"
+command = "make check-act-cadence"
+says    = "ACT CADENCE FAILED: errors in the act_cadence run of the extra bench"

@@ -86,13 +86,14 @@ figure = "hold_slack_ns"
 min    = 0.005
 
 # ------------------------------------------------------------------------------
-# Extra bench: overlapped AXI writes, core restarts, resets at a last beat and
-# control resets of one cycle
+# Extra bench: overlapped AXI writes, core restarts, resets at a last beat,
+# control resets of one cycle and activation sources at uneven cadences
 # ------------------------------------------------------------------------------
 [[extra_bench]]
 top      = "wce_extra_tb"
 files    = ["tests/wce_extra_tb.sv"]
-plusargs = ["+test=overlap", "+test=restart", "+test=last_beat", "+test=ctl_pulse"]
+plusargs = ["+test=overlap", "+test=restart", "+test=last_beat", "+test=ctl_pulse",
+            "+test=act_cadence"]
 defines  = { WCE_DUT = "electra_wce_1ch", WCE_CASES = "\"tests/cases/one_channel/\"" }
 
 # ------------------------------------------------------------------------------
@@ -118,6 +119,15 @@ name    = "revision_01_layer_done"
 patch   = "tests/faults/revision_01_layer_done.patch"
 command = "make check-last-beat BLOCK=electra_wce_1ch"
 says    = "LAST BEAT FAILED: errors in the last_beat run of the extra bench"
+
+# Revision 0x02 decided act_ready from act_ready alone, so with one beat of
+# the layer left it rose only in every other cycle, and a source whose
+# act_valid fell in the other cycles never gave the last beat.
+[[fault]]
+name    = "revision_02_act_ready"
+patch   = "tests/faults/revision_02_act_ready.patch"
+command = "make check-act-cadence BLOCK=electra_wce_1ch"
+says    = "ACT CADENCE FAILED: errors in the act_cadence run of the extra bench"
 
 # Result bytes 4 to 7 repeat channel 0, and the model's one-channel vectors
 # are written the same way, so every run's comparison with the vectors
