@@ -594,6 +594,126 @@ module wce_extra_tb;
   end
 
   // ===========================================================================
+  // Scripted core reset and AXI4-Lite requests
+  // ===========================================================================
+
+  // test=core_pulse places a core reset, one command and its STATUS reads at
+  // chosen edges of clk. The AXI4-Lite pins change at falling edges of clk, as
+  // in the agent, which is idle while a script runs. A read is offered every
+  // four edges at most, because the slave takes one read per two control
+  // cycles.
+  localparam int SCRIPT_READS = 8;
+
+  localparam int REFUSED = 0;
+  localparam int ABORTED = 1;
+  localparam int RAN     = 2;
+  localparam int UNCLEAR = 3;
+
+  bit          script_on          = 1'b0;
+  bit          script_closing     = 1'b0;
+  int          script_reset_first = NO_EDGE;
+  int          script_reset_last  = NO_EDGE;
+  int          script_write_edge  = NO_EDGE;
+  logic [31:0] script_command     = '0;
+  int          script_read_first  = NO_EDGE;
+  int          script_read_last   = NO_EDGE;
+  bit          script_aw_wanted   = 1'b0;
+  bit          script_w_wanted    = 1'b0;
+  bit          script_ar_wanted   = 1'b0;
+
+  int          script_low_first;
+  int          script_low_last;
+  int          script_act_at_reset;
+  int          script_wgt_at_reset;
+  int          script_res_at_reset;
+  int          script_aw_edge;
+  int          script_w_edge;
+  int          script_b_edge;
+  logic [1:0]  script_response;
+  int          script_reads;
+  int          script_answers;
+  int          script_ar_edge [SCRIPT_READS];
+  int          script_r_edge  [SCRIPT_READS];
+  logic [31:0] script_r_data  [SCRIPT_READS];
+  logic [1:0]  script_r_resp  [SCRIPT_READS];
+
+  always @(negedge clk) begin : script_driver
+    if (script_closing) begin
+      axi_awvalid    = 1'b0;
+      axi_wvalid     = 1'b0;
+      axi_arvalid    = 1'b0;
+      axi_bready     = 1'b0;
+      axi_rready     = 1'b0;
+      script_on      = 1'b0;
+      script_closing = 1'b0;
+    end else if (script_on) begin
+      if (edge_count == script_reset_first) begin
+        script_act_at_reset = act_index;
+        script_wgt_at_reset = wgt_index;
+        script_res_at_reset = exp_index;
+      end
+      if (edge_count + 1 == script_write_edge) begin
+        script_aw_wanted = 1'b1;
+        script_w_wanted  = 1'b1;
+      end
+      if (edge_count + 1 >= script_read_first && edge_count + 1 <= script_read_last
+          && (edge_count + 1 - script_read_first) % 4 == 0)
+        script_ar_wanted = 1'b1;
+      axi_awaddr  = CONTROL;
+      axi_awvalid = script_aw_wanted;
+      axi_wdata   = script_command;
+      axi_wstrb   = 4'h1;
+      axi_wvalid  = script_w_wanted;
+      axi_bready  = 1'b1;
+      axi_araddr  = STATUS;
+      axi_arvalid = script_ar_wanted;
+      axi_rready  = 1'b1;
+    end
+  end
+
+  // rst_n follows rst_n_next at the next falling edge, so it is sampled low
+  // at the edges from script_reset_first to script_reset_last.
+  always @(posedge clk) begin : script_reset
+    if (script_on) begin
+      if (rst_n === 1'b0) begin
+        if (script_low_first == NO_EDGE)
+          script_low_first = edge_count;
+        script_low_last = edge_count;
+      end
+      if (script_reset_first != NO_EDGE)
+        rst_n_next = !(edge_count + 1 >= script_reset_first && edge_count + 1 <= script_reset_last);
+    end
+  end
+
+  always @(posedge ctl_clk) begin : script_monitor
+    if (script_on) begin
+      if (axi_bvalid === 1'b1 && axi_bready) begin
+        script_b_edge   = edge_count;
+        script_response = axi_bresp;
+      end
+      if (axi_rvalid === 1'b1 && axi_rready && script_answers < SCRIPT_READS) begin
+        script_r_edge[script_answers] = edge_count;
+        script_r_data[script_answers] = axi_rdata;
+        script_r_resp[script_answers] = axi_rresp;
+        script_answers++;
+      end
+      if (axi_awvalid && axi_awready === 1'b1) begin
+        script_aw_edge   = edge_count;
+        script_aw_wanted = 1'b0;
+      end
+      if (axi_wvalid && axi_wready === 1'b1) begin
+        script_w_edge   = edge_count;
+        script_w_wanted = 1'b0;
+      end
+      if (axi_arvalid && axi_arready === 1'b1 && script_reads < SCRIPT_READS) begin
+        script_ar_edge[script_reads] = edge_count;
+        script_reads++;
+        script_ar_wanted = 1'b0;
+      end
+    end
+  end
+
+  // ===========================================================================
   // Sequences
   // ===========================================================================
 
@@ -1135,6 +1255,8 @@ module wce_extra_tb;
 
     // =========================================================================
     // Test act_cadence
+    // ==================================================================    endtask
+
     // =========================================================================
 
     // Frees the engine after a layer that stopped, so that the next source
@@ -1240,6 +1362,388 @@ module wce_extra_tb;
 
       $display("  %0d of %0d layers ended with every beat taken, %0d stopped", layers - stopped,
                layers, stopped);
+=======
+    // Test core_pulse
+    // =========================================================================
+
+    // Edges are named from X, a rising edge of ctl_clk, so even offsets are
+    // ctl_clk edges. A core reset is given by the first and last edges that
+    // sample rst_n low, and a command by its decision edge, at which its B
+    // response is formed, one control cycle after AW and W are accepted.
+    static function string at(input int edge_number, input int x);
+      if (edge_number == NO_EDGE)
+        return "none";
+      return $sformatf("X%s%0d", edge_number < x ? "-" : "+",
+                       edge_number < x ? x - edge_number : edge_number - x);
+    endfunction
+
+    static function string outcome_name(input int outcome);
+      case (outcome)
+        REFUSED: return "SLVERR, nothing ran";
+        ABORTED: return "OKAY, aborted";
+        RAN:     return "OKAY, ran once";
+        default: return "unclear";
+      endcase
+    endfunction
+
+    // CORE_RESET as returned by a STATUS read accepted at read_edge
+    static function bit core_reset_read(input int read_edge, input int first, input int last);
+      return read_edge >= first + 1 && read_edge <= last + 2;
+    endfunction
+
+    // Outcome of a START or LOAD decided at an edge near a core reset. An
+    // earlier decision also gives ABORTED, as long as the action has not
+    // ended before the reset.
+    static function int command_outcome(input int decision, input int first, input int last);
+      if (decision <= first)
+        return ABORTED;
+      if (decision <= last + 4)
+        return REFUSED;
+      return RAN;
+    endfunction
+
+    // BUSY after a START, or LOADING after a LOAD, as returned by a read
+    // accepted no more than six edges after the decision, so that no action
+    // that runs has ended yet
+    static function bit action_read(input int read_edge, input int decision, input int first,
+                                    input int outcome);
+      case (outcome)
+        RAN:     return read_edge >= decision;
+        ABORTED: return read_edge >= decision && read_edge < first;
+        default: return 1'b0;
+      endcase
+    endfunction
+
+    static function int latest(input int a, input int b, input int c);
+      return a > b ? (a > c ? a : c) : (b > c ? b : c);
+    endfunction
+
+    // Streams set for the command about to be given. The stream of the other
+    // action offers junk, and a LOAD expects no result beat.
+    static task arm(input logic [31:0] command);
+      @(negedge clk);
+      act_count = case_words[ACT_BEATS];
+      act_lines = case_words[ACT_LINES];
+      act_index = 0;
+      act_armed = command == START;
+      wgt_count = case_words[WGT_BEATS];
+      wgt_index = 0;
+      wgt_armed = command == LOAD;
+      exp_count = command == START ? case_words[RES_BEATS] : 0;
+      exp_index = 0;
+    endtask
+
+    // Runs one script, then checks that every request met its edge. The B
+    // response and each R must be transferred two control cycles after
+    // acceptance with the ready held high, so each was formed one control
+    // cycle after it.
+    static task run_script(input int first, input int last, input int write_edge,
+                           input logic [31:0] command, input int read_first, input int read_last,
+                           input string what);
+      int finish;
+      int planned;
+
+      @(negedge clk);
+      script_reset_first = first;
+      script_reset_last  = last;
+      script_write_edge  = write_edge;
+      script_command     = command;
+      script_read_first  = read_first;
+      script_read_last   = read_last;
+      script_low_first   = NO_EDGE;
+      script_low_last    = NO_EDGE;
+      script_aw_edge     = NO_EDGE;
+      script_w_edge      = NO_EDGE;
+      script_b_edge      = NO_EDGE;
+      script_response    = 2'bxx;
+      script_reads       = 0;
+      script_answers     = 0;
+      script_act_at_reset = -1;
+      script_wgt_at_reset = -1;
+      script_res_at_reset = -1;
+      script_on          = 1'b1;
+
+      finish = latest(last, write_edge, read_last) + 8;
+      while (edge_count < finish)
+        @(posedge clk);
+      script_closing = 1'b1;
+      wait (!script_on);
+      script_reset_first = NO_EDGE;
+      rst_n_next         = 1'b1;
+
+      if (script_low_first != first || script_low_last != last)
+        fail($sformatf("%s: rst_n sampled low from %0d to %0d, planned %0d to %0d", what,
+                       script_low_first, script_low_last, first, last));
+      if (write_edge != NO_EDGE) begin
+        if (script_aw_edge != write_edge || script_w_edge != write_edge)
+          fail($sformatf("%s: AW taken at %0d and W at %0d, offered for %0d", what, script_aw_edge,
+                         script_w_edge, write_edge));
+        if (script_b_edge != write_edge + 4)
+          fail($sformatf("%s: B taken at %0d, expected %0d", what, script_b_edge, write_edge + 4));
+      end
+      planned = (read_last - read_first) / 4 + 1;
+      if (script_reads != planned || script_answers != planned)
+        fail($sformatf("%s: %0d reads taken and %0d answered, %0d planned", what, script_reads,
+                       script_answers, planned));
+      for (int index = 0; index < script_reads && index < script_answers; index++) begin
+        if (script_ar_edge[index] != read_first + 4 * index)
+          fail($sformatf("%s: read %0d taken at %0d, offered for %0d", what, index,
+                         script_ar_edge[index], read_first + 4 * index));
+        if (script_r_edge[index] != script_ar_edge[index] + 4 || script_r_resp[index] !== OKAY)
+          fail($sformatf("%s: read taken at %0d answered at %0d with %b", what,
+                         script_ar_edge[index], script_r_edge[index], script_r_resp[index]));
+      end
+    endtask
+
+    // Waits for the action that the command may have started, with the
+    // streams left armed, and returns what was seen. Nothing may be taken
+    // after the first edge of the reset unless the command ran.
+    static task settle(input logic [31:0] command, output int seen, output string detail);
+      int waited;
+      int action;
+      int done;
+      bit complete;
+      bit started;
+      bit late;
+
+      action = command == START ? BUSY : LOADING;
+      done   = command == START ? LAYER_DONE : LOAD_DONE;
+      axi_read(STATUS);
+      if (read_data[action] === 1'b1) begin
+        waited = 0;
+        while ((command == START ? exp_index < exp_count : wgt_index < wgt_count) && waited < 4000)
+        begin
+          @(posedge clk);
+          waited++;
+        end
+        wait_status(action, 1'b0, 16, {case_name, " core_pulse action"});
+      end
+      @(negedge clk);
+      act_armed = 1'b0;
+      wgt_armed = 1'b0;
+      exp_count = exp_index;
+      repeat (48) @(posedge clk);
+      axi_read(STATUS);
+
+      complete = command == START ? exp_index == case_words[RES_BEATS] && act_index == act_count
+                                  : wgt_index == wgt_count;
+      started  = act_index != 0 || wgt_index != 0 || exp_index != 0;
+      late     = act_index != script_act_at_reset || wgt_index != script_wgt_at_reset
+                 || exp_index != script_res_at_reset;
+      if (script_response === SLVERR && !started && read_data[done] === 1'b0)
+        seen = REFUSED;
+      else if (script_response === OKAY && read_data[done] === 1'b1 && complete)
+        seen = RAN;
+      else if (script_response === OKAY && read_data[done] === 1'b0 && !late
+               && (!complete || command == LOAD))
+        seen = ABORTED;
+      else
+        seen = UNCLEAR;
+      detail = $sformatf("act %0d, wgt %0d, res %0d, then STATUS 0x%02h", act_index, wgt_index,
+                         exp_index, read_data);
+      if ((read_data & ~(32'h1 << done)) !== 32'h0)
+        fail($sformatf("%s core_pulse: STATUS 0x%08h after the action", case_name, read_data));
+      if (read_data[done] === 1'b1)
+        write_expect(STATUS, 32'h1 << done, OKAY, "clear the sticky bit");
+    endtask
+
+    // A START with AW and W accepted at X-2, so decided at X, and a core
+    // reset of one cycle first sampled at X or at X+1, with one STATUS read
+    // at a control edge from X-4 to X+8 in each trial.
+    static task pulse_single_reads();
+      int          x;
+      int          first;
+      int          seen;
+      int          expected_outcome;
+      logic [31:0] expected;
+      bit          shown;
+      string       what;
+      string       detail;
+
+      for (int phase = 0; phase < 2; phase++) begin
+        shown = 1'b0;
+        for (int offset = -4; offset <= 8; offset += 2) begin
+          arm(START);
+          @(posedge ctl_clk);
+          x     = edge_count + 16;
+          first = x + phase;
+          what  = $sformatf("reset of 1 cycle at %s, START decided at X+0, read at %s", at(first, x),
+                            at(x + offset, x));
+          run_script(first, first, x - 2, START, x + offset, x + offset, what);
+          settle(START, seen, detail);
+
+          expected_outcome = command_outcome(x, first, first);
+          expected = 32'(core_reset_read(x + offset, first, first)) << CORE_RESET
+                   | 32'(action_read(x + offset, x, first, expected_outcome)) << BUSY;
+          if (script_r_data[0] !== expected)
+            fail($sformatf("%s: STATUS 0x%08h, expected 0x%08h", what, script_r_data[0], expected));
+          if (seen != expected_outcome)
+            fail($sformatf("%s: START %s (%s), expected %s", what, outcome_name(seen), detail,
+                           outcome_name(expected_outcome)));
+          if (script_r_data[0][CORE_RESET] === 1'b1 && x + offset > x)
+            shown = 1'b1;
+          $display("  %s: STATUS 0x%02h, START %s", what, script_r_data[0], outcome_name(seen));
+        end
+        if (!shown)
+          fail($sformatf("reset of 1 cycle at %s: START answered OKAY, and no STATUS read after its B returned CORE_RESET 1",
+                         at(x + phase, x)));
+      end
+    endtask
+
+    // START and LOAD decided at every control edge from X-4 to X+6 plus the
+    // reset length, for resets of 1 to longest cycles first sampled at X and
+    // at X+1. Each command is given twice, with reads at every fourth edge
+    // from X-6 and from X-4, so that together they read every control edge.
+    static task pulse_command_sweep(input int longest);
+      int          x;
+      int          first;
+      int          last;
+      int          decision;
+      int          seen;
+      int          seen_first;
+      int          expected_outcome;
+      int          action;
+      logic [31:0] command;
+      logic [31:0] expected;
+      string       command_name;
+      bit          reset_shown;
+      bit          shown_after;
+      string       what;
+      string       detail;
+      string       reads;
+
+      for (int length = 1; length <= longest; length++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          for (int kind = 0; kind < 2; kind++) begin
+            command      = kind == 0 ? START : LOAD;
+            action       = kind == 0 ? BUSY : LOADING;
+            command_name = "START";
+            if (kind != 0)
+              command_name = "LOAD";
+            for (int delta = -4; delta <= length + 6; delta += 2) begin
+              reset_shown = 1'b0;
+              shown_after = 1'b0;
+              seen_first  = UNCLEAR;
+              for (int pass = 0; pass < 2; pass++) begin
+                arm(command);
+                @(posedge ctl_clk);
+                x        = edge_count + 16;
+                first    = x + phase;
+                last     = first + length - 1;
+                decision = x + delta;
+                what = $sformatf("reset of %0d at %s, %s decided at %s", length, at(first, x),
+                                 command_name, at(decision, x));
+                run_script(first, last, decision - 2, command, x - 6 + 2 * pass, x + length + 8,
+                           what);
+                settle(command, seen, detail);
+
+                expected_outcome = command_outcome(decision, first, last);
+                if (seen != expected_outcome)
+                  fail($sformatf("%s: %s (%s), expected %s", what, outcome_name(seen), detail,
+                                 outcome_name(expected_outcome)));
+                if (pass == 0)
+                  seen_first = seen;
+                else if (seen != seen_first)
+                  fail($sformatf("%s: %s, and %s the first time", what, outcome_name(seen),
+                                 outcome_name(seen_first)));
+
+                reads = "";
+                for (int index = 0; index < script_answers; index++) begin
+                  expected = 32'(core_reset_read(script_ar_edge[index], first, last)) << CORE_RESET
+                           | 32'(action_read(script_ar_edge[index], decision, first,
+                                             expected_outcome)) << action;
+                  if (script_r_data[index] !== expected)
+                    fail($sformatf("%s: read at %s gave STATUS 0x%08h, expected 0x%08h", what,
+                                   at(script_ar_edge[index], x), script_r_data[index], expected));
+                  if (script_r_data[index][CORE_RESET] === 1'b1) begin
+                    reset_shown = 1'b1;
+                    if (script_ar_edge[index] > decision)
+                      shown_after = 1'b1;
+                  end
+                  reads = {reads, $sformatf(" %s:%02h", at(script_ar_edge[index], x),
+                                            script_r_data[index])};
+                end
+                $display("  %s: %s; reads%s", what, outcome_name(seen), reads);
+              end
+
+              // rules that hold whatever the edges
+              if (!reset_shown)
+                fail($sformatf("%s: no STATUS read at any control edge returned CORE_RESET 1", what));
+              if (seen_first == ABORTED && !shown_after)
+                fail($sformatf("%s: answered OKAY, nothing ran, and no STATUS read after its B returned CORE_RESET 1",
+                               what));
+            end
+          end
+        end
+      end
+    endtask
+
+    // A core reset of one cycle in the middle of a layer, first sampled at X
+    // or X+1, with one STATUS read at a control edge from X-2 to X+6 in each
+    // trial. The layer must be aborted and then run again bit-exact.
+    static task pulse_running_layer();
+      int          x;
+      int          first;
+      logic [31:0] expected;
+      bit          shown;
+      string       what;
+
+      for (int phase = 0; phase < 2; phase++) begin
+        shown = 1'b0;
+        for (int offset = -2; offset <= 6; offset += 2) begin
+          start_layer();
+          while (exp_index < 2)
+            @(posedge clk);
+          @(posedge ctl_clk);
+          x     = edge_count + 8;
+          first = x + phase;
+          what  = $sformatf("reset of 1 cycle at %s during a layer, read at %s", at(first, x),
+                            at(x + offset, x));
+          run_script(first, first, NO_EDGE, 32'h0, x + offset, x + offset, what);
+
+          expected = 32'(core_reset_read(x + offset, first, first)) << CORE_RESET
+                   | 32'(x + offset < first) << BUSY;
+          if (script_r_data[0] !== expected)
+            fail($sformatf("%s: STATUS 0x%08h, expected 0x%08h", what, script_r_data[0], expected));
+          if (script_r_data[0][CORE_RESET] === 1'b1 && x + offset > first)
+            shown = 1'b1;
+          if (script_res_at_reset >= exp_count)
+            fail($sformatf("%s: the layer had ended before the reset", what));
+
+          @(negedge clk);
+          act_armed = 1'b0;
+          exp_count = exp_index;
+          repeat (48) @(posedge clk);
+          read_expect(STATUS, 32'h0, {what, ": STATUS after the reset"});
+          if (act_index != script_act_at_reset || exp_index != script_res_at_reset)
+            fail($sformatf("%s: %0d activation and %0d result beats after the reset", what,
+                           act_index - script_act_at_reset, exp_index - script_res_at_reset));
+          $display("  %s: STATUS 0x%02h, %0d of %0d result beats, layer aborted", what,
+                   script_r_data[0], script_res_at_reset, case_words[RES_BEATS]);
+          run_layer();
+        end
+        if (!shown)
+          fail($sformatf("reset of 1 cycle at %s during a layer: no STATUS read after it returned CORE_RESET 1",
+                         at(x + phase, x)));
+      end
+    endtask
+
+    static task test_core_pulse();
+      int longest;
+
+      longest = 3;
+      void'($value$plusargs("pulse_longest=%d", longest));
+      load_case("axi_s1");
+      configure();
+      load_weights();
+      run_layer();
+
+      pulse_single_reads();
+      pulse_command_sweep(longest);
+      pulse_running_layer();
+      run_layer();
+      $display("  axi_s1: core resets of 1 to %0d cycles on and off ctl_clk edges, every read, command outcome and abort as expected",
+               longest);
     endtask
 
     // =========================================================================
@@ -1275,6 +1779,7 @@ module wce_extra_tb;
       "last_beat":   bench::test_last_beat();
       "ctl_pulse":   bench::test_ctl_pulse();
       "act_cadence": bench::test_act_cadence();
+      "core_pulse":  bench::test_core_pulse();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (16) @(posedge clk);
