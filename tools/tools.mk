@@ -310,6 +310,29 @@ check-act-cadence:
 	    echo "ACT CADENCE NOT RUN: no verdict of the bench, status $$status, see $$log"; exit 1; \
 	fi
 
+# Extra bench's core_pulse run on the RTL, in the same form. Its failure line
+# is the one that the revision 0x02 fault of the configurations waits for.
+CORE_PULSE_DIR ?= $(CHECKS_DIR)/core_pulse
+
+.PHONY: check-core-pulse
+
+check-core-pulse:
+	@mkdir -p $(CORE_PULSE_DIR)
+	@log=$(CORE_PULSE_DIR)/run.log; \
+	echo "$(POPPY) sim wce_extra_tb +test=core_pulse > $$log"; \
+	status=0; \
+	$(CHECK_RUN) $(POPPY) sim --threads 4 --timescale $(BENCH_TIMESCALE) --top wce_extra_tb +test=core_pulse \
+	    $(if $(EXTRA_BENCH_DUT),-DWCE_DUT=$(EXTRA_BENCH_DUT) '-DWCE_CASES="$(EXTRA_BENCH_CASES)"') \
+	    $(RTL_SOURCES) $(MACRO_MODELS) tests/wce_extra_tb.sv > $$log 2>&1 || status=$$?; \
+	grep -E '^(test=|\[cycle|BEATS|BENCH)' $$log | head -n 40 || true; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log; then \
+	    echo "CORE PULSE PASSED"; \
+	elif grep -q '^BENCH FAIL' $$log; then \
+	    echo "CORE PULSE FAILED: errors in the core_pulse run of the extra bench"; exit 1; \
+	else \
+	    echo "CORE PULSE NOT RUN: no verdict of the bench, status $$status, see $$log"; exit 1; \
+	fi
+
 # SLVT share of the standard cells
 check-vt:
 	@mkdir -p $(CHECKS_DIR)
