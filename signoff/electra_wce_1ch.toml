@@ -87,13 +87,14 @@ min    = 0.005
 
 # ------------------------------------------------------------------------------
 # Extra bench: overlapped AXI writes, core restarts, resets at a last beat,
-# control resets of one cycle and activation sources at uneven cadences
+# control resets of one cycle, activation sources at uneven cadences and
+# core resets of one to three cycles
 # ------------------------------------------------------------------------------
 [[extra_bench]]
 top      = "wce_extra_tb"
 files    = ["tests/wce_extra_tb.sv"]
 plusargs = ["+test=overlap", "+test=restart", "+test=last_beat", "+test=ctl_pulse",
-            "+test=act_cadence"]
+            "+test=act_cadence", "+test=core_pulse"]
 defines  = { WCE_DUT = "electra_wce_1ch", WCE_CASES = "\"tests/cases/one_channel/\"" }
 
 # ------------------------------------------------------------------------------
@@ -128,6 +129,15 @@ name    = "revision_02_act_ready"
 patch   = "tests/faults/revision_02_act_ready.patch"
 command = "make check-act-cadence BLOCK=electra_wce_1ch"
 says    = "ACT CADENCE FAILED: errors in the act_cadence run of the extra bench"
+
+# Revision 0x02 took CORE_RESET from the registered core reset alone, so a
+# core reset of one cycle first sampled at a ctl_clk edge never showed, and a
+# START decided at that edge was answered OKAY and never ran.
+[[fault]]
+name    = "revision_02_core_reset"
+patch   = "tests/faults/revision_02_core_reset.patch"
+command = "make check-core-pulse BLOCK=electra_wce_1ch"
+says    = "CORE PULSE FAILED: errors in the core_pulse run of the extra bench"
 
 # Result bytes 4 to 7 repeat channel 0, and the model's one-channel vectors
 # are written the same way, so every run's comparison with the vectors

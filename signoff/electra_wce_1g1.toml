@@ -105,12 +105,12 @@ max = 1.80
 
 # ------------------------------------------------------------------------------
 # Extra bench: overlapped AXI writes, core restarts, resets at a last beat and
-# activation sources at uneven cadences
+# activation sources at uneven cadences and core resets of one to three cycles
 # ------------------------------------------------------------------------------
 [[extra_bench]]
 top      = "wce_extra_tb"
 files    = ["tests/wce_extra_tb.sv"]
-plusargs = ["+test=overlap", "+test=restart", "+test=last_beat", "+test=act_cadence"]
+plusargs = ["+test=overlap", "+test=restart", "+test=last_beat", "+test=act_cadence", "+test=core_pulse"]
 
 # ------------------------------------------------------------------------------
 # Faults
@@ -131,3 +131,12 @@ name    = "revision_02_act_ready"
 patch   = "tests/faults/revision_02_act_ready.patch"
 command = "make check-act-cadence"
 says    = "ACT CADENCE FAILED: errors in the act_cadence run of the extra bench"
+
+# Revision 0x02 took CORE_RESET from the registered core reset alone, so a
+# core reset of one cycle first sampled at a ctl_clk edge never showed, and a
+# START decided at that edge was answered OKAY and never ran.
+[[fault]]
+name    = "revision_02_core_reset"
+patch   = "tests/faults/revision_02_core_reset.patch"
+command = "make check-core-pulse"
+says    = "CORE PULSE FAILED: errors in the core_pulse run of the extra bench"
