@@ -316,8 +316,9 @@ vt-trace` prints the SLVT count after each step of the layout, and `make
 vt-stages` the SLVT cells by stage with their leakage. `make
 check-last-beat` runs the extra bench's last_beat test, which the planted
 revision 0x01 fault of every configuration must fail, and `make
-check-act-cadence` its act_cadence test, which the planted revision 0x02
-act_ready fault must fail. The Electra-WCE
+check-act-cadence` its act_cadence test and `make check-core-pulse` its
+core_pulse test, which the planted revision 0x02 act_ready and core reset
+faults must fail. The Electra-WCE
 Integration Notes, in `doc/`, describe the views, the pin map, the
 placement of copies, the supply connection, clocks, timing and what was
 not checked at this level. Integration rules, among them the 20 ps limit
