@@ -1255,8 +1255,6 @@ module wce_extra_tb;
 
     // =========================================================================
     // Test act_cadence
-    // ==================================================================    endtask
-
     // =========================================================================
 
     // Frees the engine after a layer that stopped, so that the next source
@@ -1362,7 +1360,9 @@ module wce_extra_tb;
 
       $display("  %0d of %0d layers ended with every beat taken, %0d stopped", layers - stopped,
                layers, stopped);
-=======
+    endtask
+
+    // =========================================================================
     // Test core_pulse
     // =========================================================================
 
