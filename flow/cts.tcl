@@ -106,6 +106,15 @@ if {$sram_taps_after_clearing} {
     puts "Empty clock buffers after the SRAM clock taps: [remove_empty_clock_buffers] removed"
 }
 
+# Every port branch that was balanced is balanced once more, with the load
+# of the capture-gate feeds and SRAM taps that came after it. On one
+# placement the feeds hung on an activation branch's delay net, and its 128
+# registers ended 15 ps after their clock's mean at SS. Their inputs then
+# took about 130 more hold buffers, and act_ready_q stood 23.4 ps before its
+# interface's mean.
+puts "Port branches balanced again at the end of the tree:"
+balance_port_branches $::port_balance_nets
+
 write_db  $results/3_1_tree.odb
 write_def $results/3_1_tree.def
 

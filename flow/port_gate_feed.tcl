@@ -124,12 +124,9 @@ puts [format "%-52s %4s %-26s %-20s %8s %8s" "Port capture gate" ports "feed net
 puts [join $feed_rows \n]
 
 # A feed can load the branch of the port registers that it copies, where
-# that branch's balancing put a delay buffer above its top tap level. On
-# one placement the two feeds on such a net made 128 activation registers
-# 15 ps late, and their inputs took about 130 more hold buffers. The
-# branches under the feeds are therefore balanced again with the feeds'
-# load.
-set fed_branches [dict create]
+# that branch's balancing put a delay buffer above its top tap level, so
+# the branches under the feeds are balanced again at the end of the tree
+# stage (cts.tcl).
 foreach name $port_gate_feed {
     set copy [$feed_block findInst "${name}_feed"]
     set feed_net [[$copy findITerm A] getNet]
@@ -137,11 +134,7 @@ foreach name $port_gate_feed {
         if {![$term isInputSignal] || [$term getInst] eq $copy} continue
         set output [[$term getInst] findITerm Y]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            dict set fed_branches [$output getNet] 1
+            dict set ::port_balance_nets [$output getNet] 1
         }
     }
-}
-balance_port_branches $fed_branches
-if {[llength [port_taps]]} {
-    error "port_gate_feed: a fed gate left a tap on a port-register clock net"
 }

@@ -34,6 +34,27 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# Later stages size cells under the case value, where the tree shows no
+# slew, and the first layout of revision 0x03 took one of its INVx8 down to
+# INVx1 before routing. The tree's buffers and inverters keep the sizes
+# given here.
+set scan_tree_held 0
+set scan_tree_nets [list [$scan_port getNet]]
+while {[llength $scan_tree_nets]} {
+    set scan_tree_nets [lassign $scan_tree_nets net]
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[string match spare_* [$inst getName]] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        $inst setDoNotTouch 1
+        incr scan_tree_held
+        lappend scan_tree_nets [$output getNet]
+    }
+}
+puts "Scan enable: $scan_tree_held buffers and inverters of the tree held at their size (dont_touch)"
+
 set scan_port_net [$scan_port getNet]
 set scan_port_loads [scan_input_loads $scan_port_net]
 set scan_spares 0

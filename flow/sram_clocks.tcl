@@ -340,12 +340,17 @@ proc remove_empty_clock_buffers {} {
 #
 # A copy made by an earlier pass can itself carry port registers by then, so
 # taps moved onto it are moved once more, onto a copy of the copy.
+# Nets whose drivers the balancing has sized, for the last balancing of the
+# tree stage
+set ::port_balance_nets [dict create]
+
 proc clear_port_taps {} {
     set ::port_clock_registers [port_registers]
     for {set round 1} {1} {incr round} {
         set cleared [move_port_taps]
         set emptied [remove_empty_clock_buffers]
         balance_port_branches $cleared
+        set ::port_balance_nets [dict merge $::port_balance_nets $cleared]
         set left [port_taps]
         if {![llength $left] || $round == 3} break
         puts "Port-register clock nets: [llength $left] taps left after round $round, moved again"
