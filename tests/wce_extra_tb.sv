@@ -289,6 +289,17 @@ module wce_extra_tb;
   logic [15:0] valid_trace    = '0;
   logic [15:0] ready_trace    = '0;
 
+  // act_ready falls without a transfer
+  // ready_idle marks a cycle with act_ready high, no transfer, a beat of the
+  // layer still due and rst_n sampled high at its closing edge. act_ready must
+  // then stay high in the next cycle, because only a transfer or a core reset
+  // may close the port while a layer runs.
+  bit ready_watch      = 1'b0;
+  bit ready_idle       = 1'b0;
+  int ready_idle_count = 0;
+  int ready_falls      = 0;
+  int ready_fall_edge  = NO_EDGE;
+
   function automatic bit source_offers();
     case (source_kind)
       SOURCE_PERIODIC:
@@ -303,6 +314,15 @@ module wce_extra_tb;
   endfunction
 
   always @(posedge clk) begin : activation_driver
+    if (ready_idle && act_ready !== 1'b1) begin
+      ready_falls++;
+      if (ready_fall_edge == NO_EDGE)
+        ready_fall_edge = edge_count - 1;
+    end
+    ready_idle = ready_watch && act_armed && act_index < act_count && act_ready === 1'b1
+                 && act_valid !== 1'b1 && rst_n === 1'b1;
+    ready_idle_count += ready_idle;
+
     valid_trace = {valid_trace[14:0], act_valid};
     ready_trace = {ready_trace[14:0], act_ready === 1'b1};
     if (act_armed && act_ready === 1'b1 && ready_rise == NO_EDGE)
@@ -1280,6 +1300,7 @@ module wce_extra_tb;
       int    start_edge;
       int    end_edge;
       int    waited;
+      int    falls_before;
       string what;
 
       if (kind == SOURCE_REGISTERED)
@@ -1293,8 +1314,10 @@ module wce_extra_tb;
       source_phase  = phase;
       source_origin = edge_count + 1;
       source_gaps   = 0;
-      ready_rise    = NO_EDGE;
-      start_edge    = edge_count;
+      ready_rise      = NO_EDGE;
+      ready_fall_edge = NO_EDGE;
+      falls_before    = ready_falls;
+      start_edge      = edge_count;
       start_layer();
 
       waited = 0;
@@ -1303,6 +1326,10 @@ module wce_extra_tb;
         waited++;
       end
       end_edge = edge_count;
+
+      if (ready_falls != falls_before)
+        fail($sformatf("%s: act_ready fell with no transfer at %0d edges before the last beat, first at cycle %0d",
+                       what, ready_falls - falls_before, ready_fall_edge));
 
       if (exp_index < exp_count || act_index < act_count) begin
         stopped++;
@@ -1331,8 +1358,9 @@ module wce_extra_tb;
       int layers;
       int gaps;
 
-      stopped = 0;
-      layers  = 0;
+      stopped     = 0;
+      layers      = 0;
+      ready_watch = 1'b1;
 
       // 16 beats at half and quarter rate, every phase
       load_case("cadence_s1");
@@ -1360,6 +1388,13 @@ module wce_extra_tb;
 
       $display("  %0d of %0d layers ended with every beat taken, %0d stopped", layers - stopped,
                layers, stopped);
+
+      // ready watch totals
+      ready_watch = 1'b0;
+      if (ready_idle_count == 0)
+        fail("act_ready was never high without a transfer while a beat was due");
+      $display("  act_ready high with no transfer in %0d cycles with beats due, fell after %0d of them",
+               ready_idle_count, ready_falls);
     endtask
 
     // =========================================================================
