@@ -130,6 +130,16 @@ patch   = "tests/faults/revision_02_act_ready.patch"
 command = "make check-act-cadence BLOCK=electra_wce_1ch"
 says    = "ACT CADENCE FAILED: errors in the act_cadence run of the extra bench"
 
+# The buffer-space term of revision 0x02 alone keeps room for a beat in every
+# cycle with act_ready high, so act_ready falls with no beat taken while an
+# earlier beat waits to leave the port. Every layer still ends, a few cycles
+# later, so only the act_cadence run's watch on act_ready sees it.
+[[fault]]
+name    = "revision_02_act_ready_space"
+patch   = "tests/faults/revision_02_act_ready_space.patch"
+command = "make check-act-cadence BLOCK=electra_wce_1ch"
+says    = "ACT CADENCE FAILED: errors in the act_cadence run of the extra bench"
+
 # Revision 0x02 took CORE_RESET from the registered core reset alone, so a
 # core reset of one cycle first sampled at a ctl_clk edge never showed, and a
 # START decided at that edge was answered OKAY and never ran.
