@@ -113,7 +113,7 @@ if {$sram_taps_after_clearing} {
 # took about 130 more hold buffers, and act_ready_q stood 23.4 ps before its
 # interface's mean.
 puts "Port branches balanced again at the end of the tree:"
-balance_port_branches $::port_balance_nets
+balance_port_branches $::port_balance_nets $input_branch_aim
 
 write_db  $results/3_1_tree.odb
 write_def $results/3_1_tree.def
@@ -136,6 +136,24 @@ report_scenes
 # padding came after it and left the register-file write data below the
 # target, which the global-route repair then met by sizing the whole design
 # up to SLVT. Electrical repair uses no SLVT cell.
+# Setup repair takes buffers out only on the paths that it works on, and
+# where sizing alone meets the target it keeps every buffer that the
+# placement's repairs put in on its estimates. Two layouts of the same
+# flow ended with 1,831 and 2,381 of them, and the second drew 0.17 mW more
+# on the workload. Where a block asks for it, those buffers go before the
+# tree stage's repairs, which put back the ones that slew and setup need.
+if {$tree_buffer_removal} {
+    set removable [lmap inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]] || [$inst isDoNotTouch]} continue
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        $inst getName
+    }]
+    if {[llength $removable]} {
+        remove_buffers {*}$removable
+    }
+    puts "Placement repair buffers removed before the tree-stage repairs: [llength $removable]"
+    estimate_parasitics -placement
+}
 vt_bar_slvt
 repair_design
 vt_note $results 3_cts "tree-stage electrical repair"

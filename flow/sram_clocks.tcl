@@ -254,9 +254,29 @@ proc port_branch_delay {driver wanted} {
     }
 }
 
-proc balance_port_branches {cleared} {
+# Registers that capture input ports and drive no output port, which the
+# last balancing of the tree stage may aim early of the mean
+proc input_only_registers {} {
+    set inputs [dict create]
+    set outputs [dict create]
+    foreach term [[ord::get_db_block] getBTerms] {
+        if {![regexp $::port_pattern [$term getName]] || [$term getNet] eq "NULL"} continue
+        set input [expr {[$term getIoType] eq "INPUT"}]
+        foreach inst [port_cone [$term getNet] $input] {
+            if {$input} { dict set inputs $inst 1 } else { dict set outputs $inst 1 }
+        }
+    }
+    dict for {inst -} $outputs {
+        dict unset inputs $inst
+    }
+    return $inputs
+}
+
+proc balance_port_branches {cleared {input_aim 0.0}} {
+    set input_only [expr {$input_aim != 0.0 ? [input_only_registers] : [dict create]}]
     set levels [dict create]
     set groups [dict create]
+    set mixed  [dict create]
     foreach inst $::port_clock_registers {
         set net [[$inst findITerm CLK] getNet]
         for {set level 1} {$level <= $::port_clock_levels} {incr level} {
@@ -265,6 +285,9 @@ proc balance_port_branches {cleared} {
             if {[dict exists $cleared $net]} {
                 dict set levels [$driver getInst] $level
                 dict lappend groups [$driver getInst] "[$inst getName]/CLK"
+                if {![dict exists $input_only $inst]} {
+                    dict set mixed [$driver getInst] 1
+                }
                 break
             }
             set input [port_clock_input [$driver getInst]]
@@ -282,8 +305,9 @@ proc balance_port_branches {cleared} {
         set driver [lindex $entry 1]
         set pins [dict get $groups $driver]
         set reference [mean_clock_arrival [lindex [port_arrival [lindex $pins 0]] 0] func_slow]
+        set aim [expr {[dict exists $mixed $driver] ? 0.0 : $input_aim}]
         set start [port_group_offset $pins $reference]
-        if {abs($start) <= $::port_branch_bound} continue
+        if {abs($start - $aim) <= $::port_branch_bound} continue
         set original [[$driver getMaster] getName]
         set had_delay [expr {[[ord::get_db_block] findInst "[$driver getName]_delay"] ne "NULL"}]
         set best [list $start $had_delay $original]
@@ -293,7 +317,7 @@ proc balance_port_branches {cleared} {
                 $driver swapMaster [[ord::get_db] findMaster $cell]
                 estimate_parasitics -placement
                 set offset [port_group_offset $pins $reference]
-                if {abs($offset) < abs([lindex $best 0])} {
+                if {abs($offset - $aim) < abs([lindex $best 0] - $aim)} {
                     set best [list $offset $delayed $cell]
                 }
             }

@@ -48,6 +48,14 @@ set gate_tap_guard  0
 set port_gate_feed  {}
 set leaf_slew_bound 0
 
+# Aim of the last balancing for port branches whose registers all capture
+# input ports, in ps from the clock's mean, 0 for the mean.
+set input_branch_aim 0.0
+
+# Buffers of the placement's repairs taken out before the tree-stage
+# repairs (1) or kept (0).
+set tree_buffer_removal 0
+
 # ------------------------------------------------------------------------------
 # Block
 # ------------------------------------------------------------------------------

@@ -137,6 +137,16 @@ set sram_taps_after_clearing 1
 # 2.3 ps above the final stage in run 30, so no more is added.
 set sram_setup_reserve 30.0
 
+# The last balancing of the tree aims the activation and weight input
+# branches 5 ps early of the clock's mean. Their inputs' hold counts from
+# the reference register's early arrival with no common path, and at the
+# mean the 128 activation inputs took about three buffers each; the
+# placement estimate also read those branches 3 to 4 ps early of the
+# sign-off. The placement's repair buffers go before the tree stage's
+# repairs.
+set input_branch_aim    -5.0
+set tree_buffer_removal 1
+
 # ------------------------------------------------------------------------------
 # Hold stage
 # ------------------------------------------------------------------------------
