@@ -127,7 +127,7 @@ ECO_PHYSICAL ?=
 ECO_CHANGE   := $(strip $(ECO_FUNCTION) $(ECO_PHYSICAL))
 
 # The release whose views the base must match, and the ECO's sign-off
-ECO_BASE_MANIFEST ?= runs/release_1.9_manifest.rst
+ECO_BASE_MANIFEST ?= runs/release_1.10_manifest.rst
 ECO_CONFIGS       ?=
 ECO_TIMING_CONFIG ?= $(lastword $(ECO_CONFIGS))
 ECO_REPAIR_ROUNDS ?= 3
@@ -259,12 +259,12 @@ check-scan-en-load:
 # ------------------------------------------------------------------------------
 # Side by side with the released block
 # ------------------------------------------------------------------------------
-# A derivative's hand-off views beside electra_wce's of release 1.9, built in
+# A derivative's hand-off views beside electra_wce's of release 1.10, built in
 # the same tree, then copies of its abstract and GDS with the macro named as
 # the release's, which must fail.
 SIDE_RELEASE_TOP      ?= electra_wce
 SIDE_RELEASE_VIEWS    ?= $(BUILD_ROOT)/handoff
-SIDE_RELEASE_MANIFEST ?= runs/release_1.9_manifest.rst
+SIDE_RELEASE_MANIFEST ?= runs/release_1.10_manifest.rst
 SIDE_PYTHON           ?= $(or $(PYTHON_EXE),python3)
 SIDE_DIR              := $(CHECKS_DIR)/side_by_side
 SIDE_RUN               = $(SIDE_PYTHON) checks/check_side_by_side.py --top $(TOP) --release-top $(SIDE_RELEASE_TOP) \
