@@ -16,21 +16,22 @@ The engine is one flat hard macro in ASAP7, laid out for 1.1 GHz at the slow
 corner (SS, 0.63 V, 100 C) and signed off in two speed grades, 1.1 GHz and
 1.0 GHz, on the same layout and views. Ports, registers and protocols are
 given in the Electra-WCE Interface Specification. This specification
-describes release 1.6. Its function is revision 0x02, that of release 1.1
+describes release 1.10. Its function is revision 0x03, that of release 1.1
 (a programmable upper clamp on the results, added to release 1.0) with
-erratum 13.1 of the Interface Specification removed. Release 1.5 made
-revision 0x02 in metal only on the layout of release 1.4 (section 10.5).
-Release 1.6 lays it out anew from the sources, which now hold revision 0x02,
-at the pins, outline and abstract of release 1.5. The changes are listed in
+errata 13.1 to 13.3 of the Interface Specification removed. Release 1.5
+made revision 0x02 in metal only on the layout of release 1.4 (section
+10.5), and release 1.6 laid it out anew from the sources. Release 1.10
+lays both blocks out anew from the sources of revision 0x03 at the pins,
+outline and abstract of the releases before. The changes are listed in
 section 15.
 
 Release 1.7 adds a second block, ``electra_wce_1ch``, which is the engine
 at one output channel (section 9) under a top of its own, with seven SRAMs,
 and has one speed grade, 1.0 GHz. Sections 2 to 8 hold for it with
 ``OUT_CHANNELS`` = 1, and section 10.6 gives its physical plan. Sections
-10.1 to 10.5 and 11 describe ``electra_wce``, whose RTL, layout and views
-releases 1.7 and 1.8 keep as they were in release 1.6. Release 1.8 lays
-``electra_wce_1ch`` out anew at the same outline and pins.
+10.1 to 10.5 and 11 describe ``electra_wce``. Release 1.8 laid
+``electra_wce_1ch`` out anew at the same outline and pins, and release 1.10
+does so again.
 
 A layer is computed band row by band row. A band row is two output rows. For
 each band row the input channels are taken in turn, and for each input channel
@@ -777,10 +778,22 @@ resized leaf that clocks port registers is balanced again to its clock's
 mean. Release 1.6's activation port leaves were BUFx4 and gave 28.3 ps of
 clock slew at the registers at TT. The SRAM clock pins are clocked ahead of the
 registers around them, by an amount set for each instance (section 11.4).
+From release 1.10 every port branch that the tree stage sized is balanced
+once more after the capture-gate feeds and the SRAM taps, which can load
+it, and in ``electra_wce`` a branch whose registers all capture input ports
+is aimed 5 ps early of the clock's mean rather than at it. The hold of
+an input counts from the reference register's early arrival with no common
+path (section 11.7), and at the mean the 128 activation inputs took about
+three buffers each. In ``electra_wce`` the buffers that the placement's
+repairs put in are also taken out before the tree stage's repairs, which
+put back those that slew and setup need.
 
 ``scan_en`` drives one buffer placed at the pin, which drives the whole
 scan-enable tree, spare flops included, so that the pin presents one
-buffer input in the slow view.
+buffer input in the slow view. The tree is repaired at placement with the
+port's case value lifted and a quarter of the slew limit in hand, and its
+buffers and inverters keep those sizes to the end, because no later stage
+sees a transition on it.
 
 Scan replaces every flop. Chain 0 holds the control domain, and chains 1 to 7
 split the core domain's flops evenly, within one flop of each other. The
@@ -1163,8 +1176,10 @@ SRAM timing arcs, added derate         10%              10%
 =====================================  ===============  ===============
 
 The SRAM derate is added because the SRAM Liberty views are typical-only.
-The uncertainty between the clocks includes the pin skew allowance of
-section 12.
+It applies to the SRAMs' delay arcs (0.90 early, 1.10 late) and to their
+setup and hold check arcs (1.10 on each) in both modes and at both
+corners. The uncertainty between the clocks includes the pin skew
+allowance of section 12.
 
 11.2 Ports
 ----------
@@ -1192,7 +1207,9 @@ All values are in ps. Scan pins and every other port get half a period of
 their clock at 1.0 GHz, which is more than half of the 1.1 GHz period. The
 activation input leaves about 209 ps at 1.1 GHz for the wire and buffers
 from the west pins to the first register, so that register is placed within
-30 um of the pins. The 450 ps of ``res_ready`` must reach every copy of
+30 um of the pins. From revision 0x03 ``act_valid`` also decides
+``act_ready`` for the next cycle through two or three gates (a beat
+transferred in this cycle), and that path shares the same budget. The 450 ps of ``res_ready`` must reach every copy of
 ``res_ready_q``.
 
 11.3 Internal paths
