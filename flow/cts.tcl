@@ -115,6 +115,12 @@ if {$sram_taps_after_clearing} {
 puts "Port branches balanced again at the end of the tree:"
 balance_port_branches $::port_balance_nets $input_branch_aim
 
+# A delay buffer taken out there brings the net above it one level nearer
+# the port registers, where an SRAM tap may already hang.
+if {[llength [port_taps]]} {
+    error "[llength [port_taps]] taps on port-register clock nets after the last balancing"
+}
+
 write_db  $results/3_1_tree.odb
 write_def $results/3_1_tree.def
 

@@ -30,11 +30,10 @@ estimate_parasitics -placement
 # no slew on it, and on one placement an INVx1 was left driving 100 um of
 # the tree at 0.56 ns in the sign-off. The tree is repaired with the port
 # free, then the case value is set again. No later stage sees its slew, so
-# it keeps a quarter of the limit in hand for the moves and routes to come:
-# held at the sizes of a repair without that margin, five SE pins of one
-# layout ended at 0.336 ns against the sign-off's 0.32 ns.
+# a block may keep part of the limit in hand for the moves and routes to
+# come (scan_tree_slew_margin, in percent).
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 25
+repair_design -slew_margin $scan_tree_slew_margin
 set_case_analysis 0 [get_ports scan_en]
 
 # Later stages size cells under the case value, where the tree shows no

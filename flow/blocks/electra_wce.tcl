@@ -145,6 +145,11 @@ set sram_setup_reserve 30.0
 # sign-off. The placement's repair buffers go before the tree stage's
 # repairs.
 set input_branch_aim    -5.0
+
+# Held at the sizes of a repair without margin, the scan-enable tree of one
+# trial left five SE pins at 0.336 ns against the sign-off's 0.32 ns, so its
+# repair keeps a quarter of the limit in hand.
+set scan_tree_slew_margin 25
 set tree_buffer_removal 1
 
 # ------------------------------------------------------------------------------

@@ -150,6 +150,9 @@ set spare_move_dropped 1
 # the scan-enable step on.
 set scan_root_held 1
 
+# The scan-enable tree's repair at placement keeps no slew margin in hand.
+set scan_tree_slew_margin 0
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
