@@ -2468,3 +2468,86 @@ The items below are the same in release 1.9 as in release 1.6:
   5.1 and the reset rules of section 5.2
 - the speed grades and the names of the eight constraint files
 - the chain count, the chain lengths and the chain ports
+
+17. Release 1.10
+================
+
+17.1 Release
+------------
+
+Release 1.10 is revision 0x03 of the function, laid out anew for both
+blocks at the pins, outline and abstract of the releases before. Two
+defects of revision 0x02 are mended in the RTL (Interface Specification,
+errata 13.2 and 13.3): ``act_ready`` now stays high in every cycle in
+which no beat is transferred, so a source that offers beats only in some
+cycles always passes the last beat of a layer, and CORE_RESET now reads 1
+after every core reset, one cycle long included. ID reads 0x5743_0302
+(``electra_wce``) and 0x5743_0301 (``electra_wce_1ch``). CORE_RESET shows a core reset of one cycle for one ``ctl_clk`` cycle
+(Interface Specification, section 11.2), and the slave answers one read in
+two ``ctl_clk`` cycles at most, so a host that polls STATUS back to back
+can miss such a reset. A command that it had answered OKAY is then aborted
+without a trace, and the host must rely on the layer or load not ending. The figures of
+this section come from run 32 (``runs/32_signoff_1_10.rst``).
+
+17.2 Views
+----------
+
+The abstract of ``electra_wce`` equals release 1.9's byte for byte, and the
+outline, pins, supply pins, obstructions, orientation and origin rules hold
+unchanged. The placement, clock tree and routes are new, so the GDS, the
+netlist, the parasitics, both timing views, the eight constraint files and
+the spare and revision-cell lists are new. The views are listed in
+``runs/release_1.10_manifest.rst``. The constraint files now derate the
+SRAMs' setup and hold check arcs by 1.10 (``set_timing_derate -cell_check``),
+beside the derate of their delay arcs, as Specification section 11.1
+gives. A parent that reads the block's constraints into its own session
+takes this margin with them.
+
+17.3 Clocks, timing and scan
+----------------------------
+
+The port registers of ``clk`` lie within 18.0 ps of their interface's mean
+arrival at SS and 9.7 ps at FF in ``make check-port-skew``, and within
+18.4 ps in the sign-off's clock check. The mean ``clk`` arrival at the
+registers is 338.3 ps at SS and 194.0 ps at FF, and ``ctl_clk`` arrives at
+354.7 and 201.1 ps. The clock slew at the registers is 23.7 ps at TT. The
+``clk`` minimum period of the slow view is 868.52 ps, within 900 ps, and
+that of ``ctl_clk`` 622.23 ps. Setup at SS is +37.4 ps at 909 ps and
++128.4 ps at 1.0 ns, hold at FF +7.45 ps in both modes. The chains hold
+229, 1,208 and six times 1,209 flops in a new order, so test patterns must
+be generated from the hand-off netlist and the stitching report of this
+release. ``scan_en`` presents 1.32 fF in the slow view.
+
+17.4 Power, drop and hold in a parent
+-------------------------------------
+
+Power on the workload at TT is set beside release 1.9's below, as
+estimates from the SRAMs' typical-only views. Release 1.10 draws 0.12 and
+0.13 mW more, above release 1.6's 98.99 and 104.89 mW, which were the
+goals of release 1.9 (run 32 record, section 3).
+
+=====================  ======================  ======================
+Power, TT, workload    1.0 GHz, 1.9 / 1.10     1.1 GHz, 1.9 / 1.10
+=====================  ======================  ======================
+SRAMs                  77.12 / 77.12 mW        80.86 / 80.86 mW
+Clock tree             3.69 / 3.63 mW          4.06 / 3.99 mW
+Registers              8.65 / 8.74 mW          9.50 / 9.60 mW
+Other logic            9.47 / 9.57 mW          10.40 / 10.51 mW
+Total                  98.93 / 99.05 mW        104.83 / 104.96 mW
+=====================  ======================  ======================
+
+The static drop is worst on ``VDD``, 5.89 mV at 1.0 GHz and 6.25 mV at
+1.1 GHz (0.84% and 0.89% of 0.7 V), and ``VSS`` drops 5.47 mV at 1.1 GHz,
+so 12.6 mV of the 18.9 mV per rail is left to the parent's grid at 1.1 GHz.
+The standard cells leak 508.7 uW at SS, and 1.7% of them are SLVT cells.
+``make parent-hold`` ran on the views of run 32 as in section 11.7: the
+macro alone has +7.41 ps of hold at FF, and with sixteen copies every
+endpoint reads +2.17 ps or more (release 1.9: +5.41 ps).
+
+17.5 electra_wce_1ch
+--------------------
+
+The derivative is laid out anew with the same RTL mends and ID 0x5743_0301.
+Its abstract, outline and pins are those of release 1.8, and its views are
+listed in ``runs/release_1.10_electra_wce_1ch_manifest.rst``. Its figures
+stand in the README and in the run 32 record.

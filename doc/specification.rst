@@ -791,9 +791,9 @@ put back those that slew and setup need.
 ``scan_en`` drives one buffer placed at the pin, which drives the whole
 scan-enable tree, spare flops included, so that the pin presents one
 buffer input in the slow view. The tree is repaired at placement with the
-port's case value lifted and a quarter of the slew limit in hand, and its
-buffers and inverters keep those sizes to the end, because no later stage
-sees a transition on it.
+port's case value lifted, in ``electra_wce`` with a quarter of the slew
+limit in hand, and its buffers and inverters keep those sizes to the end,
+because no later stage sees a transition on it.
 
 Scan replaces every flop. Chain 0 holds the control domain, and chains 1 to 7
 split the core domain's flops evenly, within one flop of each other. The
@@ -1124,7 +1124,9 @@ Views of two builds                      equal byte for byte                    
 
 Run 26 met every target above but two, the spare reach and the
 ``scan_en`` load of section 10.6.6. Run 28, the layout of release 1.8, met
-every target, and its figures stand in its record, section 3.1.
+every target, and its figures stand in its record, section 3.1. From
+release 1.10 the derivative's sign-off configuration holds its setup and
+hold targets as goals, beside the drop goal.
 
 10.6.6 Spares and scan
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1491,4 +1493,14 @@ Release  Changes
          (section 11.5), slow clock leaves are upsized (section 10.3), and the
          SRAM clock taps follow the last port-tap clearing with a 30 ps
          reserve (section 11.4). ``electra_wce_1ch`` keeps the views of 1.8.
+1.10     Revision 0x03 in both blocks, each laid out anew at its pins, outline
+         and abstract. ``act_ready`` is decided from the transfer itself, so it
+         stays high in every cycle without one, and CORE_RESET shows every core
+         reset, one cycle long included (Interface Specification, errata 13.2
+         and 13.3). The SRAMs' setup and hold check arcs carry the 10% derate
+         in the constraints (section 11.1). The scan-enable tree is repaired
+         with the port free and held, every balanced port branch is balanced
+         once more at the end of the tree stage, and ``electra_wce`` aims its
+         input branches 5 ps early and takes out the placement's repair
+         buffers before the tree stage's repairs (section 10.3).
 =======  ===========================================================================
