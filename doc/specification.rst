@@ -900,7 +900,7 @@ sources stay those of the base, so that make builds it, and the change's
 RTL and benches are a patch that make applies to a copy. Release 1.6 took
 revision 0x02 into the sources, so the patch and change list of release
 1.5 are gone from the tree, and the flow waits for the next change on
-release 1.6's database (``eco/README.rst``).
+release 1.10's database (``eco/README.rst``).
 
 The change list has a function part, the logic and revision edits, which
 finds its gates by the registers around them, takes the nearest free spare

@@ -6,9 +6,12 @@ A metal-only ECO changes the function of a released layout from spare cells
 and the revision tie cells, with new metal only and the base layers, pins,
 outline and abstract of the release kept. The flow was built for revision
 0x02 on release 1.4's database, which became release 1.5. Release 1.6 took
-revision 0x02 into the sources and laid the block out anew, so no change is
+revision 0x02 into the sources and laid the block out anew, and release
+1.10 made revision 0x03 in the sources and new layouts too, so no change is
 in hand and this folder holds only this description. The flow's scripts
-stay in ``flow/`` for the next revision, on release 1.6's database.
+stay in ``flow/``, outside the build and CI, for the next revision on
+release 1.10's database. They last ran with a change at commit ``34ea28e``
+(run 22), and release 1.5's commit ``bdd2fcc`` holds that change.
 
 1. Inputs of a change
 =====================
@@ -29,7 +32,7 @@ Variable               Content
 ``ECO_CONFIGS``        sign-off configurations of the ECO, one for each
                        speed grade; the last one times the repair rounds
 ``ECO_BASE_MANIFEST``  manifest of the release that is the base, by default
-                       ``runs/release_1.9_manifest.rst``
+                       ``runs/release_1.10_manifest.rst``
 =====================  =====================================================
 
 The patch is applied to a copy of the sources in the ECO's build folder,
@@ -83,6 +86,7 @@ manifest of the release that it is run on, which for release 1.6 exists
 only since its release run (``runs/release_1.6_manifest.rst``). Run 25's
 record gives ``flow/eco_base_check.py`` run by hand on release 1.6's
 database against it, which passed, and on a copy of the netlist with one
-spare renamed, which it refused. From release 1.9 the base is that release's layout, whose manifest was
-written from run 30 before its release run. The base check was not run on
-it. The ECO steps that need a change list were last run for release 1.5.
+spare renamed, which it refused. From release 1.10 the base is that
+release's layout, whose manifest was written from run 32 before its release
+run (``runs/release_1.10_manifest.rst``). The base check was not run on it.
+The ECO steps that need a change list were last run for release 1.5.
