@@ -143,9 +143,10 @@ and the test or run that covers it. Testbench runs are named by their
        write gets OKAY and no layer runs.
      - medium
      - The control domain holds a registered core-in-reset flag (STATUS
-       bit CORE_RESET). A command written while it is set gets SLVERR, and
-       the first command after the reset starts exactly one action
-       (Interface Specification, sections 6 and 11).
+       bit CORE_RESET). A command decided while the core is in reset, or
+       within a few cycles after, gets SLVERR, one answered OKAY before is
+       aborted and shown by CORE_RESET, and a later one starts exactly one
+       action (Interface Specification, sections 6 and 11.2).
      - ``test=resets``, with a command during the reset and in the first
        cycle after it, and ``test=axi``.
    * - R7

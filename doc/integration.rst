@@ -375,8 +375,9 @@ Running layer or weight load  aborted, and an aborted load must be  completes wi
                               repeated                              captured at its start
 ``act_ready``, ``wgt_ready``  low                                   unaffected
 and ``res_valid``
-AXI4-Lite                     runs, commands get SLVERR while       transfers in progress are dropped
-                              CORE_RESET reads 1                    without a response
+AXI4-Lite                     runs, commands get SLVERR or are      transfers in progress are dropped
+                              aborted by the edge of their B        without a response
+                              (Interface Specification, 11.2)
 Registers                     kept                                  cleared
 SRAM contents                 kept                                  kept
 ============================  ====================================  ====================================
