@@ -1,32 +1,34 @@
 name,figure,value
 electra_wce,bench_s1_cycles_per_tile,1.02
 electra_wce,bench_s2_cycles_per_tile,2.032
-electra_wce,cell_area_um2,6757.39
+electra_wce,cell_area_um2,6739.6
 electra_wce,core_area_um2,24059.6
 electra_wce,die_area_um2,24748.2
 electra_wce,excepted_endpoints,0
 electra_wce,exceptions,2
-electra_wce,hold_slack_ns,0.00876
+electra_wce,hold_slack_ns,0.007452
 electra_wce,period_ns,1
-electra_wce,power_mw,98.9328
-electra_wce,setup_slack_ns,0.126792
-electra_wce,synth_cells,36616
+electra_wce,power_above_release_1_6_mw,0.0624327
+electra_wce,power_mw,99.0524
+electra_wce,setup_slack_ns,0.128441
+electra_wce,synth_cells,36389
 electra_wce,timed_endpoints,36800
-electra_wce,wire_length_um,324553
+electra_wce,wire_length_um,332804
 electra_wce-1g1,bench_s1_cycles_per_tile,1.02
 electra_wce-1g1,bench_s2_cycles_per_tile,2.032
-electra_wce-1g1,cell_area_um2,6757.39
+electra_wce-1g1,cell_area_um2,6739.6
 electra_wce-1g1,core_area_um2,24059.6
 electra_wce-1g1,die_area_um2,24748.2
 electra_wce-1g1,excepted_endpoints,0
 electra_wce-1g1,exceptions,2
-electra_wce-1g1,hold_slack_ns,0.00876
+electra_wce-1g1,hold_slack_ns,0.007452
 electra_wce-1g1,period_ns,0.909
-electra_wce-1g1,power_mw,104.826
-electra_wce-1g1,setup_slack_ns,0.035792
-electra_wce-1g1,synth_cells,36616
+electra_wce-1g1,power_above_release_1_6_mw,0.0674066
+electra_wce-1g1,power_mw,104.957
+electra_wce-1g1,setup_slack_ns,0.037441
+electra_wce-1g1,synth_cells,36389
 electra_wce-1g1,timed_endpoints,36800
-electra_wce-1g1,wire_length_um,324553
+electra_wce-1g1,wire_length_um,332804
 electra_wce-eco,bench_s1_cycles_per_tile,1.02
 electra_wce-eco,bench_s2_cycles_per_tile,2.032
 electra_wce-eco,cell_area_um2,6737.17
