@@ -59,15 +59,15 @@ electra_wce-eco-1g1,timed_endpoints,36800
 electra_wce-eco-1g1,wire_length_um,331718
 electra_wce_1ch,bench_s1_cycles_per_tile,1.02
 electra_wce_1ch,bench_s2_cycles_per_tile,2.032
-electra_wce_1ch,cell_area_um2,4716.75
+electra_wce_1ch,cell_area_um2,4710.7
 electra_wce_1ch,core_area_um2,17165.2
 electra_wce_1ch,die_area_um2,17747.4
 electra_wce_1ch,excepted_endpoints,0
 electra_wce_1ch,exceptions,2
-electra_wce_1ch,hold_slack_ns,0.008941
+electra_wce_1ch,hold_slack_ns,0.006578
 electra_wce_1ch,period_ns,1
-electra_wce_1ch,power_mw,64.0783
-electra_wce_1ch,setup_slack_ns,0.053477
-electra_wce_1ch,synth_cells,24339
+electra_wce_1ch,power_mw,64.2313
+electra_wce_1ch,setup_slack_ns,0.053344
+electra_wce_1ch,synth_cells,23808
 electra_wce_1ch,timed_endpoints,28342
-electra_wce_1ch,wire_length_um,204869
+electra_wce_1ch,wire_length_um,205162
