@@ -84,8 +84,8 @@ off. A clean clone holds no tags, so the commits are given here.
 | 1.8 | `electra_wce_1ch` | `bc367ec` | 29 (`runs/29_release_1_8.rst`) | New layout with spare clusters beside the bank pairs and the `scan_en` root held, signed off first in run 28 (`runs/28_derivative_1_8.rst`) on the same layout: SIGNOFF PASS with `--release` and every own check passing. Views listed in `runs/release_1.8_electra_wce_1ch_manifest.rst`. |
 | 1.9 | `electra_wce` | `61486b9` | 31 (`runs/31_release_1_9.rst`) | New layout from release 1.6's placement with the clock-tree fixes of run 26's trace, abstract byte-equal to 1.6's, signed off first in both grades in run 30 (`runs/30_signoff_1_9.rst`) on the same layout: 1,046 hold buffers, 6,757.4 um2 of cells. Views listed in `runs/release_1.9_manifest.rst`. |
 | 1.9 | `electra_wce_1ch` | `61486b9` | 31 (`runs/31_release_1_9.rst`) | Release 1.8's views, rebuilt byte-equal to `runs/release_1.8_electra_wce_1ch_manifest.rst` by the flow of release 1.9, and SIGNOFF PASS with `--release` again. |
-| 1.10 | `electra_wce` | see Status | run 32 (`runs/32_signoff_1_10.rst`); release run 33 to follow | Revision 0x03 (errata 13.2 and 13.3 mended) in a new layout at 1.9's pins, outline and abstract, SRAM check arcs derated by 10%: 1,039 hold buffers, 6,739.6 um2 of cells, power 0.06 and 0.07 mW above release 1.6's (listed miss). Views listed in `runs/release_1.10_manifest.rst`. |
-| 1.10 | `electra_wce_1ch` | see Status | run 32; release run 33 to follow | Revision 0x03 in a new layout at 1.8's pins, outline and abstract, with setup and hold goals in its configuration. Views listed in `runs/release_1.10_electra_wce_1ch_manifest.rst`. |
+| 1.10 | `electra_wce` | `798dfcf` | 33 (`runs/33_release_1_10.rst`) | Signed off first in run 32 (`runs/32_signoff_1_10.rst`) on the same layout. Revision 0x03 (errata 13.2 and 13.3 mended) in a new layout at 1.9's pins, outline and abstract, SRAM check arcs derated by 10%: 1,039 hold buffers, 6,739.6 um2 of cells, power 0.06 and 0.07 mW above release 1.6's (listed miss). Views listed in `runs/release_1.10_manifest.rst`. |
+| 1.10 | `electra_wce_1ch` | `798dfcf` | 33 (`runs/33_release_1_10.rst`) | Signed off first in run 32 on the same layout. Revision 0x03 in a new layout at 1.8's pins, outline and abstract, with setup and hold goals in its configuration. Views listed in `runs/release_1.10_electra_wce_1ch_manifest.rst`. |
 
 `make` builds release 1.10's database of `electra_wce` from the sources in
 `rtl/`, `tb/`, `tests/`, `model/` and `design.json`, which hold revision
@@ -174,9 +174,15 @@ and the block's limits and configuration.
 
 ## Status
 
-Release 1.10 is built from the commit that first carries its rows in the
-table of releases, by a release run from a clean checkout with `make
-signoff SIGNOFF_FLAGS=--release` (run 33, recorded after it). Run 32 laid
+Release 1.10 is commit `798dfcf`, and both blocks are signed off in it.
+Run 33 built it from a clean checkout into a plain build folder with `make
+signoff SIGNOFF_FLAGS=--release` (`runs/33_release_1_10.rst`): SIGNOFF PASS for `electra_wce`,
+`electra_wce-1g1` and `electra_wce_1ch` (30 checks each, nothing open),
+every own check of both blocks passed (SIGN-OFF PARTS PASSED FOR:
+electra_wce electra_wce_1ch), and the 17 views of `electra_wce` and the 13
+of `electra_wce_1ch` equal their release 1.10 manifests, written from run
+32 through a linked build folder.
+Run 32 laid
 both blocks out with the flow of commit `5e2904e`, after three attempts at
 `electra_wce` (`runs/32_signoff_1_10.rst`, section 3). `electra_wce`'s
 netlist equals that of the third attempt's flow (commit `ec304eb`) byte for
@@ -314,8 +320,8 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It covers both blocks, and took 6 min 32 s on a clean clone of the
-release 1.9 commit (run 31). It first checks that no tracked file points into an
+It covers both blocks, and took 8 min 3 s on a clean clone of the
+release 1.10 commit with an empty HOME, beside the release run 33. It first checks that no tracked file points into an
 ECO's build folder (`checks/check_sources.py`), then runs the reference
 model's tests at both channel counts, regenerates both vector sets and
 fails if either differs from the committed files (`make check-vectors`).
