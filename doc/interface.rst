@@ -152,8 +152,9 @@ BUSY and LOADING show the action running in the core, so after a control
 reset they read 1 until an action that was running before the reset has
 ended. A STATUS read accepted at a ``ctl_clk`` edge returns CORE_RESET 1
 when ``rst_n`` was sampled low at either of the two ``clk`` edges before that
-edge, so every core reset shows in it, one cycle long included. Section 11.2
-gives the edges at which it is set and cleared.
+edge, so every core reset shows in it, one cycle long included. For a read
+that waits behind a held R, that edge is the one section 5 gives. Section
+11.2 gives the edges at which it is set and cleared.
 
 4.3 LAYER (0x08)
 ----------------
@@ -272,7 +273,12 @@ write accepted after a read that waits behind a held R gets its B once that
 R has been taken. This cannot deadlock a master that takes R independently
 of B, as AXI requires. A write that waits in either way takes effect one
 ``ctl_clk`` cycle before its B is formed, and the rules of this document
-that name the edge at which a write is accepted then apply to that edge.
+that name the edge at which a write is accepted then apply to that edge. A
+read whose R is formed later, behind an R that waits, returns the registers
+as a read accepted one ``ctl_clk`` cycle before its R is formed, and the
+rules of this document that name the edge at which a read is accepted,
+those of CORE_RESET in sections 4.2 and 11.2 among them, then apply to that
+edge.
 
 Byte lanes are written only where their strobe is set. An address that is
 not in the register map, or whose bits 1:0 are not zero, gets SLVERR, the
@@ -543,7 +549,9 @@ A command is therefore refused exactly when a STATUS read accepted at the
 edge at which it takes effect, or at the next ``ctl_clk`` edge, returns
 CORE_RESET 1, and a command answered OKAY is aborted only by a reset that
 CORE_RESET shows after its B. For a core reset of one cycle (M = L),
-CORE_RESET reads 1 for one ``ctl_clk`` cycle.
+CORE_RESET reads 1 for one ``ctl_clk`` cycle. A read that waits behind a
+held R returns CORE_RESET as a read accepted one ``ctl_clk`` cycle before
+its R is formed (section 5), and the edges above apply to that edge.
 
 A control reset drops a START or LOAD whose B would be formed at or after
 the first edge that samples ``ctl_rst_n`` low, one ``ctl_clk`` cycle after

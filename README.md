@@ -270,6 +270,13 @@ hold goals; eight points of the Interface Specification where requests or
 resets meet (sections 5, 6, 10, 11.2, 11.3 and 13.1); and the scan-enable
 tree, which the sizing of later stages could weaken unseen.
 
+Closed after release 1.10, in the documents only: the Interface
+Specification states in section 5 that a read whose R is formed behind an
+R that waits returns the registers as a read accepted one `ctl_clk` cycle
+before its R is formed, and sections 4.2 and 11.2 count CORE_RESET for
+such a read from that edge, as the RTL does. The function, the views and
+the figures above are those of release 1.10.
+
 Open points:
 
 - `electra_wce_1ch` meets the mutant bar of 26 of 30 exactly. Its
